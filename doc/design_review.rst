@@ -1,0 +1,169 @@
+.. -----------------------------------------------------------------------------
+.. design_review.rst  Fiesole-BMRX plan review results
+.. -----------------------------------------------------------------------------
+
+===========================
+Fiesole-BMRX Design Review
+===========================
+
+The plan of Fiesole-BMRX was reviewed against its requirements before design
+work began, by working concrete cases through it and recomputing its budgets.
+Faults R1 to R11 come from that review and S1 to S5 from a second review of the
+plan. Each fix is part of the specification, and the last column names the run
+or script that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Four ports each sending one-codeword bursts of 2 data words deliver
+       four codewords every 67.5 ns, but the solver needs 128 ns for them. At
+       190% load the overflow buffer fills within a few rounds and the rx
+       FIFOs overflow.
+     - serious
+     - The decoder is rated in codewords (31.25 million a second), zero
+       syndromes skip the solver, completed syndromes wait in a queue, and the
+       sustained limit of 1,274 line bits between protected bursts is stated.
+       Beyond it the oldest waiting codeword is released and flagged.
+     - bench runs ``overload`` and ``workload``
+   * - R2
+     - Chien search ran over data positions only. Errors at data position 100
+       and parity position 10 give a locator of degree 2 with one root found,
+       so a correctable codeword is declared uncorrectable, and with 17 errors
+       a miscorrected codeword can leave before the failure is known.
+     - serious
+     - Chien and Forney evaluate all 248 positions in 31 cycles before
+       readout. The root count against the degree decides failure. The pool
+       and overflow buffer are sized for the extra cycles.
+     - bench run ``fec_errors``
+   * - R3
+     - A core reset alone sets the grant FIFO write pointer from 45 to 0, five
+       Gray bits change at once, and the receive side reads 214 stale grants.
+       A cleared frame-start toggle after an odd number of frames gives every
+       lane a false frame start.
+     - serious
+     - Both sides of every crossing are reset by the combined resets of their
+       domains. The toggle receiver reloads on release. A burst cut by a
+       receive reset is closed with status 5.
+     - bench run ``resets``
+   * - R4
+     - A glitch-free mux switched by scan_en releases scan_clk only at a
+       scan_clk edge, up to 10 ns later, and scan_clk is quiet during a
+       clk_core pattern. Pulses go missing or depend on phase, and the return
+       to shift swallows scan_clk edges.
+     - serious
+     - The glitch-free mux is selected by test_mode alone, and a plain AND-OR
+       on scan_en selects scan_clk or the ICG output in test mode. The
+       controllers' flops are off the chains.
+     - 64-phase controller netlist simulation, return to shift included
+   * - R5
+     - The formatter reads ONU 37's context to add 5 corrected symbols while a
+       register write of a new delay reads the same word. Whichever writes
+       back last loses the other's change.
+     - serious
+     - Every update is one merge inside bmrx_ctx_arb, and a request to an
+       address with a write pending is held. A lookup that meets a delay
+       write returns the old or the new value.
+     - bench run ``registers``
+   * - R6
+     - With one bwmap_ready, port 0 polling 200 ONUs fills its grant FIFO and
+       holds ready low for about 80 us. The allocations for ports 1 to 3
+       behind it arrive after their bursts.
+     - serious
+     - bwmap_ready has one bit per port, and an allocation transfers on the
+       bit of its own port.
+     - bench run ``grants``
+   * - R7
+     - With controller A at the flop centroid 45 um below the pin, the clock
+       runs down and back up about 185 um to the mac registers, about 405 ps
+       at SS with RVT buffers and 425 ps with OCV, against 350 ps.
+     - serious
+     - clk_core enters above the flop centroid with controller A beside the
+       pin, trunks run on M6 and M7 under a non-default rule, and clock cells
+       are LVT or SLVT.
+     - clock skew and insertion script, func and capture
+   * - R8
+     - A reformulated solver has 49 processing elements and 98 GF(2^8)
+       multipliers, about 13,000 cells. The decoder comes to 27,000 to 30,000
+       cells and the block to about 62,000, not 50,000.
+     - serious
+     - The plan is 62,000 cells. FEC_SYMBOLS is set after the first synthesis
+       and no function is removed to reach a size. The outline follows the
+       measured cells.
+     - first synthesis's cell count by unit in runs/
+   * - R9
+     - Allocations name a 14-bit Alloc-ID but contexts are indexed by ONU, so
+       ONU 17 granted on Alloc-ID 1041 is armed with another ONU's delay.
+     - minor
+     - bwmap_onu carries the ONU index beside each allocation.
+     - bench run ``grants``
+   * - R10
+     - The profile table may change only while the lane is disabled, which
+       loses bursts arriving about every 0.6 us.
+     - minor
+     - Replaced by the fix of S3, so a profile changes while the lanes run.
+     - bench run ``registers``
+   * - R11
+     - A total cap of 13,000 flops, spread over the domains, needs 5, 10 and
+       2 chains of 850 flops, 17 in all.
+     - minor
+     - Flops are capped by domain at 4,250, 8,500 and 850 for 5, 10 and 1
+       chains.
+     - scan chain script
+   * - S1
+     - In a 77,760-cycle frame, an allocation at cycle 77,000 for an ONU with
+       a delay of 2,000 gets arm time 79,000, which the frame timer never
+       reaches, so the port is blocked. Wrapping it to 1,240 without a frame
+       number arms it a frame early, and no rule covers a passed grant.
+     - serious
+     - A grant carries the arm time, reduced once, and a 2-bit frame tag. The
+       aligner and the lanes count accepted frame starts from the same
+       resets. A grant whose time has passed is closed with status 2.
+     - bench run ``grants``
+   * - S2
+     - Port 0 sends a full codeword with 3 errors and then a clean shortened
+       codeword. The second skips decoding and is ready about 30 cycles before
+       the first, so the MAC gets the burst's payload out of order. The
+       overload rule can do the same.
+     - serious
+     - One order queue holds everything that leaves. A port's codewords leave
+       in arrival order, so a skipped or released codeword waits for its
+       predecessors.
+     - bench runs ``fec_errors`` and ``overload``
+   * - S3
+     - A lane takes the last grant naming profile 3, and software then
+       rewrites half of its delimiter. The lane compares against bits that
+       change asynchronously to clk_rx and misses the burst. An allocation
+       accepted between the two writes fails the same way.
+     - serious
+     - Profiles are written to shadow registers and committed in one clk_core
+       cycle. The entry is copied into the grant at acceptance, and the lane
+       uses only the grant.
+     - bench run ``registers``
+   * - S4
+     - After an odd number of frame starts the toggle source is 1. A receive
+       reset alone makes the receiver load 0 from its synchronizer, and the 1
+       arriving two cycles later is taken as a frame start. Grants arm at wrong
+       times for up to 125 us.
+     - serious
+     - The toggle source is reset with the receiver. After reset the receiver
+       copies its synchronizer for 4 receive cycles with events suppressed
+       before it reports ready, and the aligner counts frame starts only while
+       it is ready.
+     - bench run ``resets``
+   * - S5
+     - A core reset arrives while a context read waits for its acknowledge.
+       The handshake is cleared, no acknowledge comes, and ahb_hreadyout stays
+       low until the fabric is reset. An access during a core reset is
+       undefined.
+     - serious
+     - An access whose domain is in reset, or enters reset before the
+       acknowledge, ends with the two-cycle ERROR response. The bus-side state
+       for this is reset by rst_fab_n alone.
+     - bench run ``resets``

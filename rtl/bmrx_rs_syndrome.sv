@@ -1,0 +1,170 @@
+// -----------------------------------------------------------------------------
+// bmrx_rs_syndrome.sv  Per-port syndrome accumulation and queue
+// -----------------------------------------------------------------------------
+module bmrx_rs_syndrome (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             in_valid,
+  input  logic [1:0]       in_port,
+  input  logic [63:0]      in_data,
+  input  logic             in_first,
+  input  logic             in_last,
+  input  logic [4:0]       in_words,
+  input  logic [5:0]       in_tag,
+  output logic             in_ready,
+
+  output logic             head_valid,
+  output logic             head_zero,
+  output logic [31:0][7:0] head_syndrome,
+  output logic [4:0]       head_words,
+  output logic [5:0]       head_tag,
+  input  logic             head_pop
+);
+
+  localparam int QUEUE_DEPTH  = 8;
+  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
+  localparam int COUNT_BITS   = $clog2(QUEUE_DEPTH + 1);
+
+  // ---------------------------------------------------------------------------
+  // Input register
+  // ---------------------------------------------------------------------------
+  logic        word_valid;
+  logic [1:0]  word_port;
+  logic [63:0] word_data;
+  logic        word_first;
+  logic        word_last;
+  logic [4:0]  word_words;
+  logic [5:0]  word_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_port  <= in_port;
+    word_data  <= in_data;
+    word_first <= in_first;
+    word_last  <= in_last;
+    word_words <= in_words;
+    word_tag   <= in_tag;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Horner update, eight symbols per word
+  // ---------------------------------------------------------------------------
+  logic [3:0][31:0][7:0] port_syndrome;
+  logic [31:0][7:0]      previous;
+  logic [31:0][7:0]      scaled;
+  logic [31:0][7:0][7:0] term;
+  logic [31:0][7:0]      updated;
+  logic [31:0]           updated_nonzero;
+
+  assign previous = word_first ? '0 : port_syndrome[word_port];
+
+  // S_j <- S_j * alpha^(8j) + sum over symbols of r_b * alpha^(j(7-b)).
+  // Symbol b = 0 sits in bits 63:56 and is the highest degree of the word.
+  for (genvar j = 0; j < 32; j++) begin : g_root
+    bmrx_gf_mul_const #(.POWER(8 * j)) u_scale (
+      .a (previous[j]),
+      .y (scaled[j])
+    );
+
+    for (genvar b = 0; b < 8; b++) begin : g_symbol
+      bmrx_gf_mul_const #(.POWER(j * (7 - b))) u_term (
+        .a (word_data[63 - 8*b -: 8]),
+        .y (term[j][b])
+      );
+    end
+
+    assign updated[j] = scaled[j]
+                      ^ ((term[j][0] ^ term[j][1]) ^ (term[j][2] ^ term[j][3]))
+                      ^ ((term[j][4] ^ term[j][5]) ^ (term[j][6] ^ term[j][7]));
+  end
+
+  for (genvar j = 0; j < 32; j++) begin : g_nonzero
+    assign updated_nonzero[j] = |updated[j];
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid && !word_last) begin
+      port_syndrome[word_port] <= updated;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Syndrome queue
+  // ---------------------------------------------------------------------------
+  logic [QUEUE_DEPTH-1:0][31:0][7:0] queue_syndrome;
+  logic [QUEUE_DEPTH-1:0][4:0]       queue_words;
+  logic [QUEUE_DEPTH-1:0][5:0]       queue_tag;
+  logic [QUEUE_DEPTH-1:0]            queue_zero;
+  logic [POINTER_BITS-1:0]           write_pointer;
+  logic [POINTER_BITS-1:0]           read_pointer;
+  logic [COUNT_BITS-1:0]             count;
+  logic                              push;
+  logic                              pop;
+  logic                              check_valid;
+  logic [POINTER_BITS-1:0]           check_pointer;
+  logic [31:0]                       check_nonzero;
+
+  assign push = word_valid && word_last;
+  assign pop  = head_pop && head_valid;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_syndrome[write_pointer] <= updated;
+      queue_words[write_pointer]    <= word_words;
+      queue_tag[write_pointer]      <= word_tag;
+    end
+  end
+
+  // The zero flag of a new entry is settled one cycle after the entry, which
+  // keeps the 256-bit zero test out of the Horner stage. An entry that is
+  // still being checked is held back from the head.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_pointer <= write_pointer;
+    check_nonzero <= updated_nonzero;
+    if (check_valid) begin
+      queue_zero[check_pointer] <= ~|check_nonzero;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+    end
+  end
+
+  // A codeword end still in the input register already owns a queue entry.
+  assign in_ready = (count + COUNT_BITS'(push)) < COUNT_BITS'(QUEUE_DEPTH);
+
+  assign head_valid    = (count != '0) && !(check_valid && (count == COUNT_BITS'(1)));
+  assign head_zero     = queue_zero[read_pointer];
+  assign head_syndrome = queue_syndrome[read_pointer];
+  assign head_words    = queue_words[read_pointer];
+  assign head_tag      = queue_tag[read_pointer];
+
+endmodule
