@@ -388,7 +388,8 @@ module bmrx (
     .rd_rst_n (core_rx_rst_n),
     .valid    (rxf_valid[0]),
     .rdata    (rxf_rdata[0]),
-    .pop      (rxf_pop[0])
+    .pop      (rxf_pop[0]),
+    .test_en  (scan_en)
   );
 
   bmrx_rx_fifo u_rx_fifo1 (
@@ -401,7 +402,8 @@ module bmrx (
     .rd_rst_n (core_rx_rst_n),
     .valid    (rxf_valid[1]),
     .rdata    (rxf_rdata[1]),
-    .pop      (rxf_pop[1])
+    .pop      (rxf_pop[1]),
+    .test_en  (scan_en)
   );
 
   bmrx_rx_fifo u_rx_fifo2 (
@@ -414,7 +416,8 @@ module bmrx (
     .rd_rst_n (core_rx_rst_n),
     .valid    (rxf_valid[2]),
     .rdata    (rxf_rdata[2]),
-    .pop      (rxf_pop[2])
+    .pop      (rxf_pop[2]),
+    .test_en  (scan_en)
   );
 
   bmrx_rx_fifo u_rx_fifo3 (
@@ -427,7 +430,8 @@ module bmrx (
     .rd_rst_n (core_rx_rst_n),
     .valid    (rxf_valid[3]),
     .rdata    (rxf_rdata[3]),
-    .pop      (rxf_pop[3])
+    .pop      (rxf_pop[3]),
+    .test_en  (scan_en)
   );
 
   // ---------------------------------------------------------------------------

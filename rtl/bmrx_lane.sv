@@ -82,10 +82,9 @@ module bmrx_lane (
   logic        phase_lock;
   logic        lock_now;
 
-  logic [63:0] word0_q;
   logic [63:0] delimiter_q;
-  logic [4:0]  threshold;
-  logic        fec;
+  logic [4:0]  threshold_q;
+  logic        fec_q;
 
   logic [5:0]  half_count_q [16][2];
   logic        window_valid_q;
@@ -94,11 +93,11 @@ module bmrx_lane (
   logic [15:0] hit_prefix;
   logic [15:0] first_hit;
   logic [3:0]  first_offset;
-  logic [6:0]  first_mismatches;
+  logic [4:0]  first_mismatches;
   logic        found_q;
   logic [3:0]  offset_q;
-  logic [6:0]  found_mismatches_q;
-  logic [6:0]  lock_mismatches_q;
+  logic [4:0]  found_mismatches_q;
+  logic [4:0]  lock_mismatches_q;
 
   logic [31:0] align_window;
   logic [15:0] aligned;
@@ -111,8 +110,9 @@ module bmrx_lane (
   logic        grant_due;
   logic        grant_late;
   logic        grant_refused;
-  logic        pop_refused;
-  logic        pop_armed;
+  logic        take_refused;
+  logic        take_armed;
+  logic        grant_take;
   logic [2:0]  refused_status;
 
   logic [6:0]  search_left_q;
@@ -128,7 +128,7 @@ module bmrx_lane (
   logic [2:0]  close_base;
   logic [2:0]  close_status;
   logic [2:0]  close_pending_q;
-  logic [6:0]  close_mismatches;
+  logic [4:0]  close_mismatches;
   logic        can_close;
   logic        overflow_q;
 
@@ -171,8 +171,8 @@ module bmrx_lane (
   end
 
   // The chosen stream (bit 78 earliest) is registered ahead of the
-  // correlator and picked from both phase histories with the next select, so
-  // the select fanout stays out of the mismatch count stage.
+  // correlator and picked with the next select, so the select fanout stays
+  // out of the mismatch count stage.
   always_ff @(posedge clk) begin
     if (phase_sel_next) begin
       stream_q <= {history_q[1], phase_word[1], next_word[1]};
@@ -215,7 +215,7 @@ module bmrx_lane (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase_lock <= 1'b0;
-    end else if (pop_armed || (close_request && can_close)) begin
+    end else if (take_armed || (close_request && can_close)) begin
       phase_lock <= 1'b0;
     end else if (lock_now) begin
       phase_lock <= 1'b1;
@@ -227,9 +227,6 @@ module bmrx_lane (
   // ---------------------------------------------------------------------------
   // Window o ends on bit o of the newest word (bit 15 - o of stream_q). Stage
   // one counts mismatches per 32-bit half, stage two adds and compares.
-  assign threshold = word0_q[59:55];
-  assign fec       = word0_q[54];
-
   always_ff @(posedge clk) begin
     for (int o = 0; o < 16; o++) begin
       half_count_q[o][1] <= ones32(stream_q[78-o -: 32] ^ delimiter_q[63:32]);
@@ -240,11 +237,11 @@ module bmrx_lane (
   always_comb begin
     for (int o = 0; o < 16; o++) begin
       mismatches[o] = {1'b0, half_count_q[o][1]} + {1'b0, half_count_q[o][0]};
-      window_hit[o] = mismatches[o] <= {2'b00, threshold};
+      window_hit[o] = mismatches[o] <= {2'b00, threshold_q};
     end
   end
 
-  // Earliest hit
+  // Earliest hit. A threshold is at most 31, so a hit count fits in 5 bits.
   always_comb begin
     hit_prefix = window_hit;
     for (int level = 0; level < 4; level++) begin
@@ -252,10 +249,10 @@ module bmrx_lane (
     end
     first_hit        = window_hit & ~(hit_prefix << 1);
     first_offset     = 4'd0;
-    first_mismatches = 7'd0;
+    first_mismatches = 5'd0;
     for (int o = 0; o < 16; o++) begin
       first_offset     = first_offset | (first_hit[o] ? 4'(o) : 4'd0);
-      first_mismatches = first_mismatches | (first_hit[o] ? mismatches[o] : 7'd0);
+      first_mismatches = first_mismatches | (first_hit[o] ? mismatches[o][4:0] : 5'd0);
     end
   end
 
@@ -323,15 +320,21 @@ module bmrx_lane (
   assign grant_refused  = !enable || grant_late;
   assign refused_status = !enable ? STATUS_DISABLED : STATUS_LATE;
 
-  // A refused grant queues its own END, so it waits for the previous one
-  assign pop_refused = state_q == IDLE && grant_valid && grant_refused && start_left_q == 3'd0 && !end_pending_q;
-  assign pop_armed   = state_q == IDLE && grant_valid && !grant_refused && grant_due && start_left_q == 3'd0;
-  assign grant_pop   = pop_refused || pop_armed;
+  // The head grant stays in the grant FIFO until its last START entry is
+  // taken, so the START words come from the FIFO's own head register. A
+  // nonzero start_left_q marks the head as taken. A refused grant queues its
+  // own END, so it waits for the previous one.
+  assign take_refused = state_q == IDLE && grant_valid && grant_refused && start_left_q == 3'd0 && !end_pending_q;
+  assign take_armed   = state_q == IDLE && grant_valid && !grant_refused && grant_due && start_left_q == 3'd0;
+  assign grant_take   = take_refused || take_armed;
+  assign grant_pop    = take_start && start_left_q == 3'd1;
 
+  // Search and payload fields
   always_ff @(posedge clk) begin
-    if (grant_pop) begin
-      word0_q     <= grant_data[63:0];
+    if (take_armed) begin
       delimiter_q <= grant_data[127:64];
+      threshold_q <= grant_data[59:55];
+      fec_q       <= grant_data[54];
     end
   end
 
@@ -343,7 +346,7 @@ module bmrx_lane (
   assign in_parity       = parity_left_q != 5'd0;
   assign payload_word    = state_q == PAYLOAD || (delimiter_found && data_left_q != 15'd0);
   assign last_word       = in_parity ? parity_left_q == 5'd1 && data_left_q == 15'd0
-                                     : data_left_q == 15'd1 && !fec;
+                                     : data_left_q == 15'd1 && !fec_q;
 
   always_comb begin
     close_request = 1'b0;
@@ -383,7 +386,7 @@ module bmrx_lane (
     end else begin
       case (state_q)
         IDLE: begin
-          if (pop_armed) begin
+          if (take_armed) begin
             state_q <= SEARCH;
           end
         end
@@ -411,7 +414,7 @@ module bmrx_lane (
 
   // Search deadline
   always_ff @(posedge clk) begin
-    if (pop_armed) begin
+    if (take_armed) begin
       search_left_q <= {1'b0, grant_data[63:60], 2'b00} + SEARCH_EXTRA;
     end else if (search_left_q != 7'd0) begin
       search_left_q <= search_left_q - 7'd1;
@@ -419,8 +422,8 @@ module bmrx_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (pop_armed) begin
-      lock_mismatches_q <= 7'd0;
+    if (take_armed) begin
+      lock_mismatches_q <= 5'd0;
     end else if (delimiter_found) begin
       lock_mismatches_q <= found_mismatches_q;
     end
@@ -428,7 +431,7 @@ module bmrx_lane (
 
   // Payload length, FEC codewords of up to 108 data words and 16 parity words
   always_ff @(posedge clk) begin
-    if (pop_armed) begin
+    if (take_armed) begin
       data_left_q      <= {grant_data[31:19], 2'b00};
       codeword_words_q <= 7'd0;
       parity_left_q    <= 5'd0;
@@ -437,7 +440,7 @@ module bmrx_lane (
         parity_left_q <= parity_left_q - 5'd1;
       end else begin
         data_left_q <= data_left_q - 15'd1;
-        if (fec && (codeword_words_q == CODEWORD_LAST || data_left_q == 15'd1)) begin
+        if (fec_q && (codeword_words_q == CODEWORD_LAST || data_left_q == 15'd1)) begin
           codeword_words_q <= 7'd0;
           parity_left_q    <= PARITY_WORDS;
         end else begin
@@ -450,7 +453,7 @@ module bmrx_lane (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       overflow_q <= 1'b0;
-    end else if (grant_pop) begin
+    end else if (grant_take) begin
       overflow_q <= 1'b0;
     end else if (data_lost || data_dropped) begin
       overflow_q <= 1'b1;
@@ -472,10 +475,10 @@ module bmrx_lane (
 
   always_comb begin
     case (start_left_q)
-      3'd4:    start_word = word0_q[63:48];
-      3'd3:    start_word = word0_q[47:32];
-      3'd2:    start_word = word0_q[31:16];
-      default: start_word = word0_q[15:0];
+      3'd4:    start_word = grant_data[63:48];
+      3'd3:    start_word = grant_data[47:32];
+      3'd2:    start_word = grant_data[31:16];
+      default: start_word = grant_data[15:0];
     endcase
   end
 
@@ -488,28 +491,28 @@ module bmrx_lane (
       end_pending_q <= 1'b0;
       end_first_q   <= 1'b0;
     end else begin
-      if (grant_pop) begin
+      if (grant_take) begin
         start_left_q <= 3'd4;
       end else if (take_start) begin
         start_left_q <= start_left_q - 3'd1;
       end
-      if (pop_refused || (close_request && can_close)) begin
+      if (take_refused || (close_request && can_close)) begin
         end_pending_q <= 1'b1;
         end_first_q   <= 1'b0;
       end else if (take_end) begin
         end_pending_q <= 1'b0;
         end_first_q   <= 1'b0;
-      end else if (pop_armed) begin
+      end else if (take_armed) begin
         end_first_q   <= end_pending_q;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop_refused) begin
+    if (take_refused) begin
       end_word_q <= {7'd0, 1'b0, 5'd0, refused_status};
     end else if (close_request && can_close) begin
-      end_word_q <= {close_mismatches, phase_lock && phase_sel_q, 5'd0, close_status};
+      end_word_q <= {2'b00, close_mismatches, phase_lock && phase_sel_q, 5'd0, close_status};
     end
   end
 

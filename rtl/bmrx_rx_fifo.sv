@@ -11,14 +11,14 @@ module bmrx_rx_fifo (
   input  logic        rd_rst_n,
   output logic        valid,
   output logic [17:0] rdata,
-  input  logic        pop
+  input  logic        pop,
+  input  logic        test_en
 );
 
   function automatic logic [4:0] to_gray(input logic [4:0] binary);
     return binary ^ (binary >> 1);
   endfunction
 
-  logic [17:0] entry_q [16];
   logic [4:0]  wr_bin_q;
   logic [4:0]  wr_gray_q;
   logic [4:0]  wr_bin_next;
@@ -27,6 +27,7 @@ module bmrx_rx_fifo (
   logic [4:0]  rd_gray_q;
   logic [4:0]  wr_gray_sync;
   logic        load;
+  logic [17:0] store_rdata;
 
   // ---------------------------------------------------------------------------
   // Write side
@@ -43,12 +44,6 @@ module bmrx_rx_fifo (
 
   assign wr_bin_next = wr_bin_q + {4'd0, push};
 
-  always_ff @(posedge wr_clk) begin
-    if (push) begin
-      entry_q[wr_bin_q[3:0]] <= wdata;
-    end
-  end
-
   // Full is registered from the next pointer, so the lane sees it without a
   // combinational path through the pointer logic.
   always_ff @(posedge wr_clk) begin
@@ -62,6 +57,24 @@ module bmrx_rx_fifo (
       full      <= to_gray(wr_bin_next) == {~rd_gray_sync[4:3], rd_gray_sync[2:0]};
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Storage
+  // ---------------------------------------------------------------------------
+  // Rows are read on rd_clk without a register of their own. A row is
+  // written before its pointer is synchronized, so it is stable when read.
+  bmrx_regfile #(
+    .WIDTH (18),
+    .DEPTH (16)
+  ) u_store (
+    .clk     (wr_clk),
+    .test_en (test_en),
+    .we      (push),
+    .waddr   (wr_bin_q[3:0]),
+    .wdata   (wdata),
+    .raddr   (rd_bin_q[3:0]),
+    .rdata   (store_rdata)
+  );
 
   // ---------------------------------------------------------------------------
   // Read side
@@ -80,7 +93,7 @@ module bmrx_rx_fifo (
 
   always_ff @(posedge rd_clk) begin
     if (load) begin
-      rdata <= entry_q[rd_bin_q[3:0]];
+      rdata <= store_rdata;
     end
   end
 

@@ -1,0 +1,69 @@
+# ------------------------------------------------------------------------------
+# bmrx.toml  Sign-off configuration of the flat bmrx level
+# ------------------------------------------------------------------------------
+
+include = "signoff/bmrx.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/1_synth.v"
+odb   = "build/flow/results/6_final.odb"
+gds   = "build/flow/results/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# SRAM macros
+# ------------------------------------------------------------------------------
+
+# The platform's fakeram model ORs writes and its fakeregfile model has the
+# wrong ports, so both are simulated from the project's own models.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bmrx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bmrx_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/bmrx_capture.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chains stitched on the placed database"
+
+# ------------------------------------------------------------------------------
+# Clocks and ports outside the specification's named entries
+# ------------------------------------------------------------------------------
+
+# Test modes and the scan, test and reset ports have no budget of their own in
+# the specification. The driver and load are the ones the interface assumes.
+[[timing.clock]]
+name           = "*"
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5

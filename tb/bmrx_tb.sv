@@ -1,0 +1,2288 @@
+// -----------------------------------------------------------------------------
+// bmrx_tb.sv  Self-checking top-level testbench
+// -----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module bmrx_tb;
+  import bmrx_bench_pkg::*;
+
+  // ===========================================================================
+  // Constants
+  // ===========================================================================
+  localparam int GAP_CYCLES     = 24;    // line gap after a burst, rx cycles
+  localparam int SYNC_CYCLES    = 3;     // frame start to lane timer zero, rx cycles
+  localparam real DECODE_AHEAD  = 60.0;  // ns a codeword must be complete before its predecessor leaves
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+  real  core_period_ns;
+  logic clk_core   = 1'b0;
+  logic clk_rx     = 1'b0;
+  logic clk_fab    = 1'b0;
+  logic scan_clk   = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_rx_n   = 1'b0;
+  logic rst_fab_n  = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 1.0;
+    #0.25;
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #0.4;
+    forever #0.80375 clk_rx = ~clk_rx;
+  end
+
+  initial begin
+    #0.7;
+    forever #1.25 clk_fab = ~clk_fab;
+  end
+
+  initial begin
+    #0.1;
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
+  // ===========================================================================
+  // Device under test
+  // ===========================================================================
+  logic [31:0] lane_samples [4];
+  logic        bwmap_valid       = 1'b0;
+  logic [3:0]  bwmap_ready;
+  logic [1:0]  bwmap_port        = '0;
+  logic [7:0]  bwmap_onu         = '0;
+  logic [63:0] bwmap_alloc       = '0;
+  logic        bwmap_frame_start = 1'b0;
+  logic        mac_valid;
+  logic        mac_ready         = 1'b0;
+  logic [63:0] mac_data;
+  logic [23:0] mac_sideband;
+  logic        ahb_hsel          = 1'b0;
+  logic [11:0] ahb_haddr         = '0;
+  logic [1:0]  ahb_htrans        = '0;
+  logic        ahb_hwrite        = 1'b0;
+  logic [2:0]  ahb_hsize         = 3'b010;
+  logic [31:0] ahb_hwdata        = '0;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic [15:0] scan_out;
+
+  initial
+    foreach (lane_samples[p])
+      lane_samples[p] = '0;
+
+  bmrx dut (
+    .clk_core          (clk_core),
+    .clk_rx            (clk_rx),
+    .clk_fab           (clk_fab),
+    .scan_clk          (scan_clk),
+    .rst_core_n        (rst_core_n),
+    .rst_rx_n          (rst_rx_n),
+    .rst_fab_n         (rst_fab_n),
+    .lane0_samples     (lane_samples[0]),
+    .lane1_samples     (lane_samples[1]),
+    .lane2_samples     (lane_samples[2]),
+    .lane3_samples     (lane_samples[3]),
+    .bwmap_valid       (bwmap_valid),
+    .bwmap_ready       (bwmap_ready),
+    .bwmap_port        (bwmap_port),
+    .bwmap_onu         (bwmap_onu),
+    .bwmap_alloc       (bwmap_alloc),
+    .bwmap_frame_start (bwmap_frame_start),
+    .mac_valid         (mac_valid),
+    .mac_ready         (mac_ready),
+    .mac_data          (mac_data),
+    .mac_sideband      (mac_sideband),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hreadyout),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hresp         (ahb_hresp),
+    .ahb_hrdata        (ahb_hrdata),
+    .test_mode         (1'b0),
+    .test_pulse_core   (1'b0),
+    .test_pulse_rx     (1'b0),
+    .test_pulse_double (1'b0),
+    .scan_en           (1'b0),
+    .scan_in           (16'h0000),
+    .scan_out          (scan_out)
+  );
+
+  // ===========================================================================
+  // Verdict
+  // ===========================================================================
+  int    error_count = 0;
+  string test_name;
+
+  int error_kinds [string];
+
+  // Messages of one kind (numbers aside) are printed a few times, then counted
+  function automatic string kind_of(string message);
+    string kind;
+    string token;
+    bit    number;
+    kind = "";
+    token = "";
+    number = 1'b0;
+    for (int i = 0; i <= message.len(); i++) begin
+      if (i == message.len() || message[i] == " ") begin
+        kind = {kind, number ? "#" : token, " "};
+        token = "";
+        number = 1'b0;
+      end
+      else begin
+        token = {token, string'(message[i])};
+        if (message[i] >= "0" && message[i] <= "9")
+          number = 1'b1;
+      end
+    end
+    return kind;
+  endfunction
+
+  function automatic void fail(string message);
+    string kind;
+    kind = kind_of(message);
+    error_count++;
+    if (!error_kinds.exists(kind))
+      error_kinds[kind] = 0;
+    error_kinds[kind]++;
+    if (error_kinds[kind] <= 4)
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE  %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    int status_seen [8];
+    int released;
+    foreach (status_seen[i])
+      status_seen[i] = 0;
+    released = 0;
+    foreach (finished[i]) begin
+      status_seen[finished[i].status_seen]++;
+      foreach (finished[i].seen_flags[j])
+        if (finished[i].seen_flags[j] == 3'b001)
+          released++;
+    end
+    note($sformatf("trailers by lane status 0..5: %0d %0d %0d %0d %0d %0d, codewords released %0d",
+                   status_seen[0], status_seen[1], status_seen[2], status_seen[3], status_seen[4], status_seen[5],
+                   released));
+    foreach (error_kinds[kind])
+      if (error_kinds[kind] > 4)
+        $display("ERROR %0d times: %s", error_kinds[kind], kind);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+    $finish;
+  endtask
+
+  // Watchdog, set per test
+  real watchdog_ns = 60000.0;
+
+  initial begin
+    #1;
+    while ($realtime < watchdog_ns)
+      #100;
+    fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+  // ===========================================================================
+  // Models of what the device holds
+  // ===========================================================================
+  int          frame_len_model;
+  logic [63:0] prof_delim     [4];
+  int          prof_threshold [4];
+  int          prof_window    [4];
+  bit          prof_fec       [4];
+  int          ctx_eqd        [4][256];
+  int          ctx_profile    [4][256];
+  int          ctx_bursts     [4][256];
+  int          ctx_symbols    [4][256];
+  int          ctx_failed     [4][256];
+  bit          ctx_used       [4][256];
+  int          stat_bursts    [4];
+  int          stat_late      [4];
+  int          stat_lost      [4];
+  int          stat_slack     [4];
+  int          released_total;
+  int          released_slack;
+  bit          lane_enable_model [4];
+  bit          stat_window;
+
+  // ONUs of each port, one per profile role
+  int          onu_of    [4][4];
+  int          eqd_of    [4][4];
+  int          alloc_seq = 0;
+  int          alloc_base;
+
+  // Profile set of a run
+  int          run_threshold [4] = '{6, 3, 8, 0};
+  int          run_window    [4] = '{4, 4, 4, 4};
+  bit          run_fec       [4] = '{1'b1, 1'b0, 1'b1, 1'b0};
+
+  function automatic void model_profiles_zero();
+    for (int e = 0; e < 4; e++) begin
+      prof_delim[e]     = '0;
+      prof_threshold[e] = 0;
+      prof_window[e]    = 0;
+      prof_fec[e]       = 1'b0;
+    end
+  endfunction
+
+  function automatic void model_contexts_zero();
+    for (int p = 0; p < 4; p++)
+      for (int o = 0; o < 256; o++) begin
+        ctx_eqd[p][o]     = 0;
+        ctx_profile[p][o] = 0;
+        ctx_bursts[p][o]  = 0;
+        ctx_symbols[p][o] = 0;
+        ctx_failed[p][o]  = 0;
+      end
+  endfunction
+
+  function automatic void model_stats_zero();
+    for (int p = 0; p < 4; p++) begin
+      stat_bursts[p] = 0;
+      stat_late[p]   = 0;
+      stat_lost[p]   = 0;
+      stat_slack[p]  = 0;
+    end
+    released_total = 0;
+    released_slack = 0;
+  endfunction
+
+  // ===========================================================================
+  // Shared traffic state
+  // ===========================================================================
+  burst   alloc_q   [4][$];     // allocations waiting for bwmap
+  burst   expect_q  [4][$];     // accepted grants, per port in grant order
+  burst   wait_q    [$];        // accepted, waiting for their frame to start
+  burst   lane_q    [4][$];     // placed on the line, in line order
+  burst   open_burst [4];       // burst between header and trailer at the MAC
+  burst   presented;
+  burst   finished  [$];        // every burst whose trailer was checked
+
+  longint core_cycle    = 0;
+  longint rx_cycle      = 0;
+  int     frame_abs     = 0;    // accepted frame starts since time zero
+  int     frame_count   = 0;    // accepted frame starts since the last reset
+  int     fs_period     = 3300;
+  bit     frames_on     = 1'b0;
+  longint next_fs_cycle = 0;
+  longint last_fs_cycle = -100;
+  int     fs_notify_q [$];
+  event   ev_frame;
+  event   ev_trailer;
+
+  int     mac_mode      = 0;    // 0 always ready, 1 random, 2 long stretches
+  int     mac_ready_pct = 85;
+  int     mac_stretch   = 0;
+  bit     bwmap_hold    = 1'b0; // no new allocations presented
+  int     rr_port       = 0;
+
+  // ===========================================================================
+  // Grant acceptance
+  // ===========================================================================
+  function automatic void accept(burst b);
+    int t;
+    b.eqd       = ctx_eqd[b.port][b.onu];
+    b.profile   = ctx_profile[b.port][b.onu];
+    b.fec       = prof_fec[b.profile];
+    b.delimiter = prof_delim[b.profile];
+    b.threshold = prof_threshold[b.profile];
+    b.window    = prof_window[b.profile];
+    t = b.start_time + b.eqd;
+    if (t >= frame_len_model) begin
+      b.arm_time  = t - frame_len_model;
+      b.frame_tag = (frame_count + 2) % 4;
+      b.frame_abs = frame_abs + 2;
+    end
+    else begin
+      b.arm_time  = t;
+      b.frame_tag = (frame_count + 1) % 4;
+      b.frame_abs = frame_abs + 1;
+    end
+    b.build();
+    b.build_delimiter_mask();
+    if (!lane_enable_model[b.port]) begin
+      b.expect_status = ST_DISABLED;
+      b.transmit      = 1'b0;
+    end
+    else if (b.planned_late) begin
+      b.expect_status = ST_LATE;
+      b.transmit      = 1'b0;
+    end
+    else if (!b.transmit || b.delimiter_errors > b.threshold)
+      b.expect_status = ST_NO_DELIM;
+    else
+      b.expect_status = ST_COMPLETE;
+    if (b.expect_status == ST_COMPLETE && b.window == 0)
+      fail($sformatf("bench: grant alloc %0d on port %0d has a zero search window", b.alloc_id, b.port));
+    expect_q[b.port].push_back(b);
+    if (b.transmit)
+      wait_q.push_back(b);
+  endfunction
+
+  // ===========================================================================
+  // Core domain: frame starts, bandwidth map, MAC
+  // ===========================================================================
+  int     core_low_edges   = 0;
+  int     rx_low_edges     = 0;
+  longint core_up_cycles   = 1000000;
+  longint rx_up_cycles     = 1000000;
+  bit     r6_seen          = 1'b0;
+  logic        mac_valid_last  = 1'b0;
+  logic        mac_ready_last  = 1'b0;
+  logic [63:0] mac_data_last;
+  logic [23:0] mac_sideband_last;
+
+  always @(posedge clk_core) begin
+    bit transferred;
+    bit fs_driven;
+    core_cycle++;
+
+    // Reset rules at the ports
+    if (!rst_core_n && core_low_edges >= 1) begin
+      if (mac_valid)
+        fail("mac_valid high while the core domain is in reset");
+      if (bwmap_ready != 4'h0)
+        fail($sformatf("bwmap_ready %b while the core domain is in reset", bwmap_ready));
+    end
+    if (!rst_rx_n && rx_low_edges >= 3 && bwmap_ready != 4'h0)
+      fail($sformatf("bwmap_ready %b while the receive domain is in reset", bwmap_ready));
+    if (rst_core_n && core_up_cycles < 256 && bwmap_ready != 4'h0)
+      fail($sformatf("bwmap_ready %b %0d cycles after the core reset, before the context sweep can end",
+                     bwmap_ready, core_up_cycles));
+    if (rst_rx_n && rx_up_cycles < 2 && bwmap_ready != 4'h0)
+      fail($sformatf("bwmap_ready %b in cycle %0d after the receive reset", bwmap_ready, rx_up_cycles));
+    core_low_edges = rst_core_n ? 0 : core_low_edges + 1;
+    rx_low_edges   = rst_rx_n ? 0 : rx_low_edges + 1;
+    core_up_cycles = rst_core_n ? core_up_cycles + 1 : 0;
+    rx_up_cycles   = rst_rx_n ? rx_up_cycles + 1 : 0;
+
+    // Frame start taken at this edge
+    if (bwmap_frame_start) begin
+      frame_abs++;
+      frame_count++;
+      last_fs_cycle = core_cycle;
+      fs_notify_q.push_back(frame_abs);
+      -> ev_frame;
+    end
+
+    // Allocation taken at this edge
+    transferred = bwmap_valid && bwmap_ready[bwmap_port];
+    if (transferred) begin
+      if (presented == null || alloc_q[bwmap_port].size() == 0 || alloc_q[bwmap_port][0] != presented)
+        fail("bench: transferred allocation is not the presented one");
+      else begin
+        void'(alloc_q[bwmap_port].pop_front());
+        accept(presented);
+      end
+      if (bwmap_port != 2'd0 && !bwmap_ready[0] && alloc_q[0].size() > 0)
+        r6_seen = 1'b1;
+    end
+
+    // Output words
+    if (mac_valid_last && !mac_ready_last && rst_core_n && core_low_edges == 0) begin
+      if (!mac_valid)
+        fail("mac_valid fell without mac_ready");
+      else if (mac_data !== mac_data_last || mac_sideband !== mac_sideband_last)
+        fail("mac_data or mac_sideband changed while mac_ready was low");
+    end
+    if (mac_valid && mac_ready && rst_core_n)
+      consume(mac_data, mac_sideband);
+    mac_valid_last    = mac_valid;
+    mac_ready_last    = mac_ready;
+    mac_data_last     = mac_data;
+    mac_sideband_last = mac_sideband;
+
+    // Drive frame start
+    fs_driven = frames_on && core_cycle >= next_fs_cycle;
+    bwmap_frame_start <= fs_driven;
+    if (fs_driven)
+      next_fs_cycle = core_cycle + fs_period;
+
+    // Drive the next allocation, none close to a frame start unless meant for it
+    drive_allocation(fs_driven);
+
+    // Drive mac_ready
+    case (mac_mode)
+      0: mac_ready <= 1'b1;
+      1: mac_ready <= (rand_range(0, 99) < mac_ready_pct);
+      default: begin
+        if (mac_stretch <= 0) begin
+          mac_ready <= ~mac_ready;
+          mac_stretch = mac_ready ? rand_range(200, 800) : rand_range(300, 600);
+        end
+        mac_stretch--;
+      end
+    endcase
+  end
+
+  task automatic drive_allocation(bit fs_now);
+    int          chosen;
+    int          port;
+    bit          quiet;
+    logic [31:0] spare;
+    burst        b;
+    quiet = bwmap_hold
+         || fs_now
+         || (frames_on && next_fs_cycle - core_cycle <= 4)
+         || (core_cycle - last_fs_cycle < 3);
+    chosen = -1;
+    for (int k = 0; k < 4 && chosen < 0; k++) begin
+      port = (rr_port + k) % 4;
+      if (alloc_q[port].size() > 0 && alloc_q[port][0].at_frame_start && fs_now && !bwmap_hold)
+        chosen = port;
+    end
+    if (!quiet) begin
+      for (int k = 0; k < 4 && chosen < 0; k++) begin
+        port = (rr_port + k) % 4;
+        if (alloc_q[port].size() > 0 && !alloc_q[port][0].at_frame_start && bwmap_ready[port])
+          chosen = port;
+      end
+      for (int k = 0; k < 4 && chosen < 0; k++) begin
+        port = (rr_port + k) % 4;
+        if (alloc_q[port].size() > 0 && !alloc_q[port][0].at_frame_start)
+          chosen = port;
+      end
+    end
+    if (chosen < 0) begin
+      bwmap_valid <= 1'b0;
+      presented = null;
+      return;
+    end
+    rr_port = (chosen + 1) % 4;
+    b = alloc_q[chosen][0];
+    presented = b;
+    bwmap_valid <= 1'b1;
+    bwmap_port  <= 2'(chosen);
+    bwmap_onu   <= 8'(b.onu);
+    spare = rand32();
+    bwmap_alloc <= {spare[19:0], 14'(b.alloc_id), 13'(b.length), 17'(b.start_time)};
+  endtask
+
+  // ===========================================================================
+  // MAC checker
+  // ===========================================================================
+  int words_seen [4];
+
+  function automatic burst find_expected(int port, int alloc_id, int onu);
+    burst b;
+    while (expect_q[port].size() > 0) begin
+      b = expect_q[port][0];
+      if (b.alloc_id == alloc_id && b.onu == onu) begin
+        void'(expect_q[port].pop_front());
+        return b;
+      end
+      if (!b.may_vanish)
+        break;
+      void'(expect_q[port].pop_front());
+    end
+    if (expect_q[port].size() == 0)
+      fail($sformatf("port %0d: header for alloc %0d onu %0d with no grant outstanding", port, alloc_id, onu));
+    else begin
+      b = expect_q[port][0];
+      fail($sformatf("port %0d: header for alloc %0d onu %0d, expected alloc %0d onu %0d",
+                     port, alloc_id, onu, b.alloc_id, b.onu));
+      foreach (expect_q[port][i])
+        if (expect_q[port][i].alloc_id == alloc_id && expect_q[port][i].onu == onu) begin
+          b = expect_q[port][i];
+          expect_q[port].delete(i);
+          return b;
+        end
+    end
+    return null;
+  endfunction
+
+  function automatic void consume(logic [63:0] data, logic [23:0] sideband);
+    int   kind;
+    int   port;
+    burst b;
+    kind = sideband[23:22];
+    port = sideband[21:20];
+    case (kind)
+      0: begin
+        if (open_burst[port] != null) begin
+          fail($sformatf("port %0d: header while alloc %0d is still open", port, open_burst[port].alloc_id));
+          open_burst[port] = null;
+        end
+        b = find_expected(port, data[63:50], data[49:42]);
+        if (b == null)
+          return;
+        check_header(b, data, sideband);
+        b.seen_flags.delete();
+        foreach (b.cw_first[j])
+          b.seen_flags.push_back(-1);
+        b.cw_out_ns.delete();
+        foreach (b.cw_first[j])
+          b.cw_out_ns.push_back(-1.0);
+        open_burst[port] = b;
+        words_seen[port] = 0;
+      end
+      1: begin
+        b = open_burst[port];
+        if (b == null) begin
+          fail($sformatf("port %0d: payload word outside a burst", port));
+          return;
+        end
+        check_payload(b, words_seen[port], data, sideband);
+        words_seen[port]++;
+      end
+      2: begin
+        b = open_burst[port];
+        if (b == null) begin
+          fail($sformatf("port %0d: trailer outside a burst", port));
+          return;
+        end
+        check_trailer(b, words_seen[port], data, sideband);
+        open_burst[port] = null;
+        finished.push_back(b);
+        -> ev_trailer;
+      end
+      default:
+        fail($sformatf("port %0d: word of type 3", port));
+    endcase
+  endfunction
+
+  function automatic void check_header(burst b, logic [63:0] data, logic [23:0] sideband);
+    logic [63:0] want;
+    want = {14'(b.alloc_id), 8'(b.onu), 2'(b.port), 13'(b.length), b.fec,
+            17'(b.arm_time), 2'(b.frame_tag), 7'b0000000};
+    if (data !== want)
+      fail($sformatf("port %0d alloc %0d: header %h, expected %h", b.port, b.alloc_id, data, want));
+    if (sideband !== {2'd0, 2'(b.port), 8'(b.onu), b.fec, 3'b000, 8'h00})
+      fail($sformatf("port %0d alloc %0d: header sideband %h", b.port, b.alloc_id, sideband));
+  endfunction
+
+  function automatic void check_payload(burst b, int index, logic [63:0] data, logic [23:0] sideband);
+    int          cw;
+    int          flags;
+    int          want_flags;
+    logic [63:0] want;
+    bit          release_ok;
+    flags = sideband[10:8];
+    if (index >= b.length) begin
+      fail($sformatf("port %0d alloc %0d: payload word %0d beyond length %0d", b.port, b.alloc_id, index, b.length));
+      return;
+    end
+    if (sideband[23:12] !== {2'd1, 2'(b.port), 8'(b.onu)} || sideband[11] !== b.fec || sideband[7:0] !== 8'(index))
+      fail($sformatf("port %0d alloc %0d word %0d: sideband %h", b.port, b.alloc_id, index, sideband));
+    if (!b.fec) begin
+      if (flags != 0)
+        fail($sformatf("port %0d alloc %0d word %0d: flags %03b on an unprotected burst", b.port, b.alloc_id, index, flags));
+      if (data !== b.data[index])
+        fail($sformatf("port %0d alloc %0d word %0d: data %h, expected %h", b.port, b.alloc_id, index, data, b.data[index]));
+      return;
+    end
+    cw = index / CW_DATA_WORDS;
+    if (index % CW_DATA_WORDS == 0)
+      b.cw_out_ns[cw] = $realtime;
+    release_ok = b.allow_release || b.may_cut;
+    if (flags == 3'b001 && release_ok) begin
+      want_flags = 3'b001;
+      want = b.raw[index];
+    end
+    else begin
+      case (b.cw_result[cw])
+        CW_CLEAN:   begin want_flags = 3'b000; want = b.data[index]; end
+        CW_CORRECT: begin want_flags = 3'b100; want = b.data[index]; end
+        default:    begin want_flags = 3'b010; want = b.raw[index]; end
+      endcase
+    end
+    if (flags != want_flags)
+      fail($sformatf("port %0d alloc %0d word %0d: flags %03b, expected %03b (codeword %0d, %0d errors)",
+                     b.port, b.alloc_id, index, flags, want_flags, cw, b.cw_errors[cw]));
+    if (data !== want)
+      fail($sformatf("port %0d alloc %0d word %0d: data %h, expected %h (codeword %0d, %0d errors)",
+                     b.port, b.alloc_id, index, data, want, cw, b.cw_errors[cw]));
+    if (b.seen_flags[cw] < 0)
+      b.seen_flags[cw] = flags;
+    else if (b.seen_flags[cw] != flags)
+      fail($sformatf("port %0d alloc %0d codeword %0d: flags change inside the codeword", b.port, b.alloc_id, cw));
+  endfunction
+
+  function automatic void check_trailer(burst b, int words, logic [63:0] data, logic [23:0] sideband);
+    int  status;
+    int  corrected;
+    int  failed;
+    int  released;
+    int  symbols;
+    bit  status_ok;
+    bit  corrupted;
+    status = data[50:48];
+    b.status_seen = status;
+    status_ok = (status == b.expect_status)
+             || (b.may_disable && status == ST_DISABLED)
+             || (b.may_cut && status == ST_CUT);
+    if (!status_ok)
+      fail($sformatf("port %0d alloc %0d: lane status %0d, expected %0d", b.port, b.alloc_id, status, b.expect_status));
+    if (sideband !== {2'd2, 2'(b.port), 8'(b.onu), b.fec, 3'b000, 8'h00})
+      fail($sformatf("port %0d alloc %0d: trailer sideband %h", b.port, b.alloc_id, sideband));
+    if (data[63:51] != 13'(words))
+      fail($sformatf("port %0d alloc %0d: trailer counts %0d words, %0d were sent", b.port, b.alloc_id, data[63:51], words));
+    if (status == ST_COMPLETE && words != b.length)
+      fail($sformatf("port %0d alloc %0d: %0d of %0d words delivered", b.port, b.alloc_id, words, b.length));
+    if ((status == ST_NO_DELIM || status == ST_LATE || status == ST_DISABLED) && words != 0)
+      fail($sformatf("port %0d alloc %0d: %0d words delivered with lane status %0d", b.port, b.alloc_id, words, status));
+    corrupted = (status != ST_COMPLETE) || (words != b.length);
+    if (data[47] != corrupted)
+      fail($sformatf("port %0d alloc %0d: corrupted flag %0d, expected %0d", b.port, b.alloc_id, data[47], corrupted));
+    // A lost burst keeps the phase that the lane locked to, if it locked.
+    if ((status == ST_LATE || status == ST_DISABLED) && data[46:39] != 8'h00)
+      fail($sformatf("port %0d alloc %0d: phase and mismatches %h with lane status %0d", b.port, b.alloc_id, data[46:39], status));
+    if (status == ST_NO_DELIM && (data[45:39] != 7'h00 || (data[46] && !b.phase[0])))
+      fail($sformatf("port %0d alloc %0d: phase and mismatches %h with lane status %0d", b.port, b.alloc_id, data[46:39], status));
+    if (status == ST_COMPLETE || status == ST_OVERFLOW) begin
+      if (data[46] != b.phase[0])
+        fail($sformatf("port %0d alloc %0d: phase %0d, sent on phase %0d", b.port, b.alloc_id, data[46], b.phase));
+      if (data[45:39] != 7'(b.delimiter_errors))
+        fail($sformatf("port %0d alloc %0d: %0d delimiter mismatches reported, %0d sent",
+                       b.port, b.alloc_id, data[45:39], b.delimiter_errors));
+    end
+
+    // Codeword counts from the flags seen
+    corrected = 0;
+    failed    = 0;
+    released  = 0;
+    symbols   = 0;
+    foreach (b.seen_flags[j])
+      case (b.seen_flags[j])
+        3'b100: begin corrected++; symbols += b.cw_errors[j]; end
+        3'b010: failed++;
+        3'b001: released++;
+        default: ;
+      endcase
+    if (data[38:31] != 8'(corrected > 255 ? 255 : corrected)
+        || data[30:23] != 8'(failed > 255 ? 255 : failed)
+        || data[22:15] != 8'(released > 255 ? 255 : released)
+        || data[14:0] != 15'(symbols > 32767 ? 32767 : symbols))
+      fail($sformatf("port %0d alloc %0d: trailer codewords corrected/failed/released/symbols %0d/%0d/%0d/%0d, expected %0d/%0d/%0d/%0d",
+                     b.port, b.alloc_id, data[38:31], data[30:23], data[22:15], data[14:0],
+                     corrected, failed, released, symbols));
+
+    // Counters
+    case (status)
+      ST_COMPLETE, ST_OVERFLOW, ST_CUT: begin
+        stat_bursts[b.port]++;
+        ctx_bursts[b.port][b.onu] = (ctx_bursts[b.port][b.onu] + 1) % 65536;
+        ctx_symbols[b.port][b.onu] += symbols;
+        if (ctx_symbols[b.port][b.onu] > 65535)
+          ctx_symbols[b.port][b.onu] = 65535;
+        ctx_failed[b.port][b.onu] += failed + released;
+        if (ctx_failed[b.port][b.onu] > 255)
+          ctx_failed[b.port][b.onu] = 255;
+        if (status == ST_CUT)
+          released_slack += released;
+        else
+          released_total += released;
+        if (stat_window)
+          stat_slack[b.port]++;
+      end
+      ST_NO_DELIM: stat_lost[b.port]++;
+      ST_LATE:     stat_late[b.port]++;
+      default: ;
+    endcase
+  endfunction
+
+  // ===========================================================================
+  // Receive domain: frame reference and line drivers
+  // ===========================================================================
+  bit line_now  [4][16];
+  bit phase_now [4][16];
+  bit line_next [4][16];
+  bit phase_next [4][16];
+  bit line_last [4];
+  bit guard_phase [4];
+
+  always @(posedge clk_rx) begin
+    int frame;
+    rx_cycle++;
+
+    // Frames seen by the core at the last core edges
+    while (fs_notify_q.size() > 0) begin
+      frame = fs_notify_q.pop_front();
+      release_bursts(frame);
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      logic [31:0] samples;
+      logic [31:0] noise;
+      bit          previous;
+      bit          following;
+      line_now[p]  = line_next[p];
+      phase_now[p] = phase_next[p];
+      mark_codewords(p);
+      generate_bits(p, rx_cycle + 1);
+      noise = rand32();
+      for (int i = 0; i < 16; i++) begin
+        previous  = (i == 0) ? line_last[p] : line_now[p][i-1];
+        following = (i == 15) ? line_next[p][0] : line_now[p][i+1];
+        if (phase_now[p][i] == 1'b0) begin
+          samples[31 - 2*i] = line_now[p][i];
+          samples[30 - 2*i] = (line_now[p][i] != following) ? noise[i] : line_now[p][i];
+        end
+        else begin
+          samples[30 - 2*i] = line_now[p][i];
+          samples[31 - 2*i] = (line_now[p][i] != previous) ? noise[i] : line_now[p][i];
+        end
+      end
+      line_last[p] = line_now[p][15];
+      lane_samples[p] <= samples;
+    end
+  end
+
+  function automatic void release_bursts(int frame);
+    burst   b;
+    longint first_bit;
+    int     k;
+    k = 0;
+    while (k < wait_q.size()) begin
+      b = wait_q[k];
+      if (b.frame_abs == frame) begin
+        wait_q.delete(k);
+        first_bit = (rx_cycle + SYNC_CYCLES + b.arm_time) * 16 + b.offset;
+        b.place(first_bit);
+        insert_line(b);
+      end
+      else if (b.frame_abs < frame) begin
+        fail($sformatf("bench: burst alloc %0d missed its frame", b.alloc_id));
+        wait_q.delete(k);
+      end
+      else
+        k++;
+    end
+  endfunction
+
+  function automatic void insert_line(burst b);
+    int at;
+    at = lane_q[b.port].size();
+    while (at > 0 && lane_q[b.port][at-1].start_bit > b.start_bit)
+      at--;
+    if (at > 0 && lane_q[b.port][at-1].start_bit + lane_q[b.port][at-1].total_bits + 32 > b.start_bit)
+      fail($sformatf("bench: burst alloc %0d overlaps alloc %0d on lane %0d",
+                     b.alloc_id, lane_q[b.port][at-1].alloc_id, b.port));
+    if (at < lane_q[b.port].size() && b.start_bit + b.total_bits + 32 > lane_q[b.port][at].start_bit)
+      fail($sformatf("bench: burst alloc %0d overlaps alloc %0d on lane %0d",
+                     b.alloc_id, lane_q[b.port][at].alloc_id, b.port));
+    lane_q[b.port].insert(at, b);
+  endfunction
+
+  function automatic void generate_bits(int p, longint cycle);
+    longint      position;
+    burst        b;
+    logic [31:0] guard;
+    guard = rand32();
+    for (int i = 0; i < 16; i++) begin
+      position = cycle * 16 + i;
+      while (lane_q[p].size() > 0 && lane_q[p][0].start_bit + lane_q[p][0].total_bits <= position)
+        void'(lane_q[p].pop_front());
+      if (lane_q[p].size() > 0 && lane_q[p][0].start_bit <= position) begin
+        b = lane_q[p][0];
+        line_next[p][i]  = b.line_bit(position - b.start_bit);
+        phase_next[p][i] = b.phase[0];
+        guard_phase[p]   = b.phase[0];
+      end
+      else begin
+        line_next[p][i]  = guard[i];
+        phase_next[p][i] = (lane_q[p].size() > 0) ? lane_q[p][0].phase[0] : guard_phase[p];
+      end
+    end
+  endfunction
+
+  // Time at which each codeword's last bit is on the pins
+  function automatic void mark_codewords(int p);
+    longint last;
+    burst   b;
+    last = rx_cycle * 16 + 15;
+    for (int k = 0; k < lane_q[p].size() && lane_q[p][k].start_bit <= last; k++) begin
+      b = lane_q[p][k];
+      foreach (b.cw_end_bit[j])
+        if (b.cw_done_ns[j] < 0.0 && b.cw_end_bit[j] <= last)
+          b.cw_done_ns[j] = $realtime;
+    end
+  endfunction
+
+  // ===========================================================================
+  // AHB-Lite master
+  // ===========================================================================
+  ahb_request ahb_queue [$];
+  event       ahb_kick;
+  event       ahb_served;
+
+  // Requests are served one at a time by the bus process below. Inputs change
+  // 0.1 ns after a clock edge, never on it, because Verilator can let a
+  // suspended process's nonblocking write reach logic clocked by that edge.
+  task automatic ahb_run(ahb_request request);
+    ahb_queue.push_back(request);
+    -> ahb_kick;
+    while (!request.done)
+      @(ahb_served);
+  endtask
+
+  // The address phase is driven 0.1 ns after the call, so the caller sets its cycle
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, output logic [31:0] rdata, output bit error);
+    ahb_request request;
+    request = new();
+    request.kind    = AHB_SINGLE;
+    request.write   = write;
+    request.address = address;
+    request.wdata   = wdata;
+    request.size    = size;
+    ahb_run(request);
+    rdata = request.rdata;
+    error = request.error;
+  endtask
+
+  initial begin
+    ahb_request request;
+    forever begin
+      while (ahb_queue.size() == 0)
+        @(ahb_kick);
+      request = ahb_queue.pop_front();
+      case (request.kind)
+        AHB_SINGLE: bus_single(request);
+        AHB_PAIR:   bus_pair(request);
+        default:    bus_idle();
+      endcase
+      request.done = 1'b1;
+      -> ahb_served;
+    end
+  end
+
+  task automatic bus_single(ahb_request request);
+    bit first_error;
+    int waits;
+    #0.1;
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr  <= request.address;
+    ahb_hwrite <= request.write;
+    ahb_hsize  <= request.size;
+    do
+      @(posedge clk_fab);
+    while (ahb_hreadyout !== 1'b1);
+    #0.1;
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= request.wdata;
+    first_error = 1'b0;
+    waits = 0;
+    forever begin
+      @(posedge clk_fab);
+      if (ahb_hreadyout === 1'b1)
+        break;
+      waits++;
+      if (ahb_hresp === 1'b1)
+        first_error = 1'b1;
+      else if (first_error)
+        fail("AHB: HRESP fell inside an ERROR response");
+    end
+    request.rdata = ahb_hrdata;
+    request.error = ahb_hresp;
+    if (request.error && !first_error)
+      fail($sformatf("AHB: ERROR at %h without its first cycle", request.address));
+    if (!request.error && first_error)
+      fail($sformatf("AHB: OKAY at %h after an ERROR first cycle", request.address));
+    if (!request.error && !core_side(request.address) && waits > 1)
+      fail($sformatf("AHB: %0d wait states at fab-side register %h", waits, request.address));
+    if (!request.error && core_side(request.address) && waits > 32 && core_up_cycles > 600)
+      fail($sformatf("AHB: %0d wait states at core-side register %h", waits, request.address));
+  endtask
+
+  // Write then read of one register, the read issued in the write's data phase
+  task automatic bus_pair(ahb_request request);
+    #0.1;
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr  <= request.address;
+    ahb_hwrite <= 1'b1;
+    ahb_hsize  <= 3'b010;
+    do
+      @(posedge clk_fab);
+    while (ahb_hreadyout !== 1'b1);
+    #0.1;
+    ahb_hwdata <= request.wdata;
+    ahb_hwrite <= 1'b0;
+    do
+      @(posedge clk_fab);
+    while (ahb_hreadyout !== 1'b1);
+    if (ahb_hresp)
+      fail($sformatf("AHB write of %h in a pair: ERROR", request.address));
+    #0.1;
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'b00;
+    do
+      @(posedge clk_fab);
+    while (ahb_hreadyout !== 1'b1);
+    if (ahb_hresp)
+      fail($sformatf("AHB read of %h in a pair: ERROR", request.address));
+    request.rdata = ahb_hrdata;
+  endtask
+
+  // IDLE transfers, then NONSEQ writes without HSEL
+  task automatic bus_idle();
+    #0.1;
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= 2'b00;
+    ahb_haddr  <= REG_CTRL;
+    ahb_hwrite <= 1'b1;
+    ahb_hwdata <= 32'h0;
+    repeat (3) begin
+      @(posedge clk_fab);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail("AHB: IDLE transfer not given a zero-wait OKAY");
+    end
+    #0.1;
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'b10;
+    repeat (3) begin
+      @(posedge clk_fab);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail("AHB: unselected transfer answered");
+    end
+    #0.1;
+    ahb_htrans <= 2'b00;
+    @(posedge clk_fab);
+  endtask
+
+  function automatic bit core_side(logic [11:0] address);
+    return address == REG_FRAME_LEN || address == REG_PROF_COMMIT || address == REG_CTX_CMD
+        || (address >= REG_PORT_STAT && address <= REG_RELEASED);
+  endfunction
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] value);
+    logic [31:0] rdata;
+    bit          error;
+    ahb_transfer(1'b1, address, value, 3'b010, rdata, error);
+    if (error)
+      fail($sformatf("AHB write %h to %h: ERROR", value, address));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] value);
+    bit error;
+    ahb_transfer(1'b0, address, 32'h0, 3'b010, value, error);
+    if (error)
+      fail($sformatf("AHB read of %h: ERROR", address));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] value, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] rdata;
+    reg_read(address, rdata);
+    if ((rdata & mask) !== (value & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, rdata, value, mask));
+  endtask
+
+  task automatic expect_error(bit write, logic [11:0] address, logic [2:0] size = 3'b010);
+    logic [31:0] rdata;
+    bit          error;
+    ahb_transfer(write, address, 32'h0000_0000, size, rdata, error);
+    if (!error)
+      fail($sformatf("AHB %s of %h size %0d: OKAY, expected ERROR", write ? "write" : "read", address, size));
+  endtask
+
+  // Profile entry through the shadow
+  task automatic prof_program(int entry, logic [63:0] delimiter, int threshold, int window, bit fec);
+    logic [31:0] rdata;
+    bit          error;
+    reg_write(REG_PROF_DLO, delimiter[31:0]);
+    reg_write(REG_PROF_DHI, delimiter[63:32]);
+    reg_write(REG_PROF_CFG, {15'h0, fec, 4'h0, 4'(window), 3'h0, 5'(threshold)});
+    ahb_transfer(1'b1, REG_PROF_COMMIT, 32'(entry), 3'b010, rdata, error);
+    if (error)
+      fail($sformatf("profile commit %0d: ERROR", entry));
+    else begin
+      prof_delim[entry]     = delimiter;
+      prof_threshold[entry] = threshold;
+      prof_window[entry]    = window;
+      prof_fec[entry]       = fec;
+    end
+  endtask
+
+  task automatic ctx_program(int port, int onu, int eqd, int profile);
+    logic [31:0] rdata;
+    bit          error;
+    reg_write(REG_CTX_ADDR, {22'h0, 2'(port), 8'(onu)});
+    reg_write(REG_CTX_CFG, {13'h0, 2'(profile), 17'(eqd)});
+    ahb_transfer(1'b1, REG_CTX_CMD, 32'd2, 3'b010, rdata, error);
+    if (error)
+      fail($sformatf("context write port %0d onu %0d: ERROR", port, onu));
+    else begin
+      ctx_eqd[port][onu]     = eqd;
+      ctx_profile[port][onu] = profile;
+      ctx_used[port][onu]    = 1'b1;
+    end
+  endtask
+
+  task automatic ctx_fetch(int port, int onu, output logic [63:0] value);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_write(REG_CTX_ADDR, {22'h0, 2'(port), 8'(onu)});
+    reg_write(REG_CTX_CMD, 32'd1);
+    reg_read(REG_CTX_DLO, low);
+    reg_read(REG_CTX_DHI, high);
+    value = {high, low};
+  endtask
+
+  task automatic ctx_clear(int port, int onu);
+    reg_write(REG_CTX_ADDR, {22'h0, 2'(port), 8'(onu)});
+    reg_write(REG_CTX_CMD, 32'd3);
+    ctx_bursts[port][onu]  = 0;
+    ctx_symbols[port][onu] = 0;
+    ctx_failed[port][onu]  = 0;
+  endtask
+
+  task automatic ctx_check(int port, int onu);
+    logic [63:0] value;
+    logic [63:0] want;
+    ctx_fetch(port, onu, value);
+    want = {16'(ctx_bursts[port][onu]), 16'(ctx_symbols[port][onu]), 8'(ctx_failed[port][onu]),
+            5'h00, 2'(ctx_profile[port][onu]), 17'(ctx_eqd[port][onu])};
+    if (value !== want)
+      fail($sformatf("context port %0d onu %0d: %h, expected %h (bursts %0d symbols %0d failed %0d)",
+                     port, onu, value, want, ctx_bursts[port][onu], ctx_symbols[port][onu], ctx_failed[port][onu]));
+  endtask
+
+  // ===========================================================================
+  // Sequencing helpers
+  // ===========================================================================
+  task automatic wait_frame();
+    @(ev_frame);
+  endtask
+
+  task automatic wait_rx(int cycles);
+    repeat (cycles)
+      @(posedge clk_rx);
+  endtask
+
+  task automatic wait_ready(logic [3:0] mask, real limit_ns);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while ((bwmap_ready & mask) != mask && $realtime < deadline)
+      @(posedge clk_core);
+    if ((bwmap_ready & mask) != mask)
+      fail($sformatf("bwmap_ready %b did not reach %b within %0.0f ns", bwmap_ready, mask, limit_ns));
+  endtask
+
+  task automatic wait_accepted(real limit_ns);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while ((alloc_q[0].size() + alloc_q[1].size() + alloc_q[2].size() + alloc_q[3].size()) > 0 && $realtime < deadline)
+      @(posedge clk_core);
+    if ((alloc_q[0].size() + alloc_q[1].size() + alloc_q[2].size() + alloc_q[3].size()) > 0)
+      fail("allocations not accepted in time");
+  endtask
+
+  function automatic void setup_onus();
+    bit taken [256];
+    int onu;
+    alloc_base = rand_range(0, 16383);
+    for (int p = 0; p < 4; p++) begin
+      foreach (taken[i])
+        taken[i] = 1'b0;
+      for (int r = 0; r < 4; r++) begin
+        do
+          onu = rand_range(0, 255);
+        while (taken[onu]);
+        taken[onu] = 1'b1;
+        onu_of[p][r] = onu;
+        eqd_of[p][r] = rand_range(1, 40);
+      end
+    end
+  endfunction
+
+  function automatic int next_alloc_id(int onu);
+    int id;
+    do begin
+      id = (alloc_base + alloc_seq * 1237) % 16384;
+      alloc_seq++;
+    end while (id == onu);
+    return id;
+  endfunction
+
+  // Allocation for a port and profile role at an arm time in its frame
+  function automatic burst make_burst(int port, int role, int arm, int length);
+    burst b;
+    b = new();
+    b.port        = port;
+    b.onu         = onu_of[port][role];
+    b.alloc_id    = next_alloc_id(b.onu);
+    b.start_time  = arm - ctx_eqd[port][b.onu];
+    b.length      = length;
+    b.phase       = rand_range(0, 1);
+    b.offset      = rand_range(0, 15);
+    return b;
+  endfunction
+
+  function automatic int cycles_of(int port, int role, int length);
+    return (PREAMBLE_BITS + 64 + 64 * line_words_of(length, prof_fec[ctx_profile[port][onu_of[port][role]]]) + 15) / 16 + 2;
+  endfunction
+
+  // Next free arm time on a lane. A protected burst is followed by the next one
+  // at least 80 rx cycles (1,280 line bits) later, within the sustained limit
+  // of the decoder, so that no codeword may be released.
+  function automatic int next_arm(int port, int role, int arm, int length);
+    int next;
+    next = arm + cycles_of(port, role, length) + GAP_CYCLES;
+    if (prof_fec[ctx_profile[port][onu_of[port][role]]] && next < arm + 80)
+      next = arm + 80;
+    return next;
+  endfunction
+
+  function automatic void offer(burst b);
+    if (b.start_time < 0 || b.start_time >= frame_len_model)
+      fail($sformatf("bench: start time %0d of alloc %0d out of the frame", b.start_time, b.alloc_id));
+    alloc_q[b.port].push_back(b);
+  endfunction
+
+  // Offers a burst and returns the next free arm time on its lane
+  function automatic int offer_at(int port, int role, int arm, int length, int errors_max = 0);
+    burst b;
+    b = make_burst(port, role, arm, length);
+    b.plan_random_max = errors_max;
+    offer(b);
+    return next_arm(port, role, arm, length);
+  endfunction
+
+  task automatic start_frames(int frame_len);
+    fs_period = int'($ceil(real'(frame_len) * 1.6075 / core_period_ns)) + 8;
+    @(posedge clk_core);
+    next_fs_cycle = core_cycle + 16;
+    frames_on = 1'b1;
+  endtask
+
+  task automatic configure(int frame_len);
+    reg_write(REG_FRAME_LEN, 32'(frame_len));
+    frame_len_model = frame_len;
+    for (int e = 0; e < 4; e++)
+      prof_program(e, DELIMITER[e], run_threshold[e], run_window[e], run_fec[e]);
+    for (int p = 0; p < 4; p++)
+      for (int r = 0; r < 4; r++)
+        ctx_program(p, onu_of[p][r], eqd_of[p][r], r);
+    reg_write(REG_CTRL, 32'hF);
+    foreach (lane_enable_model[p])
+      lane_enable_model[p] = 1'b1;
+  endtask
+
+  task automatic bring_up(int frame_len);
+    logic [31:0] value;
+    int          tries;
+    model_profiles_zero();
+    model_contexts_zero();
+    model_stats_zero();
+    frame_len_model = FRAME_LEN_RESET;
+    foreach (lane_enable_model[p])
+      lane_enable_model[p] = 1'b0;
+    #40;
+    @(posedge clk_fab);
+    #0.1;
+    rst_fab_n <= 1'b1;
+    @(posedge clk_rx);
+    #0.1;
+    rst_rx_n <= 1'b1;
+    @(posedge clk_core);
+    #0.1;
+    rst_core_n <= 1'b1;
+    wait_ready(4'hF, 2000.0);
+    reg_expect(REG_ID, ID_VALUE);
+    tries = 0;
+    do begin
+      reg_read(REG_STATUS, value);
+      tries++;
+    end while (value[1:0] != 2'b11 && tries < 20);
+    if (value[1:0] != 2'b11)
+      fail($sformatf("STATUS %h after reset, expected both domains up", value));
+    reg_expect(REG_FRAME_LEN, FRAME_LEN_RESET, 32'h0001_FFFF);
+    configure(frame_len);
+    start_frames(frame_len);
+  endtask
+
+  // Waits deadline every grant is answered and the line is quiet
+  task automatic drain(real limit_ns);
+    real deadline;
+    bit  busy;
+    deadline = $realtime + limit_ns;
+    do begin
+      @(posedge clk_core);
+      busy = 1'b0;
+      for (int p = 0; p < 4; p++)
+        if (alloc_q[p].size() > 0 || expect_q[p].size() > 0 || lane_q[p].size() > 0 || open_burst[p] != null)
+          busy = 1'b1;
+      if (wait_q.size() > 0)
+        busy = 1'b1;
+    end while (busy && $realtime < deadline);
+    if (busy) begin
+      for (int p = 0; p < 4; p++) begin
+        if (open_burst[p] != null)
+          fail($sformatf("port %0d: alloc %0d open at the MAC, %0d words seen", p, open_burst[p].alloc_id, words_seen[p]));
+        foreach (expect_q[p][i])
+          if (!expect_q[p][i].may_vanish)
+            fail($sformatf("port %0d: no output for alloc %0d (arm %0d, status %0d expected)",
+                           p, expect_q[p][i].alloc_id, expect_q[p][i].arm_time, expect_q[p][i].expect_status));
+        if (alloc_q[p].size() > 0)
+          fail($sformatf("port %0d: %0d allocations never accepted", p, alloc_q[p].size()));
+      end
+    end
+    for (int p = 0; p < 4; p++)
+      expect_q[p].delete();
+    repeat (300)
+      @(posedge clk_core);
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    for (int p = 0; p < 4; p++) begin
+      reg_read(REG_PORT_STAT + 12'(4 * p), value);
+      if (value[15:0] > 16'(stat_bursts[p]) || value[15:0] < 16'(stat_bursts[p] - stat_slack[p])
+          || value[23:16] != 8'(stat_late[p]) || value[31:24] != 8'(stat_lost[p]))
+        fail($sformatf("PORT_STAT %0d: bursts %0d late %0d lost %0d, expected bursts %0d (-%0d) late %0d lost %0d",
+                       p, value[15:0], value[23:16], value[31:24], stat_bursts[p], stat_slack[p], stat_late[p], stat_lost[p]));
+    end
+    reg_read(REG_RELEASED, value);
+    if (value[15:0] < 16'(released_total) || value[15:0] > 16'(released_total + released_slack))
+      fail($sformatf("RELEASED %0d, expected %0d (+%0d)", value[15:0], released_total, released_slack));
+    for (int p = 0; p < 4; p++)
+      for (int o = 0; o < 256; o++)
+        if (ctx_used[p][o])
+          ctx_check(p, o);
+  endtask
+
+  // ===========================================================================
+  // Case files
+  // ===========================================================================
+  string       cases_dir = "tests/cases";
+  logic [15:0] scrambler_mem [256];
+  logic [63:0] rs_mem [64 * 160];
+  int          rs_records;
+
+  task automatic check_scrambler_file();
+    int bad;
+    foreach (scrambler_mem[i])
+      scrambler_mem[i] = 16'h0000;
+    $readmemh({cases_dir, "/scrambler.hex"}, scrambler_mem);
+    bad = 0;
+    for (int w = 0; w < 256; w++)
+      for (int i = 0; i < 16; i++)
+        if (scrambler_mem[w][15 - i] != key_stream[16 * w + i])
+          bad++;
+    if (bad > 0)
+      fail($sformatf("keystream differs from %s/scrambler.hex in %0d bits", cases_dir, bad));
+  endtask
+
+  task automatic load_rs_cases();
+    logic [63:0] block [$];
+    logic [63:0] parity [4];
+    int          words;
+    int          clean;
+    foreach (rs_mem[i])
+      rs_mem[i] = '1;
+    $readmemh({cases_dir, "/rs_cases.hex"}, rs_mem);
+    rs_records = 0;
+    while (rs_records < 160 && rs_mem[64 * rs_records] != '1)
+      rs_records++;
+    if (rs_records == 0 || rs_records == 160)
+      fail($sformatf("%s/rs_cases.hex: %0d records, no end record", cases_dir, rs_records));
+    clean = 0;
+    for (int r = 0; r < rs_records; r++) begin
+      words = rs_mem[64 * r][55:48];
+      if (words < 1 || words > 27 || rs_mem[64 * r][39:32] > 2)
+        fail($sformatf("rs_cases.hex record %0d: bad header %h", r, rs_mem[64 * r]));
+      else if (rs_mem[64 * r][47:40] == 0) begin
+        block.delete();
+        for (int i = 0; i < words; i++)
+          block.push_back(rs_mem[64 * r + 1 + i]);
+        rs_encode(block, parity);
+        for (int i = 0; i < 4; i++)
+          if (parity[i] !== rs_mem[64 * r + 1 + words + i])
+            fail($sformatf("rs_cases.hex record %0d: parity word %0d %h, own encoder gives %h",
+                           r, i, rs_mem[64 * r + 1 + words + i], parity[i]));
+        clean++;
+      end
+    end
+    if (clean == 0)
+      fail("rs_cases.hex has no clean record to check the encoder against");
+    note($sformatf("rs_cases.hex: %0d records, %0d clean ones match the own encoder", rs_records, clean));
+  endtask
+
+  function automatic burst record_burst(int r, int port, int arm);
+    burst b;
+    int   words;
+    b = make_burst(port, 0, arm, rs_mem[64 * r][55:48]);
+    words = b.length;
+    b.from_record = 1'b1;
+    for (int i = 0; i < words; i++) begin
+      b.data.push_back(rs_mem[64 * r + 32 + i]);
+      b.raw.push_back(rs_mem[64 * r + 1 + i]);
+    end
+    for (int i = 0; i < words + 4; i++)
+      b.coded.push_back(rs_mem[64 * r + 1 + i]);
+    b.cw_first.push_back(0);
+    b.cw_words.push_back(words);
+    b.cw_errors.push_back(rs_mem[64 * r][47:40]);
+    b.cw_result.push_back(rs_mem[64 * r][39:32]);
+    return b;
+  endfunction
+
+  // ===========================================================================
+  // Reset events as the bench sees them
+  // ===========================================================================
+  function automatic void forget_line_future();
+    longint now_bit;
+    int     k;
+    now_bit = (rx_cycle + 1) * 16;
+    for (int p = 0; p < 4; p++) begin
+      k = 0;
+      while (k < lane_q[p].size())
+        if (lane_q[p][k].start_bit > now_bit)
+          lane_q[p].delete(k);
+        else
+          k++;
+    end
+    wait_q.delete();
+  endfunction
+
+  function automatic void model_core_reset();
+    for (int p = 0; p < 4; p++) begin
+      alloc_q[p].delete();
+      expect_q[p].delete();
+      open_burst[p] = null;
+    end
+    forget_line_future();
+    model_profiles_zero();
+    model_contexts_zero();
+    model_stats_zero();
+    frame_len_model = FRAME_LEN_RESET;
+    frame_count = 0;
+  endfunction
+
+  function automatic void model_rx_reset();
+    for (int p = 0; p < 4; p++) begin
+      foreach (expect_q[p][i]) begin
+        expect_q[p][i].may_vanish = 1'b1;
+        expect_q[p][i].may_cut    = 1'b1;
+      end
+      if (open_burst[p] != null)
+        open_burst[p].may_cut = 1'b1;
+    end
+    forget_line_future();
+    frame_count = 0;
+  endfunction
+
+  // ===========================================================================
+  // Tests
+  // ===========================================================================
+  bit setup_done = 1'b0;
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($value$plusargs("cases=%s", cases_dir));
+    rng_seed(seed);
+    rs_init();
+    key_init();
+    setup_onus();
+    check_scrambler_file();
+    #1;
+    note($sformatf("test %s seed %0d, clk_core period %0.3f ns", test_name, seed, core_period_ns));
+    if (!(test_name inside {"workload", "regs", "fec", "bursts", "overload", "stall", "grantfull",
+                            "profile", "frames", "rst_core", "rst_rx", "rst_fab"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    setup_done = 1'b1;
+  end
+
+  // One process per test keeps each test in a routine of its own, which
+  // bounds the size of the generated code
+  initial begin
+    wait (setup_done);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "regs") begin
+      test_regs();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "fec") begin
+      test_fec();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "bursts") begin
+      test_bursts();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "overload") begin
+      test_overload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "stall") begin
+      test_stall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "grantfull") begin
+      test_grantfull();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "profile") begin
+      test_profile();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "frames") begin
+      test_frames();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "rst_core") begin
+      test_rst_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "rst_rx") begin
+      test_rst_rx();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "rst_fab") begin
+      test_rst_fab();
+      finish_run();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sustained decoding on four ports
+  // ---------------------------------------------------------------------------
+  task automatic test_workload();
+    int   arms [3] = '{100, 640, 1180};
+    burst b;
+    real  done [$];
+    real  out [$];
+    real  total;
+    int   intervals;
+    int   delivered;
+    int   order [$];
+    int   count;
+    watchdog_ns = 20000.0;
+    mac_mode = 0;
+    bring_up(2000);
+    wait_frame();
+    for (int f = 0; f < 2; f++) begin
+      foreach (arms[a])
+        for (int p = 0; p < 4; p++)
+          void'(offer_at(p, 0, arms[a], 108, 16));
+      wait_frame();
+    end
+    drain(8000.0);
+
+    // Codewords by their first word at the MAC
+    delivered = 0;
+    foreach (finished[i]) begin
+      b = finished[i];
+      foreach (b.cw_out_ns[j]) begin
+        if (b.cw_words[j] == CW_DATA_WORDS && b.cw_out_ns[j] >= 0.0)
+          delivered++;
+        if (b.cw_words[j] != CW_DATA_WORDS || b.cw_out_ns[j] < 0.0 || b.cw_done_ns[j] < 0.0
+            || b.seen_flags[j] == 3'b001)
+          continue;
+        done.push_back(b.cw_done_ns[j]);
+        out.push_back(b.cw_out_ns[j]);
+      end
+    end
+    count = out.size();
+    for (int i = 0; i < count; i++) begin
+      int at;
+      at = order.size();
+      while (at > 0 && out[order[at-1]] > out[i])
+        at--;
+      order.insert(at, i);
+    end
+    total = 0.0;
+    intervals = 0;
+    for (int k = 1; k < count; k++)
+      if (done[order[k]] <= out[order[k-1]] - DECODE_AHEAD) begin
+        total += out[order[k]] - out[order[k-1]];
+        intervals++;
+      end
+    if (delivered != 96)
+      fail($sformatf("workload: %0d full codewords delivered, 96 sent", delivered));
+    if (intervals < 24)
+      fail($sformatf("workload: only %0d decoder-bound intervals", intervals));
+    else begin
+      note($sformatf("workload: %0d intervals, mean %0.3f ns", intervals, total / intervals));
+      $display("FIGURE fec_gbps %0.2f", 1984.0 / (total / intervals));
+    end
+    if (released_total != 0)
+      fail($sformatf("workload: %0d codewords released below the rated load", released_total));
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register access
+  // ---------------------------------------------------------------------------
+  task automatic test_regs();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit          error;
+    logic [11:0] unmapped [11] = '{12'h034, 12'h038, 12'h03C, 12'h054, 12'h058, 12'h0FC, 12'h400, 12'hFFC,
+                                   12'h005, 12'h00E, 12'h043};
+    logic [11:0] read_only [9] = '{REG_ID, REG_STATUS, REG_CTX_DLO, REG_CTX_DHI, REG_PORT_STAT,
+                                   REG_PORT_STAT + 12'h4, REG_PORT_STAT + 12'h8, REG_PORT_STAT + 12'hC, REG_RELEASED};
+    int          arm;
+    watchdog_ns = 30000.0;
+    mac_mode = 1;
+    bring_up(2000);
+
+    // Plain registers
+    reg_expect(REG_ID, ID_VALUE);
+    reg_write(REG_CTRL, 32'hFFFF_FFF5);
+    reg_expect(REG_CTRL, 32'h5);
+    reg_write(REG_CTRL, 32'hF);
+    reg_expect(REG_CTRL, 32'hF);
+    reg_expect(REG_STATUS, 32'h3, 32'h3);
+    reg_write(REG_FRAME_LEN, 32'hFFFF_FFFF);
+    reg_expect(REG_FRAME_LEN, 32'h0001_FFFF);
+    reg_write(REG_FRAME_LEN, 32'd2000);
+    reg_expect(REG_FRAME_LEN, 32'd2000);
+    reg_write(REG_PROF_DLO, 32'h1234_5678);
+    reg_write(REG_PROF_DHI, 32'h9ABC_DEF0);
+    reg_write(REG_PROF_CFG, 32'hFFFF_FFFF);
+    reg_expect(REG_PROF_DLO, 32'h1234_5678);
+    reg_expect(REG_PROF_DHI, 32'h9ABC_DEF0);
+    reg_expect(REG_PROF_CFG, 32'h0001_0F1F);
+    reg_write(REG_CTX_ADDR, 32'hFFFF_FFFF);
+    reg_expect(REG_CTX_ADDR, 32'h0000_03FF);
+    reg_write(REG_CTX_CFG, 32'hFFFF_FFFF);
+    reg_expect(REG_CTX_CFG, 32'h0007_FFFF);
+
+    // Back-to-back transfers, the read in the write's data phase
+    ahb_pair(REG_CTRL, 32'h3, rdata);
+    if (rdata[3:0] != 4'h3)
+      fail($sformatf("CTRL read right after its write gives %h", rdata));
+    ahb_pair(REG_PROF_DLO, 32'hA5A5_0F0F, rdata);
+    if (rdata != 32'hA5A5_0F0F)
+      fail($sformatf("PROF_DLO read right after its write gives %h", rdata));
+    ahb_pair(REG_FRAME_LEN, 32'd2000, rdata);
+    if (rdata != 32'd2000)
+      fail($sformatf("FRAME_LEN read right after its write gives %h", rdata));
+    reg_write(REG_CTRL, 32'hF);
+
+    // ERROR responses
+    for (int s = 0; s < 8; s++)
+      if (s != 2) begin
+        expect_error(1'b0, REG_ID, 3'(s));
+        expect_error(1'b1, REG_CTRL, 3'(s));
+      end
+    foreach (unmapped[i]) begin
+      expect_error(1'b0, unmapped[i]);
+      expect_error(1'b1, unmapped[i]);
+    end
+    foreach (read_only[i])
+      expect_error(1'b1, read_only[i]);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CTRL, 32'hF);
+    reg_expect(REG_PROF_COMMIT, 32'h0);
+    reg_expect(REG_CTX_CMD, 32'h0);
+
+    // Idle and unselected cycles do nothing
+    ahb_idle_cycles();
+    reg_expect(REG_CTRL, 32'hF, 32'hF);
+
+    // Some traffic for the counters
+    wait_frame();
+    for (int p = 0; p < 4; p++) begin
+      arm = 100;
+      for (int r = 0; r < 4; r++)
+        arm = offer_at(p, r, arm, rand_range(1, 40), 12);
+    end
+    wait_frame();
+    drain(8000.0);
+    check_counters();
+
+    // Context commands, command 0 does nothing
+    reg_write(REG_CTX_ADDR, {22'h0, 2'd3, 8'(onu_of[3][1])});
+    reg_write(REG_CTX_CFG, 32'h0006_0123);
+    reg_write(REG_CTX_CMD, 32'd0);
+    ctx_check(3, onu_of[3][1]);
+    ctx_clear(1, onu_of[1][0]);
+    ctx_check(1, onu_of[1][0]);
+    ctx_program(2, 8'hE7 ^ onu_of[2][0], 1234, 3);
+    ctx_check(2, 8'hE7 ^ onu_of[2][0]);
+    ctx_program(2, 8'hE7 ^ onu_of[2][0], 77, 1);
+    ctx_check(2, 8'hE7 ^ onu_of[2][0]);
+
+    // Core accesses while the core domain is in reset
+    frames_on = 1'b0;
+    @(posedge clk_core);
+    #0.1;
+    rst_core_n <= 1'b0;
+    model_core_reset();
+    repeat (4)
+      @(posedge clk_fab);
+    expect_error(1'b0, REG_FRAME_LEN);
+    expect_error(1'b1, REG_CTX_CMD);
+    expect_error(1'b0, REG_PORT_STAT);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_STATUS, 32'h0, 32'h1);
+    @(posedge clk_core);
+    #0.1;
+    rst_core_n <= 1'b1;
+    wait_ready(4'hF, 2000.0);
+    reg_expect(REG_FRAME_LEN, FRAME_LEN_RESET, 32'h0001_FFFF);
+    reg_expect(REG_STATUS, 32'h3, 32'h3);
+
+    // Core reset inside the wait states of a core access
+    reg_write(REG_CTX_ADDR, 32'h0000_0105);
+    core_reset_during(REG_CTX_CMD, 1'b1);
+    wait_ready(4'hF, 2000.0);
+    core_reset_during(REG_PORT_STAT + 12'h4, 1'b0);
+    wait_ready(4'hF, 2000.0);
+
+    // Everything works again
+    model_contexts_zero();
+    configure(2000);
+    start_frames(2000);
+    wait_frame();
+    for (int p = 0; p < 4; p++)
+      void'(offer_at(p, p, 200, 20, 8));
+    wait_frame();
+    drain(6000.0);
+    check_counters();
+  endtask
+
+  task automatic ahb_pair(logic [11:0] address, logic [31:0] value, output logic [31:0] rdata);
+    ahb_request request;
+    request = new();
+    request.kind    = AHB_PAIR;
+    request.address = address;
+    request.wdata   = value;
+    ahb_run(request);
+    rdata = request.rdata;
+  endtask
+
+  task automatic ahb_idle_cycles();
+    ahb_request request;
+    request = new();
+    request.kind = AHB_IDLE;
+    ahb_run(request);
+  endtask
+
+  // A core access whose core domain enters reset before it can be acknowledged
+  task automatic core_reset_during(logic [11:0] address, bit write);
+    logic [31:0] rdata;
+    bit          error;
+    fork
+      ahb_transfer(write, address, 32'd1, 3'b010, rdata, error);
+      begin
+        do
+          @(posedge clk_fab);
+        while (!(ahb_htrans == 2'b10 && ahb_hreadyout));
+        #0.2;
+        rst_core_n = 1'b0;
+      end
+    join
+    model_core_reset();
+    if (!error)
+      fail($sformatf("access to %h with the core entering reset: OKAY, expected ERROR", address));
+    #30;
+    @(posedge clk_core);
+    #0.1;
+    rst_core_n <= 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Decoder limits: model cases and own codewords
+  // ---------------------------------------------------------------------------
+  task automatic test_fec();
+    int   arm [4];
+    int   record;
+    int   port;
+    burst b;
+    int   lengths [$];
+    int   errors [$];
+    int   places [$];
+    watchdog_ns = 30000.0;
+    mac_mode = 1;
+    mac_ready_pct = 90;
+    load_rs_cases();
+    bring_up(2000);
+
+    // Own codewords: 16, 17, 20 errors, parity only, shortened
+    lengths = '{27, 27, 27, 27, 54, 30, 1, 1, 5, 2, 28, 27};
+    errors  = '{16, 17, 16, 3, 16, 0, 16, 17, 20, 1, 17, 16};
+    places  = '{ERR_ANY, ERR_ANY, ERR_PARITY, ERR_PARITY, ERR_ANY, ERR_ANY,
+                ERR_ANY, ERR_ANY, ERR_ANY, ERR_PARITY, ERR_DATA, ERR_DATA};
+    record = 0;
+    for (int f = 0; f < 3; f++) begin
+      wait_frame();
+      foreach (arm[p])
+        arm[p] = 80;
+      for (int p = 0; p < 4; p++) begin
+        while (record < rs_records && arm[p] + cycles_of(p, 0, rs_mem[64 * record][55:48]) < 1850) begin
+          b = record_burst(record, p, arm[p]);
+          offer(b);
+          arm[p] = next_arm(p, 0, arm[p], b.length);
+          record++;
+        end
+      end
+      for (int k = 0; k < lengths.size(); k++) begin
+        port = (k + f) % 4;
+        if (arm[port] + cycles_of(port, 0, lengths[k]) >= 1850)
+          continue;
+        b = make_burst(port, (k % 2 == 0) ? 0 : 2, arm[port], lengths[k]);
+        b.plan_errors.push_back(errors[k]);
+        b.plan_errors.push_back((errors[k] + 1) % 18);
+        b.plan_place = places[k];
+        offer(b);
+        arm[port] = next_arm(port, 0, arm[port], lengths[k]);
+      end
+      for (int p = 0; p < 4; p++)
+        if (arm[p] + cycles_of(p, 1, 9) < 1850)
+          void'(offer_at(p, 1, arm[p], 9));
+    end
+    if (record < rs_records)
+      fail($sformatf("fec: only %0d of %0d model cases sent", record, rs_records));
+    wait_frame();
+    drain(8000.0);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Unprotected and shortened bursts, offsets, delimiter threshold
+  // ---------------------------------------------------------------------------
+  task automatic test_bursts();
+    int   lengths [12] = '{0, 1, 2, 3, 7, 26, 27, 28, 40, 54, 55, 0};
+    int   arm;
+    int   role;
+    burst b;
+    watchdog_ns = 30000.0;
+    mac_mode = 1;
+    mac_ready_pct = 70;
+    bring_up(2000);
+    for (int f = 0; f < 3; f++) begin
+      wait_frame();
+      for (int p = 0; p < 4; p++) begin
+        arm = 70;
+        for (int k = 0; k < 12; k++) begin
+          role = (k + p + f) % 4;
+          if (arm + cycles_of(p, role, lengths[k]) >= 1900)
+            break;
+          b = make_burst(p, role, arm, lengths[k]);
+          b.offset = (k + 5 * p + 3 * f) % 16;
+          b.phase  = (k + p) % 2;
+          b.plan_random_max = (k % 3 == 0) ? 0 : 10;
+          case ((k + f) % 5)
+            0: b.delimiter_errors = run_threshold[role];
+            1: b.delimiter_errors = run_threshold[role] + 1;
+            2: b.delimiter_errors = rand_range(0, run_threshold[role]);
+            default: b.delimiter_errors = 0;
+          endcase
+          if (k == 4 && f == 1)
+            b.transmit = 1'b0;
+          offer(b);
+          arm = next_arm(p, role, arm, lengths[k]);
+        end
+      end
+    end
+    wait_frame();
+    drain(8000.0);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Decoder overload: short protected bursts beyond the rated spacing
+  // ---------------------------------------------------------------------------
+  task automatic test_overload();
+    burst b;
+    watchdog_ns = 30000.0;
+    mac_mode = 0;
+    bring_up(2000);
+    wait_frame();
+    for (int k = 0; k < 36; k++)
+      for (int p = 0; p < 4; p++) begin
+        b = make_burst(p, 0, 80 + 48 * k, 1);
+        b.plan_random_max = 16;
+        b.allow_release = 1'b1;
+        offer(b);
+      end
+    wait_frame();
+    for (int k = 0; k < 10; k++)
+      for (int p = 0; p < 4; p++) begin
+        b = make_burst(p, 2, 80 + 176 * k, 28);
+        b.plan_random_max = 16;
+        b.allow_release = 1'b1;
+        offer(b);
+      end
+    wait_frame();
+    drain(10000.0);
+    if (released_total == 0)
+      fail("overload: no codeword was released, the overload path was not reached");
+    else
+      note($sformatf("overload: %0d codewords released", released_total));
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // MAC back-pressure in long stretches
+  // ---------------------------------------------------------------------------
+  task automatic test_stall();
+    int arm;
+    watchdog_ns = 30000.0;
+    mac_mode = 2;
+    bring_up(2000);
+    for (int f = 0; f < 3; f++) begin
+      wait_frame();
+      for (int p = 0; p < 4; p++) begin
+        arm = 100 + 120 * p;
+        for (int k = 0; k < 3; k++) begin
+          burst b;
+          b = make_burst(p, (k + p) % 4, arm, rand_range(1, 30));
+          b.plan_random_max = 12;
+          b.allow_release = 1'b1;
+          offer(b);
+          arm += 560;
+        end
+      end
+    end
+    wait_frame();
+    drain(12000.0);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // One port's grant FIFO full while the others run
+  // ---------------------------------------------------------------------------
+  task automatic test_grantfull();
+    int arm;
+    watchdog_ns = 40000.0;
+    mac_mode = 1;
+    bring_up(2600);
+    wait_frame();
+    for (int k = 0; k < 68; k++)
+      void'(offer_at(0, 1, 60 + 34 * k, 1));
+    for (int f = 0; f < 3; f++) begin
+      for (int p = 1; p < 4; p++) begin
+        arm = 90 + 30 * p;
+        for (int k = 0; k < 5; k++)
+          arm = offer_at(p, (k + p) % 4, arm, rand_range(2, 30), 8);
+      end
+      wait_frame();
+    end
+    drain(10000.0);
+    if (!r6_seen)
+      fail("grantfull: no allocation of another port was taken while port 0 was full");
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Profile rewrite in mid-traffic, register write against counter update
+  // ---------------------------------------------------------------------------
+  task automatic test_profile();
+    int   arm;
+    int   onu_y;
+    int   eqd_y;
+    burst b;
+    logic [63:0] value;
+    watchdog_ns = 40000.0;
+    mac_mode = 1;
+    bring_up(2000);
+    onu_y = onu_of[1][0];
+    wait_frame();
+
+    // Grants under the old profile 2, and a run of short bursts for one ONU
+    arm = 100;
+    for (int k = 0; k < 6; k++)
+      arm = offer_at(0, 2, arm, rand_range(10, 40), 10);
+    arm = 100;
+    for (int k = 0; k < 16; k++)
+      arm = offer_at(1, 0, arm, 3, 8);
+    for (int p = 2; p < 4; p++) begin
+      arm = 150;
+      for (int k = 0; k < 4; k++)
+        arm = offer_at(p, k % 3, arm, rand_range(5, 30), 8);
+    end
+    wait_frame();
+    wait_accepted(500.0);
+    fork
+      begin
+        wait_rx(600);
+        prof_program(2, DELIMITER_SPARE, 4, 4, 1'b0);
+        prof_program(3, ~DELIMITER[3], 2, 4, 1'b1);
+      end
+      begin
+        for (int k = 0; k < 40; k++) begin
+          eqd_y = 10 + (k % 7);
+          ctx_program(1, onu_y, eqd_y, 0);
+          if (k % 5 == 0)
+            ctx_fetch(1, onu_y, value);
+        end
+      end
+    join
+    eqd_of[1][0] = eqd_y;
+
+    // New grants see the new profiles
+    arm = 100;
+    for (int k = 0; k < 5; k++)
+      arm = offer_at(0, 2, arm, rand_range(1, 40));
+    for (int p = 1; p < 4; p++) begin
+      arm = 120;
+      for (int k = 0; k < 4; k++)
+        arm = offer_at(p, 3 - (k % 2), arm, rand_range(1, 30), 6);
+    end
+    wait_frame();
+    drain(10000.0);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Late grants, arm times past the frame end, disabled lane, lost bursts
+  // ---------------------------------------------------------------------------
+  task automatic test_frames();
+    burst b;
+    int   arm;
+    real  deadline;
+    watchdog_ns = 40000.0;
+    mac_mode = 1;
+    bring_up(2000);
+    wait_frame();
+
+    // Port 0: grant inside a running burst, then a burst at the last timer value
+    void'(offer_at(0, 1, 100, 50));
+    b = make_burst(0, 0, 150, 10);
+    b.planned_late = 1'b1;
+    offer(b);
+    void'(offer_at(0, 0, 400, 10, 8));
+    void'(offer_at(0, 1, 1999, 2));
+
+    // Port 1: burst across the frame start, the next grant found a frame late
+    void'(offer_at(1, 1, 1700, 80));
+    b = make_burst(1, 0, 1760, 5);
+    b.planned_late = 1'b1;
+    offer(b);
+
+    // Port 2: arm time past the frame end
+    void'(offer_at(2, 0, 300, 5, 4));
+    b = make_burst(2, 0, 0, 6);
+    b.start_time = 1999;
+    b.plan_random_max = 4;
+    offer(b);
+
+    // Port 3: arm time exactly at the frame length
+    void'(offer_at(3, 2, 500, 20, 16));
+    b = make_burst(3, 1, 0, 4);
+    b.start_time = 2000 - ctx_eqd[3][b.onu];
+    offer(b);
+    wait_frame();
+
+    // Next frame: recovery, lost bursts and threshold, and an allocation taken
+    // with the frame start, which belongs to the frame after
+    void'(offer_at(0, 0, 100, 12, 4));
+    b = make_burst(0, 0, 1500, 7);
+    b.at_frame_start = 1'b1;
+    b.plan_random_max = 5;
+    offer(b);
+    arm = offer_at(1, 3, 200, 8);
+    b = make_burst(1, 0, arm, 8);
+    b.delimiter_errors = run_threshold[0] + 1;
+    offer(b);
+    arm = next_arm(1, 0, arm, 8);
+    b = make_burst(1, 0, arm, 8);
+    b.delimiter_errors = run_threshold[0];
+    offer(b);
+    arm = offer_at(2, 2, 300, 10, 3);
+    b = make_burst(2, 0, 800, 4);
+    b.transmit = 1'b0;
+    offer(b);
+    void'(offer_at(3, 0, 150, 6, 2));
+    wait_frame();
+
+    // Disabled lane 3: grants answered at once
+    wait_rx(400);
+    reg_write(REG_CTRL, 32'h7);
+    lane_enable_model[3] = 1'b0;
+    wait_rx(20);
+    for (int k = 0; k < 3; k++)
+      void'(offer_at(3, k, 300 + 100 * k, 5));
+    void'(offer_at(2, 0, 300, 5, 2));
+    wait_accepted(500.0);
+    deadline = $realtime + 1000.0;
+    while (expect_q[3].size() > 0 && $realtime < deadline)
+      @(posedge clk_core);
+    if (expect_q[3].size() > 0)
+      fail("frames: grants of the disabled lane were not answered at once");
+    reg_write(REG_CTRL, 32'hF);
+    lane_enable_model[3] = 1'b1;
+    wait_rx(20);
+    void'(offer_at(3, 0, 1200, 5, 2));
+    wait_frame();
+    wait_frame();
+    drain(8000.0);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Plain traffic for one frame on every port
+  // ---------------------------------------------------------------------------
+  task automatic offer_frame(int first_arm, int last_arm);
+    int arm;
+    for (int p = 0; p < 4; p++) begin
+      arm = first_arm + 20 * p;
+      while (arm + cycles_of(p, 0, 40) < last_arm)
+        arm = offer_at(p, rand_range(0, 3), arm, rand_range(1, 40), 10);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset alone in mid-traffic
+  // ---------------------------------------------------------------------------
+  task automatic test_rst_core();
+    burst        held;
+    logic [31:0] rdata;
+    bit          error;
+    watchdog_ns = 40000.0;
+    mac_mode = 1;
+    bring_up(2000);
+    wait_frame();
+    offer_frame(100, 1900);
+    wait_frame();
+    wait_rx(700);
+
+    // Reset with an allocation held on the bus
+    frames_on = 1'b0;
+    @(posedge clk_core);
+    #0.1;
+    rst_core_n <= 1'b0;
+    model_core_reset();
+    held = make_burst(2, 0, 1500, 3);
+    held.transmit = 1'b0;
+    offer(held);
+    repeat (3)
+      @(posedge clk_fab);
+    reg_expect(REG_ID, ID_VALUE);
+    expect_error(1'b0, REG_FRAME_LEN);
+    reg_expect(REG_STATUS, 32'h0, 32'h1);
+    #20;
+
+    // Release with a core access in the first fabric cycle
+    @(posedge clk_fab);
+    #0.1;
+    rst_core_n <= 1'b1;
+    ahb_transfer(1'b0, REG_FRAME_LEN, 32'h0, 3'b010, rdata, error);
+    if (!error && rdata[16:0] != 17'(FRAME_LEN_RESET))
+      fail($sformatf("FRAME_LEN right after the core reset reads %h with OKAY", rdata));
+    wait_ready(4'hF, 2000.0);
+    wait_accepted(200.0);
+    if (held.expect_status != ST_NO_DELIM || held.fec || held.arm_time != 1500 || held.frame_tag != 1)
+      fail("rst_core: held allocation not taken against the reset context and profile");
+
+    configure(2000);
+    start_frames(2000);
+    wait_frame();
+    offer_frame(100, 1400);
+    wait_frame();
+    offer_frame(100, 1900);
+    wait_frame();
+    drain(8000.0);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Receive reset alone, after an odd number of frame starts
+  // ---------------------------------------------------------------------------
+  task automatic test_rst_rx();
+    burst        held;
+    logic [31:0] value;
+    watchdog_ns = 40000.0;
+    mac_mode = 1;
+    bring_up(2000);
+    wait_frame();
+    offer_frame(100, 1900);
+    wait_frame();
+    offer_frame(100, 1900);
+    wait_frame();
+    if (frame_count % 2 != 1)
+      fail("bench: receive reset not after an odd number of frame starts");
+    wait_rx(700);
+
+    frames_on = 1'b0;
+    @(posedge clk_rx);
+    #0.1;
+    rst_rx_n <= 1'b0;
+    model_rx_reset();
+    held = make_burst(1, 0, 300, 12);
+    held.plan_random_max = 6;
+    offer(held);
+    repeat (8)
+      @(posedge clk_fab);
+    reg_expect(REG_STATUS, 32'h1, 32'h3);
+    #20;
+    @(posedge clk_rx);
+    #0.1;
+    rst_rx_n <= 1'b1;
+    wait_ready(4'hF, 2000.0);
+    wait_accepted(200.0);
+    start_frames(2000);
+    reg_expect(REG_STATUS, 32'h3, 32'h3);
+    wait_frame();
+    offer_frame(600, 1900);
+    wait_frame();
+    offer_frame(100, 1900);
+    wait_frame();
+    drain(8000.0);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Fabric reset alone in mid-traffic
+  // ---------------------------------------------------------------------------
+  task automatic test_rst_fab();
+    logic [31:0] rdata;
+    bit          error;
+    watchdog_ns = 40000.0;
+    mac_mode = 1;
+    bring_up(2000);
+    wait_frame();
+    offer_frame(100, 1900);
+    wait_frame();
+    offer_frame(100, 1900);
+    wait_rx(500);
+
+    // Reset while grants wait in the FIFOs
+    wait_accepted(500.0);
+    fab_reset_begin();
+    fab_access_in_reset(1'b1, REG_CTRL);
+    ahb_transfer(1'b0, REG_ID, 32'h0, 3'b010, rdata, error);
+    if (error || rdata != ID_VALUE)
+      fail($sformatf("ID in the first cycle after the fabric reset: %h, ERROR %0d", rdata, error));
+    reg_expect(REG_CTRL, 32'h0);
+    reg_expect(REG_FRAME_LEN, FRAME_LEN_RESET);
+    reg_expect(REG_PROF_CFG, 32'h0);
+    reg_write(REG_CTRL, 32'hF);
+    foreach (lane_enable_model[p])
+      lane_enable_model[p] = 1'b1;
+    fab_reset_end();
+    wait_frame();
+    offer_frame(100, 1900);
+    wait_frame();
+    drain(8000.0);
+    check_counters();
+
+    // Second reset, a write in the first cycle
+    fab_reset_begin();
+    fab_access_in_reset(1'b0, REG_ID);
+    ahb_transfer(1'b1, REG_CTRL, 32'hF, 3'b010, rdata, error);
+    if (error)
+      fail("CTRL write in the first cycle after the fabric reset: ERROR");
+    foreach (lane_enable_model[p])
+      lane_enable_model[p] = 1'b1;
+    reg_expect(REG_CTRL, 32'hF);
+    fab_reset_end();
+    wait_frame();
+    offer_frame(100, 1900);
+    wait_frame();
+    drain(8000.0);
+    check_counters();
+  endtask
+
+  // An access in the first edge after rst_fab_n rises, still inside the reset synchronizer
+  task automatic fab_access_in_reset(bit write, logic [11:0] address);
+    logic [31:0] rdata;
+    bit          error;
+    ahb_transfer(write, address, 32'hF, 3'b010, rdata, error);
+    if (error || rdata != 32'h0)
+      fail($sformatf("access to %h inside the fabric reset: read data %h, ERROR %0d, expected an ignored OKAY",
+                     address, rdata, error));
+  endtask
+
+  // Asserts rst_fab_n and releases it at a fabric edge, leaving the first cycle to the caller
+  task automatic fab_reset_begin();
+    for (int p = 0; p < 4; p++)
+      foreach (expect_q[p][i])
+        expect_q[p][i].may_disable = 1'b1;
+    bwmap_hold = 1'b1;
+    stat_window = 1'b1;
+    @(posedge clk_fab);
+    #0.1;
+    rst_fab_n <= 1'b0;
+    foreach (lane_enable_model[p])
+      lane_enable_model[p] = 1'b0;
+    model_profiles_zero();
+    model_stats_zero();
+    frame_len_model = FRAME_LEN_RESET;
+    repeat (12)
+      @(posedge clk_fab);
+    #0.1;
+    rst_fab_n <= 1'b1;
+  endtask
+
+  task automatic fab_reset_end();
+    reg_write(REG_FRAME_LEN, 32'd2000);
+    frame_len_model = 2000;
+    for (int e = 0; e < 4; e++)
+      prof_program(e, DELIMITER[e], run_threshold[e], run_window[e], run_fec[e]);
+    #200;
+    stat_window = 1'b0;
+    for (int p = 0; p < 4; p++)
+      foreach (expect_q[p][i])
+        expect_q[p][i].may_disable = 1'b1;
+    bwmap_hold = 1'b0;
+  endtask
+
+endmodule
