@@ -1,0 +1,60 @@
+# ------------------------------------------------------------------------------
+# Makefile  Fiesole-BMRX build, checks and sign-off
+# ------------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+PYTHON      ?= python3
+THREADS     ?= 8
+SIGNOFF     := signoff run signoff/bmrx.toml
+
+.PHONY: all ci cases cases-check model-check lint lane bench early signoff clean
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Model and case files
+# ------------------------------------------------------------------------------
+
+cases:
+	$(PYTHON) -m model.gen_cases
+
+cases-check:
+	$(PYTHON) -m model.gen_cases --check
+
+model-check:
+	$(PYTHON) -m model.selftest
+
+# ------------------------------------------------------------------------------
+# RTL checks
+# ------------------------------------------------------------------------------
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module bmrx rtl/*.sv macros/*.v
+
+lane:
+	bash tests/lane/run.sh
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+# ------------------------------------------------------------------------------
+# Physical flow
+# ------------------------------------------------------------------------------
+
+include flow/flow.mk
+
+early: place
+	$(SIGNOFF) --early build/flow/results/3_place.odb
+
+# ------------------------------------------------------------------------------
+# Continuous integration and sign-off
+# ------------------------------------------------------------------------------
+
+ci: cases-check model-check bench lane place early check-floorplan
+
+signoff:
+	$(SIGNOFF)
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,202 @@
+# ------------------------------------------------------------------------------
+# scan_chains.tcl  Stitch scan chains by location within each domain
+# ------------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+read_db $build_dir/3_place.odb
+source $platform_dir/liberty_suppressions.tcl
+read_timing_views
+read_sdc constraints/bmrx_func.sdc
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Domains
+# ------------------------------------------------------------------------------
+
+# Five chains for clk_rx, ten for clk_core and one for clk_fab, numbered in
+# that order. Each is kept at 850 flops or fewer to leave room for ECO flops.
+set chain_plan  {clk_rx 5 clk_core 10 clk_fab 1}
+set chain_limit 850
+
+array set domain [register_clocks]
+
+foreach {clock chains} $chain_plan {
+    set members($clock) {}
+}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set name [$inst getName]
+    if {![info exists domain($name)] || [llength $domain($name)] != 1 || ![info exists members($domain($name))]} {
+        error "scan flop $name is not in exactly one functional domain"
+    }
+    lappend members($domain($name)) $inst
+}
+
+# ------------------------------------------------------------------------------
+# Order by location
+# ------------------------------------------------------------------------------
+
+proc centre {inst} {
+    global dbu
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# A flop whose D cone, within a few gates, starts at a register of another
+# domain is the first stage of a synchronizer, which must not drive a scan
+# output.
+proc first_stage {inst clock} {
+    global domain
+    set nets [list [[$inst findITerm D] getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set driver [$iterm getInst]
+                set name [$driver getName]
+                if {[info exists domain($name)]} {
+                    if {$clock ni $domain($name)} {
+                        return 1
+                    }
+                    continue
+                }
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal]} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
+
+# A domain is cut into vertical stripes of equal count, one a chain. Each
+# stripe is walked in bands of 10 um, alternately left and right.
+set band 10.0
+set chain 0
+foreach {clock chains} $chain_plan {
+    set located {}
+    foreach inst $members($clock) {
+        lappend located [list $inst {*}[centre $inst]]
+    }
+    set located [lsort -real -index 1 $located]
+    set total   [llength $located]
+    set length  [expr {($total + $chains - 1) / $chains}]
+    if {$length > $chain_limit} {
+        puts "WARNING: $clock needs chains of $length flops, over the plan's $chain_limit"
+    }
+    for {set stripe 0} {$stripe < $chains} {incr stripe} {
+        set part [lrange $located [expr {$stripe * $length}] [expr {($stripe + 1) * $length - 1}]]
+        set keyed {}
+        foreach item $part {
+            lassign $item inst x y
+            set row [expr {int($y / $band)}]
+            lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+        }
+        set order [lmap item [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {lindex $item 0}]
+
+        # Swap the last flop with the nearest earlier one that is no first stage.
+        set last [expr {[llength $order] - 1}]
+        for {set index $last} {$index >= 0 && [first_stage [lindex $order $index] $clock]} {incr index -1} {}
+        if {$index < 0} {
+            error "chain $chain has only synchronizer first stages"
+        }
+        if {$index != $last} {
+            set keep [lindex $order $index]
+            lset order $index [lindex $order $last]
+            lset order $last $keep
+        }
+        set chain_flops($chain) $order
+        set chain_clock($chain) $clock
+        incr chain
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Stitch
+# ------------------------------------------------------------------------------
+
+# Net of a port, made if the netlist left the port unconnected.
+proc port_net {name} {
+    global block
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "port $name not found"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Net on an output pin, made if the pin drives nothing yet.
+proc output_net {inst pin} {
+    global block
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# The chains run on SDFH's inverting QN. The RTL ties scan_out low, so each
+# output loses its tie cell and gets a buffer from the last flop.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+for {set chain 0} {$chain < 16} {incr chain} {
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach inst $chain_flops($chain) {
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+            $si disconnect
+        }
+        $si connect $previous
+        set previous [output_net $inst QN]
+    }
+
+    set out_net [port_net "scan_out\[$chain\]"]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set tie [$iterm getInst]
+            $iterm disconnect
+            set used 0
+            foreach other [$tie getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                    set used 1
+                }
+            }
+            if {!$used} {
+                odb::dbInst_destroy $tie
+            }
+        }
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    set tail [lindex $chain_flops($chain) end]
+    $buffer setLocation {*}[$tail getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "chain %2d  %-8s  %4d flops  ends at %s" $chain $chain_clock($chain) \
+        [llength $chain_flops($chain)] [$tail getName]]
+}
+
+# Legalize the output buffers beside the chain ends.
+detailed_placement
+global_connect
+write_db $build_dir/3_scan.odb
