@@ -476,6 +476,7 @@ module bmrx (
   bmrx_fec_in u_fec_in (
     .clk           (core_clock),
     .rst_n         (core_rst_n),
+    .test_en       (scan_en),
     .rx_up         (core_rx_rst_n),
     .rxf_valid     (rxf_valid),
     .rxf_data      (rxf_rdata),
@@ -527,6 +528,7 @@ module bmrx (
   bmrx_rs_dec #(.FEC_SYMBOLS(8)) u_rs_dec (
     .clk           (core_clock),
     .rst_n         (core_rst_n),
+    .test_en       (scan_en),
     .in_valid      (dec_in_valid),
     .in_port       (dec_in_port),
     .in_data       (dec_in_data),

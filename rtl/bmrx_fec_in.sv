@@ -4,6 +4,7 @@
 module bmrx_fec_in (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_en,
   input  logic             rx_up,
 
   // Receive FIFOs
@@ -51,13 +52,13 @@ module bmrx_fec_in (
 
   localparam int PORTS            = 4;
   localparam int POOL_BLOCKS      = 14;
-  localparam int BLOCKS           = 26;
-  localparam int OVERFLOW_WORDS   = 48;
-  localparam int DESC_DEPTH       = 32;
-  localparam int HEADER_DEPTH     = 8;
+  localparam int BLOCKS           = 30;
+  localparam int OVERFLOW_WORDS   = 64;
+  localparam int DESC_DEPTH       = 48;
+  localparam int HEADER_DEPTH     = 16;
   localparam int OUTPUT_DEPTH     = 3;
-  localparam int DROP_HEADERS     = 5;
-  localparam int DROP_DESCRIPTORS = 10;
+  localparam int DROP_HEADERS     = 6;
+  localparam int DROP_DESCRIPTORS = 14;
   localparam int DROP_GAP         = 16;
 
   localparam logic [1:0] TOKEN_HEADER  = 2'd0;
@@ -98,6 +99,7 @@ module bmrx_fec_in (
     bmrx_fec_port u_port (
       .clk          (clk),
       .rst_n        (rst_n),
+      .test_en      (test_en),
       .rx_up        (rx_up),
       .rxf_valid    (rxf_valid[p]),
       .rxf_data     (rxf_data[p]),
@@ -158,7 +160,7 @@ module bmrx_fec_in (
 
   // Queue levels
   logic [5:0] desc_level;
-  logic [3:0] header_level;
+  logic [4:0] header_level;
   logic       desc_space;
   logic       header_space;
 
@@ -170,7 +172,7 @@ module bmrx_fec_in (
       header_space <= 1'b0;
     end else begin
       desc_space   <= desc_level < 6'(DESC_DEPTH - 2);
-      header_space <= header_level < 4'(HEADER_DEPTH - 2);
+      header_space <= header_level < 5'(HEADER_DEPTH - 2);
     end
   end
 
@@ -358,18 +360,25 @@ module bmrx_fec_in (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant_any) begin
-      stage_block      <= write_block;
-      stage_offset     <= write_offset;
-      stage_data       <= select_data;
-      stage_port       <= grant_port;
-      stage_first      <= take_data && select_first;
-      stage_last       <= take_parity && select_last;
-      stage_words      <= select_words;
-      stage_tag        <= item_first[grant_port];
-      stage_descriptor <= descriptor;
-    end
+  logic stage_clk;
+
+  bmrx_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (grant_any),
+    .test_enable (test_en),
+    .gclk        (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_block      <= write_block;
+    stage_offset     <= write_offset;
+    stage_data       <= select_data;
+    stage_port       <= grant_port;
+    stage_first      <= take_data && select_first;
+    stage_last       <= take_parity && select_last;
+    stage_words      <= select_words;
+    stage_tag        <= item_first[grant_port];
+    stage_descriptor <= descriptor;
   end
 
   assign cw_we    = write_store && stage_block < 5'(POOL_BLOCKS);
@@ -385,35 +394,63 @@ module bmrx_fec_in (
   assign in_tag   = {1'b0, stage_tag};
 
   // Descriptor and header queues
-  logic [15:0] desc_head;
-  logic [54:0] header_head;
-  logic        desc_pop;
-  logic        header_pop;
+  logic [15:0]                     desc_head;
+  logic [54:0]                     header_head;
+  logic                            desc_pop;
+  logic                            header_pop;
+  logic [$clog2(DESC_DEPTH)-1:0]   desc_write;
+  logic [$clog2(DESC_DEPTH)-1:0]   desc_read;
+  logic [$clog2(HEADER_DEPTH)-1:0] header_write;
+  logic [$clog2(HEADER_DEPTH)-1:0] header_read;
 
   bmrx_fec_queue #(
-    .WIDTH (16),
     .DEPTH (DESC_DEPTH)
   ) u_desc_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (write_enqueue),
-    .push_data (stage_descriptor),
-    .pop       (desc_pop),
-    .head      (desc_head),
-    .level     (desc_level)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .push          (write_enqueue),
+    .pop           (desc_pop),
+    .write_address (desc_write),
+    .read_address  (desc_read),
+    .level         (desc_level)
+  );
+
+  bmrx_regfile #(
+    .WIDTH (16),
+    .DEPTH (DESC_DEPTH)
+  ) u_store_desc (
+    .clk     (clk),
+    .test_en (test_en),
+    .we      (write_enqueue),
+    .waddr   (desc_write),
+    .wdata   (stage_descriptor),
+    .raddr   (desc_read),
+    .rdata   (desc_head)
   );
 
   bmrx_fec_queue #(
-    .WIDTH (55),
     .DEPTH (HEADER_DEPTH)
   ) u_header_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (write_header),
-    .push_data (stage_data[54:0]),
-    .pop       (header_pop),
-    .head      (header_head),
-    .level     (header_level)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .push          (write_header),
+    .pop           (header_pop),
+    .write_address (header_write),
+    .read_address  (header_read),
+    .level         (header_level)
+  );
+
+  bmrx_regfile #(
+    .WIDTH (55),
+    .DEPTH (HEADER_DEPTH)
+  ) u_store_header (
+    .clk     (clk),
+    .test_en (test_en),
+    .we      (write_header),
+    .waddr   (header_write),
+    .wdata   (stage_data[54:0]),
+    .raddr   (header_read),
+    .rdata   (header_head)
   );
 
   // ---------------------------------------------------------------------------
@@ -449,11 +486,13 @@ module bmrx_fec_in (
   logic        last_word;
   logic        done;
   logic        load;
+  logic        advance;
 
   // Issue only with room for everything already in the read pipeline
   assign credit       = 3'(output_level) + 3'(stage1_valid) < 3'(OUTPUT_DEPTH);
   assign result_ready = !read_decode || (res_valid && !pop_pending);
   assign issue        = read_busy && credit && (!read_payload || result_ready);
+  assign advance      = issue && read_payload;
   assign block_end    = read_offset == capacity(read_block) - 4'd1;
   assign last_word    = read_index == read_words - 5'd1;
   assign done         = issue && (!read_payload || last_word);
@@ -463,7 +502,7 @@ module bmrx_fec_in (
 
   always_comb begin
     release_mask = '0;
-    if (issue && read_payload && (block_end || last_word)) begin
+    if (advance && (block_end || last_word)) begin
       release_mask[read_block] = 1'b1;
     end
   end
@@ -486,13 +525,33 @@ module bmrx_fec_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic descriptor_clk;
+  logic position_clk;
+
+  bmrx_clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_en),
+    .gclk        (descriptor_clk)
+  );
+
+  bmrx_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (load || advance),
+    .test_enable (test_en),
+    .gclk        (position_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    read_descriptor <= desc_head;
+  end
+
+  always_ff @(posedge position_clk) begin
     if (load) begin
-      read_descriptor <= desc_head;
-      read_block      <= desc_head[9:5];
-      read_offset     <= 4'd0;
-      read_index      <= 5'd0;
-    end else if (issue && read_payload) begin
+      read_block  <= desc_head[9:5];
+      read_offset <= 4'd0;
+      read_index  <= 5'd0;
+    end else begin
       read_index <= read_index + 5'd1;
       if (block_end) begin
         read_block  <= next_block[read_block];
@@ -503,21 +562,23 @@ module bmrx_fec_in (
     end
   end
 
-  assign cw_re    = issue && read_payload && read_block < 5'(POOL_BLOCKS);
+  assign cw_re    = advance && read_block < 5'(POOL_BLOCKS);
   assign cw_raddr = pool_address(read_block, read_offset);
 
   // Overflow buffer
   logic [63:0] overflow_word;
 
-  bmrx_fec_overflow #(
-    .WORDS (OVERFLOW_WORDS)
-  ) u_overflow (
-    .clk   (clk),
-    .we    (write_store && stage_block >= 5'(POOL_BLOCKS)),
-    .waddr (overflow_index(stage_block, stage_offset[1:0])),
-    .wdata (stage_data),
-    .raddr (overflow_index(read_block, read_offset[1:0])),
-    .rdata (overflow_word)
+  bmrx_regfile #(
+    .WIDTH (64),
+    .DEPTH (OVERFLOW_WORDS)
+  ) u_store_overflow (
+    .clk     (clk),
+    .test_en (test_en),
+    .we      (write_store && stage_block >= 5'(POOL_BLOCKS)),
+    .waddr   (overflow_index(stage_block, stage_offset[1:0])),
+    .wdata   (stage_data),
+    .raddr   (overflow_index(read_block, read_offset[1:0])),
+    .rdata   (overflow_word)
   );
 
   // Read data stage: pool data arrives, decoder correction applied
@@ -541,21 +602,28 @@ module bmrx_fec_in (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      stage1_kind     <= read_kind;
-      stage1_port     <= read_port;
-      stage1_pool     <= read_payload && read_block < 5'(POOL_BLOCKS);
-      stage1_decode   <= read_payload && read_decode;
-      stage1_released <= read_payload && read_released;
-      stage1_last     <= read_payload && (read_decode || read_released) && last_word;
-      stage1_index    <= read_index;
-      case (read_kind)
-        KIND_HEADER:  stage1_data <= {9'd0, header_head};
-        KIND_TRAILER: stage1_data <= trailer_word;
-        default:      stage1_data <= overflow_word;
-      endcase
-    end
+  logic stage1_clk;
+
+  bmrx_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (test_en),
+    .gclk        (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    stage1_kind     <= read_kind;
+    stage1_port     <= read_port;
+    stage1_pool     <= read_payload && read_block < 5'(POOL_BLOCKS);
+    stage1_decode   <= read_payload && read_decode;
+    stage1_released <= read_payload && read_released;
+    stage1_last     <= read_payload && (read_decode || read_released) && last_word;
+    stage1_index    <= read_index;
+    case (read_kind)
+      KIND_HEADER:  stage1_data <= {9'd0, header_head};
+      KIND_TRAILER: stage1_data <= trailer_word;
+      default:      stage1_data <= overflow_word;
+    endcase
   end
 
   logic [63:0] stage1_word;
@@ -574,17 +642,33 @@ module bmrx_fec_in (
 
   assign output_pop = word_valid && word_ready;
 
+  logic [1:0] output_write;
+  logic [1:0] output_read;
+
   bmrx_fec_queue #(
-    .WIDTH (76),
     .DEPTH (OUTPUT_DEPTH)
   ) u_output_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (stage1_valid),
-    .push_data ({stage1_kind, stage1_port, stage1_word, stage1_status, stage1_last, stage1_symbols}),
-    .pop       (output_pop),
-    .head      (output_head),
-    .level     (output_level)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .push          (stage1_valid),
+    .pop           (output_pop),
+    .write_address (output_write),
+    .read_address  (output_read),
+    .level         (output_level)
+  );
+
+  // These rows stay on the scan chains, so the name does not start with u_store
+  bmrx_regfile #(
+    .WIDTH (76),
+    .DEPTH (OUTPUT_DEPTH)
+  ) u_output_rows (
+    .clk     (clk),
+    .test_en (test_en),
+    .we      (stage1_valid),
+    .waddr   (output_write),
+    .wdata   ({stage1_kind, stage1_port, stage1_word, stage1_status, stage1_last, stage1_symbols}),
+    .raddr   (output_read),
+    .rdata   (output_head)
   );
 
   assign word_valid   = output_level != 2'd0;
@@ -601,6 +685,8 @@ module bmrx_fec_in (
   // Codewords are released only while the readout head waits on the decoder and
   // some store (blocks, descriptors, headers) has run short, so a MAC stall alone
   // releases nothing. A blocked last parity word means the syndrome queue is full.
+  // The queue thresholds sit above what four ports at the rated codeword load
+  // keep queued (two bursts outstanding per port), so that load releases nothing.
   logic space_blocked;
   logic parity_blocked;
   logic pressure;
@@ -623,7 +709,7 @@ module bmrx_fec_in (
 
   assign pressure   = space_blocked
                    || desc_level > 6'(DESC_DEPTH - DROP_DESCRIPTORS)
-                   || header_level > 4'(HEADER_DEPTH - DROP_HEADERS);
+                   || header_level > 5'(HEADER_DEPTH - DROP_HEADERS);
   assign head_waits = read_busy && read_payload && read_decode && !res_valid;
   assign drop       = drop_request && drop_possible && drop_wait == 5'd0;
 

@@ -4,6 +4,7 @@
 module bmrx_fec_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        rx_up,
 
   input  logic        rxf_valid,
@@ -153,10 +154,21 @@ module bmrx_fec_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rxf_pop && (in_burst ? data_entry : start_entry)) begin
-      assembly <= entry_word[47:0];
-    end
+  // Assembly register
+  logic assembly_load;
+  logic assembly_clk;
+
+  assign assembly_load = rxf_pop && (in_burst ? data_entry : start_entry);
+
+  bmrx_clock_gate u_assembly_gate (
+    .clk         (clk),
+    .enable      (assembly_load),
+    .test_enable (test_en),
+    .gclk        (assembly_clk)
+  );
+
+  always_ff @(posedge assembly_clk) begin
+    assembly <= entry_word[47:0];
   end
 
   // Token register
@@ -172,33 +184,55 @@ module bmrx_fec_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Token contents, loaded through one clock gate
+  logic        token_load;
+  logic        token_clk;
+  logic [1:0]  next_kind;
+  logic [63:0] next_data;
+  logic        next_fec;
+  logic        next_first;
+  logic        next_last;
+
+  assign token_load = cut || (rxf_pop && completes);
+
+  always_comb begin
+    next_kind  = word_kind;
+    next_data  = entry_word;
+    next_fec   = burst_fec;
+    next_first = word_first;
+    next_last  = word_last;
     if (cut) begin
-      token_kind  <= TOKEN_TRAILER;
-      token_data  <= {13'd0, STATUS_CUT, 48'd0};
-      token_first <= 1'b0;
-      token_last  <= 1'b0;
-    end else if (rxf_pop && completes) begin
-      if (!in_burst) begin
-        token_kind  <= TOKEN_HEADER;
-        token_data  <= entry_word;
-        token_fec   <= entry_word[54];
-        token_first <= 1'b0;
-        token_last  <= 1'b0;
-      end else if (end_entry) begin
-        token_kind  <= TOKEN_TRAILER;
-        token_data  <= {13'd0, rxf_data[2:0], 1'b0, rxf_data[8], rxf_data[15:9], 39'd0};
-        token_first <= 1'b0;
-        token_last  <= 1'b0;
-      end else begin
-        token_kind  <= word_kind;
-        token_data  <= entry_word;
-        token_fec   <= burst_fec;
-        token_first <= word_first;
-        token_last  <= word_last;
-        token_words <= word_words;
-      end
+      next_kind  = TOKEN_TRAILER;
+      next_data  = {13'd0, STATUS_CUT, 48'd0};
+      next_first = 1'b0;
+      next_last  = 1'b0;
+    end else if (!in_burst) begin
+      next_kind  = TOKEN_HEADER;
+      next_fec   = entry_word[54];
+      next_first = 1'b0;
+      next_last  = 1'b0;
+    end else if (end_entry) begin
+      next_kind  = TOKEN_TRAILER;
+      next_data  = {13'd0, rxf_data[2:0], 1'b0, rxf_data[8], rxf_data[15:9], 39'd0};
+      next_first = 1'b0;
+      next_last  = 1'b0;
     end
+  end
+
+  bmrx_clock_gate u_token_gate (
+    .clk         (clk),
+    .enable      (token_load),
+    .test_enable (test_en),
+    .gclk        (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
+    token_kind  <= next_kind;
+    token_data  <= next_data;
+    token_fec   <= next_fec;
+    token_first <= next_first;
+    token_last  <= next_last;
+    token_words <= word_words;
   end
 
 endmodule

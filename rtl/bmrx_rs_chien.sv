@@ -6,6 +6,7 @@ module bmrx_rs_chien #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_en,
 
   input  logic             load,
   input  logic [16:0][7:0] lambda,
@@ -81,18 +82,68 @@ module bmrx_rs_chien #(
     end
   end
 
-  // The polynomial registers follow the solver output whenever a load could
-  // be taken, which keeps the hand-off decision off their select.
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      locator    <= lambda;
-      evaluator  <= omega;
-      code_words <= words;
-      code_high  <= lambda_high;
-    end else begin
-      locator    <= locator_step;
-      evaluator  <= evaluator_step;
+  // The polynomial banks load at the hand-off and step while scanning. Each
+  // bank has its own clock gate and its own copy of the load select, so the
+  // hand-off decision reaches only the gate enables. The copy matches accept
+  // at every edge of its bank clock.
+  localparam int BANKS = 4;
+
+  logic [32:0][7:0]      coefficient;
+  logic [32:0][7:0]      coefficient_next;
+  logic [32:0][7:0]      coefficient_load;
+  logic                  bank_enable;
+  logic                  select_next;
+
+  assign bank_enable = load || !accept || !rst_n;
+  assign select_next = !rst_n || (load ? LANES >= POSITIONS : (32'(position) + 2 * LANES) >= POSITIONS);
+
+  assign coefficient_load = {omega, lambda};
+  assign coefficient_next = {evaluator_step, locator_step};
+  assign locator          = coefficient[16:0];
+  assign evaluator        = coefficient[32:17];
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    localparam int FIRST = bank * 33 / BANKS;
+    localparam int LAST  = (bank + 1) * 33 / BANKS - 1;
+
+    logic bank_clock;
+    logic bank_select;
+
+    bmrx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bank_enable),
+      .test_enable (test_en),
+      .gclk        (bank_clock)
+    );
+
+    always_ff @(posedge bank_clock) begin
+      bank_select <= select_next;
     end
+
+    for (genvar i = FIRST; i <= LAST; i++) begin : g_coefficient
+      logic [7:0] value;
+
+      always_ff @(posedge bank_clock) begin
+        value <= bank_select ? coefficient_load[i] : coefficient_next[i];
+      end
+
+      assign coefficient[i] = value;
+    end
+  end
+
+  // Codeword length and high-degree flags are loaded once per codeword.
+  logic code_clock;
+
+  bmrx_clock_gate u_code_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_en),
+    .gclk        (code_clock)
+  );
+
+  always_ff @(posedge code_clock) begin
+    code_words <= words;
+    code_high  <= lambda_high;
   end
 
   // Scaling by powers of alpha keeps every coefficient zero or nonzero, so the
@@ -282,10 +333,9 @@ module bmrx_rs_chien #(
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 3: error values and compaction into correction slots
+  // Stage 3: error values and slot numbers
   // ---------------------------------------------------------------------------
   logic [LANES-1:0][7:0] lane_value;
-  logic [LANES-1:0][4:0] lane_slot;
   logic [4:0]            slot_base;
   logic [4:0]            root_total;
   logic [4:0]            root_sum;
@@ -296,35 +346,6 @@ module bmrx_rs_chien #(
       .b (s2_inverse[q]),
       .y (lane_value[q])
     );
-  end
-
-  // Roots are stored lowest lane first from the next free slot.
-  for (genvar q = 0; q < LANES; q++) begin : g_slot
-    assign lane_slot[q] = slot_base + 5'(s2_offset[q]);
-  end
-
-  for (genvar s = 0; s < 16; s++) begin : g_fix
-    logic [LANES-1:0] hit;
-    logic [4:0]       word;
-    logic [2:0]       lane;
-    logic [7:0]       value;
-
-    always_comb begin
-      word  = '0;
-      lane  = '0;
-      value = '0;
-      for (int q = 0; q < LANES; q++) begin
-        hit[q] = s2_valid && s2_store[q] && (lane_slot[q] == 5'(s));
-        word   = word | ({5{hit[q]}} & s2_word[q]);
-        lane   = lane | ({3{hit[q]}} & s2_byte[q]);
-        value  = value | ({8{hit[q]}} & lane_value[q]);
-      end
-    end
-
-    assign fix_write[s] = |hit;
-    assign fix_word[s]  = word;
-    assign fix_lane[s]  = lane;
-    assign fix_value[s] = value;
   end
 
   assign root_sum = root_total + 5'(s2_roots);
@@ -344,11 +365,72 @@ module bmrx_rs_chien #(
     end
   end
 
+  logic                  s3_valid;
+  logic                  s3_first;
+  logic                  s3_last;
+  logic                  s3_corrected;
+  logic [4:0]            s3_degree;
+  logic [LANES-1:0]      s3_store;
+  logic [LANES-1:0][4:0] s3_slot;
+  logic [LANES-1:0][4:0] s3_word;
+  logic [LANES-1:0][2:0] s3_byte;
+  logic [LANES-1:0][7:0] s3_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
   // Uncorrectable when the locator exceeds degree 16, has no degree at all, or
-  // its roots inside the codeword do not match its degree.
-  assign fix_start     = s2_valid && s2_first;
-  assign fix_done      = s2_valid && s2_last;
-  assign fix_corrected = !s2_high && (s2_degree != 5'd0) && (root_sum == s2_degree);
-  assign fix_count     = s2_degree;
+  // its roots inside the codeword do not match its degree. Roots are stored
+  // lowest lane first from the next free slot.
+  always_ff @(posedge clk) begin
+    s3_first     <= s2_first;
+    s3_last      <= s2_last;
+    s3_corrected <= !s2_high && (s2_degree != 5'd0) && (root_sum == s2_degree);
+    s3_degree    <= s2_degree;
+    s3_store     <= s2_store;
+    s3_word      <= s2_word;
+    s3_byte      <= s2_byte;
+    s3_value     <= lane_value;
+    for (int q = 0; q < LANES; q++) begin
+      s3_slot[q] <= slot_base + 5'(s2_offset[q]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Compaction into correction slots
+  // ---------------------------------------------------------------------------
+  for (genvar s = 0; s < 16; s++) begin : g_fix
+    logic [LANES-1:0] hit;
+    logic [4:0]       word;
+    logic [2:0]       lane;
+    logic [7:0]       value;
+
+    always_comb begin
+      word  = '0;
+      lane  = '0;
+      value = '0;
+      for (int q = 0; q < LANES; q++) begin
+        hit[q] = s3_valid && s3_store[q] && (s3_slot[q] == 5'(s));
+        word   = word | ({5{hit[q]}} & s3_word[q]);
+        lane   = lane | ({3{hit[q]}} & s3_byte[q]);
+        value  = value | ({8{hit[q]}} & s3_value[q]);
+      end
+    end
+
+    assign fix_write[s] = |hit;
+    assign fix_word[s]  = word;
+    assign fix_lane[s]  = lane;
+    assign fix_value[s] = value;
+  end
+
+  assign fix_start     = s3_valid && s3_first;
+  assign fix_done      = s3_valid && s3_last;
+  assign fix_corrected = s3_corrected;
+  assign fix_count     = s3_degree;
 
 endmodule

@@ -6,6 +6,7 @@ module bmrx_rs_dec #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
 
   input  logic        in_valid,
   input  logic [1:0]  in_port,
@@ -41,6 +42,7 @@ module bmrx_rs_dec #(
   bmrx_rs_syndrome u_syndrome (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_en       (test_en),
     .in_valid      (in_valid),
     .in_port       (in_port),
     .in_data       (in_data),
@@ -93,6 +95,7 @@ module bmrx_rs_dec #(
   bmrx_rs_kes u_kes (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_en      (test_en),
     .load         (take_solve),
     .syndrome     (head_syndrome),
     .load_words   (head_words),
@@ -122,6 +125,7 @@ module bmrx_rs_dec #(
   ) u_chien (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_en       (test_en),
     .load          (hand_off),
     .lambda        (lambda),
     .omega         (omega),
@@ -144,6 +148,7 @@ module bmrx_rs_dec #(
   bmrx_rs_result u_result (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_en       (test_en),
     .order_push    (head_pop),
     .order_decoded (take_solve),
     .order_dropped (take_drop),

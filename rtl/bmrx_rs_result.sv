@@ -4,6 +4,7 @@
 module bmrx_rs_result (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_en,
 
   input  logic             order_push,
   input  logic             order_decoded,
@@ -49,16 +50,15 @@ module bmrx_rs_result (
   logic [ORDER_DEPTH-1:0]      order_drops;
   logic [3:0]                  order_write;
   logic [3:0]                  order_read;
+  logic [3:0]                  order_read_next;
   logic [4:0]                  order_count;
   logic                        head_decoded;
   logic                        head_dropped;
   logic [5:0]                  head_tag;
   logic                        retire;
 
-  assign order_room   = order_count != 5'(ORDER_DEPTH);
-  assign head_decoded = order_decodes[order_read];
-  assign head_dropped = order_drops[order_read];
-  assign head_tag     = order_tags[order_read];
+  assign order_room      = order_count != 5'(ORDER_DEPTH);
+  assign order_read_next = order_read + 4'(retire);
 
   always_ff @(posedge clk) begin
     if (order_push) begin
@@ -77,27 +77,39 @@ module bmrx_rs_result (
       if (order_push) begin
         order_write <= order_write + 1'b1;
       end
-      if (retire) begin
-        order_read <= order_read + 1'b1;
-      end
+      order_read  <= order_read_next;
       order_count <= order_count + 5'(order_push) - 5'(retire);
+    end
+  end
+
+  // The head entry is kept in registers, so the result outputs do not wait
+  // for the queue read. An entry pushed into an emptying queue is forwarded.
+  always_ff @(posedge clk) begin
+    if (order_push && order_write == order_read_next) begin
+      head_decoded <= order_decoded;
+      head_dropped <= order_dropped;
+      head_tag     <= order_tag;
+    end else begin
+      head_decoded <= order_decodes[order_read_next];
+      head_dropped <= order_drops[order_read_next];
+      head_tag     <= order_tags[order_read_next];
     end
   end
 
   // ---------------------------------------------------------------------------
   // Correction sets, claimed when a codeword enters the Chien search
   // ---------------------------------------------------------------------------
-  logic [SETS-1:0][SLOTS-1:0]      slot_valid;
-  logic [SETS-1:0][SLOTS-1:0][4:0] slot_word;
-  logic [SETS-1:0][SLOTS-1:0][2:0] slot_lane;
-  logic [SETS-1:0][SLOTS-1:0][7:0] slot_value;
-  logic [SETS-1:0]                 set_full;
-  logic [SETS-1:0]                 set_corrected;
-  logic [SETS-1:0][4:0]            set_count;
-  logic                            write_set;
-  logic                            read_set;
-  logic [1:0]                      claimed;
-  logic                            release_set;
+  // Every slot is written at most once per codeword, so each slot of each set
+  // has its own clock gate instead of a hold multiplexer.
+  logic [SETS-1:0][SLOTS-1:0]       slot_valid;
+  logic [SETS-1:0][SLOTS-1:0][15:0] slot_entry;
+  logic [SETS-1:0]                  set_full;
+  logic [SETS-1:0]                  set_corrected;
+  logic [SETS-1:0][4:0]             set_count;
+  logic                             write_set;
+  logic                             read_set;
+  logic [1:0]                       claimed;
+  logic                             release_set;
 
   assign claim_room  = claimed != 2'(SETS);
   assign release_set = retire && head_decoded;
@@ -107,14 +119,25 @@ module bmrx_rs_result (
 
     assign selected = write_set == 1'(set);
 
-    always_ff @(posedge clk) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (selected && fix_write[s]) begin
-          slot_word[set][s]  <= fix_word[s];
-          slot_lane[set][s]  <= fix_lane[s];
-          slot_value[set][s] <= fix_value[s];
-        end
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      logic       slot_clock;
+      logic [15:0] entry;
+
+      bmrx_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (selected && fix_write[s]),
+        .test_enable (test_en),
+        .gclk        (slot_clock)
+      );
+
+      always_ff @(posedge slot_clock) begin
+        entry <= {fix_word[s], fix_lane[s], fix_value[s]};
       end
+
+      assign slot_entry[set][s] = entry;
+    end
+
+    always_ff @(posedge clk) begin
       if (selected && fix_done) begin
         set_corrected[set] <= fix_corrected;
         set_count[set]     <= fix_count;
@@ -172,21 +195,43 @@ module bmrx_rs_result (
   assign res_status = res_valid ? head_status : STATUS_CLEAN;
   assign res_count  = (res_valid && head_corrected) ? set_count[read_set] : '0;
 
+  // ---------------------------------------------------------------------------
   // Correction mask of the requested data word
+  // ---------------------------------------------------------------------------
+  // Every quarter of the slots reads the head set through its own copy of the
+  // set pointer, which toggles on its own so that synthesis keeps it.
+  localparam int QUARTERS = 4;
+
+  logic                  head_enable;
+  logic [SLOTS-1:0]      head_match;
   logic [SLOTS-1:0]      head_valid;
   logic [SLOTS-1:0][4:0] head_word;
   logic [SLOTS-1:0][2:0] head_lane;
   logic [SLOTS-1:0][7:0] head_value;
 
-  assign head_valid = slot_valid[read_set];
-  assign head_word  = slot_word[read_set];
-  assign head_lane  = slot_lane[read_set];
-  assign head_value = slot_value[read_set];
+  assign head_enable = res_valid && head_corrected;
 
-  logic [SLOTS-1:0] head_match;
+  for (genvar quarter = 0; quarter < QUARTERS; quarter++) begin : g_quarter
+    logic quarter_set;
 
-  for (genvar s = 0; s < SLOTS; s++) begin : g_match
-    assign head_match[s] = head_valid[s] && (head_word[s] == res_word) && res_valid && head_corrected;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        quarter_set <= 1'b0;
+      end else if (release_set) begin
+        quarter_set <= !quarter_set;
+      end
+    end
+
+    for (genvar s = quarter * SLOTS / QUARTERS; s < (quarter + 1) * SLOTS / QUARTERS; s++) begin : g_match
+      logic [15:0] entry;
+
+      assign head_valid[s] = quarter_set ? slot_valid[1][s] : slot_valid[0][s];
+      assign entry         = quarter_set ? slot_entry[1][s] : slot_entry[0][s];
+      assign head_word[s]  = entry[15:11];
+      assign head_lane[s]  = entry[10:8];
+      assign head_value[s] = entry[7:0];
+      assign head_match[s] = head_valid[s] && (head_word[s] == res_word) && head_enable;
+    end
   end
 
   always_comb begin

@@ -4,6 +4,7 @@
 module bmrx_rs_syndrome (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_en,
 
   input  logic             in_valid,
   input  logic [1:0]       in_port,
@@ -22,9 +23,11 @@ module bmrx_rs_syndrome (
   input  logic             head_pop
 );
 
-  localparam int QUEUE_DEPTH  = 8;
+  localparam int QUEUE_DEPTH  = 4;
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
   localparam int COUNT_BITS   = $clog2(QUEUE_DEPTH + 1);
+  localparam int SLICES       = 4;
+  localparam int SLICE_ROOTS  = 32 / SLICES;
 
   // ---------------------------------------------------------------------------
   // Input register
@@ -32,7 +35,6 @@ module bmrx_rs_syndrome (
   logic        word_valid;
   logic [1:0]  word_port;
   logic [63:0] word_data;
-  logic        word_first;
   logic        word_last;
   logic [4:0]  word_words;
   logic [5:0]  word_tag;
@@ -48,23 +50,61 @@ module bmrx_rs_syndrome (
   always_ff @(posedge clk) begin
     word_port  <= in_port;
     word_data  <= in_data;
-    word_first <= in_first;
     word_last  <= in_last;
     word_words <= in_words;
     word_tag   <= in_tag;
   end
 
   // ---------------------------------------------------------------------------
-  // Horner update, eight symbols per word
+  // Port syndrome sets
   // ---------------------------------------------------------------------------
   logic [3:0][31:0][7:0] port_syndrome;
   logic [31:0][7:0]      previous;
+  logic [31:0][7:0]      updated;
+  logic                  accumulate;
+  logic                  forward;
+
+  assign accumulate = word_valid && !word_last;
+
+  for (genvar port = 0; port < 4; port++) begin : g_port
+    logic             port_clock;
+    logic [31:0][7:0] port_set;
+
+    bmrx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (accumulate && word_port == 2'(port)),
+      .test_enable (test_en),
+      .gclk        (port_clock)
+    );
+
+    always_ff @(posedge port_clock) begin
+      port_set <= updated;
+    end
+
+    assign port_syndrome[port] = port_set;
+  end
+
+  // The port set is read while the word is still at the input, so the Horner
+  // stage starts from a register. A word of the same port one cycle ahead has
+  // not reached its set yet and is forwarded from the Horner result.
+  assign forward = accumulate && word_port == in_port;
+
+  always_ff @(posedge clk) begin
+    if (in_first) begin
+      previous <= '0;
+    end else if (forward) begin
+      previous <= updated;
+    end else begin
+      previous <= port_syndrome[in_port];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Horner update, eight symbols per word
+  // ---------------------------------------------------------------------------
   logic [31:0][7:0]      scaled;
   logic [31:0][7:0][7:0] term;
-  logic [31:0][7:0]      updated;
   logic [31:0]           updated_nonzero;
-
-  assign previous = word_first ? '0 : port_syndrome[word_port];
 
   // S_j <- S_j * alpha^(8j) + sum over symbols of r_b * alpha^(j(7-b)).
   // Symbol b = 0 sits in bits 63:56 and is the highest degree of the word.
@@ -84,42 +124,60 @@ module bmrx_rs_syndrome (
     assign updated[j] = scaled[j]
                       ^ ((term[j][0] ^ term[j][1]) ^ (term[j][2] ^ term[j][3]))
                       ^ ((term[j][4] ^ term[j][5]) ^ (term[j][6] ^ term[j][7]));
-  end
 
-  for (genvar j = 0; j < 32; j++) begin : g_nonzero
     assign updated_nonzero[j] = |updated[j];
-  end
-
-  always_ff @(posedge clk) begin
-    if (word_valid && !word_last) begin
-      port_syndrome[word_port] <= updated;
-    end
   end
 
   // ---------------------------------------------------------------------------
   // Syndrome queue
   // ---------------------------------------------------------------------------
-  logic [QUEUE_DEPTH-1:0][31:0][7:0] queue_syndrome;
-  logic [QUEUE_DEPTH-1:0][4:0]       queue_words;
-  logic [QUEUE_DEPTH-1:0][5:0]       queue_tag;
-  logic [QUEUE_DEPTH-1:0]            queue_zero;
-  logic [POINTER_BITS-1:0]           write_pointer;
-  logic [POINTER_BITS-1:0]           read_pointer;
-  logic [COUNT_BITS-1:0]             count;
-  logic                              push;
-  logic                              pop;
-  logic                              check_valid;
-  logic [POINTER_BITS-1:0]           check_pointer;
-  logic [31:0]                       check_nonzero;
+  logic [QUEUE_DEPTH-1:0][4:0] queue_words;
+  logic [QUEUE_DEPTH-1:0][5:0] queue_tag;
+  logic [QUEUE_DEPTH-1:0]      queue_zero;
+  logic [POINTER_BITS-1:0]     write_pointer;
+  logic [POINTER_BITS-1:0]     read_pointer;
+  logic [COUNT_BITS-1:0]       count;
+  logic                        push;
+  logic                        pop;
+  logic                        check_valid;
+  logic [POINTER_BITS-1:0]     check_pointer;
+  logic [31:0]                 check_nonzero;
 
   assign push = word_valid && word_last;
   assign pop  = head_pop && head_valid;
 
+  // Syndrome storage sits in four register files of 64 bits, each read by
+  // its own copy of the read pointer to split the select fanout. Each copy
+  // counts on its own, so synthesis keeps them apart.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    logic [POINTER_BITS-1:0] slice_pointer;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slice_pointer <= '0;
+      end else if (pop) begin
+        slice_pointer <= slice_pointer + 1'b1;
+      end
+    end
+
+    bmrx_regfile #(
+      .WIDTH (8 * SLICE_ROOTS),
+      .DEPTH (QUEUE_DEPTH)
+    ) u_store (
+      .clk     (clk),
+      .test_en (test_en),
+      .we      (push),
+      .waddr   (write_pointer),
+      .wdata   (updated[slice*SLICE_ROOTS +: SLICE_ROOTS]),
+      .raddr   (slice_pointer),
+      .rdata   (head_syndrome[slice*SLICE_ROOTS +: SLICE_ROOTS])
+    );
+  end
+
   always_ff @(posedge clk) begin
     if (push) begin
-      queue_syndrome[write_pointer] <= updated;
-      queue_words[write_pointer]    <= word_words;
-      queue_tag[write_pointer]      <= word_tag;
+      queue_words[write_pointer] <= word_words;
+      queue_tag[write_pointer]   <= word_tag;
     end
   end
 
@@ -161,10 +219,9 @@ module bmrx_rs_syndrome (
   // A codeword end still in the input register already owns a queue entry.
   assign in_ready = (count + COUNT_BITS'(push)) < COUNT_BITS'(QUEUE_DEPTH);
 
-  assign head_valid    = (count != '0) && !(check_valid && (count == COUNT_BITS'(1)));
-  assign head_zero     = queue_zero[read_pointer];
-  assign head_syndrome = queue_syndrome[read_pointer];
-  assign head_words    = queue_words[read_pointer];
-  assign head_tag      = queue_tag[read_pointer];
+  assign head_valid = (count != '0) && !(check_valid && (count == COUNT_BITS'(1)));
+  assign head_zero  = queue_zero[read_pointer];
+  assign head_words = queue_words[read_pointer];
+  assign head_tag   = queue_tag[read_pointer];
 
 endmodule
