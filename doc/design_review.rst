@@ -9,8 +9,9 @@ Fiesole-BMRX Design Review
 The plan of Fiesole-BMRX was reviewed against its requirements before design
 work began, by working concrete cases through it and recomputing its budgets.
 Faults R1 to R11 come from that review and S1 to S5 from a second review of the
-plan. Each fix is part of the specification, and the last column names the run
-or script that covers it.
+plan. W1 is a later finding of the project's own runs, not of a review. Each
+fix is part of the specification, and the last column names the run or script
+that covers it. Bench runs are those of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ or script that covers it.
        syndromes skip the solver, completed syndromes wait in a queue, and the
        sustained limit of 1,274 line bits between protected bursts is stated.
        Beyond it the oldest waiting codeword is released and flagged.
-     - bench runs ``overload`` and ``workload``
+     - bench run ``overload``
    * - R2
      - Chien search ran over data positions only. Errors at data position 100
        and parity position 10 give a locator of degree 2 with one root found,
@@ -41,7 +42,7 @@ or script that covers it.
      - Chien and Forney evaluate all 248 positions in 31 cycles before
        readout. The root count against the degree decides failure. The pool
        and overflow buffer are sized for the extra cycles.
-     - bench run ``fec_errors``
+     - bench run ``fec``
    * - R3
      - A core reset alone sets the grant FIFO write pointer from 45 to 0, five
        Gray bits change at once, and the receive side reads 214 stale grants.
@@ -51,7 +52,7 @@ or script that covers it.
      - Both sides of every crossing are reset by the combined resets of their
        domains. The toggle receiver reloads on release. A burst cut by a
        receive reset is closed with status 5.
-     - bench run ``resets``
+     - bench runs ``rst_core``, ``rst_rx`` and ``rst_fab``
    * - R4
      - A glitch-free mux switched by scan_en releases scan_clk only at a
        scan_clk edge, up to 10 ns later, and scan_clk is quiet during a
@@ -61,7 +62,8 @@ or script that covers it.
      - The glitch-free mux is selected by test_mode alone, and a plain AND-OR
        on scan_en selects scan_clk or the ICG output in test mode. The
        controllers' flops are off the chains.
-     - 64-phase controller netlist simulation, return to shift included
+     - clock controller simulation over 64 trigger phases, return to shift
+       included, not yet run on the netlist
    * - R5
      - The formatter reads ONU 37's context to add 5 corrected symbols while a
        register write of a new delay reads the same word. Whichever writes
@@ -70,7 +72,7 @@ or script that covers it.
      - Every update is one merge inside bmrx_ctx_arb, and a request to an
        address with a write pending is held. A lookup that meets a delay
        write returns the old or the new value.
-     - bench run ``registers``
+     - bench run ``profile``
    * - R6
      - With one bwmap_ready, port 0 polling 200 ONUs fills its grant FIFO and
        holds ready low for about 80 us. The allocations for ports 1 to 3
@@ -78,7 +80,7 @@ or script that covers it.
      - serious
      - bwmap_ready has one bit per port, and an allocation transfers on the
        bit of its own port.
-     - bench run ``grants``
+     - bench run ``grantfull``
    * - R7
      - With controller A at the flop centroid 45 um below the pin, the clock
        runs down and back up about 185 um to the mac registers, about 405 ps
@@ -87,35 +89,36 @@ or script that covers it.
      - clk_core enters above the flop centroid with controller A beside the
        pin, trunks run on M6 and M7 under a non-default rule, and clock cells
        are LVT or SLVT.
-     - clock skew and insertion script, func and capture
+     - clock skew and insertion script, func and capture, not yet run
+       because no clock tree has been built
    * - R8
      - A reformulated solver has 49 processing elements and 98 GF(2^8)
        multipliers, about 13,000 cells. The decoder comes to 27,000 to 30,000
        cells and the block to about 62,000, not 50,000.
      - serious
-     - The plan is 62,000 cells. FEC_SYMBOLS is set after the first synthesis
-       and no function is removed to reach a size. The outline follows the
-       measured cells.
-     - first synthesis's cell count by unit in runs/
+     - The planned size is corrected from the first synthesis, which counted
+       160,693 cells. FEC_SYMBOLS stays 8, no function is removed to reach a
+       size, and the outline follows the measured cells.
+     - first synthesis, runs/r01
    * - R9
      - Allocations name a 14-bit Alloc-ID but contexts are indexed by ONU, so
        ONU 17 granted on Alloc-ID 1041 is armed with another ONU's delay.
      - minor
      - bwmap_onu carries the ONU index beside each allocation.
-     - bench run ``grants``
+     - every bench run (no Alloc-ID equals its ONU index)
    * - R10
      - The profile table may change only while the lane is disabled, which
        loses bursts arriving about every 0.6 us.
      - minor
      - Replaced by the fix of S3, so a profile changes while the lanes run.
-     - bench run ``registers``
+     - bench run ``profile``
    * - R11
      - A total cap of 13,000 flops, spread over the domains, needs 5, 10 and
        2 chains of 850 flops, 17 in all.
      - minor
      - Flops are capped by domain at 4,250, 8,500 and 850 for 5, 10 and 1
        chains.
-     - scan chain script
+     - scan chain check
    * - S1
      - In a 77,760-cycle frame, an allocation at cycle 77,000 for an ONU with
        a delay of 2,000 gets arm time 79,000, which the frame timer never
@@ -125,7 +128,7 @@ or script that covers it.
      - A grant carries the arm time, reduced once, and a 2-bit frame tag. The
        aligner and the lanes count accepted frame starts from the same
        resets. A grant whose time has passed is closed with status 2.
-     - bench run ``grants``
+     - bench run ``frames``
    * - S2
      - Port 0 sends a full codeword with 3 errors and then a clean shortened
        codeword. The second skips decoding and is ready about 30 cycles before
@@ -135,7 +138,7 @@ or script that covers it.
      - One order queue holds everything that leaves. A port's codewords leave
        in arrival order, so a skipped or released codeword waits for its
        predecessors.
-     - bench runs ``fec_errors`` and ``overload``
+     - every bench run (order of each port's words) and ``workload``
    * - S3
      - A lane takes the last grant naming profile 3, and software then
        rewrites half of its delimiter. The lane compares against bits that
@@ -145,7 +148,7 @@ or script that covers it.
      - Profiles are written to shadow registers and committed in one clk_core
        cycle. The entry is copied into the grant at acceptance, and the lane
        uses only the grant.
-     - bench run ``registers``
+     - bench run ``profile``
    * - S4
      - After an odd number of frame starts the toggle source is 1. A receive
        reset alone makes the receiver load 0 from its synchronizer, and the 1
@@ -156,7 +159,7 @@ or script that covers it.
        copies its synchronizer for 4 receive cycles with events suppressed
        before it reports ready, and the aligner counts frame starts only while
        it is ready.
-     - bench run ``resets``
+     - bench run ``rst_rx``
    * - S5
      - A core reset arrives while a context read waits for its acknowledge.
        The handshake is cleared, no acknowledge comes, and ahb_hreadyout stays
@@ -166,4 +169,14 @@ or script that covers it.
      - An access whose domain is in reset, or enters reset before the
        acknowledge, ends with the two-cycle ERROR response. The bus-side state
        for this is reset by rst_fab_n alone.
-     - bench run ``resets``
+     - bench runs ``regs`` and ``rst_core``
+   * - W1
+     - Four full codewords complete together. The first is read out about 63
+       to 75 cycles later, and until then the 108 held words, the words that
+       arrive meanwhile and the partly filled blocks exceed the 174 words of
+       the pool and a 48-word overflow buffer. The workload run released 12
+       codewords below the rated load.
+     - serious
+     - The overflow buffer holds 64 words in 16 blocks of 4, 190 words in
+       all. The workload run then released none and measured 59.86 Gb/s.
+     - bench run ``workload``

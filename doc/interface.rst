@@ -126,11 +126,12 @@ scan_out            out  16     scan_clk  chain outputs, 0 before scan insertion
 2. Port Timing
 ==============
 
-Port budgets count from the mean clock arrival at the block's port
-registers, and the SoC balances its own clocks to the block's insertion
-delay. The input figure is the part of the period used outside the block
-before an input is valid. The output figure is the part that the outside needs
-before its capturing edge. The minimum input and output delays are 0 ps. The budgets are listed below.
+Port budgets count from the mean clock arrival at the block's port registers,
+and the SoC balances its own clocks to the block's insertion delay. The input
+figure is the part of the period used outside the block before an input is
+valid. The output figure is the part that the outside needs before its
+capturing edge. The minimum input and output delays are 0 ps. The budgets are
+listed below.
 
 ================  ========  ==========  ==========
 Ports             Clock     Input       Output
@@ -152,11 +153,18 @@ A valid/ready transfer takes place on a rising clk_core edge at which valid
 and ready are both high.
 
 An allocation transfers when bwmap_valid and bwmap_ready[bwmap_port] are
-both high. Each ready bit depends only on its own port's state and on the
-reset state of the block, never on bwmap_valid or bwmap_port, so the SoC can
-see which ports can take an allocation. The block takes the allocation fields only in the transfer cycle.
-The SoC may therefore withdraw an allocation that has not transferred, or
-replace it with one for another port.
+both high. Each ready bit comes from a register. It depends on its own
+port's grant FIFO and on the allocations already taken for that port, on the
+reset state of the block and on the receive side's ready, and never on
+bwmap_valid or bwmap_port in the same cycle, so the SoC can see which ports
+can take an allocation. The block takes the allocation fields only in the
+transfer cycle. The SoC may therefore withdraw an allocation that has not
+transferred, or replace it with one for another port.
+
+A port takes a new allocation only when none of its own is still being
+processed. Its ready bit is 0 in the cycles after a transfer and returns to 1
+in the ninth cycle after it at the earliest, so each port takes at most one
+allocation every 9 clk_core cycles. The four ports are paced independently.
 
 mac_valid does not depend on mac_ready. Once mac_valid is high, it stays high
 with mac_data and mac_sideband unchanged until the word transfers.
@@ -212,13 +220,13 @@ below FRAME_LEN. For example, with FRAME_LEN = 77,760, start_time = 77,000
 and eqd = 2,000, t is 79,000. The grant then arms at cycle 1,240 of frame
 F + 2, one frame after the frame that the allocation names.
 
-Each lane keeps a frame timer and a 2-bit frame count. The timer restarts at
-0 with each frame start that reaches the lane and counts receive cycles,
-saturating at its maximum. The count increments with each frame start. A
-core or receive reset clears both, and the aligner's count F with them. The
-lane's timer starts from the frame-start pulse after it has crossed into
-clk_rx, a few receive cycles after bwmap_frame_start. The equalization delay absorbs this
-latency, and the guard time absorbs its variation of one receive cycle.
+Each lane keeps a frame timer and a 2-bit frame count. The timer restarts at 0
+with each frame start that reaches the lane and counts receive cycles,
+saturating at its maximum. The count increments with each frame start. A core
+or receive reset clears both, and the aligner's count F with them. The lane's
+timer starts from the frame-start pulse after it has crossed into clk_rx, a
+few receive cycles after bwmap_frame_start. The equalization delay absorbs
+this latency, and the guard time absorbs its variation of one receive cycle.
 
 4.3 Grant Handling in the Lane
 ------------------------------
@@ -238,7 +246,14 @@ any other                          wait
 
 A grant whose time has passed is therefore closed as soon as the lane is
 idle, and no grant holds up its port past the end of its own frame. A grant
-for a frame two ahead (d = 2) waits.
+for a frame two ahead (d = 2) waits. A grant that the aligner computed after
+a frame start never reaches the lane before that frame start.
+
+The lane takes the delimiter, threshold, fec setting and length of a grant
+at the arm time and keeps them to the end of the burst. The grant's slot in
+the grant FIFO is freed once the lane has written the grant's first word into
+its receive FIFO as four entries, which takes four receive cycles when that
+FIFO has room.
 
 4.4 Grant FIFO Full
 -------------------
@@ -290,9 +305,9 @@ After lock, the lane compares the grant's delimiter with the 16 windows that
 end in each receive cycle and accepts the earliest window whose number of
 mismatched bits is at most the grant's threshold. The first aligned payload
 word is written into the lane's FIFO within 5 receive cycles of the cycle in
-which the last delimiter bit is on the pins. When no delimiter is found within
-(window + 2) x 4 receive cycles of the arm time, the burst is closed with
-status 1.
+which the last delimiter bit is on the pins. A delimiter counts only if its
+last bit is on the pins within (window + 2) x 4 - 1 receive cycles after the
+arm cycle. Otherwise the burst is closed with status 1.
 
 5.4 Descrambling and FEC
 ------------------------
@@ -309,8 +324,9 @@ c(x) = m(x) x^32 + (m(x) x^32 mod g(x)). Symbols are sent highest degree
 first, so the first data symbol is the coefficient of x^(n-1). A codeword with
 w data words has n = 8w + 32 symbols, for w = 1 to 27. The decoder corrects up
 to 16 symbol errors. A codeword is uncorrectable when the locator degree
-exceeds 16, or when the number of its roots among positions 0 to n-1 differs
-from its degree. An uncorrectable codeword is delivered as received.
+exceeds 16, when the locator has degree 0 although the syndromes are not all
+zero, or when the number of its roots among positions 0 to n-1 differs from
+its degree. An uncorrectable codeword is delivered as received.
 
 5.5 Lane Status
 ---------------
@@ -357,6 +373,11 @@ Bits   Field           Meaning
 7:0    index           payload word index within the burst, mod 256, 0 in header and trailer
 =====  ==============  ======================================================================
 
+A codeword counts as corrected when at least one of its symbols was
+corrected, parity symbols included. Its payload words carry the corrected
+flag even when every corrected symbol lay in the parity, which is not
+delivered.
+
 6.2 Header
 ----------
 
@@ -372,8 +393,7 @@ Bits    Field           Meaning
 26      fec             from the profile
 25:9    arm_time        section 4.2
 8:7     frame_tag       section 4.2
-6:5     profile         profile index from the context
-4:0     zero
+6:0     zero
 ======  ==============  ======================================================
 
 6.3 Payload
@@ -396,16 +416,24 @@ Bits    Field                   Meaning
 63:51   words                   payload words delivered
 50:48   status                  lane status (section 5.5)
 47      corrupted               status not 0, or words not equal to length_words
-46      phase                   locked sampling phase
-45:39   mismatches              delimiter mismatches at lock, 0 to 64
+46      phase                   sampling phase, see below
+45:39   mismatches              delimiter mismatches of the accepted window, see below
 38:31   corrected codewords     codewords with at least one corrected symbol
 30:23   uncorrectable           codewords that failed decoding
 22:15   released                codewords delivered undecoded
-14:0    symbols                 symbols corrected
+14:0    symbols                 symbols corrected, parity symbols included
 ======  ======================  ================================================
 
-The phase and mismatch fields are valid for status 0 and 4 and are 0
-otherwise.
+The phase and mismatch fields depend on the lane status as follows.
+
+======  ============================================  =====================================
+Status  Phase                                         Mismatches
+======  ============================================  =====================================
+0, 4    locked phase                                  count of the accepted window, 0 to 31
+1       phase the lane locked to, 0 if it never did   0
+2, 3    0                                             0
+5       0                                             0
+======  ============================================  =====================================
 
 6.5 Order and Rate
 ------------------
@@ -466,42 +494,47 @@ Bits not listed read 0 and ignore writes. The fields are given below.
 Register      Bits    Field
 ============  ======  ==================================================================
 CTRL          3:0     lane enable, bit p for port p
-STATUS        0       core domain up
-STATUS        1       receive domain up
+STATUS        0       core side up: rst_core_n and rst_fab_n released and synchronized into clk_fab
+STATUS        1       receive side ready: the frame-start receiver reports ready, synchronized into clk_fab
 FRAME_LEN     16:0    frame length in receive cycles (77,760 is 125 us)
 PROF_CFG      4:0     threshold, delimiter mismatches accepted, 0 to 31
 PROF_CFG      11:8    window, preamble length in 64-bit units, 0 to 15
 PROF_CFG      16      fec
-PROF_COMMIT   1:0     profile entry to be written
+PROF_COMMIT   1:0     profile entry to be written, bits 31:2 ignored
 CTX_ADDR      7:0     ONU index
 CTX_ADDR      9:8     port
 CTX_CFG       16:0    equalization delay in receive cycles, below FRAME_LEN
 CTX_CFG       18:17   profile index
-CTX_CMD       1:0     1 read context, 2 write delay and profile from CTX_CFG, 3 clear counters
+CTX_CMD       31:0    1 read context, 2 write delay and profile from CTX_CFG, 3 clear counters
 PORT_STATp    15:0    bursts received (status 0, 4 or 5), wrapping
-PORT_STATp    23:16   late grants (status 2), saturating
-PORT_STATp    31:24   lost bursts (status 1), saturating
-RELEASED      15:0    codewords released by overload, saturating
+PORT_STATp    23:16   late grants (status 2), saturating at 255
+PORT_STATp    31:24   lost bursts (status 1), saturating at 255
+RELEASED      15:0    codewords released by overload, saturating at 65,535
 ============  ======  ==================================================================
 
 The four profile entries reset to zero. A context command acts on the
 context at CTX_ADDR. A read command leaves the context word in CTX_DLO and
 CTX_DHI. A write command changes only the delay and profile fields, and a
-clear command only the counters. CTX_CMD value 0 has no effect.
+clear command only the counters. A CTX_CMD write of any value other than 1,
+2 or 3 has no effect. STATUS bit 0 does not wait for the clearing sweep of
+section 8.
 
 7.3 Access Rules
 ----------------
 
 The slave answers as follows:
 
-* A fab-side register access completes with at most one wait state.
-* A core-side access inserts wait states until the acknowledge returns. It
-  completes within 32 clk_fab cycles, except during the context clear sweep
-  after a core reset (section 8), which it waits for.
+* A fab-side register access completes with no wait state. A read right
+  behind a write to the same register returns the new value.
+* A core-side access inserts wait states until the acknowledge returns,
+  which takes 4 to 6 wait states. A context command issued during the
+  clearing sweep after a core reset (section 8) waits for the sweep, up to
+  about 100 wait states.
 * An unmapped address, a size other than a word, an address with bits 1:0
   not zero, and a write to a read-only register get the two-cycle ERROR
   response and have no effect.
-* A read of a write-only register returns 0 with OKAY.
+* A read of a write-only register (PROF_COMMIT, CTX_CMD) returns 0 with
+  OKAY.
 * A core-side access gets the two-cycle ERROR response when the core domain
   is in reset at the access (STATUS bit 0 is 0) or enters reset before the
   acknowledge. The core reset returns the core-side state to its reset
@@ -520,7 +553,7 @@ Bits    Field
 18:17   profile index
 23:19   reserved, 0
 31:24   uncorrectable codewords, released ones included, saturating
-47:32   corrected symbols, saturating
+47:32   corrected symbols, parity symbols included, saturating
 63:48   bursts received (status 0, 4 or 5), wrapping
 ======  ========================================================================
 
@@ -608,7 +641,7 @@ table gives what each reset does when asserted alone.
 Reset       Effect
 ==========  ======================================================================================
 rst_core_n  Resets the whole core domain and all clk_rx logic. The core side of the register block is reset too, so FRAME_LEN returns to 77,760 and the profile table and counters to 0. Fab-side registers keep their values. Grants in the grant FIFOs are discarded, and the context words are cleared after the release. Bursts in progress and words not yet delivered are lost without a trailer, and mac_valid falls even with a word pending.
-rst_rx_n    Resets all clk_rx logic, the core sides of the rx FIFOs and grant FIFOs, and the frame counts on both sides. Grants still in the grant FIFOs are discarded and produce no words. A burst already started in the core is closed. Its complete codewords are delivered as usual, the partial codeword is delivered undecoded and marked released, and the trailer has status 5 and corrupted set. A burst whose grant had only partly reached the core is dropped without output. The decoder, formatter, contexts and registers keep running.
+rst_rx_n    Resets all clk_rx logic, the core sides of the rx FIFOs and grant FIFOs, and the frame counts on both sides. Grants still in the grant FIFOs, and allocations still inside the grant aligner, are discarded and produce no words. A burst already started in the core is closed. Its complete codewords are delivered as usual, the partial codeword is delivered undecoded and marked released, and the trailer has status 5 and corrupted set. A burst whose grant had only partly reached the core is dropped without output. The decoder, formatter, contexts and registers keep running.
 rst_fab_n   Resets the register block on both its sides, so every register returns to its reset value and the profile table to 0. CTRL returns to 0, so the lanes close each grant they take with status 3 until software enables them again. Grants already accepted keep their profile copies. The core datapath, contexts and lanes keep running.
 ==========  ======================================================================================
 

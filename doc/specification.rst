@@ -71,7 +71,7 @@ two-stage synchronizer (bmrx_reset_sync) in the clock of the logic it resets.
 All other flops have a synchronous reset or none, because the ASAP7 scan flop
 has no asynchronous reset. The only exceptions are the flops inside the clock
 controllers and clock muxes. In test mode every synchronized reset is held
-inactive, so that scan controls every flop.
+inactive, so that scan controls every flop on the chains.
 
 Logic on either side of a crossing is reset by the combination of both
 domains' resets, synchronized into its own clock. This keeps the two sides of
@@ -140,112 +140,183 @@ the scan chains.
 
 The RTL has one module per file with the prefix ``bmrx_``. SRAMs, clock gates,
 clock muxes, synchronizers and reset synchronizers are used only through
-their wrappers. The cell figures in the table are planning estimates. The
-grant FIFOs and the frame-start receiver are small and have no estimate of
-their own.
+their wrappers. The table lists the units with the cells and flops of the
+first synthesis at full size (runs/r01), summed over the copies. The
+frame-start receiver, the clock controllers and the top level are counted
+together as other.
 
-=================  ==========  ========  ===========  =====================================================
-Unit               Clock       Copies    Cells (est)  Function
-=================  ==========  ========  ===========  =====================================================
-bmrx_lane          clk_rx      4         4,000 each   input register, phase picker, delimiter correlator, aligner, descrambler, burst control and frame timer
-bmrx_rx_fifo       rx / core   4         500 each     asynchronous FIFO of lane words
-bmrx_grant_fifo    core / rx   4                      grant queue on a two-port SRAM, head grant prefetched
-bmrx_frame_sync    clk_rx      1                      frame-start toggle receiver
-bmrx_grant_align   clk_core    1         2,500        allocation intake, context lookup, arm time, profile copy, grant write
-bmrx_fec_in        clk_core    1         7,000        word assembly, burst parsing, arbiter, codeword pool, overflow buffer, order queue, readout
-bmrx_rs_dec        clk_core    1         28,000       syndromes and syndrome queue, key-equation solver, Chien search and Forney
-bmrx_formatter     clk_core    1         3,000        header, payload and trailer words, sideband, context updates, output skid buffer
-bmrx_ctx_arb       clk_core    1         800          context SRAM access for aligner, formatter and registers, clear sweep
-bmrx_regs          fab / core  1         2,500        AHB-Lite slave, registers, profile table, handshake
-bmrx_occ           core, rx    2         100 each     clock controllers A and B
-=================  ==========  ========  ===========  =====================================================
+=================  ==========  ======  =====================================================  =======  =======
+Unit               Clock       Copies  Function                                               Cells    Flops
+=================  ==========  ======  =====================================================  =======  =======
+bmrx_lane          clk_rx      4       input register, phase picker, delimiter correlator,    38,608   2,956
+                                       aligner, descrambler, burst control and frame timer
+bmrx_rx_fifo       rx / core   4       asynchronous FIFO of lane entries                      7,092    1,384
+bmrx_grant_fifo    core / rx   4       grant queue on a two-port SRAM, head grant prefetched  4,812    1,012
+bmrx_grant_align   clk_core    1       allocation intake, context lookup, arm time, profile   2,685    572
+                                       copy, grant write
+bmrx_fec_in        clk_core    1       four port parsers, arbiter, codeword pool, overflow    29,534   5,382
+                                       buffer, order queues, readout
+bmrx_rs_dec        clk_core    1       syndromes and syndrome queue, key-equation solver,     67,928   5,475
+                                       Chien search and Forney, in-order results
+bmrx_formatter     clk_core    1       header, payload and trailer words, sideband, context   2,998    521
+                                       updates, output skid buffer
+bmrx_ctx_arb       clk_core    1       context SRAM access for aligner, formatter and         1,890    263
+                                       registers, clearing sweep
+bmrx_regs          fab / core  1       AHB-Lite slave, registers, profile table, handshake    4,924    848
+other                                  bmrx_frame_sync, bmrx_occ (2), top level               222      55
+total                                                                                         160,693  18,468
+=================  ==========  ======  =====================================================  =======  =======
 
-The planned size is about 62,000 cells, above the requirement's estimate of
-50,000. The difference lies in the decoder. A reformulated key-equation
-solver needs 49 processing elements with 98 GF(2^8) multipliers, and together
-with the syndromes and an 8-wide Chien and Forney stage the decoder comes to
-27,000 to 30,000 cells. The decoder width is set by the parameter FEC_SYMBOLS,
-which may lie between 6 and 8. It is 8, to be confirmed by the first
-synthesis. A width of 6 saves only about 3,000 cells and stretches the Chien
-pass to 42 cycles, so the planned size is corrected from the measured count
-rather than reached by removing function. The first synthesis's count of
-cells and flops by unit and by domain will be recorded in runs/.
+bmrx_fec_in contains the four port parsers (bmrx_fec_port) and the queue
+pointers (bmrx_fec_queue). bmrx_rs_dec contains bmrx_rs_syndrome, bmrx_rs_kes,
+bmrx_rs_chien and bmrx_rs_result, built from the GF(2^8) multipliers and
+inverter bmrx_gf_mul, bmrx_gf_mul_const and bmrx_gf_inv. bmrx_regs contains
+bmrx_regs_bus on clk_fab and bmrx_regs_core on clk_core. The storage arrays
+in flip-flops use the register file bmrx_regfile (section 5.7).
+
+The first synthesis is three times the requirement's estimate of about
+50,000 cells and above the sign-off limit of 100,000. Four causes account for
+most of it. ASAP7 has no flip-flop with an enable, so every register bit that
+holds its value costs a multiplexer. The storage arrays were built from such
+flops, and the 48-word overflow buffer of that version took 17,048 cells and
+3,072 flops in its own synthesis. Each lane's 16-offset correlator takes about
+2,400 full and half adders. The key-equation solver has 97 general GF(2^8)
+multipliers, and Forney adds 8 more. After the first synthesis the storage
+arrays moved into clock-gated register files, and the wide register banks of
+the decoder and of bmrx_fec_in got clock gates, which removes their hold
+multiplexers. Each later synthesis records its count in runs/, and the table
+above stays the count of the first. No function was removed to reach a size.
+
+FEC_SYMBOLS, the number of positions that the Chien and Forney stage handles
+per cycle, is 8. A width of 6 saves only about 2,500 cells in the decoder's
+own synthesis and lengthens the Chien pass, and with it the retire interval,
+to 42 cycles, while the rated codeword rate needs 32 (section 4).
 
 3.2 Lane
 --------
 
 The lane runs at 1.6075 ns and takes 32 samples, 16 line bits for each of the
-two sampling phases, every cycle. A phase picker counts bit transitions in
-each phase stream over the last 64 bits. A preamble alternates, so the count
-of a clean phase reaches 60 no later than the word that holds the 64th
-preamble bit. The first phase to reach 60 is applied. The following table
-gives the planned stages. Cycle 0 is the receive cycle in which the 64th
-preamble bit is on the pins.
+two sampling phases, every cycle. Both phase streams run all the time, each
+with its own history. A phase picker counts bit transitions in each stream
+over the last 64 bits, and the count is judged once per cycle while the lane
+searches. A preamble alternates, so the count of a clean phase reaches 60 no
+later than the word that holds the 64th preamble bit. The first phase to reach
+60 is locked, and phase 0 wins a tie. The table gives the stages as built.
+Cycle 0 is the receive cycle in which the 64th preamble bit is on the pins.
 
 =====  ==================================================================
 Cycle  Phase decision
 =====  ==================================================================
 0      64th preamble bit on the pins, samples taken by the input register
-1      transitions among the 16 new bits of each phase counted
-2      64-bit window count of each phase updated
-3      window counts compared with 60, first qualifying phase chosen
-4      chosen phase applied and phase_lock set
+1      transitions among the 16 new bits of each phase counted and registered
+2      four word counts of each phase summed and compared with 60, phase
+       chosen, correlator stream loaded from the chosen phase
+3      phase_lock set, the correlator stream holds the chosen phase
 =====  ==================================================================
 
-The requirement allows 6 cycles, so 2 cycles remain. Words that reach the
-pins from cycle 3 onward pass through the chosen phase, and the delimiter must
-begin in one of them. The preamble therefore needs at most 111 bits: the 64
-counted, up to 15 more in the same word and 32 in the two words after it. A
-160-bit preamble leaves 49 bits. The delimiter search starts only once
-phase_lock is set.
+The lane bench (tests/lane) measures 3 cycles over both phases and all 16 bit
+offsets, against the 6 that the requirement allows. The correlator stream is
+loaded every cycle with the whole 79-bit history of the chosen phase, so no
+delimiter bit that arrived before the lock is lost. The first windows searched
+end in the word on the pins in cycle 2. A preamble of 79 bits is therefore
+always enough for lock: the 64 counted and up to 15 more to the end of that
+word. The delimiter that follows ends in cycle 4 at the earliest, after the
+search has begun. A 160-bit preamble leaves 81 bits of margin.
 
-The correlator compares the 64-bit delimiter with the 16 windows of a 79-bit
-history of the chosen phase and takes the earliest offset whose mismatch
-count is within the threshold. The counting is split over two stages. In the
-next table cycle 0 is the receive cycle in which the last delimiter bit is on
-the pins, and the bound is the cycle in which rxf_push writes the first
-aligned word.
+The correlator compares the 64-bit delimiter with the 16 windows of the
+79-bit stream and takes the earliest window whose mismatch count is within
+the threshold. The counting is split over two stages. In the next table
+cycle 0 is the receive cycle in which the last delimiter bit is on the pins,
+and the bound is the cycle in which rxf_push writes the first aligned word.
 
 =====  ==================================================================
 Cycle  Delimiter search and first payload word
 =====  ==================================================================
-0      last delimiter bit on the pins, samples taken by the input register
-1      chosen phase selected, 16 bits shifted into the 79-bit history
-2      16 windows compared with the delimiter, mismatches counted in 16-bit groups
-3      group counts summed and compared with the threshold, earliest offset registered
-4      first payload word selected from the history, descrambled and registered
-5      rxf_push high, the word written at the end of the cycle
+0      last delimiter bit on the pins, loaded with the history of the
+       chosen phase into the correlator stream
+1      16 windows compared with the delimiter, mismatches counted per
+       32-bit half and registered
+2      halves added and compared with the threshold, earliest offset and
+       its count registered
+3      first payload word aligned from the stream, descrambled and
+       registered for the FIFO
+4      rxf_push high, the word written at the end of the cycle
 =====  ==================================================================
 
-This meets the 5-cycle requirement with no cycle to spare, so a lane stage
-must not be added on this path. The history still holds the first payload
-word in cycle 4, because 79 bits cover the last four words and 15 bits of the
-fifth. The rx FIFO carries 16-bit words so that the lane needs no assembly
-stage, and 64-bit words are assembled on the core side.
+The lane bench measures 4 cycles against the requirement's 5, so one cycle
+is spare. The correlator stream is loaded from the pins through the phase
+select, so it serves as the input register of this path. In cycle 3 the
+stream still holds the delimiter's last word and the word after it, which is
+where the first payload word lies. The rx FIFO carries 16-bit words so that
+the lane needs no assembly stage, and 64-bit words are assembled on the core
+side.
+
+An idle lane takes the head grant of its FIFO when the grant is due or is to
+be refused (interface specification, section 4.3). At the arm cycle it loads
+the delimiter, threshold, fec setting and length from the grant and keeps
+them to the end of the burst. It reads the four START entries from the grant
+FIFO's head register and pops the grant when the fourth START entry is
+issued. A delimiter counts only if its last bit is on the pins within
+(window + 2) x 4 - 1 receive cycles after the arm cycle. A burst whose
+preamble of window x 64 bits starts in the arm cycle ends its delimiter by
+cycle 4 x window + 4, so 3 cycles remain for the variation of its arrival.
 
 The lane writes 18-bit entries into its rx FIFO. Every grant that the lane
 pops produces four START entries, then DATA entries for a received burst, then
-one END entry. The entry kinds are listed below.
+one END entry. START and END entries wait for room in the FIFO, and a DATA
+entry that finds the FIFO full is dropped, which closes the burst with status
+4. An END entry still waiting from the previous burst goes ahead of the next
+START entries. The entry kinds are listed below.
 
 ====  =====  ========================================================================
 Kind  Name   Data [15:0]
 ====  =====  ========================================================================
 0     DATA   16 descrambled payload bits, bit 15 first on the line
 1     START  grant word 0 in four entries, bits 63:48 first
-2     END    [15:9] delimiter mismatches at lock, [8] phase, [7:3] zero, [2:0] lane status
+2     END    [15:9] delimiter mismatches, [8] phase, [7:3] zero, [2:0] lane status
 3     none   not used
 ====  =====  ========================================================================
+
+The phase and mismatch fields of an END entry depend on the status:
+
+* Status 0 and 4 carry the locked phase and the mismatch count of the
+  accepted window, 0 to 31, since the count never exceeds the threshold.
+* Status 1 carries the phase that the lane locked to, or 0 if it never
+  locked, and a mismatch count of 0.
+* Status 2 and 3 carry 0 in both fields.
 
 3.3 Grant Path
 --------------
 
-The grant aligner takes one allocation at a time. It looks up the ONU's
-equalization delay and profile index through bmrx_ctx_arb, reads the profile
-entry, computes the arm time and frame tag, and writes the two-word grant into
-the grant FIFO of the port. The profile entry is copied into the grant at this
-point, so a burst uses one profile from acceptance to its end. The grant
-fields are listed in section 5.4, and the rules for arm time and frame
-numbering in the interface specification.
+The grant aligner registers each allocation at its transfer and keeps it in
+a pending queue of four entries, one per port. It looks up the ONU's
+equalization delay and profile index through bmrx_ctx_arb, adds the delay,
+reduces the sum once, copies the profile entry and writes the two-word grant
+into the grant FIFO of the port. When the lookup is not held, the first grant
+word is written 7 clk_core cycles after the transfer, and the second one
+cycle later, when the FIFO's write pointer moves. The profile entry is copied
+into the grant at this point, so a burst uses one profile from acceptance to
+its end. The grant fields are listed in section 5.4, and the rules for arm
+time and frame numbering in the interface specification.
+
+A port takes a new allocation only when none of its own is in the aligner,
+so the free slot that its grant FIFO reports is still free at the write. Its
+ready bit falls in the cycle after a transfer and rises again after the grant
+is written, which allows one allocation every 9 cycles per port with the four
+ports in parallel. Every ready bit also waits for the context clearing sweep
+and for the receive side's ready.
+
+The frame-start pulse is registered together with the allocation inputs, so
+an allocation in the same cycle as a frame start counts after it. The aligner
+toggles the frame-start toggle one cycle after the pulse, and only while the
+receive side is ready. The earliest grant computed after a frame start, from
+an allocation in the pulse cycle, writes its first word 6 cycles and moves
+its write pointer 7 cycles after the toggle. The toggle and the pointer cross
+through equal two-flop synchronizers. The lane sees a frame start one
+receive cycle after the synchronized toggle changes, but a grant only three
+receive cycles after the synchronized pointer changes, because of the head
+prefetch. A lane therefore
+always sees a frame start before any grant computed after it.
 
 3.4 Decoder
 -----------
@@ -256,10 +327,10 @@ round-robin arbitration. Data words are stored in the codeword pool, and
 parity words go to the decoder only. Unprotected bursts bypass the decoder but
 keep their place in the same order queue.
 
-The decoder works on 8 symbols a cycle. Syndromes accumulate in one register
-set per port while the words arrive, so decoding starts as soon as a
-codeword's last word is in. The completed syndromes then move to a
-queue, which frees the set for the port's next codeword. A codeword with all
+The decoder works on 8 symbols a cycle. Syndromes accumulate in one
+clock-gated register set per port while the words arrive, so decoding starts
+as soon as a codeword's last word is in. The completed syndromes then move to
+a queue, which frees the set for the port's next codeword. A codeword with all
 syndromes zero skips the solver and the Chien pass but keeps its place in
 order. The stages and their cycle counts are listed below.
 
@@ -267,24 +338,40 @@ order. The stages and their cycle counts are listed below.
 Stage                Cycles       Work
 ===================  ===========  ===========================================================
 syndromes            1 per word   32 syndromes updated with 8 symbols, one register set per port
-syndrome queue       waiting      completed syndromes of up to 8 codewords, in completion order
-key-equation solver  32           inversionless Berlekamp-Massey, one iteration per cycle
-Chien and Forney     31           all 248 positions at 8 a cycle, up to 16 corrections stored
+syndrome queue       waiting      completed syndromes of up to 4 codewords, in completion order
+key-equation solver  32           reformulated inversionless Berlekamp-Massey, 49 processing
+                                  elements, one iteration per cycle
+Chien and Forney     31 + 3       all 248 positions at 8 a cycle, then three pipeline stages,
+                                  up to 16 corrections stored in one of two correction sets
+results              in order     order queue of 16 codewords, correction mask of the word read
 readout              1 per word   data words read from the pool, corrections applied on the way out
 ===================  ===========  ===========================================================
 
+The solver's 49 processing elements are split into 12 groups of 4, and the
+last group has 5. Each group keeps its own copies of the discrepancy, gamma,
+the swap sign and the step select behind its own clock gate, so no control
+register drives more than one group. The solver runs 31 iterations in its
+registers and takes the 32nd from the next-state logic at the hand-off to the
+Chien stage, so a new codeword can enter every 32 cycles.
+
 The Chien pass covers parity positions as well as data positions, because
 parity is not stored. A codeword is uncorrectable when the locator degree
-exceeds 16 or the number of roots found differs from the degree. Such a
-codeword is read out unchanged and flagged. The Chien pass of one codeword
-overlaps the solver run of the next, so a codeword that needs both stages
-waits at least 63 cycles after its last word before its readout begins.
+exceeds 16, when the locator has degree 0 although the syndromes are not all
+zero, or when the number of roots among positions 0 to n-1 differs from the
+degree. Such a codeword is read out unchanged and flagged. The count of
+corrected symbols is the locator degree, so it includes symbols corrected in
+parity positions, which are not delivered. The trailer and the context's
+corrected-symbol counter report symbols counted this way. The Chien pass of
+one codeword overlaps the solver run of the next, so a codeword that needs
+both stages waits at least 63 cycles after its last word before its readout
+begins.
 
-Results leave the decoder in the order in which codewords completed. The
-order queue in bmrx_fec_in holds every header, codeword, bypass chunk and
-trailer in the order in which they completed at the arbiter, which for one
-port is line order. A codeword that skips the solver, or is released by the
-overload rule, therefore waits behind its port's earlier codewords.
+Results leave the decoder strictly in the order in which codewords completed,
+clean, released and decoded codewords alike. The descriptor queue in
+bmrx_fec_in holds every header, codeword, bypass chunk and trailer in the
+order in which they completed at the arbiter, which for one port is line
+order. A codeword that skips the solver, or is released by the overload rule,
+therefore waits behind its port's earlier codewords.
 
 
 4. Decoder Throughput and Sustained Limits
@@ -293,7 +380,10 @@ overload rule, therefore waits behind its port's earlier codewords.
 A full codeword holds 248 symbols, which is 1,984 bits. The solver retires
 one codeword every 32 cycles, which is 62 Gb/s at 1.0 GHz against 39.8 Gb/s of
 line for four ports. The Chien pass (31 cycles) is shorter than the solver
-run and does not set the rate at FEC_SYMBOLS = 8.
+run and does not set the rate at FEC_SYMBOLS = 8. The workload run of the
+top-level testbench sends bursts of four full codewords on the four ports and
+measures 59.86 Gb/s (FIGURE fec_gbps) from the intervals between full
+codewords at the MAC while the decoder sets the pace.
 
 The decoder is also limited in codewords. One solver run per 32 ns gives at
 most 31.25 million codewords a second that need the solver, whatever their
@@ -308,14 +398,27 @@ codeword start at least 1,274 line bits apart. For longer bursts, each port
 must present on average at most one codeword that needs the solver per 128 ns.
 A protected burst of one codeword with 2 data words (64 guard, 160 preamble
 and 64 delimiter bits, then 6 words) is 672 bits long, so four ports sending
-such bursts back to back load the solver to 190%.
+such bursts back to back load the solver to 190%. Codewords with zero
+syndromes do not count against the limit. Section 5.3 gives a case within
+the average that still releases codewords.
 
-Beyond the limit the overload rule applies. When the free space of the
-codeword pool and the overflow buffer cannot take the words that may still
-arrive, the oldest codeword not yet in the solver is released. It is read out
-unchanged, in order, and flagged in its payload sideband, trailer and
-counters. No word is lost. Codewords with zero syndromes do not count
-against the limit.
+Beyond the limit the overload rule of bmrx_fec_in releases codewords. The
+oldest codeword that waits in the syndrome queue, not yet in the solver, is
+released when either of the following holds:
+
+* The readout head is a codeword that waits for its decoder result, and a
+  store runs short: a data word finds no free block in the pool or the
+  overflow buffer, the descriptor queue holds more than 34 entries, or the
+  header queue holds more than 10.
+* The last parity word of a codeword is held because the syndrome queue is
+  full.
+
+At most one codeword is released every 16 cycles. A released codeword is read
+out unchanged, in order, and flagged in its payload sideband, trailer and
+counters, and no word that has entered bmrx_fec_in is lost. The first rule
+needs the readout to wait on the decoder, so a stall at the MAC does not
+trigger it. The queue thresholds lie above what four ports keep queued at the
+rated codeword load with two bursts outstanding on each.
 
 
 5. Memories and Sizing
@@ -346,41 +449,67 @@ and read behaviour. The models are not synthesized.
 
 u_cw holds data symbols only. Its 128 words form 14 blocks of 9 words, and
 the last two words are unused. A full codeword's 27 data words fill exactly
-three blocks. A port claims a block when its words arrive, and the block
-returns to the free list once the corrected readout has passed it. A port opens a new block only when its open block
-is full and a free block exists. Otherwise the word goes to the overflow
-buffer of 48 words in flip-flops inside bmrx_fec_in.
+three blocks. The overflow buffer in bmrx_fec_in holds 64 words in 16 blocks
+of 4. Pool and overflow blocks share one free list, and a port that needs a
+block takes the lowest-numbered free one, so pool blocks go first. The blocks
+of a codeword or of a bypass chunk are linked in arrival order, so one
+codeword may use both kinds. A block returns to the free list once the
+readout has passed it. An unprotected burst is split into chunks of one block
+each. The stores of bmrx_fec_in are listed below.
 
-The sizing case is four full codewords that complete together at cycle 0.
-They occupy 12 blocks, and two ports take the two remaining blocks for their
-next words. The first codeword's readout begins at cycle 63 (32 solver and
-31 Chien cycles), and the others follow at 32-cycle intervals. After a
-completed codeword, each port's next 27 words are all data, so the four ports
-bring 0.62 data words per cycle, 39 words by cycle 63.
+=================  =======================  =====================================================
+Store              Size                     Content
+=================  =======================  =====================================================
+codeword pool      14 blocks of 9 words     data words of codewords and bypass chunks (u_cw)
+overflow buffer    16 blocks of 4 words     the same, when no pool block is free
+descriptor queue   48 entries of 16 bits    one per header, codeword, bypass chunk and trailer
+header queue       16 entries of 55 bits    grant word 0 of each burst
+output queue       3 entries of 76 bits     words ready for the formatter
+=================  =======================  =====================================================
 
-* At cycle 63 the pool and the buffer hold 147 words. The pool holds about
-  126 of them, and the overflow buffer about 21.
-* The buffer keeps taking the words of ports without an open block until the
-  readout has freed a block for every port, at about cycle 104. Counting this
-  case cycle by cycle, over arrival phases of the four ports in quarter-word
-  steps, gives a peak of 34 words in the buffer.
-* Once readout runs, it frees 9 words every 9 cycles against 5.6 arriving,
+The descriptor and header queues stop taking entries two short of full,
+because their space flags are registered and one entry may be in the write
+stage.
+
+The sizing case is four full codewords that complete together. The following
+figures are derived.
+
+* The four codewords hold 12 pool blocks, 108 words.
+* The first of them is read out once it has passed the solver and the Chien
+  stage, about 63 to 75 cycles after completion with the pipeline registers.
+  Until then no block is freed.
+* Meanwhile the four ports bring data words at the line rate, 0.62 words per
+  cycle, which is up to 47 words.
+* Each port holds one partly filled block with up to 8 empty words, 32 words
+  for the four ports.
+* The peak demand at the first readout is thus up to 108 + 47 + 32 = 187
+  words, against 126 + 64 = 190 words of pool and overflow buffer.
+* Once the readout runs it frees 9 words every 9 cycles against 5.6 arriving,
   so the total falls.
 
-The 48-word buffer thus leaves 14 words spare in the sizing case. The sizes
-hold for FEC_SYMBOLS = 8 and are derived again if the first synthesis selects
-a smaller width, since the Chien pass then delays the first readout.
+A 48-word overflow buffer (174 words in all) was too small for this case.
+With it the workload run of the top-level testbench released 12 codewords
+below the rated load. With 64 words the same run released none and measured
+59.86 Gb/s. The sizes hold for FEC_SYMBOLS = 8, since a narrower Chien stage
+would delay the first readout.
 
 5.3 Syndrome Queue
 ------------------
 
-The syndrome queue holds 8 codewords. In the sizing case the solver takes the
-first of four full codewords at cycle 0, and three wait. Each burst may end
-with a codeword of one data word, which is 5 words on the line and completes
-about 32 cycles later, just as the solver finishes its first run. Eight
-codewords, two from every port, are then waiting or being solved, which sets
-the depth. Four ports sending short codewords faster than that exceed the
-sustained limit of section 4, and the overload rule then frees entries.
+The syndrome queue holds 4 codewords that wait for the solver, in four
+register files of 64 bits each, every one read through its own copy of the
+read pointer. In the sizing case the solver takes the first of four full
+codewords and three wait, which leaves one entry spare. When a last parity
+word finds the queue full, the oldest waiting codeword is released (section
+4) and the parity word enters in its place.
+
+The queue was cut from 8 to 4 codewords after the first synthesis (runs/r01).
+The cost is derived from one case. Every port ends a burst with a full
+codeword and then a codeword of one data word, which completes 32 cycles
+later. When the four ports are aligned, six or seven codewords wait at about
+cycle 32 against four entries, so codewords are released, although each port
+stays within the average of one codeword per 128 ns of section 4. Eight
+entries held this case.
 
 5.4 Grant FIFO
 --------------
@@ -411,13 +540,14 @@ Word   Bits    Field
 5.5 Receive FIFO
 ----------------
 
-Each rx FIFO holds 16 entries of 18 bits in flip-flops. The lane writes at
-most one entry per receive cycle, and the core side can take one entry per
-core cycle, so the FIFO fills only while the core side pauses. A freed entry
-becomes visible to the lane after a round trip through both pointer
-synchronizers of about 4 core and 3 receive cycles (8.8 ns), in which the lane
-writes up to 6 entries. The remaining 10 entries cover 16 ns in which the core
-side takes nothing from the port, which is longer than the arbiter's
+Each rx FIFO holds 16 entries of 18 bits in a register file, and a register
+on the read side holds the head entry, whose row is already free. The lane
+writes at most one entry per receive cycle, and the core side can take one
+entry per core cycle, so the FIFO fills only while the core side pauses. A
+freed entry becomes visible to the lane after a round trip through both
+pointer synchronizers of about 4 core and 3 receive cycles (8.8 ns), in which
+the lane writes up to 6 entries. The remaining 10 entries cover 16 ns in which
+the core side takes nothing from the port, which is longer than the arbiter's
 round-robin wait and the pool's write conflicts.
 
 5.6 Context Memory
@@ -425,8 +555,36 @@ round-robin wait and the pool's write conflicts.
 
 Each port has one 256-word context SRAM, one word per ONU, addressed by
 bwmap_onu. The word holds the equalization delay, the profile index and the
-ONU's error and burst counters. Its layout, the three requesters and the clear
-sweep after a core reset are given in the interface specification.
+ONU's error and burst counters. Its layout, the three requesters and the
+clearing sweep after a core reset are given in the interface specification.
+
+5.7 Storage Arrays in Flip-Flops
+--------------------------------
+
+The storage arrays in flip-flops are built from bmrx_regfile. Every row of
+it has its own clock gate, so the rows need no hold multiplexer,
+and the rows hold no reset, because the valid state lives in the pointers,
+which are reset. Rows are read without a register of their own. The rows stay
+off the scan chains, as the SRAMs do (section 9). The arrays are listed
+below.
+
+=================================  ==========  ============  ======
+Instances                          Clock       Rows x bits   Flops
+=================================  ==========  ============  ======
+u_rx_fifo0 to 3, u_store           clk_rx      16 x 18 each  1,152
+u_fec_in/u_store_overflow          clk_core    64 x 64       4,096
+u_fec_in/u_store_desc              clk_core    48 x 16       768
+u_fec_in/u_store_header            clk_core    16 x 55       880
+u_rs_dec/u_syndrome, four u_store  clk_core    4 x 64 each   1,024
+total                                                        7,920
+=================================  ==========  ============  ======
+
+The output queue of bmrx_fec_in uses the same register file but stays on
+the scan chains. Clock gates (bmrx_clock_gate around ICGx1_ASAP7_75t_R, with
+the test enable on scan_en) also gate the wide register banks of the decoder
+and of bmrx_fec_in: the four port syndrome sets, the solver's 12 groups, the
+Chien polynomial banks and correction slots, the arbiter's write stage, each
+port parser's assembly and token registers, and the readout registers.
 
 
 6. Clock-Domain Crossings
@@ -446,14 +604,15 @@ clk_rx      clk_core    frame-start receiver ready      level through bmrx_sync
 clk_fab     clk_core    register commands and data      request and acknowledge handshake in bmrx_regs
 clk_core    clk_fab     read data and acknowledge       the same handshake
 clk_fab     clk_rx      lane enables (CTRL)             one level per lane through bmrx_sync
-core, rx    clk_fab     domain up status                levels through bmrx_sync
+core, rx    clk_fab     STATUS bits                     core link reset through bmrx_reset_sync, receive-side ready through bmrx_sync
 ==========  ==========  ==============================  ======================================================
 
 Data held under a handshake or behind a FIFO pointer is stable when it is
-sampled. Each crossing path is bounded with set_max_delay, with clock latency
-ignored and the hold check removed, to at most the period of the faster clock
-of the pair. This keeps the bits of a Gray pointer within one period of each
-other.
+sampled. The rx FIFO rows are read on clk_core without a register of their
+own, which is safe because a row is written before its pointer moves. Each
+crossing path is bounded with set_max_delay, with clock latency ignored and
+the hold check removed, to at most the period of the faster clock of the pair.
+This keeps the bits of a Gray pointer within one period of each other.
 
 The frame-start receiver holds its synchronizer and last-value flop in reset
 together with the toggle source. After its reset ends, it copies the
@@ -482,10 +641,16 @@ at the starting utilization of 52% the cells and macros together take
 synthesis's cell area sets the outline so that cells and macros fill 52% of
 the L-shaped core. The outline is then fixed at RTL freeze.
 
+The figures above are the plan, made from the cell estimate. The area of the
+first synthesis needed a bounding box of 294.192 x 245.160 um (runs/r02), and
+the outline is derived again from each synthesis until RTL freeze, keeping
+the proportions and the notch in the lower-right quarter.
+
 7.2 Pins
 --------
 
-Pins are placed on the edge that faces their partner, as the table shows.
+Pins are placed on the edge that faces their partner, as the table shows
+for the planned outline.
 Horizontal edges carry pins on M5 and vertical edges on M4.
 
 =================  ========  =====  ====  ====================================================
@@ -570,20 +735,32 @@ clk_fab     1       900        850            850
 total       16                                13,600
 ==========  ======  =========  =============  ==========
 
-The fixed stores already take a large share of these caps. In clk_core the
-overflow buffer (3,072 flops), the syndrome queue (2,048) and the four
-syndrome sets (1,024) come to 6,144 flops. In clk_rx the rx FIFO storage
-(1,152) and the prefetched head grants (512) come to 1,664. The split may move
-after the first synthesis's flop count by domain, but no chain may exceed 900
-flops and there are 16 chains.
+The first synthesis had 18,468 flops, 13,349 of them on clk_core against a
+cap of 8,500 and 4,851 on clk_rx against 4,250 (runs/r01), and the chains of
+the first placement came out at up to 1,334 flops (runs/r02). The storage
+arrays of section 5.7, 7,920 flops as built, therefore stay off the chains,
+as the SRAMs do. This has a cost. Those flops are neither controllable nor
+observable by scan, so no scan pattern observes the logic that writes them
+or controls the read multiplexers behind them. Their contents are tested
+through the functional paths only, like the SRAM contents, and the block has
+no built-in memory test. The flop count by domain of each later synthesis is
+recorded in runs/. No chain may exceed 900 flops, and there are 16 chains.
+
+Every clock gate has its test enable on scan_en, so the gated registers on
+the chains shift with the others. In capture the gates follow their
+functional enables.
 
 The rules for insertion are:
 
 * A database script swaps every flop for an SDFH scan flop. The flow's own
   scan replacement does not work on ASAP7.
+* Register-file rows (instances named u_store) stay off the chains. The
+  output queue of bmrx_fec_in is named otherwise and stays on them.
+* The clock controllers' own flops stay off the chains, and so do the reset
+  synchronizers and clock mux enables, whose flops have an asynchronous
+  input.
 * Chains are stitched by location within each domain.
 * No chain ends on the first stage of a synchronizer.
-* The clock controllers' own flops stay off the chains.
 * scan_in[15:0], scan_out[15:0] and scan_en are on the left edge.
 
 
@@ -624,7 +801,7 @@ Target                        Limit               Derivation and check
 ============================  ==================  ==================================================================
 setup                         all three modes     sign-off timing with extracted parasitics, clock periods of section 2.1
 hold                          all modes, SS, FF   sign-off timing, 10 ps uncertainty on every clock
-lane samples input            560 ps              leaves 1,047.5 ps less 50 ps uncertainty, so the samples go straight into the input register
+lane samples input            560 ps              leaves 1,047.5 ps less 50 ps uncertainty, so the samples go straight into the input register and, through the phase select, the correlator stream
 bandwidth map in and out      450 ps              leaves 520 ps of the core period, so inputs are registered at once and bwmap_ready comes from a register
 MAC out and in                500 ps              mac_valid, mac_data and mac_sideband come from the skid buffer registers, and mac_ready drives only its enable (470 ps)
 AHB-Lite in and out           1.25 ns, 1.375 ns   1,175 ps for the address decode before the first register, and hrdata, hreadyout and hresp from registers
@@ -634,11 +811,16 @@ starting utilization          52%                 of the L-shaped core at the st
 SLVT share                    at most 35%         of all cells, project script
 static IR drop                3% per rail         18.9 mV at 0.63 V, sign-off layout check, an estimate (section 10)
 scan chains                   16, at most 900     no chain mixing domains, project scan script and scan shift simulation
-phase decision                6 receive cycles    planned 4 (section 3.2), lane-level latency bench
-delimiter to first word       5 receive cycles    planned 5 (section 3.2), lane-level latency bench
+phase decision                6 receive cycles    3 measured by the lane bench (section 3.2)
+delimiter to first word       5 receive cycles    4 measured by the lane bench (section 3.2)
 clock controller pulses       exact               64 trigger phases with one and two pulses, none truncated, none in shift, netlist simulation
-decoder rate                  39.8 Gb/s           62 Gb/s planned (section 4), printed by the workload run as FIGURE fec_gbps
-cells                         about 50,000        planned 62,000 (section 3.1), sign-off limit 100,000, first synthesis count in runs/
+decoder rate                  39.8 Gb/s           62 Gb/s by design, 59.86 Gb/s measured by the workload run as FIGURE fec_gbps (section 4)
+cells                         about 50,000        160,693 at the first synthesis (section 3.1), above the sign-off limit of 100,000, later counts in runs/
 routing layers                M1 to M7            flow setting and placed-design check
 reset state                   no unknown          four-state simulation, no control output unknown after reset
 ============================  ==================  ==================================================================
+
+Of these, the lane latencies, the decoder rate and the cell count have been
+measured. The clock trees, routed timing, IR drop and the controller
+simulation on the netlist have not been run yet, and runs/ records the state
+of the others.

@@ -23,7 +23,7 @@ module bmrx_rs_syndrome (
   input  logic             head_pop
 );
 
-  localparam int QUEUE_DEPTH  = 4;
+  localparam int QUEUE_DEPTH  = 8;
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
   localparam int COUNT_BITS   = $clog2(QUEUE_DEPTH + 1);
   localparam int SLICES       = 4;

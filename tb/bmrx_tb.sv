@@ -1799,6 +1799,15 @@ module bmrx_tb;
     end
     if (record < rs_records)
       fail($sformatf("fec: only %0d of %0d model cases sent", record, rs_records));
+
+    // A full codeword and a one-word codeword on four aligned ports, so that
+    // eight codewords complete within about 40 cycles
+    wait_frame();
+    foreach (arm[p])
+      arm[p] = 80;
+    for (int k = 0; k < 3; k++)
+      for (int p = 0; p < 4; p++)
+        arm[p] = offer_at(p, 0, arm[p], 28, 16);
     wait_frame();
     drain(8000.0);
     check_counters();
