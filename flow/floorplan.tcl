@@ -22,22 +22,24 @@ proc snap {value pitch {offset 0}} {
 # ------------------------------------------------------------------------------
 
 # The quad PHY takes the lower-right quarter of the bounding box, so the core
-# is an L of three quarters of it. The bounding box keeps 1.2:1 and is sized so
-# that cells and macros fill 52% of the L at the first synthesis:
+# is an L of three quarters of it. The bounding box keeps 1.2:1 and is sized
+# from the synthesized netlist so that cells, scan flops, taps and macros fill
+# 52% of the L. Register-file rows stay mission flops and are not counted as
+# scan flops.
 #
-#   synthesized cells                               21,075 um2
-#   scan flops, 18,389 x 0.0729 um2 more             1,341 um2
-#   taps and end caps, about 10,000                    292 um2
+#   synthesized cells, 138,808                      19,057 um2
+#   scan flops, 12,214 x 0.0729 um2 more               890 um2
+#   taps and end caps, about 5,900 x 0.0292 um2        172 um2
 #   macros, 4 x 16.72 x 42.0 + 5 x 8.36 x 33.6       4,213 um2
-#   total                                           26,920 um2
+#   total                                           24,332 um2
 #
-#   L core = (W - 2m)(H - 2m) - (W/2)(H/2) = 26,920 / 0.52 = 51,770 um2
-#   with W = 1.2 H and m = 2.16 um:  0.9 H^2 - 9.5 H - 51,750 = 0,  H = 245.2 um
+#   L core = (W - 2m)(H - 2m) - (W/2)(H/2) = 24,332 / 0.52 = 46,792 um2
+#   with W = 1.2 H and m = 2.16 um:  0.9 H^2 - 9.5 H - 46,773 = 0,  H = 233.3 um
 #
 # W is a multiple of 0.108 um and H of 0.54 um, so that the notch corner
 # lies on the site and row grid.
-set die_width  294.192
-set die_height 245.160
+set die_width  279.936
+set die_height 233.280
 set margin     2.160
 set notch_x    [expr {$die_width / 2}]
 set notch_y    [expr {$die_height / 2}]

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# place.tcl  Timing-driven global placement
+# place.tcl  Global placement, repair and threshold voltage swap
 # ------------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -25,9 +25,9 @@ buffer_ports
 
 # The L core starts at 52% utilization, so a target density of 0.62 spreads
 # cells evenly and leaves room for the tree and repair buffers. Placement is
-# wirelength-driven: at 60,000 cells the timing-driven mode spent over a
-# quarter of an hour in its own repair passes, past the time CI allows, and
-# timing is repaired after the tree.
+# wirelength-driven because the timing-driven mode's own repair passes took
+# longer than CI allows on the first synthesis. Timing is repaired after the
+# tree.
 global_placement -density 0.62 -pad_left 0 -pad_right 0
 
 # ------------------------------------------------------------------------------
@@ -37,8 +37,85 @@ global_placement -density 0.62 -pad_left 0 -pad_right 0
 # Buffer the high-fanout nets (scan enable, synchronized resets, decoder
 # controls) and fix slew and capacitance, so that placed timing is not read
 # through unbuffered wires.
+set block [ord::get_db_block]
 estimate_parasitics -placement
 repair_design
+
+# ------------------------------------------------------------------------------
+# Threshold voltage
+# ------------------------------------------------------------------------------
+
+# Synthesis maps freely among LVT, RVT and SLVT, which leaves more SLVT than
+# the 35% of cells allowed. SLVT cells whose outputs keep at least 150 ps of
+# setup slack take their LVT twin, largest slack first, until the share is
+# 33%, so the clock tree and later repair keep 2% of room. Slack is read
+# again after each round of 2,000 swaps, so a path that earlier swaps slowed
+# offers fewer candidates. Taps are not counted, and the clock controllers
+# and muxes keep their cells.
+set slvt_target 33.0
+set slvt_slack  150.0
+set slvt_round  2000
+
+set counted 0
+set slvt    0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} {
+        continue
+    }
+    incr counted
+    if {[string match *_ASAP7_75t_SL $master]} {
+        incr slvt
+    }
+}
+set slvt_before [expr {100.0 * $slvt / $counted}]
+
+set swapped 0
+while {100.0 * $slvt / $counted > $slvt_target} {
+    set candidates {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ *_ASAP7_75t_SL" *] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[regexp {^(u_occ_core|u_occ_rx|u_fab_mux)/} [$inst getName]]} {
+            continue
+        }
+        set slack 1e30
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            set pin_slack [get_property $pin slack_max]
+            if {[string is double -strict $pin_slack] && $pin_slack < $slack} {
+                set slack $pin_slack
+            }
+        }
+        if {$slack >= $slvt_slack} {
+            lappend candidates [list $inst $slack]
+        }
+    }
+    if {[llength $candidates] == 0} {
+        break
+    }
+    set needed [expr {int(ceil($slvt - $slvt_target / 100.0 * $counted))}]
+    set round  [expr {min($needed, $slvt_round)}]
+    set before $slvt
+    foreach candidate [lrange [lsort -real -decreasing -index 1 $candidates] 0 [expr {$round - 1}]] {
+        set inst [lindex $candidate 0]
+        regsub {_ASAP7_75t_SL$} [[$inst getMaster] getName] {_ASAP7_75t_L} twin_name
+        set twin [[ord::get_db] findMaster $twin_name]
+        if {$twin eq "NULL"} {
+            continue
+        }
+        $inst swapMaster $twin
+        incr slvt -1
+        incr swapped
+    }
+    if {$slvt == $before} {
+        break
+    }
+}
+puts [format "SLVT share %.1f%% before, %.1f%% after %d swaps to LVT, of %d cells" \
+    $slvt_before [expr {100.0 * $slvt / $counted}] $swapped $counted]
+
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
 
 # The global placer lets cells overlap blockages by its overflow, so the
 # placement is legalized into the rows, which end at the halos and the notch.
@@ -52,7 +129,6 @@ detailed_placement
 # clk_core flops, so that the clock does not run down to controller A and
 # back. Each takes the free track nearest the centroid, clear of the
 # bandwidth-map and MAC pins.
-set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set sum_x  0.0
 set count  0

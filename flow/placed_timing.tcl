@@ -10,6 +10,17 @@ source $platform_dir/liberty_suppressions.tcl
 read_timing_views
 set_wire_estimates
 read_sdc constraints/bmrx_$mode.sdc
+
+# OpenSTA passes no rising edge through an ICG whose SE is held high, so in
+# shift every gated register would go untimed. The gates' SE pins are taken
+# low here instead: with the enable left free, a gate then passes the clock
+# as SE high does in the tester's shift.
+if {$mode eq "shift"} {
+    suppress_message STA 1521
+    set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+    set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+}
+
 estimate_parasitics -placement
 
 set report [open $report_dir/placed_timing_$mode.txt w]
@@ -75,6 +86,37 @@ foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 20 
     }
     puts $report [format "%10.1f %6d  %-60s %s" [get_property $path slack] [expr {$depth - 1}] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+# ------------------------------------------------------------------------------
+# Failing paths by unit pair
+# ------------------------------------------------------------------------------
+
+# Units are named by their first two levels, so the decoder's stages show apart.
+puts $report "\nfailing setup endpoints at ss by unit pair"
+puts $report [format "%-40s %-40s %8s %10s" from to paths worst_ps]
+array unset pair_count
+array unset pair_worst
+foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 20000 -endpoint_path_count 1 -slack_max 0] {
+    set units {}
+    foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
+        set name [get_full_name $point]
+        if {![regexp {^(u_[^/]+/u_[^/]+|u_[^/]+)/} $name -> unit]} {
+            set unit $name
+        }
+        lappend units $unit
+    }
+    set slack [get_property $path slack]
+    incr pair_count($units)
+    if {![info exists pair_worst($units)] || $slack < $pair_worst($units)} {
+        set pair_worst($units) $slack
+    }
+}
+foreach units [lsort -command {apply {{a b} {
+    global pair_worst
+    expr {$pair_worst($a) < $pair_worst($b) ? -1 : $pair_worst($a) > $pair_worst($b)}
+}}} [array names pair_count]] {
+    puts $report [format "%-40s %-40s %8d %10.1f" {*}$units $pair_count($units) $pair_worst($units)]
 }
 close $report
 

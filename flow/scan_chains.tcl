@@ -16,11 +16,6 @@ set dbu   [$block getDbUnitsPerMicron]
 # Domains
 # ------------------------------------------------------------------------------
 
-# Five chains for clk_rx, ten for clk_core and one for clk_fab, numbered in
-# that order. Each is kept at 850 flops or fewer to leave room for ECO flops.
-set chain_plan  {clk_rx 5 clk_core 10 clk_fab 1}
-set chain_limit 850
-
 array set domain [register_clocks]
 
 foreach {clock chains} $chain_plan {
@@ -95,8 +90,9 @@ foreach {clock chains} $chain_plan {
     set located [lsort -real -index 1 $located]
     set total   [llength $located]
     set length  [expr {($total + $chains - 1) / $chains}]
+    puts [format "%-8s %5d scan flops in %2d chains of at most %d" $clock $total $chains $length]
     if {$length > $chain_limit} {
-        puts "WARNING: $clock needs chains of $length flops, over the plan's $chain_limit"
+        error "$clock needs chains of $length flops, over the limit of $chain_limit"
     }
     for {set stripe 0} {$stripe < $chains} {incr stripe} {
         set part [lrange $located [expr {$stripe * $length}] [expr {($stripe + 1) * $length - 1}]]
@@ -159,7 +155,7 @@ proc output_net {inst pin} {
 # The chains run on SDFH's inverting QN. The RTL ties scan_out low, so each
 # output loses its tie cell and gets a buffer from the last flop.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-for {set chain 0} {$chain < 16} {incr chain} {
+for {set chain 0} {$chain < [array size chain_flops]} {incr chain} {
     set previous [port_net "scan_in\[$chain\]"]
     foreach inst $chain_flops($chain) {
         set si [$inst findITerm SI]

@@ -18,6 +18,7 @@ set scan_en    [$block findNet scan_en]
 set unscanned  {u_occ_core/* u_occ_rx/* u_fab_mux/*}
 set swapped    0
 set kept       0
+set stored     0
 
 if {$scan_en eq "NULL"} {
     error "net scan_en not found"
@@ -29,6 +30,14 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
+
+    # Register-file rows (instances named u_store*) are storage arrays behind
+    # their own clock gates and stay off the chains, as the SRAMs do.
+    if {[storage_group $name] ne ""} {
+        incr stored
+        continue
+    }
+
     set excluded 0
     foreach pattern $unscanned {
         if {[string match $pattern $name]} {
@@ -59,5 +68,6 @@ foreach inst [$block getInsts] {
 }
 
 global_connect
-puts [format "scan flops %d, mission flops kept in clock controllers %d" $swapped $kept]
+puts [format "scan flops %d, storage flops kept %d, mission flops kept in clock controllers %d" \
+    $swapped $stored $kept]
 write_db $build_dir/2_scan_flops.odb

@@ -84,3 +84,32 @@ proc register_clocks {} {
     }
     return $found
 }
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Chains by domain, numbered in this order, each at most chain_limit flops to
+# leave room for ECO flops. bmrx_ports.sdc times each chain's ports against
+# the same domains, so a new split changes both files.
+set chain_plan  {clk_rx 5 clk_core 10 clk_fab 1}
+set chain_limit 850
+
+# Register file of a flop: its name up to the first level named u_store*, or
+# empty outside every register file. These rows are storage arrays and stay
+# off the chains. A level inside a generate block keeps the block's name in
+# front, as in g_slice[0].u_store, so the levels split at dots too.
+proc storage_group {name} {
+    set path {}
+    foreach level [split $name /] {
+        set scope {}
+        foreach part [split $level .] {
+            lappend scope $part
+            if {[string match u_store* $part]} {
+                return [join [concat $path [list [join $scope .]]] /]
+            }
+        }
+        lappend path $level
+    }
+    return ""
+}

@@ -70,7 +70,7 @@ module bmrx_fec_in (
   localparam logic [1:0] KIND_PAYLOAD  = 2'd1;
   localparam logic [1:0] KIND_TRAILER  = 2'd2;
 
-  // Blocks 0 to 13 are 9-word pool blocks, 14 to 25 are 4-word overflow blocks
+  // Blocks 0 to 13 are 9-word pool blocks, 14 to 29 are 4-word overflow blocks
   function automatic logic [3:0] capacity(input logic [4:0] block);
     capacity = (block < 5'(POOL_BLOCKS)) ? 4'd9 : 4'd4;
   endfunction

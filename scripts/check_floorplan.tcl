@@ -230,14 +230,85 @@ result "database max routing layer" [$max_layer getName] [judge {[$block getMaxR
 result "pins at or below M7" [expr {$layers_ok ? "yes" : "no"}] [judge {$layers_ok}]
 
 # ------------------------------------------------------------------------------
-# Scan chains
+# Threshold voltage
+# ------------------------------------------------------------------------------
+
+# Taps and end caps have no function and are left out of the share.
+set counted 0
+set slvt    0
+foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[string match TAPCELL* $master]} {
+        continue
+    }
+    incr counted
+    if {[string match *_ASAP7_75t_SL $master]} {
+        incr slvt
+    }
+}
+set slvt_share [expr {100.0 * $slvt / max($counted, 1)}]
+result "SLVT share of cells %" [format "%.1f of %d" $slvt_share $counted] [judge {$counted > 0 && $slvt_share <= 35.0}]
+
+# ------------------------------------------------------------------------------
+# Scan flops and storage
 # ------------------------------------------------------------------------------
 
 array set domain [register_clocks]
 
-# Follow each chain from scan_in through SI and QN to scan_out.
-set chains 0
+# Every flop that is no scan flop is either a register-file row or one of the
+# few flops with an asynchronous input or in the clock controllers.
+set scan_flops 0
+set other_flops 0
+foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDF|DFF|DHL|DLL)} $master]} {
+        continue
+    }
+    set name  [$inst getName]
+    set group [storage_group $name]
+    set scan  [string match SDF* $master]
+    if {$group ne ""} {
+        incr storage_flops($group)
+        if {$scan} {
+            incr storage_scan($group)
+        }
+    } elseif {$scan} {
+        incr scan_flops
+    } else {
+        regexp {^([^/]+)} $name -> unit
+        incr unscanned($unit)
+        incr other_flops
+    }
+}
+puts "Non-scan storage flops by register file"
+set storage_total 0
+foreach group [lsort -dictionary [array names storage_flops]] {
+    set swapped [expr {[info exists storage_scan($group)] ? $storage_scan($group) : 0}]
+    result "  [string map {\\ {}} $group]" "$storage_flops($group) flops, $swapped scan" [judge {$swapped == 0}]
+    incr storage_total $storage_flops($group)
+}
+result "non-scan storage flops" $storage_total [judge {$storage_total > 0}]
+puts "Other non-scan flops by unit"
+foreach unit [lsort -dictionary [array names unscanned]] {
+    puts [format "  %-42s %d" $unit $unscanned($unit)]
+}
+result "scan flops outside register files" $scan_flops [judge {$scan_flops > 0}]
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Follow each chain from scan_in through SI and QN to scan_out, and hold it to
+# the domain that chain_plan and the port constraints give it.
+set planned {}
+foreach {clock count} $chain_plan {
+    lappend planned {*}[lrepeat $count $clock]
+}
+result "chain plan" [join $chain_plan " "] [judge {[llength $planned] == 16}]
+
+set chains  0
 set longest 0
+set stitched 0
 for {set chain 0} {$chain < 16} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -287,12 +358,15 @@ for {set chain 0} {$chain < 16} {incr chain} {
         }
     }
     incr chains $ended
+    incr stitched $length
     set longest [expr {max($longest, $length)}]
+    set expected [lindex $planned $chain]
     result "chain $chain length, domain" "$length [join $clocks ,]" \
-        [judge {$ended && $length > 0 && $length <= 900 && [llength $clocks] == 1}]
+        [judge {$ended && $length > 0 && $length <= 900 && $clocks eq [list $expected]}]
 }
 result "scan chains" $chains [judge {$chains == 16}]
 result "longest chain" $longest [judge {$longest <= 900}]
+result "scan flops on chains" "$stitched of $scan_flops" [judge {$stitched == $scan_flops}]
 
 } message]} {
     puts "ERROR: $message"
