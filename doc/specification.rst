@@ -338,7 +338,7 @@ order. The stages and their cycle counts are listed below.
 Stage                Cycles       Work
 ===================  ===========  ===========================================================
 syndromes            1 per word   32 syndromes updated with 8 symbols, one register set per port
-syndrome queue       waiting      completed syndromes of up to 4 codewords, in completion order
+syndrome queue       waiting      completed syndromes of up to 8 codewords, in completion order
 key-equation solver  32           reformulated inversionless Berlekamp-Massey, 49 processing
                                   elements, one iteration per cycle
 Chien and Forney     31 + 3       all 248 positions at 8 a cycle, then three pipeline stages,
@@ -496,20 +496,21 @@ would delay the first readout.
 5.3 Syndrome Queue
 ------------------
 
-The syndrome queue holds 4 codewords that wait for the solver, in four
+The syndrome queue holds 8 codewords that wait for the solver, in four
 register files of 64 bits each, every one read through its own copy of the
 read pointer. In the sizing case the solver takes the first of four full
-codewords and three wait, which leaves one entry spare. When a last parity
-word finds the queue full, the oldest waiting codeword is released (section
-4) and the parity word enters in its place.
+codewords and three wait. When a last parity word finds the queue full, the
+oldest waiting codeword is released (section 4) and the parity word enters in
+its place.
 
-The queue was cut from 8 to 4 codewords after the first synthesis (runs/r01).
-The cost is derived from one case. Every port ends a burst with a full
-codeword and then a codeword of one data word, which completes 32 cycles
-later. When the four ports are aligned, six or seven codewords wait at about
-cycle 32 against four entries, so codewords are released, although each port
-stays within the average of one codeword per 128 ns of section 4. Eight
-entries held this case.
+The depth is set by clustered codeword ends. Every port ends a burst with a
+full codeword and then a codeword of one data word, which completes about 32
+cycles later. With the four ports aligned, eight codewords complete within
+about 40 cycles while each port stays within the average of one codeword per
+128 ns of section 4, and six or seven of them wait at once. The queue was cut
+to 4 codewords after the first synthesis (runs/r01), and the fec bench run,
+which carries this case, then released codewords of those bursts. With 8
+entries it releases none.
 
 5.4 Grant FIFO
 --------------
@@ -575,8 +576,8 @@ u_rx_fifo0 to 3, u_store           clk_rx      16 x 18 each  1,152
 u_fec_in/u_store_overflow          clk_core    64 x 64       4,096
 u_fec_in/u_store_desc              clk_core    48 x 16       768
 u_fec_in/u_store_header            clk_core    16 x 55       880
-u_rs_dec/u_syndrome, four u_store  clk_core    4 x 64 each   1,024
-total                                                        7,920
+u_rs_dec/u_syndrome, four u_store  clk_core    8 x 64 each   2,048
+total                                                        8,944
 =================================  ==========  ============  ======
 
 The output queue of bmrx_fec_in uses the same register file but stays on
@@ -738,7 +739,7 @@ total       16                                13,600
 The first synthesis had 18,468 flops, 13,349 of them on clk_core against a
 cap of 8,500 and 4,851 on clk_rx against 4,250 (runs/r01), and the chains of
 the first placement came out at up to 1,334 flops (runs/r02). The storage
-arrays of section 5.7, 7,920 flops as built, therefore stay off the chains,
+arrays of section 5.7, 8,944 flops as built, therefore stay off the chains,
 as the SRAMs do. This has a cost. Those flops are neither controllable nor
 observable by scan, so no scan pattern observes the logic that writes them
 or controls the read multiplexers behind them. Their contents are tested
