@@ -3,7 +3,9 @@
 # run.sh  Builds and runs the lane latency bench
 # ------------------------------------------------------------------------------
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/tb/lane
+build=${LANE_BUILD:-$root/build/tb/lane}
+# LANE_RTL points the bench at another copy of the RTL, to show that it fails
+rtl=${LANE_RTL:-$root/rtl}
 
 if ! command -v verilator >/dev/null 2>&1; then
   echo "FAIL verilator not found"
@@ -12,7 +14,7 @@ fi
 mkdir -p "$build"
 
 if ! verilator --binary --timing -Wno-fatal -j 4 --top-module bmrx_lane_tb -Mdir "$build/obj" \
-     -y "$root/rtl" "$root/tb/bmrx_bench_pkg.sv" "$root/tests/lane/bmrx_lane_tb.sv" \
+     -y "$rtl" "$root/tb/bmrx_bench_pkg.sv" "$root/tests/lane/bmrx_lane_tb.sv" \
      > "$build/build.log" 2>&1; then
   grep -E "%Error" "$build/build.log" | head -20
   echo "FAIL lane bench build, see $build/build.log"
