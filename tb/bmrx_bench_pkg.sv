@@ -236,11 +236,14 @@ package bmrx_bench_pkg;
     bit          may_cut;
     bit          may_disable;
     bit          allow_release;
+    bit          may_overflow;
+    bit          may_late;
 
     // Observed at the MAC
     int          seen_flags [$];
     int          status_seen;
     real         cw_out_ns [$];
+    logic [63:0] seen_data [$];
 
     function new();
       transmit        = 1'b1;

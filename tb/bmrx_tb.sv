@@ -287,9 +287,10 @@ module bmrx_tb;
   event   ev_frame;
   event   ev_trailer;
 
-  int     mac_mode      = 0;    // 0 always ready, 1 random, 2 long stretches
+  int     mac_mode      = 0;    // 0 always ready, 1 random, 2 long stretches, 3 held low
   int     mac_ready_pct = 85;
   int     mac_stretch   = 0;
+  int     mac_pulses    = 0;    // ready cycles left in mode 3
   bit     bwmap_hold    = 1'b0; // no new allocations presented
   int     rr_port       = 0;
 
@@ -422,6 +423,11 @@ module bmrx_tb;
     case (mac_mode)
       0: mac_ready <= 1'b1;
       1: mac_ready <= (rand_range(0, 99) < mac_ready_pct);
+      3: begin
+        mac_ready <= (mac_pulses > 0);
+        if (mac_pulses > 0)
+          mac_pulses--;
+      end
       default: begin
         if (mac_stretch <= 0) begin
           mac_ready <= ~mac_ready;
@@ -530,6 +536,7 @@ module bmrx_tb;
         b.cw_out_ns.delete();
         foreach (b.cw_first[j])
           b.cw_out_ns.push_back(-1.0);
+        b.seen_data.delete();
         open_burst[port] = b;
         words_seen[port] = 0;
       end
@@ -584,6 +591,12 @@ module bmrx_tb;
     if (!b.fec) begin
       if (flags != 0)
         fail($sformatf("port %0d alloc %0d word %0d: flags %03b on an unprotected burst", b.port, b.alloc_id, index, flags));
+      // Dropped entries leave the words of a lane status 4 undefined, so the
+      // data is judged once the trailer gives the status.
+      if (b.may_overflow) begin
+        b.seen_data.push_back(data);
+        return;
+      end
       if (data !== b.data[index])
         fail($sformatf("port %0d alloc %0d word %0d: data %h, expected %h", b.port, b.alloc_id, index, data, b.data[index]));
       return;
@@ -627,7 +640,9 @@ module bmrx_tb;
     b.status_seen = status;
     status_ok = (status == b.expect_status)
              || (b.may_disable && status == ST_DISABLED)
-             || (b.may_cut && status == ST_CUT);
+             || (b.may_cut && status == ST_CUT)
+             || (b.may_overflow && status == ST_OVERFLOW)
+             || (b.may_late && status == ST_LATE);
     if (!status_ok)
       fail($sformatf("port %0d alloc %0d: lane status %0d, expected %0d", b.port, b.alloc_id, status, b.expect_status));
     if (sideband !== {2'd2, 2'(b.port), 8'(b.onu), b.fec, 3'b000, 8'h00})
@@ -636,6 +651,11 @@ module bmrx_tb;
       fail($sformatf("port %0d alloc %0d: trailer counts %0d words, %0d were sent", b.port, b.alloc_id, data[63:51], words));
     if (status == ST_COMPLETE && words != b.length)
       fail($sformatf("port %0d alloc %0d: %0d of %0d words delivered", b.port, b.alloc_id, words, b.length));
+    if (status == ST_COMPLETE && b.may_overflow)
+      foreach (b.seen_data[i])
+        if (i < b.length && b.seen_data[i] !== b.data[i])
+          fail($sformatf("port %0d alloc %0d word %0d: data %h, expected %h",
+                         b.port, b.alloc_id, i, b.seen_data[i], b.data[i]));
     if ((status == ST_NO_DELIM || status == ST_LATE || status == ST_DISABLED) && words != 0)
       fail($sformatf("port %0d alloc %0d: %0d words delivered with lane status %0d", b.port, b.alloc_id, words, status));
     corrupted = (status != ST_COMPLETE) || (words != b.length);
@@ -1098,11 +1118,17 @@ module bmrx_tb;
         do
           onu = rand_range(0, 255);
         while (taken[onu]);
+        if (p == 0 && r == 1)
+          onu = onu_of[0][0] ^ 1;
         taken[onu] = 1'b1;
         onu_of[p][r] = onu;
         eqd_of[p][r] = rand_range(1, 40);
       end
     end
+
+    // Port 0 keeps an even and an odd ONU of one pair with different delays
+    if (eqd_of[0][1] == eqd_of[0][0])
+      eqd_of[0][1] = eqd_of[0][0] + 1;
   endfunction
 
   function automatic int next_alloc_id(int onu);
@@ -1821,7 +1847,7 @@ module bmrx_tb;
     int   arm;
     int   role;
     burst b;
-    watchdog_ns = 30000.0;
+    watchdog_ns = 40000.0;
     mac_mode = 1;
     mac_ready_pct = 70;
     bring_up(2000);
@@ -1850,6 +1876,20 @@ module bmrx_tb;
         end
       end
     end
+    wait_frame();
+    drain(8000.0);
+    check_counters();
+
+    // Port 2: long unprotected and protected bursts whose lengths set bit 9
+    // of the word count. Each runs past the end of its frame.
+    wait_frame();
+    b = make_burst(2, 1, 70, 520);
+    offer(b);
+    wait_frame();
+    b = make_burst(2, 0, 400, 515);
+    b.plan_random_max = 8;
+    offer(b);
+    wait_frame();
     wait_frame();
     drain(8000.0);
     check_counters();
@@ -1893,7 +1933,7 @@ module bmrx_tb;
   // ---------------------------------------------------------------------------
   task automatic test_stall();
     int arm;
-    watchdog_ns = 30000.0;
+    watchdog_ns = 40000.0;
     mac_mode = 2;
     bring_up(2000);
     for (int f = 0; f < 3; f++) begin
@@ -1912,6 +1952,61 @@ module bmrx_tb;
     end
     wait_frame();
     drain(12000.0);
+    check_counters();
+    stall_full();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // MAC held off for a frame: pool, overflow buffer and lane FIFOs fill
+  // ---------------------------------------------------------------------------
+  task automatic stall_full();
+    burst first;
+    burst b;
+    int   arm;
+    int   dropped;
+    int   late;
+    mac_mode = 0;
+    wait_frame();
+
+    // Port 3 fills 7 of the 30 blocks while every store has room, so its
+    // burst must arrive whole. Ports 0 and 2 then bring 300 words against
+    // the 127 left, and port 1 a run of empty bursts whose START and END
+    // entries find its FIFO full.
+    first = make_burst(3, 1, 100, 60);
+    offer(first);
+    b = make_burst(0, 1, 400, 150);
+    b.may_overflow = 1'b1;
+    offer(b);
+    b = make_burst(2, 3, 400, 150);
+    b.may_overflow = 1'b1;
+    offer(b);
+    arm = 1100;
+    while (arm < 1900) begin
+      b = make_burst(1, 1, arm, 0);
+      b.may_late = 1'b1;
+      offer(b);
+      arm = next_arm(1, 1, arm, 0);
+    end
+    wait_accepted(1000.0);
+    mac_mode = 3;
+    wait_frame();
+    wait_frame();
+    mac_mode = 0;
+    drain(12000.0);
+
+    dropped = 0;
+    late = 0;
+    foreach (finished[i]) begin
+      if (finished[i].may_overflow && finished[i].status_seen == ST_OVERFLOW)
+        dropped++;
+      if (finished[i].may_late && finished[i].status_seen == ST_LATE)
+        late++;
+    end
+    if (first.status_seen != ST_COMPLETE)
+      fail($sformatf("stall: first burst closed with lane status %0d", first.status_seen));
+    if (dropped == 0)
+      fail("stall: no payload was dropped, the stores never filled");
+    note($sformatf("stall: %0d bursts dropped payload, %0d empty bursts were late", dropped, late));
     check_counters();
   endtask
 
@@ -1998,6 +2093,83 @@ module bmrx_tb;
     wait_frame();
     drain(10000.0);
     check_counters();
+    write_against_update();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Delay writes of one ONU against its counter updates, cycle by cycle
+  // ---------------------------------------------------------------------------
+  // The MAC is held off while empty bursts of the ONU queue up. Each step
+  // moves one trailer out, which lets the next trailer in and so releases one
+  // counter update, and a context write is issued 0 to 27 clk_core cycles
+  // before that. Two batches of 15 bursts stay inside the stores, but a
+  // START that finds the lane's FIFO full would still make a grant late.
+  task automatic write_against_update();
+    int          onu;
+    int          arm;
+    burst        b;
+    onu = onu_of[1][1];
+    mac_mode = 0;
+    wait_frame();
+    reg_write(REG_CTX_ADDR, {22'h0, 2'd1, 8'(onu)});
+    for (int batch = 0; batch < 2; batch++) begin
+      arm = 100;
+      for (int k = 0; k < 15; k++) begin
+        b = make_burst(1, 1, arm, 0);
+        b.may_late = 1'b1;
+        offer(b);
+        arm = next_arm(1, 1, arm, 0);
+      end
+      wait_accepted(1000.0);
+      mac_mode = 3;
+      wait_frame();
+      wait_rx(arm + 100);
+      for (int step = 0; step < 14; step++)
+        write_at_update(onu, 14 * batch + step);
+    end
+    mac_mode = 0;
+    drain(4000.0);
+    check_counters();
+  endtask
+
+  task automatic write_at_update(int onu, int delay);
+    int          eqd;
+    logic [31:0] rdata;
+    bit          error;
+    mac_until_trailer(1);
+    eqd = 50 + delay;
+    reg_write(REG_CTX_CFG, {13'h0, 2'd1, 17'(eqd)});
+    fork
+      ahb_transfer(1'b1, REG_CTX_CMD, 32'd2, 3'b010, rdata, error);
+      begin
+        repeat (delay)
+          @(posedge clk_core);
+        #0.1;
+        mac_pulses = 1;
+      end
+    join
+    if (error)
+      fail($sformatf("context write port 1 onu %0d against an update: ERROR", onu));
+    ctx_eqd[1][onu] = eqd;
+    eqd_of[1][1]    = eqd;
+    repeat (3)
+      @(posedge clk_core);
+  endtask
+
+  // Single MAC cycles until a trailer of the port waits at the output
+  task automatic mac_until_trailer(int port);
+    real deadline;
+    deadline = $realtime + 500.0;
+    @(posedge clk_core);
+    #0.1;
+    while (!(mac_valid && mac_sideband[23:22] == 2'd2 && mac_sideband[21:20] == 2'(port)) && $realtime < deadline) begin
+      mac_pulses = 1;
+      repeat (3)
+        @(posedge clk_core);
+      #0.1;
+    end
+    if (!(mac_valid && mac_sideband[23:22] == 2'd2 && mac_sideband[21:20] == 2'(port)))
+      fail($sformatf("no trailer of port %0d at the MAC output", port));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2083,6 +2255,25 @@ module bmrx_tb;
     wait_frame();
     wait_frame();
     drain(8000.0);
+
+    // Lanes 0 to 2 disabled with no grant pending, lane 3 enabled
+    reg_write(REG_CTRL, 32'h8);
+    for (int p = 0; p < 3; p++)
+      lane_enable_model[p] = 1'b0;
+    wait_rx(20);
+    for (int p = 0; p < 3; p++)
+      for (int k = 0; k < 2; k++)
+        void'(offer_at(p, k + p % 2, 300 + 200 * k, 4));
+    wait_accepted(500.0);
+    deadline = $realtime + 1000.0;
+    while (expect_q[0].size() + expect_q[1].size() + expect_q[2].size() > 0 && $realtime < deadline)
+      @(posedge clk_core);
+    if (expect_q[0].size() + expect_q[1].size() + expect_q[2].size() > 0)
+      fail("frames: grants of the disabled lanes 0 to 2 were not answered at once");
+    reg_write(REG_CTRL, 32'hF);
+    for (int p = 0; p < 3; p++)
+      lane_enable_model[p] = 1'b1;
+    drain(2000.0);
     check_counters();
   endtask
 
