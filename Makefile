@@ -36,7 +36,7 @@ lane:
 	bash tests/lane/run.sh
 
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bench
 
 # ------------------------------------------------------------------------------
 # Physical flow
@@ -44,8 +44,8 @@ bench:
 
 include flow/flow.mk
 
-early: place
-	$(SIGNOFF) --early build/flow/results/3_place.odb
+early: scan
+	$(SIGNOFF) --early build/flow/results/3_scan.odb -j $(THREADS) --out build/signoff/early
 
 # ------------------------------------------------------------------------------
 # Continuous integration and sign-off

@@ -27,19 +27,19 @@ proc snap {value pitch {offset 0}} {
 # 52% of the L. Register-file rows stay mission flops and are not counted as
 # scan flops.
 #
-#   synthesized cells, 138,808                      19,057 um2
-#   scan flops, 12,214 x 0.0729 um2 more               890 um2
+#   synthesized cells, 145,703                      20,098 um2
+#   scan flops, 11,598 x 0.0729 um2 more               845 um2
 #   taps and end caps, about 5,900 x 0.0292 um2        172 um2
 #   macros, 4 x 16.72 x 42.0 + 5 x 8.36 x 33.6       4,213 um2
-#   total                                           24,332 um2
+#   total                                           25,328 um2
 #
-#   L core = (W - 2m)(H - 2m) - (W/2)(H/2) = 24,332 / 0.52 = 46,792 um2
-#   with W = 1.2 H and m = 2.16 um:  0.9 H^2 - 9.5 H - 46,773 = 0,  H = 233.3 um
+#   L core = (W - 2m)(H - 2m) - (W/2)(H/2) = 25,328 / 0.52 = 48,708 um2
+#   with W = 1.2 H and m = 2.16 um:  0.9 H^2 - 9.5 H - 48,689 = 0,  H = 237.9 um
 #
 # W is a multiple of 0.108 um and H of 0.54 um, so that the notch corner
 # lies on the site and row grid.
-set die_width  279.936
-set die_height 233.280
+set die_width  285.768
+set die_height 238.140
 set margin     2.160
 set notch_x    [expr {$die_width / 2}]
 set notch_y    [expr {$die_height / 2}]

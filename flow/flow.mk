@@ -11,7 +11,9 @@ ORFS_WORK     := $(FLOW_BUILD)/orfs
 ORFS_RESULTS  := $(ORFS_WORK)/results/asap7/bmrx/base
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
-# DFFHQx4 has no scan twin, and yosys would map every flop to it.
+# DFFHQx4 has no scan twin, and yosys would map every flop to it. ICG* only
+# stops the mapper and the resizer from choosing clock gates: the RTL's gates
+# are instantiated cells and are kept.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS_MAKE      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
