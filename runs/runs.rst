@@ -1,0 +1,24 @@
+.. -----------------------------------------------------------------------------
+.. runs.rst  Table of the bmrx implementation runs
+.. -----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are
+the worst clk_core figures in func mode at SS (setup) and FF (hold), in ps,
+with estimated wires after placement. No run has reached global routing, so
+overflow and DRC counts do not exist yet.
+
+====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
+Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    Area                 Record
+====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
+1     synthesis    538ddfd     n/a         n/a       n/a       n/a       n/a    20,944 um2 cells     r01-first-synthesis.rst
+2     placement    538ddfd     -259.0      -30.9     -10.1     n/a       n/a    294.2 x 245.2 um     r02-first-placement.rst
+3     bench        e701849     n/a         n/a       n/a       n/a       n/a    19,057 um2 cells     r03-storage-and-bench.rst
+4     placement    3f411db     -158.9      -2.7      -10.6     n/a       n/a    285.8 x 238.1 um     r04-reduced-placement.rst
+====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
+
+Runs 1 and 2 used the working copy just before commit 538ddfd, and run 3's
+synthesis the working copy just before e701849, as their records say.
