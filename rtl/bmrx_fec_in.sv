@@ -487,14 +487,12 @@ module bmrx_fec_in (
   logic        done;
   logic        load;
   logic        advance;
+  logic        output_pop;
 
   // Issue only with room for everything already in the read pipeline
-  assign credit       = 3'(output_level) + 3'(stage1_valid) < 3'(OUTPUT_DEPTH);
   assign result_ready = !read_decode || (res_valid && !pop_pending);
   assign issue        = read_busy && credit && (!read_payload || result_ready);
   assign advance      = issue && read_payload;
-  assign block_end    = read_offset == capacity(read_block) - 4'd1;
-  assign last_word    = read_index == read_words - 5'd1;
   assign done         = issue && (!read_payload || last_word);
   assign load         = (!read_busy || done) && desc_level != 6'd0;
   assign desc_pop     = load;
@@ -507,11 +505,19 @@ module bmrx_fec_in (
     end
   end
 
+  // Credit is registered from next cycle's output level and stage1 valid, which
+  // takes stage1_valid off the issue, pop and release paths
+  logic [2:0] pipeline_next;
+
+  assign pipeline_next = 3'(output_level) + 3'(stage1_valid) + 3'(issue) - 3'(output_pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      credit      <= 1'b1;
       read_busy   <= 1'b0;
       pop_pending <= 1'b0;
     end else begin
+      credit <= pipeline_next < 3'(OUTPUT_DEPTH);
       if (load) begin
         read_busy <= 1'b1;
       end else if (done) begin
@@ -546,18 +552,24 @@ module bmrx_fec_in (
     read_descriptor <= desc_head;
   end
 
+  // Block end and last word are flags set one step ahead of the position
   always_ff @(posedge position_clk) begin
     if (load) begin
       read_block  <= desc_head[9:5];
       read_offset <= 4'd0;
       read_index  <= 5'd0;
+      block_end   <= 1'b0;
+      last_word   <= desc_head[4:0] == 5'd1;
     end else begin
       read_index <= read_index + 5'd1;
+      last_word  <= read_index + 5'd2 == read_words;
       if (block_end) begin
         read_block  <= next_block[read_block];
         read_offset <= 4'd0;
+        block_end   <= 1'b0;
       end else begin
         read_offset <= read_offset + 4'd1;
+        block_end   <= read_offset + 4'd2 == capacity(read_block);
       end
     end
   end
@@ -638,7 +650,6 @@ module bmrx_fec_in (
 
   // Output queue
   logic [75:0] output_head;
-  logic        output_pop;
 
   assign output_pop = word_valid && word_ready;
 
