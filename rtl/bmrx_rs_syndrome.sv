@@ -137,6 +137,7 @@ module bmrx_rs_syndrome (
   logic [POINTER_BITS-1:0]     write_pointer;
   logic [POINTER_BITS-1:0]     read_pointer;
   logic [COUNT_BITS-1:0]       count;
+  logic [COUNT_BITS-1:0]       count_next;
   logic                        push;
   logic                        pop;
   logic                        check_valid;
@@ -212,12 +213,22 @@ module bmrx_rs_syndrome (
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      count <= count_next;
     end
   end
 
   // A codeword end still in the input register already owns a queue entry.
-  assign in_ready = (count + COUNT_BITS'(push)) < COUNT_BITS'(QUEUE_DEPTH);
+  // The flag is registered from next cycle's count and input register, so
+  // the FEC intake's arbiter does not wait for this adder.
+  assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_ready <= 1'b1;
+    end else begin
+      in_ready <= (count_next + COUNT_BITS'(in_valid && in_last)) < COUNT_BITS'(QUEUE_DEPTH);
+    end
+  end
 
   assign head_valid = (count != '0) && !(check_valid && (count == COUNT_BITS'(1)));
   assign head_zero  = queue_zero[read_pointer];
