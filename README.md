@@ -23,22 +23,22 @@ typical-only SRAM models are estimates.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Placed setup, clk_core (func, SS) | no worse than -50 ps at placement | -158.9 ps, TNS -2.7 ns | run 4, 3f411db | open |
-| Placed setup, clk_rx (func, SS) | no worse than -80 ps at placement | +89.0 ps | run 4, 3f411db | met |
-| Placed setup, clk_fab (func, SS) | no worse than -125 ps at placement | +671.0 ps | run 4, 3f411db | met |
+| Placed setup, clk_core (func, SS) | no worse than -50 ps at placement | -67.7 ps, TNS -0.48 ns, 12 endpoints | run 6, 3a072a5 | open |
+| Placed setup, clk_rx (func, SS) | no worse than -80 ps at placement | +46.8 ps | run 6, 3a072a5 | met |
+| Placed setup, clk_fab (func, SS) | no worse than -125 ps at placement | +587.4 ps | run 6, 3a072a5 | met |
 | Setup and hold in every mode, SS and FF, routed | no negative slack | not routed | | open |
-| Starting utilization of the L core | 52% | 52.9% after placement, repair buffers included | run 4, 3f411db | met |
-| SLVT share of cells | at most 35% | 33.0% after placement (37.6% at synthesis) | run 4, 3f411db | met at placement |
-| Scan chains | 16 of at most 900 flops, one domain each | 16, longest 791, 11,598 scan flops | run 4, 3f411db | met at placement |
+| Starting utilization of the L core | 52% | 52.8% after placement, repair buffers included | run 6, 3a072a5 | met |
+| SLVT share of cells | at most 35% | 33.0% after placement (37.7% at synthesis) | run 6, 3a072a5 | met at placement |
+| Scan chains | 16 of at most 900 flops, one domain each | 16, longest 792, 11,602 scan flops | run 6, 3a072a5 | met at placement |
 | Phase decision after the 64th preamble bit | at most 6 rx cycles | 3 | lane bench, 682b415 | met |
 | Last delimiter bit to first aligned FIFO word | at most 5 rx cycles | 4 | lane bench, 682b415 | met |
-| Decoder sustained rate (`bench_fec_gbps`) | at least 39.8 Gb/s | 59.86 Gb/s | bench workload, a2e8f2e | met |
-| Top-level bench on the RTL | every run passes | 12 of 12 | sign-off bench, a2e8f2e | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants, a2e8f2e | met, one survivor listed |
+| Decoder sustained rate (`bench_fec_gbps`) | at least 39.8 Gb/s | 59.86 Gb/s | bench workload, 3a072a5 | met |
+| Top-level bench on the RTL | every run passes | 12 of 12 | sign-off bench, 3a072a5 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants, 3a072a5 | met, one survivor listed |
 | Clock skew and insertion, clk_core and clk_rx | 80 ps and 350 ps | no clock tree yet | | open |
 | Static IR drop per rail | at most 3% | not routed | | open |
 | Controller pulses over 64 trigger phases | exact, none in shift | unit simulation only, not on the netlist | | open |
-| Cells | about 50,000 (estimate) | 145,703 at synthesis | run 4, 3f411db | far above the estimate |
+| Cells | about 50,000 (estimate) | 145,581 at synthesis | run 6, 3a072a5 | far above the estimate |
 
 The design is almost three times the estimate of the requirements. ASAP7 has
 no flip-flop with an enable, the decoder carries 97 general GF(2^8)
@@ -70,7 +70,9 @@ SIGNOFF PASS counts as signed off.
 | `make placed-timing` | Placed timing in func, shift and capture |
 | `make signoff` | The whole sign-off run |
 
-Build output goes to `build/`, which is not committed.
+Build output goes to `build/`, which is not committed. `.ci/run` runs `make ci`
+from a clean clone with an empty HOME; on commit 9fefdb0 it took 32.5 minutes
+on this 15-core machine (synthesis about 17 minutes), above the 20-minute aim.
 
 ## Layout of the repository
 
