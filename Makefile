@@ -29,8 +29,13 @@ model-check:
 # RTL checks
 # ------------------------------------------------------------------------------
 
+# The RTL instantiates kit cells in its clock wrappers, so their models come too
+KIT_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+                asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \
+                asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+
 lint:
-	verilator --lint-only -Wall -Wno-fatal --top-module bmrx rtl/*.sv macros/*.v
+	verilator --lint-only -Wall -Wno-fatal -Wno-TIMESCALEMOD --top-module bmrx rtl/*.sv macros/*.v $(KIT_MODELS)
 
 lane:
 	bash tests/lane/run.sh

@@ -18,7 +18,8 @@ module bmrx_regfile #(
   logic [WIDTH-1:0] row_data [DEPTH];
 
   // Each row has its own clock gate, so the rows need no hold multiplexer.
-  // The rows hold no reset and stay off the scan chains, like an SRAM array.
+  // The rows hold no reset. Instances named u_store* stay off the scan
+  // chains, like an SRAM array.
   for (genvar row = 0; row < DEPTH; row++) begin : g_row
     logic             row_clk;
     logic [WIDTH-1:0] row_q;
