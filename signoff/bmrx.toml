@@ -69,6 +69,24 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
 # ------------------------------------------------------------------------------
+# Inputs that the interface ignores
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["bwmap_alloc[44]", "bwmap_alloc[45]", "bwmap_alloc[46]", "bwmap_alloc[47]",
+          "bwmap_alloc[48]", "bwmap_alloc[49]", "bwmap_alloc[50]", "bwmap_alloc[51]",
+          "bwmap_alloc[52]", "bwmap_alloc[53]", "bwmap_alloc[54]", "bwmap_alloc[55]",
+          "bwmap_alloc[56]", "bwmap_alloc[57]", "bwmap_alloc[58]", "bwmap_alloc[59]",
+          "bwmap_alloc[60]", "bwmap_alloc[61]", "bwmap_alloc[62]", "bwmap_alloc[63]"]
+reason = "bits 63:44 of an allocation are reserved and ignored (interface 4.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ start a transfer alike and IDLE and BUSY get the same zero-wait OKAY, so only htrans[1] decides (interface 3)"
+
+# ------------------------------------------------------------------------------
 # Static IR drop
 # ------------------------------------------------------------------------------
 
