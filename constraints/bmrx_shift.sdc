@@ -23,15 +23,20 @@ set_disable_timing -from A1 -to Y [get_cells {u_fab_mux/u_gate u_occ_core/u_mode
 # With scan_en held at 1 every scan flop loads SI, so no functional D input is
 # captured in shift. The storage flops off the chains do load D, but nothing
 # that shift leaves in them is used: the capture that follows takes them as
-# unknown. Hold from register to D input is therefore cut in this mode
-# alone, which kept the flow from filling the domain crossings with 4,000
-# hold buffers (run 8). Setup stays timed, paths from ports keep their hold
-# check, and the controllers' own flops keep both checks. The scan shift
-# simulation drives every D input unknown while it flushes the chains, and
-# every chain still passes.
+# unknown. Hold into D inputs is therefore cut in this mode alone, which kept
+# the flow from filling the domain crossings with 4,000 hold buffers (run 8).
+# The cut names only its endpoints: the same cut from every register as well
+# (runs 8 to 10) held each sign-off timing session of this mode for over an
+# hour, since the timer carries an exception state from each of 20,000
+# startpoints, while this form reads in under a minute (run 11). It also
+# cuts hold from the functional input ports into D, which shift never
+# captures either. Setup stays timed, hold into SI stays timed, and
+# the controllers' own flops keep both checks. The scan shift simulation
+# drives every D input unknown while it flushes the chains, and every chain
+# still passes.
 set functional_inputs [get_pins -of_objects [all_registers -edge_triggered] \
     -filter "direction == input && name == D && full_name !~ u_occ_* && full_name !~ u_fab_mux/*"]
-set_false_path -hold -from [all_registers -edge_triggered] -to $functional_inputs
+set_false_path -hold -to $functional_inputs
 
 # ------------------------------------------------------------------------------
 # Ports and crossings

@@ -75,6 +75,106 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock cells swapped to SLVT: $swapped"
+
+# ------------------------------------------------------------------------------
+# Clock gates split by location
+# ------------------------------------------------------------------------------
+
+# The tree builder gives each clock gate a subtree of its own and then pads
+# every other branch to the latency of the slowest. In run 9 the slowest
+# were the four syndrome-store gates, each with 256 flops behind a subtree
+# three buffers deep (110 ps from gate to flop); the other 225 clk_core
+# gates carried two to four delay buffers to match them, and the register
+# tree three more. A gate with more than 32 flops is therefore split into
+# copies that share its inputs, each clocking one group of its flops, the
+# groups cut by location so that each copy stands among its own flops.
+set gate_limit 32
+
+# Groups of at most $limit clock pins, by halving the pins' spread along
+# its longer side.
+proc split_pins {pins limit} {
+    if {[llength $pins] <= $limit} {
+        return [list $pins]
+    }
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set keyed {}
+    foreach pin $pins x $xs y $ys {
+        lappend keyed [list $pin [expr {$dx >= $dy ? $x : $y}]]
+    }
+    set sorted {}
+    foreach entry [lsort -integer -index 1 $keyed] {
+        lappend sorted [lindex $entry 0]
+    }
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+           [split_pins [lrange $sorted $half end] $limit]
+}
+
+set copies 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins $iterm
+        }
+    }
+    if {[llength $pins] <= $gate_limit} {
+        continue
+    }
+    set groups [split_pins $pins $gate_limit]
+    # The first group stays on the gate itself; the gate moves to its centre.
+    set index 0
+    foreach group $groups {
+        set sx 0
+        set sy 0
+        foreach pin $group {
+            lassign [$pin getAvgXY] found x y
+            incr sx $x
+            incr sy $y
+        }
+        set cx [expr {$sx / [llength $group]}]
+        set cy [expr {$sy / [llength $group]}]
+        if {$index == 0} {
+            $gate setLocation $cx $cy
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+            foreach iterm [$gate getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                }
+            }
+            set net [odb::dbNet_create $block "[$output getName]_copy$index"]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach pin $group {
+                $pin disconnect
+                $pin connect $net
+            }
+            $copy setLocation $cx $cy
+            $copy setPlacementStatus PLACED
+            incr copies
+        }
+        incr index
+    }
+    puts [format "%-60s %4d flops in %d groups" [$gate getName] [llength $pins] [llength $groups]]
+}
+puts "clock gate copies added: $copies"
+global_connect
 detailed_placement
 
 # The tree builder moves a clock's root driver to its sinks' centre, which
@@ -220,27 +320,41 @@ proc branch_length {net x y} {
     return $shortest
 }
 
-# Late arrival of the rising clock edge at the first flop of a leaf net, or
-# nothing where no flop of the net has one (falling-edge flops). The
-# flops' clock pins are found from the timer's side, since database names
-# carry escapes that its pattern search reads differently.
-set clock_pins {}
-foreach cell [all_registers -cells] {
-    foreach pin [get_pins -of_objects $cell] {
-        if {[get_property $pin is_clock]} {
-            dict set clock_pins [[sta::sta_to_db_inst $cell] getName] $pin
-        }
+# Each SRAM clock pin gets a buffer of its own beside the pin. Hung directly
+# on a leaf, the pins arrived 15 to 70 ps after the median flop (run 9,
+# routed): a leaf net's stub of up to 70 um to the pin, loaded by the flops
+# and the macro's pin, was the latest path of clk_core. The buffer's input
+# joins either a leaf net or the net that drives leaf buffers, whichever,
+# among those within 20 um of the nearest, brings the pin closest to the
+# median flop latency, counting 20 ps for the buffer.
+set ::clock_tree_built 1
+read_sdc constraints/bmrx_func.sdc
+estimate_parasitics -placement
+
+proc driver_input_net {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
     }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return ""
+    }
+    $input getNet
 }
 
-proc leaf_latency {net} {
-    global clock_pins
+# Late arrival of the rising edge of the pin's clock at a sink of the net,
+# or nothing where it has none (falling-edge flops).
+proc net_latency {net} {
     foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![dict exists $clock_pins [$inst getName]]} {
+        if {![$iterm isInputSignal]} {
             continue
         }
-        set pin [dict get $clock_pins [$inst getName]]
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set pin [sta::find_pin $name]
+        if {$pin eq "" || $pin eq "NULL"} {
+            error "no timing pin $name"
+        }
         set clocks [get_property $pin clocks]
         if {[llength $clocks] == 0} {
             continue
@@ -250,7 +364,7 @@ proc leaf_latency {net} {
         set failed [catch {sta::report_arrival -scene ss $pin} message]
         set text [sta::redirect_string_end]
         if {$failed} {
-            error "no arrival report at [get_full_name $pin]: $message"
+            error "no arrival report at $name: $message"
         }
         if {[regexp "\\($clock \\^\\) r \\S+:(\\S+)" $text -> late] && [string is double -strict $late]} {
             return $late
@@ -259,13 +373,11 @@ proc leaf_latency {net} {
     return ""
 }
 
-# Each SRAM clock pin joins, among the eight leaves nearest to it, the one
-# whose flops are clocked closest to the median of the tree, as long as its
-# nearest pin is at most 20 um further than the nearest leaf's.
-set ::clock_tree_built 1
-read_sdc constraints/bmrx_func.sdc
-estimate_parasitics -placement
-
+set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+if {$sram_buffer eq "NULL"} {
+    error "no master BUFx12f_ASAP7_75t_SL"
+}
+set index 0
 foreach entry $macro_clocks {
     lassign $entry name pin root_name
     set inst  [$block findInst $name]
@@ -275,12 +387,23 @@ foreach entry $macro_clocks {
     if {!$found} {
         error "$name/$pin has no pin shape"
     }
-    if {![info exists median($root_name)]} {
+    if {![info exists candidates($root_name)]} {
+        set candidates($root_name) {}
         set latencies {}
         foreach net [leaf_nets $root] {
-            set latency [leaf_latency $net]
-            if {$latency ne ""} {
-                lappend latencies $latency
+            set latency [net_latency $net]
+            if {$latency eq ""} {
+                continue
+            }
+            lappend latencies $latency
+            lappend candidates($root_name) [list $net [expr {$latency + 20.0}]]
+            set parent [driver_input_net $net]
+            if {$parent ne "" && ![info exists seen($parent)]} {
+                set seen($parent) 1
+                set latency [net_latency $parent]
+                if {$latency ne ""} {
+                    lappend candidates($root_name) [list $parent [expr {$latency + 20.0}]]
+                }
             }
         }
         if {[llength $latencies] == 0} {
@@ -290,37 +413,49 @@ foreach entry $macro_clocks {
         set median($root_name) [lindex $latencies [expr {[llength $latencies] / 2}]]
     }
     set near {}
-    foreach net [leaf_nets $root] {
-        lappend near [list $net [expr {[branch_length $net $px $py] / double($dbu)}]]
+    foreach candidate $candidates($root_name) {
+        lassign $candidate net expected
+        lappend near [list $net $expected [expr {[branch_length $net $px $py] / double($dbu)}]]
     }
-    set near [lrange [lsort -real -index 1 $near] 0 7]
-    set limit [expr {[lindex $near 0 1] + 20.0}]
+    set near [lsort -real -index 2 $near]
+    set limit [expr {[lindex $near 0 2] + 20.0}]
     set best ""
     set best_gap 1e30
     foreach candidate $near {
-        lassign $candidate net distance
+        lassign $candidate net expected distance
         if {$distance > $limit} {
-            continue
+            break
         }
-        set latency [leaf_latency $net]
-        if {$latency eq ""} {
-            continue
-        }
-        set gap [expr {abs($latency - $median($root_name))}]
+        set gap [expr {abs($expected - $median($root_name))}]
         if {$gap < $best_gap} {
             set best $net
             set best_gap $gap
             set best_distance $distance
-            set best_latency $latency
+            set best_expected $expected
         }
     }
-    if {$best eq ""} {
-        error "no leaf with a rising clock arrival near $name/$pin"
+
+    # The buffer stands just outside the macro's edge that carries the pin.
+    set box [$inst getBBox]
+    if {$px - [$box xMin] < [$box xMax] - $px} {
+        set bx [expr {[$box xMin] - round(3.0 * $dbu)}]
+    } else {
+        set bx [expr {[$box xMax] + round(1.0 * $dbu)}]
     }
-    $iterm connect $best
-    puts [format "%-28s %-5s on %-40s %5.1f um away, leaf %5.1f ps, median %5.1f ps" $name $pin \
-        [$best getName] $best_distance $best_latency $median($root_name)]
+    incr index
+    set buffer [odb::dbInst_create $block $sram_buffer sram_clkbuf_$index]
+    set net    [odb::dbNet_create $block sram_clk_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $bx $py
+    $buffer setPlacementStatus PLACED
+    puts [format "%-28s %-5s by sram_clkbuf_%d on %-40s %5.1f um away, expected %5.1f ps, median %5.1f ps" \
+        $name $pin $index [$best getName] $best_distance $best_expected $median($root_name)]
 }
+global_connect
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Trunk rule
@@ -357,8 +492,6 @@ puts "trunk nets under clock_trunk: $trunks"
 # Timing repair with propagated clocks
 # ------------------------------------------------------------------------------
 
-# The port budgets follow the tree's latency, so the constraints were read
-# again once the tree existed, above.
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
