@@ -729,9 +729,9 @@ A placement with controller A at the flop centroid, 45 um below the pin, fails
 this budget. The clock runs down to the controller and back up, about 185 um
 to the ``mac_`` registers, which is about 405 ps at SS with RVT buffers on the
 platform's clock wiring and 425 ps with OCV. The tree therefore uses three
-measures. The controller sits beside the pin, the trunks run on the wider M6
-and M7 under a non-default rule of double width and spacing, and clock
-buffers, ICGs and controller cells are LVT or SLVT. After the tree is built,
+measures. The controller sits beside the pin, the trunks run under a
+non-default rule of double spacing, and clock buffers, ICGs and controller
+cells are LVT or SLVT. After the tree is built,
 the constraints are read again with the propagated clock before timing
 repair. Insertion and skew figures that include SRAM clock pins rest on the
 typical-only macro views and are estimates.
@@ -740,10 +740,14 @@ The trees are built as follows. The controllers and u_fab_mux are fixed
 beside their pins before the tree is built. The tree builder starts each
 clock at its controller's output gate, so that the controllers' own flops
 keep their short clock and are not padded to the tree's latency. The RTL's
-clock gates become ICGx2 and the controller cells SLVT. Each SRAM clock pin
-joins, among the register-tree leaves within 20 um of its nearest one, the
-leaf whose flops are clocked nearest to the tree's median latency, and a
-root buffer is added beside each output gate. Trunk nets, which drive only
+clock gates become ICGx2 and the controller cells SLVT. A gate with more
+than 32 flops is split into copies that share its inputs, each placed among
+its own group of flops, so that no gate's subtree is deeper than the others
+and sets the latency that the rest of the tree is padded to. A root buffer
+is added beside each output gate. Each SRAM clock pin gets a buffer of its
+own beside the pin, fed from a register-tree leaf net or from the net that
+drives the leaf buffers, whichever of those within 20 um of the nearest
+brings the pin closest to the median flop latency. Trunk nets, which drive only
 tree buffers, carry a rule of double spacing, and every clock net is routed
 on M4 to M7, so the trunks are not held to M6 and M7 alone. Double width was
 dropped from the rule because the wider wires broke the rectangles-only rule
