@@ -49,9 +49,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Hold is repaired here to 25 ps above the flow's margin. On run 9, func
+# hold read +4.2 ps on global-route parasitics and -21.5 ps once the routed
+# database was extracted, with 1,254 endpoints below zero at FF.
+set routed_hold_margin [expr {$hold_margin + 25}]
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_buffer_percent 3
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3
+repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent 5
 
 global_route -start_incremental
 detailed_placement

@@ -24,7 +24,10 @@ puts "$mode mode before hold repair"
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+# The test modes get no later repair, so their hold is taken 25 ps above
+# the flow's margin here, the loss that func hold showed between global
+# routing and extraction on run 9.
+repair_timing -hold -hold_margin [expr {$hold_margin + 25}] -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 global_connect
