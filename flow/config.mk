@@ -44,3 +44,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # registers across the four lanes and cells keep their unit's name.
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Register arrays become flops and state registers keep their encoding, so
+# that every flop is named for its RTL bit.
+export SYNTH_CANONICALIZE_TCL  = $(DESIGN_DIR)/synth_canonicalize.tcl

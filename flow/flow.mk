@@ -34,7 +34,7 @@ FLOW_SCRIPTS_COMMON := flow/settings.tcl
 SDC_FUNC := $(addprefix constraints/, bmrx_common.sdc bmrx_func.sdc bmrx_ports.sdc bmrx_crossings.sdc)
 SDC_ALL  := $(sort $(wildcard constraints/*.sdc))
 
-STAMP_synth         = $(sort $(wildcard rtl/*.sv)) flow/config.mk
+STAMP_synth         = $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth_canonicalize.tcl
 STAMP_floorplan     = $(FLOW_RESULTS)/1_synth.v flow/floorplan.tcl flow/pdn.tcl $(FLOW_SCRIPTS_COMMON)
 STAMP_scan_flops    = $(FLOW_RESULTS)/2_floorplan.odb flow/scan_flops.tcl $(FLOW_SCRIPTS_COMMON)
 STAMP_place         = $(FLOW_RESULTS)/2_scan_flops.odb flow/place.tcl $(FLOW_SCRIPTS_COMMON) $(SDC_FUNC)
