@@ -98,3 +98,89 @@ mode = "func"
 sources.VDD = [["M9", 30.960, 25.000], ["M9", 74.160, 25.000], ["M9", 117.360, 25.000], ["M9", 30.960, 75.000], ["M9", 74.160, 75.000], ["M9", 117.360, 75.000], ["M9", 30.960, 125.000], ["M9", 74.160, 125.000], ["M9", 117.360, 125.000], ["M9", 182.160, 125.000], ["M9", 225.360, 125.000], ["M9", 268.560, 125.000], ["M9", 30.960, 175.000], ["M9", 74.160, 175.000], ["M9", 117.360, 175.000], ["M9", 182.160, 175.000], ["M9", 225.360, 175.000], ["M9", 268.560, 175.000], ["M9", 30.960, 225.000], ["M9", 74.160, 225.000], ["M9", 117.360, 225.000], ["M9", 182.160, 225.000], ["M9", 225.360, 225.000], ["M9", 268.560, 225.000]]
 sources.VSS = [["M9", 49.360, 25.000], ["M9", 92.560, 25.000], ["M9", 49.360, 75.000], ["M9", 92.560, 75.000], ["M9", 49.360, 125.000], ["M9", 92.560, 125.000], ["M9", 157.360, 125.000], ["M9", 200.560, 125.000], ["M9", 243.760, 125.000], ["M9", 49.360, 175.000], ["M9", 92.560, 175.000], ["M9", 157.360, 175.000], ["M9", 200.560, 175.000], ["M9", 243.760, 175.000], ["M9", 49.360, 225.000], ["M9", 92.560, 225.000], ["M9", 157.360, 225.000], ["M9", 200.560, 225.000], ["M9", 243.760, 225.000]]
 # End of bump feed points
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+# Synthesis merges the top Gray bit with the equal top binary bit, so the
+# synchronizer's last bit is fed from wr_bin_q or rd_bin_q.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_fifo*.wr_gray_q", "u_rx_fifo*.wr_bin_q[4]",
+          "u_rx_fifo*.rd_gray_q", "u_rx_fifo*.rd_bin_q[4]"]
+to     = ["u_rx_fifo*.u_wr_gray_sync.stage_q", "u_rx_fifo*.u_rd_gray_sync.stage_q"]
+reason = "receive FIFO Gray pointers through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rx_fifo*.u_store.g_row[*].row_q"]
+to     = ["u_rx_fifo*.rdata"]
+reason = "a row is written before its pointer is synchronized, and is loaded only behind it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_grant*.wr_gray_q", "u_grant*.wr_bin_q[6]",
+          "u_grant*.rd_gray_q", "u_grant*.rd_bin_q[6]"]
+to     = ["u_grant*.u_wr_gray_sync.stage_q", "u_grant*.u_rd_gray_sync.stage_q"]
+reason = "grant FIFO Gray pointers through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_grant_align.frame_toggle"]
+to     = ["u_frame_sync.u_toggle_sync.stage_q"]
+reason = "frame-start toggle into the receive clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_frame_sync.ready"]
+to     = ["u_ready_core_sync.stage_q", "u_ready_fab_sync.stage_q"]
+reason = "receive-side ready level into the core and fabric clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_bus.lane_enable"]
+to     = ["u_enable_sync.stage_q"]
+reason = "one lane enable level per lane into the receive clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_bus.req", "u_regs.u_core.ack"]
+to     = ["u_regs.u_req_sync.stage_q", "u_regs.u_ack_sync.stage_q"]
+reason = "request and acknowledge levels of the register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_bus.req_write", "u_regs.u_bus.req_index", "u_regs.u_bus.req_wdata",
+          "u_regs.u_bus.req_port", "u_regs.u_bus.req_onu", "u_regs.u_bus.req_eqd",
+          "u_regs.u_bus.req_eqd_profile"]
+to     = ["u_regs.u_core.state", "u_regs.u_core.ack", "u_regs.u_core.ack_rdata",
+          "u_regs.u_core.cmd_*", "u_regs.u_core.commit", "u_regs.u_core.frame_len",
+          "u_regs.u_core.frame_len_write"]
+reason = "command fields are held while the request is high and sampled behind its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_bus.delimiter_low", "u_regs.u_bus.delimiter_high", "u_regs.u_bus.threshold",
+          "u_regs.u_bus.window", "u_regs.u_bus.fec"]
+to     = ["u_regs.u_core.profiles"]
+reason = "the profile shadow is held during a PROF_COMMIT request and copied behind its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_core.ack_rdata", "u_regs.u_core.ack_context"]
+to     = ["u_regs.u_bus.ahb_hrdata", "u_regs.u_bus.context_word"]
+reason = "read data and status are held while the acknowledge is high and sampled behind its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_rx_n", "rst_fab_n"]
+to     = ["u_rst_*.stage_q"]
+reason = "each reset is released through a two-stage synchronizer in the clock it resets"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_pulse_core", "test_pulse_rx", "test_pulse_double"]
+to     = ["u_occ_core.pulses_left_q", "u_occ_rx.pulses_left_q"]
+modes  = ["capture"]
+reason = "clock controller pulse settings are static during a pattern"
