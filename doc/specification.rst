@@ -815,8 +815,11 @@ M9          straps and supply pins
 
 Static IR drop is limited to 3% per rail, which is 18.9 mV at 0.63 V for the
 drop on VDD and for the rise on VSS. The sources are the SoC's bumps over the
-block, each rail on a 50 um pitch, which places about eight bumps of each rail
-over the L. The block is one level, so the whole limit applies to its own
+block, each rail on a 50 um pitch, VDD at (25 + 50i, 25 + 50j) um and VSS
+half a pitch to the right. A bump's pad is taken as 16 um square, and it
+feeds every M9 strap of its rail under the pad along the pad's length. M8
+and M9 straps of 1.6 um stand at a pitch of 10.8 um, so each pad covers at
+least one strap of its rail. The block is one level, so the whole limit applies to its own
 grid. The drop in the SoC's grid above the bumps is outside it. Each SRAM is
 taken at 4 mW, 36 mW for the nine, and the standard cells at the activity of
 the workload run. Because the SRAM power is assumed and not taken from the

@@ -5,13 +5,15 @@
 # The SoC's bumps over the block stand on a 50 um grid for each rail, VDD at
 # (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 25 + 50j) um, half a pitch
 # to the right.
-# Each bump feeds the M9 strap of its rail nearest to it, at the bump's height,
-# as long as the bump lies over the L-shaped core. The points are written
-# between the markers of the sign-off configuration.
+# A bump's pad is taken as 16 um square. It feeds every M9 strap of its rail
+# that runs under the pad, at points 2 um apart along the strap within the
+# pad, as long as the bump lies over the L-shaped core. The points are
+# written between the markers of the sign-off configuration.
 
 set database $::env(IR_DB)
 set config   signoff/bmrx.toml
 set pitch    50.0
+set pad      16.0
 
 read_db $database
 set block [ord::get_db_block]
@@ -43,30 +45,30 @@ set lines {}
 foreach {net offset_x} {VDD 25.0 VSS 50.0} {
     set rails [straps $net]
     set points {}
+    set bumps 0
     for {set y 25.0} {$y < $height} {set y [expr {$y + $pitch}]} {
         for {set x $offset_x} {$x < $width} {set x [expr {$x + $pitch}]} {
-            set best ""
-            set best_distance 1e30
+            set fed 0
             foreach rail $rails {
                 lassign $rail x0 y0 x1 y1
-                if {$y < $y0 + 1.0 || $y > $y1 - 1.0} {
+                set centre [expr {($x0 + $x1) / 2.0}]
+                if {abs($centre - $x) > $pad / 2.0} {
                     continue
                 }
-                set distance [expr {abs(($x0 + $x1) / 2.0 - $x)}]
-                if {$distance < $best_distance} {
-                    set best [expr {($x0 + $x1) / 2.0}]
-                    set best_distance $distance
+                for {set py [expr {$y - $pad / 2.0 + 1.0}]} {$py < $y + $pad / 2.0} {set py [expr {$py + 2.0}]} {
+                    if {$py >= $y0 + 1.0 && $py <= $y1 - 1.0} {
+                        lappend points [format {["M9", %.3f, %.3f]} $centre $py]
+                        set fed 1
+                    }
                 }
             }
-            if {$best ne "" && $best_distance <= $pitch / 4.0} {
-                lappend points [format {["M9", %.3f, %.3f]} $best $y]
-            }
+            incr bumps $fed
         }
     }
     if {[llength $points] == 0} {
         error "no bump of $net lands on the grid"
     }
-    puts "$net: [llength $points] bumps"
+    puts "$net: $bumps bumps, [llength $points] feed points"
     lappend lines "sources.$net = \[[join $points {, }]\]"
 }
 

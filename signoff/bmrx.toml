@@ -95,8 +95,8 @@ reason = "NONSEQ and SEQ start a transfer alike and IDLE and BUSY get the same z
 [power]
 mode = "func"
 # Bump feed points, written by scripts/ir_sources.tcl
-sources.VDD = [["M9", 30.960, 25.000], ["M9", 74.160, 25.000], ["M9", 117.360, 25.000], ["M9", 30.960, 75.000], ["M9", 74.160, 75.000], ["M9", 117.360, 75.000], ["M9", 30.960, 125.000], ["M9", 74.160, 125.000], ["M9", 117.360, 125.000], ["M9", 182.160, 125.000], ["M9", 225.360, 125.000], ["M9", 268.560, 125.000], ["M9", 30.960, 175.000], ["M9", 74.160, 175.000], ["M9", 117.360, 175.000], ["M9", 182.160, 175.000], ["M9", 225.360, 175.000], ["M9", 268.560, 175.000], ["M9", 30.960, 225.000], ["M9", 74.160, 225.000], ["M9", 117.360, 225.000], ["M9", 182.160, 225.000], ["M9", 225.360, 225.000], ["M9", 268.560, 225.000]]
-sources.VSS = [["M9", 49.360, 25.000], ["M9", 92.560, 25.000], ["M9", 49.360, 75.000], ["M9", 92.560, 75.000], ["M9", 49.360, 125.000], ["M9", 92.560, 125.000], ["M9", 157.360, 125.000], ["M9", 200.560, 125.000], ["M9", 243.760, 125.000], ["M9", 49.360, 175.000], ["M9", 92.560, 175.000], ["M9", 157.360, 175.000], ["M9", 200.560, 175.000], ["M9", 243.760, 175.000], ["M9", 49.360, 225.000], ["M9", 92.560, 225.000], ["M9", 157.360, 225.000], ["M9", 200.560, 225.000], ["M9", 243.760, 225.000]]
+sources.VDD = [["M9", 30.960, 18.000], ["M9", 30.960, 20.000], ["M9", 30.960, 22.000], ["M9", 30.960, 24.000], ["M9", 30.960, 26.000], ["M9", 30.960, 28.000], ["M9", 30.960, 30.000], ["M9", 30.960, 32.000], ["M9", 20.160, 18.000], ["M9", 20.160, 20.000], ["M9", 20.160, 22.000], ["M9", 20.160, 24.000], ["M9", 20.160, 26.000], ["M9", 20.160, 28.000], ["M9", 20.160, 30.000], ["M9", 20.160, 32.000], ["M9", 74.160, 18.000], ["M9", 74.160, 20.000], ["M9", 74.160, 22.000], ["M9", 74.160, 24.000], ["M9", 74.160, 26.000], ["M9", 74.160, 28.000], ["M9", 74.160, 30.000], ["M9", 74.160, 32.000], ["M9", 128.160, 18.000], ["M9", 128.160, 20.000], ["M9", 128.160, 22.000], ["M9", 128.160, 24.000], ["M9", 128.160, 26.000], ["M9", 128.160, 28.000], ["M9", 128.160, 30.000], ["M9", 128.160, 32.000], ["M9", 117.360, 18.000], ["M9", 117.360, 20.000], ["M9", 117.360, 22.000], ["M9", 117.360, 24.000], ["M9", 117.360, 26.000], ["M9", 117.360, 28.000], ["M9", 117.360, 30.000], ["M9", 117.360, 32.000], ["M9", 30.960, 68.000], ["M9", 30.960, 70.000], ["M9", 30.960, 72.000], ["M9", 30.960, 74.000], ["M9", 30.960, 76.000], ["M9", 30.960, 78.000], ["M9", 30.960, 80.000], ["M9", 30.960, 82.000], ["M9", 20.160, 68.000], ["M9", 20.160, 70.000], ["M9", 20.160, 72.000], ["M9", 20.160, 74.000], ["M9", 20.160, 76.000], ["M9", 20.160, 78.000], ["M9", 20.160, 80.000], ["M9", 20.160, 82.000], ["M9", 74.160, 68.000], ["M9", 74.160, 70.000], ["M9", 74.160, 72.000], ["M9", 74.160, 74.000], ["M9", 74.160, 76.000], ["M9", 74.160, 78.000], ["M9", 74.160, 80.000], ["M9", 74.160, 82.000], ["M9", 128.160, 68.000], ["M9", 128.160, 70.000], ["M9", 128.160, 72.000], ["M9", 128.160, 74.000], ["M9", 128.160, 76.000], ["M9", 128.160, 78.000], ["M9", 128.160, 80.000], ["M9", 128.160, 82.000], ["M9", 117.360, 68.000], ["M9", 117.360, 70.000], ["M9", 117.360, 72.000], ["M9", 117.360, 74.000], ["M9", 117.360, 76.000], ["M9", 117.360, 78.000], ["M9", 117.360, 80.000], ["M9", 117.360, 82.000], ["M9", 30.960, 118.000], ["M9", 30.960, 120.000], ["M9", 30.960, 122.000], ["M9", 30.960, 124.000], ["M9", 30.960, 126.000], ["M9", 30.960, 128.000], ["M9", 30.960, 130.000], ["M9", 30.960, 132.000], ["M9", 20.160, 118.000], ["M9", 20.160, 120.000], ["M9", 20.160, 122.000], ["M9", 20.160, 124.000], ["M9", 20.160, 126.000], ["M9", 20.160, 128.000], ["M9", 20.160, 130.000], ["M9", 20.160, 132.000], ["M9", 74.160, 118.000], ["M9", 74.160, 120.000], ["M9", 74.160, 122.000], ["M9", 74.160, 124.000], ["M9", 74.160, 126.000], ["M9", 74.160, 128.000], ["M9", 74.160, 130.000], ["M9", 74.160, 132.000], ["M9", 128.160, 118.000], ["M9", 128.160, 120.000], ["M9", 128.160, 122.000], ["M9", 128.160, 124.000], ["M9", 128.160, 126.000], ["M9", 128.160, 128.000], ["M9", 128.160, 130.000], ["M9", 128.160, 132.000], ["M9", 117.360, 118.000], ["M9", 117.360, 120.000], ["M9", 117.360, 122.000], ["M9", 117.360, 124.000], ["M9", 117.360, 126.000], ["M9", 117.360, 128.000], ["M9", 117.360, 130.000], ["M9", 117.360, 132.000], ["M9", 182.160, 122.000], ["M9", 182.160, 124.000], ["M9", 182.160, 126.000], ["M9", 182.160, 128.000], ["M9", 182.160, 130.000], ["M9", 182.160, 132.000], ["M9", 171.360, 122.000], ["M9", 171.360, 124.000], ["M9", 171.360, 126.000], ["M9", 171.360, 128.000], ["M9", 171.360, 130.000], ["M9", 171.360, 132.000], ["M9", 225.360, 122.000], ["M9", 225.360, 124.000], ["M9", 225.360, 126.000], ["M9", 225.360, 128.000], ["M9", 225.360, 130.000], ["M9", 225.360, 132.000], ["M9", 279.360, 122.000], ["M9", 279.360, 124.000], ["M9", 279.360, 126.000], ["M9", 279.360, 128.000], ["M9", 279.360, 130.000], ["M9", 279.360, 132.000], ["M9", 268.560, 122.000], ["M9", 268.560, 124.000], ["M9", 268.560, 126.000], ["M9", 268.560, 128.000], ["M9", 268.560, 130.000], ["M9", 268.560, 132.000], ["M9", 30.960, 168.000], ["M9", 30.960, 170.000], ["M9", 30.960, 172.000], ["M9", 30.960, 174.000], ["M9", 30.960, 176.000], ["M9", 30.960, 178.000], ["M9", 30.960, 180.000], ["M9", 30.960, 182.000], ["M9", 20.160, 168.000], ["M9", 20.160, 170.000], ["M9", 20.160, 172.000], ["M9", 20.160, 174.000], ["M9", 20.160, 176.000], ["M9", 20.160, 178.000], ["M9", 20.160, 180.000], ["M9", 20.160, 182.000], ["M9", 74.160, 168.000], ["M9", 74.160, 170.000], ["M9", 74.160, 172.000], ["M9", 74.160, 174.000], ["M9", 74.160, 176.000], ["M9", 74.160, 178.000], ["M9", 74.160, 180.000], ["M9", 74.160, 182.000], ["M9", 128.160, 168.000], ["M9", 128.160, 170.000], ["M9", 128.160, 172.000], ["M9", 128.160, 174.000], ["M9", 128.160, 176.000], ["M9", 128.160, 178.000], ["M9", 128.160, 180.000], ["M9", 128.160, 182.000], ["M9", 117.360, 168.000], ["M9", 117.360, 170.000], ["M9", 117.360, 172.000], ["M9", 117.360, 174.000], ["M9", 117.360, 176.000], ["M9", 117.360, 178.000], ["M9", 117.360, 180.000], ["M9", 117.360, 182.000], ["M9", 182.160, 168.000], ["M9", 182.160, 170.000], ["M9", 182.160, 172.000], ["M9", 182.160, 174.000], ["M9", 182.160, 176.000], ["M9", 182.160, 178.000], ["M9", 182.160, 180.000], ["M9", 182.160, 182.000], ["M9", 171.360, 168.000], ["M9", 171.360, 170.000], ["M9", 171.360, 172.000], ["M9", 171.360, 174.000], ["M9", 171.360, 176.000], ["M9", 171.360, 178.000], ["M9", 171.360, 180.000], ["M9", 171.360, 182.000], ["M9", 225.360, 168.000], ["M9", 225.360, 170.000], ["M9", 225.360, 172.000], ["M9", 225.360, 174.000], ["M9", 225.360, 176.000], ["M9", 225.360, 178.000], ["M9", 225.360, 180.000], ["M9", 225.360, 182.000], ["M9", 279.360, 168.000], ["M9", 279.360, 170.000], ["M9", 279.360, 172.000], ["M9", 279.360, 174.000], ["M9", 279.360, 176.000], ["M9", 279.360, 178.000], ["M9", 279.360, 180.000], ["M9", 279.360, 182.000], ["M9", 268.560, 168.000], ["M9", 268.560, 170.000], ["M9", 268.560, 172.000], ["M9", 268.560, 174.000], ["M9", 268.560, 176.000], ["M9", 268.560, 178.000], ["M9", 268.560, 180.000], ["M9", 268.560, 182.000], ["M9", 30.960, 218.000], ["M9", 30.960, 220.000], ["M9", 30.960, 222.000], ["M9", 30.960, 224.000], ["M9", 30.960, 226.000], ["M9", 30.960, 228.000], ["M9", 30.960, 230.000], ["M9", 30.960, 232.000], ["M9", 20.160, 218.000], ["M9", 20.160, 220.000], ["M9", 20.160, 222.000], ["M9", 20.160, 224.000], ["M9", 20.160, 226.000], ["M9", 20.160, 228.000], ["M9", 20.160, 230.000], ["M9", 20.160, 232.000], ["M9", 74.160, 218.000], ["M9", 74.160, 220.000], ["M9", 74.160, 222.000], ["M9", 74.160, 224.000], ["M9", 74.160, 226.000], ["M9", 74.160, 228.000], ["M9", 74.160, 230.000], ["M9", 74.160, 232.000], ["M9", 128.160, 218.000], ["M9", 128.160, 220.000], ["M9", 128.160, 222.000], ["M9", 128.160, 224.000], ["M9", 128.160, 226.000], ["M9", 128.160, 228.000], ["M9", 128.160, 230.000], ["M9", 128.160, 232.000], ["M9", 117.360, 218.000], ["M9", 117.360, 220.000], ["M9", 117.360, 222.000], ["M9", 117.360, 224.000], ["M9", 117.360, 226.000], ["M9", 117.360, 228.000], ["M9", 117.360, 230.000], ["M9", 117.360, 232.000], ["M9", 182.160, 218.000], ["M9", 182.160, 220.000], ["M9", 182.160, 222.000], ["M9", 182.160, 224.000], ["M9", 182.160, 226.000], ["M9", 182.160, 228.000], ["M9", 182.160, 230.000], ["M9", 182.160, 232.000], ["M9", 171.360, 218.000], ["M9", 171.360, 220.000], ["M9", 171.360, 222.000], ["M9", 171.360, 224.000], ["M9", 171.360, 226.000], ["M9", 171.360, 228.000], ["M9", 171.360, 230.000], ["M9", 171.360, 232.000], ["M9", 225.360, 218.000], ["M9", 225.360, 220.000], ["M9", 225.360, 222.000], ["M9", 225.360, 224.000], ["M9", 225.360, 226.000], ["M9", 225.360, 228.000], ["M9", 225.360, 230.000], ["M9", 225.360, 232.000], ["M9", 279.360, 218.000], ["M9", 279.360, 220.000], ["M9", 279.360, 222.000], ["M9", 279.360, 224.000], ["M9", 279.360, 226.000], ["M9", 279.360, 228.000], ["M9", 279.360, 230.000], ["M9", 279.360, 232.000], ["M9", 268.560, 218.000], ["M9", 268.560, 220.000], ["M9", 268.560, 222.000], ["M9", 268.560, 224.000], ["M9", 268.560, 226.000], ["M9", 268.560, 228.000], ["M9", 268.560, 230.000], ["M9", 268.560, 232.000]]
+sources.VSS = [["M9", 49.360, 18.000], ["M9", 49.360, 20.000], ["M9", 49.360, 22.000], ["M9", 49.360, 24.000], ["M9", 49.360, 26.000], ["M9", 49.360, 28.000], ["M9", 49.360, 30.000], ["M9", 49.360, 32.000], ["M9", 103.360, 18.000], ["M9", 103.360, 20.000], ["M9", 103.360, 22.000], ["M9", 103.360, 24.000], ["M9", 103.360, 26.000], ["M9", 103.360, 28.000], ["M9", 103.360, 30.000], ["M9", 103.360, 32.000], ["M9", 92.560, 18.000], ["M9", 92.560, 20.000], ["M9", 92.560, 22.000], ["M9", 92.560, 24.000], ["M9", 92.560, 26.000], ["M9", 92.560, 28.000], ["M9", 92.560, 30.000], ["M9", 92.560, 32.000], ["M9", 49.360, 68.000], ["M9", 49.360, 70.000], ["M9", 49.360, 72.000], ["M9", 49.360, 74.000], ["M9", 49.360, 76.000], ["M9", 49.360, 78.000], ["M9", 49.360, 80.000], ["M9", 49.360, 82.000], ["M9", 103.360, 68.000], ["M9", 103.360, 70.000], ["M9", 103.360, 72.000], ["M9", 103.360, 74.000], ["M9", 103.360, 76.000], ["M9", 103.360, 78.000], ["M9", 103.360, 80.000], ["M9", 103.360, 82.000], ["M9", 92.560, 68.000], ["M9", 92.560, 70.000], ["M9", 92.560, 72.000], ["M9", 92.560, 74.000], ["M9", 92.560, 76.000], ["M9", 92.560, 78.000], ["M9", 92.560, 80.000], ["M9", 92.560, 82.000], ["M9", 49.360, 118.000], ["M9", 49.360, 120.000], ["M9", 49.360, 122.000], ["M9", 49.360, 124.000], ["M9", 49.360, 126.000], ["M9", 49.360, 128.000], ["M9", 49.360, 130.000], ["M9", 49.360, 132.000], ["M9", 103.360, 118.000], ["M9", 103.360, 120.000], ["M9", 103.360, 122.000], ["M9", 103.360, 124.000], ["M9", 103.360, 126.000], ["M9", 103.360, 128.000], ["M9", 103.360, 130.000], ["M9", 103.360, 132.000], ["M9", 92.560, 118.000], ["M9", 92.560, 120.000], ["M9", 92.560, 122.000], ["M9", 92.560, 124.000], ["M9", 92.560, 126.000], ["M9", 92.560, 128.000], ["M9", 92.560, 130.000], ["M9", 92.560, 132.000], ["M9", 157.360, 122.000], ["M9", 157.360, 124.000], ["M9", 157.360, 126.000], ["M9", 157.360, 128.000], ["M9", 157.360, 130.000], ["M9", 157.360, 132.000], ["M9", 146.560, 122.000], ["M9", 146.560, 124.000], ["M9", 146.560, 126.000], ["M9", 146.560, 128.000], ["M9", 146.560, 130.000], ["M9", 146.560, 132.000], ["M9", 200.560, 122.000], ["M9", 200.560, 124.000], ["M9", 200.560, 126.000], ["M9", 200.560, 128.000], ["M9", 200.560, 130.000], ["M9", 200.560, 132.000], ["M9", 254.560, 122.000], ["M9", 254.560, 124.000], ["M9", 254.560, 126.000], ["M9", 254.560, 128.000], ["M9", 254.560, 130.000], ["M9", 254.560, 132.000], ["M9", 243.760, 122.000], ["M9", 243.760, 124.000], ["M9", 243.760, 126.000], ["M9", 243.760, 128.000], ["M9", 243.760, 130.000], ["M9", 243.760, 132.000], ["M9", 49.360, 168.000], ["M9", 49.360, 170.000], ["M9", 49.360, 172.000], ["M9", 49.360, 174.000], ["M9", 49.360, 176.000], ["M9", 49.360, 178.000], ["M9", 49.360, 180.000], ["M9", 49.360, 182.000], ["M9", 103.360, 168.000], ["M9", 103.360, 170.000], ["M9", 103.360, 172.000], ["M9", 103.360, 174.000], ["M9", 103.360, 176.000], ["M9", 103.360, 178.000], ["M9", 103.360, 180.000], ["M9", 103.360, 182.000], ["M9", 92.560, 168.000], ["M9", 92.560, 170.000], ["M9", 92.560, 172.000], ["M9", 92.560, 174.000], ["M9", 92.560, 176.000], ["M9", 92.560, 178.000], ["M9", 92.560, 180.000], ["M9", 92.560, 182.000], ["M9", 157.360, 168.000], ["M9", 157.360, 170.000], ["M9", 157.360, 172.000], ["M9", 157.360, 174.000], ["M9", 157.360, 176.000], ["M9", 157.360, 178.000], ["M9", 157.360, 180.000], ["M9", 157.360, 182.000], ["M9", 146.560, 168.000], ["M9", 146.560, 170.000], ["M9", 146.560, 172.000], ["M9", 146.560, 174.000], ["M9", 146.560, 176.000], ["M9", 146.560, 178.000], ["M9", 146.560, 180.000], ["M9", 146.560, 182.000], ["M9", 200.560, 168.000], ["M9", 200.560, 170.000], ["M9", 200.560, 172.000], ["M9", 200.560, 174.000], ["M9", 200.560, 176.000], ["M9", 200.560, 178.000], ["M9", 200.560, 180.000], ["M9", 200.560, 182.000], ["M9", 254.560, 168.000], ["M9", 254.560, 170.000], ["M9", 254.560, 172.000], ["M9", 254.560, 174.000], ["M9", 254.560, 176.000], ["M9", 254.560, 178.000], ["M9", 254.560, 180.000], ["M9", 254.560, 182.000], ["M9", 243.760, 168.000], ["M9", 243.760, 170.000], ["M9", 243.760, 172.000], ["M9", 243.760, 174.000], ["M9", 243.760, 176.000], ["M9", 243.760, 178.000], ["M9", 243.760, 180.000], ["M9", 243.760, 182.000], ["M9", 49.360, 218.000], ["M9", 49.360, 220.000], ["M9", 49.360, 222.000], ["M9", 49.360, 224.000], ["M9", 49.360, 226.000], ["M9", 49.360, 228.000], ["M9", 49.360, 230.000], ["M9", 49.360, 232.000], ["M9", 103.360, 218.000], ["M9", 103.360, 220.000], ["M9", 103.360, 222.000], ["M9", 103.360, 224.000], ["M9", 103.360, 226.000], ["M9", 103.360, 228.000], ["M9", 103.360, 230.000], ["M9", 103.360, 232.000], ["M9", 92.560, 218.000], ["M9", 92.560, 220.000], ["M9", 92.560, 222.000], ["M9", 92.560, 224.000], ["M9", 92.560, 226.000], ["M9", 92.560, 228.000], ["M9", 92.560, 230.000], ["M9", 92.560, 232.000], ["M9", 157.360, 218.000], ["M9", 157.360, 220.000], ["M9", 157.360, 222.000], ["M9", 157.360, 224.000], ["M9", 157.360, 226.000], ["M9", 157.360, 228.000], ["M9", 157.360, 230.000], ["M9", 157.360, 232.000], ["M9", 146.560, 218.000], ["M9", 146.560, 220.000], ["M9", 146.560, 222.000], ["M9", 146.560, 224.000], ["M9", 146.560, 226.000], ["M9", 146.560, 228.000], ["M9", 146.560, 230.000], ["M9", 146.560, 232.000], ["M9", 200.560, 218.000], ["M9", 200.560, 220.000], ["M9", 200.560, 222.000], ["M9", 200.560, 224.000], ["M9", 200.560, 226.000], ["M9", 200.560, 228.000], ["M9", 200.560, 230.000], ["M9", 200.560, 232.000], ["M9", 254.560, 218.000], ["M9", 254.560, 220.000], ["M9", 254.560, 222.000], ["M9", 254.560, 224.000], ["M9", 254.560, 226.000], ["M9", 254.560, 228.000], ["M9", 254.560, 230.000], ["M9", 254.560, 232.000], ["M9", 243.760, 218.000], ["M9", 243.760, 220.000], ["M9", 243.760, 222.000], ["M9", 243.760, 224.000], ["M9", 243.760, 226.000], ["M9", 243.760, 228.000], ["M9", 243.760, 230.000], ["M9", 243.760, 232.000]]
 # End of bump feed points
 
 # ------------------------------------------------------------------------------
