@@ -26,6 +26,35 @@ detailed_placement
 set_case_analysis 0 [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
+# Test inputs
+# ------------------------------------------------------------------------------
+
+# The placer's port buffering and every repair skip inputs under case
+# analysis. On run 9 the three pulse inputs reached the controllers
+# unbuffered, and test_mode's net to the clock muxes and reset bypasses was
+# left as one long wire: sign-off read slews up to 0.92 ns against 0.32.
+# Each pulse input gets a buffer beside its pin, and repair runs on all four
+# inputs with their case analysis lifted. scan_clk's net to the controllers'
+# test selects, which no tree covers, gets repeaters as a long clock wire.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set pulse_inputs {test_pulse_core test_pulse_rx test_pulse_double}
+unset_case_analysis [get_ports [concat test_mode $pulse_inputs]]
+foreach port $pulse_inputs {
+    set bterm [$block findBTerm $port]
+    set box   [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$bterm getNet] getName] \
+        -buffer_name ${port}_buffer -location [list $x $y]
+}
+estimate_parasitics -placement
+repair_design
+repair_clock_nets
+detailed_placement
+set_case_analysis 0 [get_ports [concat test_mode $pulse_inputs]]
+
+# ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
 
@@ -54,7 +83,8 @@ report_tns
 # sign-off's timing at FF, and -21.5 ps with 1,254 endpoints below zero in
 # the flow's own extraction with both corners loaded.
 set routed_hold_margin [expr {$hold_margin + 25}]
-repair_design
+# Sign-off's extracted slews ran up to 7% above these estimates on run 9.
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_buffer_percent 3
 repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent 5
 
