@@ -24,10 +24,12 @@ puts "$mode mode before hold repair"
 report_worst_slack -max
 report_worst_slack -min
 
-# The test modes get no later repair, so their hold is taken 25 ps above
-# the flow's margin here, the loss that func hold showed between global
-# routing and extraction on run 9.
-repair_timing -hold -hold_margin [expr {$hold_margin + 25}] -max_buffer_percent 10
+# The test modes get no later repair, so their hold is taken 12 ps above
+# the flow's margin here. Sign-off read run 9's shift and capture hold at
+# -6.2 ps at FF after extraction, repaired to +5 ps here. An extra 25 ps
+# took 12,775 buffers in shift and still left -52.8 ps (run 11), since most
+# scan links have less natural slack than that.
+repair_timing -hold -hold_margin [expr {$hold_margin + 12}] -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 global_connect
