@@ -28,14 +28,23 @@ set_disable_timing -from A1 -to Y [get_cells {u_fab_mux/u_gate u_occ_core/u_mode
 # The cut names only its endpoints: the same cut from every register as well
 # (runs 8 to 10) held each sign-off timing session of this mode for over an
 # hour, since the timer carries an exception state from each of 20,000
-# startpoints, while this form reads in under a minute (run 11). It also
-# cuts hold from the functional input ports into D, which shift never
-# captures either. Setup stays timed, hold into SI stays timed, and
-# the controllers' own flops keep both checks. The scan shift simulation
-# drives every D input unknown while it flushes the chains, and every chain
-# still passes.
-set functional_inputs [get_pins -of_objects [all_registers -edge_triggered] \
-    -filter "direction == input && name == D && full_name !~ u_occ_* && full_name !~ u_fab_mux/*"]
+# startpoints, while this form reads in under a minute (run 11). D inputs
+# that an input port reaches keep their hold check, so that every port stays
+# timed for hold. Setup stays timed, hold into SI stays timed, and the
+# controllers' own flops keep both checks. The scan shift simulation drives
+# every D input unknown while it flushes the chains, and every chain still
+# passes.
+set port_fed {}
+foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+    dict set port_fed [get_full_name $pin] 1
+}
+set functional_inputs {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] \
+    -filter "direction == input && name == D && full_name !~ u_occ_* && full_name !~ u_fab_mux/*"] {
+    if {![dict exists $port_fed [get_full_name $pin]]} {
+        lappend functional_inputs $pin
+    }
+}
 set_false_path -hold -to $functional_inputs
 
 # ------------------------------------------------------------------------------
