@@ -114,3 +114,39 @@ synthesized one), bench and coverage passed, and structure failed on 21 input
 bits that the design leaves unread by its interface (``ahb_htrans[0]``,
 ``bwmap_alloc[47:44]`` and 16 more), which still need [[allow]] entries
 with their reasons.
+
+Sign-off
+========
+
+A later full sign-off run on run 9's final database (with the unread
+inputs listed) gave, before it was stopped in its shift-mode timing
+sessions, which were still reading the constraints after 64 minutes::
+
+    PASS  lock, size, placement, grid, design, bench, equiv, coverage
+    PASS  gatesim   24 of 24
+    FAIL  rtl       233 of 20637 registers' next states differ from the RTL
+    PASS  drc       3 of 3, 3579 s
+    PASS  mutants   2 of 2
+
+The remaining checks ran on the same database with the constraints and
+configuration of run 11's commit c2eb407 (shift hold cut by endpoint)::
+
+    FAIL  crossings     2,107 crossings with no [[crossing]] entry
+    PASS  lvs, power, macros, parasitics, corners, routing, exceptions, sdc
+    FAIL  ir            VDD 6.42%, VSS 8.15% (3% allowed), at u_grant3
+    FAIL  electrical    slew up to 0.916 ns (0.32 allowed) on the pulse and
+                        test_mode inputs' nets; 3 pulse inputs unbuffered
+    FAIL  slack         hold -6.2 ps at FF in func, shift and capture
+                        (31, 27 and 31 endpoints); setup met in every mode
+    FAIL  constrained   236 input ports timed for setup with hold cut (shift)
+    FAIL  clocks        the controllers' flops hang on the clock port with no
+                        tree between; clock slew 161 ps at TT (60 allowed) on
+                        172 of 20,588 pins
+
+The rtl failure is one of pairing, not of logic. Synthesis stored each
+lane's half-count array as two 96-bit rows and recoded the lane and bus
+state machines one-hot, so flops of equal names held different RTL bits,
+and every register that reads them failed in turn; a lane netlist
+simulated against its RTL on 20,000 random cycles matched at every output
+and, by its true mapping, at every flop. Run 12 carries the fixes of all
+but the clock items.
