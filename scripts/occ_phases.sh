@@ -43,10 +43,23 @@ case "$source" in
 esac
 echo "netlist $netlist"
 
-# Each controller is cut at its output gate, back to the ports
+# Each controller is cut at its output, back to the ports. The output is the
+# root buffer that the clock tree stage adds after the output gate, which the
+# tool names into the mux's scope, or the gate itself where there is none.
+core_out=u_occ_core/u_mode_mux/u_gate/Y
+rx_out=u_occ_rx/u_mode_mux/u_gate/Y
+core_root=$(grep -oE '^ *BUF[A-Za-z0-9_]* \\u_occ_core/u_mode_mux/clk_core_root[0-9]* ' "$netlist" | awk '{print substr($2, 2)}' | sort -u)
+rx_root=$(grep -oE '^ *BUF[A-Za-z0-9_]* \\u_occ_rx/u_mode_mux/clk_rx_root[0-9]* ' "$netlist" | awk '{print substr($2, 2)}' | sort -u)
+if [ $(echo "$core_root" | grep -c .) -gt 1 ] || [ $(echo "$rx_root" | grep -c .) -gt 1 ]; then
+  echo "FAIL more than one root buffer per controller: $core_root $rx_root"
+  exit 1
+fi
+[ -n "$core_root" ] && core_out=$core_root/Y
+[ -n "$rx_root" ] && rx_out=$rx_root/Y
+echo "controller outputs $core_out $rx_out"
 if ! python3 "$root/scripts/sim_netlist.py" cut "$netlist" "$build/occ_cut.v" --module bmrx_occ_cut \
-     --root occ_core_clock=u_occ_core/u_mode_mux/u_gate/Y \
-     --root occ_rx_clock=u_occ_rx/u_mode_mux/u_gate/Y \
+     --root occ_core_clock=$core_out \
+     --root occ_rx_clock=$rx_out \
      --expect 'u_occ_core/*' --expect 'u_occ_rx/*' \
      --macro "$root/macros/fakeram_256x64.v" --macro "$root/macros/fakeregfile_128x64.v"; then
   echo "FAIL controller cut"
