@@ -80,3 +80,15 @@ constraints after 64 minutes, while the endpoint form read in 50 s on its
 tree database. Hold is repaired 25 ps above the flow's margin in the test
 modes and at global routing, since func hold on run 9 read +4.2 ps on
 global-route parasitics and -6.2 ps in sign-off's extracted timing at FF.
+
+Run
+===
+
+Run 11 took these changes from placement (commit c2eb407, synthesis of
+run 9) through the tree, where setup read -36.6 ps and hold +4.9 ps after
+repair with placement parasitics (3,684 hold buffers), and through shift
+hold repair with 25 ps above the flow's margin. That repair inserted 12,775
+buffers, 3.4% of the cell area, and still ended at -52.8 ps, since most
+scan links hold less slack than that. The run was stopped there; run 12
+took its changes with a margin of 12 ps and the other fixes of run 9's
+sign-off, and routed.

@@ -1,0 +1,74 @@
+.. -----------------------------------------------------------------------------
+.. r12-second-route.rst  Second pass to GDS with run 9's sign-off fixes
+.. -----------------------------------------------------------------------------
+
+==============================================
+Run 12: Second Pass to GDS
+==============================================
+
+Run 12 takes the frozen RTL through the whole flow again with the fixes
+that run 9's sign-off called for, on six threads. Run 11, which had the
+clock tree changes alone, was stopped after its shift hold stage once the
+synthesis change below was found, and run 12 replaced it.
+
+Changes
+=======
+
+=====================================  ===================================================
+Change                                 Reason (run 9)
+=====================================  ===================================================
+Register arrays mapped to flops and    rtl: 233 registers paired with the wrong RTL bits
+state encodings kept at synthesis
+Clock gates over 32 flops split,       clk_core insertion 429.6 ps, skew 102.5 ps
+SRAM clock pins buffered (run 11)
+M8 and M9 straps at 10.8 um            ir: 6.4% on VDD, 8.1% on VSS
+Bumps fed over a 16 um pad             ir: one 1.6 um feed point a bump
+Test inputs buffered, scan_clk's       electrical: slews up to 0.92 ns
+wire repeated, slew margin of 10%
+Hold 12 ps above the flow's margin     slack: hold -6.2 ps at FF in every mode
+in the test modes and at global route
+Shift hold cut by endpoint, kept on    shift sessions over an hour; then constrained
+the D inputs that ports reach          failed on 236 ports with hold cut
+Twelve [[crossing]] entries            crossings: 2,107 unlisted
+=====================================  ===================================================
+
+The hold stages ran with the shift constraints of 661ae88, which cut hold
+into every D input; the exception for the D inputs that ports reach came
+in a0bcaec, while global routing ran. The flow from global routing on, and
+sign-off, use a0bcaec's constraints.
+
+Placement and tree
+==================
+
+Synthesis gave 145,544 cells (20,110 um2, SLVT 35.7%), 49 fewer than
+run 9. The placed database filled 53.3% of the L core (floorplan check, on
+CI's build of a0bcaec, whose placement is the same flow), and placement
+swapped 2,971 SLVT cells to LVT (35.0% to 33.0%). The tree added 216 clock gate copies and
+1,128 trunk nets took the spacing rule.
+
+The extra 12 ps of hold margin cost far more buffers than run 9's repair:
+
+===========================  ==============  ==============  =============
+Stage                        Hold before     Hold after      Hold buffers
+===========================  ==============  ==============  =============
+After tree, func             -87.2 ps        +4.8 ps         4,116
+Shift                        -155.9 ps       +10.6 ps        5,865
+Capture                      -78.9 ps        +16.7 ps        6,400
+Global routing, func         -10.2 ps        +16.8 ps        578
+===========================  ==============  ==============  =============
+
+Most scan links have between 5 and 17 ps of natural hold slack in shift
+and capture, so the margin reached thousands of them. Run 9's sign-off
+missed on only 27 to 31 endpoints per mode; a margin applied to the
+paths that sign-off names, or a smaller one, would cost a tenth of this.
+
+Global routing
+==============
+
+Global routing ended with no overflow and 25.44% of capacity used
+(1,157,434 um). Repair on its parasitics took func setup from -47.1 ps
+(TNS -880 ps) to +7.9 ps and hold from -10.2 to +16.8 ps, at 171,370
+cells. Its slew report still listed 38 clock gate SE pins at up to 367 ps
+(320 allowed): the scan enable tree was built on placement parasitics,
+before the 216 gate copies joined it, and case analysis kept the repair
+after global routing off it.
