@@ -199,5 +199,6 @@ that covers it. Bench runs are those of the top-level testbench.
      - serious
      - Hold on functional D inputs is cut in shift mode alone, where scan_en
        selects SI on every scan flop and the storage flops hold nothing that
-       the capture uses.
+       the capture uses. D inputs that an input port reaches keep the check,
+       so that every port is timed for hold.
      - scan shift simulation with every D input unknown; runs/r08
