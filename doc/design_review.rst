@@ -87,10 +87,12 @@ that covers it. Bench runs are those of the top-level testbench.
        at SS with RVT buffers and 425 ps with OCV, against 350 ps.
      - serious
      - clk_core enters above the flop centroid with controller A beside the
-       pin, trunks run on M6 and M7 under a non-default rule, and clock cells
-       are LVT or SLVT.
-     - clock skew and insertion script, func and capture, not yet run
-       because no clock tree has been built
+       pin, trunks run under a non-default rule of double spacing on M4 to
+       M7, clock cells are LVT or SLVT, clock gates over 32 flops are split
+       and each SRAM clock pin has a buffer of its own.
+     - clock skew and insertion script, func and capture, SS and FF, on the
+       routed database: clk_core 370.2 ps at func SS and 412.6 ps at capture
+       SS, still over (runs/r12)
    * - R8
      - A reformulated solver has 49 processing elements and 98 GF(2^8)
        multipliers, about 13,000 cells. The decoder comes to 27,000 to 30,000

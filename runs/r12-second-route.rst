@@ -72,3 +72,54 @@ cells. Its slew report still listed 38 clock gate SE pins at up to 367 ps
 (320 allowed): the scan enable tree was built on placement parasitics,
 before the 216 gate copies joined it, and case analysis kept the repair
 after global routing off it.
+
+Detailed routing
+================
+
+Detailed routing converged to no violation in eight passes, in 1 h 32 min
+on six threads at a peak of 24.0 GB::
+
+    Pass         0       1      2      3   4  5  6  7
+    Violations   32,374  4,008  2,255  92  4  3  3  0
+    Total wire length = 893013 um, 1562187 vias
+
+The final database holds 171,472 cells (SLVT 30.4%) at 58.0% of the L
+core (scripts/check_floorplan.tcl, final stage, which passed).
+
+Clock trees
+===========
+
+scripts/clock_tree_check.tcl on the filled database with its extracted
+SPEF, one session a mode and corner (late arrivals through the controller):
+
+========  =======  ======  ===============  ===========  ================
+Clock     Mode     Corner  Insertion (ps)   Skew (ps)    Verdict
+========  =======  ======  ===============  ===========  ================
+clk_core  func     SS      370.2            80.6         miss
+clk_core  capture  SS      412.6            80.5         miss
+clk_core  func     FF      264.2            72.4         met
+clk_core  capture  FF      289.6            72.4         met
+clk_rx    func     SS      358.6            100.9        miss
+clk_rx    capture  SS      399.7            100.9        miss
+clk_rx    func     FF      256.2            86.2         miss
+clk_rx    capture  FF      280.6            86.2         miss
+========  =======  ======  ===============  ===========  ================
+
+clk_core's func figures at SS moved from 429.6 and 102.5 ps (run 9) to
+370.2 and 80.6 ps, its percentiles from 337.6 and 393.3 ps (1% and 99%)
+to 296.9 and 355.7 ps. Its latest pin is now a flop of the grant FIFO 1
+write side, and no SRAM clock pin is among the latest. clk_rx, which run 9
+met at func SS (337.4 and 79.6 ps), now misses both, with its earliest
+pins near 258 ps and its 90th percentile at 333.8 ps.
+Its latest and earliest pins are both lane flops (u_lane2 delimiter,
+u_lane1 keystream); the lanes' flops changed with the synthesis fix, and
+the cause was not analysed in this run.
+
+Own checks
+==========
+
+On the final database and netlist: the floorplan and scan check passed
+(placed and final), the scan shift simulation flushed all 16 chains
+(856-bit pattern, longest chain 792), and the controllers' 64-phase
+simulation passed 256 of 256 trials, once its cut was moved to the root
+buffer (3de489d). The four-state run and the lane bench passed on the RTL.

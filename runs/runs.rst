@@ -11,7 +11,9 @@ the worst figures in func mode at SS (setup) and FF (hold), in ps, with
 estimated wires after placement and global-route parasitics after global
 routing; run 9's slacks are those of global routing, and its DRC count that
 of the detailed router. Runs 8 and 10 tried clock tree settings and stopped
-at the tree.
+at the tree. Run 11 stopped in its shift hold repair (the hold figure is
+shift mode's), and run 12's slacks are those of global routing, its hold
+stages having run with 661ae88's shift constraints.
 
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
 Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    Area                 Record
@@ -26,6 +28,8 @@ Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    
 8     clock tree   256c932     n/a         n/a       n/a       n/a       n/a    285.8 x 238.1 um     r08-clock-tree-trials.rst
 9     detail rte   19bd00e     +1.35       0.0       +4.16     0         0      163,589 instances    r09-first-route.rst
 10    clock tree   19bd00e     n/a         n/a       n/a       n/a       n/a    285.8 x 238.1 um     r10-root-buffer.rst
+11    shift hold   c2eb407     -36.6       -0.06     -52.8     n/a       n/a    285.8 x 238.1 um     r11-clock-gates.rst
+12    detail rte   a0bcaec     +7.88       0.0       +16.79    0         0      171,472 cells        r12-second-route.rst
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
 
 Runs 1 and 2 used the working copy just before commit 538ddfd, and run 3's

@@ -10,22 +10,20 @@ self-describing 64-bit words. Nine SRAM macros hold the ONU contexts, the
 pending grants and the codewords in flight. The OLT SoC serves 16 ports with
 four instances.
 
-![Routed bmrx, run 9](runs/routed.png)
+![Routed bmrx, run 12](runs/routed.png)
 
 The block is **not signed off**. The RTL is frozen (commit 19bd00e) inside
 the outline of the specification, section 7.1: a 285.768 x 238.140 um die
-with a 142.884 x 119.070 um notch, 51,039.6 um2. Run 9 takes it through the
-clock trees, global routing without overflow and detailed routing with no
-router violation, to a filled database, netlist, SPEF and GDS (runs/r09).
-Its first detailed route had stalled on RECTONLY markers of the clock
-trunks' wide-wire rule; the second, with a spacing-only rule, converged in
-65 minutes. The full `signoff run` on it was started but had not finished
-when these records were written; its first checks (lock, size, placement,
-design, grid, equiv, bench, coverage) passed, the final netlist being proved
-equal to the synthesized one, and structure failed on 21 unread input bits
-that need listing. No timing, DRC, LVS or IR figure of the routed design is claimed. The state of
-each target is in the table below, and signoff/pending lists the misses
-known so far.
+with a 142.884 x 119.070 um notch, 51,039.6 um2. Run 12 (runs/r12) takes it
+from synthesis through the clock trees, global routing without overflow and
+detailed routing with no router violation (eight passes, 1 h 32 min) to a
+filled database, netlist, SPEF and GDS, with the fixes that run 9's sign-off
+called for: register names kept through synthesis for the comparison with
+the RTL, clock gates split and SRAM clock pins buffered, a denser M8 and M9
+grid, buffered test inputs, more hold margin, the shift constraints' hold
+cut by endpoint, and every clock-domain crossing listed. The full
+`signoff run` on run 12 and the project's own checks give the figures
+below; signoff/pending lists what is still open, with its cause.
 
 ## Targets and results
 
@@ -37,27 +35,28 @@ the typical-only SRAM models are estimates, as are all before extraction.
 | Placed setup, clk_core (func, SS) | no worse than -50 ps at placement | +1.9 ps | run 9, 19bd00e | met |
 | Placed setup, clk_rx (func, SS) | no worse than -80 ps at placement | +157.3 ps | run 9, 19bd00e | met |
 | Placed setup, clk_fab (func, SS) | no worse than -125 ps at placement | +594.6 ps | run 9, 19bd00e | met |
-| Setup and hold, func, after global routing | no negative slack | +1.35 ps setup, +4.16 ps hold, SS and FF, estimated | run 9, 19bd00e | met before extraction |
-| Setup, capture, after global routing | no negative slack | -4.2 ps (formatter skid register), SS, estimated | run 9, 19bd00e | open |
-| Setup and hold in every mode, extracted | no negative slack | not yet timed on the routed database | | open |
-| Detailed routing | no violation | 0 after eight passes, 880,060 um of wire, 1,495,122 vias (the first route, with wide trunks, stopped at 2,282) | run 9, 19bd00e | met by the router, sign-off routing check not yet run |
-| Global routing overflow | none | 0, 25.1% of capacity used | run 9, 19bd00e | met |
-| Starting utilization of the L core | 52% | 52.9% | run 9, 19bd00e | met |
-| SLVT share of cells | at most 35% | 33.0% after placement (37.1% at synthesis) | run 9, 19bd00e | met at placement |
-| Scan chains | 16 of at most 900 flops, one domain each | 16, longest 792, 11,608 scan flops | run 9, 19bd00e | met |
-| Scan shift simulation | every chain flushes | 16 of 16, 856 bits each, with hold buffers and the scan enable tree | `make scan-shift` on run 9's global-route database, 19bd00e | met before detailed routing |
-| Clock skew, clk_core and clk_rx | 80 ps | 102.5 and 79.6 ps, routed and extracted, func, SS | `make clock-check` on run 9, 19bd00e | clk_rx met at func SS, clk_core open; capture and FF not yet run |
-| Insertion delay through the controller | 350 ps | 429.6 and 337.4 ps at the latest pin, same conditions | `make clock-check` on run 9, 19bd00e | clk_rx met at func SS, clk_core open |
-| Controller pulses over 64 trigger phases | exact, none truncated, none in shift | 256 trials, no miss | `make occ-phases` on run 9's global-route database, 19bd00e | met before detailed routing |
-| No control output unknown after reset (Icarus) | none | 0 of 23 bits | `make four-state`, 19bd00e | met |
-| Phase decision after the 64th preamble bit | at most 6 rx cycles | 3 | lane bench, 19bd00e | met |
-| Last delimiter bit to first aligned FIFO word | at most 5 rx cycles | 4 | lane bench, 19bd00e | met |
-| Decoder sustained rate (`bench_fec_gbps`) | at least 39.8 Gb/s | 59.86 Gb/s | bench workload, 19bd00e | met |
-| Top-level bench on the RTL | every run passes | 12 of 12 | sign-off bench, 19bd00e | met |
-| Coverage | 90% of lines and of branches | 98.6% and 96.6% | sign-off coverage, 19bd00e | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants, 19bd00e | met, one survivor listed |
-| Static IR drop per rail | at most 3% | not routed | | open |
-| Cells | about 50,000 (estimate), at most 1.5 times the 100,000 of the locked limits | 145,593 at synthesis | run 9 and sign-off size, 19bd00e | size bar met, far above the estimate |
+| Setup and hold, func, after global routing | no negative slack | +7.9 ps setup, +16.8 ps hold, SS and FF, estimated | run 12, a0bcaec | met before extraction |
+| Setup and hold in every mode, extracted | no negative slack | @@SLACK@@ | sign-off slack on run 12, a0bcaec | @@SLACKSTATE@@ |
+| Detailed routing | no violation | 0 after eight passes, 893,013 um of wire, 1,562,187 vias, 1 h 32 min on six threads | run 12, a0bcaec | met by the router; @@ROUTING@@ |
+| Global routing overflow | none | 0, 25.4% of capacity used | run 12, a0bcaec | met |
+| Starting utilization of the L core | 52% | 53.3% (58.0% in the final database) | floorplan check on CI's build of a0bcaec; final check on run 12, a0bcaec | met |
+| SLVT share of cells | at most 35% | 33.0% after placement, 30.4% of 171,472 in the final database | final check on run 12, a0bcaec | met |
+| Scan chains | 16 of at most 900 flops, one domain each | 16, longest 792, 11,596 scan flops | floorplan check, run 12, a0bcaec | met |
+| Scan shift simulation | every chain flushes | 16 of 16 chains flush a 856-bit pattern, longest 792 | `scan_shift.sh` on run 12's final netlist, a0bcaec | met |
+| Clock skew, clk_core | 80 ps | 80.6 ps func SS, 80.5 ps capture SS, 72.4 ps at FF (routed, extracted) | `clock_tree_check.tcl` on run 12, a0bcaec | open by 0.6 ps at SS |
+| Insertion delay, clk_core, through the controller | 350 ps | 370.2 ps func SS, 412.6 ps capture SS, 264.2 and 289.6 ps at FF | same | open at SS (run 9: 429.6 ps func SS) |
+| Clock skew, clk_rx | 80 ps | 100.9 ps at SS, 86.2 ps at FF, func and capture | same | open (run 9: 79.6 ps func SS) |
+| Insertion delay, clk_rx, through the controller | 350 ps | 358.6 ps func SS, 399.7 ps capture SS, 256.2 and 280.6 ps at FF | same | open at SS (run 9: 337.4 ps func SS) |
+| Controller pulses over 64 trigger phases | exact, none truncated, none in shift | 256 trials, no miss | `occ_phases.sh` on run 12's final netlist, 3de489d | met |
+| No control output unknown after reset (Icarus) | none | 0 of 23 bits | `make four-state`, a0bcaec | met |
+| Phase decision after the 64th preamble bit | at most 6 rx cycles | 3 | lane bench, a0bcaec | met |
+| Last delimiter bit to first aligned FIFO word | at most 5 rx cycles | 4 | lane bench, a0bcaec | met |
+| Decoder sustained rate (`bench_fec_gbps`) | at least 39.8 Gb/s | 59.86 Gb/s | sign-off bench on run 12, a0bcaec | met |
+| Top-level bench on the RTL | every run passes | 12 of 12 | sign-off bench on run 12, a0bcaec | met |
+| Coverage | 90% of lines and of branches | 98.6% and 96.6% | sign-off coverage on run 12, a0bcaec | met |
+| Mutants | 26 of 30, 14 of 20 in control | @@MUT@@ | sign-off mutants on run 12, a0bcaec | @@MUTSTATE@@ |
+| Static IR drop per rail | at most 3% | @@IR@@ | sign-off ir on run 12, a0bcaec (estimate: the SRAM power is assumed) | @@IRSTATE@@ |
+| Cells | about 50,000 (estimate), at most 1.5 times the 100,000 of the locked limits | 145,544 at synthesis, 171,472 in the final database | sign-off size on run 12, a0bcaec | size bar met, far above the estimate |
 
 The design is almost three times the estimate of the requirements. ASAP7 has
 no flip-flop with an enable, the decoder carries 97 general GF(2^8)
@@ -69,16 +68,21 @@ is cut nor logic added to reach a number (specification, section 3.1).
 Storage arrays in flip-flops (8,944 flops: the receive FIFO entries, the FEC
 overflow buffer and queues, the syndrome queue) are clock-gated register files
 kept off the scan chains like the SRAMs, so scan neither controls nor observes
-them. In shift mode the hold checks from registers to functional D inputs are
-cut (review W3); the scan shift simulation drives every D input unknown and
-every chain still flushes.
+them. In shift mode the hold checks into functional D inputs are cut, except
+on the D inputs that input ports reach (review W3); the scan shift simulation
+drives every D input unknown and every chain still flushes.
 
-The clk_core tree misses both clock targets on the routed database. The
-tree builder pads the ungated branches to the latency of the 294
-clock-gated branches, the far end of the left arm lies 242 um from
-controller A, and the SRAM write clocks arrive up to 70 ps after the median
-flop. A root buffer after each controller gate (runs/r10) gains 25 ps on
-clk_core and is in the flow, not yet routed.
+Both clock trees miss their targets at SS on the routed database. On
+clk_core, splitting the clock gates and buffering the SRAM clock pins
+(runs/r11) took insertion from 429.6 to 370.2 ps and skew from 102.5 to
+80.6 ps in func mode; the latest pins are still the grant FIFO write sides
+beside the notch, which the tree builder reaches from its branch over the
+right arm. Capture mode adds about 42 ps through the controller's test
+path. clk_rx regressed from 79.6 to 100.9 ps of skew and from 337.4 to
+358.6 ps of insertion; its latest pin (lane 2's delimiter register) and its
+earliest (lane 1's keystream register) are both lane flops, and the cause is
+not yet analysed. clk_core meets both targets at FF; clk_rx misses skew
+there too (86.2 ps).
 
 The remaining survivor of the mutant draw is bit 13 of a PORT_STAT burst
 counter, which only 8,192 bursts on one port reach; catching it would add
