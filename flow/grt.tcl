@@ -84,6 +84,14 @@ report_tns
 set routed_hold_margin [expr {$hold_margin + 12}]
 # Sign-off's extracted slews ran up to 7% above these estimates on run 9.
 repair_design -slew_margin 10
+
+# Case analysis keeps that repair off the scan enable tree, which placement
+# built before the tree stage hung 216 clock gate copies on it. Sign-off
+# read its clock gate SE pins at up to 0.44 ns on run 12 (0.32 allowed).
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_buffer_percent 3
 repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent 5
 
