@@ -123,3 +123,41 @@ On the final database and netlist: the floorplan and scan check passed
 (856-bit pattern, longest chain 792), and the controllers' 64-phase
 simulation passed 256 of 256 trials, once its cut was moved to the root
 buffer (3de489d). The four-state run and the lane bench passed on the RTL.
+
+Sign-off
+========
+
+The full sign-off run (``signoff run signoff/bmrx.toml -j 10 --record``)
+on the final database, with a0bcaec's configuration and constraints::
+
+    PASS  lock, size, placement, structure, design, grid, bench, coverage
+    PASS  equiv      20578 of 20578 registers proved equal to the synthesis
+    PASS  crossings  16 of 16, in func and capture
+    PASS  gatesim    24 of 24
+    PASS  lvs, macros, parasitics, corners, constrained, exceptions, sdc
+    PASS  slack      63 of 63
+    PASS  power      112.8 mW on the workload, func, TT
+    PASS  rtl        19983 of 20650 registers proved, 667 points on 64 random
+                     runs of 20,000 cycles with no difference
+    PASS  mutants    29 of 30, 20 of 20 in control
+    PASS  drc        258 rules
+    FAIL  electrical slew up to 0.444 ns (0.32 allowed) at 61 to 65 clock
+                     gate SE pins, every mode and corner
+    FAIL  clocks     five controller registers on the clock ports with no
+                     tree; clock slew 128.6 ps at TT (60 allowed), 53 pins
+    FAIL  ir         VSS 3.79% (26.5 mV, 3% allowed) at u_grant3; VDD passes
+
+The worst slacks that sign-off read were +14.3 ps setup in func and +6.5 ps
+in capture at SS (``mac_ready`` into the formatter's sideband register),
+and +6.5 ps hold in func and capture and +0.3 ps in shift at FF. Setup
+came out 6 ps better than at global routing, and the 12 ps hold margin
+held. The rtl check, which failed on 233 registers in run 9, passes with
+the register names kept; its 667 unproved points are the lanes' memory
+rows that now rest on the random runs. IR drop fell from 6.4% and 8.2% to
+under 3% on VDD and 3.8% on VSS with the doubled M8 and M9 straps and the
+pad-wide feed; the worst point is the SRAM at the right edge, 36 um from
+the nearest VSS bump column.
+
+Not judged in time for this record: the routing check, still running when
+it was written (run 9's passed in 53 minutes), and the final verdict.
+Every failing item stands in signoff/pending with its cause.

@@ -36,7 +36,7 @@ the typical-only SRAM models are estimates, as are all before extraction.
 | Placed setup, clk_rx (func, SS) | no worse than -80 ps at placement | +157.3 ps | run 9, 19bd00e | met |
 | Placed setup, clk_fab (func, SS) | no worse than -125 ps at placement | +594.6 ps | run 9, 19bd00e | met |
 | Setup and hold, func, after global routing | no negative slack | +7.9 ps setup, +16.8 ps hold, SS and FF, estimated | run 12, a0bcaec | met before extraction |
-| Setup and hold in every mode, extracted | no negative slack | @@SLACK@@ | sign-off slack on run 12, a0bcaec | @@SLACKSTATE@@ |
+| Setup and hold in every mode, extracted | no negative slack | setup +14.3 ps func and +6.5 ps capture at SS, hold +6.5 ps func and capture and +0.3 ps shift at FF; 63 of 63 slack items | sign-off slack on run 12, a0bcaec | met |
 | Detailed routing | no violation | 0 after eight passes, 893,013 um of wire, 1,562,187 vias, 1 h 32 min on six threads | run 12, a0bcaec | met by the router; @@ROUTING@@ |
 | Global routing overflow | none | 0, 25.4% of capacity used | run 12, a0bcaec | met |
 | Starting utilization of the L core | 52% | 53.3% (58.0% in the final database) | floorplan check on CI's build of a0bcaec; final check on run 12, a0bcaec | met |
@@ -54,8 +54,8 @@ the typical-only SRAM models are estimates, as are all before extraction.
 | Decoder sustained rate (`bench_fec_gbps`) | at least 39.8 Gb/s | 59.86 Gb/s | sign-off bench on run 12, a0bcaec | met |
 | Top-level bench on the RTL | every run passes | 12 of 12 | sign-off bench on run 12, a0bcaec | met |
 | Coverage | 90% of lines and of branches | 98.6% and 96.6% | sign-off coverage on run 12, a0bcaec | met |
-| Mutants | 26 of 30, 14 of 20 in control | @@MUT@@ | sign-off mutants on run 12, a0bcaec | @@MUTSTATE@@ |
-| Static IR drop per rail | at most 3% | @@IR@@ | sign-off ir on run 12, a0bcaec (estimate: the SRAM power is assumed) | @@IRSTATE@@ |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants on run 12, a0bcaec | met, one survivor listed |
+| Static IR drop per rail | at most 3% | VDD passes, VSS 3.79% (26.5 mV) at u_grant3 on the die's right edge (run 9: 6.42% and 8.15%) | sign-off ir on run 12, a0bcaec (estimate: the SRAM power is assumed) | open on VSS |
 | Cells | about 50,000 (estimate), at most 1.5 times the 100,000 of the locked limits | 145,544 at synthesis, 171,472 in the final database | sign-off size on run 12, a0bcaec | size bar met, far above the estimate |
 
 The design is almost three times the estimate of the requirements. ASAP7 has
