@@ -145,7 +145,7 @@ on the final database, with a0bcaec's configuration and constraints::
                      gate SE pins, every mode and corner
     FAIL  clocks     five controller registers on the clock ports with no
                      tree; clock slew 128.6 ps at TT (60 allowed), 53 pins
-    FAIL  ir         VSS 3.79% (26.5 mV, 3% allowed) at u_grant3; VDD passes
+    FAIL  ir         VSS 3.79% (26.5 mV, 3% allowed) at u_grant3; VDD 2.81%
 
 The worst slacks that sign-off read were +14.3 ps setup in func and +6.5 ps
 in capture at SS (``mac_ready`` into the formatter's sideband register),
@@ -154,8 +154,9 @@ came out 6 ps better than at global routing, and the 12 ps hold margin
 held. The rtl check, which failed on 233 registers in run 9, passes with
 the register names kept; its 667 unproved points are the lanes' memory
 rows that now rest on the random runs. IR drop fell from 6.4% and 8.2% to
-under 3% on VDD and 3.8% on VSS with the doubled M8 and M9 straps and the
-pad-wide feed; the worst point is the SRAM at the right edge, 36 um from
+2.81% on VDD and 3.79% on VSS with the doubled M8 and M9 straps and the
+pad-wide feed (on run 9's grid the pad-wide feed alone gave 5.08% and
+6.45%); the worst point is the SRAM at the right edge, 36 um from
 the nearest VSS bump column.
 
 Not judged in time for this record: the routing check, still running when

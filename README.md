@@ -55,7 +55,7 @@ the typical-only SRAM models are estimates, as are all before extraction.
 | Top-level bench on the RTL | every run passes | 12 of 12 | sign-off bench on run 12, a0bcaec | met |
 | Coverage | 90% of lines and of branches | 98.6% and 96.6% | sign-off coverage on run 12, a0bcaec | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants on run 12, a0bcaec | met, one survivor listed |
-| Static IR drop per rail | at most 3% | VDD passes, VSS 3.79% (26.5 mV) at u_grant3 on the die's right edge (run 9: 6.42% and 8.15%) | sign-off ir on run 12, a0bcaec (estimate: the SRAM power is assumed) | open on VSS |
+| Static IR drop per rail | at most 3% | VDD 2.81%, VSS 3.79% (26.5 mV) at u_grant3 on the die's right edge (run 9: 6.42% and 8.15%) | sign-off ir on run 12, a0bcaec (estimate: the SRAM power is assumed) | open on VSS |
 | Cells | about 50,000 (estimate), at most 1.5 times the 100,000 of the locked limits | 145,544 at synthesis, 171,472 in the final database | sign-off size on run 12, a0bcaec | size bar met, far above the estimate |
 
 The design is almost three times the estimate of the requirements. ASAP7 has
