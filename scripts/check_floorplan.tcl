@@ -319,35 +319,75 @@ foreach {clock count} $chain_plan {
 result "chain plan" [join $chain_plan " "] [judge {[llength $planned] == 16}]
 
 set chains  0
-# Hold repair puts buffers (named hold*) between a flop and the next one's
-# SI, so a net that feeds one hold buffer and no SI is followed to the
-# buffer's output.
-proc through_buffers {net} {
-    for {set step 0} {$step < 20} {incr step} {
-        set buffers {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SI"} {
-                return $net
-            }
-            set inst [$iterm getInst]
-            if {[string match hold* [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-                lappend buffers $inst
-            }
-        }
-        if {[llength $buffers] != 1} {
-            return $net
-        }
-        foreach iterm [[lindex $buffers 0] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set net [$iterm getNet]
-            }
+# Repair puts buffers between a flop and the next one's SI: hold buffers,
+# and on a routed database the slew and timing repairs' buffers too. The
+# chain is followed through any buffers, breadth first, to the first net
+# that feeds an SI pin, an output port or a scan output buffer.
+proc chain_stop {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] eq "SI"
+            || [string match scan_out_buffer_* [[$iterm getInst] getName]])} {
+            return 1
         }
     }
-    return $net
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc through_buffers {start} {
+    set pending [list $start]
+    for {set step 0} {$step < 20 && [llength $pending] > 0} {incr step} {
+        set next_level {}
+        foreach net $pending {
+            if {[chain_stop $net]} {
+                return $net
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend next_level [$out getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set pending $next_level
+    }
+    return $start
+}
+
+# The chain's last flop reaches its scan_out port through the port buffer
+# and any repair buffers after it.
+proc reaches_port {start name} {
+    set pending [list $start]
+    for {set step 0} {$step < 20 && [llength $pending] > 0} {incr step} {
+        set next_level {}
+        foreach net $pending {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq $name} {
+                    return 1
+                }
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend next_level [$out getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set pending $next_level
+    }
+    return 0
 }
 
 set longest 0
@@ -371,21 +411,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
             }
         }
         if {$next eq ""} {
-            foreach other [$net getBTerms] {
-                if {[$other getName] eq "scan_out\[$chain\]"} {
-                    set ended 1
-                }
-            }
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && [string match scan_out_buffer_* [[$iterm getInst] getName]]} {
-                    set out [[[$iterm getInst] findITerm Y] getNet]
-                    foreach other [$out getBTerms] {
-                        if {[$other getName] eq "scan_out\[$chain\]"} {
-                            set ended 1
-                        }
-                    }
-                }
-            }
+            set ended [reaches_port $net "scan_out\[$chain\]"]
             break
         }
         incr length
