@@ -84,7 +84,7 @@ on six threads at a peak of 24.0 GB::
     Total wire length = 893013 um, 1562187 vias
 
 The final database holds 171,472 cells (SLVT 30.4%) at 58.0% of the L
-core (scripts/check_floorplan.tcl, final stage, which passed).
+core (scripts/check_floorplan.tcl, final stage).
 
 Clock trees
 ===========
@@ -118,8 +118,11 @@ the cause was not analysed in this run.
 Own checks
 ==========
 
-On the final database and netlist: the floorplan and scan check passed
-(placed and final), the scan shift simulation flushed all 16 chains
+On the final database and netlist: the floorplan and scan check passed on
+the placed database and, once it followed chains through any buffer
+(33a5c1f; it had followed hold buffers alone and found 1 of 16 chains), on
+the final one, with chains of 686 (four), 683, 792 (nine), 785 and 256
+flops. The scan shift simulation flushed all 16 chains
 (856-bit pattern, longest chain 792), and the controllers' 64-phase
 simulation passed 256 of 256 trials, once its cut was moved to the root
 buffer (3de489d). The four-state run and the lane bench passed on the RTL.

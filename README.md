@@ -46,7 +46,7 @@ the typical-only SRAM models are estimates, as are all before extraction.
 | Global routing overflow | none | 0, 25.4% of capacity used | run 12, a0bcaec | met |
 | Starting utilization of the L core | 52% | 53.3% (58.0% in the final database) | floorplan check on CI's build of a0bcaec; final check on run 12, a0bcaec | met |
 | SLVT share of cells | at most 35% | 33.0% after placement, 30.4% of 171,472 in the final database | final check on run 12, a0bcaec | met |
-| Scan chains | 16 of at most 900 flops, one domain each | 16, longest 792, 11,596 scan flops | floorplan check, run 12, a0bcaec | met |
+| Scan chains | 16 of at most 900 flops, one domain each | 16, longest 792, 11,596 scan flops, in the placed and final databases | floorplan check on run 12, 33a5c1f | met |
 | Scan shift simulation | every chain flushes | 16 of 16 chains flush a 856-bit pattern, longest 792 | `scan_shift.sh` on run 12's final netlist, a0bcaec | met |
 | Clock skew, clk_core | 80 ps | 80.6 ps func SS, 80.5 ps capture SS, 72.4 ps at FF (routed, extracted) | `clock_tree_check.tcl` on run 12, a0bcaec | open by 0.6 ps at SS |
 | Insertion delay, clk_core, through the controller | 350 ps | 370.2 ps func SS, 412.6 ps capture SS, 264.2 and 289.6 ps at FF | same | open at SS (run 9: 429.6 ps func SS) |
