@@ -137,7 +137,8 @@ on the final database, with a0bcaec's configuration and constraints::
     PASS  equiv      20578 of 20578 registers proved equal to the synthesis
     PASS  crossings  16 of 16, in func and capture
     PASS  gatesim    24 of 24
-    PASS  lvs, macros, parasitics, corners, constrained, exceptions, sdc
+    PASS  lvs, macros, parasitics, corners, constrained, exceptions, sdc,
+          routing, goals
     PASS  slack      63 of 63
     PASS  power      112.8 mW on the workload, func, TT
     PASS  rtl        19983 of 20650 registers proved, 667 points on 64 random
@@ -162,6 +163,12 @@ pad-wide feed (on run 9's grid the pad-wide feed alone gave 5.08% and
 6.45%); the worst point is the SRAM at the right edge, 36 um from
 the nearest VSS bump column.
 
-Not judged in time for this record: the routing check, still running when
-it was written (run 9's passed in 53 minutes), and the final verdict.
-Every failing item stands in signoff/pending with its cause.
+The routing check passed (0 opens in 172,333 signal nets, 0 rule
+violations, 53 minutes), and the run ended::
+
+    SIGNOFF FAIL bmrx (not signed off): 25 passed; failed: ir, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults,
+    record
+
+Its figures are in runs/signoff.csv. The failing items were written into
+signoff/pending after the run, with their causes.

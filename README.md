@@ -22,13 +22,15 @@ called for: register names kept through synthesis for the comparison with
 the RTL, clock gates split and SRAM clock pins buffered, a denser M8 and M9
 grid, buffered test inputs, more hold margin, the shift constraints' hold
 cut by endpoint, and every clock-domain crossing listed. The full
-`signoff run` on run 12 passes slack in every mode and corner (setup +6.5
-ps, hold +0.3 ps at worst), rtl, equiv, gatesim, crossings, DRC, LVS,
-power, bench, coverage and mutants. It fails electrical (slew at the scan
+`signoff run` on run 12 ended SIGNOFF FAIL with 25 checks passed: slack in
+every mode and corner (setup +6.5 ps, hold +0.3 ps at worst), rtl, equiv,
+gatesim, crossings, routing, DRC, LVS, power, bench, coverage and mutants
+among them. It fails electrical (slew at the scan
 enable's clock gate pins), clocks (the controllers' registers on the clock
 ports, clock slew at TT) and IR on VSS (3.79% against 3%), and both clock
 trees miss skew or insertion at SS in the project's own check. Each open
-item stands in signoff/pending with its cause.
+item now stands in signoff/pending with its cause; the rows were written
+after the run, which therefore ended FAIL rather than OPEN.
 
 ## Targets and results
 
@@ -42,7 +44,7 @@ the typical-only SRAM models are estimates, as are all before extraction.
 | Placed setup, clk_fab (func, SS) | no worse than -125 ps at placement | +594.6 ps | run 9, 19bd00e | met |
 | Setup and hold, func, after global routing | no negative slack | +7.9 ps setup, +16.8 ps hold, SS and FF, estimated | run 12, a0bcaec | met before extraction |
 | Setup and hold in every mode, extracted | no negative slack | setup +14.3 ps func and +6.5 ps capture at SS, hold +6.5 ps func and capture and +0.3 ps shift at FF; 63 of 63 slack items | sign-off slack on run 12, a0bcaec | met |
-| Detailed routing | no violation | 0 after eight passes, 893,013 um of wire, 1,562,187 vias, 1 h 32 min on six threads | run 12, a0bcaec | met by the router; the sign-off routing check was still running when this was written (run 9 passed it) |
+| Detailed routing | no violation | 0 after eight passes, 893,013 um of wire, 1,562,187 vias, 1 h 32 min on six threads | run 12, a0bcaec | met (sign-off routing: 0 opens in 172,333 nets, 0 rule violations) |
 | Global routing overflow | none | 0, 25.4% of capacity used | run 12, a0bcaec | met |
 | Starting utilization of the L core | 52% | 53.3% (58.0% in the final database) | floorplan check on CI's build of a0bcaec; final check on run 12, a0bcaec | met |
 | SLVT share of cells | at most 35% | 33.0% after placement, 30.4% of 171,472 in the final database | final check on run 12, a0bcaec | met |
