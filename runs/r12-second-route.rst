@@ -171,4 +171,6 @@ violations, 53 minutes), and the run ended::
     record
 
 Its figures are in runs/signoff.csv. The failing items were written into
-signoff/pending after the run, with their causes.
+signoff/pending after the run, with their causes. A rerun of electrical,
+clocks and ir with those rows showed electrical OPEN (its rows match);
+clocks and ir had not finished when this record was written.
