@@ -338,12 +338,23 @@ proc chain_stop {net} {
     return 0
 }
 
-proc through_buffers {start} {
+proc has_port {name net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $name} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The first net, from start and breadth first through buffers, for which the
+# command prefix stop holds, or nothing within 20 buffer levels.
+proc buffer_search {start stop} {
     set pending [list $start]
     for {set step 0} {$step < 20 && [llength $pending] > 0} {incr step} {
         set next_level {}
         foreach net $pending {
-            if {[chain_stop $net]} {
+            if {[{*}$stop $net]} {
                 return $net
             }
             foreach iterm [$net getITerms] {
@@ -359,35 +370,18 @@ proc through_buffers {start} {
         }
         set pending $next_level
     }
-    return $start
+    return ""
+}
+
+proc through_buffers {start} {
+    set net [buffer_search $start chain_stop]
+    expr {$net eq "" ? $start : $net}
 }
 
 # The chain's last flop reaches its scan_out port through the port buffer
 # and any repair buffers after it.
 proc reaches_port {start name} {
-    set pending [list $start]
-    for {set step 0} {$step < 20 && [llength $pending] > 0} {incr step} {
-        set next_level {}
-        foreach net $pending {
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getName] eq $name} {
-                    return 1
-                }
-            }
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-                    foreach out [$inst getITerms] {
-                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                            lappend next_level [$out getNet]
-                        }
-                    }
-                }
-            }
-        }
-        set pending $next_level
-    }
-    return 0
+    expr {[buffer_search $start [list has_port $name]] ne ""}
 }
 
 set longest 0
