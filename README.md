@@ -114,7 +114,7 @@ SIGNOFF PASS counts as signed off.
 | `make ir-sources` | Writes the bump feed points for the IR analysis into `signoff/bmrx.toml` |
 
 Build output goes to `build/`, which is not committed. `.ci/run` runs `make ci`
-from a clean clone with an empty HOME; on commit a0bcaec it passed in 17.5
+from a clean clone with an empty HOME; on commit 920849e it passed in 17.4
 minutes on this 15-core machine. `make signoff` takes hours and runs outside
 CI. The own checks also need `iverilog` and `vvp`.
 
