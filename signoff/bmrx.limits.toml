@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000                          # twice the 50,000-cell estimate
+cells = 292000                          # twice the 146,000-cell planned size, corrected at first synthesis
 
 [limits]
 ir_drop_pct = 3                         # per rail
@@ -81,3 +81,12 @@ output_ns = [0.0, 1.375]
 [[goal]]
 figure = "bench_fec_gbps"
 min    = 39.8
+
+# ------------------------------------------------------------------------------
+# Outline fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# Bounding box of the L-shaped die, 285.768 x 238.140 um
+[[goal]]
+figure = "die_area_um2"
+max    = 68053
