@@ -264,41 +264,57 @@ proc is_tree_buffer {inst} {
 }
 
 # The tree builder starts the register tree of clk_core and of clk_rx with a
-# top buffer (clkbuf_regs_*) that stands beside the tree's first buffer and
-# drives only that buffer, so every register on it paid about 20 ps for a few
-# um of wire. Such a top buffer is taken out. The balancer's own delay
-# buffers, which can also stand in pairs, stay.
-set bypassed 0
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_regs_* [$inst getName]] || ![is_tree_buffer $inst]} {
-        continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    set sinks {}
-    foreach iterm [$output getITerms] {
+# top buffer that stands beside the tree's first buffer and drives only that
+# buffer, so every register on it paid about 20 ps for a few um of wire. It
+# sits on the controller's output net or at the end of the chain of delay
+# buffers that balances the register tree against the clock gates' tree.
+# Along each such chain, a buffer whose one load is a tree buffer within
+# 10 um is taken out. The balancer's delay buffers stand further apart and
+# stay.
+proc single_tree_load {inst} {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
         if {[$iterm isInputSignal]} {
-            lappend sinks $iterm
+            lappend loads $iterm
         }
     }
-    if {[llength $sinks] != 1 || ![is_tree_buffer [[lindex $sinks 0] getInst]]} {
-        continue
+    if {[llength $loads] == 1 && [is_tree_buffer [[lindex $loads 0] getInst]]} {
+        return [lindex $loads 0]
     }
-    set sink [lindex $sinks 0]
-    lassign [[$inst findITerm Y] getAvgXY] found x y
-    lassign [$sink getAvgXY] found sx sy
-    if {abs($sx - $x) + abs($sy - $y) > 10.0 * $dbu} {
-        continue
+    return ""
+}
+
+set controller_gates {u_occ_core/u_mode_mux/u_gate u_occ_rx/u_mode_mux/u_gate u_fab_mux/u_gate}
+set bypassed 0
+foreach gate $controller_gates {
+    set root_net [[[$block findInst $gate] findITerm Y] getNet]
+    set chain_starts {}
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal] && [is_tree_buffer [$iterm getInst]]} {
+            lappend chain_starts [$iterm getInst]
+        }
     }
-    set input [[$inst findITerm A] getNet]
-    $sink disconnect
-    $sink connect $input
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    incr bypassed
+    foreach inst $chain_starts {
+        while {[set load [single_tree_load $inst]] ne ""} {
+            set next [$load getInst]
+            lassign [[$inst findITerm Y] getAvgXY] found x y
+            lassign [$load getAvgXY] found lx ly
+            if {abs($lx - $x) + abs($ly - $y) <= 10.0 * $dbu} {
+                set input  [[$inst findITerm A] getNet]
+                set output [[$inst findITerm Y] getNet]
+                $load disconnect
+                $load connect $input
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                incr bypassed
+            }
+            set inst $next
+        }
+    }
 }
 puts "register tree top buffers taken out: $bypassed"
 if {$bypassed == 0} {
-    error "no register tree top buffer found: the builder's naming may have changed"
+    error "no register tree top buffer found on the controllers' output nets"
 }
 
 # ------------------------------------------------------------------------------
@@ -325,6 +341,50 @@ foreach {gate root} {u_occ_core/u_mode_mux/u_gate clk_core_root \
         }
     }
 }
+# ------------------------------------------------------------------------------
+# Controller registers on the clock ports
+# ------------------------------------------------------------------------------
+
+# Each controller clocks a few registers (scan enable synchronizer, pulse
+# counter, mux arm flop) straight from its clock port, ahead of the output
+# gate, so that their clock comes early. They get one buffer of their own,
+# so that no register hangs on a port without a tree, while the output gate
+# and the pulse gate keep the port's edge.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set port_registers 0
+foreach port {clk_core clk_rx clk_fab} {
+    set port_net [[$block findBTerm $port] getNet]
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$port_net getITerms] {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin is_register_clock]} {
+            lappend loads $iterm
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+    }
+    if {$loads eq ""} {
+        continue
+    }
+    set count  [llength $loads]
+    set buffer [odb::dbInst_create $block $port_buffer ${port}_register_buffer]
+    set net    [odb::dbNet_create $block ${port}_register_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $buffer setPlacementStatus PLACED
+    puts "$port: $count registers behind ${port}_register_buffer"
+    incr port_registers $count
+}
+global_connect
 detailed_placement
 
 write_db $build_dir/4_1_tree.odb
