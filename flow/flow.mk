@@ -150,12 +150,12 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_BUILD)/stamps/cts.sum
 
 $(FLOW_RESULTS)/4_hold_shift.odb: $(FLOW_BUILD)/stamps/hold_shift.sum
 	@mkdir -p $(FLOW_LOGS)
-	HOLD_MODE=shift HOLD_INPUT=4_cts.odb HOLD_OUTPUT=4_hold_shift.odb \
+	HOLD_MODE=shift HOLD_CORNERS=ff HOLD_INPUT=4_cts.odb HOLD_OUTPUT=4_hold_shift.odb \
 	  $(FLOW_OPENROAD) flow/hold.tcl > $(FLOW_LOGS)/4_hold_shift.log 2>&1 || { tail -40 $(FLOW_LOGS)/4_hold_shift.log; exit 1; }
 
 $(FLOW_RESULTS)/4_hold.odb: $(FLOW_BUILD)/stamps/hold.sum
 	@mkdir -p $(FLOW_LOGS)
-	HOLD_MODE=capture HOLD_INPUT=4_hold_shift.odb HOLD_OUTPUT=4_hold.odb \
+	HOLD_MODE=capture HOLD_CORNERS="ss ff" HOLD_INPUT=4_hold_shift.odb HOLD_OUTPUT=4_hold.odb \
 	  $(FLOW_OPENROAD) flow/hold.tcl > $(FLOW_LOGS)/4_hold.log 2>&1 || { tail -40 $(FLOW_LOGS)/4_hold.log; exit 1; }
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_BUILD)/stamps/grt.sum

@@ -7,13 +7,19 @@ source flow/settings.tcl
 # Each test mode is read in a session of its own, since the constraints of
 # one mode cannot be unloaded for the next. Shift times the chains on
 # scan_clk, capture the controllers' pulses.
-set mode   $::env(HOLD_MODE)
-set input  $::env(HOLD_INPUT)
-set output $::env(HOLD_OUTPUT)
+set mode    $::env(HOLD_MODE)
+set corners $::env(HOLD_CORNERS)
+set input   $::env(HOLD_INPUT)
+set output  $::env(HOLD_OUTPUT)
 
+# Shift is timed at FF alone, as sign-off times it. With SS loaded as well,
+# a scan input port's path into its chain's first flop read +6.2 ps of hold
+# where sign-off read -0.75 ps (run 13), and shift has some 350 ps of setup
+# to spare. Capture keeps SS beside FF, so that its hold buffers stay
+# off paths with little setup.
 read_db $build_dir/$input
 source $platform_dir/liberty_suppressions.tcl
-read_timing_views
+read_timing_views $corners
 set_wire_estimates
 set ::clock_tree_built 1
 read_sdc constraints/bmrx_$mode.sdc
