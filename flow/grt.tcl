@@ -82,17 +82,22 @@ report_tns
 # hold read +4.2 ps on global-route parasitics and -6.2 ps in sign-off's
 # extracted timing at FF.
 set routed_hold_margin [expr {$hold_margin + 12}]
-# Sign-off's extracted slews ran up to 7% above these estimates on run 9.
-repair_design -slew_margin 10
+# Extraction read slews up to 28% above these estimates at the 99th
+# percentile of pins over 0.2 ns, and up to 59% on single nets (runs 13 and
+# 15), so repair keeps 30% below the limit. The ECO stage takes the rest.
+repair_design -slew_margin 30
 
 # Case analysis keeps that repair off the scan enable tree, which placement
 # built before the tree stage hung 216 clock gate copies on it. Sign-off
 # read its clock gate SE pins at up to 0.44 ns on run 12 (0.32 allowed).
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10
+repair_design -slew_margin 30
 set_case_analysis 0 [get_ports scan_en]
 
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_buffer_percent 3
+# Extraction read setup up to 10 ps below these estimates over the worst
+# 1,000 endpoints at SS (runs 13 and 15, 99th percentile 2 ps), and run 15
+# missed by 0.17 ps after a repair to zero.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_buffer_percent 3
 repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent 5
 
 global_route -start_incremental
