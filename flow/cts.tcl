@@ -220,8 +220,20 @@ puts "SRAM clock pins taken off the tree: [llength $macro_clocks]"
 set_wire_rc -clock -layer M5
 read_sdc constraints/bmrx_cts.sdc
 
-# Registers are clustered up to 40 to a leaf. With 24, the last level of the
-# clk_core register tree drove up to 16 leaf buffers over 136 um, and the
+# Registers are clustered up to 40 to a leaf, each leaf a BUFx12f. With
+# BUFx8 leaves, the 40 flops and up to 107 um of M2 and M3 wire behind one
+# leaf read 67.1 ps of clock slew at TT (run 15, 60 allowed).
+#
+# Tree branches get a buffer every 100 um. Without, the last trunk level
+# drove 10 to 18 leaves over 146 to 217 um of wire, up to 46 ps of wire
+# delay and 145 ps of slew into a leaf (run 15). On run 15's placement,
+# estimated in capture mode at SS, clk_core's insertion read 387.8 ps with
+# BUFx8 leaves, 377.7 ps with BUFx16f leaves and the controller registers
+# behind buffers of their own, and 360.5 ps with BUFx12f leaves and this
+# limit (skew 54.7 ps; clk_rx 82.0 ps of skew before, 49.2 ps after). At
+# 70 um the extra level cost more than it saved (372.3 ps).
+#
+# With 24 to a leaf, the last level of the clk_core register tree drove up to 16 leaf buffers over 136 um, and the
 # grant FIFO write flops beside the notch came 40 ps after the median flop.
 #
 # The clock gates are the sinks of the builder's macro tree. Their clock pins
@@ -242,6 +254,8 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size 40 \
     -sink_clustering_max_diameter 40 \
+    -sink_clustering_buffer BUFx12f_ASAP7_75t_SL \
+    -distance_between_buffers 100 \
     -macro_clustering_size 16 \
     -macro_clustering_max_diameter 40 \
     -apply_ndr none \
@@ -342,47 +356,80 @@ foreach {gate root} {u_occ_core/u_mode_mux/u_gate clk_core_root \
     }
 }
 # ------------------------------------------------------------------------------
-# Controller registers on the clock ports
+# Controller registers off the clock inputs
 # ------------------------------------------------------------------------------
 
 # Each controller clocks a few registers (scan enable synchronizer, pulse
-# counter, mux arm flop) straight from its clock port, ahead of the output
-# gate, so that their clock comes early. They get one buffer of their own,
-# so that no register hangs on a port without a tree, while the output gate
-# and the pulse gate keep the port's edge.
-set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-set port_registers 0
-foreach port {clk_core clk_rx clk_fab} {
-    set port_net [[$block findBTerm $port] getNet]
-    set loads {}
-    set sum_x 0
-    set sum_y 0
-    foreach iterm [$port_net getITerms] {
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        if {[get_property $pin is_register_clock]} {
-            lappend loads $iterm
-            lassign [[$iterm getInst] getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
+# counter, the mux's arm and enable flops, the latter through an inverter)
+# from the same nets that feed its output gate, the clock port among them.
+# They go behind one buffer for each net, so that no register hangs on a
+# port without a tree, and the output gate and the pulse gate, which carry
+# the tree's edge, see a lighter net (run 15: 24.8 ps from the clk_core port
+# with eight loads, 17.9 ps on clk_rx with fewer).
+proc register_clock_load {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    get_property $pin is_register_clock
+}
+
+proc clock_inverter_load {iterm} {
+    set inst [$iterm getInst]
+    if {![string match INV* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+        return 0
+    }
+    foreach load [$output getITerms] {
+        if {[$load isInputSignal] && ![register_clock_load $load]} {
+            return 0
         }
     }
-    if {$loads eq ""} {
-        continue
+    return 1
+}
+
+set register_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set moved_registers 0
+foreach gate $controller_gates {
+    set gate_inst [$block findInst $gate]
+    foreach input {A1 B1} {
+        set clock_net [[$gate_inst findITerm $input] getNet]
+        set loads {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$clock_net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[register_clock_load $iterm] || [clock_inverter_load $iterm]} {
+                lappend loads $iterm
+                lassign [[$iterm getInst] getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+        }
+        if {$loads eq ""} {
+            continue
+        }
+        set count  [llength $loads]
+        set name   [lindex [split $gate /] 0]_${input}_registers
+        set buffer [odb::dbInst_create $block $register_buffer ${name}_buffer]
+        set net    [odb::dbNet_create $block ${name}_clock]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $clock_net
+        [$buffer findITerm Y] connect $net
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $buffer setPlacementStatus PLACED
+        puts [format "%-32s %2d loads of %s behind %s_buffer" $gate $count [$clock_net getName] $name]
+        incr moved_registers $count
     }
-    set count  [llength $loads]
-    set buffer [odb::dbInst_create $block $port_buffer ${port}_register_buffer]
-    set net    [odb::dbNet_create $block ${port}_register_clock]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    $buffer setPlacementStatus PLACED
-    puts "$port: $count registers behind ${port}_register_buffer"
-    incr port_registers $count
+}
+if {$moved_registers == 0} {
+    error "no controller register found on the clock inputs"
 }
 global_connect
 detailed_placement

@@ -30,12 +30,17 @@ puts "$mode mode before hold repair"
 report_worst_slack -max
 report_worst_slack -min
 
-# The test modes get no later repair, so their hold is taken 12 ps above
-# the flow's margin here. Sign-off read run 9's shift and capture hold at
-# -6.2 ps at FF after extraction, repaired to +5 ps here. An extra 25 ps
-# took 12,775 buffers in shift and still left -52.8 ps (run 11), since most
-# scan links have less natural slack than that.
-repair_timing -hold -hold_margin [expr {$hold_margin + 12}] -max_buffer_percent 10
+# Only hold is repaired here, so the delay cells, which the flow bars
+# elsewhere, serve as hold buffers. On run 15's tree they took shift mode
+# to +17 ps with 3,859 cells against 5,154 BUFx2.
+unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+
+# The test modes get no later repair before the ECO stage, so their hold is
+# taken 7 ps above the flow's margin. Repaired to +17 ps here, no endpoint
+# that run 15's hold buffers served read less than +10 ps in shift or
+# capture at FF after extraction. Most of the 15,539 hold buffers of run 15
+# served scan links, and the margin sets how many links need one.
+repair_timing -hold -hold_margin [expr {$hold_margin + 7}] -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 global_connect
