@@ -106,6 +106,61 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The views are written from the final results, which RESULTS can point at
+# another run's folder. RUN names the run in every view's header.
+RUN             ?= unnamed
+RESULTS         ?= $(FLOW_RESULTS)
+HANDOFF         := build/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_LOGS    := $(HANDOFF)/logs
+HANDOFF_FILES   := bmrx.gds bmrx.lef bmrx.v bmrx_logic.v bmrx_pins.csv bmrx_pins.rst \
+                   bmrx_ss.spef bmrx_tt.spef bmrx_ff.spef \
+                   bmrx_func.sdc bmrx_shift.sdc bmrx_capture.sdc \
+                   bmrx_ss.lib bmrx_tt.lib bmrx_ff.lib
+
+HANDOFF_OPENROAD = HANDOFF_RESULTS=$(RESULTS) HANDOFF_DIR=$(HANDOFF) HANDOFF_RUN="$(RUN)" \
+                   HANDOFF_COMMIT=$$(git rev-parse --short HEAD) \
+                   HANDOFF_TREE="$$(test -z "$$(git status --porcelain)" && echo clean tree || echo tree with local changes)" \
+                   openroad -no_init -exit -threads $(HANDOFF_THREADS)
+
+# A session fails on its exit status and on any error line in its log.
+handoff_session = $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1 \
+                  || { tail -30 $(HANDOFF_LOGS)/$(2).log; echo "FAIL handoff $(2)"; exit 1; }; \
+                  if grep -E "^\[ERROR|^Error" $(HANDOFF_LOGS)/$(2).log; then echo "FAIL handoff $(2)"; exit 1; fi
+
+.PHONY: handoff occ
+handoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF_LOGS)
+	test -s $(RESULTS)/6_final.gds
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/bmrx.gds
+	$(call handoff_session,HANDOFF_STEP=views $(HANDOFF_OPENROAD) flow/handoff.tcl,views)
+	for mode in func shift capture; do \
+	  $(call handoff_session,HANDOFF_STEP=sdc HANDOFF_MODE=$$mode $(HANDOFF_OPENROAD) flow/handoff.tcl,sdc_$$mode); \
+	  $(call handoff_session,CHECK_STEP=sdc CHECK_MODE=$$mode $(HANDOFF_OPENROAD) scripts/check_handoff.tcl,check_sdc_$$mode); \
+	done
+	for corner in ss tt ff; do \
+	  $(call handoff_session,HANDOFF_STEP=liberty HANDOFF_CORNER=$$corner $(HANDOFF_OPENROAD) flow/handoff.tcl,liberty_$$corner); \
+	done
+	$(call handoff_session,CHECK_STEP=views $(HANDOFF_OPENROAD) scripts/check_handoff.tcl,check_views)
+	$(PYTHON_EXE) scripts/check_notch.py $(HANDOFF)/bmrx.gds --notch $$(cat $(HANDOFF)/raw/notch.txt) \
+	  --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+	$(PYTHON) scripts/handoff_pins.py $(HANDOFF) > $(HANDOFF)/bmrx_pins.rst
+	rm -rf $(HANDOFF)/raw
+	cd $(HANDOFF) && for file in $(HANDOFF_FILES); do \
+	  test -s $$file || { echo "FAIL $$file not written"; exit 1; }; \
+	done && ls -l $(HANDOFF_FILES) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
+
+# Clock controller pulses over 64 trigger phases on the release netlist
+OCC_NETLIST ?= $(RESULTS)/6_final.v
+
+occ:
+	bash scripts/occ_phases.sh $(OCC_NETLIST)
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 

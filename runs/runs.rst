@@ -42,3 +42,6 @@ Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    
 
 Runs 1 and 2 used the working copy just before commit 538ddfd, and run 3's
 synthesis the working copy just before e701849, as their records say.
+
+The hand-off views and the controller simulation built from run 15's final
+results are recorded in r15-handoff.rst.

@@ -122,6 +122,12 @@ module bmrx_occ_phases_tb;
   real shortest    [2][3];
   int  misses = 0;
 
+  // Patterns that program neither controller, with scan_clk pulsed in capture
+  int  fab_trials = 0;
+  int  fab_passed = 0;
+  int  fab_fast   = 0;
+  int  fab_scan   = 0;
+
   // ===========================================================================
   // Stimulus
   // ===========================================================================
@@ -307,6 +313,89 @@ module bmrx_occ_phases_tb;
     end
   endtask
 
+  // A clk_fab pattern leaves both controllers unprogrammed and pulses scan_clk
+  // once in capture for the clk_fab domain. Neither controller may pass that
+  // pulse or any fast pulse, and both must shift again afterwards.
+  task automatic fab_trial(int phase);
+    int  loaded [2];
+    int  fast [2];
+    int  capture_scan [2];
+    int  unloaded [2];
+    int  faults [2];
+    int  errors;
+    string notes;
+
+    errors = 0;
+    notes  = "";
+    test_pulse_core   = 1'b0;
+    test_pulse_rx     = 1'b0;
+    test_pulse_double = phase % 2;
+
+    clear_monitors();
+    active = 1'b1;
+    shift_pulses(SHIFT_PULSES);
+    loaded[0] = core_monitor.scan_shift;
+    loaded[1] = rx_monitor.scan_shift;
+    fast[0]   = core_monitor.fast_shift + core_monitor.fast_capture;
+    fast[1]   = rx_monitor.fast_shift + rx_monitor.fast_capture;
+    faults[0] = core_monitor.short_pulses + core_monitor.long_pulses + core_monitor.unknown;
+    faults[1] = rx_monitor.short_pulses + rx_monitor.long_pulses + rx_monitor.unknown;
+
+    clear_monitors();
+    @(posedge clk_core);
+    #(2.0 * CORE_PERIOD_NS + phase * CORE_PERIOD_NS / PHASES);
+    scan_en = 1'b0;
+    shift_pulses(1);
+    #(CAPTURE_CYCLES * CORE_PERIOD_NS);
+    fast[0]        += core_monitor.fast_shift + core_monitor.fast_capture;
+    fast[1]        += rx_monitor.fast_shift + rx_monitor.fast_capture;
+    capture_scan[0] = core_monitor.scan_capture + core_monitor.scan_shift;
+    capture_scan[1] = rx_monitor.scan_capture + rx_monitor.scan_shift;
+    faults[0]      += core_monitor.short_pulses + core_monitor.long_pulses + core_monitor.unknown;
+    faults[1]      += rx_monitor.short_pulses + rx_monitor.long_pulses + rx_monitor.unknown;
+
+    clear_monitors();
+    #0.5;
+    scan_en = 1'b1;
+    shift_pulses(SHIFT_PULSES);
+    unloaded[0] = core_monitor.scan_shift;
+    unloaded[1] = rx_monitor.scan_shift;
+    fast[0]    += core_monitor.fast_shift + core_monitor.fast_capture;
+    fast[1]    += rx_monitor.fast_shift + rx_monitor.fast_capture;
+    faults[0]  += core_monitor.short_pulses + core_monitor.long_pulses + core_monitor.unknown;
+    faults[1]  += rx_monitor.short_pulses + rx_monitor.long_pulses + rx_monitor.unknown;
+    active      = 1'b0;
+
+    fab_trials++;
+    for (int c = 0; c < 2; c++) begin
+      if (fast[c] != 0) begin
+        errors++;
+        notes = {notes, $sformatf(" %0d fast pulses on %0s", fast[c], c == 0 ? "core" : "rx")};
+      end
+      if (capture_scan[c] != 0) begin
+        errors++;
+        notes = {notes, $sformatf(" capture scan_clk pulse passed on %0s", c == 0 ? "core" : "rx")};
+      end
+      if (loaded[c] != SHIFT_PULSES || unloaded[c] != SHIFT_PULSES) begin
+        errors++;
+        notes = {notes, $sformatf(" %0d and %0d of %0d shift pulses on %0s", loaded[c], unloaded[c], SHIFT_PULSES,
+                                  c == 0 ? "core" : "rx")};
+      end
+      if (faults[c] != 0) begin
+        errors++;
+        notes = {notes, $sformatf(" %0d malformed or unknown pulses on %0s", faults[c], c == 0 ? "core" : "rx")};
+      end
+    end
+    fab_fast += fast[0] + fast[1];
+    fab_scan += capture_scan[0] + capture_scan[1];
+    if (errors == 0) begin
+      fab_passed++;
+    end else begin
+      misses++;
+      $display("MISS clk_fab pattern phase %0d:%0s", phase, notes);
+    end
+  endtask
+
   // ===========================================================================
   // Sequence
   // ===========================================================================
@@ -339,6 +428,8 @@ module bmrx_occ_phases_tb;
       for (int p = 1; p <= 2; p++)
         for (int phase = 0; phase < PHASES; phase++)
           trial(c, p, phase);
+    for (int phase = 0; phase < PHASES; phase++)
+      fab_trial(phase);
 
     $display("controller  domain    program   phases  passed  pulses  short  long  in shift  idle pulses  return  latency cycles  narrowest ns");
     for (int c = 0; c < 2; c++) begin
@@ -355,9 +446,12 @@ module bmrx_occ_phases_tb;
                  latency, shortest[c][p]);
       end
     end
-    $display("FIGURE occ_trials %0d", 4 * PHASES);
+    $display("clk_fab pattern, neither controller programmed, scan_clk pulsed once in capture: %0d of %0d phases passed, %0d fast pulses, %0d scan_clk pulses passed",
+             fab_passed, fab_trials, fab_fast, fab_scan);
+    $display("FIGURE occ_trials %0d", 5 * PHASES);
     $display("FIGURE occ_misses %0d", misses);
-    if (misses == 0 && trials[0][1] == PHASES && trials[0][2] == PHASES && trials[1][1] == PHASES && trials[1][2] == PHASES)
+    if (misses == 0 && trials[0][1] == PHASES && trials[0][2] == PHASES && trials[1][1] == PHASES && trials[1][2] == PHASES &&
+        fab_trials == PHASES)
       $display("PASS");
     else
       $display("FAIL");

@@ -1,0 +1,287 @@
+# ------------------------------------------------------------------------------
+# handoff.tcl  Hand-off views of the final database
+# ------------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+# One session for the physical views and parasitics, one for each mode's SDC
+# and one for each corner's timing model, so that no two corners or modes
+# share a session.
+set step    $::env(HANDOFF_STEP)
+set results $::env(HANDOFF_RESULTS)
+set out     $::env(HANDOFF_DIR)
+set stamp   "run $::env(HANDOFF_RUN), commit $::env(HANDOFF_COMMIT) ($::env(HANDOFF_TREE))"
+set raw     $out/raw
+file mkdir $raw
+
+if {$step ni {views sdc liberty}} {
+    error "HANDOFF_STEP is $step, not one of views, sdc, liberty"
+}
+if {![file readable $results/6_final.odb]} {
+    error "cannot read $results/6_final.odb"
+}
+
+# A view with its header in the format's own comment syntax
+proc write_view {source target prefix lines} {
+    if {![file exists $source] || [file size $source] == 0} {
+        error "$source was not written"
+    }
+    set output [open $target w]
+    foreach line $lines {
+        puts $output [string trimright [expr {$prefix eq "" ? $line : "$prefix $line"}]]
+    }
+    set input [open $source]
+    fconfigure $input -translation binary
+    fconfigure $output -translation binary
+    fcopy $input $output
+    close $input
+    close $output
+    puts "wrote $target"
+}
+
+proc block_comment {source target lines} {
+    set text [list "/*"]
+    foreach line $lines {
+        lappend text " * $line"
+    }
+    lappend text " */"
+    write_view $source $target "" $text
+}
+
+read_db $results/6_final.odb
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+
+# ------------------------------------------------------------------------------
+# Notch
+# ------------------------------------------------------------------------------
+
+# The notch is the M1 routing obstruction in the die's lower-right corner.
+set notch {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M1" &&
+        [$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
+        set notch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+if {$notch eq ""} {
+    error "no M1 obstruction in the die's lower-right corner"
+}
+lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
+
+proc um {value} {
+    return [format %.3f [expr {double($value) / $::dbu}]]
+}
+
+# ==============================================================================
+# Physical views, netlists and parasitics
+# ==============================================================================
+
+if {$step eq "views"} {
+
+    set handle [open $raw/notch.txt w]
+    puts $handle "[um $notch_x0] [um $notch_y0] [um $notch_x1] [um $notch_y1]"
+    close $handle
+
+    # --------------------------------------------------------------------------
+    # Pins
+    # --------------------------------------------------------------------------
+
+    set pins [open $out/bmrx_pins.csv w]
+    puts $pins "port,direction,use,layer,side,x_um,y_um"
+    set misplaced {}
+    foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {[$bterm getSigType] in {POWER GROUND}} {
+                    set side over
+                } elseif {[$box xMin] == [$die xMin]} {
+                    set side left
+                } elseif {[$box yMax] == [$die yMax]} {
+                    set side top
+                } elseif {[$box xMax] == [$die xMax]} {
+                    set side right
+                } elseif {[$box yMin] == [$die yMin]} {
+                    set side bottom
+                } elseif {[$box xMax] == $notch_x0 && [$box yMax] <= $notch_y1} {
+                    set side notch_vertical
+                } elseif {[$box yMin] == $notch_y1 && [$box xMin] >= $notch_x0} {
+                    set side notch_horizontal
+                } else {
+                    set side none
+                    lappend misplaced [$bterm getName]
+                }
+                puts $pins [join [list [$bterm getName] [string tolower [$bterm getIoType]] \
+                    [string tolower [$bterm getSigType]] [[$box getTechLayer] getName] $side [um $x] [um $y]] ,]
+            }
+        }
+    }
+    close $pins
+    if {[llength $misplaced]} {
+        error "pins off the outline: [lrange $misplaced 0 9]"
+    }
+
+    # --------------------------------------------------------------------------
+    # Abstract
+    # --------------------------------------------------------------------------
+
+    # The abstract writer obstructs each occupied layer over the whole bounding
+    # box, the notch included, and the kit's technology has no overlap layer to
+    # describe an L. Each routing layer below the supply pins' is therefore
+    # obstructed over the two arms only, and the notch is left empty on every
+    # layer for the quad PHY's macro. M9 carries only the supply pins.
+    write_abstract_lef -bloat_occupied_layers $raw/bmrx.lef
+
+    set arms [list \
+        [list [um [$die xMin]] [um [$die yMin]] [um $notch_x0] [um [$die yMax]]] \
+        [list [um $notch_x0] [um $notch_y1] [um [$die xMax]] [um [$die yMax]]]]
+    set obstruct {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < 9} {
+            lappend obstruct [$layer getName]
+        }
+    }
+
+    set input [open $raw/bmrx.lef]
+    set lef   [read $input]
+    close $input
+    set begin [string first "\n  OBS\n" $lef]
+    set end   [string first "\n  END\nEND bmrx" $lef]
+    if {$begin < 0 || $end < 0} {
+        error "no obstruction section in the written abstract"
+    }
+    set section "\n  OBS\n"
+    foreach name $obstruct {
+        append section "    LAYER $name ;\n"
+        foreach arm $arms {
+            append section "      RECT [join $arm { }] ;\n"
+        }
+    }
+    set lef "[string range $lef 0 [expr {$begin - 1}]]$section[string range $lef [expr {$end + 1}] end]"
+    set output [open $raw/bmrx_l.lef w]
+    puts -nonewline $output $lef
+    close $output
+
+    write_view $raw/bmrx_l.lef $out/bmrx.lef # [list \
+        "bmrx abstract, $stamp" \
+        "Written by write_abstract_lef from 6_final.odb, obstructions redrawn over the L." \
+        "SIZE is the bounding box. The notch, x >= [um $notch_x0] and y <= [um $notch_y1] um," \
+        "holds no pin and no obstruction on any layer and belongs to the quad PHY macro."]
+
+    # --------------------------------------------------------------------------
+    # Netlists
+    # --------------------------------------------------------------------------
+
+    # Fill, decap and tap cells carry no logic. Their masters are found by type.
+    set physical {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    set physical_count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $physical} {
+            incr physical_count
+        }
+    }
+    puts "instances [llength [$block getInsts]], physical only $physical_count"
+
+    write_verilog $raw/bmrx.v
+    write_verilog -remove_cells $physical $raw/bmrx_logic.v
+    write_view $raw/bmrx.v $out/bmrx.v // [list \
+        "bmrx final netlist with fill, decap and tap cells, $stamp" \
+        "Written by write_verilog from 6_final.odb."]
+    write_view $raw/bmrx_logic.v $out/bmrx_logic.v // [list \
+        "bmrx final netlist without fill, decap and tap cells, $stamp" \
+        "Written by write_verilog from 6_final.odb; $physical_count physical-only instances removed."]
+
+    # --------------------------------------------------------------------------
+    # Parasitics
+    # --------------------------------------------------------------------------
+
+    # The kit has a single extraction rules file, so one extraction serves
+    # the three corners.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $raw/bmrx.spef
+    foreach corner {SS TT FF} {
+        write_view $raw/bmrx.spef $out/bmrx_[string tolower $corner].spef // [list \
+            "bmrx parasitics for the $corner corner, $stamp" \
+            "Extracted from 6_final.odb with the platform's rcx_patterns.rules. The kit has one" \
+            "rules file at one process point, so the SS, TT and FF files hold the same" \
+            "extraction and the corners differ only in their cell libraries."]
+    }
+    exit
+}
+
+# ==============================================================================
+# Constraints of one mode
+# ==============================================================================
+
+source $platform_dir/liberty_suppressions.tcl
+
+if {$step eq "sdc"} {
+    set mode $::env(HANDOFF_MODE)
+    read_timing_views ss
+    read_spef $out/bmrx_ss.spef
+    set ::clock_tree_built 1
+    read_sdc constraints/bmrx_$mode.sdc
+
+    # The port budgets are written out against the reference register that
+    # the mode file chose at SS, so the file sources nothing.
+    write_sdc -no_timestamp -digits 4 $raw/bmrx_$mode.sdc
+    source flow/handoff_figures.tcl
+    set figures [open $raw/bmrx_${mode}_figures.txt w]
+    puts $figures [timing_figures]
+    close $figures
+
+    write_view $raw/bmrx_$mode.sdc $out/bmrx_$mode.sdc # [list \
+        "bmrx $mode mode constraints, $stamp" \
+        "Written by write_sdc after reading constraints/bmrx_$mode.sdc on 6_final.odb" \
+        "with SS parasitics. Times in ps, capacitances in fF."]
+    exit
+}
+
+# ==============================================================================
+# Timing model of one corner
+# ==============================================================================
+
+# The model is written from the func constraints without the input driving
+# cell, which the timing model would otherwise count into every arc.
+set corner $::env(HANDOFF_CORNER)
+set input  [open $out/bmrx_func.sdc]
+set output [open $raw/bmrx_func_model.sdc w]
+set dropped 0
+foreach line [split [read $input] \n] {
+    if {[string match set_driving_cell* $line]} {
+        incr dropped
+        continue
+    }
+    puts $output $line
+}
+close $input
+close $output
+if {$dropped == 0} {
+    error "no set_driving_cell in $out/bmrx_func.sdc"
+}
+
+read_timing_views $corner
+read_spef $out/bmrx_$corner.spef
+read_sdc $raw/bmrx_func_model.sdc
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name bmrx_$corner -cell_name bmrx $raw/bmrx_$corner.lib
+
+block_comment $raw/bmrx_$corner.lib $out/bmrx_$corner.lib [list \
+    "bmrx timing model, func mode, [string toupper $corner] corner, $stamp" \
+    "Written by write_timing_model from 6_final.odb with its extracted parasitics and" \
+    "the func constraints without set_driving_cell, one corner in the session." \
+    "The SRAM macros have a typical view only, so every arc that passes them, and the" \
+    "model as a whole, is an estimate. The 5% on-chip derates of the func constraints" \
+    "are included in the arcs."]

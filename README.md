@@ -70,7 +70,7 @@ the typical-only SRAM models are estimates, as are all before extraction.
 | Insertion delay, clk_core, through the controller | 350 ps | 332.4 ps func SS, 375.1 ps capture SS, 224.4 and 250.0 ps at FF (run 15); 369.4 and 412.1 ps at SS on the old tree (run 13) | same | open in capture at SS |
 | Clock skew, clk_rx | 80 ps | 77.8 ps at SS, 69.1 ps at FF, func and capture (run 15); 99.7 and 85.0 ps on the old tree (run 13) | same | met |
 | Insertion delay, clk_rx, through the controller | 350 ps | 282.0 ps func SS, 323.4 ps capture SS, 201.5 and 226.1 ps at FF (run 15); 357.6 and 398.7 ps at SS on the old tree (run 13) | same | met |
-| Controller pulses over 64 trigger phases | exact, none truncated, none in shift | 256 trials, no miss | `occ_phases.sh` on run 13's final netlist, 163540b | met |
+| Controller pulses over 64 trigger phases | exact, none truncated, none in shift | 320 trials (one and two pulses on each controller, and clk_fab patterns that program neither), no miss | `make occ` on run 15's final netlist (runs/r15-handoff.rst); 256 trials on run 13's | met |
 | No control output unknown after reset (Icarus) | none | 0 of 23 bits | `make four-state`, run 13, 163540b | met |
 | Phase decision after the 64th preamble bit | at most 6 rx cycles | 3 | lane bench, run 13, 163540b | met |
 | Last delimiter bit to first aligned FIFO word | at most 5 rx cycles | 4 | lane bench, run 13, 163540b | met |
@@ -138,6 +138,8 @@ SIGNOFF PASS counts as signed off.
 | `make own-checks` | The project's own checks on the final database: floorplan and scan, skew and insertion, scan shift, four-state, controller phases, lane latencies |
 | `make signoff` | From a clean checkout, everything to GDS, then `signoff run` and the own checks |
 | `make ir-sources` | Writes the bump feed points for the IR analysis into `signoff/bmrx.toml` |
+| `make handoff` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode) in `build/handoff/`, from `RESULTS` (default `build/flow/results`), with `RUN` named in their headers; doc/integration.rst, section 7 |
+| `make occ` | The 64-phase clock controller simulation on the release netlist (`OCC_NETLIST`, default the final netlist) |
 
 Build output goes to `build/`, which is not committed. `.ci/run` runs `make ci`
 from a clean clone with an empty HOME; on commit 0c5a13f it passed in 18.5
@@ -157,5 +159,5 @@ CI. The own checks also need `iverilog` and `vvp`.
 | `flow/` | Synthesis settings and the project's own Tcl stages |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration, locked limits and pending list |
-| `doc/` | Specification, interface and design review |
+| `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | Run table, run records and the layout picture |
