@@ -30,10 +30,15 @@ puts "$mode mode before hold repair"
 report_worst_slack -max
 report_worst_slack -min
 
-# Only hold is repaired here, so the delay cells, which the flow bars
-# elsewhere, serve as hold buffers. On run 15's tree they took shift mode
-# to +17 ps with 3,859 cells against 5,154 BUFx2.
-unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+# In capture mode the delay cells, which the flow bars elsewhere, serve as
+# hold buffers, since SS setup is timed at the functional clocks beside them.
+# Shift mode keeps BUFx2: its setup checks run at scan_clk's 10 ns, so they
+# cannot guard the functional paths that its buffers land on. With delay
+# cells in shift, capture mode read -141 ps of setup at SS after the shift
+# stage, where run 15 read -31 ps.
+if {$mode eq "capture"} {
+    unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+}
 
 # The test modes get no later repair before the ECO stage, so their hold is
 # taken 7 ps above the flow's margin. Repaired to +17 ps here, no endpoint
