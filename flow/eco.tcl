@@ -4,26 +4,40 @@
 
 source flow/settings.tcl
 
-# The stage runs as one session for each mode, func, capture and shift, since
-# one mode's constraints cannot be unloaded for the next, and a last session
-# that routes the nets the repairs opened.
+# The stage runs as a chain of sessions. Each repair session loads one mode
+# and one corner, since neither can be unloaded for the next: setup and slew
+# are repaired at SS, hold at FF. A route session then routes the nets that
+# the repairs opened, and check sessions time the routed result.
 set step   $::env(ECO_STEP)
 set input  $build_dir/$::env(ECO_INPUT)
-set output $build_dir/$::env(ECO_OUTPUT)
 set report $report_dir/5_3_eco.rpt
 
-if {$step ni {func capture shift route}} {
-    error "ECO_STEP is $step, not one of func, capture, shift, route"
+set modes   {func capture shift}
+set corners {ss ff}
+if {[regexp {^(check_)?([a-z]+)_([a-z]+)$} $step -> check mode corner]
+    && $mode in $modes && $corner in $corners} {
+    set kind [expr {$check ne "" ? "check" : "repair"}]
+} elseif {$step in {extract route}} {
+    set kind $step
+} else {
+    error "ECO_STEP is $step, not extract, route, MODE_CORNER or check_MODE_CORNER"
 }
 if {![file readable $input]} {
     error "cannot read the ECO input $input"
 }
+
+# Extraction orders every wire of the block in place: the paths are merged
+# and the router's patches dropped. The detailed router reads such wires back
+# on the wrong layers (run 16: 1.7 million violations), so a database is
+# never written after extraction. Each session reads the parasitics that the
+# previous one extracted from its input after writing it.
+proc spef_of {database} {
+    return [file rootname $database].spef
+}
+
 read_db $input
 set block [ord::get_db_block]
-if {![grt::have_routes]} {
-    error "$input holds no global routes"
-}
-set channel [open $report [expr {$step eq "func" ? "w" : "a"}]]
+set channel [open $report [expr {$kind eq "extract" ? "w" : "a"}]]
 
 proc record {text} {
     puts $text
@@ -34,39 +48,96 @@ proc record {text} {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ------------------------------------------------------------------------------
+# Parasitics of the routed input
+# ------------------------------------------------------------------------------
+
+if {$kind eq "extract"} {
+    set output $build_dir/$::env(ECO_OUTPUT)
+    source $platform_dir/liberty_suppressions.tcl
+    read_timing_views
+    set_wire_estimates
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $output
+    record "extract  [file tail $input] -> [file tail $output]"
+    close $channel
+    exit
+}
+
+# ------------------------------------------------------------------------------
 # Routing of the opened nets
 # ------------------------------------------------------------------------------
 
-if {$step eq "route"} {
-    set route_log $report_dir/5_3_eco_route.log
-    tee -file $route_log [list detailed_route \
-        -or_seed 42 \
-        -droute_end_iter 64 \
-        -drc_report_iter_step 8 \
-        -output_drc $report_dir/5_3_eco_drc.rpt \
-        -verbose 1]
-    set handle [open $route_log]
-    set counts [regexp -all -inline {Number of violations = (\d+)} [read $handle]]
-    close $handle
-    if {$counts eq ""} {
-        error "no violation count in $route_log"
-    }
-    set violations [lindex $counts end]
-
-    set open_nets {}
-    foreach net [$block getNets] {
+proc open_nets {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
             continue
         }
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-            lappend open_nets [$net getName]
+            lappend names [$net getName]
         }
     }
-    record "route: $violations violations, [llength $open_nets] nets without wires"
-    if {$violations > 0 || [llength $open_nets] > 0} {
-        error "ECO routing left $violations violations and [llength $open_nets] open nets"
+    return $names
+}
+
+# A pin without access point (DRT-1231) can stop the router on a net that no
+# repair touched. That net's wires are removed as well and the route is run
+# again.
+if {$kind eq "route"} {
+    set output $build_dir/$::env(ECO_OUTPUT)
+    if {![grt::have_routes]} {
+        error "$input holds no global routes"
+    }
+    record "route    [llength [open_nets]] nets to route"
+    set route_log $report_dir/5_3_eco_route.log
+    for {set attempt 1} {1} {incr attempt} {
+        set failed [catch {
+            tee -file $route_log [list detailed_route \
+                -or_seed 42 \
+                -droute_end_iter 64 \
+                -drc_report_iter_step 8 \
+                -output_drc $report_dir/5_3_eco_drc.rpt \
+                -verbose 1]
+        } message]
+        set handle [open $route_log]
+        set text [read $handle]
+        close $handle
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {!$failed} {
+            break
+        }
+        if {$pins eq "" || $attempt == 3} {
+            error "detailed_route stopped: $message"
+        }
+        foreach {match pin} $pins {
+            set separator [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+            set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            record "route    DRT-1231 at $pin, wires of [$net getName] removed"
+        }
+    }
+    set counts [regexp -all -inline {Number of violations = (\d+)} $text]
+    if {$counts eq ""} {
+        error "no violation count in $route_log"
+    }
+    set violations [lindex $counts end]
+    set unrouted [llength [open_nets]]
+    record "route    $violations violations, $unrouted nets without wires, $attempt attempt(s)"
+    if {$violations > 0 || $unrouted > 0} {
+        error "ECO routing left $violations violations and $unrouted open nets"
     }
     write_db $output
+
+    # The routed result is extracted for the check sessions.
+    source $platform_dir/liberty_suppressions.tcl
+    read_timing_views
+    set_wire_estimates
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef [spef_of $output]
+    close $channel
     exit
 }
 
@@ -75,38 +146,58 @@ if {$step eq "route"} {
 # ------------------------------------------------------------------------------
 
 source $platform_dir/liberty_suppressions.tcl
-read_timing_views
+read_timing_views $corner
 set_wire_estimates
 set ::clock_tree_built 1
-read_sdc constraints/bmrx_$step.sdc
+read_sdc constraints/bmrx_$mode.sdc
 set_dont_use $dont_use_cells
 
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.40
-set_global_routing_layer_adjustment M4-M7 0.25
-global_route -start_incremental
-
-# Extraction in the session does not reach the timer, so it is written out
-# and read back for each corner over the global routes' estimates, which
-# serve the nets that lost their wires. The placement estimate first clears
-# the estimator's record of edited nets (else EST-0104).
-set spef_file $build_dir/5_3_eco_$step.spef
-proc load_parasitics {} {
-    global platform_dir spef_file
+# The placement estimate first clears the estimator's record of edited nets
+# (else EST-0104). Reading the SPEF leaves every net that it lacks without
+# parasitics, which read hold 7 to 10 ps short at FF in a trial, so each net
+# without wires is estimated again from its global route.
+proc load_parasitics {spef_file} {
     estimate_parasitics -placement
     estimate_parasitics -global_routing
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef_file
-    foreach corner {ss ff} {
-        read_spef -corner $corner $spef_file
+    read_spef -corner $::corner $spef_file
+    est::set_parasitics_src global_routing
+    foreach name [open_nets] {
+        set net [get_nets -quiet $name]
+        if {$net eq ""} {
+            error "no timing net for $name"
+        }
+        est::estimate_parasitic_net $net
     }
     est::set_parasitics_src detailed_routing
 }
 
 proc record_slack {label} {
-    record [format "%-8s %-22s setup %8.2f ps  hold %8.2f ps" $::step $label \
+    record [format "%-16s %-14s setup %8.2f ps  hold %8.2f ps" $::step $label \
         [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
+
+if {![grt::have_routes]} {
+    error "$input holds no global routes"
+}
+if {![file readable [spef_of $input]]} {
+    error "cannot read the parasitics [spef_of $input]"
+}
+
+if {$kind eq "check"} {
+    load_parasitics [spef_of $input]
+    record_slack "routed"
+    report_check_types -max_slew -max_capacitance -violators
+    close $channel
+    exit
+}
+
+remove_fillers
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-M7 0.25
+global_route -start_incremental
+load_parasitics [spef_of $input]
+record_slack "before repair"
 
 # ------------------------------------------------------------------------------
 # Changes since the input
@@ -122,6 +213,7 @@ proc net_pins {net} {
 
 foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
+    set location_before([$inst getName]) [$inst getLocation]
 }
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
@@ -135,53 +227,13 @@ proc new_or_resized {inst} {
     expr {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]}
 }
 
-# New and resized cells are legalized with every other cell held, and each
-# net whose pins changed or whose cells moved loses its wires.
-proc place_and_strip {} {
-    global block pins_before
-    set held {}
-    foreach inst [$block getInsts] {
-        set location_before([$inst getName]) [$inst getLocation]
-        if {[$inst getPlacementStatus] eq "PLACED" && ![new_or_resized $inst]} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    set stripped 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-            continue
-        }
-        set changed [expr {![info exists pins_before([$net getName])]
-                           || $pins_before([$net getName]) ne [net_pins $net]}]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[new_or_resized $inst] || $location_before([$inst getName]) ne [$inst getLocation]} {
-                set changed 1
-            }
-        }
-        if {$changed} {
-            odb::dbWire_destroy [$net getWire]
-            incr stripped
-        }
-    }
-    global_route -end_incremental -allow_congestion
-    global_connect
-    global_route -start_incremental
-    return $stripped
-}
-
 # Buffers go in by database edits: insert_buffer stopped with a floating
 # point exception on run 12's routed database.
-proc add_buffer {master name input_net loads x y type} {
+proc add_buffer {master name input_net loads x y} {
     global block
     set cell [odb::dbInst_create $block $master $name]
     set net  [odb::dbNet_create $block ${name}_net]
-    $net setSigType $type
+    $net setSigType SIGNAL
     [$cell findITerm A] connect $input_net
     [$cell findITerm Y] connect $net
     foreach iterm $loads {
@@ -192,118 +244,159 @@ proc add_buffer {master name input_net loads x y type} {
     $cell setPlacementStatus PLACED
 }
 
-load_parasitics
-record_slack "before repair"
-set edits 0
-
 # ------------------------------------------------------------------------------
-# Controller registers on the clock ports
+# Slew, capacitance and setup at SS
 # ------------------------------------------------------------------------------
-
-# Each controller keeps a few registers on its clock port, ahead of the
-# output gate. They get one buffer of their own beside them, so that sign-off
-# sees a tree in front of them and the port still reaches the gate directly.
-if {$step eq "func"} {
-    set register_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-    foreach port {clk_core clk_rx} {
-        set port_net [[$block findBTerm $port] getNet]
-        set loads {}
-        set sum_x 0
-        set sum_y 0
-        foreach iterm [$port_net getITerms] {
-            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            if {[get_property $pin is_register_clock]} {
-                lappend loads $iterm
-                lassign [[$iterm getInst] getLocation] x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-            }
-        }
-        if {$loads eq ""} {
-            continue
-        }
-        set count [llength $loads]
-        add_buffer $register_buffer ${port}_register_buffer $port_net $loads \
-            [expr {$sum_x / $count}] [expr {$sum_y / $count}] CLOCK
-        record "func     $port: $count registers behind ${port}_register_buffer"
-        incr edits
-    }
-    if {$edits > 0} {
-        record "func     [place_and_strip] nets stripped after the register buffers"
-        load_parasitics
-    }
-}
-
-# ------------------------------------------------------------------------------
-# Slew and capacitance
-# ------------------------------------------------------------------------------
-
-proc changed_count {} {
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        incr count [new_or_resized $inst]
-    }
-    return $count
-}
 
 # The scan enable's case analysis is lifted so that its nets are seen too.
-if {$step eq "func"} {
-    set changed [changed_count]
+set setup_margin 5.0
+set setup_room   50.0
+if {$corner eq "ss"} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 10
     set_case_analysis 0 [get_ports scan_en]
-    if {[changed_count] > $changed} {
-        record "func     [place_and_strip] nets stripped after slew repair"
-        load_parasitics
-        record_slack "after slew repair"
-    }
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 }
 
 # ------------------------------------------------------------------------------
-# Hold
+# Hold at FF
 # ------------------------------------------------------------------------------
 
-# repair_timing estimates the nets it touches from their global routes and
-# read hold about 10 ps better than extraction in a trial. Each endpoint
-# under the margin on the extracted figures, with setup room to spare, gets
-# a delay buffer at its pin instead, and the figures are read again.
-set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set setup_room  50.0
-for {set round 1} {$round <= 3} {incr round} {
-    if {[sta::worst_slack_cmd min] * 1e12 >= $hold_margin} {
-        break
+# Each endpoint under the margin gets BUFx2 cells of the R flavour at its pin,
+# about 8 ps each at FF, unless the SS sessions listed it with less than
+# setup_room of setup slack: two such buffers add well under that at SS. Shift
+# paths have over 300 ps of setup slack at SS and need no list.
+set hold_buffer     [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set buffer_delay    7.0
+set buffers_allowed 2
+if {$corner eq "ff"} {
+    set setup_tight {}
+    foreach listed_mode [lrange {func capture} 0 [lsearch $modes $mode]] {
+        set list_file $build_dir/5_3_eco_${listed_mode}_setup.txt
+        if {![file readable $list_file]} {
+            error "cannot read the setup list $list_file"
+        }
+        set handle [open $list_file]
+        foreach {pin slack} [read $handle] {
+            dict set setup_tight $pin $slack
+        }
+        close $handle
     }
-    # Endpoints are collected before the first edit, which invalidates the
-    # timer's paths.
-    set endpoints {}
+
+    # Endpoints are collected before any other query or edit, either of which
+    # can invalidate the timer's paths.
+    set misses {}
     foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
                           -group_path_count 1000 -endpoint_path_count 1] {
-        set pin [[$path_end path] pin]
-        if {[get_property $pin is_port] || [get_property $pin slack_max] < $setup_room} {
-            record "$step: hold endpoint [get_full_name $pin] left alone"
+        lappend misses [[$path_end path] pin] [expr {[$path_end slack] * 1e12}]
+    }
+    set endpoints {}
+    foreach {pin slack} $misses {
+        set name [get_full_name $pin]
+        if {[get_property $pin is_port]} {
+            record "$step  $name left alone: output port"
             continue
         }
-        lappend endpoints [sta::sta_to_db_pin $pin]
-    }
-    foreach iterm $endpoints {
-        lassign [$iterm getAvgXY] found x y
-        set name hold_eco_[incr edits]
-        while {[$block findInst $name] ne "NULL"} {
-            set name hold_eco_[incr edits]
+        if {[dict exists $setup_tight $name]} {
+            record [format "%s  %s left alone: hold %.2f ps, setup %.2f ps at SS" \
+                $step $name $slack [dict get $setup_tight $name]]
+            continue
         }
-        add_buffer $hold_buffer $name [$iterm getNet] [list $iterm] $x $y SIGNAL
+        set count [expr {min($buffers_allowed, int(ceil(($hold_margin - $slack) / $buffer_delay)))}]
+        lappend endpoints [list [sta::sta_to_db_pin $pin] $count $name $slack]
     }
-    record "$step: [llength $endpoints] hold buffers, round $round"
-    if {$endpoints eq ""} {
-        break
+    set serial 0
+    foreach endpoint $endpoints {
+        lassign $endpoint iterm count name slack
+        lassign [$iterm getAvgXY] found x y
+        for {set index 0} {$index < $count} {incr index} {
+            set cell_name hold_eco_[incr serial]
+            while {[$block findInst $cell_name] ne "NULL"} {
+                set cell_name hold_eco_[incr serial]
+            }
+            add_buffer $hold_buffer $cell_name [$iterm getNet] [list $iterm] $x $y
+        }
+        record [format "%s  %s hold %.2f ps, %d buffer(s)" $step $name $slack $count]
     }
-    record "$step: [place_and_strip] nets stripped"
-    load_parasitics
-    record_slack "after hold round $round"
 }
 
+# ------------------------------------------------------------------------------
+# Legalization and opened nets
+# ------------------------------------------------------------------------------
+
+# New and resized cells are legalized with every other cell held, and each
+# net whose pins changed or whose cells moved loses its wires.
+set changed_cells {}
+set held {}
+foreach inst [$block getInsts] {
+    if {[new_or_resized $inst]} {
+        lappend changed_cells $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+if {$changed_cells ne ""} {
+    detailed_placement
+}
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+set added 0
+set resized 0
+foreach inst $changed_cells {
+    if {[info exists master_before([$inst getName])]} {
+        incr resized
+    } else {
+        incr added
+    }
+}
+set stripped {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set changed [expr {![info exists pins_before([$net getName])]
+                       || $pins_before([$net getName]) ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[new_or_resized $inst] || $location_before([$inst getName]) ne [$inst getLocation]} {
+            set changed 1
+        }
+    }
+    if {$changed} {
+        odb::dbWire_destroy [$net getWire]
+        lappend stripped [$net getName]
+    }
+}
+global_route -end_incremental
+record "$step  $added cells added, $resized resized, [llength $stripped] nets stripped, [llength [open_nets]] nets without wires"
+write_db $build_dir/$::env(ECO_OUTPUT)
+
+# ------------------------------------------------------------------------------
+# Parasitics of the result
+# ------------------------------------------------------------------------------
+
+set output $build_dir/$::env(ECO_OUTPUT)
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef [spef_of $output]
+load_parasitics [spef_of $output]
 record_slack "after repair"
 report_check_types -max_slew -max_capacitance -violators
-write_db $output
-file delete $spef_file
+
+# Endpoints within setup_room of a setup miss at SS, kept from hold buffers
+# in the FF sessions
+if {$corner eq "ss"} {
+    set handle [open $build_dir/5_3_eco_${mode}_setup.txt w]
+    set count 0
+    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_room \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+        puts $handle [format "%s %.2f" [get_full_name [[$path_end path] pin]] [expr {[$path_end slack] * 1e12}]]
+        incr count
+    }
+    close $handle
+    record "$step  $count endpoints within $setup_room ps of setup at SS"
+}
 close $channel

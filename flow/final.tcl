@@ -4,7 +4,7 @@
 
 source flow/settings.tcl
 
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 
 # ------------------------------------------------------------------------------
 # Fill

@@ -6,6 +6,7 @@ FLOW_BUILD    := build/flow
 FLOW_RESULTS  := build/flow/results
 FLOW_THREADS  ?= 6
 FLOW_OPENROAD  = openroad -no_init -exit -threads $(FLOW_THREADS)
+ECO_THREADS   ?= 4
 
 ORFS_WORK     := $(FLOW_BUILD)/orfs
 ORFS_RESULTS  := $(ORFS_WORK)/results/asap7/bmrx/base
@@ -48,7 +49,7 @@ STAMP_hold          = $(FLOW_RESULTS)/4_hold_shift.odb flow/hold.tcl $(FLOW_SCRI
 STAMP_grt           = $(FLOW_RESULTS)/4_hold.odb flow/grt.tcl $(FLOW_SCRIPTS_COMMON) $(SDC_FUNC)
 STAMP_route         = $(FLOW_RESULTS)/5_1_grt.odb flow/route.tcl $(FLOW_SCRIPTS_COMMON)
 STAMP_eco           = $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl $(FLOW_SCRIPTS_COMMON) $(SDC_ALL)
-STAMP_final         = $(FLOW_RESULTS)/5_2_route.odb flow/final.tcl $(FLOW_SCRIPTS_COMMON)
+STAMP_final         = $(FLOW_RESULTS)/5_3_eco.odb flow/final.tcl $(FLOW_SCRIPTS_COMMON)
 STAMP_gds           = $(FLOW_RESULTS)/6_final.def
 
 $(FLOW_BUILD)/stamps/%.sum: FORCE
@@ -67,7 +68,7 @@ $(FLOW_BUILD)/stamps/hold.sum:          $(FLOW_RESULTS)/4_hold_shift.odb
 $(FLOW_BUILD)/stamps/grt.sum:           $(FLOW_RESULTS)/4_hold.odb
 $(FLOW_BUILD)/stamps/route.sum:         $(FLOW_RESULTS)/5_1_grt.odb
 $(FLOW_BUILD)/stamps/eco.sum:           $(FLOW_RESULTS)/5_2_route.odb
-$(FLOW_BUILD)/stamps/final.sum:         $(FLOW_RESULTS)/5_2_route.odb
+$(FLOW_BUILD)/stamps/final.sum:         $(FLOW_RESULTS)/5_3_eco.odb
 $(FLOW_BUILD)/stamps/gds.sum:           $(FLOW_RESULTS)/6_final.def
 
 .PHONY: FORCE
@@ -166,22 +167,32 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_BUILD)/stamps/route.sum
 	@mkdir -p $(FLOW_LOGS)
 	$(FLOW_OPENROAD) flow/route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1 || { tail -40 $(FLOW_LOGS)/5_2_route.log; exit 1; }
 
-# One session for each mode's repairs, then one that routes what they opened.
-# The stage does not yet feed the fill stage: its routing session left the
-# database with over a million violations on its first trial (runs/r16).
-ECO_STEPS := func:5_2_route.odb:5_3_eco_func.odb \
-             capture:5_3_eco_func.odb:5_3_eco_capture.odb \
-             shift:5_3_eco_capture.odb:5_3_eco_shift.odb \
-             route:5_3_eco_shift.odb:5_3_eco.odb
+# Setup and slew are repaired at SS and hold at FF, one mode and one corner
+# a session, and a last session routes the nets that the repairs opened. Each
+# session reads the parasitics extracted from its input database, and the
+# check sessions time the routed result. Only the routing session uses the
+# full thread count.
+ECO_STEPS := extract:5_2_route.odb:5_2_route.spef \
+             func_ss:5_2_route.odb:5_3_eco_func_ss.odb \
+             func_ff:5_3_eco_func_ss.odb:5_3_eco_func_ff.odb \
+             capture_ss:5_3_eco_func_ff.odb:5_3_eco_capture_ss.odb \
+             capture_ff:5_3_eco_capture_ss.odb:5_3_eco_capture_ff.odb \
+             shift_ff:5_3_eco_capture_ff.odb:5_3_eco_shift_ff.odb \
+             route:5_3_eco_shift_ff.odb:5_3_eco.odb \
+             check_func_ss:5_3_eco.odb: check_func_ff:5_3_eco.odb: \
+             check_capture_ss:5_3_eco.odb: check_capture_ff:5_3_eco.odb: \
+             check_shift_ss:5_3_eco.odb: check_shift_ff:5_3_eco.odb:
 
 $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_BUILD)/stamps/eco.sum
 	@mkdir -p $(FLOW_LOGS)
 	for step in $(ECO_STEPS); do \
 	  IFS=: read name input output <<< "$$step"; \
+	  case $$name in route) threads=$(FLOW_THREADS) ;; *) threads=$(ECO_THREADS) ;; esac; \
 	  ECO_STEP=$$name ECO_INPUT=$$input ECO_OUTPUT=$$output \
-	    $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/5_3_eco_$$name.log 2>&1 \
+	    openroad -no_init -exit -threads $$threads flow/eco.tcl > $(FLOW_LOGS)/5_3_eco_$$name.log 2>&1 \
 	    || { tail -40 $(FLOW_LOGS)/5_3_eco_$$name.log; exit 1; }; \
 	done
+	cat $(FLOW_BUILD)/reports/5_3_eco.rpt
 
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def: $(FLOW_BUILD)/stamps/final.sum
 	@mkdir -p $(FLOW_LOGS)

@@ -17,7 +17,9 @@ stages having run with 661ae88's shift constraints. Runs 13 to 15 give
 global routing's slacks too; run 13 is ``make signoff`` from a clean clone,
 and run 14 stopped at global routing. Run 16's slacks are its func session's
 on extracted parasitics; its routing session was stopped, and it ran the
-script of 0c5a13f from the working copy.
+script of 0c5a13f from the working copy. Run 17's slacks are those of its
+check sessions on the routed and extracted ECO result, from the working
+copy on 8c66849.
 
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
 Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    Area                 Record
@@ -38,6 +40,7 @@ Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    
 14    global rte   7b09e81     +5.17       0.0       +17.00    0         n/a    285.8 x 238.1 um     r14-sram-grid.rst
 15    detail rte   00b2c5f     +0.38       0.0       +17.01    0         0      166,794 cells        r15-clock-tree.rst
 16    eco          0c5a13f     +26.70      n/a       +6.18     n/a       n/a    run 13's database    r16-eco.rst
+17    eco          8c66849     +1.84       n/a       +9.74     n/a       0      run 15's database    r17-eco-stage.rst
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
 
 Runs 1 and 2 used the working copy just before commit 538ddfd, and run 3's

@@ -40,10 +40,11 @@ in the own check, and in a partial sign-off run its grid passes ir (VDD
 1.10%, VSS 1.72%) and DRC, its worst clock pin slew at TT falls from 127.4
 to 67.1 ps (60 allowed), while slack misses by 0.17 ps of setup and 2.8 ps
 of shift hold and four pins exceed the slew limit by up to 20 ps.
-These last single-path misses need an ECO stage on the routed database,
-whose first trial (runs/r16) mended the slews and the controllers' clock
-but not the shift hold, and broke the database in its routing; it is not
-yet part of the flow.
+These last single-path misses are mended by the ECO stage between
+detailed routing and fill, whose first trial (runs/r16) broke the
+database in its routing. Run 17 found the cause (extraction rewrites every
+wire, and the sessions wrote the database after it) and ran the stage on
+run 15's routed database (runs/r17).
 
 ## Targets and results
 
@@ -109,12 +110,11 @@ targets: clk_core reads 332.4 ps and 66.7 ps in func mode at SS and clk_rx
 mode at SS, 375.1 ps, still misses by 25 ps, which needs a shorter trunk or
 a faster test path in the controller.
 
-The ECO stage (`make eco`, flow/eco.tcl) is not yet in the flow. On run
-13's routed database its func session buffered the controllers' port
-registers and cleared the slews, but its capture and shift sessions,
-timing both corners at once, read shift hold at +6.2 ps where sign-off
-reads -0.75 ps, and its routing session was stopped at 1.7 million
-violations (runs/r16). Other weaknesses: the shift hold repair runs
+The ECO stage (`make eco`, flow/eco.tcl) runs between detailed routing
+and fill, one mode and one corner a session (runs/r17). Its in-session
+figures after a repair use global-route estimates for the nets it
+stripped, and only its check sessions after routing read every net
+extracted. Other weaknesses: the shift hold repair runs
 before global routing only, which is where run 13's and run 15's scan
 input paths lose their hold at FF; the extra 12 ps of hold margin costs
 about 12,000 buffers over the stages (run 15); and the flow's own slew
@@ -134,7 +134,7 @@ SIGNOFF PASS counts as signed off.
 | `make ci` | The test command: case files against their generator, the model's self-test, `signoff run --only lock,design,bench,mutants,coverage`, the lane latency bench, the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check |
 | `make synth`, `make place`, `make scan` | Synthesis, then floorplan, scan flops, global placement and chains |
 | `make placed-timing` | Placed timing in func, shift and capture |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | Clock trees with hold repair in each mode, global routing, detailed routing, last repairs on the routed database (not yet feeding fill), fill with netlist and SPEF, GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | Clock trees with hold repair in each mode, global routing, detailed routing, last repairs on the routed database, fill with netlist and SPEF, GDS |
 | `make own-checks` | The project's own checks on the final database: floorplan and scan, skew and insertion, scan shift, four-state, controller phases, lane latencies |
 | `make signoff` | From a clean checkout, everything to GDS, then `signoff run` and the own checks |
 | `make ir-sources` | Writes the bump feed points for the IR analysis into `signoff/bmrx.toml` |
