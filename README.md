@@ -10,41 +10,23 @@ self-describing 64-bit words. Nine SRAM macros hold the ONU contexts, the
 pending grants and the codewords in flight. The OLT SoC serves 16 ports with
 four instances.
 
-![Routed bmrx, run 15](runs/routed.png)
+![Routed bmrx, run 18](runs/routed.png)
+
+## Status
 
 The block is **not signed off**. The RTL is frozen (commit 19bd00e) inside
 the outline of the specification, section 7.1: a 285.768 x 238.140 um die
-with a 142.884 x 119.070 um notch, 51,039.6 um2. Run 13 (runs/r13) is
-`make signoff` run once, as one command, in a clean clone of commit
-163540b: synthesis and the flow to a filled database, netlist, SPEF and
-GDS in 2 h 50 min (detailed routing with no router violation after five
-passes), then the full `signoff run` and the project's own checks, 3 h
-51 min in all. Sign-off ended SIGNOFF FAIL with 25 checks passed, among
-them rtl, equiv, gatesim, crossings, routing, DRC, LVS, power, bench,
-coverage and mutants. Slack fails on one path, a scan input into its
-chain's first flop in shift mode at FF (-0.75 ps); electrical (one pin at
-0.360 ns against 0.32), clocks (the controllers' registers on the clock
-ports, clock slew at TT) and IR on VSS (3.79% against 3%) stood open with
-their causes in signoff/pending. Of the own checks, all pass but the clock
-check: both trees miss insertion at SS and clk_rx misses skew.
-
-Two fixes followed. Each SRAM got its own M5 and M7 straps and the M8 and
-M9 pitch was halved (runs/r14), which read 1.18% on VDD and 1.75% on VSS
-in sign-off's ir check on run 12's database with only the grid rebuilt,
-and cost 0.6% of the routing capacity. The clock tree is now built without
-the tree builder's obstruction awareness, which had hung two lanes on a
-branch point across the notch, with larger register clusters and without
-the register trees' top buffers (runs/r15). Run 15 took both fixes to a
-routed, filled database and GDS: it meets seven of the eight clock targets
-in the own check, and in a partial sign-off run its grid passes ir (VDD
-1.10%, VSS 1.72%) and DRC, its worst clock pin slew at TT falls from 127.4
-to 67.1 ps (60 allowed), while slack misses by 0.17 ps of setup and 2.8 ps
-of shift hold and four pins exceed the slew limit by up to 20 ps.
-These last single-path misses are mended by the ECO stage between
-detailed routing and fill, whose first trial (runs/r16) broke the
-database in its routing. Run 17 found the cause (extraction rewrites every
-wire, and the sessions wrote the database after it) and ran the stage on
-run 15's routed database (runs/r17).
+with a 142.884 x 119.070 um notch at the lower right, 51,039.6 um2. The last
+complete `make signoff` from a clean clone is run 13 (SIGNOFF FAIL, 25
+checks passed). Run 18 (commit ce1606e) is the latest routed database: a
+new clock tree, hold stages and repair margins, taken from run 15's
+placement to a filled database and GDS. Its own checks all pass, among
+them every skew and insertion target, and a partial sign-off run finds
+one scan input path 4.3 ps short of hold in shift mode at FF; every other
+slack item and every electrical item passes. The ECO stage that repairs
+such a path now stands between routing and fill (run 17) but has not run
+on run 18. The records in runs/ give each run's cause, fix and figures,
+and runs/runs.rst lists them all.
 
 ## Targets and results
 
@@ -57,30 +39,33 @@ the typical-only SRAM models are estimates, as are all before extraction.
 | Placed setup, clk_core (func, SS) | no worse than -50 ps at placement | +1.9 ps | run 9, 19bd00e | met |
 | Placed setup, clk_rx (func, SS) | no worse than -80 ps at placement | +157.3 ps | run 9, 19bd00e | met |
 | Placed setup, clk_fab (func, SS) | no worse than -125 ps at placement | +594.6 ps | run 9, 19bd00e | met |
-| Setup and hold, func, after global routing | no negative slack | +6.1 ps setup, +16.8 ps hold, SS and FF, estimated | run 13, 163540b | met before extraction |
-| Setup and hold in every mode, extracted | no negative slack | setup +15.7 ps func and +6.7 ps capture at SS; hold +6.9 ps func and capture at FF, -0.75 ps shift at FF (one path, scan_in[6] into chain 6); 62 of 63 slack items | sign-off slack, run 13, 163540b; run 15 (partial run): setup -0.17 ps func and capture SS, hold -2.8 ps shift FF, 60 of 63 | open |
-| Detailed routing | no violation | 0 after five passes, 892,842 um of wire, 1,562,984 vias, 1 h 25 min on six threads | run 13, 163540b | met (sign-off routing: 0 opens in 172,225 nets, 0 rule violations; DRC 258 rules clean; LVS pass) |
-| Global routing overflow | none | 0, 25.44% of capacity used | run 13, 163540b | met |
-| Electrical (slew, capacitance) | Liberty's and the SDC's limits | one pin at 0.360 ns (0.32 allowed) at SS in every mode (run 13); four pins, worst 0.340 ns (run 15); capacitance met | sign-off electrical, run 13, 163540b; run 15, 00b2c5f | open |
+| Setup and hold, func, after global routing | no negative slack | +13.6 ps setup (repair to a 10 ps margin), +16.2 ps hold, SS and FF, estimated | run 18, ce1606e | met before extraction |
+| Setup and hold in every mode, extracted | no negative slack | setup +32.5 ps func and +32.0 ps capture at SS; hold +4.9 ps func and capture at FF; shift hold -4.3 ps at FF (one path, scan_in[7] into chain 7's first flop); 62 of 64 slack items (the other failure asks for a pending row to be removed) | sign-off slack (partial run), run 18, ce1606e | open: shift hold at FF |
+| Detailed routing | no violation | 0 after seven passes, 874,555 um of wire, 1,516,166 vias, 1 h 38 min on six threads | run 18, ce1606e | met (sign-off routing, DRC and LVS: see the sign-off row) |
+| Global routing overflow | none | 0, 24.94% of capacity used | run 18, ce1606e | met |
+| Electrical (slew, capacitance) | Liberty's and the SDC's limits | no violator in any mode (run 15: four slews up to 0.340 ns) | sign-off electrical (partial run), run 18, ce1606e | met |
 | Clock pins (sign-off clocks) | a built tree; clock slew at most 60 ps at TT; port registers within 30 ps or 5% of the mean | controller registers on the clock ports; 15 pins over 60 ps, worst 67.1 ps (run 15; 41 pins, 127.4 ps in run 13); port skew met | sign-off clocks, run 15, 00b2c5f; run 13, 163540b | open |
-| Starting utilization of the L core | 52% | 53.3% (58.0% in the final database) | floorplan check, run 13, 163540b | met |
-| SLVT share of cells | at most 35% | 33.0% after placement, 30.4% of 171,364 in the final database | floorplan check, run 13, 163540b | met |
-| Scan chains | 16 of at most 900 flops, one domain each | 16, longest 792, 11,596 scan flops, in the placed and final databases | floorplan check, run 13, 163540b | met |
-| Scan shift simulation | every chain flushes | 16 of 16 chains flush an 856-bit pattern, longest 792 | `scan_shift.sh` on run 13's final netlist, 163540b | met |
-| Clock skew, clk_core | 80 ps | 66.7 ps func and 66.6 ps capture at SS, 45.3 ps at FF (run 15); 80.0 ps at SS, 72.2 ps at FF on the old tree (run 13); routed, extracted | `clock_tree_check.tcl`, run 15, 00b2c5f; run 13, 163540b | met |
-| Insertion delay, clk_core, through the controller | 350 ps | 332.4 ps func SS, 375.1 ps capture SS, 224.4 and 250.0 ps at FF (run 15); 369.4 and 412.1 ps at SS on the old tree (run 13) | same | open in capture at SS |
-| Clock skew, clk_rx | 80 ps | 77.8 ps at SS, 69.1 ps at FF, func and capture (run 15); 99.7 and 85.0 ps on the old tree (run 13) | same | met |
-| Insertion delay, clk_rx, through the controller | 350 ps | 282.0 ps func SS, 323.4 ps capture SS, 201.5 and 226.1 ps at FF (run 15); 357.6 and 398.7 ps at SS on the old tree (run 13) | same | met |
-| Controller pulses over 64 trigger phases | exact, none truncated, none in shift | 320 trials (one and two pulses on each controller, and clk_fab patterns that program neither), no miss | `make occ` on run 15's final netlist (runs/r15-handoff.rst); 256 trials on run 13's | met |
-| No control output unknown after reset (Icarus) | none | 0 of 23 bits | `make four-state`, run 13, 163540b | met |
-| Phase decision after the 64th preamble bit | at most 6 rx cycles | 3 | lane bench, run 13, 163540b | met |
-| Last delimiter bit to first aligned FIFO word | at most 5 rx cycles | 4 | lane bench, run 13, 163540b | met |
+| Starting utilization of the L core | 52% | 53.3% (56.9% in the final database) | floorplan check, run 18, ce1606e | met |
+| SLVT share of cells | at most 35% | 33.0% after placement, 31.9% of 163,079 in the final database | floorplan check, run 18, ce1606e | met |
+| Scan chains | 16 of at most 900 flops, one domain each | 16, longest 792, 11,596 scan flops, in the placed and final databases | floorplan check, run 18, ce1606e | met |
+| Scan shift simulation | every chain flushes | 16 of 16 chains flush an 856-bit pattern, longest 792 | `scan_shift.sh` on run 18's final netlist, ce1606e | met |
+| Clock skew, clk_core | 80 ps | 58.4 ps at SS, 43.9 ps at FF, func and capture; routed, extracted (run 15: 66.7 and 45.3 ps) | `make clock-check`, run 18, ce1606e | met |
+| Insertion delay, clk_core, through the controller | 350 ps | 298.4 ps func and 335.2 ps capture at SS, 209.0 and 231.0 ps at FF (run 15: 332.4 and 375.1 ps at SS) | same | met, 14.8 ps inside the limit in capture at SS |
+| Clock skew, clk_rx | 80 ps | 48.4 ps at SS, 44.8 ps at FF, func and capture (run 15: 77.8 and 69.1 ps) | same | met |
+| Insertion delay, clk_rx, through the controller | 350 ps | 243.7 ps func and 279.3 ps capture at SS, 176.5 and 197.7 ps at FF (run 15: 282.0 and 323.4 ps at SS) | same | met |
+| Controller pulses over 64 trigger phases | exact, none truncated, none in shift | 320 trials (one and two pulses on each controller, and clk_fab patterns that program neither), no miss | `make own-checks` (controller phases) on run 18's final netlist, ce1606e | met |
+| No control output unknown after reset (Icarus) | none | 0 of 23 bits | `make four-state`, run 18, ce1606e | met |
+| Phase decision after the 64th preamble bit | at most 6 rx cycles | 3 | lane bench, run 18, ce1606e | met |
+| Last delimiter bit to first aligned FIFO word | at most 5 rx cycles | 4 | lane bench, run 18, ce1606e | met |
 | Decoder sustained rate (`bench_fec_gbps`) | at least 39.8 Gb/s | 59.86 Gb/s | sign-off bench, run 13, 163540b | met |
 | Top-level bench on the RTL | every run passes | 12 of 12 | sign-off bench, run 13, 163540b | met |
 | Coverage | 90% of lines and of branches | 98.6% and 96.6% | sign-off coverage, run 13, 163540b | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (run 13); 30 of 30, 20 of 20 with the burst counter step | sign-off mutants, run 13, 163540b; `signoff run --only lock,design,bench,mutants` on da197f2's bench | met |
 | Static IR drop per rail | at most 3% | VDD 1.10%, VSS 1.72% (run 15); VDD 2.81%, VSS 3.79% on the old grid (run 13) | sign-off ir, run 15, 00b2c5f; run 13, 163540b (estimates: the SRAM power is assumed) | met (run 15) |
-| Cells | about 50,000 (estimate), at most 1.5 times the 100,000 of the locked limits | 145,544 at synthesis, 171,364 in the final database | sign-off size, run 13, 163540b | size bar met, far above the estimate |
+| Cells | about 50,000 (estimate); ceiling 292,000, twice the corrected planned size of 146,000 (specification, section 3.1) | 145,544 at synthesis, 171,364 in the final database | sign-off size, run 13, 163540b | ceiling met, far above the estimate |
+| Die area | at most 68,053 um2, the 285.768 x 238.140 um bounding box of the outline frozen at RTL freeze | 68,052.8 um2 bounding box (51,039.6 um2 inside the L) | sign-off goals, run 13, 163540b | met |
+
+## Design notes
 
 The design is almost three times the estimate of the requirements. ASAP7 has
 no flip-flop with an enable, the decoder carries 97 general GF(2^8)
@@ -96,30 +81,26 @@ them. In shift mode the hold checks into functional D inputs are cut, except
 on the D inputs that input ports reach (review W3); the scan shift simulation
 drives every D input unknown and every chain still flushes.
 
-Both clock trees of runs 12 and 13 miss their targets at SS on the routed
-database. On clk_rx the tree builder's obstruction awareness pulled branch
-points out of the notch, so the flops of lanes 2 and 3 hung on a branch
-point at the notch's left edge, about 100 um away. On clk_core one
-last-level buffer fed the grant FIFO write sides over 136 um, and each
-register tree began with a top buffer that cost every register about
-20 ps. Capture mode adds about 43 ps through the controller's test path,
-which no tree setting removes. The tree of run 15 removes the first three
-causes (runs/r15). Routed and extracted, it meets seven of the eight
-targets: clk_core reads 332.4 ps and 66.7 ps in func mode at SS and clk_rx
-323.4 ps and 77.8 ps in capture mode at SS. clk_core's insertion in capture
-mode at SS, 375.1 ps, still misses by 25 ps, which needs a shorter trunk or
-a faster test path in the controller.
+## Open items
 
-The ECO stage (`make eco`, flow/eco.tcl) runs between detailed routing
-and fill, one mode and one corner a session (runs/r17). Its in-session
-figures after a repair use global-route estimates for the nets it
-stripped, and only its check sessions after routing read every net
-extracted. Other weaknesses: the shift hold repair runs
-before global routing only, which is where run 13's and run 15's scan
-input paths lose their hold at FF; the extra 12 ps of hold margin costs
-about 12,000 buffers over the stages (run 15); and the flow's own slew
-report after global routing still lists one scan_out buffer, which
-sign-off's extraction does not.
+Each item below stands in signoff/pending or in a run record with its
+figure and cause.
+
+| Item | Figure | Cause and next step |
+|---|---|---|
+| Shift hold at FF (sign-off slack) | -4.3 ps, scan_in[7] into chain 7's first flop (run 18) | the scan input budget counts from a register clocked 54 ps before the flop; the ECO stage's shift session at FF repairs it (run 17) and has not run on run 18 |
+| Clock tree and clock slew (sign-off clocks) | worst register clock pin 59.8 ps at TT in the own measure, eight pins over 55 ps on one leaf (run 18) | the tree stage now buffers the controllers' registers; sign-off's clocks check has not judged run 18 |
+| Insertion margin, clk_core capture at SS | 335.2 ps, 14.8 ps inside the 350 ps limit (run 18) | met; 0.2 ps short of the 15 ps margin aimed at. Three tree attempts and a trimming pass are recorded in runs/r18-closure.rst |
+| Hold buffers | 11,597 (run 18, 12,366 in run 15 by the same count) | scan links take most of them; global routing still repaired func hold 5 ps higher than the hold stages in run 18, which commit 0ca06bb removes |
+| Full `make signoff` with the ECO stage | not run since run 13 | the next closing run, from a clean clone |
+
+Other weaknesses: in shift mode the flow's timer leaves the flops behind
+clock gates untimed, since a gate whose SE is held at 1 passes no clock
+edge in OpenSTA, so the capture stage's repair of the SI pins covers those
+scan links; the hand-off shift SDC's scan port budgets count from a
+different reference register than sign-off's (runs/r15-handoff.rst); and
+the ECO stage's detailed route takes about an hour and 27 GB however few
+nets it routes (runs/r17).
 
 ## Using it
 
