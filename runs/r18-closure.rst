@@ -272,3 +272,12 @@ Run 17's ECO stage buffered the same endpoint on run 15's database (+5.0 ps
 after its routing), and the stage now stands between routing and fill.
 Electrical passes in every mode: no slew or capacitance violator remains,
 where run 15 had four slews up to 0.340 ns.
+
+The other checks of the partial run pass: ir (VDD 1.03%, VSS 1.68% of
+drop, run 15: 1.10% and 1.72%), drc (258 rules, no marker), routing (0
+opens in 163,940 signal nets, 0 shorts, 0 rule violations), placement,
+parasitics and corners. The electrical and slack checks also fail on
+run 15's pending rows for slew and setup, under which nothing fails any
+more; those rows are removed. Verdict of the partial run::
+
+    SIGNOFF FAIL bmrx (not signed off): 6 passed; failed: slack, electrical

@@ -35,13 +35,13 @@ the typical-only SRAM models are estimates, as are all before extraction.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; slack failed, electrical, clocks and ir open | `make signoff`, run 13, 163540b | open |
+| Sign-off verdict | SIGNOFF PASS | run 18, partial run of eight checks: SIGNOFF FAIL, six passed (placement, parasitics, corners, ir, drc, routing), slack failed on one shift hold path, electrical only on a pending row to be removed; run 13, full: SIGNOFF FAIL, 25 passed | sign-off, run 18, ce1606e; `make signoff`, run 13, 163540b | open |
 | Placed setup, clk_core (func, SS) | no worse than -50 ps at placement | +1.9 ps | run 9, 19bd00e | met |
 | Placed setup, clk_rx (func, SS) | no worse than -80 ps at placement | +157.3 ps | run 9, 19bd00e | met |
 | Placed setup, clk_fab (func, SS) | no worse than -125 ps at placement | +594.6 ps | run 9, 19bd00e | met |
 | Setup and hold, func, after global routing | no negative slack | +13.6 ps setup (repair to a 10 ps margin), +16.2 ps hold, SS and FF, estimated | run 18, ce1606e | met before extraction |
 | Setup and hold in every mode, extracted | no negative slack | setup +32.5 ps func and +32.0 ps capture at SS; hold +4.9 ps func and capture at FF; shift hold -4.3 ps at FF (one path, scan_in[7] into chain 7's first flop); 62 of 64 slack items (the other failure asks for a pending row to be removed) | sign-off slack (partial run), run 18, ce1606e | open: shift hold at FF |
-| Detailed routing | no violation | 0 after seven passes, 874,555 um of wire, 1,516,166 vias, 1 h 38 min on six threads | run 18, ce1606e | met (sign-off routing, DRC and LVS: see the sign-off row) |
+| Detailed routing | no violation | 0 after seven passes, 874,555 um of wire, 1,516,166 vias, 1 h 38 min on six threads | run 18, ce1606e | met (sign-off routing: 0 opens in 163,940 nets, 0 shorts, 0 rule violations; DRC 258 rules clean; LVS last run on run 13) |
 | Global routing overflow | none | 0, 24.94% of capacity used | run 18, ce1606e | met |
 | Electrical (slew, capacitance) | Liberty's and the SDC's limits | no violator in any mode (run 15: four slews up to 0.340 ns) | sign-off electrical (partial run), run 18, ce1606e | met |
 | Clock pins (sign-off clocks) | a built tree; clock slew at most 60 ps at TT; port registers within 30 ps or 5% of the mean | controller registers on the clock ports; 15 pins over 60 ps, worst 67.1 ps (run 15; 41 pins, 127.4 ps in run 13); port skew met | sign-off clocks, run 15, 00b2c5f; run 13, 163540b | open |
@@ -61,9 +61,9 @@ the typical-only SRAM models are estimates, as are all before extraction.
 | Top-level bench on the RTL | every run passes | 12 of 12 | sign-off bench, run 13, 163540b | met |
 | Coverage | 90% of lines and of branches | 98.6% and 96.6% | sign-off coverage, run 13, 163540b | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (run 13); 30 of 30, 20 of 20 with the burst counter step | sign-off mutants, run 13, 163540b; `signoff run --only lock,design,bench,mutants` on da197f2's bench | met |
-| Static IR drop per rail | at most 3% | VDD 1.10%, VSS 1.72% (run 15); VDD 2.81%, VSS 3.79% on the old grid (run 13) | sign-off ir, run 15, 00b2c5f; run 13, 163540b (estimates: the SRAM power is assumed) | met (run 15) |
-| Cells | about 50,000 (estimate); ceiling 292,000, twice the corrected planned size of 146,000 (specification, section 3.1) | 145,544 at synthesis, 171,364 in the final database | sign-off size, run 13, 163540b | ceiling met, far above the estimate |
-| Die area | at most 68,053 um2, the 285.768 x 238.140 um bounding box of the outline frozen at RTL freeze | 68,052.8 um2 bounding box (51,039.6 um2 inside the L) | sign-off goals, run 13, 163540b | met |
+| Static IR drop per rail | at most 3% | VDD 1.03%, VSS 1.68% (run 15: 1.10% and 1.72%; run 13 on the old grid: 2.81% and 3.79%) | sign-off ir (partial run), run 18, ce1606e (estimates: the SRAM power is assumed) | met |
+| Cells | about 50,000 (estimate); ceiling 292,000, twice the corrected planned size of 146,000 (specification, section 3.1) | 145,544 at synthesis, 163,079 in the final database (run 18) | sign-off size, run 13, 163540b; sign-off placement, run 18, ce1606e | ceiling met, far above the estimate |
+| Die area | at most 68,053 um2, the 285.768 x 238.140 um bounding box of the outline frozen at RTL freeze | 68,052.8 um2 bounding box (51,039.6 um2 inside the L) | sign-off figures, run 18, ce1606e (the goals check was not run) | met |
 
 ## Design notes
 
