@@ -44,7 +44,7 @@ the typical-only SRAM models are estimates, as are all before extraction.
 | Detailed routing | no violation | 0 after seven passes, 874,555 um of wire, 1,516,166 vias, 1 h 38 min on six threads | run 18, ce1606e | met (sign-off routing: 0 opens in 163,940 nets, 0 shorts, 0 rule violations; DRC 258 rules clean; LVS last run on run 13) |
 | Global routing overflow | none | 0, 24.94% of capacity used | run 18, ce1606e | met |
 | Electrical (slew, capacitance) | Liberty's and the SDC's limits | no violator in any mode (run 15: four slews up to 0.340 ns) | sign-off electrical (partial run), run 18, ce1606e | met |
-| Clock pins (sign-off clocks) | a built tree; clock slew at most 60 ps at TT; port registers within 30 ps or 5% of the mean | controller registers on the clock ports; 15 pins over 60 ps, worst 67.1 ps (run 15; 41 pins, 127.4 ps in run 13); port skew met | sign-off clocks, run 15, 00b2c5f; run 13, 163540b | open |
+| Clock pins (sign-off clocks) | a built tree; clock slew at most 60 ps at TT; port registers within 30 ps or 5% of the mean | run 18: controller registers behind buffers of their own; worst register clock pin 59.8 ps at TT, none over 60 (own measure, scripts/clock_segments.tcl); not yet judged by sign-off. Run 15: controller registers on the ports, 15 pins over 60 ps, worst 67.1 ps; port skew met | own measure, run 18, ce1606e; sign-off clocks, run 15, 00b2c5f | open until sign-off judges it |
 | Starting utilization of the L core | 52% | 53.3% (56.9% in the final database) | floorplan check, run 18, ce1606e | met |
 | SLVT share of cells | at most 35% | 33.0% after placement, 31.9% of 163,079 in the final database | floorplan check, run 18, ce1606e | met |
 | Scan chains | 16 of at most 900 flops, one domain each | 16, longest 792, 11,596 scan flops, in the placed and final databases | floorplan check, run 18, ce1606e | met |
