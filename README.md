@@ -123,7 +123,7 @@ SIGNOFF PASS counts as signed off.
 | `make occ` | The 64-phase clock controller simulation on the release netlist (`OCC_NETLIST`, default the final netlist) |
 
 Build output goes to `build/`, which is not committed. `.ci/run` runs `make ci`
-from a clean clone with an empty HOME; on commit 0c5a13f it passed in 18.5
+from a clean clone with an empty HOME; on commit 2a26d70 it passed in 21
 minutes on this 15-core machine. `make signoff` took 3 h 51 min (run 13) and runs outside
 CI. The own checks also need `iverilog` and `vvp`.
 
