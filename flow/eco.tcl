@@ -265,8 +265,9 @@ if {$corner eq "ss"} {
 
 # Each endpoint under the margin gets BUFx2 cells of the R flavour at its pin,
 # about 8 ps each at FF, unless the SS sessions listed it with less than
-# setup_room of setup slack: two such buffers add well under that at SS. Shift
-# paths have over 300 ps of setup slack at SS and need no list.
+# setup_room of setup slack: two such buffers add well under that at SS. The
+# shift session reads the func and capture lists too. Its own setup checks
+# run at scan_clk's 10 ns, but its buffers can land on functional nets.
 set hold_buffer     [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set buffer_delay    7.0
 set buffers_allowed 2
