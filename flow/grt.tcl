@@ -78,10 +78,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Hold is repaired here to 12 ps above the flow's margin. On run 9, func
-# hold read +4.2 ps on global-route parasitics and -6.2 ps in sign-off's
-# extracted timing at FF.
-set routed_hold_margin [expr {$hold_margin + 12}]
+# Hold is repaired here to 7 ps above the flow's margin, as in the test
+# modes' stages. From global route to sign-off's extraction, func hold at FF
+# lost 10.4 ps on run 9, 9.9 ps on run 13 and 7.2 ps on run 15, and the ECO
+# stage repairs what falls under the margin on extracted figures. With
+# 12 ps above, this repair met 3,891 endpoints after hold stages that stop
+# at 7 ps above, and ran for over 40 minutes.
+set routed_hold_margin [expr {$hold_margin + 7}]
 # Extraction read slews up to 28% above these estimates at the 99th
 # percentile of pins over 0.2 ns, and up to 59% on single nets (runs 13 and
 # 15), so repair keeps 30% below the limit. The ECO stage takes the rest.
