@@ -165,12 +165,15 @@ occ:
 # ------------------------------------------------------------------------------
 
 # From a clean checkout: the whole flow to GDS, the sign-off command and the
-# project's own checks. The sign-off run and the own checks both run before
-# the target reports a failure.
+# project's own checks. The own checks (four threads) run beside the sign-off
+# run, their output in build/own-checks.log, shown when both have ended; the
+# target fails if either did.
 signoff: gds
-	@status=0; \
+	@$(MAKE) --no-print-directory own-checks > build/own-checks.log 2>&1 & own=$$!; \
+	status=0; \
 	$(SIGNOFF) -j $(THREADS) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$own || status=1; \
+	cat build/own-checks.log; \
 	exit $$status
 
 clean:

@@ -4,7 +4,7 @@
 
 FLOW_BUILD    := build/flow
 FLOW_RESULTS  := build/flow/results
-FLOW_THREADS  ?= 6
+FLOW_THREADS  ?= 12
 FLOW_OPENROAD  = openroad -no_init -exit -threads $(FLOW_THREADS)
 ECO_THREADS   ?= 4
 
@@ -171,17 +171,17 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_BUILD)/stamps/route.sum
 # a session, and a last session routes the nets that the repairs opened. Each
 # session reads the parasitics extracted from its input database, and the
 # check sessions time the routed result. Only the routing session uses the
-# full thread count.
+# full thread count. The six check sessions only read the routed database
+# (about 5 GB each) and run side by side, two threads each.
 ECO_STEPS := extract:5_2_route.odb:5_2_route.spef \
              func_ss:5_2_route.odb:5_3_eco_func_ss.odb \
              func_ff:5_3_eco_func_ss.odb:5_3_eco_func_ff.odb \
              capture_ss:5_3_eco_func_ff.odb:5_3_eco_capture_ss.odb \
              capture_ff:5_3_eco_capture_ss.odb:5_3_eco_capture_ff.odb \
              shift_ff:5_3_eco_capture_ff.odb:5_3_eco_shift_ff.odb \
-             route:5_3_eco_shift_ff.odb:5_3_eco.odb \
-             check_func_ss:5_3_eco.odb: check_func_ff:5_3_eco.odb: \
-             check_capture_ss:5_3_eco.odb: check_capture_ff:5_3_eco.odb: \
-             check_shift_ss:5_3_eco.odb: check_shift_ff:5_3_eco.odb:
+             route:5_3_eco_shift_ff.odb:5_3_eco.odb
+ECO_CHECKS := check_func_ss check_func_ff check_capture_ss check_capture_ff \
+              check_shift_ss check_shift_ff
 
 $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_BUILD)/stamps/eco.sum
 	@mkdir -p $(FLOW_LOGS)
@@ -192,6 +192,16 @@ $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_BUILD)/stamps/eco.sum
 	    openroad -no_init -exit -threads $$threads flow/eco.tcl > $(FLOW_LOGS)/5_3_eco_$$name.log 2>&1 \
 	    || { tail -40 $(FLOW_LOGS)/5_3_eco_$$name.log; exit 1; }; \
 	done
+	pids=""; for name in $(ECO_CHECKS); do \
+	  ECO_STEP=$$name ECO_INPUT=5_3_eco.odb ECO_OUTPUT= \
+	    openroad -no_init -exit -threads 2 flow/eco.tcl > $(FLOW_LOGS)/5_3_eco_$$name.log 2>&1 & \
+	  pids="$$pids $$!:$$name"; \
+	done; \
+	failed=""; for entry in $$pids; do \
+	  wait $${entry%%:*} || failed="$$failed $${entry#*:}"; \
+	done; \
+	for name in $$failed; do tail -40 $(FLOW_LOGS)/5_3_eco_$$name.log; done; \
+	test -z "$$failed" || { echo "ECO check sessions failed:$$failed"; exit 1; }
 	cat $(FLOW_BUILD)/reports/5_3_eco.rpt
 
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def: $(FLOW_BUILD)/stamps/final.sum
