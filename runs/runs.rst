@@ -20,7 +20,8 @@ on extracted parasitics; its routing session was stopped, and it ran the
 script of 0c5a13f from the working copy. Run 17's slacks are those of its
 check sessions on the routed and extracted ECO result, from the working
 copy on 8c66849. Run 18's slacks are global routing's; it started from run 15's
-placement.
+placement. Run 19's slacks are those of its ECO repair sessions on run 18's
+routed and extracted database; it stopped in the stage's routing session.
 
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
 Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    Area                 Record
@@ -43,6 +44,7 @@ Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    
 16    eco          0c5a13f     +26.70      n/a       +6.18     n/a       n/a    run 13's database    r16-eco.rst
 17    eco          8c66849     +1.84       n/a       +9.74     n/a       0      run 15's database    r17-eco-stage.rst
 18    detail rte   ce1606e     +13.64      0.0       +16.23    0         0      163,079 cells        r18-closure.rst
+19    eco          b8909a2     +32.48      0.0       +5.38     n/a       n/a    run 18's database    r19-eco-on-run18.rst
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
 
 Runs 1 and 2 used the working copy just before commit 538ddfd, and run 3's
