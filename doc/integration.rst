@@ -13,9 +13,10 @@ samples and the receive clock on the notch's inner edges, the SoC's bandwidth
 allocation and upstream MAC connect on the top edge, and the register bus and
 the tester on the left edge.
 
-Figures name the run that made them. Run 15 is the latest routed database and
-run 13 the latest complete sign-off run (``make signoff``). The block is not
-signed off: the open items are listed in section 9. The functional behaviour
+Figures name the run that made them. Run 20 is the latest routed database,
+from a complete ``make signoff`` whose sign-off run had passed 20 checks and
+failed none, without a verdict yet. The block is not signed off: the open
+items are listed in section 9. The functional behaviour
 at the ports is specified in the interface specification (doc/interface.rst),
 and the design in the block specification (doc/specification.rst).
 
@@ -26,7 +27,7 @@ and the design in the block specification (doc/specification.rst).
 The die is rectilinear. Its bounding box is 285.768 x 238.140 um, and the
 notch of 142.884 x 119.070 um takes the lower-right corner (x >= 142.884 um
 and y <= 119.070 um in the block's own coordinates). The block covers
-51,039.6 um2. The table gives the outline as the database of run 15 holds it.
+51,039.6 um2. The table gives the outline as the database of run 20 holds it.
 
 =========================  ============================================================
 Item                       Value
@@ -88,7 +89,7 @@ moved with it.
 All signal pins lie on the outline. Horizontal edges carry them on M5 and
 vertical edges on M4. The table below is written by ``make handoff`` into
 bmrx_pins.rst, from the pins of the final database and the port delays of the
-three written SDC files (run 15). Position is the pin's coordinate along its
+three written SDC files (run 20). Position is the pin's coordinate along its
 edge, y on vertical edges and x on horizontal ones. Each mode column gives the
 clock of the port's budget and the largest delay outside the block in ps,
 counted from the mean clock arrival at the block's port registers, and "none"
@@ -204,27 +205,27 @@ every mode, because each controller counts its own clock's edges in test mode
 too.
 
 The insertion delay and skew of the two controlled trees were measured on the
-routed and extracted database of run 15 by the project's clock check. The
+routed and extracted database of run 20 by the project's clock check. The
 table gives them, from the clock port through the controller to every
 register and SRAM clock pin.
 
 ==========  =======  ======  ===============  ==========
 Clock       Mode     Corner  Insertion (ps)   Skew (ps)
 ==========  =======  ======  ===============  ==========
-clk_core    func     SS      332.4            66.7
-clk_core    capture  SS      375.1            66.6
-clk_core    func     FF      224.4            45.3
-clk_core    capture  FF      250.0            45.3
-clk_rx      func     SS      282.0            77.8
-clk_rx      capture  SS      323.4            77.8
-clk_rx      func     FF      201.5            69.1
-clk_rx      capture  FF      226.1            69.1
+clk_core    func     SS      298.4            59.0
+clk_core    capture  SS      334.9            59.0
+clk_core    func     FF      208.8            44.3
+clk_core    capture  FF      230.7            44.3
+clk_rx      func     SS      243.7            48.6
+clk_rx      capture  SS      279.2            48.6
+clk_rx      func     FF      176.6            44.9
+clk_rx      capture  FF      197.8            44.9
 ==========  =======  ======  ===============  ==========
 
-The specification allows 350 ps of insertion and 80 ps of skew. clk_core in
-capture mode at SS exceeds the insertion limit by 25 ps, which is open
-(section 9). The figures include the SRAM clock pins, whose arrival rests on
-the typical-only SRAM views, so they are estimates.
+The specification allows 350 ps of insertion and 80 ps of skew; every figure
+is within it, clk_core in capture mode at SS by 15.1 ps. The figures include
+the SRAM clock pins, whose arrival rests on the typical-only SRAM views, so
+they are estimates.
 
 
 4. Test
@@ -283,7 +284,7 @@ Step   Action
        not simulated.
 =====  =====================================================================================
 
-The controllers were simulated on the final netlist of run 15 (``make occ``)
+The controllers were simulated on the final netlist of run 20 (``make occ``)
 over 64 trigger phases of scan_en against each fast clock. The table gives
 the result. In every trial the programmed controller gave exactly the
 programmed pulses, each a full half period high, the other controller gave
@@ -307,8 +308,8 @@ neither (clk_fab)   one scan_clk       64      64      0 from A and B
 
 The block has 16 scan chains, each of one clock domain, stitched by location
 within its domain. Chain n runs from scan_in[n] to scan_out[n]. The table
-gives the chains of run 15's final database. Every chain was flushed with an
-856-bit pattern in a netlist simulation of run 13.
+gives the chains of run 20's final database. Every chain was flushed with an
+856-bit pattern in a netlist simulation of the same database.
 
 =========  ========  ===========  ==============================
 Chains     Domain    Flops each   Ports
@@ -455,23 +456,23 @@ build/flow/results) and the run's name for the headers is RUN (default
 "unnamed"). Each view's header names the run, the commit and whether the
 working tree was clean, where the format has comments. The GDS has none, so
 build/handoff/SHA256SUMS lists every view with its checksum. The table gives
-the views as built from run 15 by ``make handoff RESULTS=<run 15's results>
-RUN=15``.
+the views as built from run 20 by ``make handoff RESULTS=<run 20's results>
+RUN=20``.
 
 =====================  =========================================================  ===============
-File                   Content                                                    Size (run 15)
+File                   Content                                                    Size (run 20)
 =====================  =========================================================  ===============
-bmrx.gds               the flow's merged GDS, a copy of 6_final.gds               226.6 MB
+bmrx.gds               the flow's merged GDS, a copy of 6_final.gds               222.9 MB
 bmrx.lef               abstract, pins, obstructions on M1 to M8, supply pins      74 kB
 bmrx_ss.lib            timing model, func mode, SS (0.63 V, 100 C)                315 kB
 bmrx_tt.lib            timing model, func mode, TT                                314 kB
 bmrx_ff.lib            timing model, func mode, FF                                314 kB
-bmrx.v                 final netlist with fill, decap and tap cells               44.8 MB
-bmrx_logic.v           final netlist without physical-only cells                  35.9 MB
-bmrx_ss.spef           parasitics for SS                                          243.6 MB
-bmrx_tt.spef           parasitics for TT, the same extraction                     243.6 MB
-bmrx_ff.spef           parasitics for FF, the same extraction                     243.6 MB
-bmrx_func.sdc          func mode constraints, standing alone                      205 kB
+bmrx.v                 final netlist with fill, decap and tap cells               44.3 MB
+bmrx_logic.v           final netlist without physical-only cells                  35.4 MB
+bmrx_ss.spef           parasitics for SS                                          238.8 MB
+bmrx_tt.spef           parasitics for TT, the same extraction                     238.8 MB
+bmrx_ff.spef           parasitics for FF, the same extraction                     238.8 MB
+bmrx_func.sdc          func mode constraints, standing alone                      194 kB
 bmrx_capture.sdc       capture mode constraints, standing alone                   199 kB
 bmrx_shift.sdc         shift mode constraints, standing alone                     1.7 MB
 bmrx_pins.csv          every pin shape with its layer, side and position          27 kB
@@ -511,8 +512,8 @@ and FF parasitics hold the same extraction. The corners differ only in their
 cell libraries. The extraction is the same as the flow's own 6_final.spef.
 
 The netlist bmrx.v holds every instance, fill, decap and tap cells included,
-for physical verification. bmrx_logic.v leaves out the 212,847 physical-only
-instances of run 15 and is the one to simulate and to time.
+for physical verification. bmrx_logic.v leaves out the 213,645 physical-only
+instances of run 20 and is the one to simulate and to time.
 
 
 8. Estimates
@@ -530,19 +531,17 @@ The following figures of this document are estimates:
 9. Open Items
 =============
 
-The block is not signed off. The items below were open on run 15 and will be
-refreshed from the closing run, whose ECO stage works on the routed
-database.
+The block is not signed off. On run 20 the sign-off run had passed 20
+checks, setup and hold in every mode and corner among them, and failed
+none, but had not reached its verdict: routing, ir, clocks, crossings, sdc,
+constrained, exceptions, levels, goals, faults and record had not ended.
 
-* Setup misses by 0.17 ps at SS in func and capture on one path inside
-  u_fec_in.
-* Hold in shift mode misses by 2.8 ps at FF on two paths from scan_in[5]
-  into chain 5's first flops.
-* clk_core's insertion delay in capture mode at SS is 375.1 ps against
-  350 ps.
-* Four pins exceed the slew limit of 0.32 ns at SS, by up to 20 ps, and 15 of
-  20,576 clock pins exceed 60 ps of clock slew at TT, the worst at 67.1 ps.
-* Both clocks drive the controllers' five own registers straight from the
-  clock port, which sign-off's clock check does not accept.
+* The IR drop of section 6.2 and the power of section 6.3 are from runs 15
+  and 13, and the port arrival table of section 2.1 from run 15; sign-off
+  has not yet given them for run 20.
+* Hold at FF stands at +4.7 ps in func and capture mode, inside the limit
+  but under the 5 ps aimed at.
+* The worst clock pin slew at TT was 59.8 ps (run 18, same tree), inside
+  the 60 ps limit but over the 55 ps aimed at.
 * The shift SDC's scan port budgets count from a reference register about
   27 ps earlier than sign-off's (section 7).

@@ -22,6 +22,9 @@ check sessions on the routed and extracted ECO result, from the working
 copy on 8c66849. Run 18's slacks are global routing's; it started from run 15's
 placement. Run 19's slacks are those of its ECO repair sessions on run 18's
 routed and extracted database; it stopped in the stage's routing session.
+Run 20 is ``make signoff`` from a clean clone; its slacks are sign-off's
+on the final database, extracted, and its sign-off run had not reached a
+verdict when its record was written.
 
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
 Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    Area                 Record
@@ -45,6 +48,7 @@ Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    
 17    eco          8c66849     +1.84       n/a       +9.74     n/a       0      run 15's database    r17-eco-stage.rst
 18    detail rte   ce1606e     +13.64      0.0       +16.23    0         0      163,079 cells        r18-closure.rst
 19    eco          b8909a2     +32.48      0.0       +5.38     n/a       n/a    run 18's database    r19-eco-on-run18.rst
+20    sign-off     e68cc80     +34.4       0.0       +4.7      0         0      159,571 cells        r20-closing.rst
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
 
 Runs 1 and 2 used the working copy just before commit 538ddfd, and run 3's

@@ -10,60 +10,66 @@ self-describing 64-bit words. Nine SRAM macros hold the ONU contexts, the
 pending grants and the codewords in flight. The OLT SoC serves 16 ports with
 four instances.
 
-![Routed bmrx, run 18](runs/routed.png)
+![Routed bmrx, run 20](runs/routed.png)
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen (commit 19bd00e) inside
-the outline of the specification, section 7.1: a 285.768 x 238.140 um die
-with a 142.884 x 119.070 um notch at the lower right, 51,039.6 um2. The last
-complete `make signoff` from a clean clone is run 13 (SIGNOFF FAIL, 25
-checks passed). Run 18 (commit ce1606e) is the latest routed database: a
-new clock tree, hold stages and repair margins, taken from run 15's
-placement to a filled database and GDS. Its own checks all pass, among
-them every skew and insertion target, and a partial sign-off run finds
-one scan input path 4.3 ps short of hold in shift mode at FF; every other
-slack item and every electrical item passes. The ECO stage that repairs
-such a path now stands between routing and fill (run 17) but has not run
-on run 18. The records in runs/ give each run's cause, fix and figures,
-and runs/runs.rst lists them all.
+The block is **not signed off**: the closing `make signoff` (run 20) had
+not reached its verdict when this record was written. It ran from a clean
+clone of commit e68cc80 with an empty build folder, synthesis to GDS with
+the ECO stage between routing and fill, and its sign-off run (on 3b75b36,
+which removes the last pending row) had passed 20 checks and failed none:
+lock, size, design, structure, bench, grid, equiv, coverage, placement,
+lvs, gatesim, mutants, rtl, drc, electrical, parasitics, macros, slack
+(63 of 63 items: setup and hold met in every mode at every corner),
+corners and power. Eleven checks had not ended: crossings, routing, ir,
+clocks, sdc, constrained, exceptions, levels, goals, faults and record.
+The own checks, run beside it, all passed, every skew and insertion target
+among them. signoff/pending is empty. The RTL is frozen (commit 19bd00e)
+inside the outline of the specification, section 7.1: a 285.768 x 238.140
+um die with a 142.884 x 119.070 um notch at the lower right, 51,039.6 um2.
+The records in runs/ give each run's cause, fix and figures, and
+runs/runs.rst lists them all; run 20's is runs/r20-closing.rst.
 
 ## Targets and results
 
-Figures come from the run and commit named beside them. Figures that rest on
-the typical-only SRAM models are estimates, as are all before extraction.
+Figures come from the run and commit named beside them. Run 20 is the
+closing `make signoff` from a clean clone: its flow ran on commit e68cc80,
+and its sign-off run and own checks on 3b75b36, which differs only in
+records and the pending list. Figures that rest on the typical-only SRAM
+models are estimates, as are all before extraction.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | run 18, partial run of eight checks: SIGNOFF FAIL, six passed (placement, parasitics, corners, ir, drc, routing), slack failed on one shift hold path, electrical only on a pending row to be removed; run 13, full: SIGNOFF FAIL, 25 passed | sign-off, run 18, ce1606e; `make signoff`, run 13, 163540b | open |
+| Sign-off verdict | SIGNOFF PASS | no verdict yet: 20 checks passed, none failed, 11 not ended (crossings, routing, ir, clocks, sdc, constrained, exceptions, levels, goals, faults, record); run 13, the last full verdict: SIGNOFF FAIL, 25 passed | `make signoff`, run 20, e68cc80 (flow) and 3b75b36 (sign-off) | open: verdict not reached |
 | Placed setup, clk_core (func, SS) | no worse than -50 ps at placement | +1.9 ps | run 9, 19bd00e | met |
 | Placed setup, clk_rx (func, SS) | no worse than -80 ps at placement | +157.3 ps | run 9, 19bd00e | met |
 | Placed setup, clk_fab (func, SS) | no worse than -125 ps at placement | +594.6 ps | run 9, 19bd00e | met |
-| Setup and hold, func, after global routing | no negative slack | +13.6 ps setup (repair to a 10 ps margin), +16.2 ps hold, SS and FF, estimated | run 18, ce1606e | met before extraction |
-| Setup and hold in every mode, extracted | no negative slack | setup +32.5 ps func and +32.0 ps capture at SS; hold +4.9 ps func and capture at FF; shift hold -4.3 ps at FF (one path, scan_in[7] into chain 7's first flop); 62 of 64 slack items (the other failure asks for a pending row to be removed) | sign-off slack (partial run), run 18, ce1606e | open: shift hold at FF |
-| Detailed routing | no violation | 0 after seven passes, 874,555 um of wire, 1,516,166 vias, 1 h 38 min on six threads | run 18, ce1606e | met (sign-off routing: 0 opens in 163,940 nets, 0 shorts, 0 rule violations; DRC 258 rules clean; LVS last run on run 13) |
-| Global routing overflow | none | 0, 24.94% of capacity used | run 18, ce1606e | met |
-| Electrical (slew, capacitance) | Liberty's and the SDC's limits | no violator in any mode (run 15: four slews up to 0.340 ns) | sign-off electrical (partial run), run 18, ce1606e | met |
-| Clock pins (sign-off clocks) | a built tree; clock slew at most 60 ps at TT; port registers within 30 ps or 5% of the mean | run 18: controller registers behind buffers of their own; worst register clock pin 59.8 ps at TT, none over 60 (own measure, scripts/clock_segments.tcl); not yet judged by sign-off. Run 15: controller registers on the ports, 15 pins over 60 ps, worst 67.1 ps; port skew met | own measure, run 18, ce1606e; sign-off clocks, run 15, 00b2c5f | open until sign-off judges it |
-| Starting utilization of the L core | 52% | 53.3% (56.9% in the final database) | floorplan check, run 18, ce1606e | met |
-| SLVT share of cells | at most 35% | 33.0% after placement, 31.9% of 163,079 in the final database | floorplan check, run 18, ce1606e | met |
-| Scan chains | 16 of at most 900 flops, one domain each | 16, longest 792, 11,596 scan flops, in the placed and final databases | floorplan check, run 18, ce1606e | met |
-| Scan shift simulation | every chain flushes | 16 of 16 chains flush an 856-bit pattern, longest 792 | `scan_shift.sh` on run 18's final netlist, ce1606e | met |
-| Clock skew, clk_core | 80 ps | 58.4 ps at SS, 43.9 ps at FF, func and capture; routed, extracted (run 15: 66.7 and 45.3 ps) | `make clock-check`, run 18, ce1606e | met |
-| Insertion delay, clk_core, through the controller | 350 ps | 298.4 ps func and 335.2 ps capture at SS, 209.0 and 231.0 ps at FF (run 15: 332.4 and 375.1 ps at SS) | same | met, 14.8 ps inside the limit in capture at SS |
-| Clock skew, clk_rx | 80 ps | 48.4 ps at SS, 44.8 ps at FF, func and capture (run 15: 77.8 and 69.1 ps) | same | met |
-| Insertion delay, clk_rx, through the controller | 350 ps | 243.7 ps func and 279.3 ps capture at SS, 176.5 and 197.7 ps at FF (run 15: 282.0 and 323.4 ps at SS) | same | met |
-| Controller pulses over 64 trigger phases | exact, none truncated, none in shift | 320 trials (one and two pulses on each controller, and clk_fab patterns that program neither), no miss | `make own-checks` (controller phases) on run 18's final netlist, ce1606e | met |
-| No control output unknown after reset (Icarus) | none | 0 of 23 bits | `make four-state`, run 18, ce1606e | met |
-| Phase decision after the 64th preamble bit | at most 6 rx cycles | 3 | lane bench, run 18, ce1606e | met |
-| Last delimiter bit to first aligned FIFO word | at most 5 rx cycles | 4 | lane bench, run 18, ce1606e | met |
-| Decoder sustained rate (`bench_fec_gbps`) | at least 39.8 Gb/s | 59.86 Gb/s | sign-off bench, run 13, 163540b | met |
-| Top-level bench on the RTL | every run passes | 12 of 12 | sign-off bench, run 13, 163540b | met |
-| Coverage | 90% of lines and of branches | 98.6% and 96.6% | sign-off coverage, run 13, 163540b | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (run 13); 30 of 30, 20 of 20 with the burst counter step | sign-off mutants, run 13, 163540b; `signoff run --only lock,design,bench,mutants` on da197f2's bench | met |
-| Static IR drop per rail | at most 3% | VDD 1.03%, VSS 1.68% (run 15: 1.10% and 1.72%; run 13 on the old grid: 2.81% and 3.79%) | sign-off ir (partial run), run 18, ce1606e (estimates: the SRAM power is assumed) | met |
-| Cells | about 50,000 (estimate); ceiling 292,000, twice the corrected planned size of 146,000 (specification, section 3.1) | 145,544 at synthesis, 163,079 in the final database (run 18) | sign-off size, run 13, 163540b; sign-off placement, run 18, ce1606e | ceiling met, far above the estimate |
-| Die area | at most 68,053 um2, the 285.768 x 238.140 um bounding box of the outline frozen at RTL freeze | 68,052.8 um2 bounding box (51,039.6 um2 inside the L) | sign-off figures, run 18, ce1606e (the goals check was not run) | met |
+| Setup and hold, func, after global routing | no negative slack | +13.6 ps setup (repair to a 10 ps margin), +12.0 ps hold, SS and FF, estimated | run 20, e68cc80 | met before extraction |
+| Setup and hold in every mode, extracted | no negative slack | setup +34.4 ps func, +32.1 ps capture, +369.1 ps shift at SS; hold +4.7 ps func and capture, +5.1 ps shift at FF; 63 of 63 slack items; TNS 0 in every mode and corner | sign-off slack, run 20 | met |
+| Detailed routing | no violation | 0 after eight passes, 873,196 um of wire, 1,499,157 vias; after the ECO stage's route of 102 nets, 0, 873,246 um, 1,499,693 vias | run 20, e68cc80 | met (sign-off drc: 3 of 3 items; sign-off routing not ended; LVS 7 of 7 items) |
+| Global routing overflow | none | 0, 24.94% of capacity used | run 20, e68cc80 | met |
+| Electrical (slew, capacitance) | Liberty's and the SDC's limits | 19 of 19 electrical items, no slew or capacitance violator in any mode | sign-off electrical, run 20 | met |
+| Clock pins (sign-off clocks) | a built tree; clock slew at most 60 ps at TT; port registers within 30 ps or 5% of the mean | not ended in run 20. Run 18 (same tree settings): 27 of 29 items, failing only on the pending rows since removed; worst register clock pin 59.776 ps at TT, 0 of 20,576 over 60 ps | sign-off clocks, run 19 on run 18, ce1606e | open until sign-off judges run 20 |
+| Starting utilization of the L core | 52% | 53.3% at placement (56.4% in the final database) | floorplan check, run 20, e68cc80 | met |
+| SLVT share of cells | at most 35% | 33.0% of 148,577 after placement, 32.6% of 159,571 in the final database | floorplan check, run 20, e68cc80 | met |
+| Scan chains | 16 of at most 900 flops, one domain each | 16, longest 792, 11,596 scan flops, in the placed and final databases | floorplan check, run 20, e68cc80 | met |
+| Scan shift simulation | every chain flushes | 16 of 16 chains flush an 856-bit pattern, longest 792 | `scan_shift.sh` on run 20's final netlist | met |
+| Clock skew, clk_core | 80 ps | 59.0 ps at SS, 44.3 ps at FF, func and capture; routed, extracted | `make clock-check`, run 20 | met |
+| Insertion delay, clk_core, through the controller | 350 ps | 298.4 ps func and 334.9 ps capture at SS, 208.8 and 230.7 ps at FF | same | met, 15.1 ps inside the limit in capture at SS |
+| Clock skew, clk_rx | 80 ps | 48.6 ps at SS, 44.9 ps at FF, func and capture | same | met |
+| Insertion delay, clk_rx, through the controller | 350 ps | 243.7 ps func and 279.2 ps capture at SS, 176.6 and 197.8 ps at FF | same | met |
+| Controller pulses over 64 trigger phases | exact, none truncated, none in shift | 320 trials (one and two pulses on each controller, and clk_fab patterns that program neither), no miss, on the final database and again on the final netlist (`make occ`) | own checks and `make occ`, run 20 | met |
+| No control output unknown after reset (Icarus) | none | 0 of 23 bits | `make four-state`, run 20 | met |
+| Phase decision after the 64th preamble bit | at most 6 rx cycles | 3 | lane bench, run 20 | met |
+| Last delimiter bit to first aligned FIFO word | at most 5 rx cycles | 4 | lane bench, run 20 | met |
+| Decoder sustained rate (`bench_fec_gbps`) | at least 39.8 Gb/s | 59.86 Gb/s | sign-off bench, run 20 | met |
+| Top-level bench on the RTL | every run passes | 18 of 18 bench items | sign-off bench, run 20 | met |
+| Coverage | 90% of lines and of branches | 3 of 3 coverage items passed | sign-off coverage, run 20 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control (2 mutants set aside by the tool) | sign-off mutants, run 20 | met |
+| Static IR drop per rail | at most 3% | not ended in run 20. Run 18: VDD 1.03%, VSS 1.68% | sign-off ir, run 18, ce1606e (estimates: the SRAM power is assumed) | open until sign-off judges run 20 |
+| Cells | about 50,000 (estimate); ceiling 292,000, twice the corrected planned size of 146,000 (specification, section 3.1) | 145,544 at synthesis (run 13), 159,571 in the final database (floorplan check); sign-off size, run 20: 134,264 cells in the synthesised netlist by its count | sign-off size and own floorplan check, run 20 | ceiling met, far above the estimate |
+| Die area | at most 68,053 um2, the 285.768 x 238.140 um bounding box of the outline frozen at RTL freeze | 68,052.8 um2 bounding box (51,039.6 um2 inside the L) | floorplan check, run 20 (the goals check had not ended) | met |
 
 ## Design notes
 
@@ -83,24 +89,70 @@ drives every D input unknown and every chain still flushes.
 
 ## Open items
 
-Each item below stands in signoff/pending or in a run record with its
-figure and cause.
+Each item below stands in a run record with its figure and cause.
 
 | Item | Figure | Cause and next step |
 |---|---|---|
-| Shift hold at FF (sign-off slack) | -4.3 ps, scan_in[7] into chain 7's first flop (run 18) | the scan input budget counts from a register clocked 54 ps before the flop; the ECO stage's shift session at FF repairs it (run 17) and has not run on run 18 |
-| Clock tree and clock slew (sign-off clocks) | worst register clock pin 59.8 ps at TT in the own measure, eight pins over 55 ps on one leaf (run 18) | the tree stage now buffers the controllers' registers; sign-off's clocks check has not judged run 18 |
-| Insertion margin, clk_core capture at SS | 335.2 ps, 14.8 ps inside the 350 ps limit (run 18) | met; 0.2 ps short of the 15 ps margin aimed at. Three tree attempts and a trimming pass are recorded in runs/r18-closure.rst |
-| Hold buffers | 11,597 (run 18, 12,366 in run 15 by the same count) | scan links take most of them; global routing still repaired func hold 5 ps higher than the hold stages in run 18, which commit 0ca06bb removes |
-| Full `make signoff` with the ECO stage | not run since run 13 | the next closing run, from a clean clone |
+| Hold at FF after the ECO stage's routing | +4.71 ps in func and capture (sign-off: +4.7 ps, shift +5.1 ps), 0.3 ps under the 5 ps aimed at (run 20) | met; the re-routed buffers' wires differ from the stage's estimate by that much |
+| Clock pin slew at TT | worst 59.8 ps against the 60 ps limit, eight pins over 55 ps on one leaf (run 18, sign-off clocks in run 19) | met; the 55 ps aimed at is not reached. The leaf (37 flops over 74 um) needs a smaller cluster |
+| Hold buffers | 8,088 (tree 2,414, shift 2,373, capture 2,933, global route 315, ECO stage 53: 48 in func, 2 in capture, 3 in shift; run 20) | 3,509 fewer than run 18's 11,597 by the same count; the scan links of the test modes take most of them (runs/r18-closure.rst, section 3) |
+| Detailed routing time | 1 h 39 min on twelve threads, as on six (run 20) | twelve threads doubled the router's processor time and gained nothing; the ECO stage's route of 102 nets took 49 minutes, since the router walks the whole block |
+| Closing sign-off verdict and release run | both runs were still going when this record was written: the closing run had passed 20 checks, the release run (`--release`, started beside it) 12 | rerun `signoff run signoff/bmrx.toml --record` on run 20's results (or `make signoff` anew), commit runs/signoff.csv, then `--release`; the record check of a release compares with runs/signoff.csv, which still holds run 13's figures |
 
 Other weaknesses: in shift mode the flow's timer leaves the flops behind
 clock gates untimed, since a gate whose SE is held at 1 passes no clock
 edge in OpenSTA, so the capture stage's repair of the SI pins covers those
 scan links; the hand-off shift SDC's scan port budgets count from a
-different reference register than sign-off's (runs/r15-handoff.rst); and
-the ECO stage's detailed route takes about an hour and 27 GB however few
-nets it routes (runs/r17).
+different reference register than sign-off's (runs/r15-handoff.rst); the
+ECO stage's sessions call `openroad` directly rather than through the
+flow's thread setting, and its check sessions run at two threads each;
+global routing's hold margin (7 ps above the flow's 5 ps) stands as a
+literal in flow/grt.tcl and again in flow/hold.tcl; the hold census of
+run 15 counts 7,187 buffers for the capture stage where the stage's log
+reads 4,014, unexplained (runs/r18-closure.rst, section 3). The storage arrays kept off the scan chains (8,944 flops)
+and the SRAMs are untested by scan (doc/integration.rst, section 4.4).
+
+## Release 1.0
+
+Release 1.0 is run 20's final database: commit e68cc80 for the flow, and
+3b75b36 for its sign-off run, own checks, hand-off views and controller
+simulation. It is **not signed off**: the closing sign-off run had passed 20
+checks and failed none, and had not reached a verdict when this record was
+written (Status). `signoff run signoff/bmrx.toml --release -j 3` ran once on
+the same results, started beside the closing run at 18:38 UTC because the
+two could not share one run (the tool refuses `--record` with `--release`);
+it had passed 12 checks (lock, size, design, structure, equiv, bench,
+coverage, grid, lvs, power, placement, crossings) and failed none, and had
+not reached a verdict either. Its record check compares with
+runs/signoff.csv, which still holds run 13's figures, since the closing run
+that renews it had not ended.
+
+`make handoff RUN=20` built every view from run 20's final results into
+build/handoff/ (not committed) and passed its own checks; each header names
+run 20 and commit 3b75b36 (clean tree) where the format has comments:
+
+| View | Size | Written by |
+|---|---|---|
+| bmrx.gds | 222.9 MB | the flow's KLayout merge (def2stream.py), a copy of 6_final.gds |
+| bmrx.lef | 74 kB | OpenROAD write_abstract_lef, obstructions redrawn over the L |
+| bmrx_ss.lib, bmrx_tt.lib, bmrx_ff.lib | 315, 314, 314 kB | OpenROAD write_timing_model, func mode, one corner a session; estimates (typical-only SRAM views) |
+| bmrx.v, bmrx_logic.v | 44.3 MB, 35.4 MB | OpenROAD write_verilog, with and without the 213,645 physical-only cells |
+| bmrx_ss.spef, bmrx_tt.spef, bmrx_ff.spef | 238.8 MB each | OpenROAD extract_parasitics and write_spef, one extraction |
+| bmrx_func.sdc, bmrx_capture.sdc, bmrx_shift.sdc | 194 kB, 199 kB, 1.7 MB | OpenROAD write_sdc, each read back alone and compared with its mode file |
+| bmrx_pins.csv, bmrx_pins.rst | 27 kB, 5 kB | OpenROAD, scripts/handoff_pins.py |
+
+`make occ` on the final netlist: 320 trials over 64 trigger phases, exactly
+the programmed pulses, none truncated, none in shift, every return to shift
+passed (runs/r20-closing.rst, section 5). doc/integration.rst gives the
+integration notes; its port-arrival table (section 2.1) and its power
+figures (section 6.3) are still those of runs 15 and 13.
+
+Listed misses of the release: the sign-off verdict and the release verdict
+not reached (eleven checks of the closing run not ended: crossings, routing,
+ir, clocks, sdc, constrained, exceptions, levels, goals, faults, record);
+the IR drop and clock slew of run 20 not judged by sign-off (run 18's:
+VDD 1.03%, VSS 1.68%, worst clock pin 59.8 ps at TT); and the items under
+Open items.
 
 ## Using it
 
@@ -117,15 +169,15 @@ SIGNOFF PASS counts as signed off.
 | `make placed-timing` | Placed timing in func, shift and capture |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | Clock trees with hold repair in each mode, global routing, detailed routing, last repairs on the routed database, fill with netlist and SPEF, GDS |
 | `make own-checks` | The project's own checks on the final database: floorplan and scan, skew and insertion, scan shift, four-state, controller phases, lane latencies |
-| `make signoff` | From a clean checkout, everything to GDS, then `signoff run` and the own checks |
+| `make signoff` | From a clean checkout, everything to GDS, then `signoff run` with the own checks beside it |
 | `make ir-sources` | Writes the bump feed points for the IR analysis into `signoff/bmrx.toml` |
 | `make handoff` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode) in `build/handoff/`, from `RESULTS` (default `build/flow/results`), with `RUN` named in their headers; doc/integration.rst, section 7 |
 | `make occ` | The 64-phase clock controller simulation on the release netlist (`OCC_NETLIST`, default the final netlist) |
 
 Build output goes to `build/`, which is not committed. `.ci/run` runs `make ci`
-from a clean clone with an empty HOME; on commit 2a26d70 it passed in 21
-minutes on this 15-core machine. `make signoff` took 3 h 51 min (run 13) and runs outside
-CI. The own checks also need `iverilog` and `vvp`.
+from a clean clone with an empty HOME; on commit e68cc80 it passed in 20
+minutes (1,224 s) on this 15-core machine. `make signoff` ran 5 h 29 min from synthesis to the start of the sign-off run
+(run 20, twelve flow threads), whose checks then took over 1 h 37 min, and runs outside CI. The own checks also need `iverilog` and `vvp`.
 
 ## Layout of the repository
 
