@@ -104,13 +104,16 @@ clock gates untimed, since a gate whose SE is held at 1 passes no clock
 edge in OpenSTA, so the capture stage's repair of the SI pins covers those
 scan links; the hand-off shift SDC's scan port budgets count from a
 different reference register than sign-off's (runs/r15-handoff.rst); the
-ECO stage's sessions call `openroad` directly rather than through the
-flow's thread setting, and its check sessions run at two threads each;
-global routing's hold margin (7 ps above the flow's 5 ps) stands as a
+ECO stage's recipe in flow/flow.mk spells out its own `openroad` command
+lines instead of the flow's `FLOW_OPENROAD`, since its sessions take other
+thread counts; its six check sessions, now side by side, append to one
+report (5_3_eco.rpt), so their lines come in a different order from run to
+run; global routing's hold margin (7 ps above the flow's 5 ps) stands as a
 literal in flow/grt.tcl and again in flow/hold.tcl; the hold census of
 run 15 counts 7,187 buffers for the capture stage where the stage's log
-reads 4,014, unexplained (runs/r18-closure.rst, section 3). The storage arrays kept off the scan chains (8,944 flops)
-and the SRAMs are untested by scan (doc/integration.rst, section 4.4).
+reads 4,014, unexplained (runs/r18-closure.rst, section 3). The storage
+arrays kept off the scan chains (8,944 flops) and the SRAMs are untested
+by scan (doc/integration.rst, section 4.4).
 
 ## Release 1.0
 
@@ -176,8 +179,10 @@ SIGNOFF PASS counts as signed off.
 
 Build output goes to `build/`, which is not committed. `.ci/run` runs `make ci`
 from a clean clone with an empty HOME; on commit e68cc80 it passed in 20
-minutes (1,224 s) on this 15-core machine. `make signoff` ran 5 h 29 min from synthesis to the start of the sign-off run
-(run 20, twelve flow threads), whose checks then took over 1 h 37 min, and runs outside CI. The own checks also need `iverilog` and `vvp`.
+minutes (1,224 s) on this 15-core machine. `make signoff` ran 5 h 29 min
+from synthesis to the start of the sign-off run (run 20, twelve flow
+threads), whose checks had then run 1 h 37 min without ending; it runs
+outside CI. The own checks also need `iverilog` and `vvp`.
 
 ## Layout of the repository
 
