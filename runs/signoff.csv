@@ -1,15 +1,15 @@
 name,figure,value
 bmrx,bench_fec_gbps,59.86
-bmrx,cell_area_um2,23892
+bmrx,cell_area_um2,23110.1
 bmrx,core_area_um2,65808.2
 bmrx,die_area_um2,68052.8
 bmrx,excepted_endpoints,22662
 bmrx,exceptions,35
-bmrx,hold_slack_ns,0.000269
+bmrx,hold_slack_ns,0.004705
 bmrx,max_delays_ns,2.6075
 bmrx,period_ns,1
-bmrx,power_mw,112.771
-bmrx,setup_slack_ns,0.006465
+bmrx,power_mw,111.14
+bmrx,setup_slack_ns,0.032066
 bmrx,synth_cells,145544
 bmrx,timed_endpoints,100540
-bmrx,wire_length_um,893013
+bmrx,wire_length_um,873246
