@@ -152,16 +152,18 @@ The budgets are those of the interface specification, section 2, and stand in
 the SDC as numbers against a reference register nearest the mean clock
 arrival of its clock. The minimum input and output delays are 0 ps. Each
 input is assumed to be driven by a BUFx4_ASAP7_75t_R and each output to drive
-5 fF. The mean clock arrivals over each clock's registers in func mode are
-given below, as sign-off measured them on run 15 with extracted parasitics.
+5 fF. The mean clock arrivals over each clock's register clock pins in func
+mode are given below, averaged from the clock pins that sign-off's func
+timing lists for run 20 with extracted parasitics; each equals, to 0.1 ps,
+the arrival at the reference register that sign-off chose for the budgets.
 
-==========  ========  ========  ========
-Clock       SS (ps)   TT (ps)   FF (ps)
-==========  ========  ========  ========
-clk_core    282.1     220.5     188.8
-clk_rx      220.9     173.8     150.0
-clk_fab     154.6     123.4     107.2
-==========  ========  ========  ========
+==========  ========  ========  ========  ===============
+Clock       SS (ps)   TT (ps)   FF (ps)   Clock pins
+==========  ========  ========  ========  ===============
+clk_core    254.2     201.8     175.7     15,719
+clk_rx      200.0     159.0     139.2     4,591
+clk_fab     142.1     114.7     100.5     264
+==========  ========  ========  ========  ===============
 
 The SoC must clock its own registers on these interfaces so that their
 launch and capture edges arrive with the block's mean arrival, or time the
@@ -408,13 +410,14 @@ the bumps to the cells. The SoC's own drop, from its supply down to the bumps
 over the block, adds to it. The sign-off analysis feeds each rail at the
 SoC's bumps over the block on a 50 um pitch, VDD at (25 + 50i, 25 + 50j) um
 and VSS half a pitch to the right, each bump pad 16 um square, and takes each
-SRAM at 4 mW. The table gives the result of run 15.
+SRAM at 4 mW. The table gives the result of sign-off's ir check on run 20's
+final database (2 of 2 items passed).
 
 ======  ==================  ======================  ====================================
 Rail    Drop in the block   Limit                   Share left for the SoC's grid
 ======  ==================  ======================  ====================================
-VDD     1.10% (7.7 mV)      3%                      1.90%
-VSS     1.72% (12.0 mV)     3%                      1.28%
+VDD     1.03% (7.2 mV)      3%                      1.97%
+VSS     1.68% (11.8 mV)     3%                      1.32%
 ======  ==================  ======================  ====================================
 
 The percentages are those of sign-off, taken against its 0.70 V analysis
@@ -427,24 +430,31 @@ and 3.79% on VSS.
 6.3 Power in Func Mode
 ----------------------
 
-The power was computed by sign-off on run 13's final database, in func mode
-at TT, with the switching activity of the top-level testbench's workload run,
-the run that measures the decoder's sustained rate. The table gives the
-result per group.
+The power was computed by sign-off's power check on run 20's final
+database (6 of 6 items passed; power_mw 111.14 in runs/signoff.csv), in
+func mode at TT, with the switching activity of the top-level testbench's
+workload run, the run that measures the decoder's sustained rate. The
+groups below are summed from the check's per-instance table by
+``scripts/power_groups.py <power folder> signoff/bmrx.limits.toml``; the
+clock network and the sequential cells are the instances that the check
+itself classes so, and the four groups add up to the check's total.
 
 =======================  ==========
 Group                    Power (mW)
 =======================  ==========
-SRAM macros (nine)       70.8
-combinational            20.0
-sequential               11.9
-clock network            10.1
-total                    112.8
+SRAM macros (nine)       70.75
+combinational            19.13
+sequential               11.97
+clock network            9.29
+total                    111.14
 =======================  ==========
 
-Leakage is 2.1 mW of the total at TT. The SRAM figure comes from their
-typical-only views, so the total is an estimate. Four instances take about
-451 mW.
+The SRAM figure is 34.75 mW from their typical-only Liberty views plus the
+4 mW per macro that the specification's limits state for each SRAM, which
+the check adds; the total is therefore an estimate. Leakage is 2.08 mW of
+the total at TT. Four instances take about 445 mW. The check's activity
+comes from a simulation without cell delays, so glitch power is left out.
+Run 13 read 112.8 mW.
 
 
 7. Hand-off Views
@@ -525,23 +535,23 @@ The following figures of this document are estimates:
   SRAM clock pin, since the SRAMs have typical views only,
 * the clock insertion and skew figures of section 3, for the same reason,
 * the IR drop of section 6.2, since each SRAM is taken at 4 mW,
-* the power of section 6.3, whose SRAM share comes from the typical views.
+* the power of section 6.3, whose SRAM share comes from the typical views
+  and the 4 mW stated for each SRAM.
 
 
 9. Open Items
 =============
 
-The block is not signed off. On run 20 the sign-off run had passed 20
-checks, setup and hold in every mode and corner among them, and failed
-none, but had not reached its verdict: routing, ir, clocks, crossings, sdc,
-constrained, exceptions, levels, goals, faults and record had not ended.
+The block is signed off: sign-off gave SIGNOFF PASS on run 20's final
+database, 28 checks passed (runs/r20-closing.rst, section 6). What stays
+open is short of the project's own aims, not of a limit:
 
-* The IR drop of section 6.2 and the power of section 6.3 are from runs 15
-  and 13, and the port arrival table of section 2.1 from run 15; sign-off
-  has not yet given them for run 20.
 * Hold at FF stands at +4.7 ps in func and capture mode, inside the limit
   but under the 5 ps aimed at.
-* The worst clock pin slew at TT was 59.8 ps (run 18, same tree), inside
-  the 60 ps limit but over the 55 ps aimed at.
+* The worst register clock pin slew at TT is 57.6 ps, inside the 60 ps
+  limit but over the 55 ps aimed at, on one 37-flop leaf of clk_core; some
+  clock tree buffer inputs of clk_rx read up to 95.9 ps at TT.
 * The shift SDC's scan port budgets count from a reference register about
   27 ps earlier than sign-off's (section 7).
+* No sign-off run reads the hand-off views, and the timing models were not
+  compared with flat timing of the netlist.

@@ -14,7 +14,9 @@ takes this run's figures, in place of run 13's), and the project's own
 checks beside it. It started at 13:03 UTC. Against run 18 (commit ce1606e)
 it carries the ECO stage in the chain, global routing's hold repair at
 7 ps above the flow's margin (5c977cc) instead of 12 ps, and twelve flow
-threads instead of six (e68cc80).
+threads instead of six (e68cc80). The target's sign-off step was cut short
+by a machine stop before its verdict; the same sign-off command, run again
+on the same build folder, gave SIGNOFF PASS (section 6).
 
 1. Flow to Routing
 ==================
@@ -160,40 +162,136 @@ database's netlist::
 6. Sign-off
 ===========
 
+6.1 The Target's Sign-off Step, Cut Short
+-----------------------------------------
+
 The sign-off run inside the target (``signoff run signoff/bmrx.toml
 --record -j 8``) read the final database from 18:32 UTC. Before it began,
 signoff/pending lost its last row (shift hold at FF, commit 3b75b36),
 since the ECO stage's check session read that path at +5.71 ps; the clone
-was brought to 3b75b36, which changes no input of the flow. The checks in
-the order they ended::
+was brought to 3b75b36, which changes no input of the flow. It had passed
+21 checks and failed none (lock, size, design, structure, bench, grid,
+equiv, coverage, placement, lvs, gatesim, mutants, rtl, drc, electrical,
+parasitics, macros, slack, corners, power, crossings) when the machine
+stopped and ended it, with routing, ir, clocks, sdc, constrained,
+exceptions, levels, goals, faults and record still running or waiting.
+The release run started beside it at 18:38 (``--release -j 3``) ended with
+it, 12 checks passed, none failed, no verdict. The sign-off run ran three
+to four times as long as run 13's 48 minutes: the own checks, the hand-off
+views and the release run shared the machine with it.
 
-    PASS  lock         2 of 2        PASS  lvs          7 of 7
-    PASS  size         2 of 2        PASS  gatesim      24 of 24
-    PASS  design       14 of 14      PASS  mutants      2 of 2
-    PASS  structure    7 of 7        PASS  rtl          7 of 7
-    PASS  bench        18 of 18      PASS  drc          3 of 3
-    PASS  grid         7 of 7        PASS  electrical   19 of 19
-    PASS  equiv        6 of 6        PASS  parasitics   3 of 3
-    PASS  coverage     3 of 3        PASS  macros       11 of 11
-    PASS  placement    4 of 4        PASS  slack        63 of 63
-    PASS  corners      14 of 14      PASS  power        6 of 6
-    N/A   rebuilt, frozen, antenna (nothing listed; the kit has no antenna rules)
+6.2 The Sign-off Run Again, on the Same Build Folder
+----------------------------------------------------
 
-Eleven checks had not ended when this record was written, 1 h 37 min into
-the sign-off run: crossings, routing, ir, clocks, sdc, constrained,
-exceptions, levels, goals, faults and record. The run had reached no
-verdict, so runs/signoff.csv was not renewed and still holds run 13's
-figures. The release run (``signoff run signoff/bmrx.toml --release -j 3
---out build/signoff/release``), started at 18:38 beside it on the same
-results, since the tool refuses ``--record`` together with ``--release``,
-had passed 12 checks (lock, size, design, structure, equiv, bench,
-coverage, grid, lvs, power, placement, crossings) and failed none. The
-sign-off run ran three to four times as long as run 13's 48 minutes: the
-own checks, the hand-off views and the release run shared the machine with
-it, and its timing audits ran about 20 minutes a mode.
+The build folder of run 20 survived the stop. The clone was brought to
+2aec3b3 (records, docs and the README since 3b75b36; no input of the flow
+or of sign-off changed) and the same command ran again, alone on the
+machine at twelve cores, from 20:41 UTC::
 
-Worst setup and hold per mode and corner, from sign-off's path reports
-(runs/r20-paths.rst gives each path), in ps:
+    signoff run signoff/bmrx.toml --record -j 12 --out build/signoff/full
+
+It took 1 h 42 min. The tool's lines, notes left out::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 94 s
+    PASS  design       14 of 14 items passed, 123 s
+    PASS  structure    7 of 7 items passed, 124 s
+    PASS  bench        18 of 18 items passed, 185 s
+    PASS  equiv        6 of 6 items passed, 303 s
+    PASS  placement    4 of 4 items passed, 319 s
+    PASS  coverage     3 of 3 items passed, 392 s
+    PASS  mutants      2 of 2 items passed, 645 s
+    PASS  gatesim      24 of 24 items passed, 1235 s
+    PASS  lvs          7 of 7 items passed, 1296 s
+    PASS  crossings    16 of 16 items passed, 1370 s
+    PASS  grid         7 of 7 items passed, 1436 s
+    PASS  drc          3 of 3 items passed, 1720 s
+    PASS  rtl          7 of 7 items passed, 1897 s
+    PASS  power        6 of 6 items passed, 1970 s
+    PASS  macros       11 of 11 items passed, 2341 s
+    PASS  parasitics   3 of 3 items passed, 2403 s
+    PASS  electrical   19 of 19 items passed, 2403 s
+    PASS  slack        63 of 63 items passed, 2412 s
+    PASS  corners      14 of 14 items passed, 2414 s
+    PASS  ir           2 of 2 items passed, 3825 s
+    PASS  exceptions   3 of 3 items passed, 4789 s
+    PASS  constrained  26 of 26 items passed, 4789 s
+    PASS  clocks       27 of 27 items passed, 4790 s
+    PASS  sdc          32 of 32 items passed, 4791 s
+    PASS  routing      5 of 5 items passed, 6069 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bmrx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+(frozen, rebuilt and antenna came first as N/A: nothing is frozen or
+rebuilt, and the kit has no antenna rules.) runs/signoff.csv took its 14
+figures (commit ec214e2). Figures of the run's report, beside the slacks
+below:
+
+=============================  =======================================
+Figure                         Run 20, sign-off
+=============================  =======================================
+clock_slew_ps                  57.6 (limit 60; 55 aimed at)
+ir_drop_pct (worse rail)       1.68 (VSS 11.8 mV; VDD 1.03%, 7.2 mV)
+router_violations              0
+wire_length_um / vias          873,246 / 1,499,693
+power_mw (func, TT, workload)  111.14 (macros 70.75 of it)
+drc_violations                 0 (125,932 markers in 17 rules that
+                               stock blocks break too, not judged)
+registers / crossings          20,576 / 2,115
+lines / branches covered       98.6% / 96.6%
+=============================  =======================================
+
+The routing check ran the router's checker afresh in five strips at each of
+two tilings; by the tool's help, a bare checker run reports false markers at
+its tiles' edges, and the check leaves those out. Its strip reports held 106
+markers at the first tiling and 33 at the second, none of them the same
+marker (rule, layer and box) at both, and its routing/violations.txt is
+empty: 0 violations, 0 opens of 160,432 signal nets, 0 shorts, no net above
+M7. The check ended 21 minutes after the one before it.
+
+6.3 Clock Pin Slew at TT
+------------------------
+
+Sign-off's clocks check reads the worst register clock pin at 57.627 ps
+(limit 60 ps, 0 of 20,576 pins over) at u_rs_dec/u_syndrome/check_nonzero[0],
+the same pin as run 18's 59.776 ps. scripts/clock_segments.tcl, run on the
+final database in func mode at TT with CLOCK_SLEW_FLOOR=55, lists 65 clock
+network input pins over 55 ps; six are register clock pins, all on one
+leaf::
+
+    clk_core u_rs_dec/u_syndrome/check_nonzero[0]$_DFF_P_/CLK  57.6  clkbuf_leaf_19_core_clock_regs/Y  BUFx12f  fanout 37  72.7 um  M2:26 M3:32 M4:15
+    clk_core u_rs_dec/u_syndrome/previous[239]$_SDFF_PP0_/CLK  56.6  (same leaf)
+    ...      previous[242] 56.6, [241] 56.1, [243] 56.0, [245] 55.3
+
+The other 59 are inputs of tree buffers and gates, which sign-off's check
+does not count: clk_rx leaf buffer inputs up to 95.9 ps behind the level-3
+buffers clkbuf_3_7__f_rx_clock_regs and clkbuf_3_2__f_rx_clock_regs
+(BUFx16f, fanout 16 and 15, 182 and 201 um of mostly M4 and M5 each), and
+clk_core leaf buffer inputs up to 76.3 ps.
+
+scripts/leaf_slew_probe.tcl swaps the leaf's driver on the routed database
+with its extracted parasitics kept (rise slew at the leaf's 37 register
+clock pins)::
+
+    PROBE BUFx12f_ASAP7_75t_SL     pins  37  worst   57.6 ps  mean   43.0 ps  over 55 ps   6
+    PROBE BUFx16f_ASAP7_75t_SL     pins  37  worst   55.8 ps  mean   40.8 ps  over 55 ps   1
+    PROBE BUFx24_ASAP7_75t_SL      pins  37  worst   55.0 ps  mean   40.0 ps  over 55 ps   1
+
+A larger driver alone does not reach the 55 ps aimed at: the wire of the
+37-flop leaf sets the slew, so the cluster has to be split in the tree
+stage. No tree with a smaller leaf cluster was built; the aim stays open
+(README, Open items). The probe is no repair and wrote nothing back; it
+stopped with an error when given an instance that does not exist.
+
+6.4 Slacks
+----------
+
+Worst setup and hold per mode and corner, from the first sign-off run's
+path reports (runs/r20-paths.rst gives each path), in ps; the second run's
+report.json gives the same figures to 0.1 ps:
 
 ========  ========  ========  ========  ========  ========  ========
 Mode      SS setup  SS hold   TT setup  TT hold   FF setup  FF hold
@@ -227,4 +325,6 @@ Utilization of the L core          56.9%               56.4%
 SLVT share, final                  31.9%               32.6%
 Wire (um) / vias                   874,555 / 1,516,166  873,246 / 1,499,693
 clk_core insertion, capture, SS    335.2 ps            334.9 ps
+Clock pin slew, TT (sign-off)      59.8 ps             57.6 ps
+IR drop, VDD / VSS (sign-off)      1.03% / 1.68%       1.03% / 1.68%
 =================================  ==================  ==================

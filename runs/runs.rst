@@ -23,8 +23,9 @@ copy on 8c66849. Run 18's slacks are global routing's; it started from run 15's
 placement. Run 19's slacks are those of its ECO repair sessions on run 18's
 routed and extracted database; it stopped in the stage's routing session.
 Run 20 is ``make signoff`` from a clean clone; its slacks are sign-off's
-on the final database, extracted, and its sign-off run had not reached a
-verdict when its record was written.
+on the final database, extracted. Its sign-off step was cut short by a
+machine stop and was run again on the same build folder from 2aec3b3,
+which gave SIGNOFF PASS.
 
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
 Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    Area                 Record

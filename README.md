@@ -14,43 +14,46 @@ four instances.
 
 ## Status
 
-The block is **not signed off**: the closing `make signoff` (run 20) had
-not reached its verdict when this record was written. It ran from a clean
-clone of commit e68cc80 with an empty build folder, synthesis to GDS with
-the ECO stage between routing and fill, and its sign-off run (on 3b75b36,
-which removes the last pending row) had passed 20 checks and failed none:
-lock, size, design, structure, bench, grid, equiv, coverage, placement,
-lvs, gatesim, mutants, rtl, drc, electrical, parasitics, macros, slack
-(63 of 63 items: setup and hold met in every mode at every corner),
-corners and power. Eleven checks had not ended: crossings, routing, ir,
-clocks, sdc, constrained, exceptions, levels, goals, faults and record.
-The own checks, run beside it, all passed, every skew and insertion target
-among them. signoff/pending is empty. The RTL is frozen (commit 19bd00e)
-inside the outline of the specification, section 7.1: a 285.768 x 238.140
-um die with a 142.884 x 119.070 um notch at the lower right, 51,039.6 um2.
-The records in runs/ give each run's cause, fix and figures, and
-runs/runs.rst lists them all; run 20's is runs/r20-closing.rst.
+The block is **signed off**: `signoff run signoff/bmrx.toml --record`
+gave **SIGNOFF PASS** on run 20's results, 28 checks passed and none
+failed (not applicable: frozen, antenna, rebuilt, levels, faults, record).
+Run 20 is `make signoff` from a clean clone of commit e68cc80 with an
+empty build folder: synthesis to GDS with the ECO stage between routing
+and fill, its own checks, hand-off views and controller simulation. Its
+own sign-off step was cut short by a machine stop before its verdict, so
+the same sign-off command was run again, alone, on the same build folder
+(commit 2aec3b3, which differs from e68cc80 only in records, docs and the
+emptied pending list); that run gave the verdict and renewed
+runs/signoff.csv (ec214e2). No item is pending: signoff/pending went
+with its last row (3b75b36). The RTL is frozen
+(commit 19bd00e) inside the outline of the specification, section 7.1: a
+285.768 x 238.140 um die with a 142.884 x 119.070 um notch at the lower
+right, 51,039.6 um2. The records in runs/ give each run's cause, fix and
+figures, and runs/runs.rst lists them all; run 20's is
+runs/r20-closing.rst.
 
 ## Targets and results
 
 Figures come from the run and commit named beside them. Run 20 is the
 closing `make signoff` from a clean clone: its flow ran on commit e68cc80,
-and its sign-off run and own checks on 3b75b36, which differs only in
-records and the pending list. Figures that rest on the typical-only SRAM
+its own checks on 3b75b36, and the sign-off run that gave the verdict on
+2aec3b3 (the same build folder; both commits differ from e68cc80 only in
+records, docs and the pending list). "sign-off X" names a check of that
+run. Figures that rest on the typical-only SRAM
 models are estimates, as are all before extraction.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | no verdict yet: 20 checks passed, none failed, 11 not ended (crossings, routing, ir, clocks, sdc, constrained, exceptions, levels, goals, faults, record); run 13, the last full verdict: SIGNOFF FAIL, 25 passed | `make signoff`, run 20, e68cc80 (flow) and 3b75b36 (sign-off) | open: verdict not reached |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none failed; not applicable: frozen, antenna, rebuilt, levels, faults, record | `signoff run signoff/bmrx.toml --record` on run 20's results, 2aec3b3 (flow e68cc80) | closed |
 | Placed setup, clk_core (func, SS) | no worse than -50 ps at placement | +1.9 ps | run 9, 19bd00e | met |
 | Placed setup, clk_rx (func, SS) | no worse than -80 ps at placement | +157.3 ps | run 9, 19bd00e | met |
 | Placed setup, clk_fab (func, SS) | no worse than -125 ps at placement | +594.6 ps | run 9, 19bd00e | met |
 | Setup and hold, func, after global routing | no negative slack | +13.6 ps setup (repair to a 10 ps margin), +12.0 ps hold, SS and FF, estimated | run 20, e68cc80 | met before extraction |
 | Setup and hold in every mode, extracted | no negative slack | setup +34.4 ps func, +32.1 ps capture, +369.1 ps shift at SS; hold +4.7 ps func and capture, +5.1 ps shift at FF; 63 of 63 slack items; TNS 0 in every mode and corner | sign-off slack, run 20 | met |
-| Detailed routing | no violation | 0 after eight passes, 873,196 um of wire, 1,499,157 vias; after the ECO stage's route of 102 nets, 0, 873,246 um, 1,499,693 vias | run 20, e68cc80 | met (sign-off drc: 3 of 3 items; sign-off routing not ended; LVS 7 of 7 items) |
+| Detailed routing | no violation | 0 after eight passes, 873,196 um of wire, 1,499,157 vias; after the ECO stage's route of 102 nets, 0, 873,246 um, 1,499,693 vias | run 20, e68cc80 | met (sign-off routing: 5 of 5 items, 0 router violations; drc 3 of 3; lvs 7 of 7) |
 | Global routing overflow | none | 0, 24.94% of capacity used | run 20, e68cc80 | met |
 | Electrical (slew, capacitance) | Liberty's and the SDC's limits | 19 of 19 electrical items, no slew or capacitance violator in any mode | sign-off electrical, run 20 | met |
-| Clock pins (sign-off clocks) | a built tree; clock slew at most 60 ps at TT; port registers within 30 ps or 5% of the mean | not ended in run 20. Run 18 (same tree settings): 27 of 29 items, failing only on the pending rows since removed; worst register clock pin 59.776 ps at TT, 0 of 20,576 over 60 ps | sign-off clocks, run 19 on run 18, ce1606e | open until sign-off judges run 20 |
+| Clock pins (sign-off clocks) | a built tree; clock slew at most 60 ps at TT; port registers within 30 ps or 5% of the mean | 27 of 27 items; worst clock pin slew 57.6 ps (`clock_slew_ps`), over the 55 ps aimed at | sign-off clocks, run 20 | met; the 55 ps aim is not (Open items) |
 | Starting utilization of the L core | 52% | 53.3% at placement (56.4% in the final database) | floorplan check, run 20, e68cc80 | met |
 | SLVT share of cells | at most 35% | 33.0% of 148,577 after placement, 32.6% of 159,571 in the final database | floorplan check, run 20, e68cc80 | met |
 | Scan chains | 16 of at most 900 flops, one domain each | 16, longest 792, 11,596 scan flops, in the placed and final databases | floorplan check, run 20, e68cc80 | met |
@@ -67,9 +70,10 @@ models are estimates, as are all before extraction.
 | Top-level bench on the RTL | every run passes | 18 of 18 bench items | sign-off bench, run 20 | met |
 | Coverage | 90% of lines and of branches | 3 of 3 coverage items passed | sign-off coverage, run 20 | met |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control (2 mutants set aside by the tool) | sign-off mutants, run 20 | met |
-| Static IR drop per rail | at most 3% | not ended in run 20. Run 18: VDD 1.03%, VSS 1.68% | sign-off ir, run 18, ce1606e (estimates: the SRAM power is assumed) | open until sign-off judges run 20 |
+| Static IR drop per rail | at most 3% | VDD 1.03% (7.2 mV), VSS 1.68% (11.8 mV); 2 of 2 items | sign-off ir, run 20 (estimates: the SRAM power is assumed, 4 mW each) | met |
+| Power in func mode (workload run, TT) | no limit stated; activity of the top-level bench's workload | 111.1 mW: SRAM 70.8 (34.8 from their Liberty views, 36.0 the 4 mW per SRAM stated in the limits), combinational 19.1, sequential 12.0, clock network 9.3; leakage 2.1 | sign-off power, run 20 (estimate) | reported |
 | Cells | about 50,000 (estimate); ceiling 292,000, twice the corrected planned size of 146,000 (specification, section 3.1) | 145,544 at synthesis (run 13), 159,571 in the final database (floorplan check); sign-off size, run 20: 134,264 cells in the synthesised netlist by its count | sign-off size and own floorplan check, run 20 | ceiling met, far above the estimate |
-| Die area | at most 68,053 um2, the 285.768 x 238.140 um bounding box of the outline frozen at RTL freeze | 68,052.8 um2 bounding box (51,039.6 um2 inside the L) | floorplan check, run 20 (the goals check had not ended) | met |
+| Die area | at most 68,053 um2, the 285.768 x 238.140 um bounding box of the outline frozen at RTL freeze | 68,052.8 um2 bounding box (51,039.6 um2 inside the L) | floorplan check and sign-off goals (2 of 2 items), run 20 | met |
 
 ## Design notes
 
@@ -94,10 +98,9 @@ Each item below stands in a run record with its figure and cause.
 | Item | Figure | Cause and next step |
 |---|---|---|
 | Hold at FF after the ECO stage's routing | +4.71 ps in func and capture (sign-off: +4.7 ps, shift +5.1 ps), 0.3 ps under the 5 ps aimed at (run 20) | met; the re-routed buffers' wires differ from the stage's estimate by that much |
-| Clock pin slew at TT | worst 59.8 ps against the 60 ps limit, eight pins over 55 ps on one leaf (run 18, sign-off clocks in run 19) | met; the 55 ps aimed at is not reached. The leaf (37 flops over 74 um) needs a smaller cluster |
+| Clock pin slew at TT | worst register clock pin 57.6 ps against the 60 ps limit (sign-off clocks); six register pins over 55 ps, all on one leaf, clkbuf_leaf_19_core_clock_regs (37 flops over 72.7 um of M2 to M4), by scripts/clock_segments.tcl (run 20) | met; the 55 ps aimed at is not reached: run 15's tree read 67.1 ps, run 18's settings 59.8 ps and the same settings in run 20 57.6 ps; no third setting was tried. A probe (scripts/leaf_slew_probe.tcl, run 20's routed wire kept) reads 55.8 ps with a BUFx16f driver and 55.0 ps with a BUFx24: the leaf's wire, not its driver, sets the slew, so the cluster must be split; inside the tree, inputs of clk_rx leaf buffers read up to 95.9 ps behind 180 to 210 um of M4 and M5 from one level-3 buffer, which sign-off's clock check does not count |
 | Hold buffers | 8,088 (tree 2,414, shift 2,373, capture 2,933, global route 315, ECO stage 53: 48 in func, 2 in capture, 3 in shift; run 20) | 3,509 fewer than run 18's 11,597 by the same count; the scan links of the test modes take most of them (runs/r18-closure.rst, section 3) |
 | Detailed routing time | 1 h 39 min on twelve threads, as on six (run 20) | twelve threads doubled the router's processor time and gained nothing; the ECO stage's route of 102 nets took 49 minutes, since the router walks the whole block |
-| Closing sign-off verdict and release run | both runs were still going when this record was written: the closing run had passed 20 checks, the release run (`--release`, started beside it) 12 | rerun `signoff run signoff/bmrx.toml --record` on run 20's results (or `make signoff` anew), commit runs/signoff.csv, then `--release`; the record check of a release compares with runs/signoff.csv, which still holds run 13's figures |
 
 Other weaknesses: in shift mode the flow's timer leaves the flops behind
 clock gates untimed, since a gate whose SE is held at 1 passes no clock
@@ -181,8 +184,8 @@ Build output goes to `build/`, which is not committed. `.ci/run` runs `make ci`
 from a clean clone with an empty HOME; on commit e68cc80 it passed in 20
 minutes (1,224 s) on this 15-core machine. `make signoff` ran 5 h 29 min
 from synthesis to the start of the sign-off run (run 20, twelve flow
-threads), whose checks had then run 1 h 37 min without ending; it runs
-outside CI. The own checks also need `iverilog` and `vvp`.
+threads); the sign-off run itself took 1 h 42 min alone on twelve cores
+(`-j 12`). Both run outside CI. The own checks also need `iverilog` and `vvp`.
 
 ## Layout of the repository
 
@@ -196,6 +199,6 @@ outside CI. The own checks also need `iverilog` and `vvp`.
 | `constraints/` | SDC for func, shift and capture |
 | `flow/` | Synthesis settings and the project's own Tcl stages |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration, locked limits and pending list |
+| `signoff/` | Sign-off configuration and the locked limits |
 | `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | Run table, run records and the layout picture |
