@@ -308,6 +308,55 @@ The mutants file lists 30 of 30 mutants of the whole draw caught and 20 of
 20 of the control draw, with two more set aside by the tool. The decoder's
 sustained rate in the workload run is 59.86 Gb/s.
 
+6.5 Release Run
+---------------
+
+With runs/signoff.csv renewed and committed (ec214e2), the clone was
+brought to ec214e2 and the release run ran once, alone on the machine,
+from 22:24 UTC::
+
+    signoff run signoff/bmrx.toml --release -j 12 --out build/signoff/release
+
+It took 1 h 43 min. The tool's lines, notes left out (frozen, rebuilt and
+antenna came first as N/A, as in section 6.2)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 119 s
+    PASS  design       14 of 14 items passed, 129 s
+    PASS  structure    7 of 7 items passed, 142 s
+    PASS  bench        18 of 18 items passed, 215 s
+    PASS  equiv        6 of 6 items passed, 365 s
+    PASS  coverage     3 of 3 items passed, 429 s
+    PASS  mutants      2 of 2 items passed, 675 s
+    PASS  placement    4 of 4 items passed, 1130 s
+    PASS  gatesim      24 of 24 items passed, 1494 s
+    PASS  lvs          7 of 7 items passed, 1652 s
+    PASS  power        6 of 6 items passed, 1869 s
+    PASS  drc          3 of 3 items passed, 1943 s
+    PASS  grid         7 of 7 items passed, 1984 s
+    PASS  rtl          7 of 7 items passed, 2108 s
+    PASS  macros       11 of 11 items passed, 2363 s
+    PASS  crossings    16 of 16 items passed, 2478 s
+    PASS  ir           2 of 2 items passed, 2775 s
+    PASS  parasitics   3 of 3 items passed, 2788 s
+    PASS  electrical   19 of 19 items passed, 2788 s
+    PASS  slack        63 of 63 items passed, 2798 s
+    PASS  corners      14 of 14 items passed, 2802 s
+    PASS  exceptions   3 of 3 items passed, 5221 s
+    PASS  constrained  26 of 26 items passed, 5223 s
+    PASS  clocks       27 of 27 items passed, 5223 s
+    PASS  sdc          32 of 32 items passed, 5224 s
+    PASS  routing      5 of 5 items passed, 6201 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS bmrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the run's main figures with runs/signoff.csv and
+found each within 2% (16 of 16 items). Its report.json marks the run as a
+release run with nothing left out.
+
 7. Against Run 18
 =================
 

@@ -120,18 +120,16 @@ by scan (doc/integration.rst, section 4.4).
 
 ## Release 1.0
 
-Release 1.0 is run 20's final database: commit e68cc80 for the flow, and
-3b75b36 for its sign-off run, own checks, hand-off views and controller
-simulation. It is **not signed off**: the closing sign-off run had passed 20
-checks and failed none, and had not reached a verdict when this record was
-written (Status). `signoff run signoff/bmrx.toml --release -j 3` ran once on
-the same results, started beside the closing run at 18:38 UTC because the
-two could not share one run (the tool refuses `--record` with `--release`);
-it had passed 12 checks (lock, size, design, structure, equiv, bench,
-coverage, grid, lvs, power, placement, crossings) and failed none, and had
-not reached a verdict either. Its record check compares with
-runs/signoff.csv, which still holds run 13's figures, since the closing run
-that renews it had not ended.
+Release 1.0 is run 20's final database: flow commit e68cc80, signed off
+on it by the sign-off run from 2aec3b3 (Status), with its figures recorded
+in ec214e2. `signoff run signoff/bmrx.toml --release -j 12` ran once on
+the same results from ec214e2, alone on the machine, and gave **SIGNOFF
+PASS** under the release bars: 29 checks passed, none failed, the record
+check among them (16 of 16 items: every main figure within 2% of
+runs/signoff.csv); not applicable: frozen, antenna, rebuilt, levels,
+faults. It took 1 h 43 min. An earlier release run, started beside the
+first sign-off step, ended without a verdict when the machine stopped
+(runs/r20-closing.rst, section 6).
 
 `make handoff RUN=20` built every view from run 20's final results into
 build/handoff/ (not committed) and passed its own checks; each header names
@@ -150,15 +148,14 @@ run 20 and commit 3b75b36 (clean tree) where the format has comments:
 `make occ` on the final netlist: 320 trials over 64 trigger phases, exactly
 the programmed pulses, none truncated, none in shift, every return to shift
 passed (runs/r20-closing.rst, section 5). doc/integration.rst gives the
-integration notes; its port-arrival table (section 2.1) and its power
-figures (section 6.3) are still those of runs 15 and 13.
+integration notes, with run 20's port arrivals, IR drop and power.
 
-Listed misses of the release: the sign-off verdict and the release verdict
-not reached (eleven checks of the closing run not ended: crossings, routing,
-ir, clocks, sdc, constrained, exceptions, levels, goals, faults, record);
-the IR drop and clock slew of run 20 not judged by sign-off (run 18's:
-VDD 1.03%, VSS 1.68%, worst clock pin 59.8 ps at TT); and the items under
-Open items.
+Listed misses of the release, none of them a limit: the clock pin slew of
+57.6 ps at TT against the 55 ps aimed at (one 37-flop leaf whose wire sets
+it), hold at FF +4.7 ps against the 5 ps aimed at, and the other items
+under Open items. The hand-off views were built from 3b75b36 and name it
+in their headers; no input of the views has changed since. No sign-off run
+reads the views, and the timing models were not compared with flat timing.
 
 ## Using it
 
