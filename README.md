@@ -98,7 +98,7 @@ Each item below stands in a run record with its figure and cause.
 | Item | Figure | Cause and next step |
 |---|---|---|
 | Hold at FF after the ECO stage's routing | +4.71 ps in func and capture (sign-off: +4.7 ps, shift +5.1 ps), 0.3 ps under the 5 ps aimed at (run 20) | met; the re-routed buffers' wires differ from the stage's estimate by that much |
-| Clock pin slew at TT | worst register clock pin 57.6 ps against the 60 ps limit (sign-off clocks); six register pins over 55 ps, all on one leaf, clkbuf_leaf_19_core_clock_regs (37 flops over 72.7 um of M2 to M4), by scripts/clock_segments.tcl (run 20) | met; the 55 ps aimed at is not reached: run 15's tree read 67.1 ps, run 18's settings 59.8 ps and the same settings in run 20 57.6 ps; no third setting was tried. A probe (scripts/leaf_slew_probe.tcl, run 20's routed wire kept) reads 55.8 ps with a BUFx16f driver and 55.0 ps with a BUFx24: the leaf's wire, not its driver, sets the slew, so the cluster must be split; inside the tree, inputs of clk_rx leaf buffers read up to 95.9 ps behind 180 to 210 um of M4 and M5 from one level-3 buffer, which sign-off's clock check does not count |
+| Clock pin slew at TT | worst register clock pin 57.6 ps against the 60 ps limit (sign-off clocks); six register pins over 55 ps, all on one leaf, clkbuf_leaf_19_core_clock_regs (37 flops over 72.7 um of M2 to M4), by scripts/clock_segments.tcl (run 20) | met; the 55 ps aimed at is not reached: run 15's tree read 67.1 ps, run 18's settings 59.8 ps and the same settings in run 20 57.6 ps; no third setting was tried. A probe (scripts/leaf_slew_probe.tcl, run 20's routed wire kept) reads 55.8 ps with a BUFx16f driver and 55.0 ps with a BUFx24: the leaf's wire, not its driver, sets the slew, so the tree stage must split the cluster (smaller sink clustering size or diameter) while keeping clk_core's capture insertion, now 15.1 ps inside its limit; inside the tree, inputs of clk_rx leaf buffers read up to 95.9 ps behind 180 to 210 um of M4 and M5 from one level-3 buffer, which sign-off's clock check does not count |
 | Hold buffers | 8,088 (tree 2,414, shift 2,373, capture 2,933, global route 315, ECO stage 53: 48 in func, 2 in capture, 3 in shift; run 20) | 3,509 fewer than run 18's 11,597 by the same count; the scan links of the test modes take most of them (runs/r18-closure.rst, section 3) |
 | Detailed routing time | 1 h 39 min on twelve threads, as on six (run 20) | twelve threads doubled the router's processor time and gained nothing; the ECO stage's route of 102 nets took 49 minutes, since the router walks the whole block |
 
@@ -178,8 +178,8 @@ SIGNOFF PASS counts as signed off.
 | `make occ` | The 64-phase clock controller simulation on the release netlist (`OCC_NETLIST`, default the final netlist) |
 
 Build output goes to `build/`, which is not committed. `.ci/run` runs `make ci`
-from a clean clone with an empty HOME; on commit e68cc80 it passed in 20
-minutes (1,224 s) on this 15-core machine. `make signoff` ran 5 h 29 min
+from a clean clone with an empty HOME; on commit 4f71657 it passed in 30
+minutes (1,823 s) on this 15-core machine. `make signoff` ran 5 h 29 min
 from synthesis to the start of the sign-off run (run 20, twelve flow
 threads); the sign-off run itself took 1 h 42 min alone on twelve cores
 (`-j 12`). Both run outside CI. The own checks also need `iverilog` and `vvp`.
