@@ -153,9 +153,10 @@ the SDC as numbers against a reference register nearest the mean clock
 arrival of its clock. The minimum input and output delays are 0 ps. Each
 input is assumed to be driven by a BUFx4_ASAP7_75t_R and each output to drive
 5 fF. The mean clock arrivals over each clock's register clock pins in func
-mode are given below, averaged from the clock pins that sign-off's func
-timing lists for run 20 with extracted parasitics; each equals, to 0.1 ps,
-the arrival at the reference register that sign-off chose for the budgets.
+mode are given below, as sign-off's report gives them for run 20 with
+extracted parasitics (clock_arrival_CLOCK_func_CORNER_ns); each equals, to
+0.1 ps, the arrival at the reference register that sign-off chose for the
+budgets. The pin counts are those of sign-off's func timing.
 
 ==========  ========  ========  ========  ===============
 Clock       SS (ps)   TT (ps)   FF (ps)   Clock pins
@@ -434,10 +435,9 @@ The power was computed by sign-off's power check on run 20's final
 database (6 of 6 items passed; power_mw 111.14 in runs/signoff.csv), in
 func mode at TT, with the switching activity of the top-level testbench's
 workload run, the run that measures the decoder's sustained rate. The
-groups below are summed from the check's per-instance table by
-``scripts/power_groups.py <power folder> signoff/bmrx.limits.toml``; the
-clock network and the sequential cells are the instances that the check
-itself classes so, and the four groups add up to the check's total.
+groups below are the check's own figures in its report (macro_power_mw,
+combinational_power_mw, sequential_power_mw, clock_power_mw), which add up
+to its total.
 
 =======================  ==========
 Group                    Power (mW)
@@ -449,9 +449,10 @@ clock network            9.29
 total                    111.14
 =======================  ==========
 
-The SRAM figure is 34.75 mW from their typical-only Liberty views plus the
-4 mW per macro that the specification's limits state for each SRAM, which
-the check adds; the total is therefore an estimate. Leakage is 2.08 mW of
+The SRAM figure holds the 4 mW per macro that the specification's limits
+state for each SRAM (36 mW for nine), which the check adds to their
+typical-only Liberty views (the other 34.75 mW); the total is therefore an
+estimate. Leakage is 2.08 mW (leakage_power_mw) of
 the total at TT. Four instances take about 445 mW. The check's activity
 comes from a simulation without cell delays, so glitch power is left out.
 Run 13 read 112.8 mW.
