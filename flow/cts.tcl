@@ -332,6 +332,108 @@ if {$bypassed == 0} {
 }
 
 # ------------------------------------------------------------------------------
+# Wide leaves split in two
+# ------------------------------------------------------------------------------
+
+# Run 20's worst register clock pin slew at TT, extracted, was 57.6 ps, on a
+# leaf of 37 flops whose pins spread over 46.6 um (half perimeter); its wire
+# ran 58 of its 73 um on M2 and M3, and the far pins read 25.7 ps of wire
+# delay against 13 to 15 ps for the near ones. A larger leaf buffer alone
+# left 55.0 to 55.8 ps (scripts/leaf_slew_probe.tcl), so the wire must
+# shorten. Of run 20's 212 sink-cluster leaves, the 40 with at least 30
+# register sinks spread over at least 35 um read up to 57.6 ps; every other
+# leaf read at most 48.6 ps (scripts/leaf_census.tcl). Such a leaf is cut in
+# two halves by location, as the clock gates are above: the leaf buffer
+# moves to the centre of its half, and a copy of it, fed from the same
+# parent net, stands at the centre of the other. The level count stays, so
+# the insertion delay does not grow; the parent net gains one load a split.
+set leaf_split_sinks 30
+set leaf_split_spread 35.0
+
+proc register_sink_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+proc pin_spread {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}
+}
+
+proc pins_centre {pins} {
+    set sx 0
+    set sy 0
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        incr sx $x
+        incr sy $y
+    }
+    list [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]
+}
+
+set wide_leaves {}
+foreach inst [$block getInsts] {
+    if {![is_tree_buffer $inst]} {
+        continue
+    }
+    set net  [[$inst findITerm Y] getNet]
+    set pins [register_sink_pins $net]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr sinks
+        }
+    }
+    if {[llength $pins] >= $leaf_split_sinks && [llength $pins] == $sinks \
+        && [pin_spread $net] >= $leaf_split_spread} {
+        lappend wide_leaves $inst
+    }
+}
+set leaf_copies 0
+foreach inst $wide_leaves {
+    set net    [[$inst findITerm Y] getNet]
+    set parent [[$inst findITerm A] getNet]
+    set spread [pin_spread $net]
+    set pins   [register_sink_pins $net]
+    set half   [expr {([llength $pins] + 1) / 2}]
+    lassign [split_pins $pins $half] first second
+    set copy     [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_half"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_half"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $parent
+    [$copy findITerm Y] connect $copy_net
+    foreach pin $second {
+        $pin disconnect
+        $pin connect $copy_net
+    }
+    $inst setLocation {*}[pins_centre $first]
+    $copy setLocation {*}[pins_centre $second]
+    $copy setPlacementStatus PLACED
+    incr leaf_copies
+    puts [format "%-40s %3d flops over %5.1f um split %d + %d, spreads %5.1f and %5.1f um" \
+        [$inst getName] [llength $pins] $spread [llength $first] [llength $second] \
+        [pin_spread $net] [pin_spread $copy_net]]
+}
+puts "wide leaves split: $leaf_copies"
+if {$leaf_copies == 0} {
+    error "no leaf with $leaf_split_sinks register sinks over $leaf_split_spread um found"
+}
+
+# ------------------------------------------------------------------------------
 # Root buffers
 # ------------------------------------------------------------------------------
 

@@ -268,6 +268,11 @@ if {$corner eq "ss"} {
 # setup_room of setup slack: two such buffers add well under that at SS. The
 # shift session reads the func and capture lists too. Its own setup checks
 # run at scan_clk's 10 ns, but its buffers can land on functional nets.
+#
+# The margin here is 2 ps above the flow's: in run 20 the FF sessions left
+# hold at +5.08 ps, and the same endpoints read +4.71 ps once the opened nets
+# were routed again (check sessions, and sign-off alike).
+set eco_hold_margin [expr {$hold_margin + 2.0}]
 set hold_buffer     [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set buffer_delay    7.0
 set buffers_allowed 2
@@ -288,7 +293,7 @@ if {$corner eq "ff"} {
     # Endpoints are collected before any other query or edit, either of which
     # can invalidate the timer's paths.
     set misses {}
-    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+    foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
                           -group_path_count 1000 -endpoint_path_count 1] {
         lappend misses [[$path_end path] pin] [expr {[$path_end slack] * 1e12}]
     }
@@ -304,7 +309,7 @@ if {$corner eq "ff"} {
                 $step $name $slack [dict get $setup_tight $name]]
             continue
         }
-        set count [expr {min($buffers_allowed, int(ceil(($hold_margin - $slack) / $buffer_delay)))}]
+        set count [expr {min($buffers_allowed, int(ceil(($eco_hold_margin - $slack) / $buffer_delay)))}]
         lappend endpoints [list [sta::sta_to_db_pin $pin] $count $name $slack]
     }
     set serial 0
