@@ -1,0 +1,113 @@
+.. -----------------------------------------------------------------------------
+.. r21-leaf-split.rst  Wide clock leaves split in the tree stage
+.. -----------------------------------------------------------------------------
+
+============================================
+Run 21: Wide Clock Leaves Split in Two
+============================================
+
+Run 21 takes run 20's placement (its 3_scan.odb, with the content stamps
+of every stage up to it) and reruns the flow from the tree stage on commit
+42f0f6d, which changes two stage scripts against run 20's e68cc80:
+
+- flow/cts.tcl splits each wide clock leaf in two (section 2);
+- flow/eco.tcl repairs hold at FF to 2 ps above the flow's margin, where
+  run 20 repaired to the margin itself (section 4).
+
+It ran as ``make gds`` with twelve flow threads (``FLOW_THREADS=12``, as
+run 20) in a fresh clone, with run 20's results up to the scan chains
+copied into its build folder with their dates; only the tree stage's stamp
+changed, so synthesis to placement did not run again.
+
+1. Cause: One Leaf's Wire
+=========================
+
+Run 20 was signed off with the worst register clock pin slew at TT, as
+sign-off's clocks check reads it, at 57.6 ps against the 60 ps limit and
+the 55 ps aimed at. The six pins above 55 ps all hung on one leaf,
+clkbuf_leaf_19_core_clock_regs (scripts/clock_segments.tcl on the final
+database, TT, extracted): 37 syndrome-store flops, 72.7 um of wire (M2 26,
+M3 32, M4 15 um), a cell delay of 24.4 ps, and 25.7 ps of wire delay to
+the farthest pin against 13 to 15 ps to the near ones. A BUFx16f or a
+BUFx24 driver on the same routed wire read 55.8 and 55.0 ps
+(scripts/leaf_slew_probe.tcl): the wire, not the driver, sets the slew.
+
+scripts/leaf_census.tcl lists every leaf net with its register sinks, the
+half perimeter of its pins, its routed length, its capacitance and its
+worst and mean clock pin slew. On run 20's final database at TT, extracted
+(1,704 leaf nets, 212 of them the tree builder's BUFx12f sink clusters),
+the worst ten::
+
+    net                              regs  hpwl_um  route_um  cap_fF  worst  mean
+    clknet_leaf_19_core_clock_regs     37     46.6      72.7   29.71   57.6  43.0
+    clknet_leaf_69_rx_clock_regs       40     52.1      86.2   34.34   49.7  38.6
+    clknet_leaf_30_core_clock_regs     40     29.4      63.1   28.13   48.6  35.8
+    clknet_leaf_70_core_clock_regs     40     40.3      61.7   28.77   48.2  42.1
+    clknet_leaf_18_core_clock_regs     40     40.2      80.3   32.57   45.2  37.0
+    clknet_leaf_23_core_clock_regs     40     59.1      99.8   34.27   44.8  33.2
+    clknet_leaf_6_rx_clock_regs        39     59.2      97.9   36.15   44.7  38.5
+    clknet_leaf_108_core_clock_regs    40     35.2      58.3   29.63   44.1  34.2
+    clknet_4_1__leaf_core_clock_regs    1     84.5     136.3   45.30   43.9  43.9
+    clknet_leaf_89_rx_clock_regs       26     53.4      88.5   26.60   42.8  33.9
+
+Over the 212 sink-cluster leaves, the worst slew follows the capacitance
+(correlation 0.79) and the routed length (0.75) more than the sink count
+(0.60) or the spread (0.61), and the routed topology decides the rest: the
+worst leaf is neither the longest nor the most loaded. The 40 leaves with
+at least 30 register sinks spread over at least 35 um read up to 57.6 ps;
+every other leaf read at most 48.6 ps. The placement estimate does not
+rank them (leaf 19 read 28.0 ps there, 52nd), so the split goes by the
+leaf's shape, not by an estimated slew.
+
+2. Fix: Split Wide Leaves in the Tree Stage
+===========================================
+
+After the tree is built and its top buffers are taken out, each leaf whose
+sinks are all registers, at least 30 of them, spread over at least 35 um,
+is cut in two halves by location (the same halving along the longer side
+that splits the clock gates). The leaf buffer moves to the centre of its
+half; a copy of the same master, fed from the same parent net, stands at
+the centre of the other, on a net of its own (``*_half``). The level count
+stays. The stage found the same 40 leaves as the census (27 of clk_core,
+13 of clk_rx); leaf 19 became 18 and 19 flops over 32.1 and 23.0 um.
+
+The tree stage's own clock check, func and capture estimated from the
+placement (scripts/clock_tree_check.tcl with CLOCK_SPEF=placement, capture
+mode at SS, insertion / skew in ps; the placement estimate reads about
+25 ps above the routed figure):
+
+==============  =================  =================
+Clock           Run 20 (4_cts)     Run 21 (4_cts)
+==============  =================  =================
+clk_core        360.5 / 54.7       360.5 / 53.4
+clk_rx          298.3 / 49.2       293.5 / 41.0
+==============  =================  =================
+
+The latest clk_core pin and its arrival did not move
+(u_rs_dec/u_syndrome/g_slice[0].u_store/g_row[6].row_q[0]); clk_rx's skew
+fell by 8.2 ps. The census on the tree stage's database (placement
+estimate, TT) put the worst BUFx12f leaf at 30.1 ps against run 20's
+37.0, and leaf 19's halves at 17.1 and 15.4 ps against 28.0.
+
+Hold buffers by stage, against run 20 (the split moves some clock arrivals,
+and the stages repair what that opens):
+
+==================  ==========  ==========
+Stage               Run 20      Run 21
+==================  ==========  ==========
+Tree (func)         2,414       2,459
+Shift               2,373       2,489
+Capture             2,933       3,039
+==================  ==========  ==========
+
+3. Global Routing
+=================
+
+Global routing used 24.96% of the capacity with no overflow (run 20:
+24.94%). Before its repairs, setup on global-route parasitics read
+-122.2 ps (func, SS; 207 endpoints under 0, the worst
+u_formatter/mac_sideband[7]/D) where run 20 read -53.6 ps; the setup
+repair took it to +12.2 ps with 24 resized cells, one buffer and three
+removed, and the hold repair at 7 ps above the flow's margin then put in
+334 buffers (run 20: 315), ending at +9.27 ps of setup and +11.85 ps of
+hold (run 20: +13.64 and +12.00).
