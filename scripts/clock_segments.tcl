@@ -9,6 +9,7 @@
 # above CLOCK_SLEW_FLOOR follows with its driver.
 
 source flow/settings.tcl
+source scripts/timing_session.tcl
 
 set database $::env(CLOCK_DB)
 set spef     $::env(CLOCK_SPEF)
@@ -19,85 +20,10 @@ if {[info exists ::env(CLOCK_SLEW_FLOOR)]} {
     set slew_floor $::env(CLOCK_SLEW_FLOOR)
 }
 
-foreach file [list $database constraints/bmrx_$mode.sdc $spef] {
-    if {![file exists $file]} {
-        error "missing input $file"
-    }
-}
-
-read_db $database
-source $platform_dir/liberty_suppressions.tcl
-read_timing_views $corner
-set ::clock_tree_built 1
-read_sdc constraints/bmrx_$mode.sdc
-read_spef $spef
+open_timing_session $database $mode $corner $spef
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-
-# ------------------------------------------------------------------------------
-# Routed wire of a net
-# ------------------------------------------------------------------------------
-
-# Length in um by layer, from the centre lines of the routed wire. A branch
-# starts at the point that its junction names.
-proc net_routing {net} {
-    global dbu
-    set wire [$net getWire]
-    if {$wire eq "NULL" || $wire eq ""} {
-        error "net [$net getName] has no routed wire"
-    }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    array set lengths {}
-    array set points {}
-    set last {}
-    while {1} {
-        set op [$decoder next]
-        if {$op == $odb::dbWireDecoder_END_DECODE} {
-            break
-        }
-        if {$op == $odb::dbWireDecoder_PATH} {
-            set last {}
-        } elseif {$op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT \
-                  || $op == $odb::dbWireDecoder_VWIRE} {
-            set id [$decoder getJunctionValue]
-            if {![info exists points($id)]} {
-                error "net [$net getName]: junction $id before its point"
-            }
-            set last $points($id)
-        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-            if {$op == $odb::dbWireDecoder_POINT} {
-                set point [lrange [$decoder getPoint] 0 1]
-            } else {
-                set point [lrange [$decoder getPoint_ext] 0 1]
-            }
-            if {[llength $last] == 2} {
-                set layer [[$decoder getLayer] getName]
-                set step [expr {abs([lindex $point 0] - [lindex $last 0]) \
-                              + abs([lindex $point 1] - [lindex $last 1])}]
-                if {![info exists lengths($layer)]} {
-                    set lengths($layer) 0
-                }
-                incr lengths($layer) $step
-            }
-            set last $point
-            set points([$decoder getJunctionId]) $point
-        } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
-            set points([$decoder getJunctionId]) $last
-        }
-    }
-    set total 0.0
-    set layers {}
-    foreach layer [lsort [array names lengths]] {
-        set length [expr {$lengths($layer) / double($dbu)}]
-        set total [expr {$total + $length}]
-        if {$length >= 0.5} {
-            lappend layers [format "%s:%.0f" $layer $length]
-        }
-    }
-    list $total [join $layers " "]
-}
 
 proc net_rule {net} {
     set rule [$net getNonDefaultRule]

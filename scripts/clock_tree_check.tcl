@@ -10,6 +10,7 @@
 # derates' spread between early and late arrivals is left to timing.
 
 source flow/settings.tcl
+source scripts/timing_session.tcl
 
 # CLOCK_SPEF names the extracted parasitics. Before routing, the value
 # "placement" estimates them from the placement instead, for a look at the
@@ -22,28 +23,7 @@ set corner   $::env(CLOCK_CORNER)
 set skew_limit      80.0
 set insertion_limit 350.0
 
-set inputs [list $database constraints/bmrx_$mode.sdc]
-if {$spef ne "placement"} {
-    lappend inputs $spef
-}
-foreach file $inputs {
-    if {![file exists $file]} {
-        error "missing input $file"
-    }
-}
-
-read_db $database
-source $platform_dir/liberty_suppressions.tcl
-read_timing_views $corner
-set ::clock_tree_built 1
-read_sdc constraints/bmrx_$mode.sdc
-if {$spef eq "placement"} {
-    set_wire_estimates
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-} else {
-    read_spef $spef
-}
+open_timing_session $database $mode $corner $spef
 
 # ------------------------------------------------------------------------------
 # Arrivals at the clock pins

@@ -14,86 +14,32 @@
 # CENSUS_OUT (the table, one line a leaf, worst slew first).
 
 source flow/settings.tcl
+source scripts/timing_session.tcl
 
 foreach name {CENSUS_DB CENSUS_CORNER CENSUS_OUT} {
     if {![info exists ::env($name)]} {
         error "missing environment variable $name"
     }
 }
-set inputs [list $::env(CENSUS_DB) constraints/bmrx_func.sdc]
 if {[info exists ::env(CENSUS_SPEF)]} {
-    lappend inputs $::env(CENSUS_SPEF)
-}
-foreach file $inputs {
-    if {![file exists $file]} {
-        error "missing input $file"
-    }
-}
-
-read_db $::env(CENSUS_DB)
-source $platform_dir/liberty_suppressions.tcl
-read_timing_views $::env(CENSUS_CORNER)
-set ::clock_tree_built 1
-read_sdc constraints/bmrx_func.sdc
-if {[info exists ::env(CENSUS_SPEF)]} {
-    read_spef $::env(CENSUS_SPEF)
+    set spef $::env(CENSUS_SPEF)
     set source "extracted"
 } else {
-    set_wire_estimates
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
+    set spef placement
     set source "placement estimate"
 }
-if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
-    error "command time unit is not ps"
-}
+open_timing_session $::env(CENSUS_DB) func $::env(CENSUS_CORNER) $spef
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Routed length of a net in um, from the centre lines of its wire's paths
-# (the walk of clock_segments.tcl); empty where the net has no wire.
+# Routed length of a net in um, or empty where it has no wire yet.
 proc routed_length {net} {
     set wire [$net getWire]
     if {$wire eq "NULL" || $wire eq ""} {
         return ""
     }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    array set points {}
-    set last {}
-    set total 0
-    while {1} {
-        set op [$decoder next]
-        if {$op == $odb::dbWireDecoder_END_DECODE} {
-            break
-        }
-        if {$op == $odb::dbWireDecoder_PATH} {
-            set last {}
-        } elseif {$op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT \
-                  || $op == $odb::dbWireDecoder_VWIRE} {
-            set id [$decoder getJunctionValue]
-            if {![info exists points($id)]} {
-                error "net [$net getName]: junction $id before its point"
-            }
-            set last $points($id)
-        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-            if {$op == $odb::dbWireDecoder_POINT} {
-                set point [lrange [$decoder getPoint] 0 1]
-            } else {
-                set point [lrange [$decoder getPoint_ext] 0 1]
-            }
-            if {[llength $last] == 2} {
-                incr total [expr {abs([lindex $point 0] - [lindex $last 0]) \
-                                + abs([lindex $point 1] - [lindex $last 1])}]
-            }
-            set last $point
-            set points([$decoder getJunctionId]) $point
-        } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
-            set points([$decoder getJunctionId]) $last
-        }
-    }
-    expr {$total / double($::dbu)}
+    lindex [net_routing $net] 0
 }
 
 set rows {}

@@ -13,27 +13,14 @@
 # PROBE_MASTERS (space-separated masters to try).
 
 source flow/settings.tcl
+source scripts/timing_session.tcl
 
 foreach name {PROBE_DB PROBE_SPEF PROBE_LEAF PROBE_MASTERS} {
     if {![info exists ::env($name)]} {
         error "missing environment variable $name"
     }
 }
-foreach file [list $::env(PROBE_DB) $::env(PROBE_SPEF) constraints/bmrx_func.sdc] {
-    if {![file exists $file]} {
-        error "missing input $file"
-    }
-}
-
-read_db $::env(PROBE_DB)
-source $platform_dir/liberty_suppressions.tcl
-read_timing_views tt
-set ::clock_tree_built 1
-read_sdc constraints/bmrx_func.sdc
-read_spef $::env(PROBE_SPEF)
-if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
-    error "command time unit is not ps"
-}
+open_timing_session $::env(PROBE_DB) func tt $::env(PROBE_SPEF)
 
 set leaf [get_cells $::env(PROBE_LEAF)]
 if {[llength $leaf] != 1} {
