@@ -111,3 +111,56 @@ repair took it to +12.2 ps with 24 resized cells, one buffer and three
 removed, and the hold repair at 7 ps above the flow's margin then put in
 334 buffers (run 20: 315), ending at +9.27 ps of setup and +11.85 ps of
 hold (run 20: +13.64 and +12.00).
+
+4. Detailed Routing
+===================
+
+Detailed routing converged in seven passes, in 1 h 26 min on twelve
+threads at a peak of 26.1 GB (run 20: eight passes, 1 h 39 min)::
+
+    Pass         0       1      2      3   4   5   6
+    Violations   32,235  3,576  2,149  47  2   2   0
+    Total wire length = 873696 um, 1501488 vias
+
+5. Clock Pin Slew, Routed
+=========================
+
+scripts/leaf_census.tcl on the routed database with the ECO stage's own
+extraction of it (5_2_route.odb and 5_2_route.spef, func, TT), against
+run 20's final database:
+
+=======================================  ==========  ==========
+Leaves                                    Run 20      Run 21
+=======================================  ==========  ==========
+Worst register clock pin, all leaves     57.6 ps     49.0 ps
+The 40 split leaves (both halves)        57.6 ps     27.8 ps
+The leaves not split                     48.6 ps     49.0 ps
+Leaf 19 (run 21: its two halves)         57.6 ps     18.4, 15.2 ps
+=======================================  ==========  ==========
+
+The worst pin is now on clknet_leaf_30_core_clock_regs (40 flops over
+29.4 um, 63.1 um of wire), which the rule leaves whole, as in run 20
+(48.6 ps there). That is 6.0 ps inside the 55 ps aimed at, before the
+ECO stage, which adds hold buffers and leaves the tree alone.
+
+The own clock check on the same database and extraction (SS, insertion /
+skew in ps), against run 20's final database:
+
+==================  ==============  ==============
+Clock, mode         Run 20          Run 21 (5_2)
+==================  ==============  ==============
+clk_core, func      298.4 / 59.0    301.6 / 61.7
+clk_core, capture   334.9 / 59.0    338.5 / 61.7
+clk_rx, func        243.7 / 48.6    246.6 / 50.9
+clk_rx, capture     279.2 / 48.6    282.1 / 50.9
+==================  ==============  ==============
+
+clk_core's insertion in capture mode at SS grew by 3.6 ps, to 11.5 ps
+inside the 350 ps limit, under the 15 ps margin aimed at. Its latest pin
+is u_fec_in/u_store_overflow/g_row[3].row_q[46] (run 20:
+g_row[12].row_q[52], 334.9 ps), behind the clock gates' tree, which the
+split does not touch: its path through clkbuf_2_1__f_core_clock (14 gate
+leaves over 172 um) reads 19.2 ps of wire delay to clkbuf_leaf_11_core_clock
+(scripts/clock_segments.tcl, capture, SS), where run 20's latest path read
+5.9 ps to clkbuf_leaf_7_core_clock on the same net. The gate tree is built
+as in run 20; its nets were routed among different neighbours.
