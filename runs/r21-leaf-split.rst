@@ -164,3 +164,29 @@ leaves over 172 um) reads 19.2 ps of wire delay to clkbuf_leaf_11_core_clock
 (scripts/clock_segments.tcl, capture, SS), where run 20's latest path read
 5.9 ps to clkbuf_leaf_7_core_clock on the same net. The gate tree is built
 as in run 20; its nets were routed among different neighbours.
+
+6. Two Tree Trials for the Insertion Margin, Not Carried On
+===========================================================
+
+While run 21's ECO stage ran, two changes to the tree stage were tried on
+the same placement in a scratch folder (eight threads), to win back
+clk_core's capture insertion margin, and judged by the tree stage's clock
+check (placement estimate, capture, SS; run 21's tree: clk_core
+360.5 / 53.4 ps, clk_rx 293.5 / 41.0 ps):
+
+=============================================  ================  ================
+Trial                                          clk_core          clk_rx
+=============================================  ================  ================
+Clock gates split at 15 flops instead of 32    378.7 / 80.0      296.1 / 43.0
+Trunk nets with at least 8 tree-buffer loads   402.4 / 92.6      290.3 / 37.8
+spread over at least 100 um split in two
+(nine nets: four of clk_core, five of clk_rx)
+=============================================  ================  ================
+
+The tree builder's H-tree stops dividing a clock gate's sinks at 15
+(CTS-0032), so a 32-flop gate gets two buffer levels behind it; with gates
+split at 15 flops the subtrees had one level, but the 1,178 gate copies
+(against 216) made the gates' own tree deeper and later. Splitting the
+wide trunk nets after the build helped clk_rx (skew 41.0 to 37.8 ps) and
+made clk_core's latest pin, behind the gates' tree, 42 ps later. Neither
+went further; both stay out of flow/cts.tcl.
