@@ -183,10 +183,12 @@ spread over at least 100 um split in two
 (nine nets: four of clk_core, five of clk_rx)
 =============================================  ================  ================
 
-The tree builder's H-tree stops dividing a clock gate's sinks at 15
-(CTS-0032), so a 32-flop gate gets two buffer levels behind it; with gates
-split at 15 flops the subtrees had one level, but the 1,178 gate copies
-(against 216) made the gates' own tree deeper and later. Splitting the
+For each clock gate's net of 32 flops the tree builder's log reads two
+H-tree levels and "Max number of sinks is 15" (CTS-0032), so such a gate
+has two buffer levels behind it. Gates split at 15 flops took 1,178 gate
+copies (against 216), and the gates' own tree grew later by more than the
+level it saved. Splitting the
 wide trunk nets after the build helped clk_rx (skew 41.0 to 37.8 ps) and
-made clk_core's latest pin, behind the gates' tree, 42 ps later. Neither
+raised clk_core's insertion by 42 ps (latest pin
+u_fec_in/u_store_overflow/g_row[12].row_q[52], behind the gates' tree). Neither
 went further; both stay out of flow/cts.tcl.
