@@ -192,3 +192,93 @@ wide trunk nets after the build helped clk_rx (skew 41.0 to 37.8 ps) and
 raised clk_core's insertion by 42 ps (latest pin
 u_fec_in/u_store_overflow/g_row[12].row_q[52], behind the gates' tree). Neither
 went further; both stay out of flow/cts.tcl.
+
+7. ECO Stage
+============
+
+The stage's report (build/flow/reports/5_3_eco.rpt), in ps:
+
+===========  =====================  =====================  ============
+Session      Setup, before / after   Hold, before / after    Cells added
+===========  =====================  =====================  ============
+func_ss      +0.10 / +16.42          +12.97 / same           2 (1 resized)
+func_ff      +233.91 / same          -0.97 / +6.59           65
+capture_ss   +16.46 / same           +18.47 / same           0
+capture_ff   +229.19 / same          +6.59 / +7.05           1
+shift_ff     +419.04 / same          +1.46 / +7.05           2
+===========  =====================  =====================  ============
+
+At 7 ps the func_ff session put one buffer on 61 endpoints and two on two
+(run 20: 48 buffers at 5 ps). The routing session had 140 nets to route;
+pin access over the whole block and six passes (183, 7, 4, 1, 1, 0
+violations) took 55 minutes at a peak of 27.2 GB: 873,764 um of wire and
+1,501,987 vias. The check sessions on the routed result, with its own
+extraction:
+
+================  ==============  ==============
+Session           Setup (ps)      Hold (ps)
+================  ==============  ==============
+check_func_ss     +6.34           +20.23
+check_func_ff     +233.90         +7.06
+check_capture_ss  +6.34           +20.23
+check_capture_ff  +229.19         +7.06
+check_shift_ss    +369.01         +17.95
+check_shift_ff    +419.04         +7.09
+================  ==============  ==============
+
+Hold at FF now stands 2 ps above the 5 ps aimed at. Setup at SS fell from
++16.42 ps after the repair to +6.34 ps once the opened nets were routed
+again. Before the stage it read +0.10 ps, where run 20 read +34.99: the
+worst path is again u_fec_in/read_block[1] to u_fec_in/stage1_data[49]
+(the path of run 15's setup miss), launched at 299.0 ps of clock latency,
+among the latest of clk_core, and captured behind the stage1 clock gate at
+245.4 ps; 30 ps of uncertainty and 26.0 ps of setup time leave 6.34 ps
+(an OpenROAD session on the final database and SPEF, func, SS). Global
+routing had left it near its 10 ps margin (+9.27 ps), and extraction took
+the rest, as in run 15.
+
+8. Final Database and Own Checks
+================================
+
+Fill, the final netlist and SPEF and the GDS followed; ``make gds`` ended
+at 06:16 UTC, 4 h 34 min after it started from the tree stage. The own
+checks ran from a checkout of 4590bcd on run 21's build folder (commits
+after 42f0f6d change scripts and records only), each target in its own
+``make``:
+
+- floorplan and scan, placed: 53.3% of the L core, SLVT 33.0% of 148,577
+  cells, 16 chains, longest 792; final: 56.4%, SLVT 32.5% of 159,907 cells,
+  11,596 of 11,596 scan flops on chains. Passed. (Its first attempt failed
+  at once: started beside check-final, both rewrote the same content stamp,
+  and ``mv`` found the other's temporary file gone; run alone, it passed.)
+- scan shift on the final netlist: 16 of 16 chains flush, passed.
+- four-state: passed. Controller phases: 0 misses, passed. Lane latencies:
+  3 and 4 receive cycles, passed.
+- clock check, routed and extracted, every target met (insertion / skew,
+  ps):
+
+=====================  ==============  ==============  ==============  ==============
+Clock, corner          func, run 20    func, run 21    capture, run 20 capture, run 21
+=====================  ==============  ==============  ==============  ==============
+clk_core, SS           298.4 / 59.0    301.6 / 61.7    334.9 / 59.0    338.5 / 61.7
+clk_core, FF           208.8 / 44.3    210.6 / 46.7    230.7 / 44.3    232.7 / 46.7   
+clk_rx, SS             243.7 / 48.6    246.6 / 50.9    279.2 / 48.6    282.1 / 50.9
+clk_rx, FF             176.6 / 44.9    182.4 / 48.9    197.8 / 44.9    203.6 / 48.9   
+=====================  ==============  ==============  ==============  ==============
+
+scripts/leaf_census.tcl on the final database and SPEF (func, TT): the
+worst register clock pin reads 49.0 ps, on clknet_leaf_30_core_clock_regs,
+as before the ECO stage; 1,744 leaf nets.
+
+9. State
+========
+
+Run 21 is not signed off: ``signoff run`` has not read it (the clocks
+check alone took 1 h 54 min on run 20's results at two cores, so the whole
+run does not fit beside the flow in one session). Against run 20 it
+reaches the clock pin slew aimed at (49.0 ps against 55) and the hold
+margin aimed at (+7.06 ps against 5), and it loses margin elsewhere: setup
+at SS +6.34 ps (run 20: +34.36 in the check sessions), and clk_core's
+capture insertion 338.5 ps, 11.5 ps inside the limit against the 15 ps
+aimed at. Hold buffers: 8,389 (tree 2,459, shift 2,489, capture 3,039,
+global route 334, ECO 68), 301 more than run 20.

@@ -32,6 +32,24 @@ right, 51,039.6 um2. The records in runs/ give each run's cause, fix and
 figures, and runs/runs.rst lists them all; run 20's is
 runs/r20-closing.rst.
 
+Run 21 (flow 42f0f6d, runs/r21-leaf-split.rst) reran run 20's flow from
+the tree stage on its placement, with wide clock leaves split in two and
+the ECO stage's hold repair 2 ps above the flow's margin. It is routed,
+filled and streamed, and its own checks pass, but **it has not been
+through sign-off**: the release remains run 20. Its own measurements
+against run 20's:
+
+| Figure (own script, routed and extracted) | Aim or limit | Run 20 | Run 21 |
+|---|---|---|---|
+| Worst register clock pin slew, TT (scripts/leaf_census.tcl) | 55 ps aimed at, 60 limit | 57.6 ps | 49.0 ps |
+| Hold at FF, func and capture (ECO check sessions) | 5 ps aimed at | +4.71 ps | +7.06 ps |
+| Setup at SS, func and capture (ECO check sessions) | no negative slack | +34.36 ps | +6.34 ps |
+| clk_core insertion, capture, SS (`make clock-check`) | 350 ps, 15 ps margin aimed at | 334.9 ps | 338.5 ps |
+| clk_core skew, SS | 80 ps | 59.0 ps | 61.7 ps |
+| clk_rx insertion / skew, capture, SS | 350 / 80 ps | 279.2 / 48.6 ps | 282.1 / 50.9 ps |
+| Hold buffers | none stated | 8,088 | 8,389 |
+| Cells in the final database, SLVT share | ceiling 292,000; at most 35% | 159,571, 32.6% | 159,907, 32.5% |
+
 ## Targets and results
 
 Figures come from the run and commit named beside them. Run 20 is the
@@ -97,8 +115,10 @@ Each item below stands in a run record with its figure and cause.
 
 | Item | Figure | Cause and next step |
 |---|---|---|
-| Hold at FF after the ECO stage's routing | +4.71 ps in func and capture (sign-off: +4.7 ps, shift +5.1 ps), 0.3 ps under the 5 ps aimed at (run 20) | met; the re-routed buffers' wires differ from the stage's estimate by that much |
-| Clock pin slew at TT | worst register clock pin 57.6 ps against the 60 ps limit (sign-off clocks); six register pins over 55 ps, all on one leaf, clkbuf_leaf_19_core_clock_regs (37 flops over 72.7 um of M2 to M4), by scripts/clock_segments.tcl (run 20) | met; the 55 ps aimed at is not reached: run 15's tree read 67.1 ps, run 18's settings 59.8 ps and the same settings in run 20 57.6 ps; no third setting was tried. A probe (scripts/leaf_slew_probe.tcl, run 20's routed wire kept) reads 55.8 ps with a BUFx16f driver and 55.0 ps with a BUFx24: the leaf's wire, not its driver, sets the slew, so the tree stage must split the cluster (smaller sink clustering size or diameter) while keeping clk_core's capture insertion, now 15.1 ps inside its limit; inside the tree, inputs of clk_rx leaf buffers read up to 95.9 ps behind 180 to 210 um of M4 and M5 from one level-3 buffer, which sign-off's clock check does not count |
+| Hold at FF after the ECO stage's routing | run 20, signed off: +4.71 ps in func and capture (sign-off: +4.7 ps, shift +5.1 ps), 0.3 ps under the 5 ps aimed at | met; run 21 repairs at FF to 7 ps in the ECO stage and reads +7.06 ps after its routing (not yet through sign-off) |
+| Clock pin slew at TT | run 20, signed off: worst register clock pin 57.6 ps against the 60 ps limit (sign-off clocks), six pins over 55 ps on one 37-flop leaf whose wire set it | met; the 55 ps aimed at is reached by run 21's tree (49.0 ps by scripts/leaf_census.tcl on its final database; the 40 leaves with at least 30 flops spread over at least 35 um are split in two, their worst pin 27.8 ps), which sign-off has not yet read. Run 15's tree read 67.1 ps, run 18's 59.8 ps, run 20's 57.6 ps; a larger leaf driver alone read 55.0 to 55.8 ps. Inside the tree, inputs of clk_rx leaf buffers read up to 95.9 ps in run 20, which sign-off's clock check does not count |
+| clk_core insertion margin in capture at SS | run 20: 334.9 ps, 15.1 ps inside 350; run 21: 338.5 ps, 11.5 ps inside, under the 15 ps aimed at | met in both; run 21's latest pin sits behind the clock gates' tree, which its change does not touch: 19.2 ps of wire delay on one 14-load gate trunk net, where run 20's latest path read 5.9 ps on the same net. Two tree trials (gates split at 15 flops, wide trunk nets split) made it later (378.7 and 402.4 ps estimated, against 360.5) and were not carried on (runs/r21-leaf-split.rst, section 6) |
+| Setup margin at SS in run 21 | +6.34 ps (ECO check sessions), against +34.36 ps in run 20 | met; u_fec_in/read_block[1] to stage1_data[49] is launched at 299.0 ps of clock latency and captured behind its clock gate at 245.4 ps; global routing's repair left it near its 10 ps margin and extraction took the rest, as in run 15 |
 | Hold buffers | 8,088 (tree 2,414, shift 2,373, capture 2,933, global route 315, ECO stage 53: 48 in func, 2 in capture, 3 in shift; run 20) | 3,509 fewer than run 18's 11,597 by the same count; the scan links of the test modes take most of them (runs/r18-closure.rst, section 3) |
 | Detailed routing time | 1 h 39 min on twelve threads, as on six (run 20) | twelve threads doubled the router's processor time and gained nothing; the ECO stage's route of 102 nets took 49 minutes, since the router walks the whole block |
 
@@ -116,7 +136,11 @@ literal in flow/grt.tcl and again in flow/hold.tcl; the hold census of
 run 15 counts 7,187 buffers for the capture stage where the stage's log
 reads 4,014, unexplained (runs/r18-closure.rst, section 3). The storage
 arrays kept off the scan chains (8,944 flops) and the SRAMs are untested
-by scan (doc/integration.rst, section 4.4).
+by scan (doc/integration.rst, section 4.4). The content stamps are not
+safe under parallel `make` invocations: two targets that walk the stage
+chain at once (check-floorplan and check-final, started side by side for
+run 21) race on a stamp's temporary file, and one fails; `make
+own-checks` runs them one after another and is not affected.
 
 ## Release 1.0
 
@@ -178,8 +202,9 @@ SIGNOFF PASS counts as signed off.
 | `make occ` | The 64-phase clock controller simulation on the release netlist (`OCC_NETLIST`, default the final netlist) |
 
 Build output goes to `build/`, which is not committed. `.ci/run` runs `make ci`
-from a clean clone with an empty HOME; on commit 4f71657 it passed in 30
-minutes (1,823 s) on this 15-core machine. `make signoff` ran 5 h 29 min
+from a clean clone with an empty HOME; on commit 42f0f6d it passed in 31
+minutes (1,869 s) on this 15-core machine, beside run 21's tree and hold
+stages. `make signoff` ran 5 h 29 min
 from synthesis to the start of the sign-off run (run 20, twelve flow
 threads); the sign-off run itself took 1 h 42 min alone on twelve cores
 (`-j 12`). Both run outside CI. The own checks also need `iverilog` and `vvp`.
