@@ -261,14 +261,18 @@ after 42f0f6d change scripts and records only), each target in its own
 Clock, corner          func, run 20    func, run 21    capture, run 20 capture, run 21
 =====================  ==============  ==============  ==============  ==============
 clk_core, SS           298.4 / 59.0    301.6 / 61.7    334.9 / 59.0    338.5 / 61.7
-clk_core, FF           208.8 / 44.3    210.6 / 46.7    230.7 / 44.3    232.7 / 46.7   
+clk_core, FF           208.8 / 44.3    210.6 / 46.7    230.7 / 44.3    232.7 / 46.7
 clk_rx, SS             243.7 / 48.6    246.6 / 50.9    279.2 / 48.6    282.1 / 50.9
-clk_rx, FF             176.6 / 44.9    182.4 / 48.9    197.8 / 44.9    203.6 / 48.9   
+clk_rx, FF             176.6 / 44.9    182.4 / 48.9    197.8 / 44.9    203.6 / 48.9
 =====================  ==============  ==============  ==============  ==============
 
 scripts/leaf_census.tcl on the final database and SPEF (func, TT): the
 worst register clock pin reads 49.0 ps, on clknet_leaf_30_core_clock_regs,
 as before the ECO stage; 1,744 leaf nets.
+
+The routed layout of run 21's final database (scripts/layout_png.tcl with
+LAYOUT_WIRES set) is runs/r21-routed.png; the README's picture stays run
+20's, the signed-off release.
 
 9. State
 ========
