@@ -12,7 +12,7 @@ of every stage up to it) and reruns the flow from the tree stage on commit
 
 - flow/cts.tcl splits each wide clock leaf in two (section 2);
 - flow/eco.tcl repairs hold at FF to 2 ps above the flow's margin, where
-  run 20 repaired to the margin itself (section 4).
+  run 20 repaired to the margin itself (section 7).
 
 It ran as ``make gds`` with twelve flow threads (``FLOW_THREADS=12``, as
 run 20) in a fresh clone, with run 20's results up to the scan chains
@@ -278,8 +278,8 @@ LAYOUT_WIRES set) is runs/r21-routed.png; the README's picture stays run
 ========
 
 Run 21 is not signed off: ``signoff run`` has not read it (the clocks
-check alone took 1 h 54 min on run 20's results at two cores, so the whole
-run does not fit beside the flow in one session). Against run 20 it
+check alone took 1 h 54 min on run 20's results at two cores, and a whole
+run 1 h 42 min at twelve; it did not fit in the time left after the flow). Against run 20 it
 reaches the clock pin slew aimed at (49.0 ps against 55) and the hold
 margin aimed at (+7.06 ps against 5), and it loses margin elsewhere: setup
 at SS +6.34 ps (run 20: +34.36 in the check sessions), and clk_core's
