@@ -274,12 +274,27 @@ The routed layout of run 21's final database (scripts/layout_png.tcl with
 LAYOUT_WIRES set) is runs/r21-routed.png; the README's picture stays run
 20's, the signed-off release.
 
+Sign-off's slack and electrical checks alone on run 21's results
+(``signoff run signoff/bmrx.toml --only slack,electrical -j 12 --out
+build/signoff/slack21``, from 2b987ce, 37.5 minutes)::
+
+    PASS  electrical   19 of 19 items passed, 2242 s
+    PASS  slack        63 of 63 items passed, 2248 s
+    figures: period_ns=1 setup_slack_ns=0.006342 hold_slack_ns=0.007061
+    SIGNOFF PARTIAL bmrx (not signed off): 2 passed; ...
+
+Its timing reports, worst slack in ps (setup / hold): func SS +6.3 /
++20.2, TT +168.9 / +12.8, FF +232.3 / +7.1; capture SS +6.3 / +20.2,
+TT +163.2 / +12.8, FF +227.4 / +7.1; shift SS +369.0 / +20.2, TT +400.0 /
++12.8, FF +419.0 / +7.1. This is a partial run, not a verdict.
+
 9. State
 ========
 
-Run 21 is not signed off: ``signoff run`` has not read it (the clocks
-check alone took 1 h 54 min on run 20's results at two cores, and a whole
-run 1 h 42 min at twelve; it did not fit in the time left after the flow). Against run 20 it
+Run 21 is not signed off: only sign-off's slack and electrical checks have
+read it (both passed); a whole run takes 1 h 42 min at twelve cores (run
+20), and the clocks check alone took 1 h 54 min on run 20's results at two,
+which did not fit in the time left after the flow. Against run 20 it
 reaches the clock pin slew aimed at (49.0 ps against 55) and the hold
 margin aimed at (+7.06 ps against 5), and it loses margin elsewhere: setup
 at SS +6.34 ps (run 20: +34.36 in the check sessions), and clk_core's

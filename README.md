@@ -36,8 +36,10 @@ Run 21 (flow 42f0f6d, runs/r21-leaf-split.rst) reran run 20's flow from
 the tree stage on its placement, with wide clock leaves split in two and
 the ECO stage's hold repair 2 ps above the flow's margin. It is routed,
 filled and streamed, and its own checks pass, but **it has not been
-through sign-off**: the release remains run 20. Its own measurements
-against run 20's:
+through sign-off**: the release remains run 20. Sign-off's slack and
+electrical checks alone (`--only slack,electrical`) passed on it, 63 of 63
+and 19 of 19 items, setup +6.34 ps and hold +7.06 ps (SIGNOFF PARTIAL, no
+verdict). Its own measurements against run 20's:
 
 | Figure (own script, routed and extracted) | Aim or limit | Run 20 | Run 21 |
 |---|---|---|---|
