@@ -187,11 +187,10 @@ For each clock gate's net of 32 flops the tree builder's log reads two
 H-tree levels and "Max number of sinks is 15" (CTS-0032), so such a gate
 has two buffer levels behind it. Gates split at 15 flops took 1,178 gate
 copies (against 216), and the gates' own tree grew later by more than the
-level it saved. Splitting the
-wide trunk nets after the build helped clk_rx (skew 41.0 to 37.8 ps) and
-raised clk_core's insertion by 42 ps (latest pin
-u_fec_in/u_store_overflow/g_row[12].row_q[52], behind the gates' tree). Neither
-went further; both stay out of flow/cts.tcl.
+level it saved. Splitting the wide trunk nets after the build helped
+clk_rx (skew 41.0 to 37.8 ps) and raised clk_core's insertion by 42 ps
+(latest pin u_fec_in/u_store_overflow/g_row[12].row_q[52], behind the
+gates' tree). Neither went further; both stay out of flow/cts.tcl.
 
 7. ECO Stage
 ============
