@@ -29,7 +29,10 @@ which gave SIGNOFF PASS. Run 21 reruns run 20's flow from the tree stage
 on its placement (content stamps unchanged up to the scan chains), with wide
 clock leaves split and the ECO stage's hold margin 2 ps higher; its slacks
 are those of the ECO stage's check sessions on the routed and extracted
-result. It has not been through sign-off.
+result. It has not been through sign-off. Run 22 is ``make signoff``
+from a clean clone of f728c35 (flow inputs of 42f0f6d, run 21's) on a new
+machine; it repeats run 21's figures, and its slacks are the ECO stage's
+check sessions'.
 
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
 Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    Area                 Record
@@ -55,6 +58,7 @@ Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    
 19    eco          b8909a2     +32.48      0.0       +5.38     n/a       n/a    run 18's database    r19-eco-on-run18.rst
 20    sign-off     e68cc80     +34.4       0.0       +4.7      0         0      159,571 cells        r20-closing.rst
 21    eco          42f0f6d     +6.34       0.0       +7.06     0         0      159,907 cells        r21-leaf-split.rst
+22    sign-off     f728c35     +6.34       0.0       +7.06     0         0      159,907 cells        r22-clean-rebuild.rst
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
 
 Runs 1 and 2 used the working copy just before commit 538ddfd, and run 3's

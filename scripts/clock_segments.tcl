@@ -22,6 +22,38 @@ if {[info exists ::env(CLOCK_SLEW_FLOOR)]} {
 
 open_timing_session $database $mode $corner $spef
 
+# On a placed database (CLOCK_SPEF=placement) no net has a wire yet: the
+# length column then gives the half perimeter of the net's pins, marked
+# "pins" in the layer column.
+proc stage_routing {net} {
+    global spef
+    if {$spef ne "placement"} {
+        return [net_routing $net]
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} {
+        error "net [$net getName] has fewer than two placed pins"
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+               + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}] pins
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -227,7 +259,7 @@ proc report_segments {clock label pin_name arrival} {
             set gated 1
         }
         set net [stage_net $name $is_port]
-        lassign [net_routing $net] length layers
+        lassign [stage_routing $net] length layers
         set wire [dict get $next delay]
         set cell_delay [dict get $row delay]
         puts [format "  %-10s %-64s %-22s %7.1f %7.1f %6.1f %6s %7.1f %8.1f  %-36s %s" \
@@ -399,7 +431,7 @@ foreach entry [lsort -real -decreasing -index 2 $over] {
             incr fanout
         }
     }
-    lassign [net_routing $net] length layers
+    lassign [stage_routing $net] length layers
     if {$driver eq ""} {
         set driver_name "[$net getName] (port)"
         set driver_cell "-"

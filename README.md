@@ -39,7 +39,11 @@ filled and streamed, and its own checks pass, but **it has not been
 through sign-off**: the release remains run 20. Sign-off's slack and
 electrical checks alone (`--only slack,electrical`) passed on it, 63 of 63
 and 19 of 19 items, setup +6.34 ps and hold +7.06 ps (SIGNOFF PARTIAL, no
-verdict). Its own measurements against run 20's:
+verdict). Run 22 (runs/r22-clean-rebuild.rst) is `make signoff` from a
+clean clone of f728c35 on a new machine with run 21's flow inputs: it
+repeats run 21's figures below, its own checks pass, and its sign-off run
+had passed 22 checks and failed none, without a verdict yet, when this was
+written. Run 21's own measurements against run 20's:
 
 | Figure (own script, routed and extracted) | Aim or limit | Run 20 | Run 21 |
 |---|---|---|---|
