@@ -123,7 +123,7 @@ Each item below stands in a run record with its figure and cause.
 |---|---|---|
 | Hold at FF after the ECO stage's routing | run 20, signed off: +4.71 ps in func and capture (sign-off: +4.7 ps, shift +5.1 ps), 0.3 ps under the 5 ps aimed at | met; run 21 repairs at FF to 7 ps in the ECO stage and reads +7.06 ps after its routing (not yet through sign-off) |
 | Clock pin slew at TT | run 20, signed off: worst register clock pin 57.6 ps against the 60 ps limit (sign-off clocks), six pins over 55 ps on one 37-flop leaf whose wire set it | met; the 55 ps aimed at is reached by run 21's tree (49.0 ps by scripts/leaf_census.tcl on its final database; the 40 leaves with at least 30 flops spread over at least 35 um are split in two, their worst pin 27.8 ps), which sign-off has not yet read. Run 15's tree read 67.1 ps, run 18's 59.8 ps, run 20's 57.6 ps; a larger leaf driver alone read 55.0 to 55.8 ps. Inside the tree, inputs of clk_rx leaf buffers read up to 95.9 ps in run 20, which sign-off's clock check does not count |
-| clk_core insertion margin in capture at SS | run 20: 334.9 ps, 15.1 ps inside 350; run 21: 338.5 ps, 11.5 ps inside, under the 15 ps aimed at | met in both; run 21's latest pin sits behind the clock gates' tree, which its change does not touch: 19.2 ps of wire delay on one 14-load gate trunk net, where run 20's latest path read 5.9 ps on the same net. Two tree trials (gates split at 15 flops, wide trunk nets split) made it later (378.7 and 402.4 ps estimated, against 360.5) and were not carried on (runs/r21-leaf-split.rst, section 6) |
+| clk_core insertion margin in capture at SS | run 20: 334.9 ps, 15.1 ps inside 350; run 21: 338.5 ps, 11.5 ps inside, under the 15 ps aimed at | met in both; run 21's latest pin sits behind the clock gates' tree, which its change does not touch: 19.2 ps of wire delay on one 14-load gate trunk net, where run 20's latest path read 5.9 ps on the same net. Two tree trials (gates split at 15 flops, wide trunk nets split) made it later (378.7 and 402.4 ps estimated, against 360.5) and were not carried on (runs/r21-leaf-split.rst, section 6). A third, the gates' own two-level subtrees taken out and their flops hung on ICGx5 gates, gained 3.4 ps (357.1 ps) and, with the register tree's balancing buffer also taken out, lost 2.4 ps (362.9 ps; runs/r22-clean-rebuild.rst, section 3). After three attempts the 15 ps margin stays a listed miss: run 22 repeats run 21's 11.5 ps |
 | Setup margin at SS in run 21 | +6.34 ps (ECO check sessions), against +34.36 ps in run 20 | met; u_fec_in/read_block[1] to stage1_data[49] is launched at 299.0 ps of clock latency and captured behind its clock gate at 245.4 ps; global routing's repair left it near its 10 ps margin and extraction took the rest, as in run 15 |
 | Hold buffers | 8,088 (tree 2,414, shift 2,373, capture 2,933, global route 315, ECO stage 53: 48 in func, 2 in capture, 3 in shift; run 20) | 3,509 fewer than run 18's 11,597 by the same count; the scan links of the test modes take most of them (runs/r18-closure.rst, section 3) |
 | Detailed routing time | 1 h 39 min on twelve threads, as on six (run 20) | twelve threads doubled the router's processor time and gained nothing; the ECO stage's route of 102 nets took 49 minutes, since the router walks the whole block |
