@@ -70,13 +70,13 @@ latencies). The routed layout is runs/r22-routed.png
 2. Sign-off
 ===========
 
-The target's sign-off run started at 13:19 UTC, once the GDS was written.
-When this record was written it had passed 22 checks and failed none
-(lock, size, design, structure, bench, equiv, coverage, placement, grid,
-mutants, gatesim, rtl, drc, lvs, power, crossings, macros, ir, parasitics,
-electrical, slack, corners; not applicable: frozen, rebuilt, antenna), with
-routing, clocks, sdc, constrained, exceptions, levels, goals, faults and
-record still to come; it has no verdict yet.
+The target's sign-off run started at 13:19 UTC and gave **SIGNOFF PASS**
+after 6,828 s (routing, the last check): 28 checks passed, none failed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record. Among
+its lines: slack 63 of 63, electrical 19 of 19, clocks 27 of 27, sdc 32
+of 32, routing 5 of 5, drc 3 of 3, lvs 7 of 7, ir 2 of 2, goals 2 of 2.
+``--record`` renewed runs/signoff.csv from this run. The own checks beside
+it passed ("own checks passed").
 
 3. Third Attempt at the Insertion Margin, Not Carried On
 ========================================================

@@ -42,8 +42,12 @@ and 19 of 19 items, setup +6.34 ps and hold +7.06 ps (SIGNOFF PARTIAL, no
 verdict). Run 22 (runs/r22-clean-rebuild.rst) is `make signoff` from a
 clean clone of f728c35 on a new machine with run 21's flow inputs: it
 repeats run 21's figures below, its own checks pass, and its sign-off run
-had passed 22 checks and failed none, without a verdict yet, when this was
-written. Run 21's own measurements against run 20's:
+gave **SIGNOFF PASS** (28 checks passed, none failed; runs/signoff.csv
+renewed from it). Run 22 is therefore signed off as well, with run 21's
+clock pin slew (49.0 ps, aim 55 met) and hold (+7.06 ps, aim 5 met); its
+clk_core capture insertion margin of 11.5 ps stays a listed miss of the
+15 ps aimed at. Release 1.0 remains run 20 until a release run is made on
+run 22. Run 21's own measurements against run 20's:
 
 | Figure (own script, routed and extracted) | Aim or limit | Run 20 | Run 21 |
 |---|---|---|---|
