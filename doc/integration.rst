@@ -13,10 +13,9 @@ samples and the receive clock on the notch's inner edges, the SoC's bandwidth
 allocation and upstream MAC connect on the top edge, and the register bus and
 the tester on the left edge.
 
-Figures name the run that made them. Run 20 is the latest routed database,
-from a complete ``make signoff`` whose sign-off run had passed 20 checks and
-failed none, without a verdict yet. The block is not signed off: the open
-items are listed in section 9. The functional behaviour
+Figures name the run that made them. They are those of run 20, whose final
+database is release 1.0: sign-off gave it SIGNOFF PASS (runs/r20-closing.rst,
+section 6), and the open items are listed in section 9. The functional behaviour
 at the ports is specified in the interface specification (doc/interface.rst),
 and the design in the block specification (doc/specification.rst).
 

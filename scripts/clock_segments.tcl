@@ -30,28 +30,7 @@ proc stage_routing {net} {
     if {$spef ne "placement"} {
         return [net_routing $net]
     }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        if {$found} {
-            lappend xs $x
-            lappend ys $y
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        lassign [$bterm getFirstPinLocation] found x y
-        if {$found} {
-            lappend xs $x
-            lappend ys $y
-        }
-    }
-    if {[llength $xs] < 2} {
-        error "net [$net getName] has fewer than two placed pins"
-    }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    list [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-               + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}] pins
+    list [pin_half_perimeter $net] pins
 }
 
 set block [ord::get_db_block]

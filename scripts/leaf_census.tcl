@@ -49,14 +49,7 @@ foreach net [$block getNets] {
         continue
     }
     set sinks {}
-    set xs {}
-    set ys {}
     foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        if {$found} {
-            lappend xs $x
-            lappend ys $y
-        }
         if {![$iterm isInputSignal]} {
             continue
         }
@@ -86,8 +79,7 @@ foreach net [$block getNets] {
         set worst [expr {max($worst, $slew)}]
         set sum [expr {$sum + $slew}]
     }
-    set hpwl [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set hpwl [pin_half_perimeter $net]
     set length [routed_length $net]
     set sta_net [get_nets [$net getName]]
     set cap [sta::Net_capacitance $sta_net [sta::cmd_scene] "max"]

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# timing_session.tcl  One mode at one corner, and routed wire lengths
+# timing_session.tcl  One mode at one corner, pin spreads and routed lengths
 # ------------------------------------------------------------------------------
 
 # Sourced by the own checks and probes that time a database after the tree
@@ -37,6 +37,33 @@ proc open_timing_session {database mode corner spef} {
     if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
         error "command time unit is not ps"
     }
+}
+
+# Half perimeter in um of the bounding box of a net's placed pins, instance
+# pins and ports alike. A net with fewer than two placed pins is an error.
+proc pin_half_perimeter {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} {
+        error "net [$net getName] has fewer than two placed pins"
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}
 }
 
 # Routed length of a net in um, in total and by layer ("M2:26 M3:32", layers
