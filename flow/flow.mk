@@ -52,10 +52,14 @@ STAMP_eco           = $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl $(FLOW_SCRIPTS_
 STAMP_final         = $(FLOW_RESULTS)/5_3_eco.odb flow/final.tcl $(FLOW_SCRIPTS_COMMON)
 STAMP_gds           = $(FLOW_RESULTS)/6_final.def
 
+# The hash goes to a temporary file of its own, so that two make invocations
+# that reach the same stamp at once (check-floorplan and check-final side by
+# side) do not share one; the rename is atomic.
 $(FLOW_BUILD)/stamps/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(FLOW_DONT_USE)"; sha256sum $(STAMP_$*); } | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	@new=$$(mktemp $@.XXXXXX); \
+	{ echo "$(FLOW_DONT_USE)"; sha256sum $(STAMP_$*); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else chmod 644 $$new; mv $$new $@; fi
 
 $(FLOW_BUILD)/stamps/floorplan.sum:     $(FLOW_RESULTS)/1_synth.v
 $(FLOW_BUILD)/stamps/scan_flops.sum:    $(FLOW_RESULTS)/2_floorplan.odb
