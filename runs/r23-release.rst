@@ -1,0 +1,53 @@
+.. -----------------------------------------------------------------------------
+.. r23-release.rst  Run 22's flow rebuilt, with the release check
+.. -----------------------------------------------------------------------------
+
+==============================================
+Run 23: Run 22's Flow Rebuilt, Release Check
+==============================================
+
+Run 23 is ``make signoff`` from a clean clone of c17ca17 on a new machine,
+with an empty build folder, and with the release bars in place of
+``--record``::
+
+    make signoff SIGNOFF="signoff run signoff/bmrx.toml --release" THREADS=11
+
+Its flow inputs are those of 42f0f6d, as run 22's: every commit since
+changed records, docs or probes only. The flow kept its twelve threads.
+``--release`` adds the record check, which compares the run's main figures
+with runs/signoff.csv (written from run 22), to the sign-off checks.
+
+1. Flow
+=======
+
+FLOW_PLACEHOLDER
+
+2. A Reading of the Tree
+========================
+
+The tree database (4_1_tree.odb, before the SRAM clock pins are hung on
+it) was read in capture mode at SS with placement parasitics
+(scripts/clock_tree_check.tcl, ``CLOCK_SPEF=placement``). clk_core's late
+arrivals over its 15,711 register clock pins:
+
+==========  ==========  ==========  ==========  ==========  ==========  ==========
+Earliest    1%          10%         50%         90%         99%         Latest
+==========  ==========  ==========  ==========  ==========  ==========  ==========
+307.1 ps    313.4 ps    323.6 ps    339.7 ps    347.9 ps    355.9 ps    360.5 ps
+==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+The latest pin, u_rs_dec/u_syndrome/g_slice[0].u_store/g_row[6].row_q[0],
+passes two of the balancer's delay buffers on the clock gates' tree
+(scripts/clock_segments.tcl: 25.8 and 42.0 ps with their wires). Taking
+such buffers out of the latest branches can pull in only the pins above
+the next group: 157 pins (1%) lie within 4.6 ps of the latest and 1,571
+(10%) within 12.6 ps, so a gain of 10 ps or more would need the delay of
+over a thousand pins on many branches cut. Cutting the padding of a whole
+tree was the third attempt's second step, which made the gated rows of
+u_fec_in/u_store_overflow the latest (runs/r22-clean-rebuild.rst,
+section 3). This reading was not made into a fourth attempt.
+
+The same database served to check the shared pin half perimeter
+(scripts/timing_session.tcl, 6d87d8a): scripts/leaf_census.tcl
+(placement estimate, TT) and scripts/clock_segments.tcl (placement, capture,
+SS) printed the same before and after, byte for byte (1,729 leaf nets).

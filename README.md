@@ -120,11 +120,7 @@ stage would rerun it; the hold census of run 15 counts 7,187 buffers for
 the capture stage where the stage's log reads 4,014, unexplained
 (runs/r18-closure.rst, section 3). The storage arrays kept off the scan
 chains (8,944 flops) and the SRAMs are untested by scan
-(doc/integration.rst, section 4.4). The content stamps are not safe under
-parallel `make` invocations: two targets that walk the stage chain at once
-(check-floorplan and check-final, started side by side for run 21) race on
-a stamp's temporary file, and one fails; `make own-checks` runs them one
-after another and is not affected.
+(doc/integration.rst, section 4.4).
 
 ## Releases
 
@@ -155,8 +151,8 @@ SIGNOFF PASS counts as signed off.
 | `make occ` | The 64-phase clock controller simulation on the release netlist (`OCC_NETLIST`, default the final netlist) |
 
 Build output goes to `build/`, which is not committed. `.ci/run` runs `make ci`
-from a clean clone with an empty HOME; on commit 42f0f6d it passed in 31
-minutes (1,869 s) on this 15-core machine. `make signoff` took 4 h 02 min
+from a clean clone with an empty HOME; on commit 42a53da it passed in 29
+minutes (1,752 s) on this 15-core machine, beside run 23's flow. `make signoff` took 4 h 02 min
 from synthesis to GDS on twelve flow threads and then 1 h 54 min for the
 sign-off run (`-j 11`) with the own checks beside it (run 22). Both run
 outside CI. The own checks also need `iverilog` and `vvp`.
