@@ -20,7 +20,12 @@ with runs/signoff.csv (written from run 22), to the sign-off checks.
 1. Flow
 =======
 
-FLOW_PLACEHOLDER
+Started at 17:56 UTC. Synthesis to scan chains ended at 18:15 (19 min),
+the tree and the shift and capture hold stages at 18:37 (22 min), and
+global routing with its repairs at 19:11 (34 min; CI ran beside it on
+42a53da). Global routing repeats run 22: 24.96% of the capacity with no
+overflow, setup -122.16 ps before repair and +9.27 ps after it, hold
++11.85 ps after its 334 buffers.
 
 2. A Reading of the Tree
 ========================
