@@ -56,3 +56,27 @@ The same database served to check the shared pin half perimeter
 (scripts/timing_session.tcl, 6d87d8a): scripts/leaf_census.tcl
 (placement estimate, TT) and scripts/clock_segments.tcl (placement, capture,
 SS) printed the same before and after, byte for byte (1,729 leaf nets).
+
+3. Hold Buffers by Stage, Counted by Name
+=========================================
+
+runs/r18-closure.rst, section 3, left one difference unexplained: counted
+as the cells named as hold buffers that are new in a stage's database, run
+15's capture stage held 7,187 where its log read 4,014. The same count on
+run 23's stage databases (scripts/list_instances.tcl on each, names
+matching ``hold<number>``) agrees with every stage's log:
+
+==================  ===============  ============  ==============
+Stage database      Named hold       New in it     Log ("Inserted
+                    buffers                        N hold buffers")
+==================  ===============  ============  ==============
+4_cts               2,459            2,459         2,459
+4_hold_shift        4,948            2,489         2,489
+4_hold (capture)    7,987            3,039         3,039
+5_1_grt             8,318            334           334
+==================  ===============  ============  ==============
+
+Three of the earlier buffers are gone from 5_1_grt.odb, taken out by
+global routing's setup repair. The difference of run 15 therefore does not
+arise in the present flow; run 15's databases no longer exist, so its
+cause stays unexplained.
