@@ -97,10 +97,10 @@ Each item below stands in a run record with its figure and cause.
 
 | Item | Figure | Cause and state |
 |---|---|---|
-| clk_core insertion margin in capture at SS | 338.5 ps, 11.5 ps inside the 350 ps limit, under the 15 ps aimed at (runs 21 and 22; run 20 read 334.9 ps, 15.1 ps inside) | **listed miss** after three attempts. The latest pin sits behind the clock gates' tree: 19.2 ps of wire delay on one 14-load gate trunk net where run 20 read 5.9 ps, on top of the controller's 66 ps capture path and the 114 um root net. Gates split at 15 flops and wide trunk nets split made it later (378.7 and 402.4 ps estimated, against 360.5; runs/r21-leaf-split.rst, section 6); the gates' subtrees collapsed onto ICGx5 gates gained 3.4 ps estimated, too little (runs/r22-clean-rebuild.rst, section 3). Untried: the controller nearer the flops' centroid with the port net buffered to it |
+| clk_core insertion margin in capture at SS | 338.5 ps, 11.5 ps inside the 350 ps limit, under the 15 ps aimed at (runs 21 and 22; run 20 read 334.9 ps, 15.1 ps inside) | **listed miss** after three attempts. The latest pin sits behind the clock gates' tree: 19.2 ps of wire delay on one 14-load gate trunk net where run 20 read 5.9 ps, on top of the controller's 66 ps capture path and the 114 um root net. Gates split at 15 flops and wide trunk nets split made it later (378.7 and 402.4 ps estimated, against 360.5; runs/r21-leaf-split.rst, section 6); the gates' subtrees collapsed onto ICGx5 gates gained 3.4 ps estimated, too little (runs/r22-clean-rebuild.rst, section 3). On run 23's tree, 1% of the pins lie within 4.6 ps of the latest and 10% within 12.6 ps, so taking delay buffers out of the latest branches cannot give 10 ps (runs/r23-release.rst, section 2). Untried: the controller nearer the flops' centroid with the port net buffered to it, which moves the 114 um wire ahead of the controller rather than removing it |
 | Setup margin at SS | +6.34 ps (runs 21 and 22), against +34.36 ps in run 20 | met; u_fec_in/read_block[1] to stage1_data[49] is launched at 299.0 ps of clock latency and captured behind its clock gate at 245.4 ps; global routing's repair left it near its 10 ps margin and extraction took the rest, as in run 15 |
 | Hold buffers | 8,389 (tree 2,459, shift 2,489, capture 3,039, global route 334, ECO stage 68; run 22) | reported; the scan links of the test modes take most of them (runs/r18-closure.rst, section 3) |
-| Detailed routing time | 1 h 18 min on twelve threads (run 22); the ECO stage 1 h 31 min | the ECO stage's route of 140 nets walks the whole block |
+| Detailed routing time | 1 h 18 min on twelve threads (run 22), 1 h 49 min for the same passes on this machine (run 23); the ECO stage 1 h 31 min (run 22) | the ECO stage's route of 140 nets walks the whole block |
 | No release on run 22 | release 1.0 is run 20, whose clock pin slew (57.6 ps) and hold (+4.7 ps) miss the 55 ps and 5 ps aimed at, which run 22 meets | open until a `--release` run passes on run 22's flow |
 
 Other weaknesses: in shift mode the flow's timer leaves the flops behind
