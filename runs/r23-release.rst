@@ -31,8 +31,8 @@ Detailed routing ended at 21:00 (1 h 49 min, of which the router's
 passes took 1 h 38 min), with run 22's violations by pass (32,235, 3,576,
 2,149, 47, 2, 2, 0), 873,696 um of wire and 1,501,488 vias, at a peak of
 25.9 GB. It took 31 minutes longer than run 22's on the same twelve
-threads: the first pass took 29 min (CI ran beside it for its first
-minutes), the second 36 min. This machine routes slower; nothing in the
+threads, alone on the machine (CI had ended at 19:10): the first pass
+took 29 min, the second 36 min. This machine routes slower; nothing in the
 router's figures differs.
 
 2. A Reading of the Tree
