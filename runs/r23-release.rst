@@ -35,6 +35,11 @@ threads, alone on the machine (CI had ended at 19:10): the first pass
 took 29 min, the second 36 min. This machine routes slower; nothing in the
 router's figures differs.
 
+scripts/leaf_census.tcl on the routed database with the flow's extraction
+(5_2_route.odb and 5_2_route.spef, func, TT): 1,744 leaf nets, the worst
+register clock pin 49.0 ps on clknet_leaf_30_core_clock_regs (40 flops,
+63.1 um of wire), as in run 21 on the same stage.
+
 2. A Reading of the Tree
 ========================
 
