@@ -40,6 +40,32 @@ scripts/leaf_census.tcl on the routed database with the flow's extraction
 register clock pin 49.0 ps on clknet_leaf_30_core_clock_regs (40 flops,
 63.1 um of wire), as in run 21 on the same stage.
 
+The ECO stage (21:00 to 23:08) repeats run 22's: 140 nets routed with 0
+violations after six passes (183, 7, 4, 1, 1, 0), and its six check
+sessions on the routed, extracted result (build/flow/reports/5_3_eco.rpt,
+in ps)::
+
+    check_shift_ss   routed         setup   369.01 ps  hold    17.95 ps
+    check_shift_ff   routed         setup   419.04 ps  hold     7.09 ps
+    check_func_ss    routed         setup     6.34 ps  hold    20.23 ps
+    check_capture_ss routed         setup     6.34 ps  hold    20.23 ps
+    check_func_ff    routed         setup   233.90 ps  hold     7.06 ps
+    check_capture_ff routed         setup   229.19 ps  hold     7.06 ps
+
+The GDS was written at 23:12, 5 h 16 min after the start (run 22: 4 h 02
+min), and the target's release run and own checks began beside each other.
+
+4. Release Check, Not Reached
+=============================
+
+The release run needs about two hours after the GDS (run 22's sign-off
+took 1 h 54 min), which this session could not give: the run was stopped
+before its verdict, so run 23 has no release verdict, and release 1.0
+stays run 20. Before the stop, the own checks' floorplan and scan checks
+passed on the placed and the final database ("PASS: floorplan and scan
+targets held", twice), and the release run's first checks passed
+(structure 7 of 7, bench 18 of 18). OWN_CHECKS_PLACEHOLDER
+
 2. A Reading of the Tree
 ========================
 

@@ -101,7 +101,7 @@ Each item below stands in a run record with its figure and cause.
 | Setup margin at SS | +6.34 ps (runs 21 and 22), against +34.36 ps in run 20 | met; u_fec_in/read_block[1] to stage1_data[49] is launched at 299.0 ps of clock latency and captured behind its clock gate at 245.4 ps; global routing's repair left it near its 10 ps margin and extraction took the rest, as in run 15 |
 | Hold buffers | 8,389 (tree 2,459, shift 2,489, capture 3,039, global route 334, ECO stage 68; run 22) | reported; the scan links of the test modes take most of them (runs/r18-closure.rst, section 3) |
 | Detailed routing time | 1 h 18 min on twelve threads (run 22), 1 h 49 min for the same passes on this machine (run 23); the ECO stage 1 h 31 min (run 22) | the ECO stage's route of 140 nets walks the whole block |
-| No release on run 22 | release 1.0 is run 20, whose clock pin slew (57.6 ps) and hold (+4.7 ps) miss the 55 ps and 5 ps aimed at, which run 22 meets | open until a `--release` run passes on run 22's flow |
+| No release on run 22's flow | release 1.0 is run 20, whose clock pin slew (57.6 ps) and hold (+4.7 ps) miss the 55 ps and 5 ps aimed at, which run 22 meets | open until a `--release` run passes on run 22's flow. Run 23 (`make signoff` with `--release`, c17ca17) rebuilt it to the GDS with run 22's figures in 5 h 16 min on this machine; its release run was stopped before a verdict (runs/r23-release.rst) |
 
 Other weaknesses: in shift mode the flow's timer leaves the flops behind
 clock gates untimed, since a gate whose SE is held at 1 passes no clock
