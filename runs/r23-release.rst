@@ -65,8 +65,8 @@ release 1.0 stays run 20. Before the stop, the release run's checks that
 had ended all passed: lock 2 of 2, size 2 of 2, design 14 of 14,
 structure 7 of 7, bench 18 of 18, grid 7 of 7, coverage 3 of 3, equiv 6 of
 6, placement 4 of 4, mutants 2 of 2, crossings 16 of 16 (not applicable:
-frozen, rebuilt, antenna). That is no verdict, and the slack, clocks,
-routing, drc, lvs, ir, power and record checks never ran.
+frozen, rebuilt, antenna). That is no verdict: the slack, clocks,
+routing, drc, lvs, ir, power and record checks had not ended.
 
 The own checks that ended before the stop passed. The floorplan and scan
 check passed on the placed and the final database: 53.3% of the L core at
