@@ -55,43 +55,6 @@ in ps)::
 The GDS was written at 23:12, 5 h 16 min after the start (run 22: 4 h 02
 min), and the target's release run and own checks began beside each other.
 
-4. Release Check, Not Reached
-=============================
-
-The release run needs about two hours after the GDS (run 22's sign-off
-took 1 h 54 min), which this session could not give: the run was stopped
-before its verdict (at 23:35 UTC), so run 23 has no release verdict, and
-release 1.0 stays run 20. Before the stop, the release run's checks that
-had ended all passed: lock 2 of 2, size 2 of 2, design 14 of 14,
-structure 7 of 7, bench 18 of 18, grid 7 of 7, coverage 3 of 3, equiv 6 of
-6, placement 4 of 4, mutants 2 of 2, crossings 16 of 16 (not applicable:
-frozen, rebuilt, antenna). That is no verdict: the slack, clocks,
-routing, drc, lvs, ir, power and record checks had not ended.
-
-The own checks that ended before the stop passed. The floorplan and scan
-check passed on the placed and the final database: 53.3% of the L core at
-placement, SLVT 33.0% of 148,577 cells placed and 32.5% of 159,907 final,
-11,596 scan flops, none off a chain. The own clock check (``make
-clock-check``, final database and SPEF; insertion / skew in ps) repeats
-run 22's:
-
-==================  ==============  ==============
-Clock, mode         SS              FF
-==================  ==============  ==============
-clk_core, func      301.6 / 61.7    210.6 / 46.7
-clk_core, capture   338.5 / 61.7    232.7 / 46.7
-clk_rx, func        246.6 / 50.9    182.4 / 48.9
-clk_rx, capture     282.1 / 50.9    203.6 / 48.9
-==================  ==============  ==============
-
-The scan shift simulation was building its netlist when the run stopped,
-and the four-state, controller-phase and lane checks had not started; none
-of them ran on run 23.
-
-The release can be given by ``signoff run signoff/bmrx.toml --release -j
-12`` on run 23's results, if its build folder is kept, or after the flow
-is run again.
-
 2. A Reading of the Tree
 ========================
 
@@ -145,3 +108,40 @@ Three of the earlier buffers are gone from 5_1_grt.odb, taken out by
 global routing's setup repair. The difference of run 15 therefore does not
 arise in the present flow; run 15's databases no longer exist, so its
 cause stays unexplained.
+
+4. Release Check, Not Reached
+=============================
+
+The release run needs about two hours after the GDS (run 22's sign-off
+took 1 h 54 min), which this session could not give: the run was stopped
+before its verdict (at 23:35 UTC), so run 23 has no release verdict, and
+release 1.0 stays run 20. Before the stop, the release run's checks that
+had ended all passed: lock 2 of 2, size 2 of 2, design 14 of 14,
+structure 7 of 7, bench 18 of 18, grid 7 of 7, coverage 3 of 3, equiv 6 of
+6, placement 4 of 4, mutants 2 of 2, crossings 16 of 16 (not applicable:
+frozen, rebuilt, antenna). That is no verdict: the slack, clocks,
+routing, drc, lvs, ir, power and record checks had not ended.
+
+The own checks that ended before the stop passed. The floorplan and scan
+check passed on the placed and the final database: 53.3% of the L core at
+placement, SLVT 33.0% of 148,577 cells placed and 32.5% of 159,907 final,
+11,596 scan flops, none off a chain. The own clock check (``make
+clock-check``, final database and SPEF; insertion / skew in ps) repeats
+run 22's:
+
+==================  ==============  ==============
+Clock, mode         SS              FF
+==================  ==============  ==============
+clk_core, func      301.6 / 61.7    210.6 / 46.7
+clk_core, capture   338.5 / 61.7    232.7 / 46.7
+clk_rx, func        246.6 / 50.9    182.4 / 48.9
+clk_rx, capture     282.1 / 50.9    203.6 / 48.9
+==================  ==============  ==============
+
+The scan shift simulation was building its netlist when the run stopped,
+and the four-state, controller-phase and lane checks had not started; none
+of them ran on run 23.
+
+The release can be given by ``signoff run signoff/bmrx.toml --release -j
+12`` on run 23's results, if its build folder is kept, or after the flow
+is run again.

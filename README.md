@@ -119,9 +119,9 @@ scripts' shared one in scripts/timing_session.tcl, since changing the tree
 stage would rerun it; the hold census of run 15 counts 7,187 buffers for
 the capture stage where the stage's log reads 4,014, unexplained
 (runs/r18-closure.rst, section 3), though the same count agrees with every
-stage's log on run 23 (runs/r23-release.rst, section 3). The storage arrays kept off the scan
-chains (8,944 flops) and the SRAMs are untested by scan
-(doc/integration.rst, section 4.4).
+stage's log on run 23 (runs/r23-release.rst, section 3). The storage
+arrays kept off the scan chains (8,944 flops) and the SRAMs are untested
+by scan (doc/integration.rst, section 4.4).
 
 ## Releases
 
