@@ -13,9 +13,10 @@ samples and the receive clock on the notch's inner edges, the SoC's bandwidth
 allocation and upstream MAC connect on the top edge, and the register bus and
 the tester on the left edge.
 
-Figures name the run that made them. They are those of run 20, whose final
-database is release 1.0: sign-off gave it SIGNOFF PASS (runs/r20-closing.rst,
-section 6), and the open items are listed in section 9. The functional behaviour
+Figures name the run that made them. They are those of run 23, whose final
+database is release 1.1: sign-off under the release bars gave it SIGNOFF
+PASS (runs/r23-release.rst, section 5), and the open items are listed in
+section 9. The functional behaviour
 at the ports is specified in the interface specification (doc/interface.rst),
 and the design in the block specification (doc/specification.rst).
 
@@ -26,7 +27,7 @@ and the design in the block specification (doc/specification.rst).
 The die is rectilinear. Its bounding box is 285.768 x 238.140 um, and the
 notch of 142.884 x 119.070 um takes the lower-right corner (x >= 142.884 um
 and y <= 119.070 um in the block's own coordinates). The block covers
-51,039.6 um2. The table gives the outline as the database of run 20 holds it.
+51,039.6 um2. The table gives the outline as the database of run 23 holds it.
 
 =========================  ============================================================
 Item                       Value
@@ -88,7 +89,7 @@ moved with it.
 All signal pins lie on the outline. Horizontal edges carry them on M5 and
 vertical edges on M4. The table below is written by ``make handoff`` into
 bmrx_pins.rst, from the pins of the final database and the port delays of the
-three written SDC files (run 20). Position is the pin's coordinate along its
+three written SDC files (run 23). Position is the pin's coordinate along its
 edge, y on vertical edges and x on horizontal ones. Each mode column gives the
 clock of the port's budget and the largest delay outside the block in ps,
 counted from the mean clock arrival at the block's port registers, and "none"
@@ -152,7 +153,7 @@ the SDC as numbers against a reference register nearest the mean clock
 arrival of its clock. The minimum input and output delays are 0 ps. Each
 input is assumed to be driven by a BUFx4_ASAP7_75t_R and each output to drive
 5 fF. The mean clock arrivals over each clock's register clock pins in func
-mode are given below, as sign-off's report gives them for run 20 with
+mode are given below, as sign-off's report gives them for run 23 with
 extracted parasitics (clock_arrival_CLOCK_func_CORNER_ns); each equals, to
 0.1 ps, the arrival at the reference register that sign-off chose for the
 budgets. The pin counts are those of sign-off's func timing.
@@ -160,9 +161,9 @@ budgets. The pin counts are those of sign-off's func timing.
 ==========  ========  ========  ========  ===============
 Clock       SS (ps)   TT (ps)   FF (ps)   Clock pins
 ==========  ========  ========  ========  ===============
-clk_core    254.2     201.8     175.7     15,719
-clk_rx      200.0     159.0     139.2     4,591
-clk_fab     142.1     114.7     100.5     264
+clk_core    255.6     202.9     176.8     15,719
+clk_rx      201.3     160.4     140.7     4,591
+clk_fab     141.4     114.1     99.9      264
 ==========  ========  ========  ========  ===============
 
 The SoC must clock its own registers on these interfaces so that their
@@ -207,25 +208,26 @@ every mode, because each controller counts its own clock's edges in test mode
 too.
 
 The insertion delay and skew of the two controlled trees were measured on the
-routed and extracted database of run 20 by the project's clock check. The
+routed and extracted database of run 23 by the project's clock check. The
 table gives them, from the clock port through the controller to every
 register and SRAM clock pin.
 
 ==========  =======  ======  ===============  ==========
 Clock       Mode     Corner  Insertion (ps)   Skew (ps)
 ==========  =======  ======  ===============  ==========
-clk_core    func     SS      298.4            59.0
-clk_core    capture  SS      334.9            59.0
-clk_core    func     FF      208.8            44.3
-clk_core    capture  FF      230.7            44.3
-clk_rx      func     SS      243.7            48.6
-clk_rx      capture  SS      279.2            48.6
-clk_rx      func     FF      176.6            44.9
-clk_rx      capture  FF      197.8            44.9
+clk_core    func     SS      301.6            61.7
+clk_core    capture  SS      338.5            61.7
+clk_core    func     FF      210.6            46.7
+clk_core    capture  FF      232.7            46.7
+clk_rx      func     SS      246.6            50.9
+clk_rx      capture  SS      282.1            50.9
+clk_rx      func     FF      182.4            48.9
+clk_rx      capture  FF      203.6            48.9
 ==========  =======  ======  ===============  ==========
 
 The specification allows 350 ps of insertion and 80 ps of skew; every figure
-is within it, clk_core in capture mode at SS by 15.1 ps. The figures include
+is within it, clk_core in capture mode at SS by 11.5 ps, under the 15 ps
+of margin that the project aims at (section 9). The figures include
 the SRAM clock pins, whose arrival rests on the typical-only SRAM views, so
 they are estimates.
 
@@ -286,7 +288,7 @@ Step   Action
        not simulated.
 =====  =====================================================================================
 
-The controllers were simulated on the final netlist of run 20 (``make occ``)
+The controllers were simulated on the final netlist of run 23 (``make occ``)
 over 64 trigger phases of scan_en against each fast clock. The table gives
 the result. In every trial the programmed controller gave exactly the
 programmed pulses, each a full half period high, the other controller gave
@@ -310,7 +312,7 @@ neither (clk_fab)   one scan_clk       64      64      0 from A and B
 
 The block has 16 scan chains, each of one clock domain, stitched by location
 within its domain. Chain n runs from scan_in[n] to scan_out[n]. The table
-gives the chains of run 20's final database. Every chain was flushed with an
+gives the chains of run 23's final database. Every chain was flushed with an
 856-bit pattern in a netlist simulation of the same database.
 
 =========  ========  ===========  ==============================
@@ -410,13 +412,13 @@ the bumps to the cells. The SoC's own drop, from its supply down to the bumps
 over the block, adds to it. The sign-off analysis feeds each rail at the
 SoC's bumps over the block on a 50 um pitch, VDD at (25 + 50i, 25 + 50j) um
 and VSS half a pitch to the right, each bump pad 16 um square, and takes each
-SRAM at 4 mW. The table gives the result of sign-off's ir check on run 20's
+SRAM at 4 mW. The table gives the result of sign-off's ir check on run 23's
 final database (2 of 2 items passed).
 
 ======  ==================  ======================  ====================================
 Rail    Drop in the block   Limit                   Share left for the SoC's grid
 ======  ==================  ======================  ====================================
-VDD     1.03% (7.2 mV)      3%                      1.97%
+VDD     1.03% (7.23 mV)     3%                      1.97%
 VSS     1.68% (11.8 mV)     3%                      1.32%
 ======  ==================  ======================  ====================================
 
@@ -430,8 +432,9 @@ and 3.79% on VSS.
 6.3 Power in Func Mode
 ----------------------
 
-The power was computed by sign-off's power check on run 20's final
-database (6 of 6 items passed; power_mw 111.14 in runs/signoff.csv), in
+The power was computed by sign-off's power check on run 23's final
+database (6 of 6 items passed; power_mw 111.57, as runs/signoff.csv
+records for run 22), in
 func mode at TT, with the switching activity of the top-level testbench's
 workload run, the run that measures the decoder's sustained rate. The
 groups below are the check's own figures in its report (macro_power_mw,
@@ -443,18 +446,18 @@ Group                    Power (mW)
 =======================  ==========
 SRAM macros (nine)       70.75
 combinational            19.13
-sequential               11.97
-clock network            9.29
-total                    111.14
+sequential               11.94
+clock network            9.74
+total                    111.57
 =======================  ==========
 
 The SRAM figure holds the 4 mW per macro that the specification's limits
 state for each SRAM (36 mW for nine), which the check adds to their
 typical-only Liberty views (the other 34.75 mW); the total is therefore an
 estimate. Leakage is 2.08 mW (leakage_power_mw) of
-the total at TT. Four instances take about 445 mW. The check's activity
+the total at TT. Four instances take about 446 mW. The check's activity
 comes from a simulation without cell delays, so glitch power is left out.
-Run 13 read 112.8 mW.
+Run 13 read 112.8 mW and run 20 111.14 mW.
 
 
 7. Hand-off Views
@@ -466,24 +469,24 @@ build/flow/results) and the run's name for the headers is RUN (default
 "unnamed"). Each view's header names the run, the commit and whether the
 working tree was clean, where the format has comments. The GDS has none, so
 build/handoff/SHA256SUMS lists every view with its checksum. The table gives
-the views as built from run 20 by ``make handoff RESULTS=<run 20's results>
-RUN=20``.
+the views as built from run 23 by ``make handoff RUN=23`` in run 23's
+clone, from commit 3bf8751.
 
 =====================  =========================================================  ===============
-File                   Content                                                    Size (run 20)
+File                   Content                                                    Size (run 23)
 =====================  =========================================================  ===============
-bmrx.gds               the flow's merged GDS, a copy of 6_final.gds               222.9 MB
+bmrx.gds               the flow's merged GDS, a copy of 6_final.gds               223.1 MB
 bmrx.lef               abstract, pins, obstructions on M1 to M8, supply pins      74 kB
 bmrx_ss.lib            timing model, func mode, SS (0.63 V, 100 C)                315 kB
 bmrx_tt.lib            timing model, func mode, TT                                314 kB
 bmrx_ff.lib            timing model, func mode, FF                                314 kB
 bmrx.v                 final netlist with fill, decap and tap cells               44.3 MB
 bmrx_logic.v           final netlist without physical-only cells                  35.4 MB
-bmrx_ss.spef           parasitics for SS                                          238.8 MB
-bmrx_tt.spef           parasitics for TT, the same extraction                     238.8 MB
-bmrx_ff.spef           parasitics for FF, the same extraction                     238.8 MB
-bmrx_func.sdc          func mode constraints, standing alone                      194 kB
-bmrx_capture.sdc       capture mode constraints, standing alone                   199 kB
+bmrx_ss.spef           parasitics for SS                                          239.2 MB
+bmrx_tt.spef           parasitics for TT, the same extraction                     239.2 MB
+bmrx_ff.spef           parasitics for FF, the same extraction                     239.2 MB
+bmrx_func.sdc          func mode constraints, standing alone                      199 kB
+bmrx_capture.sdc       capture mode constraints, standing alone                   201 kB
 bmrx_shift.sdc         shift mode constraints, standing alone                     1.7 MB
 bmrx_pins.csv          every pin shape with its layer, side and position          27 kB
 bmrx_pins.rst          the pin table of section 2                                 5 kB
@@ -522,8 +525,8 @@ and FF parasitics hold the same extraction. The corners differ only in their
 cell libraries. The extraction is the same as the flow's own 6_final.spef.
 
 The netlist bmrx.v holds every instance, fill, decap and tap cells included,
-for physical verification. bmrx_logic.v leaves out the 213,645 physical-only
-instances of run 20 and is the one to simulate and to time.
+for physical verification. bmrx_logic.v leaves out the 213,523 physical-only
+instances of run 23 and is the one to simulate and to time.
 
 
 8. Estimates
@@ -542,15 +545,22 @@ The following figures of this document are estimates:
 9. Open Items
 =============
 
-The block is signed off: sign-off gave SIGNOFF PASS on run 20's final
-database, 28 checks passed (runs/r20-closing.rst, section 6). What stays
-open is short of the project's own aims, not of a limit:
+The block is signed off: sign-off under the release bars gave SIGNOFF PASS
+on run 23's final database, 29 checks passed, none failed
+(runs/r23-release.rst, section 5). What stays open is short of the
+project's own aims, not of a limit:
 
-* Hold at FF stands at +4.7 ps in func and capture mode, inside the limit
-  but under the 5 ps aimed at.
-* The worst register clock pin slew at TT is 57.6 ps, inside the 60 ps
-  limit but over the 55 ps aimed at, on one 37-flop leaf of clk_core; some
-  clock tree buffer inputs of clk_rx read up to 95.9 ps at TT.
+* clk_core's insertion in capture mode at SS is 338.5 ps, 11.5 ps inside
+  the 350 ps limit, under the 15 ps of margin aimed at (section 3).
+* Register clock pins stay at or below 49.0 ps at TT, but inputs of clock
+  tree buffers read more: scripts/clock_segments.tcl on run 23's final
+  database (func, TT, extracted) lists 64 clock network input pins over
+  60 ps, none a register pin; 42 are clk_rx leaf buffer inputs, up to
+  118.3 ps, behind the level-3 buffers clkbuf_3_7__f_rx_clock_regs and
+  clkbuf_3_2__f_rx_clock_regs (BUFx16f, fanout 19 and 18, 200 and 231 um of
+  mostly M4 and M5 each), and 19 are clk_core tree buffer inputs, up to
+  77.3 ps. Sign-off's electrical check, which holds them to Liberty's and
+  the SDC's transition limits, passes.
 * The shift SDC's scan port budgets count from a reference register about
   27 ps earlier than sign-off's (section 7).
 * No sign-off run reads the hand-off views, and the timing models were not

@@ -6,6 +6,8 @@
 Run 23: Run 22's Flow Rebuilt, Release Check
 ==============================================
 
+Run 23's final database is release 1.1 (section 5).
+
 Run 23 is ``make signoff`` from a clean clone of c17ca17 on a new machine,
 with an empty build folder, and with the release bars in place of
 ``--record``::
@@ -109,13 +111,13 @@ global routing's setup repair. The difference of run 15 therefore does not
 arise in the present flow; run 15's databases no longer exist, so its
 cause stays unexplained.
 
-4. Release Check, Not Reached
+4. First Release Run, Stopped
 =============================
 
 The release run needs about two hours after the GDS (run 22's sign-off
-took 1 h 54 min), which this session could not give: the run was stopped
-before its verdict (at 23:35 UTC), so run 23 has no release verdict, and
-release 1.0 stays run 20. Before the stop, the release run's checks that
+took 1 h 54 min), which the first session could not give: the run was
+stopped before its verdict (at 23:35 UTC). Section 5 gives the verdict of
+a second release run on the same results. Before the stop, the release run's checks that
 had ended all passed: lock 2 of 2, size 2 of 2, design 14 of 14,
 structure 7 of 7, bench 18 of 18, grid 7 of 7, coverage 3 of 3, equiv 6 of
 6, placement 4 of 4, mutants 2 of 2, crossings 16 of 16 (not applicable:
@@ -140,8 +142,91 @@ clk_rx, capture     282.1 / 50.9    203.6 / 48.9
 
 The scan shift simulation was building its netlist when the run stopped,
 and the four-state, controller-phase and lane checks had not started; none
-of them ran on run 23.
+of them ran in the first session (section 5 gives them).
 
-The release can be given by ``signoff run signoff/bmrx.toml --release -j
-12`` on run 23's results, if its build folder is kept, or after the flow
-is run again.
+5. Release Check on the Kept Results
+====================================
+
+The build folder of run 23 was kept. Its clone was brought from c17ca17
+to 3bf8751, whose changes since c17ca17 (flow/flow.mk's stamp recipe,
+scripts/timing_session.tcl, scripts/clock_segments.tcl,
+scripts/leaf_census.tcl, records and docs) touch no stage's inputs: every
+stage's stamp held, and the target went straight from the GDS to the
+checks. From 00:07 UTC::
+
+    make signoff SIGNOFF="signoff run signoff/bmrx.toml --release" THREADS=11
+
+The release run gave **SIGNOFF PASS** after 7,281 s (routing, the last
+check): 29 checks passed, none failed; not applicable: frozen, antenna,
+rebuilt, levels, faults. The tool's last lines::
+
+    PASS  routing      5 of 5 items passed, 7281 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS bmrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Among its checks: slack 63 of 63, electrical 19 of 19, clocks 27 of 27,
+sdc 32 of 32, exceptions 3 of 3, constrained 26 of 26, corners 14 of 14,
+gatesim 24 of 24, lvs 7 of 7, drc 3 of 3, ir 2 of 2, power 6 of 6. The
+record check compared the 16 main figures with runs/signoff.csv (run 22)
+and found each equal. Figures from its report (build/signoff/full):
+
+====================================  ==================================================
+Figure                                Run 23, release run
+====================================  ==================================================
+Setup slack, SS, func / capture       +6.342 / +6.342 ps (shift +369.007 ps)
+Hold slack, FF, func / capture        +7.062 / +7.061 ps (shift +7.061 ps)
+Hold slack, SS and TT (worst mode)    +20.229 ps, +12.792 ps
+Clock pin slew, TT                    48.974 ps at u_grant_align/in_start[12]; 0 of
+                                      20,576 pins over 60 ps
+Port register skew, func, SS          clk_core 19.6 ps (limit 50), clk_rx 23.7 ps
+                                      (limit 80.4), clk_fab 5.0 ps (limit 125)
+IR drop                               VDD 1.03% (7.23 mV at sram_clkbuf_6), VSS 1.68%
+                                      (11.8 mV at sram_clkbuf_8); limit 3%
+Power, func, TT, workload run         111.57 mW: SRAM 70.75, combinational 19.13,
+                                      sequential 11.94, clock 9.74; leakage 2.08
+Wire                                  873,765 um, 1,501,987 vias; router violations 0
+Cells                                 145,544 at synthesis, 159,907 placed in the final
+                                      database, 23,145 um2 of cell area
+====================================  ==================================================
+
+IR drop and power rest on the SRAMs' typical-only views and the 4 mW per
+SRAM stated in the limits, and are estimates, as are all timing figures
+that include an SRAM arc or clock pin.
+
+The own checks ran beside it and all passed (build/own-checks.log, "own
+checks passed"): the floorplan and scan check on the placed and the final
+database and the clock check as in section 4; the scan shift simulation
+on the final netlist, 16 of 16 chains flushed with an 856-bit pattern
+(longest 792), 0 mismatches; the four-state simulation, 0 of 23 control
+outputs unknown over 7,696 samples after reset; the controller phases,
+320 trials over 64 trigger phases, 0 misses (first pulse 2.016 to 3.000
+cycles after scan_en falls, none short, long or in shift); the lane
+bench, phase decision 3 receive cycles after the 64th preamble bit (limit
+6), first aligned word 4 cycles after the last delimiter bit (limit 5).
+
+The whole target took 2 h 01 min (00:07 to 02:09). scripts/layout_png.tcl
+on run 23's 6_final.odb wrote a picture byte for byte equal to
+runs/r22-routed.png, which therefore stands for run 23 as well.
+
+Sign-off's clocks check judges the register clock pins. The inputs of
+the tree's own buffers were read by scripts/clock_segments.tcl on the
+final database (func, TT, 6_final.spef, ``CLOCK_SLEW_FLOOR=60``): 64 of
+23,478 clock network input pins lie over 60 ps, none of them a register
+pin. 42 are clk_rx leaf buffer inputs, up to 118.3 ps at
+clkbuf_leaf_27_rx_clock_regs_half/A, behind clkbuf_3_7__f_rx_clock_regs
+(BUFx16f, fanout 19, 200.3 um: M4 106, M5 91) and
+clkbuf_3_2__f_rx_clock_regs (BUFx16f, fanout 18, 230.8 um); 19 are
+clk_core tree buffer inputs, up to 77.3 ps; two are scan_clk pins and one
+clk_fab. Run 20 read up to 95.9 ps behind the same two clk_rx buffers,
+with 16 and 15 loads over 182 and 201 um: the leaves split in run 21 hang
+on them, so each of the two nets now carries three more loads over a
+longer span. Sign-off's electrical check,
+which holds every pin to Liberty's and the SDC's transition limits,
+passed (19 of 19).
+
+``make handoff RUN=23`` then built the hand-off views from the same
+results in 26 minutes (02:14 to 02:40), and its own checks passed
+(runs/releases.rst, section 2).

@@ -10,7 +10,8 @@ A release is one run's final database that ``signoff run signoff/bmrx.toml
 --release`` passed: the sign-off checks under the release bars, with the
 record check, which compares the run's main figures with runs/signoff.csv.
 The hand-off views (``make handoff``) and the controller simulation on the
-final netlist (``make occ``) go with it.
+final netlist (``make occ``) go with it. Release 1.1 (section 2) is the
+current one.
 
 1. Release 1.0: Run 20
 ======================
@@ -60,3 +61,65 @@ it), hold at FF +4.7 ps against the 5 ps aimed at, and the other open items
 of its day. The hand-off views were built from 3b75b36 and name it in their
 headers. No sign-off run reads the views, and the timing models were not
 compared with flat timing.
+
+
+2. Release 1.1: Run 23
+======================
+
+Release 1.1 is run 23's final database: ``make signoff`` from a clean clone
+of c17ca17 (flow inputs of 42f0f6d, run 22's), rebuilt to the GDS with run
+22's figures (r23-release.rst, section 1). Its first release run was
+stopped before a verdict; the clone, brought to 3bf8751 with every stage's
+stamp unchanged, ran the target again on the kept results::
+
+    make signoff SIGNOFF="signoff run signoff/bmrx.toml --release" THREADS=11
+
+which went straight to the checks and gave **SIGNOFF PASS** under the
+release bars: 29 checks passed, none failed, the record check among them
+(16 of 16 items: every main figure equal to runs/signoff.csv, which run 22
+wrote); not applicable: frozen, antenna, rebuilt, levels, faults. The own
+checks beside it all passed: floorplan and scan on the placed and final
+databases, the clock check, scan shift, four-state, the controller phases
+over 64 trigger phases (320 trials, no miss) and the lane latencies. The
+target took 2 h 01 min (r23-release.rst, section 5).
+
+``make handoff RUN=23`` then built every view from run 23's final results
+into build/handoff/ (not committed) in 26 minutes and passed its own
+checks: each SDC read back to the same timing as its mode file, the
+abstract's notch empty on every layer with the pins on the outline, both
+timing models' 428 pins with arcs against clk_core, clk_rx and clk_fab,
+and no drawn shape in the GDS's notch. Each header names run 23 and commit
+3bf8751 (clean tree) where the format has comments:
+
+=====================================  ===================  ==========================================
+View                                   Size                 Written by
+=====================================  ===================  ==========================================
+bmrx.gds                               223.1 MB             the flow's KLayout merge (def2stream.py),
+                                                            a copy of 6_final.gds
+bmrx.lef                               74 kB                OpenROAD write_abstract_lef, obstructions
+                                                            redrawn over the L
+bmrx_ss.lib, bmrx_tt.lib, bmrx_ff.lib  315, 314, 314 kB     OpenROAD write_timing_model, func mode, one
+                                                            corner a session; estimates (typical-only
+                                                            SRAM views)
+bmrx.v, bmrx_logic.v                   44.3 MB, 35.4 MB     OpenROAD write_verilog, with and without
+                                                            the 213,523 physical-only cells
+bmrx_ss.spef, bmrx_tt.spef,            239.2 MB each        OpenROAD extract_parasitics and
+bmrx_ff.spef                                                write_spef, one extraction
+bmrx_func.sdc, bmrx_capture.sdc,       199 kB, 201 kB,      OpenROAD write_sdc, each read back alone
+bmrx_shift.sdc                         1.7 MB               and compared with its mode file
+bmrx_pins.csv, bmrx_pins.rst           27 kB, 5 kB          OpenROAD, scripts/handoff_pins.py
+=====================================  ===================  ==========================================
+
+The pin table that the target wrote (bmrx_pins.rst) equals, row for row,
+the one in doc/integration.rst, section 2, which now gives run 23's
+figures throughout.
+
+Release 1.1 meets the two aims that release 1.0 missed: the worst register
+clock pin slew at TT is 48.97 ps (55 ps aimed at), and hold at FF is
++7.06 ps (5 ps aimed at). Its listed misses, none of them a limit: clk_core's
+insertion in capture mode at SS, 338.5 ps, is 11.5 ps inside the 350 ps
+limit against the 15 ps aimed at (release 1.0: 334.9 ps); clk_rx tree
+buffer inputs read up to 118.3 ps at TT (register pins at most 49.0 ps);
+the shift SDC's scan port budgets count from a reference register about
+27 ps earlier than sign-off's. No sign-off run reads the views, and the
+timing models were not compared with flat timing.

@@ -34,8 +34,10 @@ from a clean clone of f728c35 (flow inputs of 42f0f6d, run 21's) on a new
 machine; it repeats run 21's figures, and its slacks are the ECO stage's
 check sessions'. Run 23 is ``make signoff`` with ``--release`` from a
 clean clone of c17ca17 (the same flow inputs); it repeats run 22 to the
-GDS, and its release run was stopped before a verdict; its slacks are the
-ECO stage's check sessions'.
+GDS; its first release run was stopped before a verdict, and a second
+on the kept results, from 3bf8751 (no stage input changed), gave SIGNOFF
+PASS under the release bars: release 1.1. Its slacks are sign-off's,
+equal to the ECO stage's check sessions'.
 
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
 Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    Area                 Record
@@ -62,7 +64,7 @@ Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    
 20    sign-off     e68cc80     +34.4       0.0       +4.7      0         0      159,571 cells        r20-closing.rst
 21    eco          42f0f6d     +6.34       0.0       +7.06     0         0      159,907 cells        r21-leaf-split.rst
 22    sign-off     f728c35     +6.34       0.0       +7.06     0         0      159,907 cells        r22-clean-rebuild.rst
-23    eco          c17ca17     +6.34       0.0       +7.06     0         0      159,907 cells        r23-release.rst
+23    release      c17ca17     +6.34       0.0       +7.06     0         0      159,907 cells        r23-release.rst
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
 
 Runs 1 and 2 used the working copy just before commit 538ddfd, and run 3's

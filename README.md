@@ -10,18 +10,21 @@ self-describing 64-bit words. Nine SRAM macros hold the ONU contexts, the
 pending grants and the codewords in flight. The OLT SoC serves 16 ports with
 four instances.
 
-![Routed bmrx, run 22](runs/r22-routed.png)
+![Routed bmrx, run 22; run 23 (release 1.1) draws the same picture](runs/r22-routed.png)
 
 ## Status
 
-The block is **signed off**. Run 22 is `make signoff` from a clean clone
-of commit f728c35 with an empty build folder (flow inputs of 42f0f6d):
-synthesis to GDS, with the ECO stage between routing and fill, then
-`signoff run signoff/bmrx.toml --record`, which gave **SIGNOFF PASS** (28
-checks passed, none failed; not applicable: frozen, antenna, rebuilt,
-levels, faults, record), and the project's own checks beside it, which
-passed. runs/signoff.csv holds its figures. Release 1.0 is the earlier
-signed-off run 20 (runs/releases.rst).
+The block is **signed off**, and its release is **1.1**: run 23, `make
+signoff` from a clean clone of commit c17ca17 with an empty build folder
+(flow inputs of 42f0f6d), synthesis to GDS with the ECO stage between
+routing and fill. On its kept results, from commit 3bf8751 (no stage input
+changed), `signoff run signoff/bmrx.toml --release` gave **SIGNOFF PASS**
+under the release bars: 29 checks passed, none failed, the record check
+among them (16 of 16 figures equal to runs/signoff.csv); not applicable:
+frozen, antenna, rebuilt, levels, faults. The project's own checks beside
+it passed, and `make handoff RUN=23` built the views (runs/releases.rst).
+Run 22, the same flow, is the run that runs/signoff.csv records; run 23
+repeats it figure for figure.
 
 The RTL is frozen (commit 19bd00e) inside the outline of the
 specification, section 7.1: a 285.768 x 238.140 um die with a 142.884 x
@@ -33,47 +36,47 @@ a record in runs/, listed in runs/runs.rst.
 
 ## Targets and results
 
-Figures come from the run and commit named beside them. Run 22 is the
-signed-off `make signoff` from a clean clone of f728c35 (flow inputs of
-42f0f6d); "sign-off X" names a check of its sign-off run, and "ECO check
-sessions" the ECO stage's one-corner timing sessions on the routed,
-extracted result. Where run 22 did not read a figure, the figure is run
-20's (release 1.0, flow e68cc80, sign-off from 2aec3b3) and says so.
-Figures that rest on the typical-only SRAM models are estimates, as are
-all before extraction.
+Figures come from the run and commit named beside them. Run 23 is release
+1.1: `make signoff` from a clean clone of c17ca17 (flow inputs of 42f0f6d)
+with the release run on its results from 3bf8751; "sign-off X" names a
+check of that release run, "ECO check sessions" the ECO stage's one-corner
+timing sessions on the routed, extracted result, and "own checks" the
+project's checks that `make signoff` runs beside sign-off. Figures that
+rest on the typical-only SRAM models are estimates, as are all before
+extraction.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none failed; not applicable: frozen, antenna, rebuilt, levels, faults, record | `make signoff` (`--record`), run 22, f728c35 | closed |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks passed, none failed (record 16 of 16); not applicable: frozen, antenna, rebuilt, levels, faults | `signoff run --release`, run 23, c17ca17 (checks from 3bf8751) | closed |
 | Placed setup, clk_core (func, SS) | no worse than -50 ps at placement | +1.9 ps | run 9, 19bd00e | met |
 | Placed setup, clk_rx (func, SS) | no worse than -80 ps at placement | +157.3 ps | run 9, 19bd00e | met |
 | Placed setup, clk_fab (func, SS) | no worse than -125 ps at placement | +594.6 ps | run 9, 19bd00e | met |
-| Setup and hold, func, after global routing | no negative slack | +9.27 ps setup (repair to a 10 ps margin), +11.85 ps hold, estimated | run 22, f728c35 | met before extraction |
-| Setup and hold in every mode, extracted | no negative slack | setup +6.34 ps func and capture, +369.01 ps shift at SS; hold +7.06 ps func and capture, +7.09 ps shift at FF (ECO check sessions); sign-off slack 63 of 63 items, setup 0.006342 ns, hold 0.007061 ns; TNS 0 in every mode and corner | run 22, f728c35 | met |
-| Detailed routing | no violation | 0 after seven passes (32,235, 3,576, 2,149, 47, 2, 2, 0), 873,696 um of wire; the ECO stage's route of 140 nets, 0 | run 22, f728c35 | met (sign-off routing 5 of 5, drc 3 of 3, lvs 7 of 7) |
-| Global routing overflow | none | 0 | run 22, f728c35 (24.96% of capacity in run 21, the same flow) | met |
-| Electrical (slew, capacitance) | Liberty's and the SDC's limits | 19 of 19 electrical items | sign-off electrical, run 22 | met |
-| Clock pins (sign-off clocks) | a built tree; clock slew at most 60 ps at TT; port registers within 30 ps or 5% of the mean | 27 of 27 items; worst register clock pin 49.0 ps at TT by scripts/leaf_census.tcl on run 21's final database, which run 22 repeats | sign-off clocks, run 22; leaf census, run 21, 42f0f6d | met, and the 55 ps aimed at |
-| Starting utilization of the L core | 52% | 53.3% at placement (56.4% in the final database) | floorplan check, run 22, f728c35 | met |
-| SLVT share of cells | at most 35% | 32.5% of 159,907 in the final database | floorplan check, run 22, f728c35 | met |
-| Scan chains | 16 of at most 900 flops, one domain each | 16, longest 792, 11,596 scan flops, in the placed and final databases | floorplan check, run 20, e68cc80; passed again in run 22 | met |
-| Scan shift simulation | every chain flushes | 16 of 16 chains flush an 856-bit pattern, longest 792 | `scan_shift.sh` on run 20's final netlist; passed again in run 22 | met |
-| Clock skew, clk_core | 80 ps | 61.7 ps at SS, 46.7 ps at FF, func and capture; routed, extracted | `make clock-check`, run 22 | met |
+| Setup and hold, func, after global routing | no negative slack | +9.27 ps setup (repair to a 10 ps margin), +11.85 ps hold, estimated | run 23, c17ca17 | met before extraction |
+| Setup and hold in every mode, extracted | no negative slack | sign-off slack 63 of 63 items: setup +6.342 ps func and capture, +369.007 ps shift at SS; hold +7.062 ps func, +7.061 ps capture and shift at FF; TNS 0 in every mode and corner; the ECO check sessions read the same | sign-off slack, run 23, c17ca17 | met |
+| Detailed routing | no violation | 0 after seven passes (32,235, 3,576, 2,149, 47, 2, 2, 0), 873,765 um of wire, 1,501,987 vias; the ECO stage's route of 140 nets, 0 | run 23, c17ca17 | met (sign-off routing 5 of 5, drc 3 of 3, lvs 7 of 7) |
+| Global routing overflow | none | 0, at 24.96% of capacity | run 23, c17ca17 | met |
+| Electrical (slew, capacitance) | Liberty's and the SDC's limits | 19 of 19 electrical items | sign-off electrical, run 23 | met |
+| Clock pins (sign-off clocks) | a built tree; clock slew at most 60 ps at TT; port registers within 30 ps or 5% of the mean | 27 of 27 items; worst register clock pin 48.97 ps at TT (0 of 20,576 over); port register skew at SS clk_core 19.6, clk_rx 23.7, clk_fab 5.0 ps | sign-off clocks, run 23 | met, and the 55 ps aimed at |
+| Starting utilization of the L core | 52% | 53.3% at placement (56.4% in the final database) | own checks, run 23, c17ca17 | met |
+| SLVT share of cells | at most 35% | 32.5% of 159,907 in the final database (33.0% of 148,577 placed) | own checks, run 23 | met |
+| Scan chains | 16 of at most 900 flops, one domain each | 16, longest 792, 11,596 scan flops, in the placed and final databases | own checks, run 23 | met |
+| Scan shift simulation | every chain flushes | 16 of 16 chains flush an 856-bit pattern, longest 792, 0 mismatches | own checks (`scan_shift.sh` on the final netlist), run 23 | met |
+| Clock skew, clk_core | 80 ps | 61.7 ps at SS, 46.7 ps at FF, func and capture; routed, extracted | own checks (`make clock-check`), run 23 | met |
 | Insertion delay, clk_core, through the controller | 350 ps | 301.6 ps func and 338.5 ps capture at SS, 210.6 and 232.7 ps at FF | same | met; 11.5 ps inside the limit in capture at SS, under the 15 ps margin aimed at (Open items) |
 | Clock skew, clk_rx | 80 ps | 50.9 ps at SS, 48.9 ps at FF, func and capture | same | met |
 | Insertion delay, clk_rx, through the controller | 350 ps | 246.6 ps func and 282.1 ps capture at SS, 182.4 and 203.6 ps at FF | same | met |
-| Controller pulses over 64 trigger phases | exact, none truncated, none in shift | 320 trials (one and two pulses on each controller, and clk_fab patterns that program neither), no miss | own checks, run 20; passed again in run 22 | met |
-| No control output unknown after reset (Icarus) | none | 0 of 23 bits | `make four-state`, run 20; passed again in run 22 | met |
-| Phase decision after the 64th preamble bit | at most 6 rx cycles | 3 | lane bench, run 20; passed again in run 22 | met |
-| Last delimiter bit to first aligned FIFO word | at most 5 rx cycles | 4 | lane bench, run 20; passed again in run 22 | met |
-| Decoder sustained rate (`bench_fec_gbps`) | at least 39.8 Gb/s | 59.86 Gb/s | sign-off bench, run 22 (runs/signoff.csv) | met |
-| Top-level bench on the RTL | every run passes | 18 of 18 bench items | sign-off bench, run 20; the bench passed again in run 22 | met |
-| Coverage | 90% of lines and of branches | 98.6% of lines, 96.6% of branches; 3 of 3 coverage items | sign-off coverage, run 20; passed again in run 22 | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control (2 mutants set aside by the tool) | sign-off mutants, run 20; passed again in run 22 | met |
-| Static IR drop per rail | at most 3% | VDD 1.03% (7.2 mV), VSS 1.68% (11.8 mV) in run 20; 2 of 2 items in run 22, rails not re-read | sign-off ir, runs 20 and 22 (estimates: the SRAM power is assumed, 4 mW each) | met |
-| Power in func mode (workload run, TT) | no limit stated; activity of the top-level bench's workload | 111.57 mW (run 22); run 20's 111.14 mW split into SRAM 70.8 (34.8 from their Liberty views, 36.0 the 4 mW per SRAM stated in the limits), combinational 19.1, sequential 12.0, clock network 9.3, leakage 2.1 | sign-off power, runs 22 and 20 (estimate) | reported |
-| Cells | about 50,000 (estimate); ceiling 292,000, twice the corrected planned size of 146,000 (specification, section 3.1) | 145,544 at synthesis, 159,907 in the final database | sign-off size and floorplan check, run 22 | ceiling met, far above the estimate |
-| Die area | at most 68,053 um2, the 285.768 x 238.140 um bounding box of the outline frozen at RTL freeze | 68,052.8 um2 bounding box (51,039.6 um2 inside the L) | sign-off goals (2 of 2 items), run 22 | met |
+| Controller pulses over 64 trigger phases | exact, none truncated, none in shift | 320 trials (one and two pulses on each controller, and clk_fab patterns that program neither), no miss | own checks on the final netlist, run 23 | met |
+| No control output unknown after reset (Icarus) | none | 0 of 23 bits over 7,696 samples | own checks (`make four-state`), run 23 | met |
+| Phase decision after the 64th preamble bit | at most 6 rx cycles | 3 | own checks (lane bench), run 23 | met |
+| Last delimiter bit to first aligned FIFO word | at most 5 rx cycles | 4 | own checks (lane bench), run 23 | met |
+| Decoder sustained rate (`bench_fec_gbps`) | at least 39.8 Gb/s | 59.86 Gb/s | sign-off bench, run 23 | met |
+| Top-level bench on the RTL | every run passes | 18 of 18 bench items; gate-level simulation 24 of 24 | sign-off bench and gatesim, run 23 | met |
+| Coverage | 90% of lines and of branches | 98.6% of lines, 96.6% of branches; 3 of 3 coverage items | sign-off coverage, run 23 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 100% killed, 100% in control (2 mutants set aside by the tool and redrawn) | sign-off mutants, run 23 | met |
+| Static IR drop per rail | at most 3% | VDD 1.03% (7.23 mV), VSS 1.68% (11.8 mV) | sign-off ir, run 23 (estimates: the SRAM power is assumed, 4 mW each) | met |
+| Power in func mode (workload run, TT) | no limit stated; activity of the top-level bench's workload | 111.57 mW: SRAM 70.75 (of it 36.0 the 4 mW per SRAM stated in the limits), combinational 19.13, sequential 11.94, clock network 9.74; leakage 2.08 | sign-off power, run 23 (estimate) | reported |
+| Cells | about 50,000 (estimate); ceiling 292,000, twice the corrected planned size of 146,000 (specification, section 3.1) | 145,544 at synthesis, 159,907 in the final database | sign-off size and own checks, run 23 | ceiling met, far above the estimate |
+| Die area | at most 68,053 um2, the 285.768 x 238.140 um bounding box of the outline frozen at RTL freeze | 68,052.8 um2 bounding box (51,039.6 um2 inside the L) | sign-off goals (2 of 2 items), run 23 | met |
 
 ## Design notes
 
@@ -97,11 +100,10 @@ Each item below stands in a run record with its figure and cause.
 
 | Item | Figure | Cause and state |
 |---|---|---|
-| clk_core insertion margin in capture at SS | 338.5 ps, 11.5 ps inside the 350 ps limit, under the 15 ps aimed at (runs 21 and 22; run 20 read 334.9 ps, 15.1 ps inside) | **listed miss** after three attempts. The latest pin sits behind the clock gates' tree: 19.2 ps of wire delay on one 14-load gate trunk net where run 20 read 5.9 ps, on top of the controller's 66 ps capture path and the 114 um root net. Gates split at 15 flops and wide trunk nets split made it later (378.7 and 402.4 ps estimated, against 360.5; runs/r21-leaf-split.rst, section 6); the gates' subtrees collapsed onto ICGx5 gates gained 3.4 ps estimated, too little (runs/r22-clean-rebuild.rst, section 3). On run 23's tree, 1% of the pins lie within 4.6 ps of the latest and 10% within 12.6 ps, so taking delay buffers out of the latest branches cannot give 10 ps (runs/r23-release.rst, section 2). Untried: the controller nearer the flops' centroid with the port net buffered to it, which moves the 114 um wire ahead of the controller rather than removing it |
-| Setup margin at SS | +6.34 ps (runs 21 and 22), against +34.36 ps in run 20 | met; u_fec_in/read_block[1] to stage1_data[49] is launched at 299.0 ps of clock latency and captured behind its clock gate at 245.4 ps; global routing's repair left it near its 10 ps margin and extraction took the rest, as in run 15 |
-| Hold buffers | 8,389 (tree 2,459, shift 2,489, capture 3,039, global route 334, ECO stage 68; run 22) | reported; the scan links of the test modes take most of them (runs/r18-closure.rst, section 3) |
+| clk_core insertion margin in capture at SS | 338.5 ps, 11.5 ps inside the 350 ps limit, under the 15 ps aimed at (runs 21 to 23; run 20 read 334.9 ps, 15.1 ps inside) | **listed miss** after three attempts. The latest pin sits behind the clock gates' tree: 19.2 ps of wire delay on one 14-load gate trunk net where run 20 read 5.9 ps, on top of the controller's 66 ps capture path and the 114 um root net. Gates split at 15 flops and wide trunk nets split made it later (378.7 and 402.4 ps estimated, against 360.5; runs/r21-leaf-split.rst, section 6); the gates' subtrees collapsed onto ICGx5 gates gained 3.4 ps estimated, too little (runs/r22-clean-rebuild.rst, section 3). On run 23's tree, 1% of the pins lie within 4.6 ps of the latest and 10% within 12.6 ps, so taking delay buffers out of the latest branches cannot give 10 ps (runs/r23-release.rst, section 2). Untried: the controller nearer the flops' centroid with the port net buffered to it, which moves the 114 um wire ahead of the controller rather than removing it |
+| Setup margin at SS | +6.34 ps (runs 21 to 23), against +34.36 ps in run 20 | met; u_fec_in/read_block[1] to stage1_data[49] is launched at 299.0 ps of clock latency and captured behind its clock gate at 245.4 ps; global routing's repair left it near its 10 ps margin and extraction took the rest, as in run 15 |
+| Hold buffers | 8,389 (tree 2,459, shift 2,489, capture 3,039, global route 334, ECO stage 68; run 22, and run 23 the same by stage) | reported; the scan links of the test modes take most of them (runs/r18-closure.rst, section 3) |
 | Detailed routing time | 1 h 18 min on twelve threads (run 22), 1 h 49 min for the same passes on this machine (run 23); the ECO stage 1 h 31 min (run 22) | the ECO stage's route of 140 nets walks the whole block |
-| No release on run 22's flow | release 1.0 is run 20, whose clock pin slew (57.6 ps) and hold (+4.7 ps) miss the 55 ps and 5 ps aimed at, which run 22 meets | open until a `--release` run passes on run 22's flow. Run 23 (`make signoff` with `--release`, c17ca17) rebuilt it to the GDS with run 22's figures in 5 h 16 min on this machine; its release run was stopped before a verdict (runs/r23-release.rst) |
 
 Other weaknesses: in shift mode the flow's timer leaves the flops behind
 clock gates untimed, since a gate whose SE is held at 1 passes no clock
@@ -119,14 +121,19 @@ scripts' shared one in scripts/timing_session.tcl, since changing the tree
 stage would rerun it; the hold census of run 15 counts 7,187 buffers for
 the capture stage where the stage's log reads 4,014, unexplained
 (runs/r18-closure.rst, section 3), though the same count agrees with every
-stage's log on run 23 (runs/r23-release.rst, section 3). The storage
-arrays kept off the scan chains (8,944 flops) and the SRAMs are untested
-by scan (doc/integration.rst, section 4.4).
+stage's log on run 23 (runs/r23-release.rst, section 3). Inputs of the
+clock tree's own buffers read up to 118.3 ps at TT on clk_rx (run 23;
+run 20: 95.9 ps), where the leaves split in run 21 hang on two level-3
+nets of 200 and 231 um; register clock pins stay at 49.0 ps or less, and
+sign-off's electrical check passes (runs/r23-release.rst, section 5). The
+storage arrays kept off the scan chains (8,944 flops) and the SRAMs are
+untested by scan (doc/integration.rst, section 4.4).
 
 ## Releases
 
 | Release | Run, flow commit | Release check | Views |
 |---|---|---|---|
+| 1.1 | run 23, c17ca17 | `signoff run --release` from 3bf8751 within `make signoff`: SIGNOFF PASS, 29 checks passed, none failed, record 16 of 16 | `make handoff RUN=23` from 3bf8751, own checks passed |
 | 1.0 | run 20, e68cc80 | `signoff run --release` from ec214e2: SIGNOFF PASS, 29 checks passed, none failed, record 16 of 16 | `make handoff RUN=20` from 3b75b36, own checks passed |
 
 runs/releases.rst gives each release's run, check, views and listed misses.
@@ -155,8 +162,10 @@ Build output goes to `build/`, which is not committed. `.ci/run` runs `make ci`
 from a clean clone with an empty HOME; on commit 42a53da it passed in 29
 minutes (1,752 s) on this 15-core machine, beside run 23's flow. `make signoff` took 4 h 02 min
 from synthesis to GDS on twelve flow threads and then 1 h 54 min for the
-sign-off run (`-j 11`) with the own checks beside it (run 22). Both run
-outside CI. The own checks also need `iverilog` and `vvp`.
+sign-off run (`-j 11`) with the own checks beside it (run 22); on this
+machine, 5 h 16 min to the GDS and 2 h 01 min for the release run with
+the own checks (run 23), and `make handoff` 26 minutes. All run outside
+CI. The own checks also need `iverilog` and `vvp`.
 
 ## Layout of the repository
 
