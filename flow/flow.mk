@@ -5,8 +5,10 @@
 FLOW_BUILD    := build/flow
 FLOW_RESULTS  := build/flow/results
 FLOW_THREADS  ?= 12
-FLOW_OPENROAD  = openroad -no_init -exit -threads $(FLOW_THREADS)
 ECO_THREADS   ?= 4
+# One OpenROAD session with the thread count given
+openroad_session = openroad -no_init -exit -threads $(1)
+FLOW_OPENROAD  = $(call openroad_session,$(FLOW_THREADS))
 
 ORFS_WORK     := $(FLOW_BUILD)/orfs
 ORFS_RESULTS  := $(ORFS_WORK)/results/asap7/bmrx/base
@@ -187,18 +189,30 @@ ECO_STEPS := extract:5_2_route.odb:5_2_route.spef \
 ECO_CHECKS := check_func_ss check_func_ff check_capture_ss check_capture_ff \
               check_shift_ss check_shift_ff
 
+# The check sessions run side by side and append to one report, so their
+# lines land in the order in which the sessions end. This puts them back in
+# the order of ECO_CHECKS, each session's lines in their own order, after
+# the repair steps' lines, and fails if a line would be lost or doubled.
+eco_report_order = report=$(1); ordered=$$(mktemp $$report.XXXXXX); \
+	{ grep -v '^check_' $$report; test $$? -le 1; } > $$ordered \
+	&& for name in $(ECO_CHECKS); do { grep "^$$name " $$report; test $$? -le 1; } >> $$ordered || break; done \
+	&& test $$(wc -l < $$ordered) -eq $$(wc -l < $$report) \
+	&& test $$(sort $$ordered | sha256sum | cut -c1-64) = $$(sort $$report | sha256sum | cut -c1-64) \
+	|| { rm -f $$ordered; echo "5_3_eco.rpt: check lines could not be put in order"; exit 1; }; \
+	mv $$ordered $$report
+
 $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_BUILD)/stamps/eco.sum
 	@mkdir -p $(FLOW_LOGS)
 	for step in $(ECO_STEPS); do \
 	  IFS=: read name input output <<< "$$step"; \
 	  case $$name in route) threads=$(FLOW_THREADS) ;; *) threads=$(ECO_THREADS) ;; esac; \
 	  ECO_STEP=$$name ECO_INPUT=$$input ECO_OUTPUT=$$output \
-	    openroad -no_init -exit -threads $$threads flow/eco.tcl > $(FLOW_LOGS)/5_3_eco_$$name.log 2>&1 \
+	    $(call openroad_session,$$threads) flow/eco.tcl > $(FLOW_LOGS)/5_3_eco_$$name.log 2>&1 \
 	    || { tail -40 $(FLOW_LOGS)/5_3_eco_$$name.log; exit 1; }; \
 	done
 	pids=""; for name in $(ECO_CHECKS); do \
 	  ECO_STEP=$$name ECO_INPUT=5_3_eco.odb ECO_OUTPUT= \
-	    openroad -no_init -exit -threads 2 flow/eco.tcl > $(FLOW_LOGS)/5_3_eco_$$name.log 2>&1 & \
+	    $(call openroad_session,2) flow/eco.tcl > $(FLOW_LOGS)/5_3_eco_$$name.log 2>&1 & \
 	  pids="$$pids $$!:$$name"; \
 	done; \
 	failed=""; for entry in $$pids; do \
@@ -206,6 +220,7 @@ $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_BUILD)/stamps/eco.sum
 	done; \
 	for name in $$failed; do tail -40 $(FLOW_LOGS)/5_3_eco_$$name.log; done; \
 	test -z "$$failed" || { echo "ECO check sessions failed:$$failed"; exit 1; }
+	$(call eco_report_order,$(FLOW_BUILD)/reports/5_3_eco.rpt)
 	cat $(FLOW_BUILD)/reports/5_3_eco.rpt
 
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def: $(FLOW_BUILD)/stamps/final.sum

@@ -230,3 +230,31 @@ passed (19 of 19).
 ``make handoff RUN=23`` then built the hand-off views from the same
 results in 26 minutes (02:14 to 02:40), and its own checks passed
 (runs/releases.rst, section 2).
+
+6. ECO Recipe: One Session Command, Check Lines in Order
+========================================================
+
+Two weaknesses of the ECO stage's recipe in flow/flow.mk were mended after
+the release, neither of which changes a stage's inputs (the stamps hash
+the stage scripts and databases, not flow/flow.mk), so run 23's results
+stand unchanged:
+
+* The recipe spelled out its own ``openroad`` command lines, since its
+  sessions take other thread counts than ``FLOW_OPENROAD``. Both now come
+  from one function, ``openroad_session``, with the thread count as its
+  argument. ``make -n`` prints the same commands, byte for byte, before
+  and after the change for the ECO stage's target, for ``gds``, ``ci`` and
+  ``own-checks`` (92, 118, 43 and 153 lines).
+* The six check sessions run side by side and append to one report, so
+  their lines stood in the order in which the sessions ended (run 23:
+  shift_ss, shift_ff, func_ss, capture_ss, func_ff, capture_ff). A step
+  after them (``eco_report_order``) now puts the check lines in the order
+  of ``ECO_CHECKS``, after the repair steps' lines, and fails if a line
+  would be lost, doubled or unknown. Run on a copy of run 23's
+  5_3_eco.rpt, it gave the six lines in func_ss, func_ff, capture_ss,
+  capture_ff, shift_ss, shift_ff order with the same 92 lines; with a
+  line of an unknown session added, and with the report missing, it
+  failed and left the report as it was.
+
+The reordering step has not yet run inside a flow; the next run's ECO
+stage is its first.

@@ -110,11 +110,9 @@ clock gates untimed, since a gate whose SE is held at 1 passes no clock
 edge in OpenSTA, so the capture stage's repair of the SI pins covers those
 scan links; the hand-off shift SDC's scan port budgets count from a
 different reference register than sign-off's (runs/r15-handoff.rst); the
-ECO stage's recipe in flow/flow.mk spells out its own `openroad` command
-lines instead of the flow's `FLOW_OPENROAD`, since its sessions take other
-thread counts; its six check sessions, side by side, append to one
-report (5_3_eco.rpt), so their lines come in a different order from run to
-run; global routing's hold margin (7 ps above the flow's 5 ps) stands as a
+ECO stage's recipe now puts its six check sessions' lines in a fixed
+order in 5_3_eco.rpt, tested on run 23's report but not yet run inside a
+flow (runs/r23-release.rst, section 6); global routing's hold margin (7 ps above the flow's 5 ps) stands as a
 literal in flow/grt.tcl and again in flow/hold.tcl; flow/cts.tcl computes
 a net's pin half perimeter in its own procedure (pin_spread), beside the
 scripts' shared one in scripts/timing_session.tcl, since changing the tree
