@@ -154,6 +154,16 @@ handoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	  test -s $$file || { echo "FAIL $$file not written"; exit 1; }; \
 	done && ls -l $(HANDOFF_FILES) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
 
+# The hand-off timing models against flat timing of the final database, port
+# by port at SS, TT and FF (scripts/compare_model.sh); MODEL_VIEWS is the
+# views' folder. Not part of the own checks: it reads the views, which
+# make signoff does not build.
+MODEL_VIEWS ?= $(HANDOFF)
+
+.PHONY: timing-model-check
+timing-model-check:
+	PYTHON=$(PYTHON) bash scripts/compare_model.sh $(MODEL_VIEWS) $(RESULTS) build/timing-model-check
+
 # Clock controller pulses over 64 trigger phases on the release netlist
 OCC_NETLIST ?= $(RESULTS)/6_final.v
 

@@ -507,9 +507,38 @@ exits with an error or logs one, and at any view that is missing or empty.
 The timing models are written in func mode, one corner per session, from the
 routed design with its extracted parasitics and from the written func SDC
 without its set_driving_cell lines, because the timing model would otherwise
-count the input driver into every arc. They include the 5% on-chip derates of
-the func constraints, so the SoC should apply no further derate to the model.
-They rest on the typical-only SRAM views and are estimates.
+count the input driver into every arc. They rest on the typical-only SRAM
+views and are estimates.
+
+The models carry no on-chip derate: write_timing_model leaves the SDC's
+set_timing_derate out of the arcs. ``make timing-model-check`` compares
+each corner's model with flat timing of the final database under the same
+func SDC, port by port (scripts/compare_model.sh: the model in a wrapper
+with propagated clocks, each port budget turned into a plain delay plus
+its reference register's arrival). On release 1.1's views every port reads
+better in the model than flat; the table gives the largest difference
+(model minus flat slack, ps), first for the model alone and then with the
+func SDC's global 5% derates applied to it at the top:
+
+======  ==============================  ==============================
+Corner  Model alone: setup / hold       Derates at the top: setup / hold
+        (inputs; outputs)               (inputs; outputs)
+======  ==============================  ==============================
+SS      30.5 / 27.0; 44.6 / 68.5        30.5 / 27.0; 17.5 / 27.5
+TT      21.8 / 20.2; 35.8 / 46.5        21.8 / 20.2; 18.9 / 17.9
+FF      17.2 / 17.1; 34.2 / 34.1        17.2 / 17.1; 19.7 / 12.8
+======  ==============================  ==============================
+
+The SoC's derates reach the model's clock-to-output arcs, which then agree
+with flat setup to within 1 ps on most outputs, but not its setup and hold
+arcs, which are checks. The SoC should therefore time the block's
+interfaces flat, with bmrx_logic.v and the SPEF, as sign-off does, or keep
+the margins of the table against the model. The check fails on these views
+(it allows 5 ps) and stays an open item (section 9). With ideal clocks
+OpenSTA adds the model's clock tree path arcs to arcs that already hold the
+insertion, and hold at the inputs then read 159 to 297 ps better than
+flat at SS (a trial of the same comparison without set_propagated_clock):
+the model is to be timed with propagated clocks only.
 
 The shift SDC is written from an OpenROAD session, whose timer passes no
 edge through a clock gate while scan_en holds its test enable at 1. That
@@ -535,7 +564,8 @@ instances of run 23 and is the one to simulate and to time.
 The following figures of this document are estimates:
 
 * the timing models and every timing figure that includes an SRAM arc or
-  SRAM clock pin, since the SRAMs have typical views only,
+  SRAM clock pin, since the SRAMs have typical views only; the models are
+  also optimistic against flat timing (section 7),
 * the clock insertion and skew figures of section 3, for the same reason,
 * the IR drop of section 6.2, since each SRAM is taken at 4 mW,
 * the power of section 6.3, whose SRAM share comes from the typical views
@@ -563,5 +593,8 @@ project's own aims, not of a limit:
   the SDC's transition limits, passes.
 * The shift SDC's scan port budgets count from a reference register about
   27 ps earlier than sign-off's (section 7).
-* No sign-off run reads the hand-off views, and the timing models were not
-  compared with flat timing of the netlist.
+* The timing models carry no on-chip derate and read every port better
+  than flat timing: at SS by up to 30.5 ps of setup and 27.0 ps of hold at
+  the inputs, 44.6 ps and 68.5 ps at the outputs (section 7). ``make
+  timing-model-check`` fails on them.
+* No sign-off run reads the hand-off views.

@@ -258,3 +258,85 @@ stand unchanged:
 
 The reordering step has not yet run inside a flow; the next run's ECO
 stage is its first.
+
+7. Timing Models against Flat Timing
+====================================
+
+Release 1.0 left the timing models uncompared with flat timing. The
+comparison is now ``make timing-model-check`` (scripts/compare_model.sh,
+compare_model.tcl, compare_model.py), run from the working copy on
+7b373b3 with ``MODEL_VIEWS`` at release 1.1's views (run 23's
+build/handoff) and ``RESULTS`` at run 23's final results; it took 6 min
+07 s, three corners side by side at four threads each. For each corner, one session times 6_final.odb flat
+with 6_final.spef under the hand-off func SDC without set_driving_cell (the
+SDC the model was written from) and writes each port's worst setup and hold
+slack and the arrival of each reference register; a second reads only the
+corner's model in a wrapper with the block's ports, under the same SDC with
+each ``-reference_pin`` budget turned into a plain delay plus that
+register's arrival (early for ``-min``, late for ``-max``; added for an
+input, taken off for an output), internal objects left out and clocks
+propagated. The SDC budgets 418 ports, 275 inputs and 143 outputs; 23
+inputs have no constrained path in func mode in either session
+(ahb_htrans[0] and bwmap_alloc[63:44], which the block does not read, and
+scan_en and test_mode, held by case analysis), so 252 inputs and 143
+outputs are compared.
+
+Debugging one port of each kind first (ahb_haddr[0] and mac_valid, full
+clock-expanded paths in both sessions) showed two things:
+
+* The model carries no derate. write_timing_model leaves set_timing_derate
+  out of the arcs, as the OpenSTA maintainers made it do (OpenROAD issue
+  4359, "write_timing_model doesn't consider set_timing_derate"). For
+  mac_valid the model's clock-to-output is 424.43 ps early and 429.95 ps
+  late at SS against flat 380.05 and 452.26. With the func SDC's global
+  derates (early 0.95, late 1.05) applied to the model at the top, its
+  setup slack is 279.80 ps against flat 278.98; its hold slack 174.66 ps
+  against 151.52. Setup and hold arcs are checks, which the top's derate
+  does not reach: ahb_haddr[0] reads hold 125.99 ps in the model (arc
+  -10.31 ps) against 110.83 flat, where the capture clock arrives 150.05 ps
+  late with the derate and the data path takes 152.22 ps early.
+* With ideal clocks (set_propagated_clock left out), OpenSTA adds the
+  model's min and max clock tree path arcs as a "macro clock tree delay"
+  to arcs that already hold the insertion: hold at the inputs then read
+  159 to 297 ps better than flat at SS. The model must be timed with
+  propagated clocks.
+
+Result, model minus flat slack in ps over every port (largest, with the
+median in brackets); positive means the model reads the port better:
+
+======  =========  =========================  =========================
+Corner  Check      Model alone                Derates at the top
+======  =========  =========================  =========================
+SS      setup in   30.5 (22.0)                30.5 (22.0)
+SS      setup out  44.6 (20.6)                17.5 (0.6)
+SS      hold in    27.0 (18.2)                27.0 (18.2)
+SS      hold out   68.5 (38.4)                27.5 (19.9)
+TT      setup in   21.8 (16.0)                21.8 (16.0)
+TT      setup out  35.8 (15.7)                18.9 (0.5)
+TT      hold in    20.2 (13.6)                20.2 (13.6)
+TT      hold out   46.5 (28.5)                17.9 (14.3)
+FF      setup in   17.2 (12.9)                17.2 (12.9)
+FF      setup out  34.2 (13.1)                19.7 (0.5)
+FF      hold in    17.1 (11.5)                17.1 (11.5)
+FF      hold out   34.1 (23.2)                12.8 (11.1)
+======  =========  =========================  =========================
+
+The target's last lines::
+
+    FAIL ss, model with derates at the top: the model reads some port more than 5 ps better than flat timing
+    FAIL tt, model with derates at the top: the model reads some port more than 5 ps better than flat timing
+    FAIL ff, model with derates at the top: the model reads some port more than 5 ps better than flat timing
+    FAIL model check
+
+Every port reads better in the model alone, at every corner. The check
+allows 5 ps and judges the model with the derates at the top, as the
+SoC would time it; it fails at every corner, and stays in as a listed
+miss of release 1.1's views. The models are kept as they are:
+write_timing_model has no way to fold the derate in, and the SoC is told
+in doc/integration.rst, section 7, to time the interfaces flat with
+bmrx_logic.v and the SPEF, or to keep these margins against the model.
+
+The comparison script is seen to pass and fail: compare_model.py passes a
+flat table against itself (every difference 0.00), fails with status 2 on
+a table missing ports and on a malformed line, and fails with status 1 on
+the models.

@@ -121,5 +121,12 @@ insertion in capture mode at SS, 338.5 ps, is 11.5 ps inside the 350 ps
 limit against the 15 ps aimed at (release 1.0: 334.9 ps); clk_rx tree
 buffer inputs read up to 118.3 ps at TT (register pins at most 49.0 ps);
 the shift SDC's scan port budgets count from a reference register about
-27 ps earlier than sign-off's. No sign-off run reads the views, and the
-timing models were not compared with flat timing.
+27 ps earlier than sign-off's; the timing models carry no on-chip derate
+and read every port better than flat timing, at SS by up to 30.5 ps of
+setup and 27.0 ps of hold at the inputs and 44.6 and 68.5 ps at the
+outputs, so ``make timing-model-check`` fails on them (r23-release.rst,
+section 7; doc/integration.rst, section 7 tells the SoC to time the
+interfaces flat). No sign-off run reads the views. Release 1.0's models
+were written by the same script and constraints (flow/handoff.tcl and
+constraints/ are unchanged since 3b75b36), so they lack the derates too;
+they were not compared.

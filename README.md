@@ -103,6 +103,7 @@ Each item below stands in a run record with its figure and cause.
 | clk_core insertion margin in capture at SS | 338.5 ps, 11.5 ps inside the 350 ps limit, under the 15 ps aimed at (runs 21 to 23; run 20 read 334.9 ps, 15.1 ps inside) | **listed miss** after three attempts. The latest pin sits behind the clock gates' tree: 19.2 ps of wire delay on one 14-load gate trunk net where run 20 read 5.9 ps, on top of the controller's 66 ps capture path and the 114 um root net. Gates split at 15 flops and wide trunk nets split made it later (378.7 and 402.4 ps estimated, against 360.5; runs/r21-leaf-split.rst, section 6); the gates' subtrees collapsed onto ICGx5 gates gained 3.4 ps estimated, too little (runs/r22-clean-rebuild.rst, section 3). On run 23's tree, 1% of the pins lie within 4.6 ps of the latest and 10% within 12.6 ps, so taking delay buffers out of the latest branches cannot give 10 ps (runs/r23-release.rst, section 2). Untried: the controller nearer the flops' centroid with the port net buffered to it, which moves the 114 um wire ahead of the controller rather than removing it |
 | Setup margin at SS | +6.34 ps (runs 21 to 23), against +34.36 ps in run 20 | met; u_fec_in/read_block[1] to stage1_data[49] is launched at 299.0 ps of clock latency and captured behind its clock gate at 245.4 ps; global routing's repair left it near its 10 ps margin and extraction took the rest, as in run 15 |
 | Hold buffers | 8,389 (tree 2,459, shift 2,489, capture 3,039, global route 334, ECO stage 68; run 22, and run 23 the same by stage) | reported; the scan links of the test modes take most of them (runs/r18-closure.rst, section 3) |
+| Hand-off timing models against flat timing | the models read every port better than flat timing: at SS by up to 30.5 ps setup and 27.0 ps hold at the inputs, 44.6 and 68.5 ps at the outputs (release 1.1's views) | **fails** `make timing-model-check` (5 ps allowed). write_timing_model leaves the SDC's 5% derates out of the arcs; applied at the top they reach the clock-to-output arcs but not the setup and hold checks. The SoC is told to time the interfaces flat (doc/integration.rst, section 7; runs/r23-release.rst, section 7) |
 | Detailed routing time | 1 h 18 min on twelve threads (run 22), 1 h 49 min for the same passes on this machine (run 23); the ECO stage 1 h 31 min (run 22) | the ECO stage's route of 140 nets walks the whole block |
 
 Other weaknesses: in shift mode the flow's timer leaves the flops behind
@@ -155,6 +156,7 @@ SIGNOFF PASS counts as signed off.
 | `make ir-sources` | Writes the bump feed points for the IR analysis into `signoff/bmrx.toml` |
 | `make handoff` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode) in `build/handoff/`, from `RESULTS` (default `build/flow/results`), with `RUN` named in their headers; doc/integration.rst, section 7 |
 | `make occ` | The 64-phase clock controller simulation on the release netlist (`OCC_NETLIST`, default the final netlist) |
+| `make timing-model-check` | Each corner's hand-off timing model (`MODEL_VIEWS`, default `build/handoff`) against flat timing of `RESULTS`, port by port; fails where the model reads a port more than 5 ps better (doc/integration.rst, section 7) |
 
 Build output goes to `build/`, which is not committed. `.ci/run` runs `make ci`
 from a clean clone with an empty HOME; on commit 42a53da it passed in 29
