@@ -516,18 +516,18 @@ each corner's model with flat timing of the final database under the same
 func SDC, port by port (scripts/compare_model.sh: the model in a wrapper
 with propagated clocks, each port budget turned into a plain delay plus
 its reference register's arrival). On release 1.1's views every port reads
-better in the model than flat; the table gives the largest difference
+better in the model alone than flat; the table gives the largest difference
 (model minus flat slack, ps), first for the model alone and then with the
 func SDC's global 5% derates applied to it at the top:
 
-======  ==============================  ==============================
-Corner  Model alone: setup / hold       Derates at the top: setup / hold
-        (inputs; outputs)               (inputs; outputs)
-======  ==============================  ==============================
-SS      30.5 / 27.0; 44.6 / 68.5        30.5 / 27.0; 17.5 / 27.5
-TT      21.8 / 20.2; 35.8 / 46.5        21.8 / 20.2; 18.9 / 17.9
-FF      17.2 / 17.1; 34.2 / 34.1        17.2 / 17.1; 19.7 / 12.8
-======  ==============================  ==============================
+======  ==================================  ==================================
+Corner  Model alone: setup / hold           Derates at the top: setup / hold
+        (inputs; outputs)                   (inputs; outputs)
+======  ==================================  ==================================
+SS      30.5 / 27.0; 44.6 / 68.5            30.5 / 27.0; 17.5 / 27.5
+TT      21.8 / 20.2; 35.8 / 46.5            21.8 / 20.2; 18.9 / 17.9
+FF      17.2 / 17.1; 34.2 / 34.1            17.2 / 17.1; 19.7 / 12.8
+======  ==================================  ==================================
 
 The SoC's derates reach the model's clock-to-output arcs, which then agree
 with flat setup to within 1 ps on most outputs, but not its setup and hold

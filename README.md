@@ -29,9 +29,12 @@ repeats it figure for figure.
 The RTL is frozen (commit 19bd00e) inside the outline of the
 specification, section 7.1: a 285.768 x 238.140 um die with a 142.884 x
 119.070 um notch at the lower right, 51,039.6 um2. No item is pending
-(signoff/pending is empty). One aim is missed, though no limit is:
-clk_core's insertion in capture mode at SS is 338.5 ps, 11.5 ps inside the
-350 ps limit where 15 ps of margin is aimed at (Open items). Each run has
+(signoff/pending is empty). Two of the project's own aims are missed,
+though no limit is: clk_core's insertion in capture mode at SS is 338.5
+ps, 11.5 ps inside the 350 ps limit where 15 ps of margin is aimed at; and
+the hand-off timing models, which carry no on-chip derate, read every
+port better than flat timing, so `make timing-model-check` fails and the
+SoC is told to time the block's interfaces flat (Open items). Each run has
 a record in runs/, listed in runs/runs.rst.
 
 ## Targets and results
@@ -111,22 +114,23 @@ clock gates untimed, since a gate whose SE is held at 1 passes no clock
 edge in OpenSTA, so the capture stage's repair of the SI pins covers those
 scan links; the hand-off shift SDC's scan port budgets count from a
 different reference register than sign-off's (runs/r15-handoff.rst); the
-ECO stage's recipe now puts its six check sessions' lines in a fixed
-order in 5_3_eco.rpt, tested on run 23's report but not yet run inside a
-flow (runs/r23-release.rst, section 6); global routing's hold margin (7 ps above the flow's 5 ps) stands as a
-literal in flow/grt.tcl and again in flow/hold.tcl; flow/cts.tcl computes
-a net's pin half perimeter in its own procedure (pin_spread), beside the
-scripts' shared one in scripts/timing_session.tcl, since changing the tree
-stage would rerun it; the hold census of run 15 counts 7,187 buffers for
-the capture stage where the stage's log reads 4,014, unexplained
-(runs/r18-closure.rst, section 3), though the same count agrees with every
-stage's log on run 23 (runs/r23-release.rst, section 3). Inputs of the
-clock tree's own buffers read up to 118.3 ps at TT on clk_rx (run 23;
-run 20: 95.9 ps), where the leaves split in run 21 hang on two level-3
-nets of 200 and 231 um; register clock pins stay at 49.0 ps or less, and
-sign-off's electrical check passes (runs/r23-release.rst, section 5). The
-storage arrays kept off the scan chains (8,944 flops) and the SRAMs are
-untested by scan (doc/integration.rst, section 4.4).
+ECO stage's recipe now puts its six check sessions' lines in a fixed order
+in 5_3_eco.rpt, tested on run 23's report but not yet run inside a flow
+(runs/r23-release.rst, section 6); global routing's hold margin (7 ps
+above the flow's 5 ps) stands as a literal in flow/grt.tcl and again in
+flow/hold.tcl; flow/cts.tcl computes a net's pin half perimeter in its own
+procedure (pin_spread), beside the scripts' shared one in
+scripts/timing_session.tcl, since changing the tree stage would rerun it;
+the hold census of run 15 counts 7,187 buffers for the capture stage where
+the stage's log reads 4,014, unexplained (runs/r18-closure.rst, section
+3), though the same count agrees with every stage's log on run 23
+(runs/r23-release.rst, section 3). Inputs of the clock tree's own buffers
+read up to 118.3 ps at TT on clk_rx (run 23; run 20: 95.9 ps), where the
+leaves split in run 21 hang on two level-3 nets of 200 and 231 um;
+register clock pins stay at 49.0 ps or less, and sign-off's electrical
+check passes (runs/r23-release.rst, section 5). The storage arrays kept
+off the scan chains (8,944 flops) and the SRAMs are untested by scan
+(doc/integration.rst, section 4.4).
 
 ## Releases
 
