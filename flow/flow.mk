@@ -196,7 +196,6 @@ ECO_CHECKS := check_func_ss check_func_ff check_capture_ss check_capture_ff \
 eco_report_order = report=$(1); ordered=$$(mktemp $$report.XXXXXX); \
 	{ grep -v '^check_' $$report; test $$? -le 1; } > $$ordered \
 	&& for name in $(ECO_CHECKS); do { grep "^$$name " $$report; test $$? -le 1; } >> $$ordered || break; done \
-	&& test $$(wc -l < $$ordered) -eq $$(wc -l < $$report) \
 	&& test $$(sort $$ordered | sha256sum | cut -c1-64) = $$(sort $$report | sha256sum | cut -c1-64) \
 	|| { rm -f $$ordered; echo "5_3_eco.rpt: check lines could not be put in order"; exit 1; }; \
 	mv $$ordered $$report

@@ -80,22 +80,6 @@ proc stage_net {name is_port} {
 # Arrivals at the register clock pins
 # ------------------------------------------------------------------------------
 
-# Rising-edge arrival, read from the arrival report as in clock_tree_check.tcl,
-# since the falling edge also reaches the pins through the glitch-free muxes.
-proc rise_arrival {pin clock} {
-    sta::redirect_string_begin
-    set failed [catch {sta::report_arrival $pin} message]
-    set text [sta::redirect_string_end]
-    if {$failed} {
-        error "no arrival report at [get_full_name $pin]: $message"
-    }
-    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] \
-        || ![string is double -strict $early] || ![string is double -strict $late]} {
-        error "no rising arrival of $clock at [get_full_name $pin]: $text"
-    }
-    list $early $late
-}
-
 set clocks {clk_core clk_rx}
 foreach clock $clocks {
     set arrivals($clock) {}

@@ -29,24 +29,6 @@ open_timing_session $database $mode $corner $spef
 # Arrivals at the clock pins
 # ------------------------------------------------------------------------------
 
-# Early and late arrival at a clock pin of the clock's rising edge. The pin
-# properties give the latest arrival over every edge, and the falling edge
-# also reaches the pins through the glitch-free muxes' enable flops, so the
-# rising edge's entry is read from the arrival report instead.
-proc rise_arrival {pin clock} {
-    sta::redirect_string_begin
-    set failed [catch {sta::report_arrival $pin} message]
-    set text [sta::redirect_string_end]
-    if {$failed} {
-        error "no arrival report at [get_full_name $pin]: $message"
-    }
-    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] \
-        || ![string is double -strict $early] || ![string is double -strict $late]} {
-        error "no rising arrival of $clock at [get_full_name $pin]: $text"
-    }
-    list $early $late
-}
-
 foreach clock {clk_core clk_rx} {
     set arrivals($clock) {}
 }

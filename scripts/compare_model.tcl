@@ -17,11 +17,11 @@
 #                       out of the model's arcs, so COMPARE_DERATE=top keeps
 #                       the SDC's global derates for the top to apply to the
 #                       model, and COMPARE_DERATE=none drops them. The clocks
-#                       stay propagated, as at the SoC's top
-#                       after its tree (with ideal clocks OpenSTA adds the
-#                       model's clock tree path arcs as a macro clock tree
-#                       delay on top of arcs that already hold the
-#                       insertion). Writes the same table.
+#                       stay propagated, as at the SoC's top after its tree
+#                       (with ideal clocks OpenSTA adds the model's clock
+#                       tree path arcs as a macro clock tree delay on top of
+#                       arcs that already hold the insertion). Writes the
+#                       same table.
 #
 # Inputs from the environment: COMPARE_STEP, COMPARE_CORNER (ss, tt or ff),
 # COMPARE_DERATE (top or none, model step only),
@@ -29,6 +29,7 @@
 # and COMPARE_WORK (a scratch folder for the derived files and tables).
 
 source flow/settings.tcl
+source scripts/timing_session.tcl
 
 foreach name {COMPARE_STEP COMPARE_CORNER COMPARE_VIEWS COMPARE_RESULTS COMPARE_WORK} {
     if {![info exists ::env($name)]} {
@@ -72,22 +73,6 @@ proc write_lines {path lines} {
         puts $output $line
     }
     close $output
-}
-
-# Early and late arrival of a clock's rising edge at a register clock pin,
-# from the arrival report, as scripts/clock_tree_check.tcl reads it.
-proc rise_arrival {pin clock} {
-    sta::redirect_string_begin
-    set failed [catch {sta::report_arrival [get_pins $pin]} message]
-    set text [sta::redirect_string_end]
-    if {$failed} {
-        error "no arrival report at $pin: $message"
-    }
-    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] \
-        || ![string is double -strict $early] || ![string is double -strict $late]} {
-        error "no rising arrival of $clock at $pin: $text"
-    }
-    list $early $late
 }
 
 # Worst slack of the paths from or to a port, or "none" where no path is
@@ -172,7 +157,7 @@ if {$step eq "flat"} {
     }
     set lines {}
     dict for {pin clock} $references {
-        lassign [rise_arrival $pin $clock] early late
+        lassign [rise_arrival [get_pins $pin] $clock] early late
         lappend lines [join [list $pin $clock $early $late] \t]
     }
     write_lines $work/references_$corner.tsv $lines

@@ -4,7 +4,7 @@
 
 # Sourced by the own checks and probes that time a database after the tree
 # (clock_tree_check.tcl, clock_segments.tcl, leaf_census.tcl,
-# leaf_slew_probe.tcl), after flow/settings.tcl.
+# leaf_slew_probe.tcl, compare_model.tcl), after flow/settings.tcl.
 
 # Reads a database in one mode at one corner, with propagated clocks. The
 # parasitics come from an extracted SPEF, or, where spef is "placement", are
@@ -37,6 +37,24 @@ proc open_timing_session {database mode corner spef} {
     if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
         error "command time unit is not ps"
     }
+}
+
+# Early and late arrival at a clock pin (a pin object) of the clock's rising
+# edge. The pin properties give the latest arrival over every edge, and the
+# falling edge also reaches the pins through the glitch-free muxes' enable
+# flops, so the rising edge's entry is read from the arrival report instead.
+proc rise_arrival {pin clock} {
+    sta::redirect_string_begin
+    set failed [catch {sta::report_arrival $pin} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+        error "no arrival report at [get_full_name $pin]: $message"
+    }
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] \
+        || ![string is double -strict $early] || ![string is double -strict $late]} {
+        error "no rising arrival of $clock at [get_full_name $pin]: $text"
+    }
+    list $early $late
 }
 
 # Half perimeter in um of the bounding box of a net's placed pins, instance
