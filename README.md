@@ -163,8 +163,8 @@ SIGNOFF PASS counts as signed off.
 | `make timing-model-check` | Each corner's hand-off timing model (`MODEL_VIEWS`, default `build/handoff`) against flat timing of `RESULTS`, port by port; fails where the model reads a port more than 5 ps better (doc/integration.rst, section 7) |
 
 Build output goes to `build/`, which is not committed. `.ci/run` runs `make ci`
-from a clean clone with an empty HOME; on commit f5c9912 it passed in 29
-minutes (1,723 s) on this 15-core machine, alone (on 4e7575d, 1,767 s). `make signoff` took 4 h 02 min
+from a clean clone with an empty HOME; on commit 8b1a691 it passed in 25
+minutes (1,505 s) on this 15-core machine, alone (on f5c9912, 1,723 s). `make signoff` took 4 h 02 min
 from synthesis to GDS on twelve flow threads and then 1 h 54 min for the
 sign-off run (`-j 11`) with the own checks beside it (run 22); on this
 machine, 5 h 16 min to the GDS and 2 h 01 min for the release run with
