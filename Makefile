@@ -119,9 +119,11 @@ HANDOFF_LOGS    := $(HANDOFF)/logs
 HANDOFF_FILES   := bmrx.gds bmrx.lef bmrx.v bmrx_logic.v bmrx_pins.csv bmrx_pins.rst \
                    bmrx_ss.spef bmrx_tt.spef bmrx_ff.spef \
                    bmrx_func.sdc bmrx_shift.sdc bmrx_capture.sdc \
-                   bmrx_ss.lib bmrx_tt.lib bmrx_ff.lib
+                   bmrx_ss.lib bmrx_tt.lib bmrx_ff.lib \
+                   bmrx_ss_early.lib bmrx_tt_early.lib bmrx_ff_early.lib
 
 HANDOFF_OPENROAD = HANDOFF_RESULTS=$(RESULTS) HANDOFF_DIR=$(HANDOFF) HANDOFF_RUN="$(RUN)" \
+                   HANDOFF_PYTHON=$(PYTHON) \
                    HANDOFF_COMMIT=$$(git rev-parse --short HEAD) \
                    HANDOFF_TREE="$$(test -z "$$(git status --porcelain)" && echo clean tree || echo tree with local changes)" \
                    openroad -no_init -exit -threads $(HANDOFF_THREADS)
@@ -142,9 +144,11 @@ handoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	  $(call handoff_session,HANDOFF_STEP=sdc HANDOFF_MODE=$$mode $(HANDOFF_OPENROAD) flow/handoff.tcl,sdc_$$mode); \
 	  $(call handoff_session,CHECK_STEP=sdc CHECK_MODE=$$mode $(HANDOFF_OPENROAD) scripts/check_handoff.tcl,check_sdc_$$mode); \
 	done
-	for corner in ss tt ff; do \
-	  $(call handoff_session,HANDOFF_STEP=liberty HANDOFF_CORNER=$$corner $(HANDOFF_OPENROAD) flow/handoff.tcl,liberty_$$corner); \
-	done
+	pids=""; for corner in ss tt ff; do \
+	  ( $(call handoff_session,HANDOFF_STEP=liberty HANDOFF_CORNER=$$corner $(HANDOFF_OPENROAD) flow/handoff.tcl,liberty_$$corner) ) & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	$(call handoff_session,CHECK_STEP=views $(HANDOFF_OPENROAD) scripts/check_handoff.tcl,check_views)
 	$(PYTHON_EXE) scripts/check_notch.py $(HANDOFF)/bmrx.gds --notch $$(cat $(HANDOFF)/raw/notch.txt) \
 	  --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc

@@ -250,38 +250,107 @@ if {$step eq "sdc"} {
 }
 
 # ==============================================================================
-# Timing model of one corner
+# Timing models of one corner
 # ==============================================================================
 
-# The model is written from the func constraints without the input driving
-# cell, which the timing model would otherwise count into every arc.
+# The models are written from the func constraints without the ports'
+# driving cells, which belong to the top: write_timing_model would count the
+# clock ports' driving cell into every arc.
 set corner $::env(HANDOFF_CORNER)
+set python $::env(HANDOFF_PYTHON)
 set input  [open $out/bmrx_func.sdc]
 set output [open $raw/bmrx_func_model.sdc w]
-set dropped 0
+set dropped [dict create set_driving_cell 0]
 foreach line [split [read $input] \n] {
-    if {[string match set_driving_cell* $line]} {
-        incr dropped
+    set verb [lindex [split $line] 0]
+    if {[dict exists $dropped $verb]} {
+        dict incr dropped $verb
         continue
     }
     puts $output $line
 }
 close $input
 close $output
-if {$dropped == 0} {
-    error "no set_driving_cell in $out/bmrx_func.sdc"
+dict for {verb count} $dropped {
+    if {$count == 0} {
+        error "no $verb in $out/bmrx_func.sdc"
+    }
 }
 
 read_timing_views $corner
 read_spef $out/bmrx_$corner.spef
 read_sdc $raw/bmrx_func_model.sdc
 set_clock_latency -source 0 [all_clocks]
+
+# write_timing_model sets the SDC's derates aside, so the delays go out as an
+# SDF, derated by scripts/derate_sdf.py, and come back as annotations, which
+# the model keeps. The model's output tables add the Liberty's change of the
+# output driver's delay with the load to the delay at the session's load, so
+# the delays are written without the output ports' loads, and once more
+# with them for the wires to those ports, whose change with the load the
+# tables miss. The model is then written without the loads, which would
+# otherwise count twice: in the annotated arrival and in the tables. The script needs each
+# instance's database name, since the SDF writer's escapes do not read back.
+proc slacks {} {
+    list [sta::worst_slack -max] [sta::worst_slack -min]
+}
+set derated [slacks]
+write_sdf -digits 6 -no_timestamp -no_version $raw/bmrx_${corner}_loaded.sdf
+# The parasitics are reduced with the pin loads that they first meet, so
+# they are read again once the loads are gone; write_sdf writes the delays
+# last computed.
+set_load -pin_load 0 [all_outputs]
+read_spef $out/bmrx_$corner.spef
+set unloaded [slacks]
+write_sdf -digits 6 -no_timestamp -no_version $raw/bmrx_$corner.sdf
+set names [open $raw/instances_$corner.txt w]
+foreach inst [$block getInsts] {
+    puts $names [$inst getName]
+}
+close $names
+puts [exec $python scripts/derate_sdf.py --sdc $raw/bmrx_func_model.sdc \
+          --names $raw/instances_$corner.txt --loaded $raw/bmrx_${corner}_loaded.sdf \
+          --late $raw/bmrx_${corner}_late.sdf --early $raw/bmrx_${corner}_early.sdf \
+          $raw/bmrx_$corner.sdf]
+
+# The reader matches no Liberty arc to some conditional entries (STA-0191);
+# the unconditional entry written before each covers those arcs, as the
+# annotation report and the equal slacks below show.
+suppress_message STA 191
+read_sdf $raw/bmrx_${corner}_late.sdf
+report_annotated_delay -cell -net
+unset_timing_derate
+set annotated [slacks]
+foreach check {setup hold} before $derated after $annotated {
+    puts [format "worst %s slack: %.3f ps with the derates, %.3f ps annotated" $check $before $after]
+    if {abs($before - $after) > 0.01} {
+        error "annotated $check slack differs from the derated one"
+    }
+}
 write_timing_model -library_name bmrx_$corner -cell_name bmrx $raw/bmrx_$corner.lib
 
-block_comment $raw/bmrx_$corner.lib $out/bmrx_$corner.lib [list \
-    "bmrx timing model, func mode, [string toupper $corner] corner, $stamp" \
+# The early model: every delay at its derated minimum for the clock-to-output
+# arcs, the input pins' checks from the late model (scripts/early_model.py).
+read_sdf $raw/bmrx_${corner}_early.sdf
+write_timing_model -library_name bmrx_${corner}_early -cell_name bmrx $raw/bmrx_${corner}_all_early.lib
+puts [exec $python scripts/early_model.py $raw/bmrx_$corner.lib $raw/bmrx_${corner}_all_early.lib \
+          $raw/bmrx_${corner}_early.lib]
+
+set common [list \
     "Written by write_timing_model from 6_final.odb with its extracted parasitics and" \
-    "the func constraints without set_driving_cell, one corner in the session." \
+    "the func constraints without set_driving_cell, one corner in the session, from" \
+    "delays annotated with the SDC's on-chip derates (scripts/derate_sdf.py), since" \
+    "write_timing_model leaves set_timing_derate out. An output table's change with" \
+    "the load comes from the driver's Liberty, underated; the wire to the port is" \
+    "annotated at the SDC's 5 fF." \
     "The SRAM macros have a typical view only, so every arc that passes them, and the" \
-    "model as a whole, is an estimate. The 5% on-chip derates of the func constraints" \
-    "are included in the arcs."]
+    "model as a whole, is an estimate."]
+block_comment $raw/bmrx_$corner.lib $out/bmrx_$corner.lib [list \
+    "bmrx timing model, func mode, [string toupper $corner] corner, late, $stamp" \
+    "For late (setup) analysis; bmrx_${corner}_early.lib serves early (hold) analysis." \
+    {*}$common]
+block_comment $raw/bmrx_${corner}_early.lib $out/bmrx_${corner}_early.lib [list \
+    "bmrx timing model, func mode, [string toupper $corner] corner, early, $stamp" \
+    "For early (hold) analysis beside bmrx_$corner.lib: clock-to-output arcs at the" \
+    "derated minimum delays, input checks as in bmrx_$corner.lib (scripts/early_model.py)." \
+    {*}$common]

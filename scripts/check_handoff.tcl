@@ -160,8 +160,8 @@ dict for {key count} $supplies {
 # Timing models
 # ==============================================================================
 
-# Each corner's model must read, hold one cell with every signal port of the
-# database, and carry arcs against each functional clock.
+# Each corner's late and early model must read, hold one cell with every
+# signal port of the database, and carry arcs against each functional clock.
 set port_names {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND}} {
@@ -169,10 +169,10 @@ foreach bterm [$block getBTerms] {
     }
 }
 set ports [dict size $port_names]
-foreach corner {ss tt ff} {
-    set model $out/bmrx_$corner.lib
+foreach library {ss ss_early tt tt_early ff ff_early} {
+    set model $out/bmrx_$library.lib
     read_liberty $model
-    set cell [get_lib_cells bmrx_$corner/bmrx]
+    set cell [get_lib_cells bmrx_$library/bmrx]
     # Bus pins come with their bits, and only the bits are counted.
     set pins 0
     foreach pin [get_lib_pins -of_objects $cell] {
@@ -181,16 +181,16 @@ foreach corner {ss tt ff} {
         }
     }
     if {$pins != $ports} {
-        lappend failures "bmrx_$corner.lib has $pins pins, the database $ports ports"
+        lappend failures "bmrx_$library.lib has $pins pins, the database $ports ports"
     }
     set handle [open $model]
     set text [read $handle]
     close $handle
     foreach clock {clk_core clk_rx clk_fab} {
         set arcs [regexp -all "related_pin\\s*:\\s*\"?$clock\\M" $text]
-        puts [format "model %-4s %-9s %5d arcs" $corner $clock $arcs]
+        puts [format "model %-8s %-9s %5d arcs" $library $clock $arcs]
         if {$arcs == 0} {
-            lappend failures "bmrx_$corner.lib has no arc against $clock"
+            lappend failures "bmrx_$library.lib has no arc against $clock"
         }
     }
 }
@@ -203,4 +203,4 @@ if {[llength $failures]} {
     error "view check failed"
 }
 puts "PASS abstract: notch empty on every layer, pins on the outline, M1 to M7 obstructed over the arms"
-puts "PASS timing models: $ports pins each, arcs against clk_core, clk_rx and clk_fab"
+puts "PASS timing models, late and early: $ports pins each, arcs against clk_core, clk_rx and clk_fab"

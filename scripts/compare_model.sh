@@ -5,11 +5,12 @@
 # Usage: scripts/compare_model.sh VIEWS RESULTS WORK
 #
 # For each corner (SS, TT, FF, side by side, four threads each) one OpenROAD
-# session times the final database flat and one times the corner's model in
-# a wrapper (scripts/compare_model.tcl), both under the hand-off func SDC.
-# scripts/compare_model.py then compares the port slacks: the verdict is that
-# of the model with the SDC's global derates applied at the top, since the
-# model's arcs carry none; the bare model is printed beside it as a reading.
+# session times the final database flat and one times the corner's late and
+# early models in a wrapper (scripts/compare_model.tcl), both under the
+# hand-off func SDC. scripts/compare_model.py then compares the port slacks:
+# the verdict is that of the models alone, which carry the SDC's derates; the
+# models with the SDC's global derates applied at the top as well, as a top
+# that derates them again would read them, are printed beside it.
 # Fails if any session fails or any corner's model reads a port more than
 # MODEL_TOLERANCE_PS (default 5) better than flat timing.
 set -uo pipefail
@@ -46,13 +47,13 @@ for corner in $corners; do
         run "$corner/model_$derate" "${common[@]}" COMPARE_WORK="$work/$corner" COMPARE_STEP=model \
             COMPARE_CORNER=$corner COMPARE_DERATE=$derate || exit 1
     done
-    echo "== $corner: model without derates (reading)"
-    $python scripts/compare_model.py "$work/$corner/flat_$corner.tsv" "$work/$corner/model_${corner}_none.tsv" \
-        --tolerance "$tolerance" --label "$corner, model without derates (reading only)"
-    [ $? -le 1 ] || exit 1
-    echo "== $corner: model with the SDC's derates at the top"
+    echo "== $corner: models with the SDC's derates at the top again (reading)"
     $python scripts/compare_model.py "$work/$corner/flat_$corner.tsv" "$work/$corner/model_${corner}_top.tsv" \
-        --tolerance "$tolerance" --label "$corner, model with derates at the top" || status=1
+        --tolerance "$tolerance" --label "$corner, models derated again at the top (reading only)"
+    [ $? -le 1 ] || exit 1
+    echo "== $corner: models alone"
+    $python scripts/compare_model.py "$work/$corner/flat_$corner.tsv" "$work/$corner/model_${corner}_none.tsv" \
+        --tolerance "$tolerance" --label "$corner, models alone" || status=1
 done
 if [ $status -eq 0 ]; then echo "PASS model check"; else echo "FAIL model check"; fi
 exit $status

@@ -9,14 +9,15 @@
 #                       model was written from. Writes each port's worst setup
 #                       and hold slack, and the clock arrival at each
 #                       reference register that the port budgets count from.
-#   COMPARE_STEP=model  the timing model alone, in a wrapper with the block's
-#                       ports, under the same SDC with each -reference_pin
-#                       budget turned into a plain delay plus that register's
-#                       arrival from the flat session, and internal objects
-#                       left out. write_timing_model leaves the SDC's derates
-#                       out of the model's arcs, so COMPARE_DERATE=top keeps
-#                       the SDC's global derates for the top to apply to the
-#                       model, and COMPARE_DERATE=none drops them. The clocks
+#   COMPARE_STEP=model  the corner's late and early timing models alone (read
+#                       for late and early paths), in a wrapper with the
+#                       block's ports, under the same SDC with each
+#                       -reference_pin budget turned into a plain delay plus
+#                       that register's arrival from the flat session, and
+#                       internal objects left out. The models carry the
+#                       SDC's derates, so COMPARE_DERATE=none drops them, and
+#                       COMPARE_DERATE=top keeps the SDC's global derates, as
+#                       a top that applies its own to the model would. The clocks
 #                       stay propagated, as at the SoC's top after its tree
 #                       (with ideal clocks OpenSTA adds the model's clock
 #                       tree path arcs as a macro clock tree delay on top of
@@ -44,7 +45,8 @@ set work    $::env(COMPARE_WORK)
 if {$step ni {flat model}} {
     error "COMPARE_STEP is $step, not flat or model"
 }
-foreach file [list $views/bmrx_func.sdc $views/bmrx_$corner.lib $views/bmrx_logic.v \
+foreach file [list $views/bmrx_func.sdc $views/bmrx_$corner.lib $views/bmrx_${corner}_early.lib \
+                  $views/bmrx_logic.v \
                   $results/6_final.odb $results/6_final.spef] {
     if {![file readable $file]} {
         error "cannot read $file"
@@ -255,7 +257,8 @@ write_lines $work/model.sdc [linsert $model_sdc 0 "current_design bmrx_wrapper"]
 # block's own abstract for the model's cell.
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $views/bmrx.lef
-read_liberty $views/bmrx_$corner.lib
+read_liberty -max $views/bmrx_$corner.lib
+read_liberty -min $views/bmrx_${corner}_early.lib
 read_verilog $work/wrapper.v
 link_design bmrx_wrapper
 read_sdc $work/model.sdc
