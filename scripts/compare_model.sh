@@ -8,9 +8,10 @@
 # session times the final database flat and one times the corner's late and
 # early models in a wrapper (scripts/compare_model.tcl), both under the
 # hand-off func SDC. scripts/compare_model.py then compares the port slacks:
-# the verdict is that of the models alone, which carry the SDC's derates; the
-# models with the SDC's global derates applied at the top as well, as a top
-# that derates them again would read them, are printed beside it.
+# the verdict is that of the models under the SDC's global derates with the
+# models' own cell set to 1.0, as the SoC is told to time them, since they
+# carry the SDC's derates already. The models alone, and under the global
+# derates without the exemption (derated twice), are printed beside it.
 # Fails if any session fails or any corner's model reads a port more than
 # MODEL_TOLERANCE_PS (default 5) better than flat timing.
 set -uo pipefail
@@ -43,17 +44,19 @@ done
 [ $status -eq 0 ] || exit 1
 
 for corner in $corners; do
-    for derate in top none; do
+    for derate in none top exempt; do
         run "$corner/model_$derate" "${common[@]}" COMPARE_WORK="$work/$corner" COMPARE_STEP=model \
             COMPARE_CORNER=$corner COMPARE_DERATE=$derate || exit 1
     done
-    echo "== $corner: models with the SDC's derates at the top again (reading)"
-    $python scripts/compare_model.py "$work/$corner/flat_$corner.tsv" "$work/$corner/model_${corner}_top.tsv" \
-        --tolerance "$tolerance" --label "$corner, models derated again at the top (reading only)"
-    [ $? -le 1 ] || exit 1
-    echo "== $corner: models alone"
-    $python scripts/compare_model.py "$work/$corner/flat_$corner.tsv" "$work/$corner/model_${corner}_none.tsv" \
-        --tolerance "$tolerance" --label "$corner, models alone" || status=1
+    for derate in none top; do
+        echo "== $corner: models, derates at the top: $derate (reading)"
+        $python scripts/compare_model.py "$work/$corner/flat_$corner.tsv" "$work/$corner/model_${corner}_$derate.tsv" \
+            --tolerance "$tolerance" --label "$corner, derates at the top: $derate (reading only)"
+        [ $? -le 1 ] || exit 1
+    done
+    echo "== $corner: models under the top's derates, their own cell exempt"
+    $python scripts/compare_model.py "$work/$corner/flat_$corner.tsv" "$work/$corner/model_${corner}_exempt.tsv" \
+        --tolerance "$tolerance" --label "$corner, models with their cell exempt from the top's derates" || status=1
 done
 if [ $status -eq 0 ]; then echo "PASS model check"; else echo "FAIL model check"; fi
 exit $status

@@ -15,9 +15,12 @@
 #                       -reference_pin budget turned into a plain delay plus
 #                       that register's arrival from the flat session, and
 #                       internal objects left out. The models carry the
-#                       SDC's derates, so COMPARE_DERATE=none drops them, and
-#                       COMPARE_DERATE=top keeps the SDC's global derates, as
-#                       a top that applies its own to the model would. The clocks
+#                       SDC's derates, so COMPARE_DERATE=none drops them;
+#                       COMPARE_DERATE=exempt keeps the SDC's global derates
+#                       and sets the models' cell to 1.0, as the SoC is told
+#                       to (doc/integration.rst, section 7); COMPARE_DERATE=top
+#                       keeps the global derates alone, as a top that derates
+#                       the models again would. The clocks
 #                       stay propagated, as at the SoC's top after its tree
 #                       (with ideal clocks OpenSTA adds the model's clock
 #                       tree path arcs as a macro clock tree delay on top of
@@ -25,7 +28,7 @@
 #                       same table.
 #
 # Inputs from the environment: COMPARE_STEP, COMPARE_CORNER (ss, tt or ff),
-# COMPARE_DERATE (top or none, model step only),
+# COMPARE_DERATE (none, exempt or top, model step only),
 # COMPARE_VIEWS (the hand-off folder), COMPARE_RESULTS (the flow's results)
 # and COMPARE_WORK (a scratch folder for the derived files and tables).
 
@@ -210,8 +213,8 @@ write_lines $work/wrapper.v [list \
     "  bmrx u_bmrx ([join $connections {, }]);" \
     "endmodule"]
 
-if {![info exists ::env(COMPARE_DERATE)] || $::env(COMPARE_DERATE) ni {top none}} {
-    error "COMPARE_DERATE must be top or none"
+if {![info exists ::env(COMPARE_DERATE)] || $::env(COMPARE_DERATE) ni {none exempt top}} {
+    error "COMPARE_DERATE must be none, exempt or top"
 }
 set derate $::env(COMPARE_DERATE)
 set model_sdc {}
@@ -219,7 +222,7 @@ set turned 0
 set derates 0
 foreach command $flat_sdc {
     if {[string match set_timing_derate* $command]} {
-        if {$derate eq "top" && ![string match "*get_lib_cells*" $command]} {
+        if {$derate in {exempt top} && ![string match "*get_lib_cells*" $command]} {
             lappend model_sdc $command
             incr derates
         }
@@ -248,8 +251,15 @@ foreach command $flat_sdc {
 if {$turned == 0} {
     error "no -reference_pin budget in the SDC"
 }
-if {$derate eq "top" && $derates == 0} {
+if {$derate in {exempt top} && $derates == 0} {
     error "no global set_timing_derate in the SDC to apply at the top"
+}
+if {$derate eq "exempt"} {
+    foreach library [list bmrx_$corner bmrx_${corner}_early] {
+        foreach side {early late} {
+            lappend model_sdc "set_timing_derate -cell_delay -$side 1.0 \[get_lib_cells $library/bmrx\]"
+        }
+    }
 }
 write_lines $work/model.sdc [linsert $model_sdc 0 "current_design bmrx_wrapper"]
 
