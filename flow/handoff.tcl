@@ -338,8 +338,9 @@ foreach check {setup hold} before $derated after $annotated {
     puts [format "worst %s slack at the registers: %.3f ps with the derates, %.3f ps annotated" \
               $check $before $after]
     # Run 23's TT session read its worst setup path 0.015 ps later annotated
-    # (178.334 against 178.319 ps); a later session on the same SDF read
-    # 178.319 ps both ways. The cause was not found; 0.05 ps is allowed.
+    # (178.334 against 178.319 ps); a later session that read the same SDF
+    # the same way timed that path at 178.319 ps annotated. The cause was not
+    # found; 0.05 ps is allowed.
     if {abs($before - $after) > 0.05} {
         error "annotated $check slack differs from the derated one"
     }
