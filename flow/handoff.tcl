@@ -359,7 +359,7 @@ set common [list \
     "the func constraints without set_driving_cell, one corner in the session, from" \
     "delays annotated with the SDC's on-chip derates (scripts/derate_sdf.py), since" \
     "write_timing_model leaves set_timing_derate out. An output table's change with" \
-    "the load comes from the driver's Liberty, underated; the wire to the port is" \
+    "the load comes from the driver's Liberty, not derated; the wire to the port is" \
     "annotated at the SDC's 5 fF." \
     "The SRAM macros have a typical view only, so every arc that passes them, and the" \
     "model as a whole, is an estimate."]
