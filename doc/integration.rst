@@ -16,7 +16,9 @@ the tester on the left edge.
 Figures name the run that made them. They are those of run 23, whose final
 database is release 1.1: sign-off under the release bars gave it SIGNOFF
 PASS (runs/r23-release.rst, section 5), and the open items are listed in
-section 9. The functional behaviour
+section 9. The hand-off views of section 7 are release 1.1.1's: the same
+database, with timing models that carry the on-chip derates
+(runs/r23-views.rst). The functional behaviour
 at the ports is specified in the interface specification (doc/interface.rst),
 and the design in the block specification (doc/specification.rst).
 
@@ -168,8 +170,8 @@ clk_fab     141.4     114.1     99.9      264
 
 The SoC must clock its own registers on these interfaces so that their
 launch and capture edges arrive with the block's mean arrival, or time the
-interfaces flat or against the timing model, whose arcs already include the
-block's clock insertion.
+interfaces flat or against the timing models, whose arcs already include
+the block's clock insertion (section 7).
 
 2.2 Reset, Test and Scan Ports
 ------------------------------
@@ -469,17 +471,20 @@ build/flow/results) and the run's name for the headers is RUN (default
 "unnamed"). Each view's header names the run, the commit and whether the
 working tree was clean, where the format has comments. The GDS has none, so
 build/handoff/SHA256SUMS lists every view with its checksum. The table gives
-the views as built from run 23 by ``make handoff RUN=23`` in run 23's
-clone, from commit 3bf8751.
+the views of release 1.1.1, built from run 23's final results by ``make
+handoff RUN=23`` from commit af08925.
 
 =====================  =========================================================  ===============
 File                   Content                                                    Size (run 23)
 =====================  =========================================================  ===============
 bmrx.gds               the flow's merged GDS, a copy of 6_final.gds               223.1 MB
 bmrx.lef               abstract, pins, obstructions on M1 to M8, supply pins      74 kB
-bmrx_ss.lib            timing model, func mode, SS (0.63 V, 100 C)                315 kB
-bmrx_tt.lib            timing model, func mode, TT                                314 kB
-bmrx_ff.lib            timing model, func mode, FF                                314 kB
+bmrx_ss.lib            timing model, func mode, SS (0.63 V, 100 C), late          315 kB
+bmrx_ss_early.lib      timing model, func mode, SS, early                         315 kB
+bmrx_tt.lib            timing model, func mode, TT, late                          314 kB
+bmrx_tt_early.lib      timing model, func mode, TT, early                         314 kB
+bmrx_ff.lib            timing model, func mode, FF, late                          314 kB
+bmrx_ff_early.lib      timing model, func mode, FF, early                         314 kB
 bmrx.v                 final netlist with fill, decap and tap cells               44.3 MB
 bmrx_logic.v           final netlist without physical-only cells                  35.4 MB
 bmrx_ss.spef           parasitics for SS                                          239.2 MB
@@ -495,13 +500,13 @@ logs/                  the log of every session
 =====================  =========================================================  ===============
 
 The target runs one OpenROAD session for the abstract, netlists and
-parasitics, one for each mode's SDC and one for each corner's timing model,
-each writing its view from 6_final.odb. Each SDC is then read alone in a
+parasitics, one for each mode's SDC and one for each corner's two timing
+models, each writing its views from 6_final.odb. Each SDC is then read alone in a
 fresh session, and its worst and total slack for setup and hold and its
 clocks must equal those of the mode file that it came from. The abstract is
-read back and checked against the database's notch, each timing model is
-read back and must hold every signal port with arcs against clk_core, clk_rx
-and clk_fab, and the GDS is searched for drawn shapes in the notch. The target stops at the first session that
+read back and checked against the database's notch, each of the six timing
+models is read back and must hold every signal port with arcs against
+clk_core, clk_rx and clk_fab, and the GDS is searched for drawn shapes in the notch. The target stops at the first session that
 exits with an error or logs one, and at any view that is missing or empty.
 
 The timing models are written in func mode, one corner per session, from the
@@ -510,35 +515,63 @@ without its set_driving_cell lines, because the timing model would otherwise
 count the input driver into every arc. They rest on the typical-only SRAM
 views and are estimates.
 
-The models carry no on-chip derate: write_timing_model leaves the SDC's
-set_timing_derate out of the arcs. ``make timing-model-check`` compares
-each corner's model with flat timing of the final database under the same
-func SDC, port by port (scripts/compare_model.sh: the model in a wrapper
-with propagated clocks, each port budget turned into a plain delay plus
-its reference register's arrival). On release 1.1's views every port reads
-better in the model alone than flat; the table gives the largest difference
-(model minus flat slack, ps), first for the model alone and then with the
-func SDC's global 5% derates applied to it at the top:
+Each corner has two models: bmrx_CORNER.lib for late (setup) analysis and
+bmrx_CORNER_early.lib for early (hold) analysis, since a Liberty arc holds
+one delay for both. In OpenSTA::
 
-======  ==================================  ==================================
-Corner  Model alone: setup / hold           Derates at the top: setup / hold
-        (inputs; outputs)                   (inputs; outputs)
-======  ==================================  ==================================
-SS      30.5 / 27.0; 44.6 / 68.5            30.5 / 27.0; 17.5 / 27.5
-TT      21.8 / 20.2; 35.8 / 46.5            21.8 / 20.2; 18.9 / 17.9
-FF      17.2 / 17.1; 34.2 / 34.1            17.2 / 17.1; 19.7 / 12.8
-======  ==================================  ==================================
+    read_liberty -max bmrx_ss.lib
+    read_liberty -min bmrx_ss_early.lib
 
-The SoC's derates reach the model's clock-to-output arcs, which then agree
-with flat setup to within 1 ps on most outputs, but not its setup and hold
-arcs, which are checks. The SoC should therefore time the block's
-interfaces flat, with bmrx_logic.v and the SPEF, as sign-off does, or keep
-the margins of the table against the model. The check fails on these views
-(it allows 5 ps) and stays an open item (section 9). With ideal clocks
-OpenSTA adds the model's clock tree path arcs to arcs that already hold the
-insertion, and hold at the inputs then read 159 to 297 ps better than
-flat at SS (a trial of the same comparison without set_propagated_clock):
-the model is to be timed with propagated clocks only.
+Both carry the func SDC's on-chip derates (5% on cells and wires, 10% on
+the SRAM macros): write_timing_model leaves set_timing_derate out, so the
+session writes the delays as SDF, derates them (scripts/derate_sdf.py) and
+reads them back before it writes the models. The late model's arcs hold
+the derated maximum delays, the early model's clock-to-output arcs the
+derated minimum, and its input checks are those of the late model
+(scripts/early_model.py). The SoC must therefore exempt the models' cell
+from its own derates, or they count twice::
+
+    set_timing_derate -cell_delay -early 1.0 [get_lib_cells bmrx_ss/bmrx]
+    set_timing_derate -cell_delay -late  1.0 [get_lib_cells bmrx_ss/bmrx]
+    set_timing_derate -cell_delay -early 1.0 [get_lib_cells bmrx_ss_early/bmrx]
+    set_timing_derate -cell_delay -late  1.0 [get_lib_cells bmrx_ss_early/bmrx]
+
+The output tables give the delay against the load on the output pin; the
+wire from the driver to the port is annotated at the SDC's 5 fF, so the
+arcs are exact at 5 fF and, behind the scan outputs' long wires, grow too
+little with a heavier load. The models are to be timed with propagated
+clocks: with ideal clocks OpenSTA adds the models' clock tree path arcs to
+arcs that already hold the insertion (release 1.1's models read hold at the
+inputs 159 to 297 ps better than flat at SS so).
+
+``make timing-model-check`` compares each corner's models with flat timing
+of the final database under the same func SDC, port by port
+(scripts/compare_model.sh: the models in a wrapper with propagated clocks,
+each port budget turned into a plain delay plus its reference register's
+arrival, the func SDC's global derates at the top with the models' cell
+exempt). The table gives the largest difference (model minus flat slack,
+ps; positive where the model reads the port better) on the views of
+release 1.1.1:
+
+======  ==================  ==================
+Corner  Inputs:             Outputs:
+        setup / hold        setup / hold
+======  ==================  ==================
+SS      1.35 / 4.11         0.65 / 8.97
+TT      0.97 / 3.10         0.25 / 7.72
+FF      0.82 / 2.43         0.08 / 6.15
+======  ==================  ==================
+
+Every port reads within 5 ps of flat timing except hold at the scan
+outputs: 15 of 16 at SS, 11 at TT and 6 at FF read 5.1 to 9.0 ps better in
+the early model, since their buffers sit up to 138.6 ps of wire (SS) from
+the ports and the model adds the driver's lumped delay change for the load
+at the port. The largest over the other outputs is 4.3 ps (ahb_hrdata[2],
+SS). The check fails on these views and stays an open item (section 9); the
+SoC should keep 9 ps of hold margin at the scan outputs against the models,
+or time them flat. Release 1.1's models, which carried no derate, read up
+to 30.5 ps of setup and 27.0 ps of hold better at the inputs
+(runs/r23-views.rst).
 
 The shift SDC is written from an OpenROAD session, whose timer passes no
 edge through a clock gate while scan_en holds its test enable at 1. That
@@ -564,8 +597,9 @@ instances of run 23 and is the one to simulate and to time.
 The following figures of this document are estimates:
 
 * the timing models and every timing figure that includes an SRAM arc or
-  SRAM clock pin, since the SRAMs have typical views only; the models are
-  also optimistic against flat timing (section 7),
+  SRAM clock pin, since the SRAMs have typical views only; the early models
+  also read hold at the scan outputs up to 9.0 ps better than flat timing
+  (section 7),
 * the clock insertion and skew figures of section 3, for the same reason,
 * the IR drop of section 6.2, since each SRAM is taken at 4 mW,
 * the power of section 6.3, whose SRAM share comes from the typical views
@@ -593,8 +627,14 @@ project's own aims, not of a limit:
   the SDC's transition limits, passes.
 * The shift SDC's scan port budgets count from a reference register about
   27 ps earlier than sign-off's (section 7).
-* The timing models carry no on-chip derate and read every port better
-  than flat timing: at SS by up to 30.5 ps of setup and 27.0 ps of hold at
-  the inputs, 44.6 ps and 68.5 ps at the outputs (section 7). ``make
-  timing-model-check`` fails on them.
+* The scan output buffers sit at the chains' ends, up to 138.6 ps of wire
+  from their ports at SS with the 5 fF load (scan_out[3]), where no
+  functional output has more than 7.6 ps; scan_out[3] reaches its port
+  with a 447 ps transition at SS in func mode (run 23, flat timing).
+  Sign-off's electrical check passes.
+* The early timing models read hold at the scan outputs up to 9.0 ps
+  better than flat timing (15 of 16 over 5 ps at SS), behind wires of up to
+  138.6 ps from the scan output buffers to the ports; every other port
+  reads within 4.3 ps (section 7). ``make timing-model-check`` fails on
+  them.
 * No sign-off run reads the hand-off views.

@@ -340,3 +340,6 @@ The comparison script is seen to pass and fail: compare_model.py passes a
 flat table against itself (every difference 0.00), fails with status 2 on
 a table missing ports and on a malformed line, and fails with status 1 on
 the models.
+
+The models were written again with the derates, late and early, in
+release 1.1.1 (r23-views.rst).

@@ -10,8 +10,8 @@ A release is one run's final database that ``signoff run signoff/bmrx.toml
 --release`` passed: the sign-off checks under the release bars, with the
 record check, which compares the run's main figures with runs/signoff.csv.
 The hand-off views (``make handoff``) and the controller simulation on the
-final netlist (``make occ``) go with it. Release 1.1 (section 2) is the
-current one.
+final netlist (``make occ``) go with it. Release 1.1.1 (section 3) is the
+current one: release 1.1's database with new timing models.
 
 1. Release 1.0: Run 20
 ======================
@@ -130,3 +130,41 @@ interfaces flat). No sign-off run reads the views. Release 1.0's models
 were written by the same script and constraints (flow/handoff.tcl and
 constraints/ are unchanged since 3b75b36), so they lack the derates too;
 they were not compared.
+
+
+3. Release 1.1.1: Run 23, New Timing Models
+===========================================
+
+Release 1.1.1 is release 1.1's final database (run 23) with its views built
+again by ``make handoff RUN=23`` from af08925 (clean tree), whose timing
+models carry the func SDC's on-chip derates and come in pairs: a late model
+for setup and an early one for hold at each corner (r23-views.rst). No
+stage of the flow and no constraint changed since release 1.1, so its
+release run (SIGNOFF PASS under the release bars, section 2) stands for the
+database; sign-off reads no view, and it was not run again. Every view but
+the timing models equals release 1.1's in content (the headers name the new
+commit):
+
+=====================================  ===================  ==========================================
+View                                   Size                 Written by
+=====================================  ===================  ==========================================
+bmrx_ss.lib, bmrx_tt.lib, bmrx_ff.lib  315, 314, 314 kB     OpenROAD write_timing_model from delays
+                                                            derated by scripts/derate_sdf.py and read
+                                                            back as SDF, func mode, one corner a
+                                                            session; late (setup) analysis
+bmrx_ss_early.lib, bmrx_tt_early.lib,  315, 314, 314 kB     the same from the derated minimum delays,
+bmrx_ff_early.lib                                           input checks from the late model
+                                                            (scripts/early_model.py); early (hold)
+                                                            analysis
+=====================================  ===================  ==========================================
+
+``make timing-model-check`` compares them with flat timing: every input
+within 4.11 ps, every output within 0.65 ps for setup, and every output but
+the scan outputs within 4.33 ps for hold, at every corner; hold at 15 of
+the 16 scan outputs at SS reads up to 8.97 ps better in the early model, so
+the check fails, a listed miss (release 1.1's models: up to 30.5 ps at the
+inputs). The SoC exempts the models' cell from its own derates
+(doc/integration.rst, section 7). The other listed misses are release
+1.1's, less the models', with one more found here: the scan output buffers
+sit up to 138.6 ps of wire from their ports at SS.
+

@@ -71,4 +71,6 @@ Runs 1 and 2 used the working copy just before commit 538ddfd, and run 3's
 synthesis the working copy just before e701849, as their records say.
 
 The hand-off views and the controller simulation built from run 15's final
-results are recorded in r15-handoff.rst.
+results are recorded in r15-handoff.rst, and release 1.1.1's views, built
+again from run 23's final results with timing models that carry the
+derates, in r23-views.rst.

@@ -14,7 +14,8 @@ four instances.
 
 ## Status
 
-The block is **signed off**, and its release is **1.1**: run 23, `make
+The block is **signed off**, and its release is **1.1.1**: release 1.1's
+database with new timing models. Release 1.1 is run 23, `make
 signoff` from a clean clone of commit c17ca17 with an empty build folder
 (flow inputs of 42f0f6d), synthesis to GDS with the ECO stage between
 routing and fill. On its kept results, from commit 3bf8751 (no stage input
@@ -23,6 +24,10 @@ under the release bars: 29 checks passed, none failed, the record check
 among them (16 of 16 figures equal to runs/signoff.csv); not applicable:
 frozen, antenna, rebuilt, levels, faults. The project's own checks beside
 it passed, and `make handoff RUN=23` built the views (runs/releases.rst).
+Release 1.1.1's views were built again from the same results by `make
+handoff RUN=23` from af08925, with timing models that carry the on-chip
+derates, a late and an early model a corner (runs/r23-views.rst); sign-off
+reads no view and was not run again.
 Run 22, the same flow, is the run that runs/signoff.csv records; run 23
 repeats it figure for figure.
 
@@ -32,9 +37,9 @@ specification, section 7.1: a 285.768 x 238.140 um die with a 142.884 x
 (signoff/pending is empty). Two of the project's own aims are missed,
 though no limit is: clk_core's insertion in capture mode at SS is 338.5
 ps, 11.5 ps inside the 350 ps limit where 15 ps of margin is aimed at; and
-the hand-off timing models, which carry no on-chip derate, read every
-port better than flat timing, so `make timing-model-check` fails and the
-SoC is told to time the block's interfaces flat (Open items). Each run has
+the hand-off early timing models read hold at the scan outputs up to 9.0
+ps better than flat timing, so `make timing-model-check` fails (every
+other port within 4.3 ps; Open items). Each run has
 a record in runs/, listed in runs/runs.rst.
 
 ## Targets and results
@@ -106,7 +111,7 @@ Each item below stands in a run record with its figure and cause.
 | clk_core insertion margin in capture at SS | 338.5 ps, 11.5 ps inside the 350 ps limit, under the 15 ps aimed at (runs 21 to 23; run 20 read 334.9 ps, 15.1 ps inside) | **listed miss** after three attempts. The latest pin sits behind the clock gates' tree: 19.2 ps of wire delay on one 14-load gate trunk net where run 20 read 5.9 ps, on top of the controller's 66 ps capture path and the 114 um root net. Gates split at 15 flops and wide trunk nets split made it later (378.7 and 402.4 ps estimated, against 360.5; runs/r21-leaf-split.rst, section 6); the gates' subtrees collapsed onto ICGx5 gates gained 3.4 ps estimated, too little (runs/r22-clean-rebuild.rst, section 3). On run 23's tree, 1% of the pins lie within 4.6 ps of the latest and 10% within 12.6 ps, so taking delay buffers out of the latest branches cannot give 10 ps (runs/r23-release.rst, section 2). Untried: the controller nearer the flops' centroid with the port net buffered to it, which moves the 114 um wire ahead of the controller rather than removing it |
 | Setup margin at SS | +6.34 ps (runs 21 to 23), against +34.36 ps in run 20 | met; u_fec_in/read_block[1] to stage1_data[49] is launched at 299.0 ps of clock latency and captured behind its clock gate at 245.4 ps; global routing's repair left it near its 10 ps margin and extraction took the rest, as in run 15 |
 | Hold buffers | 8,389 (tree 2,459, shift 2,489, capture 3,039, global route 334, ECO stage 68; run 22, and run 23 the same by stage) | reported; the scan links of the test modes take most of them (runs/r18-closure.rst, section 3) |
-| Hand-off timing models against flat timing | the models read every port better than flat timing: at SS by up to 30.5 ps setup and 27.0 ps hold at the inputs, 44.6 and 68.5 ps at the outputs (release 1.1's views) | **fails** `make timing-model-check` (5 ps allowed). write_timing_model leaves the SDC's 5% derates out of the arcs; applied at the top they reach the clock-to-output arcs but not the setup and hold checks. The SoC is told to time the interfaces flat (doc/integration.rst, section 7; runs/r23-release.rst, section 7) |
+| Hand-off timing models against flat timing | release 1.1.1's models: every input within 4.11 ps of flat timing, every output within 0.65 ps for setup and, but for the scan outputs, 4.33 ps for hold; hold at 15 of 16 scan outputs reads 5.1 to 8.97 ps better at SS (11 at TT, 6 at FF) | **fails** `make timing-model-check` (5 ps allowed; run 23's results, af08925). The scan output buffers sit up to 138.6 ps of wire from their ports, and the early model adds the driver's lumped delay change for the port's load, where flat timing sees it behind the wire's resistance; a fix moves the buffers to the ports, a change of the flow (runs/r23-views.rst). Release 1.1's models carried no derate and read up to 30.5 ps better |
 | Detailed routing time | 1 h 18 min on twelve threads (run 22), 1 h 49 min for the same passes on this machine (run 23); the ECO stage 1 h 31 min (run 22) | the ECO stage's route of 140 nets walks the whole block |
 
 Other weaknesses: in shift mode the flow's timer leaves the flops behind
@@ -130,12 +135,16 @@ leaves split in run 21 hang on two level-3 nets of 200 and 231 um;
 register clock pins stay at 49.0 ps or less, and sign-off's electrical
 check passes (runs/r23-release.rst, section 5). The storage arrays kept
 off the scan chains (8,944 flops) and the SRAMs are untested by scan
-(doc/integration.rst, section 4.4).
+(doc/integration.rst, section 4.4). The scan output buffers sit at the
+chains' ends, up to 138.6 ps of wire from their ports at SS, and
+scan_out[3] reaches its port with a 447 ps transition at SS in func mode
+(runs/r23-views.rst, section 3).
 
 ## Releases
 
 | Release | Run, flow commit | Release check | Views |
 |---|---|---|---|
+| 1.1.1 | run 23, c17ca17 (release 1.1's database) | release 1.1's; sign-off reads no view | `make handoff RUN=23` from af08925: timing models with the derates, late and early; own checks passed; `make timing-model-check` fails at the scan outputs (listed) |
 | 1.1 | run 23, c17ca17 | `signoff run --release` from 3bf8751 within `make signoff`: SIGNOFF PASS, 29 checks passed, none failed, record 16 of 16 | `make handoff RUN=23` from 3bf8751, own checks passed |
 | 1.0 | run 20, e68cc80 | `signoff run --release` from ec214e2: SIGNOFF PASS, 29 checks passed, none failed, record 16 of 16 | `make handoff RUN=20` from 3b75b36, own checks passed |
 
@@ -158,9 +167,9 @@ SIGNOFF PASS counts as signed off.
 | `make own-checks` | The project's own checks on the final database: floorplan and scan, skew and insertion, scan shift, four-state, controller phases, lane latencies |
 | `make signoff` | From a clean checkout, everything to GDS, then `signoff run` with the own checks beside it |
 | `make ir-sources` | Writes the bump feed points for the IR analysis into `signoff/bmrx.toml` |
-| `make handoff` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode) in `build/handoff/`, from `RESULTS` (default `build/flow/results`), with `RUN` named in their headers; doc/integration.rst, section 7 |
+| `make handoff` | The hand-off views (GDS, LEF, late and early Liberty models at SS, TT and FF with the on-chip derates, netlists, SPEF, SDC per mode) in `build/handoff/`, from `RESULTS` (default `build/flow/results`), with `RUN` named in their headers; doc/integration.rst, section 7 |
 | `make occ` | The 64-phase clock controller simulation on the release netlist (`OCC_NETLIST`, default the final netlist) |
-| `make timing-model-check` | Each corner's hand-off timing model (`MODEL_VIEWS`, default `build/handoff`) against flat timing of `RESULTS`, port by port; fails where the model reads a port more than 5 ps better (doc/integration.rst, section 7) |
+| `make timing-model-check` | Each corner's hand-off timing models, late and early (`MODEL_VIEWS`, default `build/handoff`), against flat timing of `RESULTS`, port by port, under the func SDC's derates with the models' cell exempt; fails where the models read a port more than 5 ps better (doc/integration.rst, section 7) |
 
 Build output goes to `build/`, which is not committed. `.ci/run` runs `make ci`
 from a clean clone with an empty HOME; on commit 8b1a691 it passed in 25
