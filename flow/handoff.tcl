@@ -260,21 +260,18 @@ set corner $::env(HANDOFF_CORNER)
 set python $::env(HANDOFF_PYTHON)
 set input  [open $out/bmrx_func.sdc]
 set output [open $raw/bmrx_func_model.sdc w]
-set dropped [dict create set_driving_cell 0]
+set dropped 0
 foreach line [split [read $input] \n] {
-    set verb [lindex [split $line] 0]
-    if {[dict exists $dropped $verb]} {
-        dict incr dropped $verb
+    if {[string match set_driving_cell* $line]} {
+        incr dropped
         continue
     }
     puts $output $line
 }
 close $input
 close $output
-dict for {verb count} $dropped {
-    if {$count == 0} {
-        error "no $verb in $out/bmrx_func.sdc"
-    }
+if {$dropped == 0} {
+    error "no set_driving_cell in $out/bmrx_func.sdc"
 }
 
 read_timing_views $corner
@@ -289,8 +286,9 @@ set_clock_latency -source 0 [all_clocks]
 # the delays are written without the output ports' loads, and once more
 # with them for the wires to those ports, whose change with the load the
 # tables miss. The model is then written without the loads, which would
-# otherwise count twice: in the annotated arrival and in the tables. The script needs each
-# instance's database name, since the SDF writer's escapes do not read back.
+# otherwise count twice: in the annotated arrival and in the tables. The
+# script needs each instance's database name, since the SDF writer's
+# escapes do not read back.
 #
 # The annotation is checked on the worst setup and hold slack at the
 # registers' data pins, with the derates and without the loads against the
@@ -338,9 +336,10 @@ foreach check {setup hold} before $derated after $annotated {
     puts [format "worst %s slack at the registers: %.3f ps with the derates, %.3f ps annotated" \
               $check $before $after]
     # Run 23's TT session read its worst setup path 0.015 ps later annotated
-    # (178.334 against 178.319 ps); a later session that read the same SDF
-    # the same way timed that path at 178.319 ps annotated. The cause was not
-    # found; 0.05 ps is allowed.
+    # (178.334 against 178.319 ps); a separate session that read the same SDF
+    # after the same constraints, load removal and second read_spef, but
+    # wrote no SDF first, timed that path at 178.319 ps annotated. The cause
+    # was not found; 0.05 ps is allowed.
     if {abs($before - $after) > 0.05} {
         error "annotated $check slack differs from the derated one"
     }

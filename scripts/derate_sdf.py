@@ -251,8 +251,10 @@ def main():
                     if is_port(words[2]):
                         line = loaded
                         counts["port_wires"] += 1
-                    line = line.replace(f"{words[1]} {words[2]} ",
-                                        f"{rename_pin(words[1], names)} {rename_pin(words[2], names)} ", 1)
+                    pins = f"{words[1]} {words[2]} "
+                    if pins not in line:
+                        raise Fail(f"{where}: unread INTERCONNECT: {text}")
+                    line = line.replace(pins, f"{rename_pin(words[1], names)} {rename_pin(words[2], names)} ", 1)
                     cell.append(scale(line, factors["net"]["early"], factors["net"]["late"], args.digits))
                     counts["interconnect"] += 1
                     delays += 1
