@@ -472,7 +472,7 @@ build/flow/results) and the run's name for the headers is RUN (default
 working tree was clean, where the format has comments. The GDS has none, so
 build/handoff/SHA256SUMS lists every view with its checksum. The table gives
 the views of release 1.1.1, built from run 23's final results by ``make
-handoff RUN=23`` from commit af08925.
+handoff RUN=23`` from commit b15a66b.
 
 =====================  =========================================================  ===============
 File                   Content                                                    Size (run 23)

@@ -335,11 +335,11 @@ set annotated [slacks]
 foreach check {setup hold} before $derated after $annotated {
     puts [format "worst %s slack at the registers: %.3f ps with the derates, %.3f ps annotated" \
               $check $before $after]
-    # Run 23's TT session read its worst setup path 0.015 ps later annotated
-    # (178.334 against 178.319 ps); a separate session that read the same SDF
-    # after the same constraints, load removal and second read_spef, but
-    # wrote no SDF first, timed that path at 178.319 ps annotated. The cause
-    # was not found; 0.05 ps is allowed.
+    # Run 23's TT session read 0.015 ps more setup slack annotated on its
+    # worst path (178.334 against 178.319 ps); a separate session that read
+    # the same SDF after the same constraints, load removal and second
+    # read_spef, but wrote no SDF first, timed that path at 178.319 ps
+    # annotated. The cause was not found; 0.05 ps is allowed.
     if {abs($before - $after) > 0.05} {
         error "annotated $check slack differs from the derated one"
     }

@@ -91,14 +91,15 @@ Both scripts are seen to fail on bad input (tests on hand-written files in
 a scratch folder): derate_sdf.py on a derate form that it does not read
 (-clock), on an SDF line that it does not read, on a loaded SDF that
 differs in more than its delays, on an instance that the database lacks,
-and on an SDC without a global derate; early_model.py on models that
-differ in their pins and on a pin without a direction.
+on an SDC without a global derate, and on a wire whose pin pair it cannot
+rewrite; early_model.py on models that differ in their pins and on a pin
+without a direction.
 
 3. Result
 =========
 
-``make handoff RUN=23 RESULTS=<run 23's results>`` from af08925 (clean
-tree) built every view in 24 min and passed its checks: each SDC read back
+``make handoff RUN=23 RESULTS=<run 23's results>`` from b15a66b (clean
+tree) built every view in 29 min and passed its checks: each SDC read back
 to its mode file's timing, the abstract's notch empty, all six models with
 428 pins and arcs against clk_core, clk_rx and clk_fab, no drawn shape in
 the notch. The annotation check of each model session (worst setup and
@@ -112,13 +113,14 @@ TT      178.319 / 178.334      12.792 / 12.792
 FF      238.901 / 238.901      7.061 / 7.061
 ======  =====================  =====================
 
-TT's setup path (mac_ready to u_formatter/mac_sideband[7]) reads 0.015 ps
-later annotated, in this session and in the first build from 8a40b04; a
-separate session that read the same SDF without writing the SDFs first
-read it at 178.319 ps. The cause was not found, and the check allows
-0.05 ps. Every cell arc and 362,107 of 362,275 internal wire arcs were
-annotated; the derating of 592,542 cell arcs and 362,530 wires took about a
-minute a corner.
+TT's worst setup path at the registers (mac_ready to
+u_formatter/mac_sideband[7]) has 0.015 ps more slack annotated, in this
+session and in the builds from 8a40b04 and af08925; a separate session that
+read the same SDF after the same constraints, load removal and second
+read_spef, but wrote no SDF first, timed it at 178.319 ps annotated. The
+cause was not found, and the check allows 0.05 ps. Every cell arc and
+362,107 of 362,275 internal wire arcs were annotated; the derating of
+592,542 cell arcs and 362,530 wires took about a minute a corner.
 
 ``make timing-model-check RESULTS=<run 23's results>`` then compared the
 models with flat timing (5 min, three corners side by side). Largest model
@@ -150,7 +152,7 @@ The models alone read the same as with the exemption at every port, and
 the models under the top's global derates without the exemption read every
 output 5.5 to 46.3 ps worse than flat timing, as derated twice.
 
-The target's lines for the verdict, from the build of af08925::
+The target's lines for the verdict, from the build of b15a66b::
 
     == ss: models under the top's derates, their own cell exempt
     check   ports direction                         model - flat, ps   over 5 ps
@@ -194,5 +196,8 @@ timing sees the load behind the wire's resistance. The miss stays listed;
 removing it needs the scan output buffers near their ports, a change of
 the flow.
 
-The first build of these views, from 8a40b04, gave the same figures; its
-headers carried a misspelling, mended in af08925.
+Two earlier builds of these views, from 8a40b04 and af08925, gave the same
+views but for their headers (the first's misspelt a word, mended in
+af08925) and the same comparison; b15a66b then changed the scripts without
+changing what they write, and the commit after it corrected a comment of
+flow/handoff.tcl only.

@@ -136,7 +136,7 @@ they were not compared.
 ===========================================
 
 Release 1.1.1 is release 1.1's final database (run 23) with its views built
-again by ``make handoff RUN=23`` from af08925 (clean tree), whose timing
+again by ``make handoff RUN=23`` from b15a66b (clean tree), whose timing
 models carry the func SDC's on-chip derates and come in pairs: a late model
 for setup and an early one for hold at each corner (r23-views.rst). No
 stage of the flow and no constraint changed since release 1.1, so its
