@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
         swap_master $inst ICGx2_ASAP7_75t_SL
         incr swapped
     } elseif {[regexp {^(u_occ_core|u_occ_rx|u_fab_mux)/} [$inst getName]] \
-        && [regexp {^(AO22x2|INVx1|BUFx2)_ASAP7_75t_(R|L)$} $master -> base]} {
+        && [regexp {^(AO222x2|AO22x2|INVx1|BUFx2)_ASAP7_75t_(R|L)$} $master -> base]} {
         swap_master $inst ${base}_ASAP7_75t_SL
         incr swapped
     }
@@ -437,10 +437,11 @@ if {$leaf_copies == 0} {
 # Root buffers
 # ------------------------------------------------------------------------------
 
-# Each controller's AO22 output gate drove the wire to the tree's first
-# buffers with a 130 ps slew. A root buffer beside each gate, added once the
-# tree is built so that the builder does not take it for a tree of its own,
-# cut the median clk_core latency from 386 to 360 ps in a trial (runs/r10).
+# Each controller's output gate (an AO22 at the time) drove the wire to the
+# tree's first buffers with a 130 ps slew. A root buffer beside each gate,
+# added once the tree is built so that the builder does not take it for a
+# tree of its own, cut the median clk_core latency from 386 to 360 ps in a
+# trial (runs/r10).
 foreach {gate root} {u_occ_core/u_mode_mux/u_gate clk_core_root \
                      u_occ_rx/u_mode_mux/u_gate   clk_rx_root \
                      u_fab_mux/u_gate             clk_fab_root} {

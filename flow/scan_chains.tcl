@@ -11,6 +11,7 @@ read_sdc constraints/bmrx_func.sdc
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
 
 # ------------------------------------------------------------------------------
 # Domains
@@ -175,7 +176,15 @@ proc output_net {inst pin} {
 }
 
 # The chains run on SDFH's inverting QN. The RTL ties scan_out low, so each
-# output loses its tie cell and gets a buffer from the last flop.
+# output loses its tie cell and gets a buffer beside the last flop and a
+# second at its port. A chain ends up to 220 um from its left-edge port, and
+# with one buffer at the chain's end that wire hung on the port's driver:
+# the hand-off timing models of release 1.1.1 then read hold at 15 of the 16
+# scan outputs up to 8.97 ps better than flat timing (the models scale the
+# driver's delay with the port load, not the wire's), and scan_out[3]
+# reached its port with a 447 ps transition at SS. The port buffer leaves
+# the port one short wire; the long one lies between the two buffers, where
+# global routing's design repair sees it.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 for {set chain 0} {$chain < [array size chain_flops]} {incr chain} {
     set previous [port_net "scan_in\[$chain\]"]
@@ -205,16 +214,23 @@ for {set chain 0} {$chain < [array size chain_flops]} {incr chain} {
         }
     }
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    set wire   [odb::dbNet_create $block "scan_out_wire_$chain"]
     [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $out_net
+    [$buffer findITerm Y] connect $wire
     set tail [lindex $chain_flops($chain) end]
     $buffer setLocation {*}[$tail getLocation]
     $buffer setPlacementStatus PLACED
+
+    set port_buffer [odb::dbInst_create $block $buffer_master "scan_out_port_buffer_$chain"]
+    [$port_buffer findITerm A] connect $wire
+    [$port_buffer findITerm Y] connect $out_net
+    $port_buffer setLocation [$core xMin] [expr {round([output_height $chain] * $dbu)}]
+    $port_buffer setPlacementStatus PLACED
     puts [format "chain %2d  %-8s  %4d flops  ends at %s" $chain $chain_clock($chain) \
         [llength $chain_flops($chain)] [$tail getName]]
 }
 
-# Legalize the output buffers beside the chain ends.
+# Legalize the output buffers beside the chain ends and the ports.
 detailed_placement
 global_connect
 write_db $build_dir/3_scan.odb

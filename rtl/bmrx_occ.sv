@@ -15,8 +15,6 @@ module bmrx_occ (
   logic [1:0] pulses_left_q;
   logic       pulse_enable;
   logic       pulse_clk;
-  logic       scan_en_n;
-  logic       test_clk;
 
   // ---------------------------------------------------------------------------
   // Pulse counter
@@ -48,31 +46,18 @@ module bmrx_occ (
   );
 
   // ---------------------------------------------------------------------------
-  // Test clock select
-  // ---------------------------------------------------------------------------
-  // A plain AND-OR on scan_en is safe here because scan_en changes only while
-  // scan_clk is low and the pulse gate is closed.
-  INVx1_ASAP7_75t_R u_scan_en_inv (
-    .A (scan_en),
-    .Y (scan_en_n)
-  );
-
-  AO22x2_ASAP7_75t_R u_test_select (
-    .A1 (scan_en),
-    .A2 (scan_clk),
-    .B1 (scan_en_n),
-    .B2 (pulse_clk),
-    .Y  (test_clk)
-  );
-
-  // ---------------------------------------------------------------------------
   // Mode select
   // ---------------------------------------------------------------------------
-  bmrx_clock_mux u_mode_mux (
-    .clk0    (func_clk),
-    .clk1    (test_clk),
-    .select  (test_mode),
-    .clk_out (clk_out)
+  // test_mode picks the functional clock or the test clocks glitch-free, and
+  // scan_en picks scan_clk (shift) or the pulse gate's output (capture) at the
+  // same output gate, so each mode's clock passes one gate to the tree.
+  bmrx_occ_mux u_mode_mux (
+    .func_clk  (func_clk),
+    .pulse_clk (pulse_clk),
+    .scan_clk  (scan_clk),
+    .scan_en   (scan_en),
+    .select    (test_mode),
+    .clk_out   (clk_out)
   );
 
 endmodule
