@@ -9,9 +9,11 @@ Fiesole-BMRX Design Review
 The plan of Fiesole-BMRX was reviewed against its requirements before design
 work began, by working concrete cases through it and recomputing its budgets.
 Faults R1 to R11 come from that review and S1 to S5 from a second review of the
-plan. W1 to W3 are later findings of the project's own runs, not of a review. Each
-fix is part of the specification, and the last column names the run or script
-that covers it. Bench runs are those of the top-level testbench.
+plan. W1 to W3 are later findings of the project's own runs, not of a review.
+C1 to C6 come from a review of the clock controllers' output stage (section
+2.4 of the specification), made when the test select left the clock path.
+Each fix is part of the specification, and the last column names the run or
+script that covers it. Bench runs are those of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +206,66 @@ that covers it. Bench runs are those of the top-level testbench.
        the capture uses. D inputs that an input port reaches keep the check,
        so that every port is timed for hold.
      - scan shift simulation with every D input unknown; runs/r08
+   * - C1
+     - The controllers split scan_clk from the capture pulses by scan_en with
+       no glitch protection, and the specification gave the low phase of
+       scan_clk as the time scan_en moves, while the constraints budget it 0
+       to 5,000 ps after scan_clk's rising edge. A scan_en edge that reaches
+       a controller 200 ps before the falling edge of scan_clk passed a
+       0.2 ns pulse to the clk_core tree (RTL simulation with input skew).
+       The previous structure gives the same pulse.
+     - serious
+     - Moving scan_en only while scan_clk is low is a tester rule, stated in
+       section 2.4 and in the integration notes (sections 2 and 3). The
+       input delay in the constraints is inert, since every mode holds
+       scan_en by case analysis, and is an open item.
+     - none in the project's checks
+   * - C2
+     - Raising test_mode clears the functional enable at once, so a running
+       functional pulse is cut (32 of 64 clk_core phases, 0 to 484 ps wide).
+     - minor
+     - Section 2.4 says that only the newly selected clock starts whole.
+       Shift reloads every chain, so the short pulse cannot change a result.
+     - review simulation only
+   * - C3
+     - scan_en raised before the programmed pulses end cuts the last one
+       (0.2 ns with scan_en back at 1 after 4 ns at clk_core).
+     - minor
+     - Section 2.4 gives the capture window of 12 cycles of the programmed
+       clock as a tester rule.
+     - controller simulation (12-cycle window)
+   * - C4
+     - The test side arms only on a test clock edge. With scan_en low at the
+       arming pulse, the controllers passed 3 of the next 4 shift pulses
+       and the clk_fab mux 4, so the first load would be one bit short.
+     - minor
+     - scan_en is set before test_mode on entry to test (section 2.4 and
+       step 1 of the integration notes).
+     - integration notes, section 3
+   * - C5
+     - OpenSTA infers no clock gating check on the AO222 output gate (nor on
+       the AO22 before it), so no sign-off mode times the enables against
+       the clocks they gate. On an unplaced RVT netlist at SS the enables
+       moved at least 154 ps after their clock fell and about 316 ps ahead
+       of the next rising edge at 1 GHz.
+     - minor
+     - None yet. An own check of each enable's arrival at the output gate
+       against its clock is an open item.
+     - none
+   * - C6
+     - The mode files cut only one input of each output gate by
+       set_disable_timing. scan_clk in func and capture mode and the pulse
+       clock in shift mode are blocked by case analysis through the two
+       enable ANDs that synthesis builds, and a comment in the shift mode
+       file still names the previous test select.
+     - minor
+     - The case analysis blocks them on the synthesized netlist. Naming the
+       other inputs is an open item for the next change of the constraints.
+     - none
+
+The output stage keeps the previous function. Its output over the six
+inputs (three clocks, scan_en and both enables) matched the previous
+structure's in all 64 rows, with the kit's cell models, and the mux flops are
+unchanged. The 64-phase bench of the controllers gave 320 trials without a
+miss on the new RTL with zero-delay cells, and 4,096 power-up states gave the
+same outputs as the previous structure.

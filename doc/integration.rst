@@ -180,8 +180,13 @@ The resets rst_core_n, rst_rx_n and rst_fab_n are asserted asynchronously and
 released through synchronizers, so they carry no budget. Their paths inside
 the block are bounded to 1,000 ps without clock latency. test_pulse_core,
 test_pulse_rx and test_pulse_double are static through a pattern and are
-bounded the same way. The tester drives test_mode and scan_en at mid-period
-of scan_clk, so they have 5,000 ps outside the block in every mode. The scan
+bounded the same way. The tester must move test_mode and scan_en only while
+scan_clk is low (section 3), because the clock controllers split scan_clk
+from their capture pulses by scan_en without glitch protection. Every mode
+holds both inputs by case analysis, so no timing check sees them. The
+constraints still give them an input delay of 0 to 5,000 ps after scan_clk's
+rising edge, which covers the high phase and is wrong, but has no effect. The
+scan
 ports are timed against their chain's domain clock in func and capture mode,
 with half its period outside, and against scan_clk in shift mode.
 

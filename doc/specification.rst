@@ -112,21 +112,49 @@ capture  test_mode = 1, scan_en = 0  clk_core pulses from controller A, clk_rx p
 
 The two clock controllers (bmrx_occ) are identical. Each contains a
 synchronizer for scan_en in its fast clock, a pulse counter, an ICG on the
-fast clock and two muxes. A glitch-free mux selected by test_mode alone passes
-the functional clock when test_mode is 0. In test mode a plain AND-OR, selected
-by scan_en, passes scan_clk during shift and the ICG output during capture.
-The AND-OR is safe without glitch protection, since scan_en only moves while
-scan_clk is low and the ICG is closed.
+fast clock (the pulse gate) and an output mux (bmrx_occ_mux). The mux has a
+functional side, selected while test_mode is 0, and a test side, selected
+while test_mode is 1. Each side has an arm flop on its clock's rising edge
+and an enable flop on its falling edge, and the select clears the other
+side's flops at once. The newly selected clock therefore starts with a whole
+pulse, from its second rising edge, while the clock that is left is cut at
+once. A functional pulse that is high when test_mode rises can thus be short.
+That cannot change a test result, because shift reloads every chain.
+
+Within the test side, scan_en selects scan_clk during shift and the pulse
+gate's output during capture. One AO222 output gate passes all three clocks::
+
+    clk_out = func_clk  & enable0
+            | pulse_clk & enable1 & !scan_en
+            | scan_clk  & enable1 &  scan_en
+
+A capture pulse thus passes two cells ahead of the root buffer, the pulse
+gate and the output gate, and the functional and scan clocks pass one. The
+test side's flops are clocked by the test clock, an AND-OR of scan_clk (while
+scan_en is 1) and the pulse gate's output (while scan_en is 0), which lies
+off the tree's path. enable1 rises on the test clock's falling edge, which
+follows the falling edges of the clocks that it gates. The output is the same
+function of the three clocks, scan_en and the two enables as a glitch-free
+mux of the functional clock and the test clock.
+
+The split by scan_en has no glitch protection. It is safe only because the
+tester moves scan_en while scan_clk is low and the pulse gate is closed. The
+block does not enforce this. A scan_en edge during a scan_clk pulse can pass
+a runt pulse to the clk_core and clk_rx trees, and scan_en raised before the
+programmed pulses have ended cuts the last one. The tester must therefore
+keep scan_en at 0 for at least 12 cycles of the programmed clock (12 ns for
+clk_core, 19.3 ns for clk_rx) and move it only while scan_clk is low. The test
+side arms only on a test clock edge. On entry to test, scan_en must be 1
+before test_mode rises, so that the arming pulse is a scan_clk pulse for all
+three muxes.
 
 While the synchronized scan_en is 1 the counter loads 1 or 2, as set by
 test_pulse_double. After scan_en falls and has passed the two-flop
 synchronizer, the counter opens the ICG for exactly that many consecutive
 fast-clock cycles, provided the controller's own test_pulse_core or
-test_pulse_rx input is 1. No fast pulse is passed while scan_en is 1. The
-enable flops of the glitch-free mux are cleared asynchronously by the select
-(the functional side while test_mode is 1, the test side while it is 0), so
-the mux starts correctly from any power-up state even with scan_clk stopped.
-clk_fab passes through a glitch-free mux (bmrx_clock_mux) selected by
+test_pulse_rx input is 1. No fast pulse is passed while scan_en is 1. Since
+the select clears the unselected side's flops, the mux starts correctly from
+any power-up state even with scan_clk stopped. clk_fab passes through a glitch-free mux (bmrx_clock_mux) selected by
 test_mode. The clock-path cells are ASAP7 cells instantiated inside the
 wrappers, so that synthesis keeps them. The controllers' own flops are not on
 the scan chains.
