@@ -534,6 +534,60 @@ foreach gate $controller_gates {
 if {$moved_registers == 0} {
     error "no controller register found on the clock inputs"
 }
+
+# ------------------------------------------------------------------------------
+# Registers off the trunk nets
+# ------------------------------------------------------------------------------
+
+# The builder can hang a register on a trunk net beside the leaf buffers that
+# the net drives. On run 24's first tree one such clk_core flop arrived 13 ps
+# before every other register and set the skew (69.7 ps estimated, 56.7 ps
+# without it). Each register on a net that also drives tree buffers moves to
+# the output of the nearest of them, one level down behind the same gates.
+set lowered 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set buffers   {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[is_tree_buffer $inst]} {
+            lappend buffers $inst
+        } elseif {[$master isSequential] && ![$master isBlock] \
+                  && ![string match ICG* [$master getName]]} {
+            lappend registers $iterm
+        }
+    }
+    if {$buffers eq "" || $registers eq ""} {
+        continue
+    }
+    foreach iterm $registers {
+        lassign [$iterm getAvgXY] found x y
+        set nearest  ""
+        set shortest 1e30
+        foreach buffer $buffers {
+            lassign [$buffer getLocation] bx by
+            set distance [expr {abs($bx - $x) + abs($by - $y)}]
+            if {$distance < $shortest} {
+                set shortest $distance
+                set nearest  $buffer
+            }
+        }
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm Y] getNet]
+        puts [format "%-60s off %s onto %s, %.1f um" [[$iterm getInst] getName] \
+            [$net getName] [$nearest getName] [expr {$shortest / double($dbu)}]]
+        incr lowered
+    }
+}
+puts "registers moved off trunk nets: $lowered"
+
 global_connect
 detailed_placement
 
