@@ -37,7 +37,10 @@ clean clone of c17ca17 (the same flow inputs); it repeats run 22 to the
 GDS; its first release run was stopped before a verdict, and a second
 on the kept results, from 3bf8751 (no stage input changed), gave SIGNOFF
 PASS under the release bars: release 1.1. Its slacks are sign-off's,
-equal to the ECO stage's check sessions'.
+equal to the ECO stage's check sessions'. Run 24 is ``make gds`` from a
+clean clone with the controllers' new output stage (an RTL change), scan
+output port buffers and registers moved off the trunk nets; its tree stage
+was rerun once from b8faa6c, and its slacks are global routing's.
 
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
 Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    Area                 Record
@@ -65,6 +68,7 @@ Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    
 21    eco          42f0f6d     +6.34       0.0       +7.06     0         0      159,907 cells        r21-leaf-split.rst
 22    sign-off     f728c35     +6.34       0.0       +7.06     0         0      159,907 cells        r22-clean-rebuild.rst
 23    release      c17ca17     +6.34       0.0       +7.06     0         0      159,907 cells        r23-release.rst
+24    global rte   b8faa6c     +10.65      0.0       +12.00    0         n/a    285.8 x 238.1 um     r24-controller.rst
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
 
 Runs 1 and 2 used the working copy just before commit 538ddfd, and run 3's

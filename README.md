@@ -31,7 +31,19 @@ reads no view and was not run again.
 Run 22, the same flow, is the run that runs/signoff.csv records; run 23
 repeats it figure for figure.
 
-The RTL is frozen (commit 19bd00e) inside the outline of the
+Run 24, not yet signed off, is a fourth attempt at the insertion margin
+below. It changes the clock controllers' output stage (one AO222 gate for
+the functional, pulse and scan clocks, so a capture pulse passes two cells
+instead of three; specification, section 2.4), adds a buffer at each scan
+output port and moves registers off the tree's trunk nets. Its tree
+estimates clk_core's capture insertion at SS at 344.0 ps, against run 23's
+360.5 ps on the same estimate, and it has passed global routing with no
+overflow and +10.65 ps of setup. Its routing, own checks and sign-off have
+not run (runs/r24-controller.rst). The targets table below is release
+1.1's until run 24 has a verdict.
+
+The RTL was frozen at commit 19bd00e; since eaa6733 the clock controllers'
+output stage differs (run 24 only). Both lie inside the outline of the
 specification, section 7.1: a 285.768 x 238.140 um die with a 142.884 x
 119.070 um notch at the lower right, 51,039.6 um2. No item is pending
 (signoff/pending is empty). Two of the project's own aims are missed,
@@ -108,13 +120,20 @@ Each item below stands in a run record with its figure and cause.
 
 | Item | Figure | Cause and state |
 |---|---|---|
-| clk_core insertion margin in capture at SS | 338.5 ps, 11.5 ps inside the 350 ps limit, under the 15 ps aimed at (runs 21 to 23; run 20 read 334.9 ps, 15.1 ps inside) | **listed miss** after three attempts. The latest pin sits behind the clock gates' tree: 19.2 ps of wire delay on one 14-load gate trunk net where run 20 read 5.9 ps, on top of the controller's 66 ps capture path and the 114 um root net. Gates split at 15 flops and wide trunk nets split made it later (378.7 and 402.4 ps estimated, against 360.5; runs/r21-leaf-split.rst, section 6); the gates' subtrees collapsed onto ICGx5 gates gained 3.4 ps estimated, too little (runs/r22-clean-rebuild.rst, section 3). On run 23's tree, 1% of the pins lie within 4.6 ps of the latest and 10% within 12.6 ps, so taking delay buffers out of the latest branches cannot give 10 ps (runs/r23-release.rst, section 2). Untried: the controller nearer the flops' centroid with the port net buffered to it, which moves the 114 um wire ahead of the controller rather than removing it |
+| clk_core insertion margin in capture at SS | 338.5 ps, 11.5 ps inside the 350 ps limit, under the 15 ps aimed at (runs 21 to 23; run 20 read 334.9 ps, 15.1 ps inside) | **listed miss** after three attempts. The latest pin sits behind the clock gates' tree: 19.2 ps of wire delay on one 14-load gate trunk net where run 20 read 5.9 ps, on top of the controller's 66 ps capture path and the 114 um root net. Gates split at 15 flops and wide trunk nets split made it later (378.7 and 402.4 ps estimated, against 360.5; runs/r21-leaf-split.rst, section 6); the gates' subtrees collapsed onto ICGx5 gates gained 3.4 ps estimated, too little (runs/r22-clean-rebuild.rst, section 3). On run 23's tree, 1% of the pins lie within 4.6 ps of the latest and 10% within 12.6 ps, so taking delay buffers out of the latest branches cannot give 10 ps (runs/r23-release.rst, section 2). A fourth attempt is run 24: the controllers' test select off the clock path (64.1 ps of controller delay in capture on run 23, 22.5 ps of it the test select); its tree estimate is 344.0 ps against run 23's 360.5 ps, with the functional estimate up from 321.8 to 330.8 ps; routing and sign-off not yet run (runs/r24-controller.rst) |
 | Setup margin at SS | +6.34 ps (runs 21 to 23), against +34.36 ps in run 20 | met; u_fec_in/read_block[1] to stage1_data[49] is launched at 299.0 ps of clock latency and captured behind its clock gate at 245.4 ps; global routing's repair left it near its 10 ps margin and extraction took the rest, as in run 15 |
 | Hold buffers | 8,389 (tree 2,459, shift 2,489, capture 3,039, global route 334, ECO stage 68; run 22, and run 23 the same by stage) | reported; the scan links of the test modes take most of them (runs/r18-closure.rst, section 3) |
-| Hand-off timing models against flat timing | release 1.1.1's models: every input within 4.11 ps of flat timing, every output within 0.65 ps for setup and, but for the scan outputs, 4.33 ps for hold; hold at 15 of 16 scan outputs reads 5.1 to 8.97 ps better at SS (11 at TT, 6 at FF) | **fails** `make timing-model-check` (5 ps allowed; run 23's results, b15a66b). The scan output buffers sit up to 138.6 ps of wire from their ports, and the early model adds the driver's lumped delay change for the port's load, where flat timing sees it behind the wire's resistance; a fix moves the buffers to the ports, a change of the flow (runs/r23-views.rst). Release 1.1's models carried no derate and read up to 30.5 ps better |
+| Hand-off timing models against flat timing | release 1.1.1's models: every input within 4.11 ps of flat timing, every output within 0.65 ps for setup and, but for the scan outputs, 4.33 ps for hold; hold at 15 of 16 scan outputs reads 5.1 to 8.97 ps better at SS (11 at TT, 6 at FF) | **fails** `make timing-model-check` (5 ps allowed; run 23's results, b15a66b). The scan output buffers sit up to 138.6 ps of wire from their ports, and the early model adds the driver's lumped delay change for the port's load, where flat timing sees it behind the wire's resistance; a fix moves the buffers to the ports, a change of the flow (runs/r23-views.rst), which run 24 makes (a second buffer at each port); its views are not yet built. Release 1.1's models carried no derate and read up to 30.5 ps better |
+| Tester timing of scan_en (review C1) | scan_en moved during a scan_clk pulse passed a 0.2 ns runt pulse to the clk_core tree in RTL simulation, in the previous controller structure as in the new | the tester must move scan_en only while scan_clk is low (specification, section 2.4; integration notes, sections 2 and 3); the constraints still budget scan_en 0 to 5,000 ps after scan_clk's rising edge, inert under the case analysis of every mode, and are to be corrected with the next change of the constraints, since they are a stage input of run 24 |
+| Enables of the controllers' output gate (review C5) | OpenSTA infers no clock gating check on the AO222 (nor on the AO22 before it) | no sign-off mode times the enables against their clocks; on an unplaced RVT netlist at SS they moved at least 154 ps after their clock fell; an own check is not yet written |
 | Detailed routing time | 1 h 18 min on twelve threads (run 22), 1 h 49 min for the same passes on this machine (run 23); the ECO stage 1 h 31 min (run 22) | the ECO stage's route of 140 nets walks the whole block |
 
-Other weaknesses: in shift mode the flow's timer leaves the flops behind
+Other weaknesses: the mode files cut only one input of each controller's
+output gate, and leave the others to case analysis through the enable
+ANDs that synthesis builds (review C6), and the comments in
+constraints/bmrx_shift.sdc and flow/cts.tcl on the controllers' test
+select and test-side flops describe the previous structure; both are stage
+inputs of run 24 and wait for its sign-off. In shift mode the flow's timer leaves the flops behind
 clock gates untimed, since a gate whose SE is held at 1 passes no clock
 edge in OpenSTA, so the capture stage's repair of the SI pins covers those
 scan links; the hand-off shift SDC's scan port budgets count from a
