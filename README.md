@@ -191,8 +191,9 @@ SIGNOFF PASS counts as signed off.
 | `make timing-model-check` | Each corner's hand-off timing models, late and early (`MODEL_VIEWS`, default `build/handoff`), against flat timing of `RESULTS`, port by port, under the func SDC's derates with the models' cell exempt; fails where the models read a port more than 5 ps better (doc/integration.rst, section 7) |
 
 Build output goes to `build/`, which is not committed. `.ci/run` runs `make ci`
-from a clean clone with an empty HOME; on commit bf94445 it passed in 29
-minutes (1,716 s) on this 15-core machine, alone (on 7c251b5, 1,668 s). `make signoff` took 4 h 02 min
+from a clean clone with an empty HOME; on commit 658b997 it passed in 29
+minutes (1,753 s) on this 15-core machine, beside run 24's detailed routing
+(on bf94445, alone, 1,716 s). `make signoff` took 4 h 02 min
 from synthesis to GDS on twelve flow threads and then 1 h 54 min for the
 sign-off run (`-j 11`) with the own checks beside it (run 22); on this
 machine, 5 h 16 min to the GDS and 2 h 01 min for the release run with
