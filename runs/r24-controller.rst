@@ -156,10 +156,45 @@ Setup at global routing, after repair    +9.27 ps         +10.65 ps
 Hold at global routing (buffers)         +11.85 ps (334)  +12.00 ps (462)
 =======================================  ===============  ===============
 
-Detailed routing began at 13:58. The routed, extracted figures, the ECO
-stage, the own checks and sign-off are not yet run; until they are, run
-24 is no release and the insertion figures above are placement estimates.
+Detailed routing began at 13:58 and ended at 15:48, beside CI for its
+first half hour: violations by pass 32,260, 3,580, 2,196, 54, 4, 4 and 0,
+867,431 um of wire and 1,500,021 vias, at a peak of 25.8 GB (run 23:
+32,235 to 0 in seven passes, 873,696 um, 1,501,488 vias).
+
 The placed database passed the floorplan and scan check (53.2% of the L
 core, SLVT 33.0% of 148,529 cells, 16 chains, longest 792, every scan flop
 on a chain) and ``signoff run --early`` (lock, placement, exceptions,
 constrained and sdc, 65 items).
+
+6. Routed Clock Trees
+=====================
+
+scripts/clock_tree_check.tcl on the routed database with the route stage's
+extraction (5_2_route.odb and 5_2_route.spef), before the ECO stage, gives
+insertion / skew in ps. Run 23's figures are its final database's, which
+equalled its routed ones (runs/r21-leaf-split.rst):
+
+==================  ==============  ==============  ==============  ==============
+Clock, mode         Run 23, SS      Run 24, SS      Run 23, FF      Run 24, FF
+==================  ==============  ==============  ==============  ==============
+clk_core, func      301.6 / 61.7    313.3 / 66.3    210.6 / 46.7    210.1 / 44.8
+clk_core, capture   338.5 / 61.7    327.2 / 66.3    232.7 / 46.7    218.3 / 44.8
+clk_rx, func        246.6 / 50.9    252.9 / 48.1    182.4 / 48.9    179.4 / 39.3
+clk_rx, capture     282.1 / 50.9    266.4 / 48.1    203.6 / 48.9    187.4 / 39.3
+==================  ==============  ==============  ==============  ==============
+
+clk_core's capture insertion at SS is 327.2 ps, 22.8 ps inside the 350 ps
+limit and above the 15 ps margin aimed at, on the routed but not yet final
+database. The latest pin is u_fec_in/stage_tag[0], as on the tree; the
+earliest, u_rs_dec/u_chien/s1_even[63] at 260.9 ps, sets a skew of 66.3
+ps, 4.6 ps above run 23's and 13.7 ps inside the 80 ps limit.
+
+7. Not Run
+==========
+
+At the time of this record the ECO stage was running. The final database,
+its own checks (scan shift, four-state, the controller simulation on the
+final netlist, lane latencies, the clock check on the final database),
+sign-off, the hand-off views and the timing model check have not run on
+run 24. Until sign-off passes, run 24 is no release, and release 1.1.1
+stands.

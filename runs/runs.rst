@@ -68,7 +68,7 @@ Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    
 21    eco          42f0f6d     +6.34       0.0       +7.06     0         0      159,907 cells        r21-leaf-split.rst
 22    sign-off     f728c35     +6.34       0.0       +7.06     0         0      159,907 cells        r22-clean-rebuild.rst
 23    release      c17ca17     +6.34       0.0       +7.06     0         0      159,907 cells        r23-release.rst
-24    global rte   b8faa6c     +10.65      0.0       +12.00    0         n/a    285.8 x 238.1 um     r24-controller.rst
+24    detail rte   b8faa6c     +10.65      0.0       +12.00    0         0      285.8 x 238.1 um     r24-controller.rst
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
 
 Runs 1 and 2 used the working copy just before commit 538ddfd, and run 3's

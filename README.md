@@ -37,10 +37,11 @@ the functional, pulse and scan clocks, so a capture pulse passes two cells
 instead of three; specification, section 2.4), adds a buffer at each scan
 output port and moves registers off the tree's trunk nets. Its tree
 estimates clk_core's capture insertion at SS at 344.0 ps, against run 23's
-360.5 ps on the same estimate, and it has passed global routing with no
-overflow and +10.65 ps of setup. Its routing, own checks and sign-off have
-not run (runs/r24-controller.rst). The targets table below is release
-1.1's until run 24 has a verdict.
+360.5 ps on the same estimate. Routed with 0 violations and extracted
+before its ECO stage, it reads 327.2 ps (22.8 ps inside the limit) with
+66.3 ps of skew, and the functional insertion 313.3 ps. Its ECO stage, own
+checks and sign-off have not run (runs/r24-controller.rst). The targets
+table below is release 1.1's until run 24 has a verdict.
 
 The RTL was frozen at commit 19bd00e; since eaa6733 the clock controllers'
 output stage differs (run 24 only). Both lie inside the outline of the
@@ -120,7 +121,7 @@ Each item below stands in a run record with its figure and cause.
 
 | Item | Figure | Cause and state |
 |---|---|---|
-| clk_core insertion margin in capture at SS | 338.5 ps, 11.5 ps inside the 350 ps limit, under the 15 ps aimed at (runs 21 to 23; run 20 read 334.9 ps, 15.1 ps inside) | **listed miss** after three attempts. The latest pin sits behind the clock gates' tree: 19.2 ps of wire delay on one 14-load gate trunk net where run 20 read 5.9 ps, on top of the controller's 66 ps capture path and the 114 um root net. Gates split at 15 flops and wide trunk nets split made it later (378.7 and 402.4 ps estimated, against 360.5; runs/r21-leaf-split.rst, section 6); the gates' subtrees collapsed onto ICGx5 gates gained 3.4 ps estimated, too little (runs/r22-clean-rebuild.rst, section 3). On run 23's tree, 1% of the pins lie within 4.6 ps of the latest and 10% within 12.6 ps, so taking delay buffers out of the latest branches cannot give 10 ps (runs/r23-release.rst, section 2). A fourth attempt is run 24: the controllers' test select off the clock path (64.1 ps of controller delay in capture on run 23, 22.5 ps of it the test select); its tree estimate is 344.0 ps against run 23's 360.5 ps, with the functional estimate up from 321.8 to 330.8 ps; routing and sign-off not yet run (runs/r24-controller.rst) |
+| clk_core insertion margin in capture at SS | 338.5 ps, 11.5 ps inside the 350 ps limit, under the 15 ps aimed at (runs 21 to 23; run 20 read 334.9 ps, 15.1 ps inside) | **listed miss** after three attempts. The latest pin sits behind the clock gates' tree: 19.2 ps of wire delay on one 14-load gate trunk net where run 20 read 5.9 ps, on top of the controller's 66 ps capture path and the 114 um root net. Gates split at 15 flops and wide trunk nets split made it later (378.7 and 402.4 ps estimated, against 360.5; runs/r21-leaf-split.rst, section 6); the gates' subtrees collapsed onto ICGx5 gates gained 3.4 ps estimated, too little (runs/r22-clean-rebuild.rst, section 3). On run 23's tree, 1% of the pins lie within 4.6 ps of the latest and 10% within 12.6 ps, so taking delay buffers out of the latest branches cannot give 10 ps (runs/r23-release.rst, section 2). A fourth attempt is run 24: the controllers' test select off the clock path (64.1 ps of controller delay in capture on run 23, 22.5 ps of it the test select); its tree estimate is 344.0 ps against run 23's 360.5 ps, and routed and extracted before the ECO stage it reads 327.2 ps (functional 313.3 ps, skew 66.3 ps); the ECO stage, own checks and sign-off not yet run (runs/r24-controller.rst) |
 | Setup margin at SS | +6.34 ps (runs 21 to 23), against +34.36 ps in run 20 | met; u_fec_in/read_block[1] to stage1_data[49] is launched at 299.0 ps of clock latency and captured behind its clock gate at 245.4 ps; global routing's repair left it near its 10 ps margin and extraction took the rest, as in run 15 |
 | Hold buffers | 8,389 (tree 2,459, shift 2,489, capture 3,039, global route 334, ECO stage 68; run 22, and run 23 the same by stage) | reported; the scan links of the test modes take most of them (runs/r18-closure.rst, section 3) |
 | Hand-off timing models against flat timing | release 1.1.1's models: every input within 4.11 ps of flat timing, every output within 0.65 ps for setup and, but for the scan outputs, 4.33 ps for hold; hold at 15 of 16 scan outputs reads 5.1 to 8.97 ps better at SS (11 at TT, 6 at FF) | **fails** `make timing-model-check` (5 ps allowed; run 23's results, b15a66b). The scan output buffers sit up to 138.6 ps of wire from their ports, and the early model adds the driver's lumped delay change for the port's load, where flat timing sees it behind the wire's resistance; a fix moves the buffers to the ports, a change of the flow (runs/r23-views.rst), which run 24 makes (a second buffer at each port); its views are not yet built. Release 1.1's models carried no derate and read up to 30.5 ps better |
