@@ -189,6 +189,9 @@ database. The latest pin is u_fec_in/stage_tag[0], as on the tree; the
 earliest, u_rs_dec/u_chien/s1_even[63] at 260.9 ps, sets a skew of 66.3
 ps, 4.6 ps above run 23's and 13.7 ps inside the 80 ps limit.
 
+The routed layout before the ECO stage is runs/r24-routed.png
+(scripts/layout_png.tcl with LAYOUT_WIRES set, on 5_2_route.odb).
+
 7. Not Run
 ==========
 
