@@ -1,18 +1,6 @@
 // -----------------------------------------------------------------------------
 // bmrx_occ_mux.sv  Clock controller output mux: functional, pulse and scan clock
 // -----------------------------------------------------------------------------
-// The glitch-free mux of bmrx_clock_mux, with its test side split in two at
-// the output gate. The test clock (scan_clk during shift, the pulse gate's
-// output during capture) still clocks the test side's enable flops, but the
-// clock that reaches the tree passes one gate in every mode: the pulse clock
-// no longer passes the test select ahead of the output gate.
-//
-//   clk_out = func_clk & enable0_q
-//           | pulse_clk & enable1_q & !scan_en
-//           | scan_clk  & enable1_q &  scan_en
-//
-// which is the function of bmrx_clock_mux (clk0 = func_clk, clk1 = test_clk)
-// with test_clk = scan_en ? scan_clk : pulse_clk.
 module bmrx_occ_mux (
   input  logic func_clk,
   input  logic pulse_clk,
@@ -24,10 +12,8 @@ module bmrx_occ_mux (
 
   logic scan_en_n;
   logic test_clk;
-  logic arm0_q;
-  logic enable0_q;
-  logic arm1_q;
-  logic enable1_q;
+  logic enable0;
+  logic enable1;
   logic pulse_enable;
   logic shift_enable;
 
@@ -49,61 +35,28 @@ module bmrx_occ_mux (
     .Y  (test_clk)
   );
 
-  // ---------------------------------------------------------------------------
-  // Enable flops, as in bmrx_clock_mux
-  // ---------------------------------------------------------------------------
-  // Each side's enable is cleared asynchronously while the other side is
-  // selected, so the mux comes up from any power-up state even when the
-  // unselected clock is stopped.
-
-  // Functional side
-  always_ff @(posedge func_clk or posedge select) begin
-    if (select) begin
-      arm0_q <= 1'b0;
-    end else begin
-      arm0_q <= 1'b1;
-    end
-  end
-
-  always_ff @(negedge func_clk or posedge select) begin
-    if (select) begin
-      enable0_q <= 1'b0;
-    end else begin
-      enable0_q <= arm0_q;
-    end
-  end
-
-  // Test side
-  always_ff @(posedge test_clk or negedge select) begin
-    if (!select) begin
-      arm1_q <= 1'b0;
-    end else begin
-      arm1_q <= 1'b1;
-    end
-  end
-
-  always_ff @(negedge test_clk or negedge select) begin
-    if (!select) begin
-      enable1_q <= 1'b0;
-    end else begin
-      enable1_q <= arm1_q;
-    end
-  end
+  bmrx_clock_enables u_enables (
+    .clk0    (func_clk),
+    .clk1    (test_clk),
+    .select  (select),
+    .enable0 (enable0),
+    .enable1 (enable1)
+  );
 
   // ---------------------------------------------------------------------------
   // Output gate
   // ---------------------------------------------------------------------------
-  // The test enable is split by scan_en. enable1_q moves on the test clock's
-  // falling edge, which follows the falling edge of pulse_clk and scan_clk
-  // through the test select, and scan_en moves only while both are low, so
-  // neither enable moves, nor glitches, while its clock is high. The two ANDs
-  // are off the clock path and left to synthesis.
-  assign pulse_enable = enable1_q & scan_en_n;
-  assign shift_enable = enable1_q & scan_en;
+  // The test clock is kept off the tree's path: the gate takes the pulse and
+  // scan clocks directly and splits enable1 by scan_en. enable1 moves on the
+  // test clock's falling edge, after the falling edges of both clocks, and
+  // scan_en moves only while both are low, so no enable moves while its clock
+  // is high.
+  assign pulse_enable = enable1 & scan_en_n;
+  assign shift_enable = enable1 & scan_en;
 
   AO222x2_ASAP7_75t_R u_gate (
     .A1 (func_clk),
-    .A2 (enable0_q),
+    .A2 (enable0),
     .B1 (pulse_clk),
     .B2 (pulse_enable),
     .C1 (scan_clk),
