@@ -15,9 +15,12 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports {test_pulse_core test_pulse_rx test_pulse_double}]
 
-# Case analysis stops at the enable flops of the glitch-free muxes, so the arc
-# from each mux's test side is cut to leave the functional clock alone.
-set_disable_timing -from B1 -to Y [get_cells {u_fab_mux/u_gate u_occ_core/u_mode_mux/u_gate u_occ_rx/u_mode_mux/u_gate}]
+# Case analysis stops at the enable flops of the glitch-free muxes, so the
+# arcs from each output gate's test clocks are cut to leave the functional
+# clock alone.
+set_disable_timing -from B1 -to Y [get_cells u_fab_mux/u_gate]
+set_disable_timing -from B1 -to Y [get_cells {u_occ_core/u_mode_mux/u_gate u_occ_rx/u_mode_mux/u_gate}]
+set_disable_timing -from C1 -to Y [get_cells {u_occ_core/u_mode_mux/u_gate u_occ_rx/u_mode_mux/u_gate}]
 
 # ------------------------------------------------------------------------------
 # Ports and crossings

@@ -52,14 +52,15 @@ set_output_delay {*}$outside -min 0    $ahb_outputs
 # Test
 # ------------------------------------------------------------------------------
 
-# The tester drives test_mode and scan_en at mid-period of its 10 ns clock.
-# The pulse programming ports are static through a pattern and are bounded
-# with the crossings instead.
+# The tester moves test_mode and scan_en only while scan_clk is low, from its
+# falling edge to 2 ns before the next rising edge. The pulse programming
+# ports are static through a pattern and are bounded with the crossings
+# instead.
 set test_inputs [get_ports {test_mode scan_en}]
 
 set outside [at_mean_arrival $test_clock]
-set_input_delay  {*}$outside -max 5000 $test_inputs
-set_input_delay  {*}$outside -min 0    $test_inputs
+set_input_delay  {*}$outside -max 8000 $test_inputs
+set_input_delay  {*}$outside -min 5000 $test_inputs
 
 # Chains 0 to 4 hold clk_rx flops, 5 to 14 clk_core flops and 15 clk_fab
 # flops, so each chain's ports are timed against the clock of its flops in

@@ -217,8 +217,9 @@ script that covers it. Bench runs are those of the top-level testbench.
      - serious
      - Moving scan_en only while scan_clk is low is a tester rule, stated in
        section 2.4 and in the integration notes (sections 2 and 3). The
-       input delay in the constraints is inert, since every mode holds
-       scan_en by case analysis, and is an open item.
+       constraints budget scan_en and test_mode 5,000 to 8,000 ps after
+       scan_clk's rising edge, inert since every mode holds both by case
+       analysis.
      - none in the project's checks
    * - C2
      - Raising test_mode clears the functional enable at once, so a running
@@ -259,8 +260,8 @@ script that covers it. Bench runs are those of the top-level testbench.
        enable ANDs that synthesis builds, and a comment in the shift mode
        file still names the previous test select.
      - minor
-     - The case analysis blocks them on the synthesized netlist. Naming the
-       other inputs is an open item for the next change of the constraints.
+     - Every mode file cuts each output gate's arcs from the clocks
+       that the mode does not select.
      - none
 
 The output stage keeps the previous function. Its output over the six

@@ -100,14 +100,14 @@ marks a port without a budget in that mode.
 ===================  ======  =================  =====  ==============  =============  =============  =============
 Ports                Dir     Side               Layer  Position (um)   func (ps)      capture (ps)   shift (ps)
 ===================  ======  =================  =====  ==============  =============  =============  =============
-scan_en              input   left               M4     4.0             scan_clk 5000  scan_clk 5000  scan_clk 5000
+scan_en              input   left               M4     4.0             scan_clk 8000  scan_clk 8000  scan_clk 8000
 scan_in[4:0]         input   left               M4     7.1 to 19.4     clk_rx 803.75  clk_rx 803.75  scan_clk 5000
 scan_in[14:5]        input   left               M4     22.5 to 50.3    clk_core 500   clk_core 500   scan_clk 5000
 scan_in[15]          input   left               M4     53.4            clk_fab 1250   scan_clk 5000  scan_clk 5000
 scan_out[4:0]        output  left               M4     56.5 to 68.8    clk_rx 803.75  clk_rx 803.75  scan_clk 5000
 scan_out[14:5]       output  left               M4     71.9 to 99.7    clk_core 500   clk_core 500   scan_clk 5000
 scan_out[15]         output  left               M4     102.7           clk_fab 1250   scan_clk 5000  scan_clk 5000
-test_mode            input   left               M4     105.8           scan_clk 5000  scan_clk 5000  scan_clk 5000
+test_mode            input   left               M4     105.8           scan_clk 8000  scan_clk 8000  scan_clk 8000
 test_pulse_core      input   left               M4     108.9           none           none           none
 test_pulse_double    input   left               M4     112.0           none           none           none
 test_pulse_rx        input   left               M4     115.1           none           none           none
@@ -182,13 +182,12 @@ the block are bounded to 1,000 ps without clock latency. test_pulse_core,
 test_pulse_rx and test_pulse_double are static through a pattern and are
 bounded the same way. The tester must move test_mode and scan_en only while
 scan_clk is low (section 3), because the clock controllers split scan_clk
-from their capture pulses by scan_en without glitch protection. Every mode
-holds both inputs by case analysis, so no timing check sees them. The
-constraints still give them an input delay of 0 to 5,000 ps after scan_clk's
-rising edge, which covers the high phase and is wrong, but has no effect. The
-scan
-ports are timed against their chain's domain clock in func and capture mode,
-with half its period outside, and against scan_clk in shift mode.
+from their capture pulses by scan_en without glitch protection. The
+constraints give them an input delay of 5,000 to 8,000 ps after scan_clk's
+rising edge, but every mode holds both inputs by case analysis, so no timing
+check sees them. The scan ports are timed against their chain's domain
+clock in func and capture mode, with half its period outside, and against
+scan_clk in shift mode.
 
 
 3. Clocks
