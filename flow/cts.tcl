@@ -463,8 +463,10 @@ foreach {gate root} {u_occ_core/u_mode_mux/u_gate clk_core_root \
 # ------------------------------------------------------------------------------
 
 # Each controller clocks a few registers (scan enable synchronizer, pulse
-# counter, the mux's arm and enable flops, the latter through an inverter)
-# from the same nets that feed its output gate, the clock port among them.
+# counter, the functional side's arm and enable flops, the latter through an
+# inverter) from the same nets that feed its output gate, the clock port
+# among them; the fabric mux clocks both sides' flops so. The controllers'
+# test-side flops hang on the test select's output and stay where they are.
 # They go behind one buffer for each net, so that no register hangs on a
 # port without a tree, and the output gate and the pulse gate, which carry
 # the tree's edge, see a lighter net (run 15: 24.8 ps from the clk_core port
