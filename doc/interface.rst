@@ -163,8 +163,8 @@ transferred, or replace it with one for another port.
 
 A port takes a new allocation only when none of its own is still being
 processed. Its ready bit is 0 in the cycles after a transfer and returns to 1
-in the ninth cycle after it at the earliest, so each port takes at most one
-allocation every 9 clk_core cycles. The four ports are paced independently.
+in the tenth cycle after it at the earliest, so each port takes at most one
+allocation every 10 clk_core cycles. The four ports are paced independently.
 
 mac_valid does not depend on mac_ready. Once mac_valid is high, it stays high
 with mac_data and mac_sideband unchanged until the word transfers.

@@ -330,7 +330,7 @@ time and frame numbering in the interface specification.
 A port takes a new allocation only when none of its own is in the aligner,
 so the free slot that its grant FIFO reports is still free at the write. Its
 ready bit falls in the cycle after a transfer and rises again after the grant
-is written, which allows one allocation every 9 cycles per port with the four
+is written, which allows one allocation every 10 cycles per port with the four
 ports in parallel. Every ready bit also waits for the context clearing sweep
 and for the receive side's ready.
 
