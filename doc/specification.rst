@@ -427,8 +427,9 @@ must present on average at most one codeword that needs the solver per 128 ns.
 A protected burst of one codeword with 2 data words (64 guard, 160 preamble
 and 64 delimiter bits, then 6 words) is 672 bits long, so four ports sending
 such bursts back to back load the solver to 190%. Codewords with zero
-syndromes do not count against the limit. Section 5.3 gives a case within
-the average that still releases codewords.
+syndromes do not count against the limit. Within the limit, and with the MAC
+accepting words at the rate of the interface specification (section 6.5), no
+codeword is released.
 
 Beyond the limit the overload rule of bmrx_fec_in releases codewords. The
 oldest codeword that waits in the syndrome queue, not yet in the solver, is
