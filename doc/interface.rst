@@ -526,15 +526,30 @@ The slave answers as follows:
 
 * A fab-side register access completes with no wait state. A read right
   behind a write to the same register returns the new value.
-* A core-side access inserts wait states until the acknowledge returns,
-  which takes 4 to 6 wait states. A context command issued during the
-  clearing sweep after a core reset (section 8) waits for the sweep, up to
-  about 100 wait states.
+* A core-side access inserts wait states until the acknowledge returns. In
+  an idle block a context command (a CTX_CMD write of 1, 2 or 3) takes 6 or
+  7 wait states, depending on the phase of clk_core against clk_fab, and
+  every other core-side access takes 5. An access issued right behind
+  another core-side access takes up to 2 more, and one after a single idle
+  cycle up to 1 more, because the request is raised only after the previous
+  acknowledge has fallen.
+* A context command can also wait while lookups and counter updates use the
+  context memory (section 9.1). It waits one clk_core cycle for each lookup
+  or update served before it, and up to three more after a counter update of
+  its own port while that update is written back. Every 2.5 clk_core cycles
+  of such waiting add at most one wait state. Lookups come at most four in
+  any 10 clk_core cycles, so with lookups alone a context command takes at
+  most 8 wait states. Counter updates come one per trailer of a received
+  burst and at most one every 2 cycles, so a context command can wait for as
+  long as the trailers of its own port follow each other at that rate. A
+  context command issued during the clearing sweep after a core reset
+  (section 8) waits for the sweep, up to about 100 wait states.
 * An unmapped address, a size other than a word, an address with bits 1:0
   not zero, and a write to a read-only register get the two-cycle ERROR
   response and have no effect.
-* A read of a write-only register (PROF_COMMIT, CTX_CMD) returns 0 with
-  OKAY.
+* A read of a write-only register (PROF_COMMIT, CTX_CMD) is a core-side
+  access that returns 0 with OKAY. It waits for the acknowledge, and it gets
+  ERROR while the core domain is in reset, as every core-side access does.
 * A core-side access gets the two-cycle ERROR response when the core domain
   is in reset at the access (STATUS bit 0 is 0) or enters reset before the
   acknowledge. The core reset returns the core-side state to its reset
