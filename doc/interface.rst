@@ -224,9 +224,13 @@ Each lane keeps a frame timer and a 2-bit frame count. The timer restarts at 0
 with each frame start that reaches the lane and counts receive cycles,
 saturating at its maximum. The count increments with each frame start. A core
 or receive reset clears both, and the aligner's count F with them. The lane's
-timer starts from the frame-start pulse after it has crossed into clk_rx, a
-few receive cycles after bwmap_frame_start. The equalization delay absorbs
-this latency, and the guard time absorbs its variation of one receive cycle.
+timer starts from the frame-start pulse after it has crossed into clk_rx. It
+is 0 in the receive cycle that begins with the fourth or fifth rising clk_rx
+edge after the clk_core edge that samples bwmap_frame_start, 5.8 to 7.4 ns
+after that edge, and it is t in the cycle that begins t edges later. The
+equalization delay absorbs this latency, and the guard time absorbs its
+variation of one receive cycle, which follows from the phase of clk_rx
+against clk_core.
 
 4.3 Grant Handling in the Lane
 ------------------------------
