@@ -298,20 +298,23 @@ words followed by 4 parity words.
 5.3 Phase and Delimiter
 -----------------------
 
-For each sampling phase the lane counts transitions between successive bits
-over the last 64 bits, across receive cycle boundaries too. The first phase
-whose count reaches 60 is locked, and phase 0 is taken when both reach it in
-the same cycle. The locked phase is applied within 6 receive cycles of the
-cycle in which the 64th preamble bit is on the pins, so a 160-bit preamble is
-enough for lock.
+For each sampling phase the lane counts 64 transitions between successive
+bits, those among the 64 bits of four successive receive cycles and the one
+from the bit before them. The count judged in a cycle covers the words on the
+pins two to five cycles earlier. The first phase whose count reaches 60 is
+locked, and phase 0 is taken when both reach it in the same cycle. The locked
+phase is applied within 6 receive cycles of the cycle in which the 64th
+preamble bit is on the pins, so a 160-bit preamble is enough for lock.
 
 After lock, the lane compares the grant's delimiter with the 16 windows that
 end in each receive cycle and accepts the earliest window whose number of
-mismatched bits is at most the grant's threshold. The first aligned payload
-word is written into the lane's FIFO within 5 receive cycles of the cycle in
-which the last delimiter bit is on the pins. A delimiter counts only if its
-last bit is on the pins within (window + 2) x 4 - 1 receive cycles after the
-arm cycle. Otherwise the burst is closed with status 1.
+mismatched bits is at most the grant's threshold. The first windows searched
+end in the word on the pins in the cycle in which the searching lane first
+sees a count of 60 or more. The first aligned payload word is written into the
+lane's FIFO within 5 receive cycles of the cycle in which the last delimiter
+bit is on the pins. A delimiter counts only if its last bit is on the pins
+within (window + 2) x 4 - 1 receive cycles after the arm cycle. Otherwise the
+burst is closed with status 1.
 
 5.4 Descrambling and FEC
 ------------------------
