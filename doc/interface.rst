@@ -253,6 +253,13 @@ idle, and no grant holds up its port past the end of its own frame. A grant
 for a frame two ahead (d = 2) waits. A grant that the aligner computed after
 a frame start never reaches the lane before that frame start.
 
+After a burst the lane is idle again from the third receive cycle after the
+cycle in which the burst's last bit is on the pins. After a burst of length
+0 it is idle from the fourth cycle after the cycle of its last delimiter bit,
+and after a burst closed with status 1 from 4 x window + 11 cycles after that
+burst's arm cycle. A grant whose arm cycle comes earlier finds the lane busy
+and is closed as a late grant.
+
 The lane takes the delimiter, threshold, fec setting and length of a grant
 at the arm time and keeps them to the end of the burst. The grant's slot in
 the grant FIFO is freed once the lane has written the grant's first word into
