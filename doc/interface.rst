@@ -670,7 +670,7 @@ table gives what each reset does when asserted alone.
 Reset       Effect
 ==========  ======================================================================================
 rst_core_n  Resets the whole core domain and all clk_rx logic. The core side of the register block is reset too, so FRAME_LEN returns to 77,760 and the profile table and counters to 0. Fab-side registers keep their values. Grants in the grant FIFOs are discarded, and the context words are cleared after the release. Bursts in progress and words not yet delivered are lost without a trailer, and mac_valid falls even with a word pending.
-rst_rx_n    Resets all clk_rx logic, the core sides of the rx FIFOs and grant FIFOs, and the frame counts on both sides. Grants still in the grant FIFOs, and allocations still inside the grant aligner, are discarded and produce no words. A burst already started in the core is closed. Its complete codewords are delivered as usual, the partial codeword is delivered undecoded and marked released, and the trailer has status 5 and corrupted set. A burst whose grant had only partly reached the core is dropped without output. The decoder, formatter, contexts and registers keep running.
+rst_rx_n    Resets all clk_rx logic, the core sides of the rx FIFOs and grant FIFOs, and the frame counts on both sides. Grants still in the grant FIFOs, and allocations still inside the grant aligner, are discarded and produce no words. A burst is closed if the core side had already taken the four entries of its grant word from the receive FIFO (section 4.3). Its complete codewords are delivered as usual, the partial codeword is delivered undecoded and marked released, and the trailer has status 5 and corrupted set. A burst of which the core side had taken fewer than four such entries is dropped without output. The decoder, formatter, contexts and registers keep running.
 rst_fab_n   Resets the register block on both its sides, so every register returns to its reset value and the profile table to 0. CTRL returns to 0, so the lanes close each grant they take with status 3 until software enables them again. Grants already accepted keep their profile copies. The core datapath, contexts and lanes keep running.
 ==========  ======================================================================================
 
