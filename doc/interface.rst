@@ -620,7 +620,11 @@ context read and update               the read returns the word before or after 
 
 When a port's grant FIFO is full, only that port's ready bit falls (section
 4.4). The grant aligner writes grants of one port in acceptance order, and
-the lane takes them in that order.
+the lane takes them in that order. The SoC must therefore present the
+allocations of one port in the order of their arm times, frame by frame
+(section 4.2). An allocation presented behind one with a later arm time
+waits behind that grant in the grant FIFO and is then closed as a late grant
+(status 2).
 
 9.3 Burst Profiles
 ------------------
