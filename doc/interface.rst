@@ -163,8 +163,8 @@ transferred, or replace it with one for another port.
 
 A port takes a new allocation only when none of its own is still being
 processed. Its ready bit is 0 in the cycles after a transfer and returns to 1
-in the ninth cycle after it at the earliest, so each port takes at most one
-allocation every 9 clk_core cycles. The four ports are paced independently.
+in the tenth cycle after it at the earliest, so each port takes at most one
+allocation every 10 clk_core cycles. The four ports are paced independently.
 
 mac_valid does not depend on mac_ready. Once mac_valid is high, it stays high
 with mac_data and mac_sideband unchanged until the word transfers.
@@ -224,9 +224,13 @@ Each lane keeps a frame timer and a 2-bit frame count. The timer restarts at 0
 with each frame start that reaches the lane and counts receive cycles,
 saturating at its maximum. The count increments with each frame start. A core
 or receive reset clears both, and the aligner's count F with them. The lane's
-timer starts from the frame-start pulse after it has crossed into clk_rx, a
-few receive cycles after bwmap_frame_start. The equalization delay absorbs
-this latency, and the guard time absorbs its variation of one receive cycle.
+timer starts from the frame-start pulse after it has crossed into clk_rx. It
+is 0 in the receive cycle that begins with the fourth or fifth rising clk_rx
+edge after the clk_core edge that samples bwmap_frame_start, 5.8 to 7.4 ns
+after that edge, and it is t in the cycle that begins t edges later. The
+equalization delay absorbs this latency, and the guard time absorbs its
+variation of one receive cycle, which follows from the phase of clk_rx
+against clk_core.
 
 4.3 Grant Handling in the Lane
 ------------------------------
@@ -248,6 +252,13 @@ A grant whose time has passed is therefore closed as soon as the lane is
 idle, and no grant holds up its port past the end of its own frame. A grant
 for a frame two ahead (d = 2) waits. A grant that the aligner computed after
 a frame start never reaches the lane before that frame start.
+
+After a burst the lane is idle again from the third receive cycle after the
+cycle in which the burst's last bit is on the pins. After a burst of length
+0 it is idle from the fourth cycle after the cycle of its last delimiter bit,
+and after a burst closed with status 1 from 4 x window + 11 cycles after that
+burst's arm cycle. A grant whose arm cycle comes earlier finds the lane busy
+and is closed as a late grant.
 
 The lane takes the delimiter, threshold, fec setting and length of a grant
 at the arm time and keeps them to the end of the burst. The grant's slot in
@@ -294,20 +305,23 @@ words followed by 4 parity words.
 5.3 Phase and Delimiter
 -----------------------
 
-For each sampling phase the lane counts transitions between successive bits
-over the last 64 bits, across receive cycle boundaries too. The first phase
-whose count reaches 60 is locked, and phase 0 is taken when both reach it in
-the same cycle. The locked phase is applied within 6 receive cycles of the
-cycle in which the 64th preamble bit is on the pins, so a 160-bit preamble is
-enough for lock.
+For each sampling phase the lane counts 64 transitions between successive
+bits, those among the 64 bits of four successive receive cycles and the one
+from the bit before them. The count judged in a cycle covers the words on the
+pins two to five cycles earlier. The first phase whose count reaches 60 is
+locked, and phase 0 is taken when both reach it in the same cycle. The locked
+phase is applied within 6 receive cycles of the cycle in which the 64th
+preamble bit is on the pins, so a 160-bit preamble is enough for lock.
 
 After lock, the lane compares the grant's delimiter with the 16 windows that
 end in each receive cycle and accepts the earliest window whose number of
-mismatched bits is at most the grant's threshold. The first aligned payload
-word is written into the lane's FIFO within 5 receive cycles of the cycle in
-which the last delimiter bit is on the pins. A delimiter counts only if its
-last bit is on the pins within (window + 2) x 4 - 1 receive cycles after the
-arm cycle. Otherwise the burst is closed with status 1.
+mismatched bits is at most the grant's threshold. The first windows searched
+end in the word on the pins in the cycle in which the searching lane first
+sees a count of 60 or more. The first aligned payload word is written into the
+lane's FIFO within 5 receive cycles of the cycle in which the last delimiter
+bit is on the pins. A delimiter counts only if its last bit is on the pins
+within (window + 2) x 4 - 1 receive cycles after the arm cycle. Otherwise the
+burst is closed with status 1.
 
 5.4 Descrambling and FEC
 ------------------------
@@ -367,9 +381,9 @@ Bits   Field           Meaning
 21:20  port            port of the burst
 19:12  onu             ONU index of the burst
 11     fec             the burst is FEC-protected
-10     corrected       payload word of a codeword with at least one corrected symbol
-9      uncorrectable   payload word of a codeword that failed decoding
-8      released        payload word of a codeword delivered undecoded (overload or cut)
+10     corrected       payload word of a codeword with at least one corrected symbol, 0 in header and trailer
+9      uncorrectable   payload word of a codeword that failed decoding, 0 in header and trailer
+8      released        payload word of a codeword delivered undecoded (overload or cut), 0 in header and trailer
 7:0    index           payload word index within the burst, mod 256, 0 in header and trailer
 =====  ==============  ======================================================================
 
@@ -482,7 +496,7 @@ Address  Name         Access  Side  Reset       Description
 0x044    PORT_STAT1   RO      core  0           port 1 counters
 0x048    PORT_STAT2   RO      core  0           port 2 counters
 0x04C    PORT_STAT3   RO      core  0           port 3 counters
-0x050    RELEASED     RO      core  0           codewords released by overload
+0x050    RELEASED     RO      core  0           codewords delivered undecoded, released by overload or cut by a receive reset
 =======  ===========  ======  ====  ==========  ==================================================
 
 7.2 Fields
@@ -509,7 +523,7 @@ CTX_CMD       31:0    1 read context, 2 write delay and profile from CTX_CFG, 3 
 PORT_STATp    15:0    bursts received (status 0, 4 or 5), wrapping
 PORT_STATp    23:16   late grants (status 2), saturating at 255
 PORT_STATp    31:24   lost bursts (status 1), saturating at 255
-RELEASED      15:0    codewords released by overload, saturating at 65,535
+RELEASED      15:0    codewords delivered undecoded, released by overload or cut by a receive reset, saturating at 65,535
 ============  ======  ==================================================================
 
 The four profile entries reset to zero. A context command acts on the
@@ -526,15 +540,30 @@ The slave answers as follows:
 
 * A fab-side register access completes with no wait state. A read right
   behind a write to the same register returns the new value.
-* A core-side access inserts wait states until the acknowledge returns,
-  which takes 4 to 6 wait states. A context command issued during the
-  clearing sweep after a core reset (section 8) waits for the sweep, up to
-  about 100 wait states.
+* A core-side access inserts wait states until the acknowledge returns. In
+  an idle block a context command (a CTX_CMD write of 1, 2 or 3) takes 6 or
+  7 wait states, depending on the phase of clk_core against clk_fab, and
+  every other core-side access takes 5. An access issued right behind
+  another core-side access takes up to 2 more, and one after a single idle
+  cycle up to 1 more, because the request is raised only after the previous
+  acknowledge has fallen.
+* A context command can also wait while lookups and counter updates use the
+  context memory (section 9.1). It waits one clk_core cycle for each lookup
+  or update served before it, and up to three more after a counter update of
+  its own port while that update is written back. Every 2.5 clk_core cycles
+  of such waiting add at most one wait state. Lookups come at most four in
+  any 10 clk_core cycles, so with lookups alone a context command takes at
+  most 8 wait states. Counter updates come one per trailer of a received
+  burst and at most one every 2 cycles, so a context command can wait for as
+  long as the trailers of its own port follow each other at that rate. A
+  context command issued during the clearing sweep after a core reset
+  (section 8) waits for the sweep, up to about 100 wait states.
 * An unmapped address, a size other than a word, an address with bits 1:0
   not zero, and a write to a read-only register get the two-cycle ERROR
   response and have no effect.
-* A read of a write-only register (PROF_COMMIT, CTX_CMD) returns 0 with
-  OKAY.
+* A read of a write-only register (PROF_COMMIT, CTX_CMD) is a core-side
+  access that returns 0 with OKAY. It waits for the acknowledge, and it gets
+  ERROR while the core domain is in reset, as every core-side access does.
 * A core-side access gets the two-cycle ERROR response when the core domain
   is in reset at the access (STATUS bit 0 is 0) or enters reset before the
   acknowledge. The core reset returns the core-side state to its reset
@@ -591,7 +620,11 @@ context read and update               the read returns the word before or after 
 
 When a port's grant FIFO is full, only that port's ready bit falls (section
 4.4). The grant aligner writes grants of one port in acceptance order, and
-the lane takes them in that order.
+the lane takes them in that order. The SoC must therefore present the
+allocations of one port in the order of their arm times, frame by frame
+(section 4.2). An allocation presented behind one with a later arm time
+waits behind that grant in the grant FIFO and is then closed as a late grant
+(status 2).
 
 9.3 Burst Profiles
 ------------------
@@ -641,7 +674,7 @@ table gives what each reset does when asserted alone.
 Reset       Effect
 ==========  ======================================================================================
 rst_core_n  Resets the whole core domain and all clk_rx logic. The core side of the register block is reset too, so FRAME_LEN returns to 77,760 and the profile table and counters to 0. Fab-side registers keep their values. Grants in the grant FIFOs are discarded, and the context words are cleared after the release. Bursts in progress and words not yet delivered are lost without a trailer, and mac_valid falls even with a word pending.
-rst_rx_n    Resets all clk_rx logic, the core sides of the rx FIFOs and grant FIFOs, and the frame counts on both sides. Grants still in the grant FIFOs, and allocations still inside the grant aligner, are discarded and produce no words. A burst already started in the core is closed. Its complete codewords are delivered as usual, the partial codeword is delivered undecoded and marked released, and the trailer has status 5 and corrupted set. A burst whose grant had only partly reached the core is dropped without output. The decoder, formatter, contexts and registers keep running.
+rst_rx_n    Resets all clk_rx logic, the core sides of the rx FIFOs and grant FIFOs, and the frame counts on both sides. Grants still in the grant FIFOs, and allocations still inside the grant aligner, are discarded and produce no words. A burst is closed if the core side had already taken the four entries of its grant word from the receive FIFO (section 4.3). Its complete codewords are delivered as usual, the partial codeword is delivered undecoded and marked released, and the trailer has status 5 and corrupted set. A burst of which the core side had taken fewer than four such entries is dropped without output. The decoder, formatter, contexts and registers keep running.
 rst_fab_n   Resets the register block on both its sides, so every register returns to its reset value and the profile table to 0. CTRL returns to 0, so the lanes close each grant they take with status 3 until software enables them again. Grants already accepted keep their profile copies. The core datapath, contexts and lanes keep running.
 ==========  ======================================================================================
 
