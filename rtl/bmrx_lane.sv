@@ -470,7 +470,12 @@ module bmrx_lane (
   assign data_dropped = out_valid_q && rxf_full && out_kind_q == KIND_DATA;
   assign take_end     = out_free && end_pending_q && (end_first_q || start_left_q == 3'd0);
   assign take_start   = out_free && !take_end && start_left_q != 3'd0;
-  assign take_data    = out_free && !take_end && start_left_q == 3'd0 && payload_word;
+
+  // The first DATA entry dropped or lost ends the burst's writes, so the core
+  // side never packs entries of two line words into one payload word. It
+  // discards the entries of the word that the cut leaves incomplete.
+  assign take_data    = out_free && !take_end && start_left_q == 3'd0 && payload_word
+                     && !overflow_q && !data_dropped;
   assign data_lost    = payload_word && !take_data;
 
   always_comb begin
