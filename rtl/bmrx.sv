@@ -218,6 +218,7 @@ module bmrx (
   logic [127:0]      grant_wr_data;
   logic [3:0]        grant_valid;
   logic [3:0][127:0] grant_data;
+  logic [3:0][1:0]   grant_waits;
   logic [3:0]        grant_pop;
 
   logic             lookup_valid;
@@ -267,8 +268,10 @@ module bmrx (
     .wr_data  (grant_wr_data),
     .rd_clk   (rx_clock),
     .rd_rst_n (rx_rst_n),
+    .rd_frame (frame_start),
     .rd_valid (grant_valid[0]),
     .rd_data  (grant_data[0]),
+    .rd_waits (grant_waits[0]),
     .rd_pop   (grant_pop[0])
   );
 
@@ -280,8 +283,10 @@ module bmrx (
     .wr_data  (grant_wr_data),
     .rd_clk   (rx_clock),
     .rd_rst_n (rx_rst_n),
+    .rd_frame (frame_start),
     .rd_valid (grant_valid[1]),
     .rd_data  (grant_data[1]),
+    .rd_waits (grant_waits[1]),
     .rd_pop   (grant_pop[1])
   );
 
@@ -293,8 +298,10 @@ module bmrx (
     .wr_data  (grant_wr_data),
     .rd_clk   (rx_clock),
     .rd_rst_n (rx_rst_n),
+    .rd_frame (frame_start),
     .rd_valid (grant_valid[2]),
     .rd_data  (grant_data[2]),
+    .rd_waits (grant_waits[2]),
     .rd_pop   (grant_pop[2])
   );
 
@@ -306,8 +313,10 @@ module bmrx (
     .wr_data  (grant_wr_data),
     .rd_clk   (rx_clock),
     .rd_rst_n (rx_rst_n),
+    .rd_frame (frame_start),
     .rd_valid (grant_valid[3]),
     .rd_data  (grant_data[3]),
+    .rd_waits (grant_waits[3]),
     .rd_pop   (grant_pop[3])
   );
 
@@ -330,6 +339,7 @@ module bmrx (
     .frame_start (frame_start),
     .grant_valid (grant_valid[0]),
     .grant_data  (grant_data[0]),
+    .grant_waits (grant_waits[0]),
     .grant_pop   (grant_pop[0]),
     .rxf_push    (rxf_push[0]),
     .rxf_data    (rxf_wdata[0]),
@@ -344,6 +354,7 @@ module bmrx (
     .frame_start (frame_start),
     .grant_valid (grant_valid[1]),
     .grant_data  (grant_data[1]),
+    .grant_waits (grant_waits[1]),
     .grant_pop   (grant_pop[1]),
     .rxf_push    (rxf_push[1]),
     .rxf_data    (rxf_wdata[1]),
@@ -358,6 +369,7 @@ module bmrx (
     .frame_start (frame_start),
     .grant_valid (grant_valid[2]),
     .grant_data  (grant_data[2]),
+    .grant_waits (grant_waits[2]),
     .grant_pop   (grant_pop[2]),
     .rxf_push    (rxf_push[2]),
     .rxf_data    (rxf_wdata[2]),
@@ -372,6 +384,7 @@ module bmrx (
     .frame_start (frame_start),
     .grant_valid (grant_valid[3]),
     .grant_data  (grant_data[3]),
+    .grant_waits (grant_waits[3]),
     .grant_pop   (grant_pop[3]),
     .rxf_push    (rxf_push[3]),
     .rxf_data    (rxf_wdata[3]),

@@ -9,8 +9,10 @@ module bmrx_grant_fifo (
   input  logic [127:0] wr_data,
   input  logic         rd_clk,
   input  logic         rd_rst_n,
+  input  logic         rd_frame,
   output logic         rd_valid,
   output logic [127:0] rd_data,
+  output logic [1:0]   rd_waits,
   input  logic         rd_pop
 );
 
@@ -40,6 +42,9 @@ module bmrx_grant_fifo (
   logic [6:0]  rd_bin_q;
   logic [6:0]  rd_gray_q;
   logic [6:0]  wr_gray_sync;
+  logic [6:0]  wr_bin_sync;
+  logic [6:0]  level;
+  logic [6:0]  waiting_q [3];
   fetch_t      fetch_q;
   logic        fetch_start;
   logic        ram_re;
@@ -162,6 +167,53 @@ module bmrx_grant_fifo (
       rd_gray_q <= to_gray(rd_bin_q + 7'd1);
     end else if (fetch_q == FETCH_WORD1) begin
       rd_valid  <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Frame starts waited
+  // ---------------------------------------------------------------------------
+  // waiting_q[0] counts the grants, from the head on, that were in the FIFO
+  // (past the write pointer's synchronizer) at the last frame start, and
+  // waiting_q[1] and waiting_q[2] those of the two frame starts before. The
+  // lane learns from them what the 2-bit frame tag cannot tell, how many of
+  // the last three frame starts its head grant waited through.
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      wr_bin_sync[i] = ^(wr_gray_sync >> i);
+    end
+  end
+
+  assign level = wr_bin_sync - rd_bin_q;
+
+  always_ff @(posedge rd_clk) begin
+    if (!rd_rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        waiting_q[i] <= 7'd0;
+      end
+    end else if (rd_frame) begin
+      waiting_q[0] <= level - {6'd0, rd_pop};
+      for (int i = 1; i < 3; i++) begin
+        waiting_q[i] <= waiting_q[i-1] - {6'd0, rd_pop && waiting_q[i-1] != 7'd0};
+      end
+    end else if (rd_pop) begin
+      for (int i = 0; i < 3; i++) begin
+        if (waiting_q[i] != 7'd0) begin
+          waiting_q[i] <= waiting_q[i] - 7'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    if (waiting_q[2] != 7'd0) begin
+      rd_waits = 2'd3;
+    end else if (waiting_q[1] != 7'd0) begin
+      rd_waits = 2'd2;
+    end else if (waiting_q[0] != 7'd0) begin
+      rd_waits = 2'd1;
+    end else begin
+      rd_waits = 2'd0;
     end
   end
 

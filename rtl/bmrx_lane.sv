@@ -9,6 +9,7 @@ module bmrx_lane (
   input  logic         frame_start,
   input  logic         grant_valid,
   input  logic [127:0] grant_data,
+  input  logic [1:0]   grant_waits,
   output logic         grant_pop,
   output logic         rxf_push,
   output logic [17:0]  rxf_data,
@@ -314,9 +315,18 @@ module bmrx_lane (
   // ---------------------------------------------------------------------------
   // Grant handling
   // ---------------------------------------------------------------------------
+  // A grant reaches the lane's side of its FIFO after the lane has counted
+  // every frame start before its transfer, and before the second one after
+  // it. Its tag names a frame at most two frame starts after the transfer. So
+  // a grant that waited there through the last three frame starts has passed
+  // its frame, and one that waited through the last two is at most due, in
+  // which case a tag delta of 1 or 2 means a passed frame.
   assign tag_delta      = grant_data[18:17] - frame_count_q;
   assign grant_due      = tag_delta == 2'd0 && frame_timer_q == grant_data[16:0];
-  assign grant_late     = tag_delta == 2'd3 || (tag_delta == 2'd0 && frame_timer_q > grant_data[16:0]);
+  assign grant_late     = grant_waits == 2'd3
+                       || (grant_waits == 2'd2 && tag_delta != 2'd0)
+                       || tag_delta == 2'd3
+                       || (tag_delta == 2'd0 && frame_timer_q > grant_data[16:0]);
   assign grant_refused  = !enable || grant_late;
   assign refused_status = !enable ? STATUS_DISABLED : STATUS_LATE;
 
