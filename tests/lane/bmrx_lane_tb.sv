@@ -37,6 +37,7 @@ module bmrx_lane_tb;
     .frame_start (frame_start),
     .grant_valid (grant_valid),
     .grant_data  (grant_data),
+    .grant_waits (2'd0),
     .grant_pop   (grant_pop),
     .rxf_push    (rxf_push),
     .rxf_data    (rxf_data),
