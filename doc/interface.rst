@@ -231,23 +231,27 @@ this latency, and the guard time absorbs its variation of one receive cycle.
 4.3 Grant Handling in the Lane
 ------------------------------
 
-An idle lane looks at the grant at the head of its FIFO and computes
-d = (frame_tag - frame count) mod 4. The lane acts as the table shows.
+An idle lane looks at the grant at the head of its FIFO and takes d, the
+number of frame starts from the lane's current frame to the frame that the
+grant's frame_tag names (section 4.2). d is at most 2, and it is negative
+when that frame has passed, by however many frame starts. The lane acts as
+the table shows.
 
-=================================  =============================================================
-Condition                          Action
-=================================  =============================================================
-lane enable 0                      grant taken, header and trailer with status 3, no payload
-d = 3                              grant taken, header and trailer with status 2 (late grant)
-d = 0 and timer > arm_time         grant taken, header and trailer with status 2 (late grant)
-d = 0 and timer = arm_time         grant taken, burst search started
-any other                          wait
-=================================  =============================================================
+====================================  =============================================================
+Condition                             Action
+====================================  =============================================================
+lane enable 0                         grant taken, header and trailer with status 3, no payload
+d < 0                                 grant taken, header and trailer with status 2 (late grant)
+d = 0 and timer > arm_time            grant taken, header and trailer with status 2 (late grant)
+d = 0 and timer = arm_time            grant taken, burst search started
+d > 0, or d = 0 and timer < arm_time  wait
+====================================  =============================================================
 
 A grant whose time has passed is therefore closed as soon as the lane is
-idle, and no grant holds up its port past the end of its own frame. A grant
-for a frame two ahead (d = 2) waits. A grant that the aligner computed after
-a frame start never reaches the lane before that frame start.
+idle, and no grant holds up its port past the end of its own frame. This
+holds however long the lane was busy with earlier bursts or held by a full
+receive FIFO. A grant that the aligner computed after a frame start never
+reaches the lane before that frame start.
 
 The lane takes the delimiter, threshold, fec setting and length of a grant
 at the arm time and keeps them to the end of the burst. The grant's slot in
@@ -348,6 +352,15 @@ Status  Meaning
 The lane samples its enable when it takes a grant. A burst in progress runs
 to its end even if the enable falls meanwhile.
 
+A burst with status 4 is cut in whole words. The payload words received in
+full before the first word that met a full FIFO are delivered in line order
+with indices 0, 1, 2 and so on, and every later word of the burst is
+dropped. No word is delivered when the lane's FIFO had no room for the
+burst's header as the payload began. In a burst with FEC, the codewords that
+were complete before the cut are decoded as usual, and the words of the
+codeword that the cut leaves partial are delivered undecoded and marked
+released.
+
 
 6. Output Words
 ===============
@@ -423,6 +436,10 @@ Bits    Field                   Meaning
 22:15   released                codewords delivered undecoded
 14:0    symbols                 symbols corrected, parity symbols included
 ======  ======================  ================================================
+
+With status 4 or 5, words counts the payload words delivered before the
+cut. The codeword counts cover the delivered codewords only, and a partial
+codeword of which words were delivered counts as released.
 
 The phase and mismatch fields depend on the lane status as follows.
 

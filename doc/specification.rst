@@ -291,10 +291,12 @@ cycle 4 x window + 4, so 3 cycles remain for the variation of its arrival.
 
 The lane writes 18-bit entries into its rx FIFO. Every grant that the lane
 pops produces four START entries, then DATA entries for a received burst, then
-one END entry. START and END entries wait for room in the FIFO, and a DATA
-entry that finds the FIFO full is dropped, which closes the burst with status
-4. An END entry still waiting from the previous burst goes ahead of the next
-START entries. The entry kinds are listed below.
+one END entry. START and END entries wait for room in the FIFO. A DATA entry
+that finds the FIFO full is dropped together with every later DATA entry of
+the burst, which closes with status 4. The parser on the core side discards
+the entries of a word that is incomplete at the END entry, so no payload word
+mixes two line words. An END entry still waiting from the previous burst goes
+ahead of the next START entries. The entry kinds are listed below.
 
 ====  =====  ========================================================================
 Kind  Name   Data [15:0]
@@ -345,6 +347,23 @@ receive cycle after the synchronized toggle changes, but a grant only three
 receive cycles after the synchronized pointer changes, because of the head
 prefetch. A lane therefore
 always sees a frame start before any grant computed after it.
+
+The 2-bit frame tag gives d of the interface specification, section 4.3,
+only modulo 4. Each grant FIFO therefore counts, at every frame start that
+reaches the lanes, the grants that have passed its write pointer's
+synchronizer. It keeps these counts for the last three frame starts and
+decrements them as grants are popped, so the lane knows how many of those
+frame starts its head grant has waited through. The synchronized pointer of
+a grant computed after a frame start changes at least two receive cycles
+after the synchronized toggle, so the grant is not counted at that frame
+start. It is counted at the second frame start after its transfer at the
+latest, because its pointer moves within 60 cycles of the transfer (8 cycles
+when the lookup is not held, at most 15 in the bench runs) and frame starts
+are at least 64 cycles apart. A grant that waited through the last three
+frame starts was thus transferred before the first of them, and its frame
+has passed. A grant that waited through the last two names at most the
+current frame, so it is late unless its tag equals the lane's frame count.
+For every other grant d lies between -1 and 2, and the tag gives it exactly.
 
 3.4 Decoder
 -----------
