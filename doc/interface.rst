@@ -499,7 +499,7 @@ Address  Name         Access  Side  Reset       Description
 0x044    PORT_STAT1   RO      core  0           port 1 counters
 0x048    PORT_STAT2   RO      core  0           port 2 counters
 0x04C    PORT_STAT3   RO      core  0           port 3 counters
-0x050    RELEASED     RO      core  0           codewords released by overload
+0x050    RELEASED     RO      core  0           codewords delivered undecoded
 =======  ===========  ======  ====  ==========  ==================================================
 
 7.2 Fields
@@ -526,7 +526,7 @@ CTX_CMD       31:0    1 read context, 2 write delay and profile from CTX_CFG, 3 
 PORT_STATp    15:0    bursts received (status 0, 4 or 5), wrapping
 PORT_STATp    23:16   late grants (status 2), saturating at 255
 PORT_STATp    31:24   lost bursts (status 1), saturating at 255
-RELEASED      15:0    codewords released by overload, saturating at 65,535
+RELEASED      15:0    codewords marked released (overload, or the partial codeword of a cut burst), saturating at 65,535
 ============  ======  ==================================================================
 
 The four profile entries reset to zero. A context command acts on the
