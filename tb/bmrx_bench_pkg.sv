@@ -238,6 +238,7 @@ package bmrx_bench_pkg;
     bit          allow_release;
     bit          may_overflow;
     bit          may_late;
+    bit          drop_whole;      // status 4 delivers a prefix of the words
 
     // Observed at the MAC
     int          seen_flags [$];

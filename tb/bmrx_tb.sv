@@ -610,7 +610,7 @@ module bmrx_tb;
         fail($sformatf("port %0d alloc %0d word %0d: flags %03b on an unprotected burst", b.port, b.alloc_id, index, flags));
       // Dropped entries leave the words of a lane status 4 undefined, so the
       // data is judged once the trailer gives the status.
-      if (b.may_overflow) begin
+      if (b.may_overflow && !b.drop_whole) begin
         b.seen_data.push_back(data);
         return;
       end
@@ -621,7 +621,7 @@ module bmrx_tb;
     cw = index / CW_DATA_WORDS;
     if (index % CW_DATA_WORDS == 0)
       b.cw_out_ns[cw] = $realtime;
-    release_ok = b.allow_release || b.may_cut;
+    release_ok = b.allow_release || b.may_cut || b.drop_whole;
     if (flags == 3'b001 && release_ok) begin
       want_flags = 3'b001;
       want = b.raw[index];
@@ -691,6 +691,9 @@ module bmrx_tb;
                        b.port, b.alloc_id, data[45:39], b.delimiter_errors));
     end
 
+    if (b.drop_whole && b.fec && words > 0)
+      check_cut_codewords(b, words);
+
     // Codeword counts from the flags seen
     corrected = 0;
     failed    = 0;
@@ -733,6 +736,21 @@ module bmrx_tb;
       ST_LATE:     stat_late[b.port]++;
       default: ;
     endcase
+  endfunction
+
+  // Only the codeword that a drop leaves partial may be released. Its last
+  // delivered word ends its data or lies inside it, so a codeword cut in its
+  // parity may come either way.
+  function automatic void check_cut_codewords(burst b, int words);
+    int last;
+    last = (words - 1) / CW_DATA_WORDS;
+    foreach (b.seen_flags[j])
+      if (b.seen_flags[j] == 3'b001 && j != last && !b.allow_release && !b.may_cut)
+        fail($sformatf("port %0d alloc %0d codeword %0d: released, but the burst was cut in codeword %0d",
+                       b.port, b.alloc_id, j, last));
+    if (words < b.cw_first[last] + b.cw_words[last] && b.seen_flags[last] != 3'b001)
+      fail($sformatf("port %0d alloc %0d codeword %0d: %0d of its %0d words delivered with flags %03b, expected released",
+                     b.port, b.alloc_id, last, words - b.cw_first[last], b.cw_words[last], b.seen_flags[last]));
   endfunction
 
   // ===========================================================================
@@ -2065,7 +2083,7 @@ module bmrx_tb;
   // ---------------------------------------------------------------------------
   task automatic test_stall();
     int arm;
-    watchdog_ns = 60000.0;
+    watchdog_ns = 70000.0;
     mac_mode = 2;
     bring_up(2000);
     for (int f = 0; f < 3; f++) begin
@@ -2087,6 +2105,68 @@ module bmrx_tb;
     check_counters();
     stall_full();
     stall_trickle();
+    stall_truncate();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Bursts cut in whole words by full receive FIFOs
+  // ---------------------------------------------------------------------------
+  // A burst of 100 words on every lane fills the stores while the MAC is held
+  // off for 1.5 us. Each lane then takes a second grant whose START entries
+  // wait for room, and whose burst is still on the line when the MAC returns.
+  // Bursts of 10 to 100 words follow back to back, on ports 2 and 3 every
+  // second one protected. A burst that loses words must deliver its first
+  // words unchanged and in order.
+  task automatic stall_truncate();
+    int   stall_from   = 100;
+    int   stall_cycles = 933;
+    burst b;
+    int   arm;
+    int   length;
+    int   role;
+    int   seen;
+    int   dropped;
+    note("stall_truncate: four lanes, MAC held off for 1.5 us");
+    mac_mode = 0;
+    wait_frame();
+    seen = finished.size();
+    for (int p = 0; p < 4; p++) begin
+      arm = 60;
+      for (int k = 0; arm < 1900; k++) begin
+        if (p >= 2 && k % 2 == 1)
+          role = 0;
+        else
+          role = 1 + 2 * (k % 2);
+        length = (k < 2) ? 100 : rand_range(10, 100);
+        b = make_burst(p, role, arm, length);
+        b.plan_random_max = 12;
+        b.drop_whole   = 1'b1;
+        b.may_overflow = 1'b1;
+        b.may_late     = 1'b1;
+        offer(b);
+        if (k == 0)
+          arm = stall_from + stall_cycles - 300 + 24 * p;
+        else
+          arm = next_arm(p, role, arm, length);
+      end
+    end
+    wait_accepted(1000.0);
+    wait_frame();
+    wait_rx(stall_from);
+    mac_mode = 3;
+    wait_rx(stall_cycles);
+    mac_mode = 0;
+    wait_frame();
+    drain(8000.0);
+
+    dropped = 0;
+    for (int i = seen; i < finished.size(); i++)
+      if (finished[i].status_seen == ST_OVERFLOW)
+        dropped++;
+    if (dropped == 0)
+      fail("stall_truncate: no burst lost words, the receive FIFOs never filled");
+    note($sformatf("stall_truncate: %0d of %0d bursts cut", dropped, finished.size() - seen));
+    check_counters();
   endtask
 
   // ---------------------------------------------------------------------------
