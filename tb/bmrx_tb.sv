@@ -1226,6 +1226,15 @@ module bmrx_tb;
     frames_on = 1'b1;
   endtask
 
+  task automatic change_frame_len(int frame_len);
+    frames_on = 1'b0;
+    reg_write(REG_FRAME_LEN, 32'(frame_len));
+    frame_len_model = frame_len;
+    repeat (64)
+      @(posedge clk_core);
+    start_frames(frame_len);
+  endtask
+
   task automatic configure(int frame_len);
     reg_write(REG_FRAME_LEN, 32'(frame_len));
     frame_len_model = frame_len;
@@ -2455,7 +2464,7 @@ module bmrx_tb;
     burst b;
     int   arm;
     real  deadline;
-    watchdog_ns = 40000.0;
+    watchdog_ns = 60000.0;
     mac_mode = 1;
     bring_up(2000);
     wait_frame();
@@ -2550,6 +2559,77 @@ module bmrx_tb;
     for (int p = 0; p < 3; p++)
       lane_enable_model[p] = 1'b1;
     drain(2000.0);
+    check_counters();
+    frames_alias();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Grants that reach their lane two or more frames late
+  // ---------------------------------------------------------------------------
+  // Frames of 600 receive cycles keep both cases short. In the first, a burst
+  // of four frames keeps lane 0 busy, and the grant behind it comes from the
+  // burst's own frame. In the second, lane 2 is held for three frames by
+  // START entries that wait for room while the MAC is off. Either late grant
+  // must close at once with status 2, and a grant four frames later, with the
+  // same frame tag and its burst at the same arm time, must receive it.
+  task automatic frames_alias();
+    burst long_burst;
+    burst behind;
+    burst ahead;
+    burst held;
+    burst stale;
+    burst later;
+    burst b;
+    mac_mode = 0;
+    change_frame_len(600);
+
+    note("frames_alias: lane 0 busy with a burst of 620 words for four frame starts");
+    wait_frame();
+    long_burst = make_burst(0, 1, 100, 620);
+    offer(long_burst);
+    behind = make_burst(0, 1, 450, 4);
+    behind.planned_late = 1'b1;
+    offer(behind);
+    repeat (4)
+      wait_frame();
+    ahead = make_burst(0, 1, 450, 4);
+    offer(ahead);
+    wait_frame();
+    wait_frame();
+    drain(4000.0);
+    note($sformatf("frames_alias: lane 0 late grant status %0d, grant four frames on status %0d",
+                   behind.status_seen, ahead.status_seen));
+
+    note("frames_alias: lane 2 held by START entries while the MAC is off for three frames");
+    wait_frame();
+    for (int p = 0; p < 4; p++) begin
+      b = make_burst(p, 1, 50, 100);
+      b.may_overflow = 1'b1;
+      b.may_late     = 1'b1;
+      offer(b);
+    end
+    wait_accepted(500.0);
+    mac_mode = 3;
+    wait_frame();
+    held = make_burst(2, 1, 100, 20);
+    held.may_overflow = 1'b1;
+    held.may_late     = 1'b1;
+    offer(held);
+    stale = make_burst(2, 1, 400, 4);
+    stale.planned_late = 1'b1;
+    offer(stale);
+    repeat (3)
+      wait_frame();
+    wait_rx(50);
+    mac_mode = 0;
+    wait_frame();
+    later = make_burst(2, 1, 400, 4);
+    offer(later);
+    wait_frame();
+    wait_frame();
+    drain(4000.0);
+    note($sformatf("frames_alias: lane 2 held grant status %0d, late grant status %0d, grant four frames on status %0d",
+                   held.status_seen, stale.status_seen, later.status_seen));
     check_counters();
   endtask
 
