@@ -26,6 +26,10 @@ module bmrx_tb;
   // reset is judged as soon as its first edge has passed.
   localparam int POWER_UP_EDGES = 3;
 
+  // Longest MAC pause in the paced mode, where every pause of p cycles is
+  // followed by ceil(12p/7) ready cycles, so the MAC takes at least 12 of 19
+  localparam int MAC_PAUSE_LONGEST = 7;
+
   // ===========================================================================
   // Clocks and resets
   // ===========================================================================
@@ -300,11 +304,15 @@ module bmrx_tb;
   event   ev_frame;
   event   ev_trailer;
 
-  int     mac_mode      = 0;    // 0 always ready, 1 random, 2 long stretches, 3 held low
+  int     mac_mode      = 0;    // 0 always ready, 1 random, 2 long stretches, 3 held low, 4 paced pauses
   int     mac_ready_pct = 85;
   int     mac_stretch   = 0;
   int     mac_pulses    = 0;    // ready cycles left in mode 3
+  int     mac_pause     = 0;    // length of the current pause in mode 4
+  int     mac_pause_min = 7;
+  int     mac_pause_max = 7;
   bit     bwmap_hold    = 1'b0; // no new allocations presented
+  bit     feeding       = 1'b0; // closed grants offered on ports 1 to 3
   int     rr_port       = 0;
 
   // ===========================================================================
@@ -444,6 +452,20 @@ module bmrx_tb;
         mac_ready <= (mac_pulses > 0);
         if (mac_pulses > 0)
           mac_pulses--;
+      end
+      4: begin
+        if (mac_stretch <= 0) begin
+          if (mac_ready) begin
+            mac_ready <= 1'b0;
+            mac_pause = rand_range(mac_pause_min, mac_pause_max);
+            mac_stretch = mac_pause;
+          end
+          else begin
+            mac_ready <= 1'b1;
+            mac_stretch = (12 * mac_pause + 6) / 7;
+          end
+        end
+        mac_stretch--;
       end
       default: begin
         if (mac_stretch <= 0) begin
@@ -1219,6 +1241,67 @@ module bmrx_tb;
     return next_arm(port, role, arm, length);
   endfunction
 
+  // Bursts back to back on every lane of a port mask, carried across frame
+  // ends, each codeword with errors_min to errors_max symbol errors
+  burst streamed [$];
+
+  task automatic stream_bursts(logic [3:0] ports, int role, int count, int length_min, int length_max,
+                               int errors_min, int errors_max, int gap);
+    int   arm [4];
+    int   sent [4];
+    int   period;
+    int   length;
+    bit   more;
+    burst b;
+    streamed.delete();
+    period = int'($floor(real'(fs_period) * core_period_ns / 1.6075));
+    foreach (arm[p]) begin
+      arm[p]  = 60;
+      sent[p] = 0;
+    end
+    do begin
+      wait_frame();
+      more = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        if (!ports[p])
+          continue;
+        while (sent[p] < count && arm[p] < frame_len_model) begin
+          length = rand_range(length_min, length_max);
+          b = make_burst(p, role, arm[p], length);
+          for (int j = 0; j < (length + CW_DATA_WORDS - 1) / CW_DATA_WORDS; j++)
+            b.plan_errors.push_back(rand_range(errors_min, errors_max));
+          offer(b);
+          streamed.push_back(b);
+          sent[p]++;
+          arm[p] += cycles_of(p, role, length) + gap;
+        end
+        arm[p] = (arm[p] - period < 48) ? 48 : arm[p] - period;
+        if (sent[p] < count)
+          more = 1'b1;
+      end
+    end while (more);
+  endtask
+
+  function automatic void stream_outcome(string name);
+    int dropped;
+    int released;
+    int codewords;
+    dropped   = 0;
+    released  = 0;
+    codewords = 0;
+    foreach (streamed[i]) begin
+      if (streamed[i].status_seen == ST_OVERFLOW)
+        dropped++;
+      foreach (streamed[i].seen_flags[j]) begin
+        codewords++;
+        if (streamed[i].seen_flags[j] == 3'b001)
+          released++;
+      end
+    end
+    note($sformatf("%s: %0d bursts, %0d with lane status 4, %0d of %0d codewords released",
+                   name, streamed.size(), dropped, released, codewords));
+  endfunction
+
   task automatic start_frames(int frame_len);
     fs_period = int'($ceil(real'(frame_len) * 1.6075 / core_period_ns)) + 8;
     @(posedge clk_core);
@@ -1895,7 +1978,7 @@ module bmrx_tb;
     int   lengths [$];
     int   errors [$];
     int   places [$];
-    watchdog_ns = 110000.0;
+    watchdog_ns = 220000.0;
     mac_mode = 1;
     mac_ready_pct = 90;
     load_rs_cases();
@@ -1949,6 +2032,39 @@ module bmrx_tb;
     drain(8000.0);
     check_counters();
     longest_burst();
+    fec_paced_mac();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Rated load against a MAC at its least rate
+  // ---------------------------------------------------------------------------
+  // Four aligned lanes receive bursts of four full codewords back to back,
+  // each codeword with 4 to 16 errors. The MAC first takes 12 of every 19
+  // cycles in runs of 12, then the same share with pauses of up to
+  // MAC_PAUSE_LONGEST cycles. Every codeword must be decoded and no word lost.
+  task automatic fec_paced_mac();
+    mac_mode = 0;
+    change_frame_len(3000);
+
+    note("fec_paced_mac: MAC ready in 12 of every 19 cycles");
+    mac_pause_min = 7;
+    mac_pause_max = 7;
+    mac_mode = 4;
+    stream_bursts(4'hF, 0, 12, 108, 108, 4, 16, 8);
+    wait_frame();
+    drain(10000.0);
+    stream_outcome("fec_paced_mac 12 of 19");
+
+    note($sformatf("fec_paced_mac: MAC pauses of %0d to %0d cycles",
+                   (MAC_PAUSE_LONGEST + 1) / 2, MAC_PAUSE_LONGEST));
+    mac_pause_min = (MAC_PAUSE_LONGEST + 1) / 2;
+    mac_pause_max = MAC_PAUSE_LONGEST;
+    stream_bursts(4'hF, 0, 12, 108, 108, 4, 16, 8);
+    wait_frame();
+    drain(10000.0);
+    stream_outcome("fec_paced_mac longest pause");
+    mac_mode = 0;
+    check_counters();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2042,7 +2158,7 @@ module bmrx_tb;
   // ---------------------------------------------------------------------------
   task automatic test_overload();
     burst b;
-    watchdog_ns = 30000.0;
+    watchdog_ns = 60000.0;
     mac_mode = 0;
     bring_up(2000);
     wait_frame();
@@ -2084,6 +2200,43 @@ module bmrx_tb;
       fail("overload: no codeword was released, the overload path was not reached");
     else
       note($sformatf("overload: %0d codewords released", released_total));
+    check_counters();
+    overload_closed_grants();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Closed grants of three lanes beside protected bursts on the fourth
+  // ---------------------------------------------------------------------------
+  // Lanes 1 to 3 are disabled and are offered an allocation whenever their
+  // ready bit allows, at most one every 10 cycles each, which they close at
+  // once. Lane 0 receives 30 protected bursts of 27 to 54 words back to back,
+  // every codeword with 16 errors, one codeword per 200 ns. The MAC is always
+  // ready, so no word may be dropped and no codeword released.
+  task automatic overload_closed_grants();
+    note("overload_closed_grants: lane 0 back to back with 16 errors a codeword, lanes 1 to 3 disabled");
+    mac_mode = 0;
+    reg_write(REG_CTRL, 32'h1);
+    for (int p = 1; p < 4; p++)
+      lane_enable_model[p] = 1'b0;
+    wait_rx(20);
+    feeding = 1'b1;
+    fork
+      while (feeding) begin
+        for (int p = 1; p < 4; p++)
+          if (alloc_q[p].size() < 2)
+            offer(make_burst(p, 1, 100, 4));
+        repeat (5)
+          @(posedge clk_core);
+      end
+    join_none
+    stream_bursts(4'b0001, 0, 30, 27, 54, 16, 16, 8);
+    feeding = 1'b0;
+    wait_frame();
+    drain(10000.0);
+    stream_outcome("overload_closed_grants");
+    reg_write(REG_CTRL, 32'hF);
+    foreach (lane_enable_model[p])
+      lane_enable_model[p] = 1'b1;
     check_counters();
   endtask
 
