@@ -2273,12 +2273,13 @@ module bmrx_tb;
   // ---------------------------------------------------------------------------
   // Bursts cut in whole words by full receive FIFOs
   // ---------------------------------------------------------------------------
-  // A burst of 100 words on every lane fills the stores while the MAC is held
-  // off for 1.5 us. Each lane then takes a second grant whose START entries
-  // wait for room, and whose burst is still on the line when the MAC returns.
-  // Bursts of 10 to 100 words follow back to back, on ports 2 and 3 every
-  // second one protected. A burst that loses words must deliver its first
-  // words unchanged and in order.
+  // The first burst of every lane fills the stores while the MAC is held off
+  // for 1.5 us. Lane 0's has 300 words and runs through the whole stall, so
+  // its FIFO turns full and free again inside one burst. Lanes 1 to 3 each
+  // take a second grant whose START entries wait for room, and whose burst
+  // is still on the line when the MAC returns. Bursts of 10 to 100 words
+  // follow back to back, on ports 2 and 3 every second one protected. A burst
+  // that loses words must deliver its first words unchanged and in order.
   task automatic stall_truncate();
     int   stall_from   = 100;
     int   stall_cycles = 933;
@@ -2299,14 +2300,19 @@ module bmrx_tb;
           role = 0;
         else
           role = 1 + 2 * (k % 2);
-        length = (k < 2) ? 100 : rand_range(10, 100);
+        if (p == 0 && k == 0)
+          length = 300;
+        else if (k < 2)
+          length = 100;
+        else
+          length = rand_range(10, 100);
         b = make_burst(p, role, arm, length);
         b.plan_random_max = 12;
         b.drop_whole   = 1'b1;
         b.may_overflow = 1'b1;
         b.may_late     = 1'b1;
         offer(b);
-        if (k == 0)
+        if (k == 0 && p > 0)
           arm = stall_from + stall_cycles - 300 + 24 * p;
         else
           arm = next_arm(p, role, arm, length);
