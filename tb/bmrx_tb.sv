@@ -26,6 +26,10 @@ module bmrx_tb;
   // reset is judged as soon as its first edge has passed.
   localparam int POWER_UP_EDGES = 3;
 
+  // Longest MAC pause in the paced mode, where every pause of p cycles is
+  // followed by ceil(12p/7) ready cycles, so the MAC takes at least 12 of 19
+  localparam int MAC_PAUSE_LONGEST = 7;
+
   // ===========================================================================
   // Clocks and resets
   // ===========================================================================
@@ -300,11 +304,15 @@ module bmrx_tb;
   event   ev_frame;
   event   ev_trailer;
 
-  int     mac_mode      = 0;    // 0 always ready, 1 random, 2 long stretches, 3 held low
+  int     mac_mode      = 0;    // 0 always ready, 1 random, 2 long stretches, 3 held low, 4 paced pauses
   int     mac_ready_pct = 85;
   int     mac_stretch   = 0;
   int     mac_pulses    = 0;    // ready cycles left in mode 3
+  int     mac_pause     = 0;    // length of the current pause in mode 4
+  int     mac_pause_min = 7;
+  int     mac_pause_max = 7;
   bit     bwmap_hold    = 1'b0; // no new allocations presented
+  bit     feeding       = 1'b0; // closed grants offered on ports 1 to 3
   int     rr_port       = 0;
 
   // ===========================================================================
@@ -444,6 +452,20 @@ module bmrx_tb;
         mac_ready <= (mac_pulses > 0);
         if (mac_pulses > 0)
           mac_pulses--;
+      end
+      4: begin
+        if (mac_stretch <= 0) begin
+          if (mac_ready) begin
+            mac_ready <= 1'b0;
+            mac_pause = rand_range(mac_pause_min, mac_pause_max);
+            mac_stretch = mac_pause;
+          end
+          else begin
+            mac_ready <= 1'b1;
+            mac_stretch = (12 * mac_pause + 6) / 7;
+          end
+        end
+        mac_stretch--;
       end
       default: begin
         if (mac_stretch <= 0) begin
@@ -610,7 +632,7 @@ module bmrx_tb;
         fail($sformatf("port %0d alloc %0d word %0d: flags %03b on an unprotected burst", b.port, b.alloc_id, index, flags));
       // Dropped entries leave the words of a lane status 4 undefined, so the
       // data is judged once the trailer gives the status.
-      if (b.may_overflow) begin
+      if (b.may_overflow && !b.drop_whole) begin
         b.seen_data.push_back(data);
         return;
       end
@@ -621,7 +643,7 @@ module bmrx_tb;
     cw = index / CW_DATA_WORDS;
     if (index % CW_DATA_WORDS == 0)
       b.cw_out_ns[cw] = $realtime;
-    release_ok = b.allow_release || b.may_cut;
+    release_ok = b.allow_release || b.may_cut || b.drop_whole;
     if (flags == 3'b001 && release_ok) begin
       want_flags = 3'b001;
       want = b.raw[index];
@@ -691,6 +713,9 @@ module bmrx_tb;
                        b.port, b.alloc_id, data[45:39], b.delimiter_errors));
     end
 
+    if (b.drop_whole && b.fec && words > 0)
+      check_cut_codewords(b, words);
+
     // Codeword counts from the flags seen
     corrected = 0;
     failed    = 0;
@@ -733,6 +758,21 @@ module bmrx_tb;
       ST_LATE:     stat_late[b.port]++;
       default: ;
     endcase
+  endfunction
+
+  // Only the codeword that a drop leaves partial may be released. Its last
+  // delivered word ends its data or lies inside it, so a codeword cut in its
+  // parity may come either way.
+  function automatic void check_cut_codewords(burst b, int words);
+    int last;
+    last = (words - 1) / CW_DATA_WORDS;
+    foreach (b.seen_flags[j])
+      if (b.seen_flags[j] == 3'b001 && j != last && !b.allow_release && !b.may_cut)
+        fail($sformatf("port %0d alloc %0d codeword %0d: released, but the burst was cut in codeword %0d",
+                       b.port, b.alloc_id, j, last));
+    if (words < b.cw_first[last] + b.cw_words[last] && b.seen_flags[last] != 3'b001)
+      fail($sformatf("port %0d alloc %0d codeword %0d: %0d of its %0d words delivered with flags %03b, expected released",
+                     b.port, b.alloc_id, last, words - b.cw_first[last], b.cw_words[last], b.seen_flags[last]));
   endfunction
 
   // ===========================================================================
@@ -1201,11 +1241,81 @@ module bmrx_tb;
     return next_arm(port, role, arm, length);
   endfunction
 
+  // Bursts back to back on every lane of a port mask, carried across frame
+  // ends, each codeword with errors_min to errors_max symbol errors
+  burst streamed [$];
+
+  task automatic stream_bursts(logic [3:0] ports, int role, int count, int length_min, int length_max,
+                               int errors_min, int errors_max, int gap);
+    int   arm [4];
+    int   sent [4];
+    int   period;
+    int   length;
+    bit   more;
+    burst b;
+    streamed.delete();
+    period = int'($floor(real'(fs_period) * core_period_ns / 1.6075));
+    foreach (arm[p]) begin
+      arm[p]  = 60;
+      sent[p] = 0;
+    end
+    do begin
+      wait_frame();
+      more = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        if (!ports[p])
+          continue;
+        while (sent[p] < count && arm[p] < frame_len_model) begin
+          length = rand_range(length_min, length_max);
+          b = make_burst(p, role, arm[p], length);
+          for (int j = 0; j < (length + CW_DATA_WORDS - 1) / CW_DATA_WORDS; j++)
+            b.plan_errors.push_back(rand_range(errors_min, errors_max));
+          offer(b);
+          streamed.push_back(b);
+          sent[p]++;
+          arm[p] += cycles_of(p, role, length) + gap;
+        end
+        arm[p] = (arm[p] - period < 48) ? 48 : arm[p] - period;
+        if (sent[p] < count)
+          more = 1'b1;
+      end
+    end while (more);
+  endtask
+
+  function automatic void stream_outcome(string name);
+    int dropped;
+    int released;
+    int codewords;
+    dropped   = 0;
+    released  = 0;
+    codewords = 0;
+    foreach (streamed[i]) begin
+      if (streamed[i].status_seen == ST_OVERFLOW)
+        dropped++;
+      foreach (streamed[i].seen_flags[j]) begin
+        codewords++;
+        if (streamed[i].seen_flags[j] == 3'b001)
+          released++;
+      end
+    end
+    note($sformatf("%s: %0d bursts, %0d with lane status 4, %0d of %0d codewords released",
+                   name, streamed.size(), dropped, released, codewords));
+  endfunction
+
   task automatic start_frames(int frame_len);
     fs_period = int'($ceil(real'(frame_len) * 1.6075 / core_period_ns)) + 8;
     @(posedge clk_core);
     next_fs_cycle = core_cycle + 16;
     frames_on = 1'b1;
+  endtask
+
+  task automatic change_frame_len(int frame_len);
+    frames_on = 1'b0;
+    reg_write(REG_FRAME_LEN, 32'(frame_len));
+    frame_len_model = frame_len;
+    repeat (64)
+      @(posedge clk_core);
+    start_frames(frame_len);
   endtask
 
   task automatic configure(int frame_len);
@@ -1868,7 +1978,7 @@ module bmrx_tb;
     int   lengths [$];
     int   errors [$];
     int   places [$];
-    watchdog_ns = 110000.0;
+    watchdog_ns = 220000.0;
     mac_mode = 1;
     mac_ready_pct = 90;
     load_rs_cases();
@@ -1922,6 +2032,39 @@ module bmrx_tb;
     drain(8000.0);
     check_counters();
     longest_burst();
+    fec_paced_mac();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Rated load against a MAC at its least rate
+  // ---------------------------------------------------------------------------
+  // Four aligned lanes receive bursts of four full codewords back to back,
+  // each codeword with 4 to 16 errors. The MAC first takes 12 of every 19
+  // cycles in runs of 12, then the same share with pauses of up to
+  // MAC_PAUSE_LONGEST cycles. Every codeword must be decoded and no word lost.
+  task automatic fec_paced_mac();
+    mac_mode = 0;
+    change_frame_len(3000);
+
+    note("fec_paced_mac: MAC ready in 12 of every 19 cycles");
+    mac_pause_min = 7;
+    mac_pause_max = 7;
+    mac_mode = 4;
+    stream_bursts(4'hF, 0, 12, 108, 108, 4, 16, 8);
+    wait_frame();
+    drain(10000.0);
+    stream_outcome("fec_paced_mac 12 of 19");
+
+    note($sformatf("fec_paced_mac: MAC pauses of %0d to %0d cycles",
+                   (MAC_PAUSE_LONGEST + 1) / 2, MAC_PAUSE_LONGEST));
+    mac_pause_min = (MAC_PAUSE_LONGEST + 1) / 2;
+    mac_pause_max = MAC_PAUSE_LONGEST;
+    stream_bursts(4'hF, 0, 12, 108, 108, 4, 16, 8);
+    wait_frame();
+    drain(10000.0);
+    stream_outcome("fec_paced_mac longest pause");
+    mac_mode = 0;
+    check_counters();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2015,7 +2158,7 @@ module bmrx_tb;
   // ---------------------------------------------------------------------------
   task automatic test_overload();
     burst b;
-    watchdog_ns = 30000.0;
+    watchdog_ns = 60000.0;
     mac_mode = 0;
     bring_up(2000);
     wait_frame();
@@ -2058,6 +2201,43 @@ module bmrx_tb;
     else
       note($sformatf("overload: %0d codewords released", released_total));
     check_counters();
+    overload_closed_grants();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Closed grants of three lanes beside protected bursts on the fourth
+  // ---------------------------------------------------------------------------
+  // Lanes 1 to 3 are disabled and are offered an allocation whenever their
+  // ready bit allows, at most one every 10 cycles each, which they close at
+  // once. Lane 0 receives 30 protected bursts of 27 to 54 words back to back,
+  // every codeword with 16 errors, one codeword per 200 ns. The MAC is always
+  // ready, so no word may be dropped and no codeword released.
+  task automatic overload_closed_grants();
+    note("overload_closed_grants: lane 0 back to back with 16 errors a codeword, lanes 1 to 3 disabled");
+    mac_mode = 0;
+    reg_write(REG_CTRL, 32'h1);
+    for (int p = 1; p < 4; p++)
+      lane_enable_model[p] = 1'b0;
+    wait_rx(20);
+    feeding = 1'b1;
+    fork
+      while (feeding) begin
+        for (int p = 1; p < 4; p++)
+          if (alloc_q[p].size() < 2)
+            offer(make_burst(p, 1, 100, 4));
+        repeat (5)
+          @(posedge clk_core);
+      end
+    join_none
+    stream_bursts(4'b0001, 0, 30, 27, 54, 16, 16, 8);
+    feeding = 1'b0;
+    wait_frame();
+    drain(10000.0);
+    stream_outcome("overload_closed_grants");
+    reg_write(REG_CTRL, 32'hF);
+    foreach (lane_enable_model[p])
+      lane_enable_model[p] = 1'b1;
+    check_counters();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2065,7 +2245,7 @@ module bmrx_tb;
   // ---------------------------------------------------------------------------
   task automatic test_stall();
     int arm;
-    watchdog_ns = 60000.0;
+    watchdog_ns = 70000.0;
     mac_mode = 2;
     bring_up(2000);
     for (int f = 0; f < 3; f++) begin
@@ -2087,6 +2267,74 @@ module bmrx_tb;
     check_counters();
     stall_full();
     stall_trickle();
+    stall_truncate();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Bursts cut in whole words by full receive FIFOs
+  // ---------------------------------------------------------------------------
+  // The first burst of every lane fills the stores while the MAC is held off
+  // for 1.5 us. Lane 0's has 300 words and runs through the whole stall, so
+  // its FIFO turns full and free again inside one burst. Lanes 1 to 3 each
+  // take a second grant whose START entries wait for room, and whose burst
+  // is still on the line when the MAC returns. Bursts of 10 to 100 words
+  // follow back to back, on ports 2 and 3 every second one protected. A burst
+  // that loses words must deliver its first words unchanged and in order.
+  task automatic stall_truncate();
+    int   stall_from   = 100;
+    int   stall_cycles = 933;
+    burst b;
+    int   arm;
+    int   length;
+    int   role;
+    int   seen;
+    int   dropped;
+    note("stall_truncate: four lanes, MAC held off for 1.5 us");
+    mac_mode = 0;
+    wait_frame();
+    seen = finished.size();
+    for (int p = 0; p < 4; p++) begin
+      arm = 60;
+      for (int k = 0; arm < 1900; k++) begin
+        if (p >= 2 && k % 2 == 1)
+          role = 0;
+        else
+          role = 1 + 2 * (k % 2);
+        if (p == 0 && k == 0)
+          length = 300;
+        else if (k < 2)
+          length = 100;
+        else
+          length = rand_range(10, 100);
+        b = make_burst(p, role, arm, length);
+        b.plan_random_max = 12;
+        b.drop_whole   = 1'b1;
+        b.may_overflow = 1'b1;
+        b.may_late     = 1'b1;
+        offer(b);
+        if (k == 0 && p > 0)
+          arm = stall_from + stall_cycles - 300 + 24 * p;
+        else
+          arm = next_arm(p, role, arm, length);
+      end
+    end
+    wait_accepted(1000.0);
+    wait_frame();
+    wait_rx(stall_from);
+    mac_mode = 3;
+    wait_rx(stall_cycles);
+    mac_mode = 0;
+    wait_frame();
+    drain(8000.0);
+
+    dropped = 0;
+    for (int i = seen; i < finished.size(); i++)
+      if (finished[i].status_seen == ST_OVERFLOW)
+        dropped++;
+    if (dropped == 0)
+      fail("stall_truncate: no burst lost words, the receive FIFOs never filled");
+    note($sformatf("stall_truncate: %0d of %0d bursts cut", dropped, finished.size() - seen));
+    check_counters();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2375,7 +2623,7 @@ module bmrx_tb;
     burst b;
     int   arm;
     real  deadline;
-    watchdog_ns = 40000.0;
+    watchdog_ns = 60000.0;
     mac_mode = 1;
     bring_up(2000);
     wait_frame();
@@ -2470,6 +2718,77 @@ module bmrx_tb;
     for (int p = 0; p < 3; p++)
       lane_enable_model[p] = 1'b1;
     drain(2000.0);
+    check_counters();
+    frames_alias();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Grants that reach their lane two or more frames late
+  // ---------------------------------------------------------------------------
+  // Frames of 600 receive cycles keep both cases short. In the first, a burst
+  // of four frames keeps lane 0 busy, and the grant behind it comes from the
+  // burst's own frame. In the second, lane 2 is held for three frames by
+  // START entries that wait for room while the MAC is off. Either late grant
+  // must close at once with status 2, and a grant four frames later, with the
+  // same frame tag and its burst at the same arm time, must receive it.
+  task automatic frames_alias();
+    burst long_burst;
+    burst behind;
+    burst ahead;
+    burst held;
+    burst stale;
+    burst later;
+    burst b;
+    mac_mode = 0;
+    change_frame_len(600);
+
+    note("frames_alias: lane 0 busy with a burst of 620 words for four frame starts");
+    wait_frame();
+    long_burst = make_burst(0, 1, 100, 620);
+    offer(long_burst);
+    behind = make_burst(0, 1, 450, 4);
+    behind.planned_late = 1'b1;
+    offer(behind);
+    repeat (4)
+      wait_frame();
+    ahead = make_burst(0, 1, 450, 4);
+    offer(ahead);
+    wait_frame();
+    wait_frame();
+    drain(4000.0);
+    note($sformatf("frames_alias: lane 0 late grant status %0d, grant four frames on status %0d",
+                   behind.status_seen, ahead.status_seen));
+
+    note("frames_alias: lane 2 held by START entries while the MAC is off for three frames");
+    wait_frame();
+    for (int p = 0; p < 4; p++) begin
+      b = make_burst(p, 1, 50, 100);
+      b.may_overflow = 1'b1;
+      b.may_late     = 1'b1;
+      offer(b);
+    end
+    wait_accepted(500.0);
+    mac_mode = 3;
+    wait_frame();
+    held = make_burst(2, 1, 100, 20);
+    held.may_overflow = 1'b1;
+    held.may_late     = 1'b1;
+    offer(held);
+    stale = make_burst(2, 1, 400, 4);
+    stale.planned_late = 1'b1;
+    offer(stale);
+    repeat (3)
+      wait_frame();
+    wait_rx(50);
+    mac_mode = 0;
+    wait_frame();
+    later = make_burst(2, 1, 400, 4);
+    offer(later);
+    wait_frame();
+    wait_frame();
+    drain(4000.0);
+    note($sformatf("frames_alias: lane 2 held grant status %0d, late grant status %0d, grant four frames on status %0d",
+                   held.status_seen, stale.status_seen, later.status_seen));
     check_counters();
   endtask
 
