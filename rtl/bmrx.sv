@@ -451,13 +451,12 @@ module bmrx (
   logic        dec_in_first;
   logic        dec_in_last;
   logic [4:0]  dec_in_words;
-  logic [5:0]  dec_in_tag;
   logic        dec_in_ready;
   logic        dec_drop;
   logic        dec_drop_possible;
   logic        dec_res_valid;
   logic        dec_res_pop;
-  logic [5:0]  dec_res_tag;
+  logic [1:0]  dec_res_port;
   logic [1:0]  dec_res_status;
   logic [4:0]  dec_res_count;
   logic [4:0]  dec_res_word;
@@ -493,13 +492,12 @@ module bmrx (
     .in_first      (dec_in_first),
     .in_last       (dec_in_last),
     .in_words      (dec_in_words),
-    .in_tag        (dec_in_tag),
     .in_ready      (dec_in_ready),
     .drop          (dec_drop),
     .drop_possible (dec_drop_possible),
     .res_valid     (dec_res_valid),
     .res_pop       (dec_res_pop),
-    .res_tag       (dec_res_tag),
+    .res_port      (dec_res_port),
     .res_status    (dec_res_status),
     .res_count     (dec_res_count),
     .res_word      (dec_res_word),
@@ -535,13 +533,12 @@ module bmrx (
     .in_first      (dec_in_first),
     .in_last       (dec_in_last),
     .in_words      (dec_in_words),
-    .in_tag        (dec_in_tag),
     .in_ready      (dec_in_ready),
     .drop          (dec_drop),
     .drop_possible (dec_drop_possible),
     .res_valid     (dec_res_valid),
     .res_pop       (dec_res_pop),
-    .res_tag       (dec_res_tag),
+    .res_port      (dec_res_port),
     .res_status    (dec_res_status),
     .res_count     (dec_res_count),
     .res_word      (dec_res_word),

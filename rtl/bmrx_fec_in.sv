@@ -27,13 +27,12 @@ module bmrx_fec_in (
   output logic             in_first,
   output logic             in_last,
   output logic [4:0]       in_words,
-  output logic [5:0]       in_tag,
   input  logic             in_ready,
   output logic             drop,
   input  logic             drop_possible,
   input  logic             res_valid,
   output logic             res_pop,
-  input  logic [5:0]       res_tag,
+  input  logic [1:0]       res_port,
   input  logic [1:0]       res_status,
   input  logic [4:0]       res_count,
   output logic [4:0]       res_word,
@@ -51,14 +50,15 @@ module bmrx_fec_in (
 );
 
   localparam int PORTS            = 4;
-  localparam int POOL_BLOCKS      = 14;
-  localparam int BLOCKS           = 30;
+  localparam int BLOCKS           = 64;
+  localparam int BLOCK_WORDS      = 3;
+  localparam int CHUNK_WORDS      = 9;
   localparam int OVERFLOW_WORDS   = 64;
-  localparam int DESC_DEPTH       = 48;
-  localparam int HEADER_DEPTH     = 16;
+  localparam int DESC_DEPTH       = 16;
+  localparam int HEADER_DEPTH     = 4;
   localparam int OUTPUT_DEPTH     = 3;
-  localparam int DROP_HEADERS     = 6;
-  localparam int DROP_DESCRIPTORS = 14;
+  localparam int DROP_HEADERS     = 3;
+  localparam int DROP_DESCRIPTORS = 12;
   localparam int DROP_GAP         = 16;
 
   localparam logic [1:0] TOKEN_HEADER  = 2'd0;
@@ -70,17 +70,10 @@ module bmrx_fec_in (
   localparam logic [1:0] KIND_PAYLOAD  = 2'd1;
   localparam logic [1:0] KIND_TRAILER  = 2'd2;
 
-  // Blocks 0 to 13 are 9-word pool blocks, 14 to 29 are 4-word overflow blocks
-  function automatic logic [3:0] capacity(input logic [4:0] block);
-    capacity = (block < 5'(POOL_BLOCKS)) ? 4'd9 : 4'd4;
-  endfunction
-
-  function automatic logic [6:0] pool_address(input logic [4:0] block, input logic [3:0] offset);
-    pool_address = 7'({block, 3'd0} + {3'd0, block} + {4'd0, offset});
-  endfunction
-
-  function automatic logic [5:0] overflow_index(input logic [4:0] block, input logic [1:0] offset);
-    overflow_index = {4'(block - 5'(POOL_BLOCKS)), offset};
+  // Words 0 to 127 are the pool rows and 128 to 191 the overflow buffer, so
+  // block 42 spans both
+  function automatic logic [7:0] word_address(input logic [5:0] block, input logic [1:0] offset);
+    word_address = {1'b0, block, 1'b0} + {2'd0, block} + {6'd0, offset};
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -121,58 +114,62 @@ module bmrx_fec_in (
   logic [BLOCKS-1:0]      free_mask;
   logic [BLOCKS-1:0]      allocate_mask;
   logic [BLOCKS-1:0]      release_mask;
-  logic [4:0]             next_block [BLOCKS];
+  logic [5:0]             next_block [BLOCKS];
   logic                   free_any;
-  logic [4:0]             free_block;
+  logic [5:0]             free_block;
 
   always_comb begin
-    free_block = 5'd0;
+    free_block = 6'd0;
     for (int b = BLOCKS - 1; b >= 0; b--) begin
       if (free_mask[b]) begin
-        free_block = 5'(b);
+        free_block = 6'(b);
       end
     end
   end
 
   // Free flag is registered, so count the free blocks ahead of this cycle's allocation
-  logic [4:0] free_blocks;
+  logic [6:0] free_blocks;
   logic       free_several;
   logic       free_one;
 
   always_comb begin
-    free_blocks = 5'd0;
+    free_blocks = 7'd0;
     for (int b = 0; b < BLOCKS; b++) begin
-      free_blocks = free_blocks + 5'(free_mask[b]);
+      free_blocks = free_blocks + 7'(free_mask[b]);
     end
   end
 
-  assign free_several = free_blocks > 5'd1;
-  assign free_one     = free_blocks == 5'd1;
+  assign free_several = free_blocks > 7'd1;
+  assign free_one     = free_blocks == 7'd1;
 
   // Open item per port (codeword or bypass chunk being filled)
   logic [3:0]      item_open;
   logic [3:0]      item_fec;
-  logic [3:0][4:0] item_first;
-  logic [3:0][4:0] item_block;
-  logic [3:0][3:0] item_fill;
+  logic [3:0][5:0] item_first;
+  logic [3:0][5:0] item_block;
+  logic [3:0][1:0] item_fill;
   logic [3:0][4:0] item_words;
   logic [3:0]      item_full;
 
-  // Queue levels
-  logic [5:0] desc_level;
-  logic [4:0] header_level;
-  logic       desc_space;
-  logic       header_space;
+  // Queue levels, one queue of each kind per port
+  logic [3:0][4:0] desc_level;
+  logic [3:0][2:0] header_level;
+  logic [3:0]      desc_space;
+  logic [3:0]      header_space;
 
   // Space flags are registered from the previous level, and one enqueue may be in
-  // the write stage, so two entries are kept spare
+  // the write stage, so two descriptor entries are kept spare. A port's headers
+  // are at least six cycles apart (four START entries and a trailer between
+  // them), so its header flag is never stale.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      desc_space   <= 1'b0;
-      header_space <= 1'b0;
+      desc_space   <= 4'd0;
+      header_space <= 4'd0;
     end else begin
-      desc_space   <= desc_level < 6'(DESC_DEPTH - 2);
-      header_space <= header_level < 5'(HEADER_DEPTH - 2);
+      for (int p = 0; p < PORTS; p++) begin
+        desc_space[p]   <= desc_level[p] < 5'(DESC_DEPTH - 2);
+        header_space[p] <= header_level[p] < 3'(HEADER_DEPTH);
+      end
     end
   end
 
@@ -188,10 +185,10 @@ module bmrx_fec_in (
     for (int p = 0; p < PORTS; p++) begin
       need_block[p] = !item_open[p] || item_full[p];
       case (token_kind[p])
-        TOKEN_HEADER:  request[p] = desc_space && header_space;
-        TOKEN_DATA:    request[p] = (!need_block[p] || free_any) && (token_fec[p] || desc_space);
-        TOKEN_PARITY:  request[p] = !token_last[p] || (in_ready && !last_sent && desc_space);
-        default:       request[p] = desc_space;
+        TOKEN_HEADER:  request[p] = desc_space[p] && header_space[p];
+        TOKEN_DATA:    request[p] = (!need_block[p] || free_any) && (token_fec[p] || desc_space[p]);
+        TOKEN_PARITY:  request[p] = !token_last[p] || (in_ready && !last_sent && desc_space[p]);
+        default:       request[p] = desc_space[p];
       endcase
       request[p] = request[p] && token_valid[p];
     end
@@ -223,9 +220,10 @@ module bmrx_fec_in (
   logic [4:0]  select_words;
   logic        select_open;
   logic        select_need;
-  logic [4:0]  write_block;
-  logic [3:0]  write_offset;
-  logic [3:0]  write_fill;
+  logic [5:0]  write_block;
+  logic [1:0]  write_offset;
+  logic [1:0]  write_fill;
+  logic [4:0]  write_words;
   logic        chunk_close;
 
   assign select_kind  = token_kind[grant_port];
@@ -237,9 +235,12 @@ module bmrx_fec_in (
   assign select_open  = item_open[grant_port];
   assign select_need  = need_block[grant_port];
   assign write_block  = select_need ? free_block : item_block[grant_port];
-  assign write_offset = select_need ? 4'd0 : item_fill[grant_port];
-  assign write_fill   = write_offset + 4'd1;
-  assign chunk_close  = !select_fec && (write_fill == capacity(write_block) || select_last);
+  assign write_offset = select_need ? 2'd0 : item_fill[grant_port];
+  assign write_fill   = write_offset + 2'd1;
+  assign write_words  = select_open ? item_words[grant_port] + 5'd1 : 5'd1;
+
+  // A bypass chunk spans three linked blocks, so its descriptor covers nine words
+  assign chunk_close  = !select_fec && (write_words == 5'(CHUNK_WORDS) || select_last);
 
   logic take_header;
   logic take_data;
@@ -271,21 +272,21 @@ module bmrx_fec_in (
     end
   end
 
-  // Descriptor: kind, port, then payload {decode, released, block, words} or trailer {status, phase, mismatches}
-  logic [15:0] descriptor;
+  // Descriptor: kind, then payload {decode, released, block, words} or trailer {status, phase, mismatches}
+  logic [14:0] descriptor;
 
   always_comb begin
-    descriptor = {KIND_PAYLOAD, grant_port, 12'd0};
+    descriptor = {KIND_PAYLOAD, 13'd0};
     if (take_header) begin
-      descriptor = {KIND_HEADER, grant_port, 12'd0};
+      descriptor = {KIND_HEADER, 13'd0};
     end else if (take_data) begin
-      descriptor = {KIND_PAYLOAD, grant_port, 1'b0, 1'b0, write_block, 1'b0, write_fill};
+      descriptor = {KIND_PAYLOAD, 1'b0, 1'b0, select_open ? item_first[grant_port] : write_block, write_words};
     end else if (take_parity) begin
-      descriptor = {KIND_PAYLOAD, grant_port, 1'b1, 1'b0, item_first[grant_port], item_words[grant_port]};
+      descriptor = {KIND_PAYLOAD, 1'b1, 1'b0, item_first[grant_port], item_words[grant_port]};
     end else if (close_item) begin
-      descriptor = {KIND_PAYLOAD, grant_port, 1'b0, item_fec[grant_port], item_first[grant_port], item_words[grant_port]};
+      descriptor = {KIND_PAYLOAD, 1'b0, item_fec[grant_port], item_first[grant_port], item_words[grant_port]};
     end else if (take_trailer) begin
-      descriptor = {KIND_TRAILER, grant_port, 1'b0, select_data[50:48], select_data[46], select_data[45:39]};
+      descriptor = {KIND_TRAILER, 2'd0, select_data[50:48], select_data[46], select_data[45:39]};
     end
   end
 
@@ -318,8 +319,8 @@ module bmrx_fec_in (
       item_fec[grant_port]   <= select_fec;
       item_block[grant_port] <= write_block;
       item_fill[grant_port]  <= write_fill;
-      item_full[grant_port]  <= write_fill == capacity(write_block);
-      item_words[grant_port] <= select_open ? item_words[grant_port] + 5'd1 : 5'd1;
+      item_full[grant_port]  <= write_fill == 2'(BLOCK_WORDS);
+      item_words[grant_port] <= write_words;
       if (!select_open) begin
         item_first[grant_port] <= write_block;
       end
@@ -336,15 +337,13 @@ module bmrx_fec_in (
   logic        write_decode;
   logic        write_enqueue;
   logic        write_header;
-  logic [4:0]  stage_block;
-  logic [3:0]  stage_offset;
+  logic [7:0]  stage_address;
   logic [63:0] stage_data;
   logic [1:0]  stage_port;
   logic        stage_first;
   logic        stage_last;
   logic [4:0]  stage_words;
-  logic [4:0]  stage_tag;
-  logic [15:0] stage_descriptor;
+  logic [14:0] stage_descriptor;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -370,19 +369,17 @@ module bmrx_fec_in (
   );
 
   always_ff @(posedge stage_clk) begin
-    stage_block      <= write_block;
-    stage_offset     <= write_offset;
+    stage_address    <= word_address(write_block, write_offset);
     stage_data       <= select_data;
     stage_port       <= grant_port;
     stage_first      <= take_data && select_first;
     stage_last       <= take_parity && select_last;
     stage_words      <= select_words;
-    stage_tag        <= item_first[grant_port];
     stage_descriptor <= descriptor;
   end
 
-  assign cw_we    = write_store && stage_block < 5'(POOL_BLOCKS);
-  assign cw_waddr = pool_address(stage_block, stage_offset);
+  assign cw_we    = write_store && !stage_address[7];
+  assign cw_waddr = stage_address[6:0];
   assign cw_wdata = stage_data;
 
   assign in_valid = write_decode;
@@ -391,96 +388,103 @@ module bmrx_fec_in (
   assign in_first = stage_first;
   assign in_last  = stage_last;
   assign in_words = stage_words;
-  assign in_tag   = {1'b0, stage_tag};
 
-  // Descriptor and header queues
-  logic [15:0]                     desc_head;
-  logic [54:0]                     header_head;
-  logic                            desc_pop;
-  logic                            header_pop;
-  logic [$clog2(DESC_DEPTH)-1:0]   desc_write;
-  logic [$clog2(DESC_DEPTH)-1:0]   desc_read;
-  logic [$clog2(HEADER_DEPTH)-1:0] header_write;
-  logic [$clog2(HEADER_DEPTH)-1:0] header_read;
+  // Descriptor and header queues of each port
+  logic [3:0][14:0] desc_head;
+  logic [3:0][54:0] header_head;
+  logic [3:0]       desc_pop;
+  logic [3:0]       header_pop;
 
-  bmrx_fec_queue #(
-    .DEPTH (DESC_DEPTH)
-  ) u_desc_queue (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .push          (write_enqueue),
-    .pop           (desc_pop),
-    .write_address (desc_write),
-    .read_address  (desc_read),
-    .level         (desc_level)
-  );
+  for (genvar p = 0; p < PORTS; p++) begin : g_queue
+    logic [$clog2(DESC_DEPTH)-1:0]   desc_write;
+    logic [$clog2(DESC_DEPTH)-1:0]   desc_read;
+    logic [$clog2(HEADER_DEPTH)-1:0] header_write;
+    logic [$clog2(HEADER_DEPTH)-1:0] header_read;
+    logic                            desc_push;
+    logic                            header_push;
 
-  bmrx_regfile #(
-    .WIDTH (16),
-    .DEPTH (DESC_DEPTH)
-  ) u_store_desc (
-    .clk     (clk),
-    .test_en (test_en),
-    .we      (write_enqueue),
-    .waddr   (desc_write),
-    .wdata   (stage_descriptor),
-    .raddr   (desc_read),
-    .rdata   (desc_head)
-  );
+    assign desc_push   = write_enqueue && stage_port == 2'(p);
+    assign header_push = write_header && stage_port == 2'(p);
 
-  bmrx_fec_queue #(
-    .DEPTH (HEADER_DEPTH)
-  ) u_header_queue (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .push          (write_header),
-    .pop           (header_pop),
-    .write_address (header_write),
-    .read_address  (header_read),
-    .level         (header_level)
-  );
+    bmrx_fec_queue #(
+      .DEPTH (DESC_DEPTH)
+    ) u_desc_queue (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .push          (desc_push),
+      .pop           (desc_pop[p]),
+      .write_address (desc_write),
+      .read_address  (desc_read),
+      .level         (desc_level[p])
+    );
 
-  bmrx_regfile #(
-    .WIDTH (55),
-    .DEPTH (HEADER_DEPTH)
-  ) u_store_header (
-    .clk     (clk),
-    .test_en (test_en),
-    .we      (write_header),
-    .waddr   (header_write),
-    .wdata   (stage_data[54:0]),
-    .raddr   (header_read),
-    .rdata   (header_head)
-  );
+    bmrx_regfile #(
+      .WIDTH (15),
+      .DEPTH (DESC_DEPTH)
+    ) u_store_desc (
+      .clk     (clk),
+      .test_en (test_en),
+      .we      (desc_push),
+      .waddr   (desc_write),
+      .wdata   (stage_descriptor),
+      .raddr   (desc_read),
+      .rdata   (desc_head[p])
+    );
+
+    bmrx_fec_queue #(
+      .DEPTH (HEADER_DEPTH)
+    ) u_header_queue (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .push          (header_push),
+      .pop           (header_pop[p]),
+      .write_address (header_write),
+      .read_address  (header_read),
+      .level         (header_level[p])
+    );
+
+    bmrx_regfile #(
+      .WIDTH (55),
+      .DEPTH (HEADER_DEPTH)
+    ) u_store_header (
+      .clk     (clk),
+      .test_en (test_en),
+      .we      (header_push),
+      .waddr   (header_write),
+      .wdata   (stage_data[54:0]),
+      .raddr   (header_read),
+      .rdata   (header_head[p])
+    );
+  end
 
   // ---------------------------------------------------------------------------
   // Readout
   // ---------------------------------------------------------------------------
   logic        read_busy;
-  logic [15:0] read_descriptor;
-  logic [4:0]  read_block;
-  logic [3:0]  read_offset;
+  logic [1:0]  read_port;
+  logic [14:0] read_descriptor;
+  logic [5:0]  read_block;
+  logic [1:0]  read_offset;
   logic [4:0]  read_index;
+  logic [7:0]  read_address;
   logic        pop_pending;
 
   logic [1:0]  read_kind;
-  logic [1:0]  read_port;
   logic        read_decode;
   logic        read_released;
   logic [4:0]  read_words;
   logic        read_payload;
 
-  assign read_kind     = read_descriptor[15:14];
-  assign read_port     = read_descriptor[13:12];
-  assign read_decode   = read_descriptor[11];
-  assign read_released = read_descriptor[10];
+  assign read_kind     = read_descriptor[14:13];
+  assign read_decode   = read_descriptor[12];
+  assign read_released = read_descriptor[11];
   assign read_words    = read_descriptor[4:0];
   assign read_payload  = read_kind == KIND_PAYLOAD;
+  assign read_address  = word_address(read_block, read_offset);
 
   logic [1:0]  output_level;
   logic        stage1_valid;
   logic        credit;
-  logic        result_ready;
   logic        issue;
   logic        block_end;
   logic        last_word;
@@ -489,14 +493,58 @@ module bmrx_fec_in (
   logic        advance;
   logic        output_pop;
 
-  // Issue only with room for everything already in the read pipeline
-  assign result_ready = !read_decode || (res_valid && !pop_pending);
-  assign issue        = read_busy && credit && (!read_payload || result_ready);
-  assign advance      = issue && read_payload;
-  assign done         = issue && (!read_payload || last_word);
-  assign load         = (!read_busy || done) && desc_level != 6'd0;
-  assign desc_pop     = load;
-  assign header_pop   = issue && read_kind == KIND_HEADER;
+  // Port heads. Decoder results come in completion order, so a codeword is
+  // taken only when the result at the head is its own, and the other ports'
+  // items go ahead of it meanwhile.
+  logic       decode_busy;
+  logic [3:0] head_decode;
+  logic [3:0] head_ready;
+  logic [3:0] head_waits;
+
+  assign decode_busy = (read_busy && read_payload && read_decode) || pop_pending;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      head_decode[p] = desc_head[p][14:13] == KIND_PAYLOAD && desc_head[p][12];
+      head_ready[p]  = desc_level[p] != 5'd0
+                    && (!head_decode[p] || (res_valid && res_port == 2'(p) && !decode_busy));
+      head_waits[p]  = desc_level[p] != 5'd0 && head_decode[p] && !(res_valid && res_port == 2'(p));
+    end
+  end
+
+  logic [1:0] read_turn;
+  logic [1:0] load_port;
+  logic [1:0] load_candidate;
+  logic       load_any;
+
+  always_comb begin
+    load_any       = 1'b0;
+    load_port      = read_turn;
+    load_candidate = read_turn;
+    for (int i = 0; i < PORTS; i++) begin
+      load_candidate = read_turn + 2'(i);
+      if (!load_any && head_ready[load_candidate]) begin
+        load_any  = 1'b1;
+        load_port = load_candidate;
+      end
+    end
+  end
+
+  assign issue   = read_busy && credit;
+  assign advance = issue && read_payload;
+  assign done    = issue && (!read_payload || last_word);
+  assign load    = (!read_busy || done) && load_any;
+
+  always_comb begin
+    desc_pop   = 4'd0;
+    header_pop = 4'd0;
+    if (load) begin
+      desc_pop[load_port] = 1'b1;
+    end
+    if (issue && read_kind == KIND_HEADER) begin
+      header_pop[read_port] = 1'b1;
+    end
+  end
 
   always_comb begin
     release_mask = '0;
@@ -515,11 +563,13 @@ module bmrx_fec_in (
     if (!rst_n) begin
       credit      <= 1'b1;
       read_busy   <= 1'b0;
+      read_turn   <= 2'd0;
       pop_pending <= 1'b0;
     end else begin
       credit <= pipeline_next < 3'(OUTPUT_DEPTH);
       if (load) begin
         read_busy <= 1'b1;
+        read_turn <= load_port + 2'd1;
       end else if (done) begin
         read_busy <= 1'b0;
       end
@@ -549,33 +599,34 @@ module bmrx_fec_in (
   );
 
   always_ff @(posedge descriptor_clk) begin
-    read_descriptor <= desc_head;
+    read_descriptor <= desc_head[load_port];
+    read_port       <= load_port;
   end
 
   // Block end and last word are flags set one step ahead of the position
   always_ff @(posedge position_clk) begin
     if (load) begin
-      read_block  <= desc_head[9:5];
-      read_offset <= 4'd0;
+      read_block  <= desc_head[load_port][10:5];
+      read_offset <= 2'd0;
       read_index  <= 5'd0;
       block_end   <= 1'b0;
-      last_word   <= desc_head[4:0] == 5'd1;
+      last_word   <= desc_head[load_port][4:0] == 5'd1;
     end else begin
       read_index <= read_index + 5'd1;
       last_word  <= read_index + 5'd2 == read_words;
       if (block_end) begin
         read_block  <= next_block[read_block];
-        read_offset <= 4'd0;
+        read_offset <= 2'd0;
         block_end   <= 1'b0;
       end else begin
-        read_offset <= read_offset + 4'd1;
-        block_end   <= read_offset + 4'd2 == capacity(read_block);
+        read_offset <= read_offset + 2'd1;
+        block_end   <= read_offset == 2'(BLOCK_WORDS - 2);
       end
     end
   end
 
-  assign cw_re    = advance && read_block < 5'(POOL_BLOCKS);
-  assign cw_raddr = pool_address(read_block, read_offset);
+  assign cw_re    = advance && !read_address[7];
+  assign cw_raddr = read_address[6:0];
 
   // Overflow buffer
   logic [63:0] overflow_word;
@@ -586,10 +637,10 @@ module bmrx_fec_in (
   ) u_store_overflow (
     .clk     (clk),
     .test_en (test_en),
-    .we      (write_store && stage_block >= 5'(POOL_BLOCKS)),
-    .waddr   (overflow_index(stage_block, stage_offset[1:0])),
+    .we      (write_store && stage_address[7]),
+    .waddr   (stage_address[5:0]),
     .wdata   (stage_data),
-    .raddr   (overflow_index(read_block, read_offset[1:0])),
+    .raddr   (read_address[5:0]),
     .rdata   (overflow_word)
   );
 
@@ -626,13 +677,13 @@ module bmrx_fec_in (
   always_ff @(posedge stage1_clk) begin
     stage1_kind     <= read_kind;
     stage1_port     <= read_port;
-    stage1_pool     <= read_payload && read_block < 5'(POOL_BLOCKS);
+    stage1_pool     <= read_payload && !read_address[7];
     stage1_decode   <= read_payload && read_decode;
     stage1_released <= read_payload && read_released;
     stage1_last     <= read_payload && (read_decode || read_released) && last_word;
     stage1_index    <= read_index;
     case (read_kind)
-      KIND_HEADER:  stage1_data <= {9'd0, header_head};
+      KIND_HEADER:  stage1_data <= {9'd0, header_head[read_port]};
       KIND_TRAILER: stage1_data <= trailer_word;
       default:      stage1_data <= overflow_word;
     endcase
@@ -693,16 +744,16 @@ module bmrx_fec_in (
   // ---------------------------------------------------------------------------
   // Overload release
   // ---------------------------------------------------------------------------
-  // Codewords are released only while the readout head waits on the decoder and
-  // some store (blocks, descriptors, headers) has run short, so a MAC stall alone
-  // releases nothing. A blocked last parity word means the syndrome queue is full.
-  // The queue thresholds sit above what four ports at the rated codeword load
-  // keep queued (two bursts outstanding per port), so that load releases nothing.
-  logic space_blocked;
-  logic parity_blocked;
-  logic pressure;
-  logic head_waits;
-  logic drop_request;
+  // A codeword is released when a port's queue runs short while that port's
+  // head waits on the decoder, or when no block is free while every waiting
+  // head is a codeword without its result and nothing else can be read. A MAC
+  // stall alone leaves the readout with work, so it releases nothing. A
+  // blocked last parity word means the syndrome queue is full.
+  logic       space_blocked;
+  logic       parity_blocked;
+  logic [3:0] pressure;
+  logic       starved;
+  logic       drop_request;
   logic [4:0] drop_wait;
 
   always_comb begin
@@ -715,13 +766,11 @@ module bmrx_fec_in (
       if (token_valid[p] && token_kind[p] == TOKEN_PARITY && token_last[p] && !in_ready) begin
         parity_blocked = 1'b1;
       end
+      pressure[p] = desc_level[p] > 5'(DROP_DESCRIPTORS) || header_level[p] >= 3'(DROP_HEADERS);
     end
   end
 
-  assign pressure   = space_blocked
-                   || desc_level > 6'(DESC_DEPTH - DROP_DESCRIPTORS)
-                   || header_level > 5'(HEADER_DEPTH - DROP_HEADERS);
-  assign head_waits = read_busy && read_payload && read_decode && !res_valid;
+  assign starved = !read_busy && head_waits != 4'd0 && head_ready == 4'd0;
   assign drop       = drop_request && drop_possible && drop_wait == 5'd0;
 
   always_ff @(posedge clk) begin
@@ -729,7 +778,7 @@ module bmrx_fec_in (
       drop_request <= 1'b0;
       drop_wait    <= 5'd0;
     end else begin
-      drop_request <= (pressure && head_waits) || parity_blocked;
+      drop_request <= (space_blocked && starved) || (pressure & head_waits) != 4'd0 || parity_blocked;
       if (drop) begin
         drop_wait <= 5'(DROP_GAP - 1);
       end else if (drop_wait != 5'd0) begin

@@ -14,7 +14,6 @@ module bmrx_rs_dec #(
   input  logic        in_first,
   input  logic        in_last,
   input  logic [4:0]  in_words,
-  input  logic [5:0]  in_tag,
   output logic        in_ready,
 
   input  logic        drop,
@@ -22,7 +21,7 @@ module bmrx_rs_dec #(
 
   output logic        res_valid,
   input  logic        res_pop,
-  output logic [5:0]  res_tag,
+  output logic [1:0]  res_port,
   output logic [1:0]  res_status,
   output logic [4:0]  res_count,
   input  logic [4:0]  res_word,
@@ -36,7 +35,7 @@ module bmrx_rs_dec #(
   logic             head_zero;
   logic [31:0][7:0] head_syndrome;
   logic [4:0]       head_words;
-  logic [5:0]       head_tag;
+  logic [1:0]       head_port;
   logic             head_pop;
 
   bmrx_rs_syndrome u_syndrome (
@@ -49,13 +48,12 @@ module bmrx_rs_dec #(
     .in_first      (in_first),
     .in_last       (in_last),
     .in_words      (in_words),
-    .in_tag        (in_tag),
     .in_ready      (in_ready),
     .head_valid    (head_valid),
     .head_zero     (head_zero),
     .head_syndrome (head_syndrome),
     .head_words    (head_words),
-    .head_tag      (head_tag),
+    .head_port     (head_port),
     .head_pop      (head_pop)
   );
 
@@ -152,7 +150,7 @@ module bmrx_rs_dec #(
     .order_push    (head_pop),
     .order_decoded (take_solve),
     .order_dropped (take_drop),
-    .order_tag     (head_tag),
+    .order_port    (head_port),
     .order_room    (order_room),
     .claim         (hand_off),
     .claim_room    (claim_room),
@@ -166,7 +164,7 @@ module bmrx_rs_dec #(
     .fix_count     (fix_count),
     .res_valid     (res_valid),
     .res_pop       (res_pop),
-    .res_tag       (res_tag),
+    .res_port      (res_port),
     .res_status    (res_status),
     .res_count     (res_count),
     .res_word      (res_word),

@@ -9,7 +9,7 @@ module bmrx_rs_result (
   input  logic             order_push,
   input  logic             order_decoded,
   input  logic             order_dropped,
-  input  logic [5:0]       order_tag,
+  input  logic [1:0]       order_port,
   output logic             order_room,
 
   input  logic             claim,
@@ -26,7 +26,7 @@ module bmrx_rs_result (
 
   output logic             res_valid,
   input  logic             res_pop,
-  output logic [5:0]       res_tag,
+  output logic [1:0]       res_port,
   output logic [1:0]       res_status,
   output logic [4:0]       res_count,
   input  logic [4:0]       res_word,
@@ -45,7 +45,7 @@ module bmrx_rs_result (
   // ---------------------------------------------------------------------------
   // Order queue, one entry per codeword in completion order
   // ---------------------------------------------------------------------------
-  logic [ORDER_DEPTH-1:0][5:0] order_tags;
+  logic [ORDER_DEPTH-1:0][1:0] order_ports;
   logic [ORDER_DEPTH-1:0]      order_decodes;
   logic [ORDER_DEPTH-1:0]      order_drops;
   logic [3:0]                  order_write;
@@ -56,7 +56,7 @@ module bmrx_rs_result (
   logic                        order_busy;
   logic                        head_decoded;
   logic                        head_dropped;
-  logic [5:0]                  head_tag;
+  logic [1:0]                  head_port;
   logic                        retire;
 
   assign order_room      = order_count != 5'(ORDER_DEPTH);
@@ -65,7 +65,7 @@ module bmrx_rs_result (
 
   always_ff @(posedge clk) begin
     if (order_push) begin
-      order_tags[order_write]    <= order_tag;
+      order_ports[order_write]   <= order_port;
       order_decodes[order_write] <= order_decoded;
       order_drops[order_write]   <= order_dropped;
     end
@@ -93,11 +93,11 @@ module bmrx_rs_result (
     if (order_push && order_write == order_read_next) begin
       head_decoded <= order_decoded;
       head_dropped <= order_dropped;
-      head_tag     <= order_tag;
+      head_port    <= order_port;
     end else begin
       head_decoded <= order_decodes[order_read_next];
       head_dropped <= order_drops[order_read_next];
-      head_tag     <= order_tags[order_read_next];
+      head_port    <= order_ports[order_read_next];
     end
   end
 
@@ -215,7 +215,7 @@ module bmrx_rs_result (
     end
   end
 
-  assign res_tag    = res_valid ? head_tag : '0;
+  assign res_port   = res_valid ? head_port : '0;
   assign res_status = res_valid ? head_status : STATUS_CLEAN;
   assign res_count  = (res_valid && head_corrected) ? set_count[read_set] : '0;
 

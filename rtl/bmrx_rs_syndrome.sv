@@ -12,14 +12,13 @@ module bmrx_rs_syndrome (
   input  logic             in_first,
   input  logic             in_last,
   input  logic [4:0]       in_words,
-  input  logic [5:0]       in_tag,
   output logic             in_ready,
 
   output logic             head_valid,
   output logic             head_zero,
   output logic [31:0][7:0] head_syndrome,
   output logic [4:0]       head_words,
-  output logic [5:0]       head_tag,
+  output logic [1:0]       head_port,
   input  logic             head_pop
 );
 
@@ -37,7 +36,6 @@ module bmrx_rs_syndrome (
   logic [63:0] word_data;
   logic        word_last;
   logic [4:0]  word_words;
-  logic [5:0]  word_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -52,7 +50,6 @@ module bmrx_rs_syndrome (
     word_data  <= in_data;
     word_last  <= in_last;
     word_words <= in_words;
-    word_tag   <= in_tag;
   end
 
   // ---------------------------------------------------------------------------
@@ -132,7 +129,7 @@ module bmrx_rs_syndrome (
   // Syndrome queue
   // ---------------------------------------------------------------------------
   logic [QUEUE_DEPTH-1:0][4:0] queue_words;
-  logic [QUEUE_DEPTH-1:0][5:0] queue_tag;
+  logic [QUEUE_DEPTH-1:0][1:0] queue_port;
   logic [QUEUE_DEPTH-1:0]      queue_zero;
   logic [POINTER_BITS-1:0]     write_pointer;
   logic [POINTER_BITS-1:0]     read_pointer;
@@ -178,7 +175,7 @@ module bmrx_rs_syndrome (
   always_ff @(posedge clk) begin
     if (push) begin
       queue_words[write_pointer] <= word_words;
-      queue_tag[write_pointer]   <= word_tag;
+      queue_port[write_pointer]  <= word_port;
     end
   end
 
@@ -233,6 +230,6 @@ module bmrx_rs_syndrome (
   assign head_valid = (count != '0) && !(check_valid && (count == COUNT_BITS'(1)));
   assign head_zero  = queue_zero[read_pointer];
   assign head_words = queue_words[read_pointer];
-  assign head_tag   = queue_tag[read_pointer];
+  assign head_port  = queue_port[read_pointer];
 
 endmodule
