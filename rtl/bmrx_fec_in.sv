@@ -54,11 +54,11 @@ module bmrx_fec_in (
   localparam int BLOCK_WORDS      = 3;
   localparam int CHUNK_WORDS      = 9;
   localparam int OVERFLOW_WORDS   = 64;
-  localparam int DESC_DEPTH       = 16;
+  localparam int DESC_DEPTH       = 12;
   localparam int HEADER_DEPTH     = 4;
   localparam int OUTPUT_DEPTH     = 3;
-  localparam int DROP_HEADERS     = 3;
-  localparam int DROP_DESCRIPTORS = 12;
+  localparam int DROP_HEADERS     = 2;
+  localparam int DROP_DESCRIPTORS = 8;
   localparam int DROP_GAP         = 16;
 
   localparam logic [1:0] TOKEN_HEADER  = 2'd0;
@@ -152,7 +152,7 @@ module bmrx_fec_in (
   logic [3:0]      item_full;
 
   // Queue levels, one queue of each kind per port
-  logic [3:0][4:0] desc_level;
+  logic [3:0][3:0] desc_level;
   logic [3:0][2:0] header_level;
   logic [3:0]      desc_space;
   logic [3:0]      header_space;
@@ -167,7 +167,7 @@ module bmrx_fec_in (
       header_space <= 4'd0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        desc_space[p]   <= desc_level[p] < 5'(DESC_DEPTH - 2);
+        desc_space[p]   <= desc_level[p] < 4'(DESC_DEPTH - 2);
         header_space[p] <= header_level[p] < 3'(HEADER_DEPTH);
       end
     end
@@ -506,9 +506,9 @@ module bmrx_fec_in (
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       head_decode[p] = desc_head[p][14:13] == KIND_PAYLOAD && desc_head[p][12];
-      head_ready[p]  = desc_level[p] != 5'd0
+      head_ready[p]  = desc_level[p] != 4'd0
                     && (!head_decode[p] || (res_valid && res_port == 2'(p) && !decode_busy));
-      head_waits[p]  = desc_level[p] != 5'd0 && head_decode[p] && !(res_valid && res_port == 2'(p));
+      head_waits[p]  = desc_level[p] != 4'd0 && head_decode[p] && !(res_valid && res_port == 2'(p));
     end
   end
 
@@ -766,7 +766,7 @@ module bmrx_fec_in (
       if (token_valid[p] && token_kind[p] == TOKEN_PARITY && token_last[p] && !in_ready) begin
         parity_blocked = 1'b1;
       end
-      pressure[p] = desc_level[p] > 5'(DROP_DESCRIPTORS) || header_level[p] >= 3'(DROP_HEADERS);
+      pressure[p] = desc_level[p] > 4'(DROP_DESCRIPTORS) || header_level[p] > 3'(DROP_HEADERS);
     end
   end
 

@@ -37,4 +37,7 @@ module bmrx_fec_queue #(
     end
   end
 
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && level == LW'(DEPTH)));
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && level == '0));
+
 endmodule
