@@ -181,8 +181,9 @@ script that covers it. Bench runs are those of the top-level testbench.
        the pool and a 48-word overflow buffer. The workload run released 12
        codewords below the rated load.
      - serious
-     - The overflow buffer holds 64 words in 16 blocks of 4, 190 words in
-       all. The workload run then released none and measured 59.86 Gb/s.
+     - The overflow buffer holds 64 words, 192 words in all with the pool,
+       in blocks of 3 words (specification, section 5.2). The workload run
+       releases none and measures 59.86 Gb/s.
      - bench run ``workload``
    * - W2
      - A receive reset arrives while the MAC is held and two ports wait on

@@ -442,14 +442,22 @@ For one port, bursts leave in grant order, and the words of a burst leave in
 line order between its header and trailer. This holds also when a later
 codeword of the burst skips the solver or is released by overload. It waits
 for the earlier codewords of its port. The interleaving of different ports'
-words is free and follows the order in which their parts complete.
+words is free. A port whose codeword waits for the decoder holds up only its
+own later words, so the other ports' headers, trailers and unprotected words
+go ahead of it.
 
 The MAC must accept on average at least 0.63 words per cycle, which is the
-line rate of four ports plus the headers and trailers of long bursts.
-Shorter stalls are absorbed by the codeword pool and the lanes' FIFOs. A
-stall long enough to fill them can make the decoder release codewords, and
-it makes the lanes drop payload words. Both are flagged in the trailer, as
-released codewords and as status 4.
+line rate of four ports plus the headers and trailers of long bursts. The
+longest MAC stall absorbed is 40 cycles. mac_ready may stay low for up to 40
+cycles at a time, provided each such pause is followed by a ready run at
+least 1.72 times as long, so that the average holds over every pause and the
+run after it. Within the decoder's sustained limit (block specification,
+section 4), such a MAC gets every codeword decoded and no word dropped, up to
+the rated load of section 5.2 of that document, which is four ports of
+back-to-back bursts of full codewords with errors in every codeword. A longer stall can fill the codeword pool and the lanes' FIFOs. It
+then makes the lanes drop payload words, and it can make the decoder release
+codewords. Both are flagged in the trailer, as status 4 and as released
+codewords.
 
 
 7. Registers

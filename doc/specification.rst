@@ -395,11 +395,15 @@ both stages waits at least 63 cycles after its last word before its readout
 begins.
 
 Results leave the decoder strictly in the order in which codewords completed,
-clean, released and decoded codewords alike. The descriptor queue in
-bmrx_fec_in holds every header, codeword, bypass chunk and trailer in the
-order in which they completed at the arbiter, which for one port is line
-order. A codeword that skips the solver, or is released by the overload rule,
-therefore waits behind its port's earlier codewords.
+clean, released and decoded codewords alike, and each result carries its
+port. Every port has its own descriptor queue in bmrx_fec_in, which holds the
+port's headers, codewords, bypass chunks and trailers in line order. The
+readout serves the ports in turn and takes a port's head item once it can be
+read: a header, trailer or bypass chunk at once, and a codeword when the
+result at the decoder's head is its own. A codeword that waits for the
+decoder therefore holds up only its own port's later items. A codeword that
+skips the solver, or is released by the overload rule, waits behind its
+port's earlier codewords.
 
 
 4. Decoder Throughput and Sustained Limits
@@ -432,21 +436,23 @@ the average that still releases codewords.
 
 Beyond the limit the overload rule of bmrx_fec_in releases codewords. The
 oldest codeword that waits in the syndrome queue, not yet in the solver, is
-released when either of the following holds:
+released when one of the following holds:
 
-* The readout head is a codeword that waits for its decoder result, and a
-  store runs short: a data word finds no free block in the pool or the
-  overflow buffer, the descriptor queue holds more than 34 entries, or the
-  header queue holds more than 10.
+* A port's head item is a codeword that waits for its decoder result, and
+  the port's descriptor queue holds more than 8 entries or its header queue
+  more than 2.
+* A data word finds no free block, and the readout has nothing to read,
+  because every port's queue is empty or starts with a codeword that waits
+  for its result.
 * The last parity word of a codeword is held because the syndrome queue is
   full.
 
 At most one codeword is released every 16 cycles. A released codeword is read
 out unchanged, in order, and flagged in its payload sideband, trailer and
-counters, and no word that has entered bmrx_fec_in is lost. The first rule
-needs the readout to wait on the decoder, so a stall at the MAC does not
-trigger it. The queue thresholds lie above what four ports keep queued at the
-rated codeword load with two bursts outstanding on each.
+counters, and no word that has entered bmrx_fec_in is lost. A stall at the
+MAC leaves the readout with items to read and no port's head waits on it, so
+the first two rules need the decoder to be behind. The queue thresholds lie
+above the two bursts that a port keeps queued at the rated codeword load.
 
 
 5. Memories and Sizing
@@ -475,51 +481,66 @@ and read behaviour. The models are not synthesized.
 5.2 Codeword Pool and Overflow Buffer
 -------------------------------------
 
-u_cw holds data symbols only. Its 128 words form 14 blocks of 9 words, and
-the last two words are unused. A full codeword's 27 data words fill exactly
-three blocks. The overflow buffer in bmrx_fec_in holds 64 words in 16 blocks
-of 4. Pool and overflow blocks share one free list, and a port that needs a
-block takes the lowest-numbered free one, so pool blocks go first. The blocks
-of a codeword or of a bypass chunk are linked in arrival order, so one
-codeword may use both kinds. A block returns to the free list once the
-readout has passed it. An unprotected burst is split into chunks of one block
-each. The stores of bmrx_fec_in are listed below.
+u_cw holds data symbols only. Its 128 words and the 64 words of the overflow
+buffer in bmrx_fec_in form one space of 192 words, u_cw at addresses 0 to
+127 and the overflow buffer at 128 to 191. The space is divided into 64
+blocks of 3 words, so block 42 spans both stores. All blocks share one free
+list, and a port that needs a block takes the lowest-numbered free one, so
+u_cw fills first. The blocks of a codeword or of a bypass chunk are linked in
+arrival order. A full codeword's 27 data words fill exactly nine blocks, and
+an unprotected burst is split into chunks of up to 9 words. A block returns
+to the free list once the readout has passed it. The stores of bmrx_fec_in
+are listed below.
 
-=================  =======================  =====================================================
-Store              Size                     Content
-=================  =======================  =====================================================
-codeword pool      14 blocks of 9 words     data words of codewords and bypass chunks (u_cw)
-overflow buffer    16 blocks of 4 words     the same, when no pool block is free
-descriptor queue   48 entries of 16 bits    one per header, codeword, bypass chunk and trailer
-header queue       16 entries of 55 bits    grant word 0 of each burst
-output queue       3 entries of 76 bits     words ready for the formatter
-=================  =======================  =====================================================
+=================  =========================  ==========================================================
+Store              Size                       Content
+=================  =========================  ==========================================================
+codeword pool      u_cw, 128 words            data words of codewords and bypass chunks
+overflow buffer    64 words                   the same, at block addresses 128 to 191
+descriptor queues  4 x 12 entries of 15 bits  one per header, codeword, bypass chunk and trailer of a port
+header queues      4 x 4 entries of 55 bits   grant word 0 of each burst of a port
+output queue       3 entries of 76 bits       words ready for the formatter
+=================  =========================  ==========================================================
 
-The descriptor and header queues stop taking entries two short of full,
-because their space flags are registered and one entry may be in the write
-stage.
+A descriptor queue stops taking entries two short of full, because its space
+flag is registered and one entry may be in the write stage. A header queue
+is filled to the last entry, since a port's headers are at least six cycles
+apart (four START entries and a trailer lie between them).
 
-The sizing case is four full codewords that complete together. The following
-figures are derived.
+The sizing case is the rated load, in which four ports send aligned,
+back-to-back bursts of four full codewords, every codeword with errors. A
+port brings one codeword of 31 line words per 199 ns, so the four ports
+bring 108 data words every 199 cycles, 0.54 words per cycle. The readout is paced by the MAC,
+which takes 0.63 words per cycle and may pause for P cycles, each pause
+followed by a ready run at least 1.72 times as long. The peak follows from
+these figures.
 
-* The four codewords hold 12 pool blocks, 108 words.
-* The first of them is read out once it has passed the solver and the Chien
-  stage, about 63 to 75 cycles after completion with the pipeline registers.
-  Until then no block is freed.
-* Meanwhile the four ports bring data words at the line rate, 0.62 words per
-  cycle, which is up to 47 words.
-* Each port holds one partly filled block with up to 8 empty words, 32 words
-  for the four ports.
-* The peak demand at the first readout is thus up to 108 + 47 + 32 = 187
-  words, against 126 + 64 = 190 words of pool and overflow buffer.
-* Once the readout runs it frees 9 words every 9 cycles against 5.6 arriving,
-  so the total falls.
+* The four codewords of a set complete together and hold 108 words. The
+  first is read out 63 to 75 cycles after completion, once it has passed the
+  solver and the Chien stage, and until then no block of the set is freed.
+* A pause that begins as the readout starts delays it by up to P cycles
+  more, so up to 0.54 x (75 + P) words arrive before the set's first word
+  leaves.
+* Reading out a set takes up to P + 174 cycles (108 data words and the
+  headers and trailers, at 0.63 words per cycle). For P above 25 this is
+  longer than the 199 cycles between sets, and up to 0.63 x (P - 25) words
+  of the previous set are still held.
+* Each port's open block has up to 2 empty words, and the block being read
+  has up to 2 words already read, so blocks take up to 10 words more than
+  the data.
+* The peak is thus 108 + 0.54 x (75 + P) + 0.63 x (P - 25) + 10 words. For
+  P = 40 this is 190 words, within the 192.
 
-A 48-word overflow buffer (174 words in all) was too small for this case.
-With it the workload run of the top-level testbench released 12 codewords
-below the rated load. With 64 words the same run released none and measured
-59.86 Gb/s. The sizes hold for FEC_SYMBOLS = 8, since a narrower Chien stage
+The block therefore absorbs MAC pauses of up to 40 cycles at the rated load,
+which is the longest stall that the interface specification states. With
+the MAC always ready the peak is 108 + 0.54 x 75 + 10 = 159 words. The
+receive FIFOs are not counted, since they cover the arbiter's wait (section
+5.5). The sizes hold for FEC_SYMBOLS = 8, because a narrower Chien stage
 would delay the first readout.
+
+Blocks of 3 words keep the rounding small. With blocks of 9 words, each
+port's open block could leave 8 words empty, and a codeword that started in
+the overflow buffer could end in a nearly empty pool block.
 
 5.3 Syndrome Queue
 ------------------
@@ -597,16 +618,16 @@ which are reset. Rows are read without a register of their own. The rows stay
 off the scan chains, as the SRAMs do (section 9). The arrays are listed
 below.
 
-=================================  ==========  ============  ======
-Instances                          Clock       Rows x bits   Flops
-=================================  ==========  ============  ======
-u_rx_fifo0 to 3, u_store           clk_rx      16 x 18 each  1,152
-u_fec_in/u_store_overflow          clk_core    64 x 64       4,096
-u_fec_in/u_store_desc              clk_core    48 x 16       768
-u_fec_in/u_store_header            clk_core    16 x 55       880
-u_rs_dec/u_syndrome, four u_store  clk_core    8 x 64 each   2,048
-total                                                        8,944
-=================================  ==========  ============  ======
+=========================================  ==========  ============  ======
+Instances                                  Clock       Rows x bits   Flops
+=========================================  ==========  ============  ======
+u_rx_fifo0 to 3, u_store                   clk_rx      16 x 18 each  1,152
+u_fec_in/u_store_overflow                  clk_core    64 x 64       4,096
+u_fec_in/g_queue[0 to 3].u_store_desc      clk_core    12 x 15 each  720
+u_fec_in/g_queue[0 to 3].u_store_header    clk_core    4 x 55 each   880
+u_rs_dec/u_syndrome, four u_store          clk_core    8 x 64 each   2,048
+total                                                                8,896
+=========================================  ==========  ============  ======
 
 The output queue of bmrx_fec_in uses the same register file but stays on
 the scan chains. Clock gates (bmrx_clock_gate around ICGx1_ASAP7_75t_R, with
@@ -801,7 +822,7 @@ total       16                                13,600
 The first synthesis had 18,468 flops, 13,349 of them on clk_core against a
 cap of 8,500 and 4,851 on clk_rx against 4,250 (runs/r01), and the chains of
 the first placement came out at up to 1,334 flops (runs/r02). The storage
-arrays of section 5.7, 8,944 flops as built, therefore stay off the chains,
+arrays of section 5.7, 8,896 flops as built, therefore stay off the chains,
 as the SRAMs do. This has a cost. Those flops are neither controllable nor
 observable by scan, so no scan pattern observes the logic that writes them
 or controls the read multiplexers behind them. Their contents are tested
