@@ -28,7 +28,7 @@ module bmrx_tb;
 
   // Longest MAC pause in the paced mode, where every pause of p cycles is
   // followed by ceil(12p/7) ready cycles, so the MAC takes at least 12 of 19
-  localparam int MAC_PAUSE_LONGEST = 7;
+  localparam int MAC_PAUSE_LONGEST = 40;
 
   // ===========================================================================
   // Clocks and resets
