@@ -12,6 +12,9 @@ Faults R1 to R11 come from that review and S1 to S5 from a second review of the
 plan. W1 to W3 are later findings of the project's own runs, not of a review.
 C1 to C6 come from a review of the clock controllers' output stage (section
 2.4 of the specification), made when the test select left the clock path.
+A1 comes from a review of the per-port descriptor queues and readout of
+bmrx_fec_in, the frame starts counted by the grant FIFOs and the cut of a
+burst in whole words (status 4).
 Each fix is part of the specification, and the last column names the run or
 script that covers it. Bench runs are those of the top-level testbench.
 
@@ -263,6 +266,23 @@ script that covers it. Bench runs are those of the top-level testbench.
      - minor
      - Every mode file cuts each output gate's arcs from the clocks
        that the mode does not select.
+     - none
+   * - A1
+     - Each of the four ports sends one FEC burst of one full codeword with
+       errors, the four ending within about 80 ns, and port 0 then sends
+       three unprotected bursts of one word back to back (160-bit preamble,
+       64-bit guard). About 80 cycles after port 0's codeword completes, its
+       header queue holds 3 entries while the codeword still waits for its
+       result, so the first overload rule releases port 3's codeword from the
+       syndrome queue. Every port is far inside the sustained limit and the
+       MAC is always ready. The release does not advance port 0's codeword,
+       which is already past the solver. Without the three short bursts
+       nothing is released.
+     - serious
+     - Open. A port's queue should count as short only while it holds back
+       a token of that port (its space flag low with the token waiting), and
+       section 4 should then state which queue levels short bursts behind a
+       codeword can reach.
      - none
 
 The output stage keeps the previous function. Its output over the six
