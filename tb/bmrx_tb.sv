@@ -2158,7 +2158,7 @@ module bmrx_tb;
   // ---------------------------------------------------------------------------
   task automatic test_overload();
     burst b;
-    watchdog_ns = 60000.0;
+    watchdog_ns = 70000.0;
     mac_mode = 0;
     bring_up(2000);
     wait_frame();
@@ -2202,6 +2202,7 @@ module bmrx_tb;
       note($sformatf("overload: %0d codewords released", released_total));
     check_counters();
     overload_closed_grants();
+    overload_short_behind();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2237,6 +2238,91 @@ module bmrx_tb;
     reg_write(REG_CTRL, 32'hF);
     foreach (lane_enable_model[p])
       lane_enable_model[p] = 1'b1;
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Short bursts behind a codeword that waits for the decoder
+  // ---------------------------------------------------------------------------
+  // Every lane receives one protected burst of one full codeword with 8
+  // errors, the four ending within 48 receive cycles of each other, and lane 0
+  // then three unprotected one-word bursts, each after a 64-bit guard. Every
+  // lane is far inside the sustained limit and the MAC is always ready, so each
+  // codeword must be decoded and none released. Lane 0 ends 1 to 8 cycles
+  // after the first lane, so that its codeword waits for the solver behind
+  // that one while the short bursts' headers queue behind it.
+  task automatic overload_short_behind();
+    int   codeword_cycles;
+    int   short_cycles;
+    int   ending [4];
+    int   first;
+    int   arm;
+    int   offset;
+    int   released;
+    int   decoded;
+    int   codewords;
+    int   hits;
+    burst b;
+    burst protected_q [$];
+    note("overload_short_behind: lanes 0 to 3 end one codeword each, lane 0 then sends three one-word bursts");
+    mac_mode = 0;
+    codeword_cycles = (PREAMBLE_BITS + 64 + 64 * line_words_of(CW_DATA_WORDS, 1'b1)) / 16;
+    short_cycles    = (PREAMBLE_BITS + 64 + 64 * line_words_of(1, 1'b0)) / 16;
+
+    // Patterns, one a frame
+    for (int k = 0; k < 6; k++) begin
+      wait_frame();
+      first = rand_range(1, 3);
+      for (int p = 1; p < 4; p++)
+        ending[p] = (p == first) ? 300 : rand_range(300, 348);
+      ending[0] = 300 + rand_range(1, 8);
+      offset = rand_range(0, 15);
+      for (int p = 0; p < 4; p++) begin
+        b = make_burst(p, 0, ending[p] - codeword_cycles, CW_DATA_WORDS);
+        b.plan_errors.push_back(8);
+        if (p == 0)
+          b.offset = offset;
+        offer(b);
+        protected_q.push_back(b);
+      end
+      arm = ending[0] + 4;
+      for (int j = 0; j < 3; j++) begin
+        b = make_burst(0, 1, arm, 1);
+        b.offset = offset;
+        offer(b);
+        arm += short_cycles + 4;
+      end
+    end
+    wait_frame();
+    drain(10000.0);
+
+    // Outcome per pattern
+    released  = 0;
+    decoded   = 0;
+    codewords = 0;
+    hits      = 0;
+    for (int k = 0; k < protected_q.size(); k += 4) begin
+      bit hit;
+      hit = 1'b0;
+      for (int p = 0; p < 4; p++)
+        foreach (protected_q[k + p].seen_flags[j]) begin
+          codewords++;
+          if (protected_q[k + p].seen_flags[j] == 3'b001) begin
+            released++;
+            hit = 1'b1;
+          end
+          if (protected_q[k + p].seen_flags[j] == 3'b100)
+            decoded++;
+        end
+      hits += hit;
+    end
+    if (released > 0)
+      fail($sformatf("overload_short_behind: %0d of %0d codewords released in %0d of %0d patterns, inside the sustained limit",
+                     released, codewords, hits, protected_q.size() / 4));
+    if (decoded != protected_q.size())
+      fail($sformatf("overload_short_behind: %0d of %0d codewords decoded", decoded, protected_q.size()));
+    note($sformatf("overload_short_behind: %0d patterns, %0d of %0d codewords decoded, %0d released",
+                   protected_q.size() / 4, decoded, codewords, released));
     check_counters();
   endtask
 
