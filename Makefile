@@ -71,7 +71,7 @@ FINAL_DB   := build/flow/results/6_final.odb
 FINAL_SPEF := build/flow/results/6_final.spef
 SIM_DB     ?= $(FINAL_DB)
 
-.PHONY: scan-shift four-state occ-phases clock-check check-final own-checks
+.PHONY: scan-shift four-state occ-phases clock-check check-final reset-uses own-checks
 scan-shift:
 	bash scripts/scan_shift.sh $(SIM_DB)
 
@@ -80,6 +80,10 @@ four-state:
 
 occ-phases:
 	bash scripts/occ_phases.sh $(SIM_DB)
+
+# Reset nets that reach logic which they do not reset, searched in the RTL
+reset-uses:
+	bash tests/reset/uses.sh
 
 # Skew and insertion delay in func and capture at both corners, one session
 # each, from the routed database and its extracted parasitics
@@ -97,7 +101,7 @@ check-final: $(FINAL_DB)
 
 # Every own check runs even when an earlier one fails, and the target fails
 # if any did.
-OWN_CHECKS := check-floorplan check-final clock-check scan-shift four-state occ-phases lane
+OWN_CHECKS := check-floorplan check-final clock-check scan-shift four-state occ-phases lane reset-uses
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
