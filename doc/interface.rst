@@ -494,7 +494,7 @@ Bits not listed read 0 and ignore writes. The fields are given below.
 Register      Bits    Field
 ============  ======  ==================================================================
 CTRL          3:0     lane enable, bit p for port p
-STATUS        0       core side up: rst_core_n and rst_fab_n released and synchronized into clk_fab
+STATUS        0       core side up: rst_core_n released and synchronized into clk_fab
 STATUS        1       receive side ready: the frame-start receiver reports ready, synchronized into clk_fab
 FRAME_LEN     16:0    frame length in receive cycles (77,760 is 125 us)
 PROF_CFG      4:0     threshold, delimiter mismatches accepted, 0 to 31

@@ -85,12 +85,34 @@ Clock     Reset inputs combined   Logic
 ========  ======================  =========================================================
 clk_rx    rst_rx_n, rst_core_n    lanes, rx FIFO write sides, grant FIFO read sides, frame-start receiver
 clk_rx    rst_rx_n, rst_fab_n     lane enable synchronizers
-clk_core  rst_core_n              grant aligner datapath, fec_in, decoder, formatter, ctx_arb
-clk_core  rst_core_n, rst_rx_n    rx FIFO read sides, grant FIFO write sides, frame counter and frame-start toggle, receive status of fec_in
+clk_core  rst_core_n              grant aligner datapath, fec_in, decoder, formatter, ctx_arb, receive-up synchronizer
+clk_core  rst_core_n, rst_rx_n    rx FIFO read sides, grant FIFO write sides, frame counter and frame-start toggle
 clk_core  rst_core_n, rst_fab_n   core side of bmrx_regs (frame length, profile table, port counters, handshake)
 clk_fab   rst_fab_n, rst_core_n   fab side of the register handshake
-clk_fab   rst_fab_n               AHB-Lite bus state, fab-side registers, domain status synchronizers
+clk_fab   rst_fab_n               AHB-Lite bus state, fab-side registers, receive-ready synchronizer
+clk_fab   none                    core-up synchronizer, fed by rst_core_n synchronized alone
 ========  ======================  =========================================================
+
+A reset reaches logic that it does not reset only through flops of that
+logic's own clock. Each synchronized reset clears asynchronously, so it
+reaches its loads at different times within a cycle, and flops of one state
+machine that took it as data could disagree after the clock edge. Two state
+machines react to another part's reset without being reset by it, and each
+takes that reset through a two-stage bmrx_sync:
+
+* The fec_in parsers see the receive crossing's reset as rx_up, synchronized
+  into clk_core by flops that rst_core_n resets. It falls two or three
+  clk_core cycles after the crossing's reset, and the parsers then cut the
+  open bursts.
+* The AHB-Lite slave sees the core link reset as core_up. That reset comes
+  from rst_core_n alone, so that a fabric reset leaves core_up steady, and the
+  synchronizer has no reset. The request level is cleared by the link reset
+  at once and is raised only while core_up is 1, so an access never waits for
+  an acknowledge that the core reset has discarded. STATUS bit 0 reads core_up.
+
+The structural search of tests/reset (make reset-uses) lists every flop,
+clock-gate enable and macro input that a reset reaches as data, and fails on
+any.
 
 2.3 Modes
 ---------
@@ -633,7 +655,7 @@ clk_rx      clk_core    frame-start receiver ready      level through bmrx_sync
 clk_fab     clk_core    register commands and data      request and acknowledge handshake in bmrx_regs
 clk_core    clk_fab     read data and acknowledge       the same handshake
 clk_fab     clk_rx      lane enables (CTRL)             one level per lane through bmrx_sync
-core, rx    clk_fab     STATUS bits                     core link reset through bmrx_reset_sync, receive-side ready through bmrx_sync
+core, rx    clk_fab     STATUS bits                     core reset through bmrx_reset_sync and bmrx_sync, receive-side ready through bmrx_sync
 ==========  ==========  ==============================  ======================================================
 
 Data held under a handshake or behind a FIFO pointer is stable when it is

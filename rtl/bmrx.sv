@@ -87,7 +87,7 @@ module bmrx (
   // Resets
   // ---------------------------------------------------------------------------
 
-  // Each crossing is reset on both sides by the AND of the two raw resets,
+  // Each crossing is reset on both sides by the AND of the two resets,
   // released in the side's own clock.
   logic core_rx_arst_n;
   logic fab_core_arst_n;
@@ -149,9 +149,11 @@ module bmrx (
     .rst_n     (fab_rst_n)
   );
 
+  // The fabric side of the register handshake ANDs this with fab_rst_n, so
+  // that a fabric reset alone leaves the core-up indication steady
   bmrx_reset_sync u_rst_fab_core (
     .clk       (fab_clock),
-    .arst_n    (fab_core_arst_n),
+    .arst_n    (rst_core_n),
     .test_mode (test_mode),
     .rst_n     (fab_core_rst_n)
   );
@@ -161,6 +163,17 @@ module bmrx (
     .arst_n    (fab_rx_arst_n),
     .test_mode (test_mode),
     .rst_n     (fab_rx_rst_n)
+  );
+
+  // The receive crossing's reset clears asynchronously, so the core datapath,
+  // which that reset does not reset, sees it only through this synchronizer.
+  logic rx_up;
+
+  bmrx_sync #(.WIDTH(1), .STAGES(2)) u_rx_up_sync (
+    .clk   (core_clock),
+    .rst_n (core_rst_n),
+    .d     (core_rx_rst_n),
+    .q     (rx_up)
   );
 
   // ---------------------------------------------------------------------------
@@ -472,12 +485,11 @@ module bmrx (
   logic        word_last;
   logic [4:0]  word_symbols;
 
-  // the receive side is up when the core side of its crossing is out of reset
   bmrx_fec_in u_fec_in (
     .clk           (core_clock),
     .rst_n         (core_rst_n),
     .test_en       (scan_en),
-    .rx_up         (core_rx_rst_n),
+    .rx_up         (rx_up),
     .rxf_valid     (rxf_valid),
     .rxf_data      (rxf_rdata),
     .rxf_pop       (rxf_pop),

@@ -80,7 +80,7 @@ module bmrx_fec_port (
 
   // A completing entry waits for a free token register, so nothing popped is
   // dropped. Entries also wait while a cut is owed.
-  assign rxf_pop = rst_n && rx_up && rxf_valid && !cut_request && !cut_pending && (!completes || !token_valid);
+  assign rxf_pop = rx_up && rxf_valid && !cut_request && !cut_pending && (!completes || !token_valid);
 
   // Word classification
   logic        first_word;

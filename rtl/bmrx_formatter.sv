@@ -75,7 +75,7 @@ module bmrx_formatter (
   logic [12:0] port_delivered;
 
   // Hold a trailer while the previous context update is outstanding
-  assign word_ready     = rst_n && !skid_valid && !(word_kind == KIND_TRAILER && upd_valid);
+  assign word_ready     = !skid_valid && !(word_kind == KIND_TRAILER && upd_valid);
   assign accept         = word_valid && word_ready;
   assign port_delivered = delivered[word_port];
   assign lane_status    = word_data[50:48];

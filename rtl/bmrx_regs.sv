@@ -65,6 +65,10 @@ module bmrx_regs (
   // Fabric side
   // ---------------------------------------------------------------------------
 
+  logic fab_handshake_rst_n;
+
+  assign fab_handshake_rst_n = fab_rst_n & fab_link_rst_n;
+
   bmrx_regs_bus u_bus (
     .clk             (clk_fab),
     .rst_n           (fab_rst_n),
@@ -108,7 +112,7 @@ module bmrx_regs (
 
   bmrx_sync #(.WIDTH(1), .STAGES(2)) u_ack_sync (
     .clk   (clk_fab),
-    .rst_n (fab_link_rst_n),
+    .rst_n (fab_handshake_rst_n),
     .d     (ack),
     .q     (ack_fab)
   );

@@ -88,6 +88,24 @@ module bmrx_regs_bus (
   assign bad_access = ahb_hsize != 3'b010 || !mapped || (ahb_hwrite && read_only);
 
   // ---------------------------------------------------------------------------
+  // Core link state
+  // ---------------------------------------------------------------------------
+
+  // The core link reset clears asynchronously, so the transfer state sees it
+  // only through this synchronizer. The request is reset by the link reset
+  // at once and raised only while core_up is 1, so an access that sees
+  // core_up fall has no request outstanding. The synchronizer has no reset of
+  // its own, so that it still shows the core link after a fabric reset.
+  logic core_up;
+
+  bmrx_sync #(.WIDTH(1), .STAGES(2)) u_core_up_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (link_rst_n),
+    .q     (core_up)
+  );
+
+  // ---------------------------------------------------------------------------
   // Fabric-side registers
   // ---------------------------------------------------------------------------
 
@@ -189,7 +207,7 @@ module bmrx_regs_bus (
     case (index)
       REG_ID:       read_value = ID_VALUE;
       REG_CTRL:     read_value = {28'd0, lane_enable_next};
-      REG_STATUS:   read_value = {30'd0, rx_up, link_rst_n};
+      REG_STATUS:   read_value = {30'd0, rx_up, core_up};
       REG_PROF_DLO: read_value = delimiter_low_next;
       REG_PROF_DHI: read_value = delimiter_high_next;
       REG_PROF_CFG: read_value = {15'd0, fec_next, 4'd0, window_next, 3'd0, threshold_next};
@@ -213,13 +231,6 @@ module bmrx_regs_bus (
   } state_t;
 
   state_t state;
-
-  // The core link reset doubles as the core-up indication. It is checked one
-  // cycle after the address phase, so that an access in the first cycle after
-  // a fabric reset is not refused while the two reset synchronizers settle.
-  logic core_up;
-
-  assign core_up = link_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -290,11 +301,11 @@ module bmrx_regs_bus (
     end
   end
 
-  // request level, cleared by the core link reset
+  // request level, cleared by either reset
   always_ff @(posedge clk) begin
-    if (!link_rst_n) begin
+    if (!rst_n || !link_rst_n) begin
       req <= 1'b0;
-    end else if (state == CORE_WAIT && !ack) begin
+    end else if (state == CORE_WAIT && !ack && core_up) begin
       req <= 1'b1;
     end else if (state == CORE_BUSY && ack) begin
       req <= 1'b0;
