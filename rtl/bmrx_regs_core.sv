@@ -153,17 +153,14 @@ module bmrx_regs_core (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state       <= IDLE;
-      ack         <= 1'b0;
-      ack_rdata   <= 32'd0;
-      ack_context <= 64'd0;
-      cmd_valid   <= 1'b0;
+      state     <= IDLE;
+      ack       <= 1'b0;
+      cmd_valid <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (req) begin
-            ack_rdata <= req_write ? 32'd0 : read_value;
-            state     <= EXECUTE;
+            state <= EXECUTE;
           end
         end
 
@@ -186,9 +183,8 @@ module bmrx_regs_core (
 
         RESPONSE: begin
           if (cmd_done) begin
-            ack_context <= cmd_data;
-            ack         <= 1'b1;
-            state       <= DONE;
+            ack   <= 1'b1;
+            state <= DONE;
           end
         end
 
@@ -199,6 +195,18 @@ module bmrx_regs_core (
           end
         end
       endcase
+    end
+  end
+
+  // The fabric side can still take the acknowledge in the first clk_fab
+  // cycle or two of a core reset, so the read data has no reset and holds
+  // until the next request.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      ack_rdata <= req_write ? 32'd0 : read_value;
+    end
+    if (state == RESPONSE && cmd_done) begin
+      ack_context <= cmd_data;
     end
   end
 
