@@ -71,7 +71,7 @@ FINAL_DB   := build/flow/results/6_final.odb
 FINAL_SPEF := build/flow/results/6_final.spef
 SIM_DB     ?= $(FINAL_DB)
 
-.PHONY: scan-shift four-state occ-phases clock-check check-final reset-uses own-checks
+.PHONY: scan-shift four-state occ-phases clock-check check-final reset-uses reset-sim own-checks
 scan-shift:
 	bash scripts/scan_shift.sh $(SIM_DB)
 
@@ -84,6 +84,11 @@ occ-phases:
 # Reset nets that reach logic which they do not reset, searched in the RTL
 reset-uses:
 	bash tests/reset/uses.sh
+
+# Receive and core resets at many phases on a netlist of the RTL whose reset
+# loads each have their own delay
+reset-sim:
+	bash tests/reset/sim.sh
 
 # Skew and insertion delay in func and capture at both corners, one session
 # each, from the routed database and its extracted parasitics
@@ -101,7 +106,8 @@ check-final: $(FINAL_DB)
 
 # Every own check runs even when an earlier one fails, and the target fails
 # if any did.
-OWN_CHECKS := check-floorplan check-final clock-check scan-shift four-state occ-phases lane reset-uses
+OWN_CHECKS := check-floorplan check-final clock-check scan-shift four-state occ-phases lane reset-uses \
+              reset-sim
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \

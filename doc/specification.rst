@@ -109,10 +109,21 @@ takes that reset through a two-stage bmrx_sync:
   synchronizer has no reset. The request level is cleared by the link reset
   at once and is raised only while core_up is 1, so an access never waits for
   an acknowledge that the core reset has discarded. STATUS bit 0 reads core_up.
+  The core side's read data has no reset, so it stays valid while the slave
+  can still take the acknowledge in the first cycles of a core reset.
 
 The structural search of tests/reset (make reset-uses) lists every flop,
 clock-gate enable and macro input that a reset reaches as data, and fails on
-any.
+any. The reset simulation of tests/reset (make reset-sim) runs a generic
+netlist of the RTL in which every flop, clock-gate enable and macro input that
+a reset reaches has its own delay on that input, from 20 to 940 ps.
+Testbench writers stand in for the lanes at the receive FIFOs and send short
+bursts on all four ports, while rst_rx_n is asserted 48 times at phases
+spread over the clk_core period. Then rst_core_n is asserted 32 times during
+core-side reads, at phases spread over the last ns before a clk_fab edge. The
+simulation fails on a header without a trailer, a trailer without a header or
+with another ONU, an ERROR response that is not exactly two cycles, and a read
+that completes with OKAY and data that no access produced.
 
 2.3 Modes
 ---------

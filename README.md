@@ -184,7 +184,7 @@ SIGNOFF PASS counts as signed off.
 | `make synth`, `make place`, `make scan` | Synthesis, then floorplan, scan flops, global placement and chains |
 | `make placed-timing` | Placed timing in func, shift and capture |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | Clock trees with hold repair in each mode, global routing, detailed routing, last repairs on the routed database, fill with netlist and SPEF, GDS |
-| `make own-checks` | The project's own checks on the final database: floorplan and scan, skew and insertion, scan shift, four-state, controller phases, lane latencies |
+| `make own-checks` | The project's own checks on the final database: floorplan and scan, skew and insertion, scan shift, four-state, controller phases, lane latencies; and on the RTL: the search for resets used as data (`make reset-uses`) and the reset simulation with skewed reset loads (`make reset-sim`) |
 | `make signoff` | From a clean checkout, everything to GDS, then `signoff run` with the own checks beside it |
 | `make ir-sources` | Writes the bump feed points for the IR analysis into `signoff/bmrx.toml` |
 | `make handoff` | The hand-off views (GDS, LEF, late and early Liberty models at SS, TT and FF with the on-chip derates, netlists, SPEF, SDC per mode) in `build/handoff/`, from `RESULTS` (default `build/flow/results`), with `RUN` named in their headers; doc/integration.rst, section 7 |
