@@ -85,8 +85,8 @@ occ-phases:
 reset-uses:
 	bash tests/reset/uses.sh
 
-# Receive and core resets at many phases on a netlist of the RTL whose reset
-# loads each have their own delay
+# Receive and core resets at many phases on a netlist of the RTL in which
+# every input that a reset reaches has its own delay
 reset-sim:
 	bash tests/reset/sim.sh
 

@@ -322,6 +322,7 @@ module bmrx_reset_tb;
       if (open_burst[p])
         fail($sformatf("port %0d: header of ONU %0d has no trailer at the end", p, open_onu[p]));
     $display("FIGURE reset_rx_trials %0d", rx_trials);
+    $display("FIGURE reset_bursts_written %0d", bursts_sent[0] + bursts_sent[1] + bursts_sent[2] + bursts_sent[3]);
     $display("FIGURE reset_headers %0d", headers);
     $display("FIGURE reset_trailers %0d", trailers);
     $display("FIGURE reset_cut_trailers %0d", cut_trailers);
@@ -365,7 +366,7 @@ module bmrx_reset_tb;
   end
 
   initial begin
-    #400000;
+    #100000;
     $display("ERROR watchdog");
     $display("FAIL");
     $finish;

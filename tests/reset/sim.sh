@@ -45,7 +45,7 @@ fi
 
 # Verilator with --timing keeps each reset load's delay. The kit models are
 # those that the clock wrappers instantiate.
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 --top-module bmrx_reset_tb \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j ${RESET_THREADS:-3} --top-module bmrx_reset_tb \
      -Mdir "$build/obj" "$root/tests/reset/bmrx_reset_tb.sv" "$build/skewed.v" \
      "$root/tests/reset/reset_delay.v" "$root"/macros/*.v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
      "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
