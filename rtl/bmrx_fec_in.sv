@@ -480,7 +480,6 @@ module bmrx_fec_in (
   assign read_released = read_descriptor[11];
   assign read_words    = read_descriptor[4:0];
   assign read_payload  = read_kind == KIND_PAYLOAD;
-  assign read_address  = word_address(read_block, read_offset);
 
   logic [1:0]  output_level;
   logic        stage1_valid;
@@ -603,24 +602,30 @@ module bmrx_fec_in (
     read_port       <= load_port;
   end
 
-  // Block end and last word are flags set one step ahead of the position
+  // Block end and last word are flags set one step ahead of the position.
+  // The word address is kept in its own register, because decoding it from
+  // the block number in the read cycle left the overflow buffer's read
+  // multiplexer 255 ps short at placement.
   always_ff @(posedge position_clk) begin
     if (load) begin
-      read_block  <= desc_head[load_port][10:5];
-      read_offset <= 2'd0;
-      read_index  <= 5'd0;
-      block_end   <= 1'b0;
-      last_word   <= desc_head[load_port][4:0] == 5'd1;
+      read_block   <= desc_head[load_port][10:5];
+      read_address <= word_address(desc_head[load_port][10:5], 2'd0);
+      read_offset  <= 2'd0;
+      read_index   <= 5'd0;
+      block_end    <= 1'b0;
+      last_word    <= desc_head[load_port][4:0] == 5'd1;
     end else begin
       read_index <= read_index + 5'd1;
       last_word  <= read_index + 5'd2 == read_words;
       if (block_end) begin
-        read_block  <= next_block[read_block];
-        read_offset <= 2'd0;
-        block_end   <= 1'b0;
+        read_block   <= next_block[read_block];
+        read_address <= word_address(next_block[read_block], 2'd0);
+        read_offset  <= 2'd0;
+        block_end    <= 1'b0;
       end else begin
-        read_offset <= read_offset + 2'd1;
-        block_end   <= read_offset == 2'(BLOCK_WORDS - 2);
+        read_address <= read_address + 8'd1;
+        read_offset  <= read_offset + 2'd1;
+        block_end    <= read_offset == 2'(BLOCK_WORDS - 2);
       end
     end
   end
