@@ -391,6 +391,7 @@ module bmrx_fec_in (
 
   // Descriptor and header queues of each port
   logic [3:0][14:0] desc_head;
+  logic [3:0]       head_decode;
   logic [3:0][54:0] header_head;
   logic [3:0]       desc_pop;
   logic [3:0]       header_pop;
@@ -429,6 +430,21 @@ module bmrx_fec_in (
       .wdata   (stage_descriptor),
       .raddr   (desc_read),
       .rdata   (desc_head[p])
+    );
+
+    // The head's decode flag is kept in a one-bit copy of the store, so that
+    // the readout's choice of port does not wait for the wide read multiplexer.
+    bmrx_regfile #(
+      .WIDTH (1),
+      .DEPTH (DESC_DEPTH)
+    ) u_store_decode (
+      .clk     (clk),
+      .test_en (test_en),
+      .we      (desc_push),
+      .waddr   (desc_write),
+      .wdata   (stage_descriptor[14:13] == KIND_PAYLOAD && stage_descriptor[12]),
+      .raddr   (desc_read),
+      .rdata   (head_decode[p])
     );
 
     bmrx_fec_queue #(
@@ -496,7 +512,6 @@ module bmrx_fec_in (
   // taken only when the result at the head is its own, and the other ports'
   // items go ahead of it meanwhile.
   logic       decode_busy;
-  logic [3:0] head_decode;
   logic [3:0] head_ready;
   logic [3:0] head_waits;
 
@@ -504,7 +519,6 @@ module bmrx_fec_in (
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      head_decode[p] = desc_head[p][14:13] == KIND_PAYLOAD && desc_head[p][12];
       head_ready[p]  = desc_level[p] != 4'd0
                     && (!head_decode[p] || (res_valid && res_port == 2'(p) && !decode_busy));
       head_waits[p]  = desc_level[p] != 4'd0 && head_decode[p] && !(res_valid && res_port == 2'(p));
