@@ -391,6 +391,7 @@ module bmrx_fec_in (
 
   // Descriptor and header queues of each port
   logic [3:0][14:0] desc_head;
+  logic [3:0]       head_decode;
   logic [3:0][54:0] header_head;
   logic [3:0]       desc_pop;
   logic [3:0]       header_pop;
@@ -429,6 +430,21 @@ module bmrx_fec_in (
       .wdata   (stage_descriptor),
       .raddr   (desc_read),
       .rdata   (desc_head[p])
+    );
+
+    // The head's decode flag is kept in a one-bit copy of the store, so that
+    // the readout's choice of port does not wait for the wide read multiplexer.
+    bmrx_regfile #(
+      .WIDTH (1),
+      .DEPTH (DESC_DEPTH)
+    ) u_store_decode (
+      .clk     (clk),
+      .test_en (test_en),
+      .we      (desc_push),
+      .waddr   (desc_write),
+      .wdata   (stage_descriptor[14:13] == KIND_PAYLOAD && stage_descriptor[12]),
+      .raddr   (desc_read),
+      .rdata   (head_decode[p])
     );
 
     bmrx_fec_queue #(
@@ -480,7 +496,6 @@ module bmrx_fec_in (
   assign read_released = read_descriptor[11];
   assign read_words    = read_descriptor[4:0];
   assign read_payload  = read_kind == KIND_PAYLOAD;
-  assign read_address  = word_address(read_block, read_offset);
 
   logic [1:0]  output_level;
   logic        stage1_valid;
@@ -497,7 +512,6 @@ module bmrx_fec_in (
   // taken only when the result at the head is its own, and the other ports'
   // items go ahead of it meanwhile.
   logic       decode_busy;
-  logic [3:0] head_decode;
   logic [3:0] head_ready;
   logic [3:0] head_waits;
 
@@ -505,7 +519,6 @@ module bmrx_fec_in (
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      head_decode[p] = desc_head[p][14:13] == KIND_PAYLOAD && desc_head[p][12];
       head_ready[p]  = desc_level[p] != 4'd0
                     && (!head_decode[p] || (res_valid && res_port == 2'(p) && !decode_busy));
       head_waits[p]  = desc_level[p] != 4'd0 && head_decode[p] && !(res_valid && res_port == 2'(p));
@@ -603,24 +616,30 @@ module bmrx_fec_in (
     read_port       <= load_port;
   end
 
-  // Block end and last word are flags set one step ahead of the position
+  // Block end and last word are flags set one step ahead of the position.
+  // The word address is kept in its own register, because decoding it from
+  // the block number in the read cycle left the overflow buffer's read
+  // multiplexer 255 ps short at placement.
   always_ff @(posedge position_clk) begin
     if (load) begin
-      read_block  <= desc_head[load_port][10:5];
-      read_offset <= 2'd0;
-      read_index  <= 5'd0;
-      block_end   <= 1'b0;
-      last_word   <= desc_head[load_port][4:0] == 5'd1;
+      read_block   <= desc_head[load_port][10:5];
+      read_address <= word_address(desc_head[load_port][10:5], 2'd0);
+      read_offset  <= 2'd0;
+      read_index   <= 5'd0;
+      block_end    <= 1'b0;
+      last_word    <= desc_head[load_port][4:0] == 5'd1;
     end else begin
       read_index <= read_index + 5'd1;
       last_word  <= read_index + 5'd2 == read_words;
       if (block_end) begin
-        read_block  <= next_block[read_block];
-        read_offset <= 2'd0;
-        block_end   <= 1'b0;
+        read_block   <= next_block[read_block];
+        read_address <= word_address(next_block[read_block], 2'd0);
+        read_offset  <= 2'd0;
+        block_end    <= 1'b0;
       end else begin
-        read_offset <= read_offset + 2'd1;
-        block_end   <= read_offset == 2'(BLOCK_WORDS - 2);
+        read_address <= read_address + 8'd1;
+        read_offset  <= read_offset + 2'd1;
+        block_end    <= read_offset == 2'(BLOCK_WORDS - 2);
       end
     end
   end
