@@ -467,6 +467,7 @@ module bmrx (
   logic        dec_in_ready;
   logic        dec_drop;
   logic        dec_drop_possible;
+  logic [3:0]  dec_drop_ports;
   logic        dec_res_valid;
   logic        dec_res_pop;
   logic [1:0]  dec_res_port;
@@ -508,6 +509,7 @@ module bmrx (
     .in_ready      (dec_in_ready),
     .drop          (dec_drop),
     .drop_possible (dec_drop_possible),
+    .drop_ports    (dec_drop_ports),
     .res_valid     (dec_res_valid),
     .res_pop       (dec_res_pop),
     .res_port      (dec_res_port),
@@ -549,6 +551,7 @@ module bmrx (
     .in_ready      (dec_in_ready),
     .drop          (dec_drop),
     .drop_possible (dec_drop_possible),
+    .drop_ports    (dec_drop_ports),
     .res_valid     (dec_res_valid),
     .res_pop       (dec_res_pop),
     .res_port      (dec_res_port),

@@ -30,6 +30,7 @@ module bmrx_fec_in (
   input  logic             in_ready,
   output logic             drop,
   input  logic             drop_possible,
+  input  logic [3:0]       drop_ports,
   input  logic             res_valid,
   output logic             res_pop,
   input  logic [1:0]       res_port,
@@ -57,8 +58,6 @@ module bmrx_fec_in (
   localparam int DESC_DEPTH       = 12;
   localparam int HEADER_DEPTH     = 4;
   localparam int OUTPUT_DEPTH     = 3;
-  localparam int DROP_HEADERS     = 2;
-  localparam int DROP_DESCRIPTORS = 8;
   localparam int DROP_GAP         = 16;
 
   localparam logic [1:0] TOKEN_HEADER  = 2'd0;
@@ -744,14 +743,16 @@ module bmrx_fec_in (
   // ---------------------------------------------------------------------------
   // Overload release
   // ---------------------------------------------------------------------------
-  // A codeword is released when a port's queue runs short while that port's
-  // head waits on the decoder, or when no block is free while every waiting
-  // head is a codeword without its result and nothing else can be read. A MAC
-  // stall alone leaves the readout with work, so it releases nothing. A
-  // blocked last parity word means the syndrome queue is full.
+  // A codeword is released when a port's token is held by that port's own
+  // full queue while its head waits on the decoder and the syndrome queue
+  // still holds a codeword of that port, or when no block is free while every
+  // waiting head is a codeword without its result and nothing else can be
+  // read. A port whose codewords are all past the syndrome queue gains nothing
+  // from a release, so short bursts behind them release nothing. A blocked
+  // last parity word means the syndrome queue is full.
   logic       space_blocked;
   logic       parity_blocked;
-  logic [3:0] pressure;
+  logic [3:0] queue_held;
   logic       starved;
   logic       drop_request;
   logic [4:0] drop_wait;
@@ -766,7 +767,13 @@ module bmrx_fec_in (
       if (token_valid[p] && token_kind[p] == TOKEN_PARITY && token_last[p] && !in_ready) begin
         parity_blocked = 1'b1;
       end
-      pressure[p] = desc_level[p] > 4'(DROP_DESCRIPTORS) || header_level[p] > 3'(DROP_HEADERS);
+      case (token_kind[p])
+        TOKEN_HEADER:  queue_held[p] = !desc_space[p] || !header_space[p];
+        TOKEN_DATA:    queue_held[p] = !token_fec[p] && !desc_space[p];
+        TOKEN_PARITY:  queue_held[p] = token_last[p] && !desc_space[p];
+        default:       queue_held[p] = !desc_space[p];
+      endcase
+      queue_held[p] = queue_held[p] && token_valid[p];
     end
   end
 
@@ -778,7 +785,7 @@ module bmrx_fec_in (
       drop_request <= 1'b0;
       drop_wait    <= 5'd0;
     end else begin
-      drop_request <= (space_blocked && starved) || (pressure & head_waits) != 4'd0 || parity_blocked;
+      drop_request <= (space_blocked && starved) || (queue_held & head_waits & drop_ports) != 4'd0 || parity_blocked;
       if (drop) begin
         drop_wait <= 5'(DROP_GAP - 1);
       end else if (drop_wait != 5'd0) begin

@@ -18,6 +18,7 @@ module bmrx_rs_dec #(
 
   input  logic        drop,
   output logic        drop_possible,
+  output logic [3:0]  drop_ports,
 
   output logic        res_valid,
   input  logic        res_pop,
@@ -54,7 +55,8 @@ module bmrx_rs_dec #(
     .head_syndrome (head_syndrome),
     .head_words    (head_words),
     .head_port     (head_port),
-    .head_pop      (head_pop)
+    .head_pop      (head_pop),
+    .port_waiting  (drop_ports)
   );
 
   // ---------------------------------------------------------------------------

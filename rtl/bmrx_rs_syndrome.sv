@@ -19,7 +19,8 @@ module bmrx_rs_syndrome (
   output logic [31:0][7:0] head_syndrome,
   output logic [4:0]       head_words,
   output logic [1:0]       head_port,
-  input  logic             head_pop
+  input  logic             head_pop,
+  output logic [3:0]       port_waiting
 );
 
   localparam int QUEUE_DEPTH  = 8;
@@ -224,6 +225,26 @@ module bmrx_rs_syndrome (
       in_ready <= 1'b1;
     end else begin
       in_ready <= (count_next + COUNT_BITS'(in_valid && in_last)) < COUNT_BITS'(QUEUE_DEPTH);
+    end
+  end
+
+  // Queued codewords of each port
+  logic [3:0][COUNT_BITS-1:0] port_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_count <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        port_count[p] <= port_count[p] + COUNT_BITS'(push && word_port == 2'(p))
+                                       - COUNT_BITS'(pop && head_port == 2'(p));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      port_waiting[p] = port_count[p] != '0;
     end
   end
 
