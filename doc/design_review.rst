@@ -279,11 +279,14 @@ script that covers it. Bench runs are those of the top-level testbench.
        which is already past the solver. Without the three short bursts
        nothing is released.
      - serious
-     - Open. A port's queue should count as short only while it holds back
-       a token of that port (its space flag low with the token waiting), and
-       section 4 should then state which queue levels short bursts behind a
-       codeword can reach.
-     - none
+     - The first overload rule fires for a port only when the port's own
+       full queue holds back a token, its head codeword waits for its
+       result, and the syndrome queue still holds a codeword of that port
+       (a per-port flag from the decoder). A release moves only queued
+       codewords ahead, so a port whose codewords are past the solver
+       releases nothing. Sections 4 and 5.2 state the rule and the queue
+       levels that short bursts behind a codeword reach.
+     - bench run ``overload``
 
 The output stage keeps the previous function. Its output over the six
 inputs (three clocks, scan_en and both enables) matched the previous

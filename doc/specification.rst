@@ -458,9 +458,10 @@ Beyond the limit the overload rule of bmrx_fec_in releases codewords. The
 oldest codeword that waits in the syndrome queue, not yet in the solver, is
 released when one of the following holds:
 
-* A port's head item is a codeword that waits for its decoder result, and
-  the port's descriptor queue holds more than 8 entries or its header queue
-  more than 2.
+* A token of a port is held back because the port's own descriptor or
+  header queue is full, the port's head item is a codeword that waits for
+  its decoder result, and the syndrome queue still holds a codeword of that
+  port.
 * A data word finds no free block, and the readout has nothing to read,
   because every port's queue is empty or starts with a codeword that waits
   for its result.
@@ -471,8 +472,14 @@ At most one codeword is released every 16 cycles. A released codeword is read
 out unchanged, in order, and flagged in its payload sideband, trailer and
 counters, and no word that has entered bmrx_fec_in is lost. A stall at the
 MAC leaves the readout with items to read and no port's head waits on it, so
-the first two rules need the decoder to be behind. The queue thresholds lie
-above the two bursts that a port keeps queued at the rated codeword load.
+the first two rules need the decoder to be behind.
+
+A release takes the oldest codeword in the syndrome queue, so every queued
+codeword moves one solver run ahead. A port whose codewords have all left
+the syndrome queue gains nothing from it, because its head result then comes
+within 66 cycles whatever is released. Short bursts that queue behind such a
+codeword therefore release nothing, even when they fill the port's queues
+(section 5.2).
 
 
 5. Memories and Sizing
@@ -557,6 +564,19 @@ the MAC always ready the peak is 108 + 0.54 x 75 + 10 = 159 words. The
 receive FIFOs are not counted, since they cover the arbiter's wait (section
 5.5). The sizes hold for FEC_SYMBOLS = 8, because a narrower Chien stage
 would delay the first readout.
+
+A port's queues also fill behind a codeword that waits for its result. The
+codeword and its trailer take two descriptor entries, and each unprotected
+burst of up to 9 words behind it adds one header and three descriptors
+(header, chunk and trailer). The descriptor queue takes 10 entries, so the
+trailer of the third such burst is held while the header queue holds 3
+entries. One-word bursts with a 64-bit guard follow each other every 24
+receive cycles (38.6 ns), so that trailer arrives about 116 ns after the
+codeword completes. A codeword that enters the solver at once has its result
+after 63 to 75 cycles, and one solved after the codewords of the three other
+ports after up to about 170 cycles. A held token stops its port's receive
+FIFO, which covers 16 ns (section 5.5). The release rule of section 4 acts
+on a held token only while the syndrome queue holds a codeword of that port.
 
 Blocks of 3 words keep the rounding small. With blocks of 9 words, each
 port's open block could leave 8 words empty, and a codeword that started in
