@@ -570,13 +570,13 @@ codeword and its trailer take two descriptor entries, and each unprotected
 burst of up to 9 words behind it adds one header and three descriptors
 (header, chunk and trailer). The descriptor queue takes 10 entries, so the
 trailer of the third such burst is held while the header queue holds 3
-entries. One-word bursts with a 64-bit guard follow each other every 24
-receive cycles (38.6 ns), so that trailer arrives about 116 ns after the
-codeword completes. A codeword that enters the solver at once has its result
-after 63 to 75 cycles, and one solved after the codewords of the three other
-ports after up to about 170 cycles. A held token stops its port's receive
-FIFO, which covers 16 ns (section 5.5). The release rule of section 4 acts
-on a held token only while the syndrome queue holds a codeword of that port.
+entries. One-word bursts with a 64-bit guard take 352 line bits (35.4 ns)
+each, so that trailer arrives about 106 ns after the codeword completes. A
+codeword that enters the solver at once has its result after 63 to 75
+cycles, and one solved after the codewords of the three other ports after up
+to about 170 cycles, so the trailer can be held in the second case. The
+release rule of section 4 acts on a held token only while the syndrome queue
+holds a codeword of that port, and the held trailer waits for the result.
 
 Blocks of 3 words keep the rounding small. With blocks of 9 words, each
 port's open block could leave 8 words empty, and a codeword that started in
