@@ -516,10 +516,26 @@ module bmrx_fec_in (
 
   assign decode_busy = (read_busy && read_payload && read_decode) || pop_pending;
 
+  // The decoder's head result is registered for the choice of port, which
+  // took the decoder's combinational valid into the pop of every queue. A
+  // result retired in a cycle is not carried into the next, so the flag lags
+  // a new result by one cycle and never outlives a retired one.
+  logic [3:0] result_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_ready <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        result_ready[p] <= res_valid && res_port == 2'(p) && !res_pop;
+      end
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       head_ready[p]  = desc_level[p] != 4'd0
-                    && (!head_decode[p] || (res_valid && res_port == 2'(p) && !decode_busy));
+                    && (!head_decode[p] || (result_ready[p] && !decode_busy));
       head_waits[p]  = desc_level[p] != 4'd0 && head_decode[p] && !(res_valid && res_port == 2'(p));
     end
   end
