@@ -572,17 +572,28 @@ The slave answers as follows:
   another core-side access takes up to 2 more, and one after a single idle
   cycle up to 1 more, because the request is raised only after the previous
   acknowledge has fallen.
-* A context command can also wait while lookups and counter updates use the
-  context memory (section 9.1). It waits one clk_core cycle for each lookup
-  or update served before it, and up to three more after a counter update of
-  its own port while that update is written back. Every 2.5 clk_core cycles
-  of such waiting add at most one wait state. Lookups come at most four in
-  any 10 clk_core cycles, so with lookups alone a context command takes at
-  most 8 wait states. Counter updates come one per trailer of a received
-  burst and at most one every 2 cycles, so a context command can wait for as
-  long as the trailers of its own port follow each other at that rate. A
-  context command issued during the clearing sweep after a core reset
-  (section 8) waits for the sweep, up to about 100 wait states.
+* A context command also waits while the context memory serves lookups and
+  counter updates (section 9.1). One arbiter serves the memories of all four
+  ports, one request a cycle, with lookups first, counter updates second and
+  register commands last. After a counter update of its own port the command
+  also waits in the third cycle, while the update is written back, and in
+  the two cycles before it when the update is to the command's own context
+  word. A context command that waits w clk_core cycles in this way takes at
+  most 7 + (2w + 1)/5 wait states, rounded down.
+* Lookups come at most four in a row and four in any 10 cycles, so with
+  lookups alone a context command takes at most 8 wait states. Counter
+  updates come one per trailer of a received burst, at most one every 2
+  cycles. Trailers follow each other that closely only after they have
+  queued behind a MAC stall or behind a codeword that waits for the decoder,
+  and at most 9 of one port can queue, 4 in the receive FIFO and 5 in the FEC
+  intake. Because the arbiter reserves no cycle for register commands, the
+  wait ends only when these requests leave a cycle free. If the bursts of
+  every lane carry a preamble of at least 64 bits, a lane receives at most
+  one burst every 11 receive cycles. The queues then drain, w is at most
+  529, and a context command takes at most 218 wait states. For shorter
+  preambles the design guarantees no bound. A context command issued during
+  the clearing sweep after a core reset (section 8) waits for the sweep, at
+  most 109 wait states.
 * An unmapped address, a size other than a word, an address with bits 1:0
   not zero, and a write to a read-only register get the two-cycle ERROR
   response and have no effect.
