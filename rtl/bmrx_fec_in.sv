@@ -504,6 +504,7 @@ module bmrx_fec_in (
   logic        last_word;
   logic        done;
   logic        load;
+  logic        fill;
   logic        advance;
   logic        output_pop;
 
@@ -514,7 +515,18 @@ module bmrx_fec_in (
   logic [3:0] head_ready;
   logic [3:0] head_waits;
 
-  assign decode_busy = (read_busy && read_payload && read_decode) || pop_pending;
+  // Next item. The choice of port fills a one-item slot ahead of the read
+  // position, so that the choice drives only the queue pops and the slot and
+  // the read position loads from registers. The choice with the read position
+  // behind it was 251 ps short at placement (clk_core, SS).
+  logic        next_valid;
+  logic [14:0] next_descriptor;
+  logic [1:0]  next_port;
+  logic        next_decode;
+
+  assign next_decode = next_descriptor[14:13] == KIND_PAYLOAD && next_descriptor[12];
+  assign decode_busy = (read_busy && read_payload && read_decode) || pop_pending
+                    || (next_valid && next_decode);
 
   // The decoder's head result is registered for the choice of port, which
   // took the decoder's combinational valid into the pop of every queue. A
@@ -541,19 +553,19 @@ module bmrx_fec_in (
   end
 
   logic [1:0] read_turn;
-  logic [1:0] load_port;
-  logic [1:0] load_candidate;
-  logic       load_any;
+  logic [1:0] fill_port;
+  logic [1:0] fill_candidate;
+  logic       fill_any;
 
   always_comb begin
-    load_any       = 1'b0;
-    load_port      = read_turn;
-    load_candidate = read_turn;
+    fill_any       = 1'b0;
+    fill_port      = read_turn;
+    fill_candidate = read_turn;
     for (int i = 0; i < PORTS; i++) begin
-      load_candidate = read_turn + 2'(i);
-      if (!load_any && head_ready[load_candidate]) begin
-        load_any  = 1'b1;
-        load_port = load_candidate;
+      fill_candidate = read_turn + 2'(i);
+      if (!fill_any && head_ready[fill_candidate]) begin
+        fill_any  = 1'b1;
+        fill_port = fill_candidate;
       end
     end
   end
@@ -561,13 +573,14 @@ module bmrx_fec_in (
   assign issue   = read_busy && credit;
   assign advance = issue && read_payload;
   assign done    = issue && (!read_payload || last_word);
-  assign load    = (!read_busy || done) && load_any;
+  assign load    = next_valid && (!read_busy || done);
+  assign fill    = (!next_valid || load) && fill_any;
 
   always_comb begin
     desc_pop   = 4'd0;
     header_pop = 4'd0;
-    if (load) begin
-      desc_pop[load_port] = 1'b1;
+    if (fill) begin
+      desc_pop[fill_port] = 1'b1;
     end
     if (issue && read_kind == KIND_HEADER) begin
       header_pop[read_port] = 1'b1;
@@ -591,15 +604,21 @@ module bmrx_fec_in (
     if (!rst_n) begin
       credit      <= 1'b1;
       read_busy   <= 1'b0;
+      next_valid  <= 1'b0;
       read_turn   <= 2'd0;
       pop_pending <= 1'b0;
     end else begin
       credit <= pipeline_next < 3'(OUTPUT_DEPTH);
       if (load) begin
         read_busy <= 1'b1;
-        read_turn <= load_port + 2'd1;
       end else if (done) begin
         read_busy <= 1'b0;
+      end
+      if (fill) begin
+        next_valid <= 1'b1;
+        read_turn  <= fill_port + 2'd1;
+      end else if (load) begin
+        next_valid <= 1'b0;
       end
       if (issue && read_payload && read_decode && last_word) begin
         pop_pending <= 1'b1;
@@ -609,8 +628,21 @@ module bmrx_fec_in (
     end
   end
 
+  logic next_clk;
   logic descriptor_clk;
   logic position_clk;
+
+  bmrx_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (fill),
+    .test_enable (test_en),
+    .gclk        (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_descriptor <= desc_head[fill_port];
+    next_port       <= fill_port;
+  end
 
   bmrx_clock_gate u_descriptor_gate (
     .clk         (clk),
@@ -627,8 +659,8 @@ module bmrx_fec_in (
   );
 
   always_ff @(posedge descriptor_clk) begin
-    read_descriptor <= desc_head[load_port];
-    read_port       <= load_port;
+    read_descriptor <= next_descriptor;
+    read_port       <= next_port;
   end
 
   // Block end and last word are flags set one step ahead of the position.
@@ -637,12 +669,12 @@ module bmrx_fec_in (
   // multiplexer 255 ps short at placement.
   always_ff @(posedge position_clk) begin
     if (load) begin
-      read_block   <= desc_head[load_port][10:5];
-      read_address <= word_address(desc_head[load_port][10:5], 2'd0);
+      read_block   <= next_descriptor[10:5];
+      read_address <= word_address(next_descriptor[10:5], 2'd0);
       read_offset  <= 2'd0;
       read_index   <= 5'd0;
       block_end    <= 1'b0;
-      last_word    <= desc_head[load_port][4:0] == 5'd1;
+      last_word    <= next_descriptor[4:0] == 5'd1;
     end else begin
       read_index <= read_index + 5'd1;
       last_word  <= read_index + 5'd2 == read_words;
@@ -812,7 +844,7 @@ module bmrx_fec_in (
     end
   end
 
-  assign starved = !read_busy && head_waits != 4'd0 && head_ready == 4'd0;
+  assign starved = !read_busy && !next_valid && head_waits != 4'd0 && head_ready == 4'd0;
   assign drop       = drop_request && drop_possible && drop_wait == 5'd0;
 
   always_ff @(posedge clk) begin
