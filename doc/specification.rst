@@ -443,8 +443,8 @@ corrected symbols is the locator degree, so it includes symbols corrected in
 parity positions, which are not delivered. The trailer and the context's
 corrected-symbol counter report symbols counted this way. The Chien pass of
 one codeword overlaps the solver run of the next, so a codeword that needs
-both stages waits at least 63 cycles after its last word before its readout
-begins.
+both stages waits at least 65 cycles after its last word before its readout
+begins, 63 for its result and two more for the readout to take it.
 
 Results leave the decoder strictly in the order in which codewords completed,
 clean, released and decoded codewords alike, and each result carries its
@@ -452,7 +452,9 @@ port. Every port has its own descriptor queue in bmrx_fec_in, which holds the
 port's headers, codewords, bypass chunks and trailers in line order. The
 readout serves the ports in turn and takes a port's head item once it can be
 read: a header, trailer or bypass chunk at once, and a codeword when the
-result at the decoder's head is its own. A codeword that waits for the
+result at the decoder's head is its own. The chosen item waits in a one-item
+slot until the read position is free, so the choice is made while the
+previous item is read. A codeword that waits for the
 decoder therefore holds up only its own port's later items. A codeword that
 skips the solver, or is released by the overload rule, waits behind its
 port's earlier codewords.
@@ -466,7 +468,7 @@ one codeword every 32 cycles, which is 62 Gb/s at 1.0 GHz against 39.8 Gb/s of
 line for four ports. The Chien pass (31 cycles) is shorter than the solver
 run and does not set the rate at FEC_SYMBOLS = 8. The workload run of the
 top-level testbench sends bursts of four full codewords on the four ports and
-measures 59.22 Gb/s (FIGURE fec_gbps) from the intervals between full
+measures 58.6 Gb/s (FIGURE fec_gbps) from the intervals between full
 codewords at the MAC while the decoder sets the pace.
 
 The decoder is also limited in codewords. One solver run per 32 ns gives at
@@ -576,10 +578,10 @@ followed by a ready run at least 1.72 times as long. The peak follows from
 these figures.
 
 * The four codewords of a set complete together and hold 108 words. The
-  first is read out 63 to 75 cycles after completion, once it has passed the
-  solver and the Chien stage, and until then no block of the set is freed.
+  first is read out 65 to 77 cycles after completion, two cycles after it has
+  passed the solver and the Chien stage, and until then no block of the set is freed.
 * A pause that begins as the readout starts delays it by up to P cycles
-  more, so up to 0.54 x (75 + P) words arrive before the set's first word
+  more, so up to 0.54 x (77 + P) words arrive before the set's first word
   leaves.
 * Reading out a set takes up to P + 174 cycles (108 data words and the
   headers and trailers, at 0.63 words per cycle). For P above 25 this is
@@ -588,12 +590,12 @@ these figures.
 * Each port's open block has up to 2 empty words, and the block being read
   has up to 2 words already read, so blocks take up to 10 words more than
   the data.
-* The peak is thus 108 + 0.54 x (75 + P) + 0.63 x (P - 25) + 10 words. For
-  P = 40 this is 190 words, within the 192.
+* The peak is thus 108 + 0.54 x (77 + P) + 0.63 x (P - 25) + 10 words. For
+  P = 40 this is 191 words, within the 192.
 
 The block therefore absorbs MAC pauses of up to 40 cycles at the rated load,
 which is the longest stall that the interface specification states. With
-the MAC always ready the peak is 108 + 0.54 x 75 + 10 = 159 words. The
+the MAC always ready the peak is 108 + 0.54 x 77 + 10 = 160 words. The
 receive FIFOs are not counted, since they cover the arbiter's wait (section
 5.5). The sizes hold for FEC_SYMBOLS = 8, because a narrower Chien stage
 would delay the first readout.
@@ -976,7 +978,7 @@ scan chains                   16, at most 900     no chain mixing domains, proje
 phase decision                6 receive cycles    3 measured by the lane bench (section 3.2)
 delimiter to first word       5 receive cycles    4 measured by the lane bench (section 3.2)
 clock controller pulses       exact               64 trigger phases with one and two pulses, none truncated, none in shift, netlist simulation
-decoder rate                  39.8 Gb/s           62 Gb/s by design, 59.22 Gb/s measured by the workload run as FIGURE fec_gbps (section 4)
+decoder rate                  39.8 Gb/s           62 Gb/s by design, 58.6 Gb/s measured by the workload run as FIGURE fec_gbps (section 4)
 cells                         about 50,000        160,693 at the first synthesis and 145,581 in run 6 (section 3.1); the sign-off size check, not run yet, allows 1.5 times the 100,000 of the limits, buffers aside
 routing layers                M1 to M7            flow setting and placed-design check
 reset state                   no unknown          four-state simulation, no control output unknown after reset
