@@ -61,7 +61,7 @@ early: scan
 # Continuous integration and sign-off
 # ------------------------------------------------------------------------------
 
-ci: cases-check model-check bench lane place early check-floorplan
+ci: cases-check model-check bench lane reset-uses place early check-floorplan
 
 # ------------------------------------------------------------------------------
 # Own checks of the final design

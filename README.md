@@ -31,29 +31,43 @@ reads no view and was not run again.
 Run 22, the same flow, is the run that runs/signoff.csv records; run 23
 repeats it figure for figure.
 
-Run 24, not yet signed off, is a fourth attempt at the insertion margin
-below. It changes the clock controllers' output stage (one AO222 gate for
-the functional, pulse and scan clocks, so a capture pulse passes two cells
-instead of three; specification, section 2.4), adds a buffer at each scan
-output port and moves registers off the tree's trunk nets. Its tree
-estimates clk_core's capture insertion at SS at 344.0 ps, against run 23's
-360.5 ps on the same estimate. Routed with 0 violations and extracted
-before its ECO stage, it reads 327.2 ps (22.8 ps inside the limit) with
-66.3 ps of skew, and the functional insertion 313.3 ps. Its ECO stage, own
-checks and sign-off have not run (runs/r24-controller.rst). The targets
-table below is release 1.1's until run 24 has a verdict.
+Release 1.1.1 is a release of earlier RTL. Since then the RTL has changed
+twice, and neither change is laid out to the end or signed off:
 
-The RTL was frozen at commit 19bd00e; since eaa6733 the clock controllers'
-output stage differs (run 24 only). Both lie inside the outline of the
-specification, section 7.1: a 285.768 x 238.140 um die with a 142.884 x
-119.070 um notch at the lower right, 51,039.6 um2. No item is pending
-(signoff/pending is empty). Two of the project's own aims are missed,
-though no limit is: clk_core's insertion in capture mode at SS is 338.5
-ps, 11.5 ps inside the 350 ps limit where 15 ps of margin is aimed at; and
-the hand-off early timing models read hold at the scan outputs up to 9.0
-ps better than flat timing, so `make timing-model-check` fails (every
-other port within 4.3 ps; Open items). Each run has
-a record in runs/, listed in runs/runs.rst.
+* The clock controllers' output stage (since eaa6733): one AO222 gate for
+  the functional, pulse and scan clocks, so a capture pulse passes two
+  cells instead of three (specification, section 2.4), with a second
+  buffer at each scan output port and registers moved off the tree's trunk
+  nets in the flow. Run 24 laid it out to detailed routing with 0
+  violations; extracted before its ECO stage, it read clk_core's capture
+  insertion at SS at 327.2 ps (22.8 ps inside the limit) with 66.3 ps of
+  skew (runs/r24-controller.rst). Its results were lost with the machine
+  before the ECO stage ended.
+* The receive path (since e1353c1, the list in runs/r25-receive-path.rst):
+  a full receive FIFO cuts a burst in whole words (status 4); the grant
+  FIFOs count the frame starts that their head grant waited through, so a
+  late grant is closed however long its lane was held; the FEC intake has
+  a descriptor and a header queue per port, reads out by port, divides
+  its 192 words of pool and overflow buffer into 3-word blocks and
+  releases a codeword only for a port that its own full queue holds back;
+  and a reset reaches logic that it does not reset only through flops of
+  that logic's own clock. The interface states the longest MAC stall that
+  the block absorbs at the rated load, 40 cycles. Bench, mutants and
+  coverage pass on the RTL (table below); run 25 lays it out
+  (runs/r25-receive-path.rst).
+
+Until run 25 or a later run is signed off, the layout rows of the table
+below are release 1.1's, of the earlier RTL, and the function rows are
+those of the present RTL where they name its commit. All lie inside the
+outline of the specification, section 7.1: a 285.768 x 238.140 um die with
+a 142.884 x 119.070 um notch at the lower right, 51,039.6 um2. No item is
+pending (signoff/pending is empty). Of release 1.1.1, two of the project's
+own aims are missed, though no limit is: clk_core's insertion in capture
+mode at SS is 338.5 ps, 11.5 ps inside the 350 ps limit where 15 ps of
+margin is aimed at; and the hand-off early timing models read hold at the
+scan outputs up to 9.0 ps better than flat timing, so `make
+timing-model-check` fails (every other port within 4.3 ps; Open items).
+Each run has a record in runs/, listed in runs/runs.rst.
 
 ## Targets and results
 
@@ -180,7 +194,7 @@ SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: case files against their generator, the model's self-test, `signoff run --only lock,design,bench,mutants,coverage`, the lane latency bench, the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check |
+| `make ci` | The test command: case files against their generator, the model's self-test, `signoff run --only lock,design,bench,mutants,coverage`, the lane latency bench, the search for resets used as data, the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check |
 | `make synth`, `make place`, `make scan` | Synthesis, then floorplan, scan flops, global placement and chains |
 | `make placed-timing` | Placed timing in func, shift and capture |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | Clock trees with hold repair in each mode, global routing, detailed routing, last repairs on the routed database, fill with netlist and SPEF, GDS |
