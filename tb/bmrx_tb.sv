@@ -64,6 +64,19 @@ module bmrx_tb;
     forever #5.0 scan_clk = ~scan_clk;
   end
 
+  // scan_clk reaches the block through this gate, moved only while scan_clk is low
+  logic scan_gate = 1'b1;
+
+  // Last rising edges, for raising the test inputs between edges
+  real rx_rise_ns  = 0.0;
+  real fab_rise_ns = 0.0;
+
+  always @(posedge clk_rx)
+    rx_rise_ns = $realtime;
+
+  always @(posedge clk_fab)
+    fab_rise_ns = $realtime;
+
   // ===========================================================================
   // Device under test
   // ===========================================================================
@@ -88,6 +101,10 @@ module bmrx_tb;
   logic        ahb_hresp;
   logic [31:0] ahb_hrdata;
   logic [15:0] scan_out;
+  logic        test_mode         = 1'b0;
+  logic        test_pulse_core   = 1'b0;
+  logic        test_pulse_double = 1'b0;
+  logic        scan_en           = 1'b0;
 
   initial
     foreach (lane_samples[p])
@@ -97,7 +114,7 @@ module bmrx_tb;
     .clk_core          (clk_core),
     .clk_rx            (clk_rx),
     .clk_fab           (clk_fab),
-    .scan_clk          (scan_clk),
+    .scan_clk          (scan_clk & scan_gate),
     .rst_core_n        (rst_core_n),
     .rst_rx_n          (rst_rx_n),
     .rst_fab_n         (rst_fab_n),
@@ -125,11 +142,11 @@ module bmrx_tb;
     .ahb_hreadyout     (ahb_hreadyout),
     .ahb_hresp         (ahb_hresp),
     .ahb_hrdata        (ahb_hrdata),
-    .test_mode         (1'b0),
-    .test_pulse_core   (1'b0),
+    .test_mode         (test_mode),
+    .test_pulse_core   (test_pulse_core),
     .test_pulse_rx     (1'b0),
-    .test_pulse_double (1'b0),
-    .scan_en           (1'b0),
+    .test_pulse_double (test_pulse_double),
+    .scan_en           (scan_en),
     .scan_in           (16'h0000),
     .scan_out          (scan_out)
   );
@@ -313,6 +330,7 @@ module bmrx_tb;
   int     mac_pause_max = 7;
   bit     bwmap_hold    = 1'b0; // no new allocations presented
   bit     feeding       = 1'b0; // closed grants offered on ports 1 to 3
+  bit     tester_owns   = 1'b0; // bwmap driven by a test task, not by the queues
   int     rr_port       = 0;
 
   // ===========================================================================
@@ -409,7 +427,7 @@ module bmrx_tb;
     end
 
     // Allocation taken at this edge
-    transferred = bwmap_valid && bwmap_ready[bwmap_port];
+    transferred = !tester_owns && bwmap_valid && bwmap_ready[bwmap_port];
     if (transferred) begin
       if (presented == null || alloc_q[bwmap_port].size() == 0 || alloc_q[bwmap_port][0] != presented)
         fail("bench: transferred allocation is not the presented one");
@@ -442,7 +460,8 @@ module bmrx_tb;
       next_fs_cycle = core_cycle + fs_period;
 
     // Drive the next allocation, none close to a frame start unless meant for it
-    drive_allocation(fs_driven);
+    if (!tester_owns)
+      drive_allocation(fs_driven);
 
     // Drive mac_ready
     case (mac_mode)
@@ -2989,6 +3008,7 @@ module bmrx_tb;
     drain(8000.0);
     check_counters();
     rx_reset_stalled();
+    controllers_on_entry();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3046,6 +3066,118 @@ module bmrx_tb;
         fail($sformatf("rst_rx: burst alloc %0d held in the core at the reset closed with lane status %0d, expected %0d",
                        stalled[i].alloc_id, stalled[i].status_seen, ST_CUT));
     check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clock controllers on the way into test
+  // ---------------------------------------------------------------------------
+  // The arming scan_clk pulse after test_mode rises must reach no register, so
+  // an allocation put to the stopped core must not transfer on it. With
+  // rst_rx_n low at entry, clk_rx must not bring the receive side up while
+  // controller B is not programmed, so capture pulses on clk_core must leave
+  // bwmap_ready at 0. No shift pulse is given, because the RTL has no chains
+  // and a shift would clock the receive side.
+  function automatic logic [126:0] port_outputs();
+    return {bwmap_ready, mac_valid, mac_data, mac_sideband, ahb_hreadyout, ahb_hresp, ahb_hrdata};
+  endfunction
+
+  task automatic enter_test();
+    @(negedge scan_clk);
+    scan_gate = 1'b0;
+
+    // Raised away from rising edges, so that no scan flop of the netlist
+    // takes a functional edge with scan_en high
+    do begin
+      @(negedge clk_core);
+      #0.05;
+    end while ($realtime - rx_rise_ns > 1.3 || $realtime - fab_rise_ns > 2.2);
+    scan_en = 1'b1;
+    #0.05;
+    test_mode = 1'b1;
+    #10;
+  endtask
+
+  task automatic scan_pulse();
+    @(negedge scan_clk);
+    scan_gate = 1'b1;
+    @(negedge scan_clk);
+    scan_gate = 1'b0;
+  endtask
+
+  // Leaves with every reset asserted, once the functional clocks pass again
+  task automatic leave_test();
+    test_pulse_core   = 1'b0;
+    test_pulse_double = 1'b0;
+    #20;
+    scan_en = 1'b0;
+    #5;
+    test_mode = 1'b0;
+    repeat (4)
+      @(posedge clk_core);
+    #0.1;
+    rst_core_n <= 1'b0;
+    rst_rx_n   <= 1'b0;
+    rst_fab_n  <= 1'b0;
+    model_core_reset();
+    model_rx_reset();
+  endtask
+
+  task automatic controllers_on_entry();
+    logic [126:0] held;
+    frames_on = 1'b0;
+    repeat (20)
+      @(posedge clk_core);
+    wait_ready(4'hF, 500.0);
+    tester_owns = 1'b1;
+    @(posedge clk_core);
+
+    // Arming pulse with an allocation waiting
+    enter_test();
+    held = port_outputs();
+    bwmap_valid <= 1'b1;
+    bwmap_port  <= 2'd0;
+    bwmap_onu   <= 8'(onu_of[0][0]);
+    bwmap_alloc <= {20'd0, 14'(alloc_base), 13'd4, 17'd500};
+    #2;
+    scan_pulse();
+    #2;
+    if (port_outputs() !== held)
+      fail($sformatf("test entry: outputs moved on the arming scan_clk pulse, bwmap_ready %b, was %b",
+                     bwmap_ready, held[126:123]));
+    bwmap_valid <= 1'b0;
+    leave_test();
+    note("test entry with an allocation waiting: no transfer on the arming pulse");
+
+    // Capture on clk_core with the receive side in reset
+    #20;
+    @(posedge clk_fab);
+    #0.1;
+    rst_fab_n <= 1'b1;
+    @(posedge clk_core);
+    #0.1;
+    rst_core_n <= 1'b1;
+    repeat (400)
+      @(posedge clk_core);
+    enter_test();
+    scan_pulse();
+    test_pulse_core   = 1'b1;
+    test_pulse_double = 1'b1;
+    #20;
+    repeat (2) begin
+      scan_en = 1'b0;
+      #20;
+      scan_en = 1'b1;
+      #10;
+    end
+    if (bwmap_ready !== 4'h0)
+      fail($sformatf("test entry: bwmap_ready %b after clk_core capture with rst_rx_n low", bwmap_ready));
+    leave_test();
+    note("clk_core capture with rst_rx_n low: receive side stayed down");
+
+    @(negedge scan_clk);
+    scan_gate   = 1'b1;
+    tester_owns = 1'b0;
+    bring_up(2000);
   endtask
 
   // ---------------------------------------------------------------------------
