@@ -201,3 +201,11 @@ final netlist, lane latencies, the clock check on the final database),
 sign-off, the hand-off views and the timing model check have not run on
 run 24. Until sign-off passes, run 24 is no release, and release 1.1.1
 stands.
+
+8. Results Lost
+===============
+
+The machine was replaced while the ECO stage ran, and the build folder went
+with it: run 24 has no final database, GDS, own checks or sign-off. Run 25
+carries its output stage, scan output buffers and trunk-net step unchanged,
+with the receive path mends on top (runs/r25-receive-path.rst).

@@ -135,20 +135,28 @@ Each item below stands in a run record with its figure and cause.
 
 | Item | Figure | Cause and state |
 |---|---|---|
-| clk_core insertion margin in capture at SS | 338.5 ps, 11.5 ps inside the 350 ps limit, under the 15 ps aimed at (runs 21 to 23; run 20 read 334.9 ps, 15.1 ps inside) | **listed miss** after three attempts. The latest pin sits behind the clock gates' tree: 19.2 ps of wire delay on one 14-load gate trunk net where run 20 read 5.9 ps, on top of the controller's 66 ps capture path and the 114 um root net. Gates split at 15 flops and wide trunk nets split made it later (378.7 and 402.4 ps estimated, against 360.5; runs/r21-leaf-split.rst, section 6); the gates' subtrees collapsed onto ICGx5 gates gained 3.4 ps estimated, too little (runs/r22-clean-rebuild.rst, section 3). On run 23's tree, 1% of the pins lie within 4.6 ps of the latest and 10% within 12.6 ps, so taking delay buffers out of the latest branches cannot give 10 ps (runs/r23-release.rst, section 2). A fourth attempt is run 24: the controllers' test select off the clock path (64.1 ps of controller delay in capture on run 23, 22.5 ps of it the test select); its tree estimate is 344.0 ps against run 23's 360.5 ps, and routed and extracted before the ECO stage it reads 327.2 ps (functional 313.3 ps, skew 66.3 ps); the ECO stage, own checks and sign-off not yet run (runs/r24-controller.rst) |
+| clk_core insertion margin in capture at SS | 338.5 ps, 11.5 ps inside the 350 ps limit, under the 15 ps aimed at (runs 21 to 23; run 20 read 334.9 ps, 15.1 ps inside) | **listed miss** after three attempts. The latest pin sits behind the clock gates' tree: 19.2 ps of wire delay on one 14-load gate trunk net where run 20 read 5.9 ps, on top of the controller's 66 ps capture path and the 114 um root net. Gates split at 15 flops and wide trunk nets split made it later (378.7 and 402.4 ps estimated, against 360.5; runs/r21-leaf-split.rst, section 6); the gates' subtrees collapsed onto ICGx5 gates gained 3.4 ps estimated, too little (runs/r22-clean-rebuild.rst, section 3). On run 23's tree, 1% of the pins lie within 4.6 ps of the latest and 10% within 12.6 ps, so taking delay buffers out of the latest branches cannot give 10 ps (runs/r23-release.rst, section 2). A fourth attempt is run 24: the controllers' test select off the clock path (64.1 ps of controller delay in capture on run 23, 22.5 ps of it the test select); its tree estimate is 344.0 ps against run 23's 360.5 ps, and routed and extracted before the ECO stage it read 327.2 ps (functional 313.3 ps, skew 66.3 ps); its results were lost with the machine before the ECO stage ended, and run 25 carries the same output stage (runs/r24-controller.rst, runs/r25-receive-path.rst) |
 | Setup margin at SS | +6.34 ps (runs 21 to 23), against +34.36 ps in run 20 | met; u_fec_in/read_block[1] to stage1_data[49] is launched at 299.0 ps of clock latency and captured behind its clock gate at 245.4 ps; global routing's repair left it near its 10 ps margin and extraction took the rest, as in run 15 |
 | Hold buffers | 8,389 (tree 2,459, shift 2,489, capture 3,039, global route 334, ECO stage 68; run 22, and run 23 the same by stage) | reported; the scan links of the test modes take most of them (runs/r18-closure.rst, section 3) |
-| Hand-off timing models against flat timing | release 1.1.1's models: every input within 4.11 ps of flat timing, every output within 0.65 ps for setup and, but for the scan outputs, 4.33 ps for hold; hold at 15 of 16 scan outputs reads 5.1 to 8.97 ps better at SS (11 at TT, 6 at FF) | **fails** `make timing-model-check` (5 ps allowed; run 23's results, b15a66b). The scan output buffers sit up to 138.6 ps of wire from their ports, and the early model adds the driver's lumped delay change for the port's load, where flat timing sees it behind the wire's resistance; a fix moves the buffers to the ports, a change of the flow (runs/r23-views.rst), which run 24 makes (a second buffer at each port); its views are not yet built. Release 1.1's models carried no derate and read up to 30.5 ps better |
-| Tester timing of scan_en (review C1) | scan_en moved during a scan_clk pulse passed a 0.2 ns runt pulse to the clk_core tree in RTL simulation, in the previous controller structure as in the new | the tester must move scan_en only while scan_clk is low (specification, section 2.4; integration notes, sections 2 and 3); the constraints still budget scan_en 0 to 5,000 ps after scan_clk's rising edge, inert under the case analysis of every mode, and are to be corrected with the next change of the constraints, since they are a stage input of run 24 |
+| Hand-off timing models against flat timing | release 1.1.1's models: every input within 4.11 ps of flat timing, every output within 0.65 ps for setup and, but for the scan outputs, 4.33 ps for hold; hold at 15 of 16 scan outputs reads 5.1 to 8.97 ps better at SS (11 at TT, 6 at FF) | **fails** `make timing-model-check` (5 ps allowed; run 23's results, b15a66b). The scan output buffers sit up to 138.6 ps of wire from their ports, and the early model adds the driver's lumped delay change for the port's load, where flat timing sees it behind the wire's resistance; a fix moves the buffers to the ports, a change of the flow (runs/r23-views.rst), which runs 24 and 25 make (a second buffer at each port); no views have been built with it. Release 1.1's models carried no derate and read up to 30.5 ps better |
+| Tester timing of scan_en (review C1) | scan_en moved during a scan_clk pulse passed a 0.2 ns runt pulse to the clk_core tree in RTL simulation, in the previous controller structure as in the new | a tester rule, not enforced by the block: scan_en moves only while scan_clk is low (specification, section 2.4; integration notes, sections 2 and 3); the constraints now budget scan_en and test_mode 5,000 to 8,000 ps after scan_clk's rising edge (from 0422bee, run 25) |
 | Enables of the controllers' output gate (review C5) | OpenSTA infers no clock gating check on the AO222 (nor on the AO22 before it) | no sign-off mode times the enables against their clocks; on an unplaced RVT netlist at SS they moved at least 154 ps after their clock fell; an own check is not yet written |
+| Layout and sign-off of the present RTL | run 25: see runs/r25-receive-path.rst | **open**; the receive path mends and the controller output stage are not yet signed off, so release 1.1.1 stands for the earlier RTL |
+| Release inside the sustained limit after a late solver result | none seen; derived | the per-port release rule acts on a port whose own full queue holds a token while the syndrome queue still holds one of its codewords; a codeword solved after the three other ports' (up to about 170 cycles) can meet that with three short bursts behind it, and then one codeword is released, against specification section 4 (listed; no simulation shows it) |
+| Frame starts counted by the grant FIFOs | exact if a grant reaches its FIFO within about 60 clk_core cycles of its allocation | argued from the aligner's lookup priority against the 64-cycle minimum between frame starts, not proven; the bench covers waits of 2 frame starts, and the branch for 3 is not reached (runs/r25-receive-path.rst) |
+| Register commands under contention | at most 218 wait states if every burst's preamble is at least 64 bits; no bound below that | the context memory arbiter serves lookups, then counter updates, then register commands, and reserves no cycle for them; a scratch simulation with trailers and lookups in every free cycle held a command 5,000 cycles (interface specification, section 7.3) |
+| Surviving mutants | 2 of 30 (u_occ_core's test-side enable stuck at 1, u_occ_rx's functional enable stuck at 1, both in bmrx_clock_enables) | the bench runs in func mode only; a better test is being written (runs/r25-receive-path.rst, section 2) |
 | Detailed routing time | 1 h 18 min on twelve threads (run 22), 1 h 49 min for the same passes on this machine (run 23); the ECO stage 1 h 31 min (run 22) | the ECO stage's route of 140 nets walks the whole block |
 
-Other weaknesses: the mode files cut only one input of each controller's
-output gate, and leave the others to case analysis through the enable
-ANDs that synthesis builds (review C6), and the comments in
-constraints/bmrx_shift.sdc and flow/cts.tcl on the controllers' test
-select and test-side flops describe the previous structure; both are stage
-inputs of run 24 and wait for its sign-off. In shift mode the flow's timer leaves the flops behind
+Other weaknesses: after its first lost word a burst loses every later
+word, even if the receive FIFO frees at once; older stall cases of the
+bench (stall_full, stall_trickle, rx_reset_stalled) judge status-4 data
+only as the new stall_truncate part does, loosely; the 40-cycle stall of
+interface section 6.5 rests on a 1-word margin (191 of 192 words) and on
+aligned ports in the bench. The reset simulation sends unprotected bursts
+only, and catches the receive defect by chance hits (3 errors in 48
+trials on the earlier RTL). The crossing check has not run on the two new
+synchronizers. In shift mode the flow's timer leaves the flops behind
 clock gates untimed, since a gate whose SE is held at 1 passes no clock
 edge in OpenSTA, so the capture stage's repair of the SI pins covers those
 scan links; the hand-off shift SDC's scan port budgets count from a
@@ -168,7 +176,7 @@ read up to 118.3 ps at TT on clk_rx (run 23; run 20: 95.9 ps), where the
 leaves split in run 21 hang on two level-3 nets of 200 and 231 um;
 register clock pins stay at 49.0 ps or less, and sign-off's electrical
 check passes (runs/r23-release.rst, section 5). The storage arrays kept
-off the scan chains (8,944 flops) and the SRAMs are untested by scan
+off the scan chains and the SRAMs are untested by scan
 (doc/integration.rst, section 4.4). The scan output buffers sit at the
 chains' ends, up to 138.6 ps of wire from their ports at SS, and
 scan_out[3] reaches its port with a 447 ps transition at SS in func mode
