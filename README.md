@@ -104,10 +104,10 @@ extraction.
 | No control output unknown after reset (Icarus) | none | 0 of 23 bits over 7,696 samples | own checks (`make four-state`), run 23 | met |
 | Phase decision after the 64th preamble bit | at most 6 rx cycles | 3 | own checks (lane bench), run 23 | met |
 | Last delimiter bit to first aligned FIFO word | at most 5 rx cycles | 4 | own checks (lane bench), run 23 | met |
-| Decoder sustained rate (`bench_fec_gbps`) | at least 39.8 Gb/s | 59.86 Gb/s | sign-off bench, run 23 | met |
-| Top-level bench on the RTL | every run passes | 18 of 18 bench items; gate-level simulation 24 of 24 | sign-off bench and gatesim, run 23 | met |
-| Coverage | 90% of lines and of branches | 98.6% of lines, 96.6% of branches; 3 of 3 coverage items | sign-off coverage, run 23 | met |
-| Mutants | 26 of 30, 14 of 20 in control | 100% killed, 100% in control (2 mutants set aside by the tool and redrawn) | sign-off mutants, run 23 | met |
+| Decoder sustained rate (`bench_fec_gbps`) | at least 39.8 Gb/s | 58.6 Gb/s on the present RTL (59.86 Gb/s in release 1.1.1) | sign-off bench in CI, e8b2e88 (run 23) | met |
+| Top-level bench on the RTL | every run passes | 18 of 18 bench items on the present RTL; gate-level simulation 24 of 24 on release 1.1.1 (not yet run on the present RTL) | sign-off bench in CI, e8b2e88; gatesim, run 23 | met on the RTL; gate level open |
+| Coverage | 90% of lines and of branches | 99.5% of lines, 98.2% of branches; 3 of 3 coverage items | sign-off coverage in CI, e8b2e88 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 caught, 20 of 20 in control (1 proved equivalent and 2 set aside by the tool, redrawn) | sign-off mutants in CI, e8b2e88 | met |
 | Static IR drop per rail | at most 3% | VDD 1.03% (7.23 mV), VSS 1.68% (11.8 mV) | sign-off ir, run 23 (estimates: the SRAM power is assumed, 4 mW each) | met |
 | Power in func mode (workload run, TT) | no limit stated; activity of the top-level bench's workload | 111.57 mW: SRAM 70.75 (of it 36.0 the 4 mW per SRAM stated in the limits), combinational 19.13, sequential 11.94, clock network 9.74; leakage 2.08 | sign-off power, run 23 (estimate) | reported |
 | Cells | about 50,000 (estimate); ceiling 292,000, twice the corrected planned size of 146,000 (specification, section 3.1) | 145,544 at synthesis, 159,907 in the final database | sign-off size and own checks, run 23 | ceiling met, far above the estimate |
@@ -145,7 +145,6 @@ Each item below stands in a run record with its figure and cause.
 | Release inside the sustained limit after a late solver result | none seen; derived | the per-port release rule acts on a port whose own full queue holds a token while the syndrome queue still holds one of its codewords; a codeword solved after the three other ports' (up to about 170 cycles) can meet that with three short bursts behind it, and then one codeword is released, against specification section 4 (listed; no simulation shows it) |
 | Frame starts counted by the grant FIFOs | exact if a grant reaches its FIFO within about 60 clk_core cycles of its allocation | argued from the aligner's lookup priority against the 64-cycle minimum between frame starts, not proven; the bench covers waits of 2 frame starts, and the branch for 3 is not reached (runs/r25-receive-path.rst) |
 | Register commands under contention | at most 218 wait states if every burst's preamble is at least 64 bits; no bound below that | the context memory arbiter serves lookups, then counter updates, then register commands, and reserves no cycle for them; a scratch simulation with trailers and lookups in every free cycle held a command 5,000 cycles (interface specification, section 7.3) |
-| Surviving mutants | 2 of 30 (u_occ_core's test-side enable stuck at 1, u_occ_rx's functional enable stuck at 1, both in bmrx_clock_enables) | the bench runs in func mode only; a better test is being written (runs/r25-receive-path.rst, section 2) |
 | Detailed routing time | 1 h 18 min on twelve threads (run 22), 1 h 49 min for the same passes on this machine (run 23); the ECO stage 1 h 31 min (run 22) | the ECO stage's route of 140 nets walks the whole block |
 
 Other weaknesses: after its first lost word a burst loses every later
