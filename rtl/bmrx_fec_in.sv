@@ -431,20 +431,7 @@ module bmrx_fec_in (
       .rdata   (desc_head[p])
     );
 
-    // The head's decode flag is kept in a one-bit copy of the store, so that
-    // the readout's choice of port does not wait for the wide read multiplexer.
-    bmrx_regfile #(
-      .WIDTH (1),
-      .DEPTH (DESC_DEPTH)
-    ) u_store_decode (
-      .clk     (clk),
-      .test_en (test_en),
-      .we      (desc_push),
-      .waddr   (desc_write),
-      .wdata   (stage_descriptor[14:13] == KIND_PAYLOAD && stage_descriptor[12]),
-      .raddr   (desc_read),
-      .rdata   (head_decode[p])
-    );
+    assign head_decode[p] = desc_head[p][14:13] == KIND_PAYLOAD && desc_head[p][12];
 
     bmrx_fec_queue #(
       .DEPTH (HEADER_DEPTH)
