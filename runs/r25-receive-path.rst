@@ -9,10 +9,10 @@ Run 25: Receive Path Mends and Layout
 Run 25 is ``make gds`` from a clean clone of commit 65da96b with an empty
 build folder, on twelve flow threads. Its RTL carries six mends of the
 receive path against release 1.1.1 and run 24 (section 1), the controller
-output stage of run 24, and the constraints of review C1 and C6. Section 2
-gives the bench and own-check figures of the RTL, section 3 the placement
-trials that shaped the FEC intake's readout for timing, and section 4 the
-flow as far as it ran in this record.
+output stage of run 24, and the constraints of review C1 and C6. It was
+stopped in detailed routing, once CI had found its placed utilization
+above the floorplan target (section 5); run 26 continues with the RTL of
+30ff93f.
 
 1. Mends
 ========
@@ -60,7 +60,30 @@ A1 comes from a review of the new intake and grant counting
 2. Function Figures
 ===================
 
-To be filled from the function run on 65da96b.
+CI's sign-off run on e8b2e88 (the RTL of 65da96b, with the bench's test
+entry part of 07e5386) and the own checks on the RTL read as follows. The
+removal of section 5 changes no figure here but the synthesis area.
+
+==============================  ==============================  ===========================
+Check                           Release 1.1.1 (run 23)          Present RTL
+==============================  ==============================  ===========================
+bench                           18 of 18                        18 of 18
+bench_fec_gbps                  59.86 Gb/s                      58.6 Gb/s
+coverage, lines / branches      98.6% / 96.6%                   99.5% / 98.2%
+mutants, all / control          30 of 30 / 20 of 20             30 of 30 / 20 of 20
+lane latencies                  3 and 4 cycles                  3 and 4 cycles
+four-state, unknown bits        0 of 23                         0 of 23
+reset-uses                      not written                     0 findings
+reset-sim                       not written                     0 errors, 784 bursts
+==============================  ==============================  ===========================
+
+Sign-off's mutant run on 65da96b, before the bench's test entry part, left
+two survivors, both stuck-at-1 enables in bmrx_clock_enables (u_occ_core's
+test side, u_occ_rx's functional side), because the bench ran in func mode
+only. The part at the end of the rst_rx run enters test mode by the
+documented sequence and checks at the ports that the arming scan_clk pulse
+reaches no clk_core register and that clk_rx reaches no receive register,
+which catches both.
 
 3. Placement Trials
 ===================
@@ -102,4 +125,54 @@ bench_fec_gbps 58.6 Gb/s against 59.86).
 4. Flow
 =======
 
-To be filled as the stages end.
+The flow ran from 06:53 to 07:58 UTC, when it was stopped in detailed
+routing.
+
+=======================================  ==================  ==================
+Figure                                   Run 24              Run 25
+=======================================  ==================  ==================
+placement utilization (GPL)              n/a                 52.9%
+placed utilization, floorplan check      53.3% (run 23)      54.1% (fails)
+setup after the tree stage               -42.50 ps           -28.10 ps
+hold buffers: tree, shift, capture       2,699, 2,796,       3,053, 3,163, 977
+                                         2,643
+global routing overflow, capacity        0, 24.77%           0, 26.10%
+setup at global routing, before/after    -106.58/+10.65 ps   -84.09/+10.03 ps
+hold at global routing                   +12.00 ps           +11.75 ps
+=======================================  ==================  ==================
+
+The tree estimate (scripts/clock_tree_check.tcl on 4_1_tree.odb, placement
+parasitics, SS) misses the targets:
+
+==================  ================  ================
+Tree estimate, SS   clk_core          clk_rx
+==================  ================  ================
+capture             374.2 / 85.6 ps   286.1 / 49.2 ps
+func                361.6 / 85.6 ps   273.7 / 49.2 ps
+run 24, capture     344.0 / 56.7 ps   282.0 / 40.3 ps
+==================  ================  ================
+
+327 of the pins later than 345 ps are rows of the four per-port header
+stores (u_fec_in/g_queue[*].u_store_header), and 56 more are stage1_data.
+The latest path runs through two of the builder's latency-balancing delay
+buffers, a leaf and a third delay buffer ahead of the row's clock gate
+(162.3 ps of cell delay on the trunk, against five stages to the median
+register). Extraction read 22 ps below the estimate in run 23, which would
+still leave clk_core's capture insertion near 352 ps, above the 350 ps
+limit. The tree stage has no step yet for a gate branch that the balancer
+over-delays; that is the next change of the flow, judged on the tree
+estimate before any routing.
+
+5. Placed Utilization
+=====================
+
+CI on e8b2e88 failed its floorplan check: the placed design (3_scan.odb,
+twelve threads) holds 22,167.6 um2 of cells and taps and 4,213.4 um2 of
+macros in the 48,795.0 um2 L core, 54.07% against 52% +- 2. Run 25's own
+placement reads the same figure. The one-bit copy of the descriptor
+stores' decode flag (48 flops behind 48 clock gates, 43 um2 of synthesis
+area) was taken out (874a11c): with the slot, the choice of port no longer
+drives the read position. On eight threads the placement then read
+22,122.1 um2, 53.97%, and placed setup +17.6 ps at SS (u_rx_fifo3 to
+scan_out[14]; the choice of port +30.7 ps). The margin to the 54.0% bound
+is 14 um2. No other cut was made.

@@ -43,8 +43,10 @@ output port buffers and registers moved off the trunk nets; its tree stage
 was rerun once from b8faa6c, and its slacks are global routing's; its
 results were lost with the machine while its ECO stage ran. Run 25 is
 ``make gds`` from a clean clone of 65da96b, with the receive path mends
-on top of run 24's changes; its row gives the last stage it reached in
-its record.
+on top of run 24's changes; its slacks are global routing's, and it was
+stopped in detailed routing when CI found its placed utilization above
+target. Run 26 is ``make grt`` from a clean clone of 30ff93f, the same
+RTL without the decode flag copy (r25-receive-path.rst, section 5).
 
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
 Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    Area                 Record
@@ -73,7 +75,7 @@ Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    
 22    sign-off     f728c35     +6.34       0.0       +7.06     0         0      159,907 cells        r22-clean-rebuild.rst
 23    release      c17ca17     +6.34       0.0       +7.06     0         0      159,907 cells        r23-release.rst
 24    detail rte   b8faa6c     +10.65      0.0       +12.00    0         0      285.8 x 238.1 um     r24-controller.rst
-25    placement    65da96b     +41.6       0.0       -10.0     n/a       n/a    285.8 x 238.1 um     r25-receive-path.rst
+25    global rte   65da96b     +10.03      0.0       +11.75    0         n/a    285.8 x 238.1 um     r25-receive-path.rst
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
 
 Runs 1 and 2 used the working copy just before commit 538ddfd, and run 3's

@@ -53,8 +53,12 @@ twice, and neither change is laid out to the end or signed off:
   and a reset reaches logic that it does not reset only through flops of
   that logic's own clock. The interface states the longest MAC stall that
   the block absorbs at the rated load, 40 cycles. Bench, mutants and
-  coverage pass on the RTL (table below); run 25 lays it out
-  (runs/r25-receive-path.rst).
+  coverage pass on the RTL (table below). Run 25 reached global routing
+  with no overflow and +10.03 ps of setup, but its tree estimate puts
+  clk_core's capture insertion at 374.2 ps with 85.6 ps of skew, above
+  both limits, and its placed utilization at 54.1%, above the 52 +- 2%
+  target; the RTL of 30ff93f takes out 43 um2 and places at 54.0%, and
+  run 26 lays it out (runs/r25-receive-path.rst).
 
 Until run 25 or a later run is signed off, the layout rows of the table
 below are release 1.1's, of the earlier RTL, and the function rows are
@@ -122,7 +126,7 @@ intake holds 64 words of overflow buffer beside the codeword SRAM. The planned
 size is therefore corrected from the measured synthesis, and neither function
 is cut nor logic added to reach a number (specification, section 3.1).
 
-Storage arrays in flip-flops (8,944 flops: the receive FIFO entries, the FEC
+Storage arrays in flip-flops (8,896 flops: the receive FIFO entries, the FEC
 overflow buffer and queues, the syndrome queue) are clock-gated register files
 kept off the scan chains like the SRAMs, so scan neither controls nor observes
 them. In shift mode the hold checks into functional D inputs are cut, except
@@ -141,7 +145,9 @@ Each item below stands in a run record with its figure and cause.
 | Hand-off timing models against flat timing | release 1.1.1's models: every input within 4.11 ps of flat timing, every output within 0.65 ps for setup and, but for the scan outputs, 4.33 ps for hold; hold at 15 of 16 scan outputs reads 5.1 to 8.97 ps better at SS (11 at TT, 6 at FF) | **fails** `make timing-model-check` (5 ps allowed; run 23's results, b15a66b). The scan output buffers sit up to 138.6 ps of wire from their ports, and the early model adds the driver's lumped delay change for the port's load, where flat timing sees it behind the wire's resistance; a fix moves the buffers to the ports, a change of the flow (runs/r23-views.rst), which runs 24 and 25 make (a second buffer at each port); no views have been built with it. Release 1.1's models carried no derate and read up to 30.5 ps better |
 | Tester timing of scan_en (review C1) | scan_en moved during a scan_clk pulse passed a 0.2 ns runt pulse to the clk_core tree in RTL simulation, in the previous controller structure as in the new | a tester rule, not enforced by the block: scan_en moves only while scan_clk is low (specification, section 2.4; integration notes, sections 2 and 3); the constraints now budget scan_en and test_mode 5,000 to 8,000 ps after scan_clk's rising edge (from 0422bee, run 25) |
 | Enables of the controllers' output gate (review C5) | OpenSTA infers no clock gating check on the AO222 (nor on the AO22 before it) | no sign-off mode times the enables against their clocks; on an unplaced RVT netlist at SS they moved at least 154 ps after their clock fell; an own check is not yet written |
-| Layout and sign-off of the present RTL | run 25: see runs/r25-receive-path.rst | **open**; the receive path mends and the controller output stage are not yet signed off, so release 1.1.1 stands for the earlier RTL |
+| Layout and sign-off of the present RTL | run 25 (65da96b) to global routing: 0 overflow, setup +10.03 ps, hold +11.75 ps | **open**; the receive path mends and the controller output stage are not yet routed or signed off, so release 1.1.1 stands for the earlier RTL |
+| Clock tree of the present RTL | tree estimate at SS, capture: clk_core 374.2 ps insertion, 85.6 ps skew (run 25; run 24 344.0 and 56.7) | **miss** at the estimate; 327 late pins are rows of the per-port header stores, behind three of the tree builder's delay buffers ahead of their clock gates; the tree stage needs a step for over-delayed gate branches before the next full run (runs/r25-receive-path.rst, section 4) |
+| Placed utilization of the present RTL | 54.0% of the L core (30ff93f, eight threads; 14 um2 below the 54.0% bound) | met with almost no margin; the receive path mends added about 0.7% over release 1.1.1's 53.3% (runs/r25-receive-path.rst, section 5) |
 | Release inside the sustained limit after a late solver result | none seen; derived | the per-port release rule acts on a port whose own full queue holds a token while the syndrome queue still holds one of its codewords; a codeword solved after the three other ports' (up to about 170 cycles) can meet that with three short bursts behind it, and then one codeword is released, against specification section 4 (listed; no simulation shows it) |
 | Frame starts counted by the grant FIFOs | exact if a grant reaches its FIFO within about 60 clk_core cycles of its allocation | argued from the aligner's lookup priority against the 64-cycle minimum between frame starts, not proven; the bench covers waits of 2 frame starts, and the branch for 3 is not reached (runs/r25-receive-path.rst) |
 | Register commands under contention | at most 218 wait states if every burst's preamble is at least 64 bits; no bound below that | the context memory arbiter serves lookups, then counter updates, then register commands, and reserves no cycle for them; a scratch simulation with trailers and lookups in every free cycle held a command 5,000 cycles (interface specification, section 7.3) |
