@@ -107,7 +107,22 @@ module bmrx_regs_core (
   logic        frame_len_write;
   logic [3:0]  commit;
 
-  assign start           = state == IDLE && req;
+  // A request starts once. A core reset returns the state machine to IDLE
+  // while req may still be high, and starting again would reload the read
+  // data from registers that the reset is clearing, after the fabric side
+  // has taken the acknowledge, and repeat a write after the reset. The flag
+  // has no reset and clears only when req falls.
+  logic req_taken;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      req_taken <= 1'b1;
+    end else if (!req) begin
+      req_taken <= 1'b0;
+    end
+  end
+
+  assign start           = state == IDLE && req && !req_taken;
   assign context_command = req_write && req_index == REG_CTX_CMD
                         && req_wdata[31:2] == 30'd0 && req_wdata[1:0] != 2'd0;
 

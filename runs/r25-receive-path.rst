@@ -159,9 +159,7 @@ buffers, a leaf and a third delay buffer ahead of the row's clock gate
 (162.3 ps of cell delay on the trunk, against five stages to the median
 register). Extraction read 22 ps below the estimate in run 23, which would
 still leave clk_core's capture insertion near 352 ps, above the 350 ps
-limit. The tree stage has no step yet for a gate branch that the balancer
-over-delays; that is the next change of the flow, judged on the tree
-estimate before any routing.
+limit.
 
 5. Placed Utilization
 =====================
@@ -176,3 +174,28 @@ drives the read position. On eight threads the placement then read
 22,122.1 um2, 53.97%, and placed setup +17.6 ps at SS (u_rx_fifo3 to
 scan_out[14]; the choice of port +30.7 ps). The margin to the 54.0% bound
 is 14 um2. No other cut was made.
+
+6. Run 26
+=========
+
+Run 26 is ``make grt`` from a clean clone of 30ff93f on twelve threads, the
+RTL of section 5. Its placement reads 22,122.1 um2 of cells and taps,
+53.97% of the L core, as on eight threads. Without the 48 one-flop clock
+gates of the decode flag copy, the tree builder's balancing no longer
+over-delays the header stores' branch, and the tree estimate is back near
+run 24's:
+
+==================  ================  ================  ================
+Tree estimate, SS   Run 24            Run 25            Run 26
+==================  ================  ================  ================
+clk_core capture    344.0 / 56.7 ps   374.2 / 85.6 ps   351.7 / 55.6 ps
+clk_core func       330.8 / 56.7 ps   361.6 / 85.6 ps   339.2 / 55.6 ps
+clk_rx capture      282.0 / 40.3 ps   286.1 / 49.2 ps   272.6 / 34.5 ps
+==================  ================  ================  ================
+
+The capture estimate is still 1.7 ps above the 350 ps limit, on
+u_fec_in/cw_wdata[52]; extraction read 22 ps below the estimate in run 23.
+Setup after the tree stage is -37.35 ps (run 25: -28.10 ps). The
+controller simulation over 64 trigger phases on run 26's floorplan netlist
+(``scripts/occ_phases.sh`` on 2_floorplan.odb) gave 320 trials and no
+miss, with the mux flops now in bmrx_clock_enables.
