@@ -199,3 +199,20 @@ Setup after the tree stage is -37.35 ps (run 25: -28.10 ps). The
 controller simulation over 64 trigger phases on run 26's floorplan netlist
 (``scripts/occ_phases.sh`` on 2_floorplan.odb) gave 320 trials and no
 miss, with the mux flops now in bmrx_clock_enables.
+
+Run 26 reached global routing at 08:39 UTC, 41 minutes after its start:
+
+=======================================  ==================  ==================
+Figure                                   Run 25              Run 26
+=======================================  ==================  ==================
+setup after the tree stage               -28.10 ps           -37.35 ps
+hold buffers: tree, shift, capture       3,053, 3,163, 977   2,542, 3,070, 2,561
+global routing overflow, capacity        0, 26.10%           0, 25.33%
+setup at global routing, before/after    -84.09/+10.03 ps    -75.08/+16.57 ps
+hold at global routing, buffers          +11.75 ps, 903      +12.00 ps, 309
+cells after global routing               165,401             163,196
+=======================================  ==================  ==================
+
+Run 26 was not routed in detail. Its RTL differs from 7ff815d by the one
+flop of the register core's request flag, so a full run of 7ff815d,
+sign-off and the hand-off views remain.

@@ -76,6 +76,7 @@ Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    
 23    release      c17ca17     +6.34       0.0       +7.06     0         0      159,907 cells        r23-release.rst
 24    detail rte   b8faa6c     +10.65      0.0       +12.00    0         0      285.8 x 238.1 um     r24-controller.rst
 25    global rte   65da96b     +10.03      0.0       +11.75    0         n/a    285.8 x 238.1 um     r25-receive-path.rst
+26    global rte   30ff93f     +16.57      0.0       +12.00    0         n/a    285.8 x 238.1 um     r25-receive-path.rst
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
 
 Runs 1 and 2 used the working copy just before commit 538ddfd, and run 3's
