@@ -216,3 +216,13 @@ cells after global routing               165,401             163,196
 Run 26 was not routed in detail. Its RTL differs from 7ff815d by the one
 flop of the register core's request flag, so a full run of 7ff815d,
 sign-off and the hand-off views remain.
+
+Run 27 is ``make gds`` from a clean clone of f5f088d (the RTL of 7ff815d),
+started at 08:44 UTC. Its placement reads 22,117.8 um2, 53.96%. Its tree
+estimate at SS reads clk_core capture 357.3 ps with 74.3 ps of skew (func
+344.0 ps) and clk_rx capture 278.1 ps with 40.3 ps: one more flop in the
+register core moved the placement enough to cost 5.6 ps of insertion and
+18.7 ps of skew against run 26. The tree's margin to the 350 ps limit is
+therefore not held by the flow, and the estimate is above the limit on
+both runs of the present RTL. The rest of run 27 had not ended at this
+record.

@@ -150,7 +150,7 @@ Each item below stands in a run record with its figure and cause.
 | Tester timing of scan_en (review C1) | scan_en moved during a scan_clk pulse passed a 0.2 ns runt pulse to the clk_core tree in RTL simulation, in the previous controller structure as in the new | a tester rule, not enforced by the block: scan_en moves only while scan_clk is low (specification, section 2.4; integration notes, sections 2 and 3); the constraints now budget scan_en and test_mode 5,000 to 8,000 ps after scan_clk's rising edge (from 0422bee, run 25) |
 | Enables of the controllers' output gate (review C5) | OpenSTA infers no clock gating check on the AO222 (nor on the AO22 before it) | no sign-off mode times the enables against their clocks; on an unplaced RVT netlist at SS they moved at least 154 ps after their clock fell; an own check is not yet written |
 | Layout and sign-off of the present RTL | run 26 (30ff93f) to global routing: 0 overflow at 25.33%, setup +16.57 ps, hold +12.00 ps (run 25, 65da96b: +10.03 and +11.75 ps) | **open**; the receive path mends and the controller output stage are not yet routed or signed off, so release 1.1.1 stands for the earlier RTL |
-| Clock tree of the present RTL | tree estimate at SS, capture: clk_core 351.7 ps insertion, 55.6 ps skew (run 26, 30ff93f; run 25 374.2 and 85.6, run 24 344.0 and 56.7) | **open**: 1.7 ps above the limit at the estimate, where run 23's extraction read 22 ps lower; run 25's miss came from the decode flag copy's 48 one-flop clock gates, taken out (runs/r25-receive-path.rst, sections 4 and 6) |
+| Clock tree of the present RTL | tree estimate at SS, capture: clk_core 357.3 ps insertion, 74.3 ps skew (run 27, 7ff815d); 351.7 and 55.6 ps (run 26, 30ff93f); run 25 374.2 and 85.6, run 24 344.0 and 56.7 | **open**: 1.7 to 7.3 ps above the limit at the estimate, where run 23's extraction read 22 ps lower, and one flop of RTL moved it by 5.6 ps; run 25's miss came from the decode flag copy's 48 one-flop clock gates, taken out (runs/r25-receive-path.rst, sections 4 and 6) |
 | Placed utilization of the present RTL | 53.97% of the L core (30ff93f, eight and twelve threads; 14 um2 below the 54.0% bound) | met with almost no margin; the receive path mends added about 0.7% over release 1.1.1's 53.3% (runs/r25-receive-path.rst, section 5) |
 | Release inside the sustained limit after a late solver result | none seen; derived | the per-port release rule acts on a port whose own full queue holds a token while the syndrome queue still holds one of its codewords; a codeword solved after the three other ports' (up to about 170 cycles) can meet that with three short bursts behind it, and then one codeword is released, against specification section 4 (listed; no simulation shows it) |
 | Frame starts counted by the grant FIFOs | exact if a grant reaches its FIFO within about 60 clk_core cycles of its allocation | argued from the aligner's lookup priority against the 64-cycle minimum between frame starts, not proven; the bench covers waits of 2 frame starts, and the branch for 3 is not reached (runs/r25-receive-path.rst) |
