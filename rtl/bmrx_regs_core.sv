@@ -174,7 +174,7 @@ module bmrx_regs_core (
     end else begin
       case (state)
         IDLE: begin
-          if (req) begin
+          if (start) begin
             state <= EXECUTE;
           end
         end
