@@ -213,11 +213,14 @@ hold at global routing, buffers          +11.75 ps, 903      +12.00 ps, 309
 cells after global routing               165,401             163,196
 =======================================  ==================  ==================
 
-Run 26 was not routed in detail. Its RTL differs from 7ff815d by the one
-flop of the register core's request flag, so a full run of 7ff815d,
-sign-off and the hand-off views remain.
+Run 26 was not routed in detail. Its RTL differs from the present RTL by
+the register core's request flag (7ff815d and the commit after it, one
+flop and its gating), so a full run, sign-off and the hand-off views
+remain. runs/r26-placed.png is run 26's database after global routing
+(scripts/layout_png.tcl, cells and macros).
 
-Run 27 is ``make gds`` from a clean clone of f5f088d (the RTL of 7ff815d),
+Run 27 is ``make gds`` from a clean clone of f5f088d (the RTL of 7ff815d,
+before the register core's state machine was gated by the same flag),
 started at 08:44 UTC. Its placement reads 22,117.8 um2, 53.96%. Its tree
 estimate at SS reads clk_core capture 357.3 ps with 74.3 ps of skew (func
 344.0 ps) and clk_rx capture 278.1 ps with 40.3 ps: one more flop in the
