@@ -60,9 +60,10 @@ twice, and neither change is laid out to the end or signed off:
   target. The RTL of 30ff93f takes out the decode flag copy (43 um2 and
   48 one-flop clock gates): it places at 53.97%, and run 26's tree
   estimate reads 351.7 ps with 55.6 ps of skew; it reached global
-  routing with no overflow at 25.33%, setup +16.57 ps and hold +12.00 ps. 7ff815d then keeps a core
-  reset from restarting a register request, which the reset simulation
-  caught on 30ff93f (runs/r25-receive-path.rst).
+  routing with no overflow at 25.33%, setup +16.57 ps and hold +12.00 ps. Its
+  picture after global routing is runs/r26-placed.png. 7ff815d and 7053c2e then keep
+  a core reset from restarting a register request, which the reset
+  simulation caught on 30ff93f (runs/r25-receive-path.rst).
 
 Until run 25 or a later run is signed off, the layout rows of the table
 below are release 1.1's, of the earlier RTL, and the function rows are
@@ -112,10 +113,10 @@ extraction.
 | No control output unknown after reset (Icarus) | none | 0 of 23 bits over 7,696 samples | own checks (`make four-state`), run 23 | met |
 | Phase decision after the 64th preamble bit | at most 6 rx cycles | 3 | own checks (lane bench), run 23 | met |
 | Last delimiter bit to first aligned FIFO word | at most 5 rx cycles | 4 | own checks (lane bench), run 23 | met |
-| Decoder sustained rate (`bench_fec_gbps`) | at least 39.8 Gb/s | 58.6 Gb/s on the present RTL (59.86 Gb/s in release 1.1.1) | sign-off bench in CI, e8b2e88 (run 23) | met |
-| Top-level bench on the RTL | every run passes | 18 of 18 bench items on the present RTL; gate-level simulation 24 of 24 on release 1.1.1 (not yet run on the present RTL) | sign-off bench in CI, e8b2e88; gatesim, run 23 | met on the RTL; gate level open |
-| Coverage | 90% of lines and of branches | 99.5% of lines, 98.2% of branches; 3 of 3 coverage items | sign-off coverage in CI, e8b2e88 | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 caught, 20 of 20 in control (1 proved equivalent and 2 set aside by the tool, redrawn) | sign-off mutants in CI, e8b2e88 | met |
+| Decoder sustained rate (`bench_fec_gbps`) | at least 39.8 Gb/s | 58.6 Gb/s on the present RTL (59.86 Gb/s in release 1.1.1) | sign-off bench in CI, 776ea0f (run 23) | met |
+| Top-level bench on the RTL | every run passes | 18 of 18 bench items on the present RTL; gate-level simulation 24 of 24 on release 1.1.1 (not yet run on the present RTL) | sign-off bench in CI, 776ea0f; gatesim, run 23 | met on the RTL; gate level open |
+| Coverage | 90% of lines and of branches | 99.5% of lines, 98.2% of branches; 3 of 3 coverage items | sign-off coverage in CI, 776ea0f | met |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 caught, 20 of 20 in control (1 proved equivalent and 2 set aside by the tool, redrawn) | sign-off mutants in CI, 776ea0f | met |
 | Static IR drop per rail | at most 3% | VDD 1.03% (7.23 mV), VSS 1.68% (11.8 mV) | sign-off ir, run 23 (estimates: the SRAM power is assumed, 4 mW each) | met |
 | Power in func mode (workload run, TT) | no limit stated; activity of the top-level bench's workload | 111.57 mW: SRAM 70.75 (of it 36.0 the 4 mW per SRAM stated in the limits), combinational 19.13, sequential 11.94, clock network 9.74; leakage 2.08 | sign-off power, run 23 (estimate) | reported |
 | Cells | about 50,000 (estimate); ceiling 292,000, twice the corrected planned size of 146,000 (specification, section 3.1) | 145,544 at synthesis, 159,907 in the final database | sign-off size and own checks, run 23 | ceiling met, far above the estimate |
@@ -223,8 +224,8 @@ SIGNOFF PASS counts as signed off.
 | `make timing-model-check` | Each corner's hand-off timing models, late and early (`MODEL_VIEWS`, default `build/handoff`), against flat timing of `RESULTS`, port by port, under the func SDC's derates with the models' cell exempt; fails where the models read a port more than 5 ps better (doc/integration.rst, section 7) |
 
 Build output goes to `build/`, which is not committed. `.ci/run` runs `make ci`
-from a clean clone with an empty HOME; on commit 7ff815d it passed in 12
-minutes 37 s on this 15-core machine, beside run 26's global routing. `make signoff` took 4 h 02 min
+from a clean clone with an empty HOME; on commit 776ea0f it passed in 15
+minutes 4 s on this 15-core machine, beside run 27's routing. `make signoff` took 4 h 02 min
 from synthesis to GDS on twelve flow threads and then 1 h 54 min for the
 sign-off run (`-j 11`) with the own checks beside it (run 22); on this
 machine, 5 h 16 min to the GDS and 2 h 01 min for the release run with
