@@ -81,43 +81,61 @@ proc open_nets {} {
 }
 
 # A pin without access point (DRT-1231) can stop the router on a net that no
-# repair touched. That net's wires are removed as well and the route is run
-# again.
+# repair touched. That net's wires are removed and the route is run again in
+# a new session, since a router stopped by an error leaves its state behind:
+# in run 28 the third route in one session began with the 87 markers of the
+# second and ended at 87 violations. The nets are listed in blocked_file for
+# the following sessions, which flow/flow.mk starts.
 if {$kind eq "route"} {
     set output $build_dir/$::env(ECO_OUTPUT)
     if {![grt::have_routes]} {
         error "$input holds no global routes"
     }
+    set blocked_file $build_dir/5_3_eco_blocked.txt
+    set blocked {}
+    if {[file exists $blocked_file]} {
+        set handle [open $blocked_file]
+        set blocked [split [read -nonewline $handle] \n]
+        close $handle
+    }
+    foreach name $blocked {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "no net $name, listed in $blocked_file"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        record "route    wires of $name removed (pin without access point)"
+    }
     record "route    [llength [open_nets]] nets to route"
     set route_log $report_dir/5_3_eco_route.log
-    for {set attempt 1} {1} {incr attempt} {
-        set failed [catch {
-            tee -file $route_log [list detailed_route \
-                -or_seed 42 \
-                -droute_end_iter 64 \
-                -drc_report_iter_step 8 \
-                -output_drc $report_dir/5_3_eco_drc.rpt \
-                -verbose 1]
-        } message]
-        set handle [open $route_log]
-        set text [read $handle]
-        close $handle
+    set failed [catch {
+        tee -file $route_log [list detailed_route \
+            -or_seed 42 \
+            -droute_end_iter 64 \
+            -drc_report_iter_step 8 \
+            -output_drc $report_dir/5_3_eco_drc.rpt \
+            -verbose 1]
+    } message]
+    set handle [open $route_log]
+    set text [read $handle]
+    close $handle
+    if {$failed} {
         set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-        if {!$failed} {
-            break
-        }
-        if {$pins eq "" || $attempt == 3} {
+        if {$pins eq ""} {
             error "detailed_route stopped: $message"
         }
+        set handle [open $blocked_file a]
         foreach {match pin} $pins {
             set separator [string last / $pin]
             set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
             set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            record "route    DRT-1231 at $pin, wires of [$net getName] removed"
+            puts $handle [$net getName]
+            record "route    DRT-1231 at $pin, [$net getName] listed for the next session"
         }
+        close $handle
+        error "detailed_route stopped at a pin without access point"
     }
     set counts [regexp -all -inline {Number of violations = (\d+)} $text]
     if {$counts eq ""} {
@@ -125,7 +143,7 @@ if {$kind eq "route"} {
     }
     set violations [lindex $counts end]
     set unrouted [llength [open_nets]]
-    record "route    $violations violations, $unrouted nets without wires, $attempt attempt(s)"
+    record "route    $violations violations, $unrouted nets without wires, [expr {[llength $blocked] + 1}] session(s)"
     if {$violations > 0 || $unrouted > 0} {
         error "ECO routing left $violations violations and $unrouted open nets"
     }

@@ -200,14 +200,24 @@ eco_report_order = report=$(1); ordered=$$(mktemp $$report.XXXXXX); \
 	|| { rm -f $$ordered; echo "5_3_eco.rpt: check lines could not be put in order"; exit 1; }; \
 	mv $$ordered $$report
 
+# A route session that meets a pin without access point lists the pin's net
+# in 5_3_eco_blocked.txt and stops. The next session starts from the same
+# input with that net's wires removed, up to three sessions.
 $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_BUILD)/stamps/eco.sum
 	@mkdir -p $(FLOW_LOGS)
+	rm -f $(FLOW_RESULTS)/5_3_eco_blocked.txt
 	for step in $(ECO_STEPS); do \
 	  IFS=: read name input output <<< "$$step"; \
-	  case $$name in route) threads=$(FLOW_THREADS) ;; *) threads=$(ECO_THREADS) ;; esac; \
-	  ECO_STEP=$$name ECO_INPUT=$$input ECO_OUTPUT=$$output \
-	    $(call openroad_session,$$threads) flow/eco.tcl > $(FLOW_LOGS)/5_3_eco_$$name.log 2>&1 \
-	    || { tail -40 $(FLOW_LOGS)/5_3_eco_$$name.log; exit 1; }; \
+	  case $$name in route) threads=$(FLOW_THREADS); sessions=3 ;; *) threads=$(ECO_THREADS); sessions=1 ;; esac; \
+	  for session in $$(seq $$sessions); do \
+	    log=$(FLOW_LOGS)/5_3_eco_$$name$$(test $$session = 1 || echo _$$session).log; \
+	    listed=$$(cat $(FLOW_RESULTS)/5_3_eco_blocked.txt 2>/dev/null | wc -l); \
+	    ECO_STEP=$$name ECO_INPUT=$$input ECO_OUTPUT=$$output \
+	      $(call openroad_session,$$threads) flow/eco.tcl > $$log 2>&1 && break; \
+	    test $$session -lt $$sessions \
+	      && test $$(cat $(FLOW_RESULTS)/5_3_eco_blocked.txt 2>/dev/null | wc -l) -gt $$listed \
+	      || { tail -40 $$log; exit 1; }; \
+	  done; \
 	done
 	pids=""; for name in $(ECO_CHECKS); do \
 	  ECO_STEP=$$name ECO_INPUT=5_3_eco.odb ECO_OUTPUT= \

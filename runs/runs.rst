@@ -46,7 +46,12 @@ results were lost with the machine while its ECO stage ran. Run 25 is
 on top of run 24's changes; its slacks are global routing's, and it was
 stopped in detailed routing when CI found its placed utilization above
 target. Run 26 is ``make grt`` from a clean clone of 30ff93f, the same
-RTL without the decode flag copy (r25-receive-path.rst, section 5).
+RTL without the decode flag copy (r25-receive-path.rst, section 5). Run 27
+(``make gds`` of f5f088d) was lost with a session stop in detailed routing;
+its tree estimate is in r25-receive-path.rst, section 6. Run 28 is ``make
+gds`` from a clean clone of ff496da; its slacks are the ECO stage's first
+session's on the routed and extracted database, before repair, and its DRC
+count is that of the ECO stage's routing session, where it stopped.
 
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
 Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    Area                 Record
@@ -77,6 +82,7 @@ Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    
 24    detail rte   b8faa6c     +10.65      0.0       +12.00    0         0      285.8 x 238.1 um     r24-controller.rst
 25    global rte   65da96b     +10.03      0.0       +11.75    0         n/a    285.8 x 238.1 um     r25-receive-path.rst
 26    global rte   30ff93f     +16.57      0.0       +12.00    0         n/a    285.8 x 238.1 um     r25-receive-path.rst
+28    eco          ff496da     +21.49      0.0       -0.11     0         87     163,195 cells        r28-layout.rst
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
 
 Runs 1 and 2 used the working copy just before commit 538ddfd, and run 3's

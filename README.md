@@ -10,7 +10,9 @@ self-describing 64-bit words. Nine SRAM macros hold the ONU contexts, the
 pending grants and the codewords in flight. The OLT SoC serves 16 ports with
 four instances.
 
-![Routed bmrx, run 22; run 23 (release 1.1) draws the same picture](runs/r22-routed.png)
+![Routed bmrx, run 28 (present RTL, before its ECO stage)](runs/r28-routed.png)
+
+Release 1.1.1 (run 23) draws the picture of run 22, runs/r22-routed.png.
 
 ## Status
 
@@ -65,7 +67,17 @@ twice, and neither change is laid out to the end or signed off:
   a core reset from restarting a register request, which the reset
   simulation caught on 30ff93f (runs/r25-receive-path.rst).
 
-Until run 25 or a later run is signed off, the layout rows of the table
+Run 28, `make gds` from a clean clone of ff496da (the stage inputs of
+7053c2e), is the first run of the present RTL through detailed routing:
+0 violations after eight passes, and on the routed, extracted database
+setup +21.49 ps at SS and hold -0.11 ps at FF before the ECO stage's
+repairs, +7.02 ps after them. Its ECO routing session then stopped at 87
+router violations, because the router's state from a call stopped by a
+pin without access point carried into the next call in the same session.
+The stage now routes each attempt in a new session (runs/r28-layout.rst).
+Run 28 has no final database, GDS or sign-off.
+
+Until run 28 or a later run is signed off, the layout rows of the table
 below are release 1.1's, of the earlier RTL, and the function rows are
 those of the present RTL where they name its commit. All lie inside the
 outline of the specification, section 7.1: a 285.768 x 238.140 um die with
@@ -150,13 +162,13 @@ Each item below stands in a run record with its figure and cause.
 | Hand-off timing models against flat timing | release 1.1.1's models: every input within 4.11 ps of flat timing, every output within 0.65 ps for setup and, but for the scan outputs, 4.33 ps for hold; hold at 15 of 16 scan outputs reads 5.1 to 8.97 ps better at SS (11 at TT, 6 at FF) | **fails** `make timing-model-check` (5 ps allowed; run 23's results, b15a66b). The scan output buffers sit up to 138.6 ps of wire from their ports, and the early model adds the driver's lumped delay change for the port's load, where flat timing sees it behind the wire's resistance; a fix moves the buffers to the ports, a change of the flow (runs/r23-views.rst), which runs 24 and 25 make (a second buffer at each port); no views have been built with it. Release 1.1's models carried no derate and read up to 30.5 ps better |
 | Tester timing of scan_en (review C1) | scan_en moved during a scan_clk pulse passed a 0.2 ns runt pulse to the clk_core tree in RTL simulation, in the previous controller structure as in the new | a tester rule, not enforced by the block: scan_en moves only while scan_clk is low (specification, section 2.4; integration notes, sections 2 and 3); the constraints now budget scan_en and test_mode 5,000 to 8,000 ps after scan_clk's rising edge (from 0422bee, run 25) |
 | Enables of the controllers' output gate (review C5) | OpenSTA infers no clock gating check on the AO222 (nor on the AO22 before it) | no sign-off mode times the enables against their clocks; on an unplaced RVT netlist at SS they moved at least 154 ps after their clock fell; an own check is not yet written |
-| Layout and sign-off of the present RTL | run 26 (30ff93f) to global routing: 0 overflow at 25.33%, setup +16.57 ps, hold +12.00 ps (run 25, 65da96b: +10.03 and +11.75 ps) | **open**; the receive path mends and the controller output stage are not yet routed or signed off, so release 1.1.1 stands for the earlier RTL |
-| Clock tree of the present RTL | tree estimate at SS, capture: clk_core 357.3 ps insertion, 74.3 ps skew (run 27, 7ff815d); 351.7 and 55.6 ps (run 26, 30ff93f); run 25 374.2 and 85.6, run 24 344.0 and 56.7 | **open**: 1.7 to 7.3 ps above the limit at the estimate, where run 23's extraction read 22 ps lower, and one flop of RTL moved it by 5.6 ps; run 25's miss came from the decode flag copy's 48 one-flop clock gates, taken out (runs/r25-receive-path.rst, sections 4 and 6) |
-| Placed utilization of the present RTL | 53.97% of the L core (30ff93f, eight and twelve threads; 14 um2 below the 54.0% bound) | met with almost no margin; the receive path mends added about 0.7% over release 1.1.1's 53.3% (runs/r25-receive-path.rst, section 5) |
+| Layout and sign-off of the present RTL | run 28 (ff496da) routed with 0 violations; extracted, setup +21.49 ps at SS, hold -0.11 ps at FF before the ECO repairs and +7.02 ps after; its ECO routing session stopped at 87 violations (runs 25 and 26 reached global routing only) | **open**; the ECO routing session now routes each attempt in a new session, first tried on run 28's repaired database (runs/r28-layout.rst); no final database, GDS or sign-off of the present RTL exists, so release 1.1.1 stands for the earlier RTL |
+| Clock tree of the present RTL | tree estimate at SS, capture: clk_core 353.8 ps insertion, 58.6 ps skew (run 28, ff496da); 357.3 and 74.3 ps (run 27, 7ff815d); 351.7 and 55.6 ps (run 26, 30ff93f); run 25 374.2 and 85.6, run 24 344.0 and 56.7 | **open**: 1.7 to 7.3 ps above the limit at the estimate, where run 23's extraction read 22 ps lower, and one flop of RTL moved it by 5.6 ps; not yet read on an extracted final database; run 25's miss came from the decode flag copy's 48 one-flop clock gates, taken out (runs/r25-receive-path.rst, sections 4 and 6) |
+| Placed utilization of the present RTL | 53.95% of the L core (run 28, ff496da, twelve threads, 22,111.6 um2; the check prints 54.0); 53.97% (30ff93f, eight and twelve threads) | met with almost no margin; the receive path mends added about 0.7% over release 1.1.1's 53.3% (runs/r25-receive-path.rst, section 5) |
 | Release inside the sustained limit after a late solver result | none seen; derived | the per-port release rule acts on a port whose own full queue holds a token while the syndrome queue still holds one of its codewords; a codeword solved after the three other ports' (up to about 170 cycles) can meet that with three short bursts behind it, and then one codeword is released, against specification section 4 (listed; no simulation shows it) |
 | Frame starts counted by the grant FIFOs | exact if a grant reaches its FIFO within about 60 clk_core cycles of its allocation | argued from the aligner's lookup priority against the 64-cycle minimum between frame starts, not proven; the bench covers waits of 2 frame starts, and the branch for 3 is not reached (runs/r25-receive-path.rst) |
 | Register commands under contention | at most 218 wait states if every burst's preamble is at least 64 bits; no bound below that | the context memory arbiter serves lookups, then counter updates, then register commands, and reserves no cycle for them; a scratch simulation with trailers and lookups in every free cycle held a command 5,000 cycles (interface specification, section 7.3) |
-| Detailed routing time | 1 h 18 min on twelve threads (run 22), 1 h 49 min for the same passes on this machine (run 23); the ECO stage 1 h 31 min (run 22) | the ECO stage's route of 140 nets walks the whole block |
+| Detailed routing time | 47 min on twelve threads and the ECO stage's repair sessions 25 min (run 28); 1 h 49 min and 2 h 08 min for run 23 on the same threads | the machine's speed varies between sessions; the ECO stage's route of about 140 nets walks the whole block |
 
 Other weaknesses: after its first lost word a burst loses every later
 word, even if the receive FIFO frees at once; older stall cases of the
