@@ -2222,6 +2222,7 @@ module bmrx_tb;
     check_counters();
     overload_closed_grants();
     overload_short_behind();
+    overload_late_result();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2342,6 +2343,103 @@ module bmrx_tb;
       fail($sformatf("overload_short_behind: %0d of %0d codewords decoded", decoded, protected_q.size()));
     note($sformatf("overload_short_behind: %0d patterns, %0d of %0d codewords decoded, %0d released",
                    protected_q.size() / 4, decoded, codewords, released));
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Short bursts behind a codeword solved after the other ports'
+  // ---------------------------------------------------------------------------
+  // The four lanes end a protected burst together, every codeword with 16
+  // errors. The victim lane ends 8 bits after the others, so that its last
+  // codeword reaches the solver after theirs, and then receives one-word
+  // unprotected bursts, each behind a guard of exactly 64 bits, which fill its
+  // queues while that codeword waits. Every lane stays within the sustained
+  // limit and the MAC is always ready, so no codeword may be released and no
+  // word dropped. Each pattern has a frame of its own.
+  localparam int LATE_PATTERNS = 3;
+
+  int   late_victim   [LATE_PATTERNS] = '{1, 2, 3};
+  int   late_length   [LATE_PATTERNS] = '{27, 29, 27};
+  int   late_count    [LATE_PATTERNS] = '{4, 3, 6};
+  int   late_preamble [LATE_PATTERNS] = '{80, 160, 80};
+  burst late_bursts   [$];
+  int   late_pattern  [$];
+
+  task automatic late_result_pattern(int k);
+    longint start;
+    burst   b;
+    for (int p = 0; p < 4; p++) begin
+      b = make_burst(p, 0, 60, late_length[k]);
+      if (p == late_victim[k])
+        b.offset = 8;
+      else
+        b.offset = 0;
+      for (int j = 0; j < (late_length[k] + CW_DATA_WORDS - 1) / CW_DATA_WORDS; j++)
+        b.plan_errors.push_back(16);
+      offer(b);
+      late_bursts.push_back(b);
+      late_pattern.push_back(k);
+    end
+    start = 60 * 16 + 8 + PREAMBLE_BITS + 64 + 64 * line_words_of(late_length[k], 1'b1);
+    for (int j = 0; j < late_count[k]; j++) begin
+      start += 64;
+      b = make_burst(late_victim[k], 1, int'(start / 16), 1);
+      b.offset        = int'(start % 16);
+      b.preamble_bits = late_preamble[k];
+      offer(b);
+      late_bursts.push_back(b);
+      late_pattern.push_back(k);
+      start += late_preamble[k] + 64 + 64;
+    end
+  endtask
+
+  task automatic overload_late_result();
+    int released;
+    int decoded;
+    int codewords;
+    int cut;
+    int total_released;
+    int total_cut;
+    note("overload_late_result: four lanes end protected bursts together, one lane then sends one-word bursts");
+    mac_mode = 0;
+    change_frame_len(600);
+    for (int k = 0; k < LATE_PATTERNS; k++) begin
+      wait_frame();
+      late_result_pattern(k);
+    end
+    wait_frame();
+    wait_frame();
+    drain(4000.0);
+
+    total_released = 0;
+    total_cut      = 0;
+    for (int k = 0; k < LATE_PATTERNS; k++) begin
+      released  = 0;
+      decoded   = 0;
+      codewords = 0;
+      cut       = 0;
+      foreach (late_bursts[i]) begin
+        if (late_pattern[i] != k)
+          continue;
+        if (late_bursts[i].status_seen != ST_COMPLETE)
+          cut++;
+        foreach (late_bursts[i].seen_flags[j]) begin
+          codewords++;
+          if (late_bursts[i].seen_flags[j] == 3'b001)
+            released++;
+          if (late_bursts[i].seen_flags[j] == 3'b100)
+            decoded++;
+        end
+      end
+      note($sformatf("overload_late_result: victim %0d, bursts of %0d words, %0d one-word bursts with %0d-bit preambles: %0d of %0d codewords decoded, %0d released, %0d bursts not complete",
+                     late_victim[k], late_length[k], late_count[k], late_preamble[k], decoded, codewords, released, cut));
+      total_released += released;
+      total_cut      += cut;
+    end
+    if (total_released > 0)
+      fail($sformatf("overload_late_result: %0d codewords released inside the sustained limit", total_released));
+    if (total_cut > 0)
+      fail($sformatf("overload_late_result: %0d bursts not complete with the MAC always ready", total_cut));
     check_counters();
   endtask
 
@@ -2894,6 +2992,57 @@ module bmrx_tb;
     drain(4000.0);
     note($sformatf("frames_alias: lane 2 held grant status %0d, late grant status %0d, grant four frames on status %0d",
                    held.status_seen, stale.status_seen, later.status_seen));
+    check_counters();
+    frames_three_starts();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Grant that waits through three frame starts behind a burst
+  // ---------------------------------------------------------------------------
+  // Frames of 80 receive cycles. Lane 1 receives a burst of 34 words from
+  // cycle 41 of frame k into frame k+2, and grant B of frame k waits behind
+  // it through the frame starts of k, k+1 and k+2. Its tag then reads two
+  // frames ahead, so B must be closed at once as late, before the next frame
+  // start. A grant of frame k+2 behind it and one of frame k+4, with B's tag
+  // and arm time, must receive their bursts.
+  task automatic frames_three_starts();
+    burst long_burst;
+    burst waiting;
+    burst following;
+    burst same_tag;
+    bit   closed;
+    mac_mode = 0;
+    change_frame_len(80);
+
+    note("frames_three_starts: lane 1 busy with a burst of 34 words through two frame starts");
+    wait_frame();
+    long_burst = make_burst(1, 1, 41, 34);
+    long_burst.offset = 0;
+    offer(long_burst);
+    waiting = make_burst(1, 1, 50, 2);
+    waiting.planned_late = 1'b1;
+    offer(waiting);
+    wait_frame();
+    wait_frame();
+    following = make_burst(1, 1, 50, 2);
+    offer(following);
+    wait_frame();
+    wait_frame();
+    closed = 1'b0;
+    foreach (finished[i])
+      if (finished[i] == waiting)
+        closed = 1'b1;
+    if (!closed)
+      fail("frames_three_starts: grant that waited through three frame starts still open at the next frame start");
+    same_tag = make_burst(1, 1, 50, 2);
+    offer(same_tag);
+    wait_frame();
+    wait_frame();
+    drain(2000.0);
+    if (same_tag.frame_tag != waiting.frame_tag)
+      fail($sformatf("frames_three_starts: bench tags %0d and %0d differ", waiting.frame_tag, same_tag.frame_tag));
+    note($sformatf("frames_three_starts: waiting grant status %0d, next grant status %0d, same tag four frames on status %0d",
+                   waiting.status_seen, following.status_seen, same_tag.status_seen));
     check_counters();
   endtask
 
