@@ -97,19 +97,64 @@ without access point (DRT-1231) at u_formatter/delivered[27]/SE, 10% into
 the first pass, and its second at u_lane1/start_left_q[1]/SE. The script
 removed each named net's wires and called the router again in the same
 session, as run 22's recipe did. The second call reported 87 violations
-at 30% of its first pass, before it stopped, and the third began its first
-pass with the same 87, rose to 351, fell to 87 by the fourth pass and held
-87 through the last of 64 passes. The markers lie on long straight wires
-that no router would draw: rxf_rdata[10] over a row of other nets' M3
-wires from y = 79 to 108 um, u_ctx3/net11941 along the VDD stripe on M6
-for 36 um, and net11089 on M3 over 90 um. The router's state left by an
-error carried into the next call, so the wires of the stopped call were
-kept and never ripped up.
+at 30% of its first pass, before it stopped. The third began its first
+pass with those 87, rose to 351, fell to 87 by the fourth pass and held 87
+through the last of 64 passes (build/flow/reports/5_3_eco_drc.rpt): 68
+shorts, 12 end-of-line keep-outs, 4 cut spacings and 3 metal spacings.
 
-The routing session now makes one router call. On DRT-1231 it lists the
-pin's net in 5_3_eco_blocked.txt and stops, and flow/flow.mk starts a new
-session (up to three), which removes the listed nets' wires from the same
-input before it routes.
+The markers lie on long straight wires of nets that the repairs opened:
+
+==========================  ==========================================  ========
+Net                         Opened by                                   Markers
+==========================  ==========================================  ========
+net11089                    hold buffer hold_eco_66 behind wire11090,   17
+                            a wire buffer of global routing's repair;
+                            M3 over 90 um
+u_ctx3/net11941             the SS session's slew repair inside         14
+                            u_ctx3 (wire11941, load_slew11942); M6
+                            along the VDD stripe for 36 um
+net536, net543              hold buffers hold_eco_65 and hold_eco_62    15
+                            on input port buffers to u_lane0; M4 and
+                            M6
+rxf_rdata[7], [9], [10],    port 0's receive FIFO data, beside the      23
+[13], [15]                  hold buffers of port 0's assembly
+                            register; M3 from y = 79 to 115 um
+==========================  ==========================================  ========
+
+A router stopped by an error leaves its state to the next call in the same
+session, as the third call's first pass shows. The routing session now
+makes one router call: on DRT-1231 it lists the pin's net in
+5_3_eco_blocked.txt and stops, and flow/flow.mk starts a new session (up
+to three), which removes the listed nets' wires from the same input
+before it routes. The same three sessions were run on run 28's repaired
+database (5_3_eco_shift_ff.odb) from 14:21 UTC. The first two stopped at
+the same two pins. The third, a fresh session, also met markers in its
+first pass (90 at 30%), but cleared them: 264, 24, 26, 6, 6 and 0
+violations after six passes, 22 min 36 s of routing, with 0 nets left
+without wires (build/flow/logs/5_3_eco_route_3.log)::
+
+    route    wires of net2570 removed (pin without access point)
+    route    wires of net2885 removed (pin without access point)
+    route    136 nets to route
+    route    0 violations, 0 nets without wires, 3 session(s)
+
+The first pass lays such wires in either case, and only the call that
+inherits a stopped call's state keeps them, in run 28 through 64 passes.
+The stage's six check sessions then timed the routed, extracted result
+(build/flow/reports/5_3_eco.rpt, in ps)::
+
+    check_shift_ss   routed         setup   369.74 ps  hold    25.42 ps
+    check_shift_ff   routed         setup   419.72 ps  hold     7.04 ps
+    check_func_ss    routed         setup    21.63 ps  hold    25.55 ps
+    check_capture_ss routed         setup    19.60 ps  hold    24.90 ps
+    check_func_ff    routed         setup   241.89 ps  hold     7.04 ps
+    check_capture_ff routed         setup   240.68 ps  hold     7.04 ps
+
+Every mode meets setup at SS and hold at FF, with 11.6 ps more setup
+margin in func mode than release 1.1's +6.34 ps. The route and check
+sessions were the new recipe's steps run by hand on a copy of run 28's
+repaired database, not by ``make``, so run 28's build folder still ends
+at the stopped session, and the final stage, GDS and sign-off were not run.
 
 4. Not Done
 ===========

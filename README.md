@@ -74,15 +74,25 @@ setup +21.49 ps at SS and hold -0.11 ps at FF before the ECO stage's
 repairs, +7.02 ps after them. Its ECO routing session then stopped at 87
 router violations, because the router's state from a call stopped by a
 pin without access point carried into the next call in the same session.
-The stage now routes each attempt in a new session (runs/r28-layout.rst).
-Run 28 has no final database, GDS or sign-off.
+The stage now routes each attempt in a new session. Run by hand on a copy
+of run 28's repaired database, the third such session routed with 0
+violations after six passes, and the stage's check sessions read setup
++21.63 ps (func) and +19.60 ps (capture) at SS and hold +7.04 ps at FF in
+every mode (runs/r28-layout.rst). Run 28 has no final
+database, GDS or sign-off.
+
+A bench part written after run 28 shows a fault of the present RTL:
+codewords released within the sustained limit after a late solver result
+(Open items). The overload run fails on it, and the three rows of
+signoff/pending list that run and the coverage and mutants checks, which
+the tool runs only on a passing bench.
 
 Until run 28 or a later run is signed off, the layout rows of the table
 below are release 1.1's, of the earlier RTL, and the function rows are
 those of the present RTL where they name its commit. All lie inside the
 outline of the specification, section 7.1: a 285.768 x 238.140 um die with
-a 142.884 x 119.070 um notch at the lower right, 51,039.6 um2. No item is
-pending (signoff/pending is empty). Of release 1.1.1, two of the project's
+a 142.884 x 119.070 um notch at the lower right, 51,039.6 um2. Three items are
+pending (signoff/pending, above). Of release 1.1.1, two of the project's
 own aims are missed, though no limit is: clk_core's insertion in capture
 mode at SS is 338.5 ps, 11.5 ps inside the 350 ps limit where 15 ps of
 margin is aimed at; and the hand-off early timing models read hold at the
@@ -126,9 +136,9 @@ extraction.
 | Phase decision after the 64th preamble bit | at most 6 rx cycles | 3 | own checks (lane bench), run 23 | met |
 | Last delimiter bit to first aligned FIFO word | at most 5 rx cycles | 4 | own checks (lane bench), run 23 | met |
 | Decoder sustained rate (`bench_fec_gbps`) | at least 39.8 Gb/s | 58.6 Gb/s on the present RTL (59.86 Gb/s in release 1.1.1) | sign-off bench in CI, 776ea0f (run 23) | met |
-| Top-level bench on the RTL | every run passes | 18 of 18 bench items on the present RTL; gate-level simulation 24 of 24 on release 1.1.1 (not yet run on the present RTL) | sign-off bench in CI, 776ea0f; gatesim, run 23 | met on the RTL; gate level open |
-| Coverage | 90% of lines and of branches | 99.5% of lines, 98.2% of branches; 3 of 3 coverage items | sign-off coverage in CI, 776ea0f | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 caught, 20 of 20 in control (1 proved equivalent and 2 set aside by the tool, redrawn) | sign-off mutants in CI, 776ea0f | met |
+| Top-level bench on the RTL | every run passes | 17 of 18 bench items: the overload run fails on overload_late_result (codewords released within the sustained limit; Open items), the other 17 pass, frames_three_starts among them; gate-level simulation 24 of 24 on release 1.1.1 (not yet run on the present RTL) | sign-off bench in CI, b34e702; gatesim, run 23 | **open** (pending row) |
+| Coverage | 90% of lines and of branches | not measured on b34e702, since the tool measures only on a passing bench; 99.5% of lines and 98.2% of branches on 776ea0f (the same RTL, without the two new bench parts) | sign-off coverage in CI, 776ea0f | **open** (pending row) |
+| Mutants | 26 of 30, 14 of 20 in control | not drawn on b34e702, since the tool draws only on a passing bench; 30 of 30 caught and 20 of 20 in control on 776ea0f (1 proved equivalent and 2 set aside by the tool, redrawn) | sign-off mutants in CI, 776ea0f | **open** (pending row) |
 | Static IR drop per rail | at most 3% | VDD 1.03% (7.23 mV), VSS 1.68% (11.8 mV) | sign-off ir, run 23 (estimates: the SRAM power is assumed, 4 mW each) | met |
 | Power in func mode (workload run, TT) | no limit stated; activity of the top-level bench's workload | 111.57 mW: SRAM 70.75 (of it 36.0 the 4 mW per SRAM stated in the limits), combinational 19.13, sequential 11.94, clock network 9.74; leakage 2.08 | sign-off power, run 23 (estimate) | reported |
 | Cells | about 50,000 (estimate); ceiling 292,000, twice the corrected planned size of 146,000 (specification, section 3.1) | 145,544 at synthesis, 159,907 in the final database | sign-off size and own checks, run 23 | ceiling met, far above the estimate |
@@ -162,15 +172,21 @@ Each item below stands in a run record with its figure and cause.
 | Hand-off timing models against flat timing | release 1.1.1's models: every input within 4.11 ps of flat timing, every output within 0.65 ps for setup and, but for the scan outputs, 4.33 ps for hold; hold at 15 of 16 scan outputs reads 5.1 to 8.97 ps better at SS (11 at TT, 6 at FF) | **fails** `make timing-model-check` (5 ps allowed; run 23's results, b15a66b). The scan output buffers sit up to 138.6 ps of wire from their ports, and the early model adds the driver's lumped delay change for the port's load, where flat timing sees it behind the wire's resistance; a fix moves the buffers to the ports, a change of the flow (runs/r23-views.rst), which runs 24 and 25 make (a second buffer at each port); no views have been built with it. Release 1.1's models carried no derate and read up to 30.5 ps better |
 | Tester timing of scan_en (review C1) | scan_en moved during a scan_clk pulse passed a 0.2 ns runt pulse to the clk_core tree in RTL simulation, in the previous controller structure as in the new | a tester rule, not enforced by the block: scan_en moves only while scan_clk is low (specification, section 2.4; integration notes, sections 2 and 3); the constraints now budget scan_en and test_mode 5,000 to 8,000 ps after scan_clk's rising edge (from 0422bee, run 25) |
 | Enables of the controllers' output gate (review C5) | OpenSTA infers no clock gating check on the AO222 (nor on the AO22 before it) | no sign-off mode times the enables against their clocks; on an unplaced RVT netlist at SS they moved at least 154 ps after their clock fell; an own check is not yet written |
-| Layout and sign-off of the present RTL | run 28 (ff496da) routed with 0 violations; extracted, setup +21.49 ps at SS, hold -0.11 ps at FF before the ECO repairs and +7.02 ps after; its ECO routing session stopped at 87 violations (runs 25 and 26 reached global routing only) | **open**; the ECO routing session now routes each attempt in a new session, first tried on run 28's repaired database (runs/r28-layout.rst); no final database, GDS or sign-off of the present RTL exists, so release 1.1.1 stands for the earlier RTL |
+| Layout and sign-off of the present RTL | run 28 (ff496da) routed with 0 violations; extracted, setup +21.49 ps at SS, hold -0.11 ps at FF before the ECO repairs and +7.02 ps after; its ECO routing session stopped at 87 violations | **open**; the ECO routing session now routes each attempt in a new session, which routed run 28's repaired database with 0 violations when run by hand (runs/r28-layout.rst); no final database, GDS or sign-off of the present RTL exists, so release 1.1.1 stands for the earlier RTL |
 | Clock tree of the present RTL | tree estimate at SS, capture: clk_core 353.8 ps insertion, 58.6 ps skew (run 28, ff496da); 357.3 and 74.3 ps (run 27, 7ff815d); 351.7 and 55.6 ps (run 26, 30ff93f); run 25 374.2 and 85.6, run 24 344.0 and 56.7 | **open**: 1.7 to 7.3 ps above the limit at the estimate, where run 23's extraction read 22 ps lower, and one flop of RTL moved it by 5.6 ps; not yet read on an extracted final database; run 25's miss came from the decode flag copy's 48 one-flop clock gates, taken out (runs/r25-receive-path.rst, sections 4 and 6) |
 | Placed utilization of the present RTL | 53.95% of the L core (run 28, ff496da, twelve threads, 22,111.6 um2; the check prints 54.0); 53.97% (30ff93f, eight and twelve threads) | met with almost no margin; the receive path mends added about 0.7% over release 1.1.1's 53.3% (runs/r25-receive-path.rst, section 5) |
-| Release inside the sustained limit after a late solver result | none seen; derived | the per-port release rule acts on a port whose own full queue holds a token while the syndrome queue still holds one of its codewords; a codeword solved after the three other ports' (up to about 170 cycles) can meet that with three short bursts behind it, and then one codeword is released, against specification section 4 (listed; no simulation shows it) |
-| Frame starts counted by the grant FIFOs | exact if a grant reaches its FIFO within about 60 clk_core cycles of its allocation | argued from the aligner's lookup priority against the 64-cycle minimum between frame starts, not proven; the bench covers waits of 2 frame starts, and the branch for 3 is not reached (runs/r25-receive-path.rst) |
+| Release inside the sustained limit after a late solver result | the bench's overload_late_result fails: the four lanes end protected bursts together with 16 errors a codeword, one lane's last codeword reaches the solver last, and one-word bursts behind 64-bit guards follow it on that lane. With 27-word bursts and 4 short bursts of 80-bit preambles the lane's own codeword is released; with 29-word bursts and 3 short bursts of 160-bit preambles two other ports' codewords are; with 6 short bursts the lane's receive FIFO also overflows (status 4) with the MAC always ready | **open, a fault of the RTL**: the held token is the fourth burst's header, about 84 cycles after the codeword completes, while the codeword waits about 93 cycles; specification section 5.2 counts the third trailer as held and leaves out a last codeword waiting behind seven others, so both the RTL and that section need a mend (pending row) |
+| Frame starts counted by the grant FIFOs | exact if a grant reaches its FIFO within about 60 clk_core cycles of its allocation | argued from the aligner's lookup priority against the 64-cycle minimum between frame starts, not proven; the bench's frames_three_starts makes a grant wait through three frame starts (closed as late, later grants received) and fails with the count-3 rule taken out of a scratch copy of the RTL |
 | Register commands under contention | at most 218 wait states if every burst's preamble is at least 64 bits; no bound below that | the context memory arbiter serves lookups, then counter updates, then register commands, and reserves no cycle for them; a scratch simulation with trailers and lookups in every free cycle held a command 5,000 cycles (interface specification, section 7.3) |
 | Detailed routing time | 47 min on twelve threads and the ECO stage's repair sessions 25 min (run 28); 1 h 49 min and 2 h 08 min for run 23 on the same threads | the machine's speed varies between sessions; the ECO stage's route of about 140 nets walks the whole block |
 
-Other weaknesses: after its first lost word a burst loses every later
+Other weaknesses: overload_late_result's 27-word cases use 80-bit
+preambles, which rest on specification section 3.2 (79 bits are always
+enough) where interface section 5.3 names only 160 bits; its 29-word case
+uses 160 bits. Its six-burst case overflows the lane's receive FIFO with
+the MAC always ready, which interface section 6.5 allows only after a MAC
+stall. The bench's bound for closing a late grant (before the next frame
+start) is the bench's own, since the documents state none. After its first lost word a burst loses every later
 word, even if the receive FIFO frees at once; older stall cases of the
 bench (stall_full, stall_trickle, rx_reset_stalled) judge status-4 data
 only as the new stall_truncate part does, loosely; the 40-cycle stall of
@@ -236,8 +252,9 @@ SIGNOFF PASS counts as signed off.
 | `make timing-model-check` | Each corner's hand-off timing models, late and early (`MODEL_VIEWS`, default `build/handoff`), against flat timing of `RESULTS`, port by port, under the func SDC's derates with the models' cell exempt; fails where the models read a port more than 5 ps better (doc/integration.rst, section 7) |
 
 Build output goes to `build/`, which is not committed. `.ci/run` runs `make ci`
-from a clean clone with an empty HOME; on commit 776ea0f it passed in 15
-minutes 4 s on this 15-core machine, beside run 27's routing. `make signoff` took 4 h 02 min
+from a clean clone with an empty HOME; on commit b34e702 it passed in about
+14 minutes on this 15-core machine, with sign-off's bench, coverage and
+mutants checks OPEN on the three pending rows. `make signoff` took 4 h 02 min
 from synthesis to GDS on twelve flow threads and then 1 h 54 min for the
 sign-off run (`-j 11`) with the own checks beside it (run 22); on this
 machine, 5 h 16 min to the GDS and 2 h 01 min for the release run with
