@@ -143,7 +143,7 @@ if {$kind eq "route"} {
     }
     set violations [lindex $counts end]
     set unrouted [llength [open_nets]]
-    record "route    $violations violations, $unrouted nets without wires, [expr {[llength $blocked] + 1}] session(s)"
+    record "route    $violations violations, $unrouted nets without wires, [llength $blocked] net(s) listed by earlier sessions"
     if {$violations > 0 || $unrouted > 0} {
         error "ECO routing left $violations violations and $unrouted open nets"
     }

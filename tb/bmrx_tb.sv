@@ -2923,6 +2923,7 @@ module bmrx_tb;
     drain(2000.0);
     check_counters();
     frames_alias();
+    frames_three_starts();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2993,7 +2994,6 @@ module bmrx_tb;
     note($sformatf("frames_alias: lane 2 held grant status %0d, late grant status %0d, grant four frames on status %0d",
                    held.status_seen, stale.status_seen, later.status_seen));
     check_counters();
-    frames_three_starts();
   endtask
 
   // ---------------------------------------------------------------------------
