@@ -68,6 +68,9 @@ module bmrx_fec_in (
   localparam logic [1:0] KIND_HEADER   = 2'd0;
   localparam logic [1:0] KIND_PAYLOAD  = 2'd1;
   localparam logic [1:0] KIND_TRAILER  = 2'd2;
+  // Descriptor kind only: an unprotected chunk whose first word may be the
+  // burst's header and whose last word may be its trailer
+  localparam logic [1:0] KIND_BYPASS   = 2'd3;
 
   // Words 0 to 127 are the pool rows and 128 to 191 the overflow buffer, so
   // block 42 spans both
@@ -144,6 +147,7 @@ module bmrx_fec_in (
   // Open item per port (codeword or bypass chunk being filled)
   logic [3:0]      item_open;
   logic [3:0]      item_fec;
+  logic [3:0]      item_header;
   logic [3:0][5:0] item_first;
   logic [3:0][5:0] item_block;
   logic [3:0][1:0] item_fill;
@@ -183,11 +187,12 @@ module bmrx_fec_in (
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       need_block[p] = !item_open[p] || item_full[p];
+      // An unprotected burst's header and trailer are stored in its chunk
       case (token_kind[p])
-        TOKEN_HEADER:  request[p] = desc_space[p] && header_space[p];
+        TOKEN_HEADER:  request[p] = desc_space[p] && (token_fec[p] ? header_space[p] : free_any);
         TOKEN_DATA:    request[p] = (!need_block[p] || free_any) && (token_fec[p] || desc_space[p]);
         TOKEN_PARITY:  request[p] = !token_last[p] || (in_ready && !last_sent && desc_space[p]);
-        default:       request[p] = desc_space[p];
+        default:       request[p] = desc_space[p] && (token_fec[p] || !need_block[p] || free_any);
       endcase
       request[p] = request[p] && token_valid[p];
     end
@@ -224,6 +229,7 @@ module bmrx_fec_in (
   logic [1:0]  write_fill;
   logic [4:0]  write_words;
   logic        chunk_close;
+  logic        chunk_header;
 
   assign select_kind  = token_kind[grant_port];
   assign select_data  = token_data[grant_port];
@@ -238,13 +244,11 @@ module bmrx_fec_in (
   assign write_fill   = write_offset + 2'd1;
   assign write_words  = select_open ? item_words[grant_port] + 5'd1 : 5'd1;
 
-  // A bypass chunk spans three linked blocks, so its descriptor covers nine words
-  assign chunk_close  = !select_fec && (write_words == 5'(CHUNK_WORDS) || select_last);
-
   logic take_header;
   logic take_data;
   logic take_parity;
   logic take_trailer;
+  logic take_store;
   logic close_item;
   logic enqueue;
 
@@ -253,9 +257,19 @@ module bmrx_fec_in (
   assign take_parity  = grant_any && select_kind == TOKEN_PARITY;
   assign take_trailer = grant_any && select_kind == TOKEN_TRAILER;
 
-  // A trailer that meets an open item first closes the item and stays in its register
-  assign close_item = take_trailer && select_open;
-  assign enqueue    = take_header || take_trailer || (take_data && chunk_close) || (take_parity && select_last);
+  // Words of the pool: data words, and an unprotected burst's header and trailer
+  assign take_store   = take_data || (grant_any && !select_fec && select_kind != TOKEN_PARITY);
+
+  // A bypass chunk spans three linked blocks, so it covers nine words. The
+  // trailer ends it, so a one-word burst takes one block and one descriptor.
+  assign chunk_close  = !select_fec && (write_words == 5'(CHUNK_WORDS) || take_trailer);
+  assign chunk_header = select_open ? item_header[grant_port] : take_header;
+
+  // A protected burst's trailer that meets an open item first closes the item
+  // and stays in its register
+  assign close_item = take_trailer && select_fec && select_open;
+  assign enqueue    = (select_fec && (take_header || take_trailer)) || (take_store && chunk_close)
+                   || (take_parity && select_last);
 
   always_comb begin
     token_accept = 4'd0;
@@ -266,20 +280,22 @@ module bmrx_fec_in (
 
   always_comb begin
     allocate_mask = '0;
-    if (take_data && select_need) begin
+    if (take_store && select_need) begin
       allocate_mask[free_block] = 1'b1;
     end
   end
 
-  // Descriptor: kind, then payload {decode, released, block, words} or trailer {status, phase, mismatches}
+  // Descriptor: kind, then payload {decode, released, block, words}, bypass
+  // {header, trailer, block, words} or trailer {status, phase, mismatches}
   logic [14:0] descriptor;
 
   always_comb begin
     descriptor = {KIND_PAYLOAD, 13'd0};
-    if (take_header) begin
+    if (take_store && !select_fec) begin
+      descriptor = {KIND_BYPASS, chunk_header, take_trailer, select_open ? item_first[grant_port] : write_block,
+                    write_words};
+    end else if (take_header) begin
       descriptor = {KIND_HEADER, 13'd0};
-    end else if (take_data) begin
-      descriptor = {KIND_PAYLOAD, 1'b0, 1'b0, select_open ? item_first[grant_port] : write_block, write_words};
     end else if (take_parity) begin
       descriptor = {KIND_PAYLOAD, 1'b1, 1'b0, item_first[grant_port], item_words[grant_port]};
     end else if (close_item) begin
@@ -304,7 +320,7 @@ module bmrx_fec_in (
       if (grant_any) begin
         round_robin <= grant_port + 2'd1;
       end
-      if (take_data) begin
+      if (take_store) begin
         item_open[grant_port] <= !chunk_close;
       end
       if ((take_parity && select_last) || close_item) begin
@@ -314,17 +330,18 @@ module bmrx_fec_in (
   end
 
   always_ff @(posedge clk) begin
-    if (take_data) begin
-      item_fec[grant_port]   <= select_fec;
-      item_block[grant_port] <= write_block;
-      item_fill[grant_port]  <= write_fill;
-      item_full[grant_port]  <= write_fill == 2'(BLOCK_WORDS);
-      item_words[grant_port] <= write_words;
+    if (take_store) begin
+      item_fec[grant_port]    <= select_fec;
+      item_block[grant_port]  <= write_block;
+      item_fill[grant_port]   <= write_fill;
+      item_full[grant_port]   <= write_fill == 2'(BLOCK_WORDS);
+      item_words[grant_port]  <= write_words;
+      item_header[grant_port] <= chunk_header;
       if (!select_open) begin
         item_first[grant_port] <= write_block;
       end
     end
-    if (take_data && select_need && select_open) begin
+    if (take_store && select_need && select_open) begin
       next_block[item_block[grant_port]] <= free_block;
     end
   end
@@ -351,10 +368,10 @@ module bmrx_fec_in (
       write_enqueue <= 1'b0;
       write_header  <= 1'b0;
     end else begin
-      write_store   <= take_data;
+      write_store   <= take_store;
       write_decode  <= (take_data && select_fec) || take_parity;
       write_enqueue <= enqueue;
-      write_header  <= take_header;
+      write_header  <= take_header && select_fec;
     end
   end
 
@@ -474,14 +491,19 @@ module bmrx_fec_in (
   logic [1:0]  read_kind;
   logic        read_decode;
   logic        read_released;
+  logic        read_header;
+  logic        read_trailer;
   logic [4:0]  read_words;
   logic        read_payload;
 
+  // Payload and bypass descriptors are read from the pool
   assign read_kind     = read_descriptor[14:13];
-  assign read_decode   = read_descriptor[12];
-  assign read_released = read_descriptor[11];
+  assign read_payload  = read_descriptor[13];
+  assign read_decode   = read_kind == KIND_PAYLOAD && read_descriptor[12];
+  assign read_released = read_kind == KIND_PAYLOAD && read_descriptor[11];
+  assign read_header   = read_kind == KIND_BYPASS && read_descriptor[12];
+  assign read_trailer  = read_kind == KIND_BYPASS && read_descriptor[11];
   assign read_words    = read_descriptor[4:0];
-  assign read_payload  = read_kind == KIND_PAYLOAD;
 
   logic [1:0]  output_level;
   logic        stage1_valid;
@@ -728,12 +750,14 @@ module bmrx_fec_in (
   );
 
   always_ff @(posedge stage1_clk) begin
-    stage1_kind     <= read_kind;
+    stage1_kind     <= read_header && read_index == 5'd0 ? KIND_HEADER
+                     : read_trailer && last_word          ? KIND_TRAILER
+                     : read_payload                       ? KIND_PAYLOAD : read_kind;
     stage1_port     <= read_port;
     stage1_pool     <= read_payload && !read_address[7];
-    stage1_decode   <= read_payload && read_decode;
-    stage1_released <= read_payload && read_released;
-    stage1_last     <= read_payload && (read_decode || read_released) && last_word;
+    stage1_decode   <= read_decode;
+    stage1_released <= read_released;
+    stage1_last     <= (read_decode || read_released) && last_word;
     stage1_index    <= read_index;
     case (read_kind)
       KIND_HEADER:  stage1_data <= {9'd0, header_head[read_port]};
@@ -815,14 +839,15 @@ module bmrx_fec_in (
     space_blocked  = 1'b0;
     parity_blocked = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
-      if (token_valid[p] && token_kind[p] == TOKEN_DATA && need_block[p] && !free_any) begin
+      if (token_valid[p] && need_block[p] && !free_any
+          && (token_kind[p] == TOKEN_DATA || (!token_fec[p] && token_kind[p] != TOKEN_PARITY))) begin
         space_blocked = 1'b1;
       end
       if (token_valid[p] && token_kind[p] == TOKEN_PARITY && token_last[p] && !in_ready) begin
         parity_blocked = 1'b1;
       end
       case (token_kind[p])
-        TOKEN_HEADER:  queue_held[p] = !desc_space[p] || !header_space[p];
+        TOKEN_HEADER:  queue_held[p] = !desc_space[p] || (token_fec[p] && !header_space[p]);
         TOKEN_DATA:    queue_held[p] = !token_fec[p] && !desc_space[p];
         TOKEN_PARITY:  queue_held[p] = token_last[p] && !desc_space[p];
         default:       queue_held[p] = !desc_space[p];

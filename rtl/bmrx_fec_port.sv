@@ -225,7 +225,9 @@ module bmrx_fec_port (
       next_first = 1'b0;
       next_last  = 1'b0;
     end else if (!in_burst) begin
+      // A header leaves as grant word 0 without the profile's bits 63:55
       next_kind  = TOKEN_HEADER;
+      next_data  = {9'd0, entry_word[54:0]};
       next_fec   = entry_word[54];
       next_first = 1'b0;
       next_last  = 1'b0;
