@@ -449,9 +449,11 @@ begins, 63 for its result and two more for the readout to take it.
 Results leave the decoder strictly in the order in which codewords completed,
 clean, released and decoded codewords alike, and each result carries its
 port. Every port has its own descriptor queue in bmrx_fec_in, which holds the
-port's headers, codewords, bypass chunks and trailers in line order. The
-readout serves the ports in turn and takes a port's head item once it can be
-read: a header, trailer or bypass chunk at once, and a codeword when the
+port's items in line order: the header, codewords and trailer of a protected
+burst, and the chunks of an unprotected burst, whose pool words carry the
+burst's header first and its trailer last. The readout serves the ports in
+turn and takes a port's head item once it can be read: a header, trailer or
+bypass chunk at once, and a codeword when the
 result at the decoder's head is its own. The chosen item waits in a one-item
 slot until the read position is free, so the choice is made while the
 previous item is read. A codeword that waits for the
@@ -485,9 +487,11 @@ must present on average at most one codeword that needs the solver per 128 ns.
 A protected burst of one codeword with 2 data words (64 guard, 160 preamble
 and 64 delimiter bits, then 6 words) is 672 bits long, so four ports sending
 such bursts back to back load the solver to 190%. Codewords with zero
-syndromes do not count against the limit. Within the limit, and with the MAC
-accepting words at the rate of the interface specification (section 6.5), no
-codeword is released.
+syndromes do not count against the limit. Within the limit, with the MAC
+accepting words at the rate of the interface specification (section 6.5), and
+with a port's bursts, and its grants closed without a burst, starting at least
+272 line bits apart while a codeword of that port waits for its result
+(section 5.2), no codeword is released.
 
 Beyond the limit the overload rule of bmrx_fec_in releases codewords. The
 oldest codeword that waits in the syndrome queue, not yet in the solver, is
@@ -497,7 +501,8 @@ released when one of the following holds:
   header queue is full, the port's head item is a codeword that waits for
   its decoder result, and the syndrome queue still holds a codeword of that
   port.
-* A data word finds no free block, and the readout has nothing to read,
+* A word for the pool (a data word, or an unprotected burst's header or
+  trailer) finds no free block, and the readout has nothing to read,
   because every port's queue is empty or starts with a codeword that waits
   for its result.
 * The last parity word of a codeword is held because the syndrome queue is
@@ -549,25 +554,31 @@ buffer in bmrx_fec_in form one space of 192 words, u_cw at addresses 0 to
 blocks of 3 words, so block 42 spans both stores. All blocks share one free
 list, and a port that needs a block takes the lowest-numbered free one, so
 u_cw fills first. The blocks of a codeword or of a bypass chunk are linked in
-arrival order. A full codeword's 27 data words fill exactly nine blocks, and
-an unprotected burst is split into chunks of up to 9 words. A block returns
-to the free list once the readout has passed it. The stores of bmrx_fec_in
-are listed below.
+arrival order. A full codeword's 27 data words fill exactly nine blocks. An
+unprotected burst is stored as its header (grant word 0 without the profile
+bits 63:55), its data words and its trailer word, split into chunks of up to
+9 words, so a burst of up to 7 words is one chunk and a one-word burst takes
+one block. A block returns to the free list once the readout has passed it.
+The stores of bmrx_fec_in are listed below.
 
 =================  =========================  ==========================================================
 Store              Size                       Content
 =================  =========================  ==========================================================
-codeword pool      u_cw, 128 words            data words of codewords and bypass chunks
+codeword pool      u_cw, 128 words            data words of codewords, and the words of bypass chunks
 overflow buffer    64 words                   the same, at block addresses 128 to 191
-descriptor queues  4 x 12 entries of 15 bits  one per header, codeword, bypass chunk and trailer of a port
-header queues      4 x 4 entries of 55 bits   grant word 0 of each burst of a port
+descriptor queues  4 x 12 entries of 15 bits  one per header, codeword and trailer of a protected burst and
+                                              one per chunk of an unprotected burst
+header queues      4 x 4 entries of 55 bits   grant word 0 of each protected burst of a port
 output queue       3 entries of 76 bits       words ready for the formatter
 =================  =========================  ==========================================================
 
 A descriptor queue stops taking entries two short of full, because its space
 flag is registered and one entry may be in the write stage. A header queue
 is filled to the last entry, since a port's headers are at least six cycles
-apart (four START entries and a trailer lie between them).
+apart (four START entries and a trailer lie between them). A chunk's
+descriptor holds its first block, its word count and two flags, set when its
+first word is the burst's header and when its last word is the trailer; the
+readout passes those words to the formatter as a header and a trailer.
 
 The sizing case is the rated load, in which four ports send aligned,
 back-to-back bursts of four full codewords, every codeword with errors. A
@@ -601,17 +612,28 @@ receive FIFOs are not counted, since they cover the arbiter's wait (section
 would delay the first readout.
 
 A port's queues also fill behind a codeword that waits for its result. The
-codeword and its trailer take two descriptor entries, and each unprotected
-burst of up to 9 words behind it adds one header and three descriptors
-(header, chunk and trailer). The descriptor queue takes 10 entries, so the
-trailer of the third such burst is held while the header queue holds 3
-entries. One-word bursts with a 64-bit guard take 352 line bits (35.4 ns)
-each, so that trailer arrives about 106 ns after the codeword completes. A
-codeword that enters the solver at once has its result after 63 to 75
-cycles, and one solved after the codewords of the three other ports after up
-to about 170 cycles, so the trailer can be held in the second case. The
-release rule of section 4 acts on a held token only while the syndrome queue
-holds a codeword of that port, and the held trailer waits for the result.
+codeword, a second codeword of the same burst and the burst's trailer take up
+to three descriptor entries, and each unprotected burst of up to 7 words
+behind them takes one. The token register holds one more burst's header, and
+the receive FIFO's 16 entries hold the rest of that burst and one further
+one-word burst (9 entries: four START, four DATA and the END entry). The
+longest wait within the limit is that of a port whose codeword is the last of
+eight in the syndrome queue (section 5.3). It enters the solver about 184
+cycles after it completes, and the readout takes it about 65 cycles later.
+By then the port's first codeword has been read, so the codeword and its
+trailer take two entries and eight bursts fit behind them. One-word bursts
+with a 64-bit guard and an 80-bit preamble (section 3.2 locks within 79 bits)
+take 272 line bits (27.3 ns), so about 9 arrive in those 249 cycles, against
+the 10 that the port holds. The first token held is the ninth such burst's
+header, about 218 ns after the protected burst ends, when the codeword has
+entered the solver. The release rule of section 4 acts on a held token only
+while the syndrome queue holds a codeword of that port, so it releases
+nothing. The overload run of the top-level testbench sends cases of this
+kind. Bursts that start less than 272 line bits apart behind such a
+codeword, or grants that close without a burst at that rate, can fill the
+port's queues and its receive FIFO while the codeword still waits, and then
+release codewords or lose words (status 4); for them the design guarantees
+neither.
 
 Blocks of 3 words keep the rounding small. With blocks of 9 words, each
 port's open block could leave 8 words empty, and a codeword that started in
