@@ -899,6 +899,11 @@ module bmrx_tb;
     end
   endfunction
 
+  // Time at which a past line bit was on the pins
+  function automatic real line_bit_ns(longint position);
+    return rx_rise_ns - real'(rx_cycle - position / 16) * 1.6075;
+  endfunction
+
   // Time at which each codeword's last bit is on the pins
   function automatic void mark_codewords(int p);
     longint last;
@@ -2356,12 +2361,19 @@ module bmrx_tb;
   // queues while that codeword waits. Every lane stays within the sustained
   // limit and the MAC is always ready, so no codeword may be released and no
   // word dropped. Each pattern has a frame of its own.
-  localparam int LATE_PATTERNS = 3;
+  //
+  // Patterns 3 to 5 send 12 one-word bursts with 80-bit preambles, 272 line
+  // bits apart, which is more than the 10 that the victim's queues, token
+  // register and receive FIFO hold. In patterns 3 and 4 the victim's short
+  // codeword is the last of eight in the syndrome queue and is read out about
+  // 249 cycles after it completes, in which about 9 such bursts arrive. In
+  // pattern 5 its only codeword is the last of four and waits about 160 cycles.
+  localparam int LATE_PATTERNS = 6;
 
-  int   late_victim   [LATE_PATTERNS] = '{1, 2, 3};
-  int   late_length   [LATE_PATTERNS] = '{27, 29, 27};
-  int   late_count    [LATE_PATTERNS] = '{4, 3, 6};
-  int   late_preamble [LATE_PATTERNS] = '{80, 160, 80};
+  int   late_victim   [LATE_PATTERNS] = '{1,  2,   3,  0,  3,  2};
+  int   late_length   [LATE_PATTERNS] = '{27, 29,  27, 29, 29, 27};
+  int   late_count    [LATE_PATTERNS] = '{4,  3,   6,  12, 12, 12};
+  int   late_preamble [LATE_PATTERNS] = '{80, 160, 80, 80, 80, 80};
   burst late_bursts   [$];
   int   late_pattern  [$];
 
@@ -2391,15 +2403,24 @@ module bmrx_tb;
       late_pattern.push_back(k);
       start += late_preamble[k] + 64 + 64;
     end
+
+    // Whole pattern inside its frame
+    if (start / 16 + 3 >= frame_len_model)
+      fail($sformatf("bench: late pattern %0d ends in rx cycle %0d, beyond the frame of %0d",
+                     k, start / 16, frame_len_model));
   endtask
 
   task automatic overload_late_result();
-    int released;
-    int decoded;
-    int codewords;
-    int cut;
-    int total_released;
-    int total_cut;
+    int   released;
+    int   decoded;
+    int   codewords;
+    int   cut;
+    int   arrived;
+    int   total_released;
+    int   total_cut;
+    int   last;
+    real  wait_ns;
+    burst victim;
     note("overload_late_result: four lanes end protected bursts together, one lane then sends one-word bursts");
     mac_mode = 0;
     change_frame_len(600);
@@ -2418,11 +2439,23 @@ module bmrx_tb;
       decoded   = 0;
       codewords = 0;
       cut       = 0;
+      arrived   = 0;
+
+      // Victim's last codeword, from its last bit to its first word at the MAC
+      foreach (late_bursts[i])
+        if (late_pattern[i] == k && late_bursts[i].port == late_victim[k] && late_bursts[i].fec)
+          victim = late_bursts[i];
+      last    = victim.cw_first.size() - 1;
+      wait_ns = victim.cw_out_ns[last] - line_bit_ns(victim.cw_end_bit[last]);
+
       foreach (late_bursts[i]) begin
         if (late_pattern[i] != k)
           continue;
         if (late_bursts[i].status_seen != ST_COMPLETE)
           cut++;
+        if (!late_bursts[i].fec
+            && line_bit_ns(late_bursts[i].start_bit + late_bursts[i].total_bits - 1) < victim.cw_out_ns[last])
+          arrived++;
         foreach (late_bursts[i].seen_flags[j]) begin
           codewords++;
           if (late_bursts[i].seen_flags[j] == 3'b001)
@@ -2431,8 +2464,9 @@ module bmrx_tb;
             decoded++;
         end
       end
-      note($sformatf("overload_late_result: victim %0d, bursts of %0d words, %0d one-word bursts with %0d-bit preambles: %0d of %0d codewords decoded, %0d released, %0d bursts not complete",
-                     late_victim[k], late_length[k], late_count[k], late_preamble[k], decoded, codewords, released, cut));
+      note($sformatf("overload_late_result: victim %0d, bursts of %0d words, %0d one-word bursts with %0d-bit preambles: %0d of %0d codewords decoded, %0d released, %0d bursts not complete; victim's last codeword out %0.1f ns after its last bit, %0d one-word bursts received by then",
+                     late_victim[k], late_length[k], late_count[k], late_preamble[k], decoded, codewords, released, cut,
+                     wait_ns, arrived));
       total_released += released;
       total_cut      += cut;
     end
