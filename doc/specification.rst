@@ -623,8 +623,9 @@ cycles after it completes, and the readout takes it about 65 cycles later.
 By then the port's first codeword has been read, so the codeword and its
 trailer take two entries and eight bursts fit behind them. One-word bursts
 with a 64-bit guard and an 80-bit preamble (section 3.2 locks within 79 bits)
-take 272 line bits (27.3 ns), so about 9 arrive in those 249 cycles, against
-the 10 that the port holds. The first token held is the ninth such burst's
+take 272 line bits (27.3 ns), so about 9 arrive in those 249 cycles. With
+the input latency ahead of the codeword's completion, up to 10 arrive between
+its last line bit and its readout, which is all that the port holds. The first token held is the ninth such burst's
 header, about 218 ns after the protected burst ends, when the codeword has
 entered the solver. The release rule of section 4 acts on a held token only
 while the syndrome queue holds a codeword of that port, so it releases
