@@ -470,7 +470,7 @@ one codeword every 32 cycles, which is 62 Gb/s at 1.0 GHz against 39.8 Gb/s of
 line for four ports. The Chien pass (31 cycles) is shorter than the solver
 run and does not set the rate at FEC_SYMBOLS = 8. The workload run of the
 top-level testbench sends bursts of four full codewords on the four ports and
-measures 58.6 Gb/s (FIGURE fec_gbps) from the intervals between full
+measures 60.7 Gb/s (FIGURE fec_gbps) from the intervals between full
 codewords at the MAC while the decoder sets the pace.
 
 The decoder is also limited in codewords. One solver run per 32 ns gives at
@@ -1000,7 +1000,7 @@ scan chains                   16, at most 900     no chain mixing domains, proje
 phase decision                6 receive cycles    3 measured by the lane bench (section 3.2)
 delimiter to first word       5 receive cycles    4 measured by the lane bench (section 3.2)
 clock controller pulses       exact               64 trigger phases with one and two pulses, none truncated, none in shift, netlist simulation
-decoder rate                  39.8 Gb/s           62 Gb/s by design, 58.6 Gb/s measured by the workload run as FIGURE fec_gbps (section 4)
+decoder rate                  39.8 Gb/s           62 Gb/s by design, 60.7 Gb/s measured by the workload run as FIGURE fec_gbps (section 4)
 cells                         about 50,000        160,693 at the first synthesis and 145,581 in run 6 (section 3.1); the sign-off size check, not run yet, allows 1.5 times the 100,000 of the limits, buffers aside
 routing layers                M1 to M7            flow setting and placed-design check
 reset state                   no unknown          four-state simulation, no control output unknown after reset

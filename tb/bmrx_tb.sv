@@ -880,21 +880,29 @@ module bmrx_tb;
   function automatic void generate_bits(int p, longint cycle);
     longint      position;
     burst        b;
+    int          k;
     logic [31:0] guard;
     guard = rand32();
+
+    // Keep a burst that ends inside this cycle queued for one more edge,
+    // because mark_codewords must see its last bit on the pins.
+    while (lane_q[p].size() > 0 && lane_q[p][0].start_bit + lane_q[p][0].total_bits <= cycle * 16)
+      void'(lane_q[p].pop_front());
+
+    k = 0;
     for (int i = 0; i < 16; i++) begin
       position = cycle * 16 + i;
-      while (lane_q[p].size() > 0 && lane_q[p][0].start_bit + lane_q[p][0].total_bits <= position)
-        void'(lane_q[p].pop_front());
-      if (lane_q[p].size() > 0 && lane_q[p][0].start_bit <= position) begin
-        b = lane_q[p][0];
+      while (k < lane_q[p].size() && lane_q[p][k].start_bit + lane_q[p][k].total_bits <= position)
+        k++;
+      if (k < lane_q[p].size() && lane_q[p][k].start_bit <= position) begin
+        b = lane_q[p][k];
         line_next[p][i]  = b.line_bit(position - b.start_bit);
         phase_next[p][i] = b.phase[0];
         guard_phase[p]   = b.phase[0];
       end
       else begin
         line_next[p][i]  = guard[i];
-        phase_next[p][i] = (lane_q[p].size() > 0) ? lane_q[p][0].phase[0] : guard_phase[p];
+        phase_next[p][i] = (k < lane_q[p].size()) ? lane_q[p][k].phase[0] : guard_phase[p];
       end
     end
   endfunction
@@ -1716,6 +1724,9 @@ module bmrx_tb;
       foreach (b.cw_out_ns[j]) begin
         if (b.cw_words[j] == CW_DATA_WORDS && b.cw_out_ns[j] >= 0.0)
           delivered++;
+        if (b.cw_out_ns[j] >= 0.0 && b.cw_done_ns[j] < 0.0)
+          fail($sformatf("workload: port %0d alloc %0d codeword %0d at the MAC has no line end time",
+                         b.port, b.alloc_id, j));
         if (b.cw_words[j] != CW_DATA_WORDS || b.cw_out_ns[j] < 0.0 || b.cw_done_ns[j] < 0.0
             || b.seen_flags[j] == 3'b001)
           continue;
