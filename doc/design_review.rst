@@ -186,7 +186,7 @@ script that covers it. Bench runs are those of the top-level testbench.
      - serious
      - The overflow buffer holds 64 words, 192 words in all with the pool,
        in blocks of 3 words (specification, section 5.2). The workload run
-       releases none and measures 58.6 Gb/s.
+       releases none and measures 60.7 Gb/s.
      - bench run ``workload``
    * - W2
      - A receive reset arrives while the MAC is held and two ports wait on

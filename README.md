@@ -34,7 +34,8 @@ Run 22, the same flow, is the run that runs/signoff.csv records; run 23
 repeats it figure for figure.
 
 Release 1.1.1 is a release of earlier RTL. Since then the RTL has changed
-twice, and neither change is laid out to the end or signed off:
+three times, and none of the changes is yet laid out to the end or signed
+off:
 
 * The clock controllers' output stage (since eaa6733): one AO222 gate for
   the functional, pulse and scan clocks, so a capture pulse passes two
@@ -81,18 +82,24 @@ violations after six passes, and the stage's check sessions read setup
 every mode (runs/r28-layout.rst). Run 28 has no final
 database, GDS or sign-off.
 
-A bench part written after run 28 shows a fault of the present RTL:
-codewords released within the sustained limit after a late solver result
-(Open items). The overload run fails on it, and the three rows of
-signoff/pending list that run and the coverage and mutants checks, which
-the tool runs only on a passing bench.
+* The FEC intake's unprotected bursts (since 03e1c1d): a burst's header
+  and trailer are stored with its data in its pool chunk, so a one-word
+  burst takes one descriptor entry and no header entry. Behind a codeword
+  that waits for its decoder result, a port's queues held about three
+  one-word bursts before, and the overload run's part overload_late_result
+  showed codewords released inside the sustained limit, and a cut burst,
+  once a codeword was solved last. They now hold eight, and the part, with
+  three more patterns of 12 one-word bursts 272 line bits apart, decodes
+  every codeword, releases none and cuts no burst (specification, section
+  5.2). signoff/pending is empty and has been removed. Run 29 lays this RTL
+  out (below).
 
-Until run 28 or a later run is signed off, the layout rows of the table
+Until run 29 or a later run is signed off, the layout rows of the table
 below are release 1.1's, of the earlier RTL, and the function rows are
 those of the present RTL where they name its commit. All lie inside the
 outline of the specification, section 7.1: a 285.768 x 238.140 um die with
-a 142.884 x 119.070 um notch at the lower right, 51,039.6 um2. Three items are
-pending (signoff/pending, above). Of release 1.1.1, two of the project's
+a 142.884 x 119.070 um notch at the lower right, 51,039.6 um2. No item is
+pending. Of release 1.1.1, two of the project's
 own aims are missed, though no limit is: clk_core's insertion in capture
 mode at SS is 338.5 ps, 11.5 ps inside the 350 ps limit where 15 ps of
 margin is aimed at; and the hand-off early timing models read hold at the
@@ -135,10 +142,10 @@ extraction.
 | No control output unknown after reset (Icarus) | none | 0 of 23 bits over 7,696 samples | own checks (`make four-state`), run 23 | met |
 | Phase decision after the 64th preamble bit | at most 6 rx cycles | 3 | own checks (lane bench), run 23 | met |
 | Last delimiter bit to first aligned FIFO word | at most 5 rx cycles | 4 | own checks (lane bench), run 23 | met |
-| Decoder sustained rate (`bench_fec_gbps`) | at least 39.8 Gb/s | 58.6 Gb/s on the present RTL (59.86 Gb/s in release 1.1.1) | sign-off bench in CI, 776ea0f (run 23) | met |
-| Top-level bench on the RTL | every run passes | 17 of 18 bench items: the overload run fails on overload_late_result (codewords released within the sustained limit; Open items), the other 17 pass, frames_three_starts among them; gate-level simulation 24 of 24 on release 1.1.1 (not yet run on the present RTL) | sign-off bench in CI, b34e702; gatesim, run 23 | **open** (pending row) |
-| Coverage | 90% of lines and of branches | not measured on b34e702, since the tool measures only on a passing bench; 99.5% of lines and 98.2% of branches on 776ea0f (the same RTL, without the two new bench parts) | sign-off coverage in CI, 776ea0f | **open** (pending row) |
-| Mutants | 26 of 30, 14 of 20 in control | not drawn on b34e702, since the tool draws only on a passing bench; 30 of 30 caught and 20 of 20 in control on 776ea0f (1 proved equivalent and 2 set aside by the tool, redrawn) | sign-off mutants in CI, 776ea0f | **open** (pending row) |
+| Decoder sustained rate (`bench_fec_gbps`) | at least 39.8 Gb/s | 60.73 Gb/s on the present RTL, since the bench time-stamps every burst's last codeword (58.6 Gb/s before, when 19 of 24 bursts lost that time stamp and two pairs of intervals were counted as one; 59.86 Gb/s in release 1.1.1 with the same bench fault) | sign-off bench, 7c14edb | met |
+| Top-level bench on the RTL | every run passes | 18 of 18 bench items, overload_late_result and frames_three_starts among them; gate-level simulation 24 of 24 on release 1.1.1 (not yet run on the present RTL) | sign-off bench, 7c14edb; gatesim, run 23 | met on the RTL |
+| Coverage | 90% of lines and of branches | 99.48% of lines (1,535 of 1,543) and 98.23% of branches (611 of 622) | sign-off coverage, b5edfc1 (the same RTL and bench as 7c14edb) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 caught and 20 of 20 in control (1 proved equivalent and 3 set aside by the tool, redrawn) | sign-off mutants, b5edfc1 | met |
 | Static IR drop per rail | at most 3% | VDD 1.03% (7.23 mV), VSS 1.68% (11.8 mV) | sign-off ir, run 23 (estimates: the SRAM power is assumed, 4 mW each) | met |
 | Power in func mode (workload run, TT) | no limit stated; activity of the top-level bench's workload | 111.57 mW: SRAM 70.75 (of it 36.0 the 4 mW per SRAM stated in the limits), combinational 19.13, sequential 11.94, clock network 9.74; leakage 2.08 | sign-off power, run 23 (estimate) | reported |
 | Cells | about 50,000 (estimate); ceiling 292,000, twice the corrected planned size of 146,000 (specification, section 3.1) | 145,544 at synthesis, 159,907 in the final database | sign-off size and own checks, run 23 | ceiling met, far above the estimate |
@@ -175,17 +182,18 @@ Each item below stands in a run record with its figure and cause.
 | Layout and sign-off of the present RTL | run 28 (ff496da) routed with 0 violations; extracted, setup +21.49 ps at SS, hold -0.11 ps at FF before the ECO repairs and +7.02 ps after; its ECO routing session stopped at 87 violations | **open**; the ECO routing session now routes each attempt in a new session, which routed run 28's repaired database with 0 violations when run by hand (runs/r28-layout.rst); no final database, GDS or sign-off of the present RTL exists, so release 1.1.1 stands for the earlier RTL |
 | Clock tree of the present RTL | tree estimate at SS, capture: clk_core 353.8 ps insertion, 58.6 ps skew (run 28, ff496da); 357.3 and 74.3 ps (run 27, 7ff815d); 351.7 and 55.6 ps (run 26, 30ff93f); run 25 374.2 and 85.6, run 24 344.0 and 56.7 | **open**: 1.7 to 7.3 ps above the limit at the estimate, where run 23's extraction read 22 ps lower, and one flop of RTL moved it by 5.6 ps; not yet read on an extracted final database; run 25's miss came from the decode flag copy's 48 one-flop clock gates, taken out (runs/r25-receive-path.rst, sections 4 and 6) |
 | Placed utilization of the present RTL | 53.95% of the L core (run 28, ff496da, twelve threads, 22,111.6 um2; the check prints 54.0); 53.97% (30ff93f, eight and twelve threads) | met with almost no margin; the receive path mends added about 0.7% over release 1.1.1's 53.3% (runs/r25-receive-path.rst, section 5) |
-| Release inside the sustained limit after a late solver result | the bench's overload_late_result fails: the four lanes end protected bursts together with 16 errors a codeword, one lane's last codeword reaches the solver last, and one-word bursts behind 64-bit guards follow it on that lane. With 27-word bursts and 4 short bursts of 80-bit preambles the lane's own codeword is released; with 29-word bursts and 3 short bursts of 160-bit preambles two other ports' codewords are; with 6 short bursts the lane's receive FIFO also overflows (status 4) with the MAC always ready | **open, a fault of the RTL**: the held token is the fourth burst's header, about 84 cycles after the codeword completes, while the codeword waits about 93 cycles; specification section 5.2 counts the third trailer as held and leaves out a last codeword waiting behind seven others, so both the RTL and that section need a mend (pending row) |
+| Short bursts behind a codeword that waits for the decoder | a port holds eight one-chunk bursts behind its waiting codeword and trailer, one in its token register and one in its receive FIFO; with one-word bursts 272 line bits apart, the overload run's victim 0 case (last codeword of eight) received exactly 10 in its 274.6 ns wait | met without margin: no release and no cut burst in any of the six patterns (sign-off bench, 7c14edb), but a burst more would fill the receive FIFO. Bursts closer than 272 line bits behind a waiting codeword, or grants closed without a burst at that rate, can release codewords or lose words; the specification (sections 4 and 5.2) guarantees neither for them |
 | Frame starts counted by the grant FIFOs | exact if a grant reaches its FIFO within about 60 clk_core cycles of its allocation | argued from the aligner's lookup priority against the 64-cycle minimum between frame starts, not proven; the bench's frames_three_starts makes a grant wait through three frame starts (closed as late, later grants received) and fails with the count-3 rule taken out of a scratch copy of the RTL |
-| Register commands under contention | at most 218 wait states if every burst's preamble is at least 64 bits; no bound below that | the context memory arbiter serves lookups, then counter updates, then register commands, and reserves no cycle for them; a scratch simulation with trailers and lookups in every free cycle held a command 5,000 cycles (interface specification, section 7.3) |
+| Register commands under contention | at most 328 wait states if every burst's preamble is at least 64 bits (218 before 03e1c1d, when a port's FEC intake held 5 trailers where it now holds 13); no bound below that | the context memory arbiter serves lookups, then counter updates, then register commands, and reserves no cycle for them; a scratch simulation with trailers and lookups in every free cycle held a command 5,000 cycles (interface specification, section 7.3) |
 | Detailed routing time | 47 min on twelve threads and the ECO stage's repair sessions 25 min (run 28); 1 h 49 min and 2 h 08 min for run 23 on the same threads | the machine's speed varies between sessions; the ECO stage's route of about 140 nets walks the whole block |
 
 Other weaknesses: overload_late_result's 27-word cases use 80-bit
 preambles, which rest on specification section 3.2 (79 bits are always
-enough) where interface section 5.3 names only 160 bits; its 29-word case
-uses 160 bits. Its six-burst case overflows the lane's receive FIFO with
-the MAC always ready, which interface section 6.5 allows only after a MAC
-stall. The bench's bound for closing a late grant (before the next frame
+enough) where interface section 5.3 names only 160 bits; its first 29-word
+case uses 160 bits. The workload run's intervals between codewords at the
+MAC read 32 ns twice and 34 ns once in three (60.73 Gb/s against the 62 Gb/s
+of one codeword every 32 cycles); the cause of the 34 ns intervals is not
+examined. The bench's bound for closing a late grant (before the next frame
 start) is the bench's own, since the documents state none. After its first lost word a burst loses every later
 word, even if the receive FIFO frees at once; older stall cases of the
 bench (stall_full, stall_trickle, rx_reset_stalled) judge status-4 data
