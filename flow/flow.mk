@@ -211,11 +211,11 @@ $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_BUILD)/stamps/eco.sum
 	  case $$name in route) threads=$(FLOW_THREADS); sessions=3 ;; *) threads=$(ECO_THREADS); sessions=1 ;; esac; \
 	  for session in $$(seq $$sessions); do \
 	    log=$(FLOW_LOGS)/5_3_eco_$$name$$(test $$session = 1 || echo _$$session).log; \
-	    listed=$$(cat $(FLOW_RESULTS)/5_3_eco_blocked.txt 2>/dev/null | wc -l); \
+	    listed=$$({ cat $(FLOW_RESULTS)/5_3_eco_blocked.txt 2>/dev/null || true; } | wc -l); \
 	    ECO_STEP=$$name ECO_INPUT=$$input ECO_OUTPUT=$$output \
 	      $(call openroad_session,$$threads) flow/eco.tcl > $$log 2>&1 && break; \
 	    test $$session -lt $$sessions \
-	      && test $$(cat $(FLOW_RESULTS)/5_3_eco_blocked.txt 2>/dev/null | wc -l) -gt $$listed \
+	      && test $$({ cat $(FLOW_RESULTS)/5_3_eco_blocked.txt 2>/dev/null || true; } | wc -l) -gt $$listed \
 	      || { tail -40 $$log; exit 1; }; \
 	  done; \
 	done
