@@ -260,9 +260,9 @@ SIGNOFF PASS counts as signed off.
 | `make timing-model-check` | Each corner's hand-off timing models, late and early (`MODEL_VIEWS`, default `build/handoff`), against flat timing of `RESULTS`, port by port, under the func SDC's derates with the models' cell exempt; fails where the models read a port more than 5 ps better (doc/integration.rst, section 7) |
 
 Build output goes to `build/`, which is not committed. `.ci/run` runs `make ci`
-from a clean clone with an empty HOME; on commit 651873c it passed in about
-15 minutes on this 15-core machine, with sign-off's bench, coverage and
-mutants checks OPEN on the three pending rows. `make signoff` took 4 h 02 min
+from a clean clone with an empty HOME; on commit ebeab1b it passed in about
+15 minutes on this 15-core machine, bench, coverage and mutants among its
+checks, beside a layout run. `make signoff` took 4 h 02 min
 from synthesis to GDS on twelve flow threads and then 1 h 54 min for the
 sign-off run (`-j 11`) with the own checks beside it (run 22); on this
 machine, 5 h 16 min to the GDS and 2 h 01 min for the release run with
