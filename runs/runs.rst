@@ -83,7 +83,12 @@ Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    
 25    global rte   65da96b     +10.03      0.0       +11.75    0         n/a    285.8 x 238.1 um     r25-receive-path.rst
 26    global rte   30ff93f     +16.57      0.0       +12.00    0         n/a    285.8 x 238.1 um     r25-receive-path.rst
 28    eco          ff496da     +21.49      0.0       -0.11     0         87     163,195 cells        r28-layout.rst
+29    sign-off     03e1c1d     +23.73      0.0       +6.56     0         0      163,453 cells        r29-layout.rst
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
+
+Run 29 is ``make signoff`` from a clean clone of 03e1c1d, its ECO stage
+and sign-off from 86667d5 (no stage input changed); its slacks are
+sign-off's on the final database, extracted.
 
 Runs 1 and 2 used the working copy just before commit 538ddfd, and run 3's
 synthesis the working copy just before e701849, as their records say.
