@@ -209,9 +209,9 @@ SIGNOFF PASS counts as signed off.
 | `make timing-model-check` | Each corner's hand-off timing models, late and early (`MODEL_VIEWS`, default `build/handoff`), against flat timing of `RESULTS`, port by port, under the func SDC's derates with the models' cell exempt; fails where the models read a port more than 5 ps better (doc/integration.rst, section 7) |
 
 Build output goes to `build/`, which is not committed. `.ci/run` runs `make ci`
-from a clean clone with an empty HOME; on commit ebeab1b it passed in about
-15 minutes on this 15-core machine, bench, coverage and mutants among its
-checks, beside a layout run. Run 29 took 3 h 00 min
+from a clean clone with an empty HOME; on commit b48c270 it passed in about
+18 minutes on this 15-core machine, bench, coverage and mutants among its
+checks, beside a sign-off run. Run 29 took 3 h 00 min
 from synthesis to GDS on twelve flow threads (a stop of 14 minutes at the
 ECO stage included, runs/r29-layout.rst) and then 1 h 19 min for the
 sign-off run (`-j 8`) with the own checks beside it; run 23 took 5 h 16
