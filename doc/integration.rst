@@ -20,8 +20,8 @@ section 9. The hand-off views of section 7 are release 1.1.1's: the same
 database, with timing models that carry the on-chip derates
 (runs/r23-views.rst). The present RTL, with the receive path changes of
 the interface specification, was signed off as run 29 (SIGNOFF PASS,
-runs/r29-layout.rst), but its release run and views are not yet built, so
-the figures and views here stay release 1.1.1's. The functional behaviour
+runs/r29-layout.rst, also under the release bars), but its views are not
+yet built, so the figures and views here stay release 1.1.1's. The functional behaviour
 at the ports is specified in the interface specification (doc/interface.rst),
 and the design in the block specification (doc/specification.rst).
 

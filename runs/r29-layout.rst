@@ -191,11 +191,18 @@ skew at SS clk_core 21.0, clk_rx 12.9, clk_fab 8.9 ps), electrical 19 of
 fill and taps). The SRAM views are typical only, so the slack of paths
 that touch them, power and IR drop are estimates.
 
+``signoff run signoff/bmrx.toml --release -j 8`` then ran from ed7d200
+(runs/signoff.csv of run 29 committed) on the same results, from 21:00 to
+22:13 UTC beside a CI run::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS bmrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 6. Not Done
 ===========
 
-The release run (``signoff run --release``) and the hand-off views were
-not built from run 29. The bench's fault in time-stamping (b5edfc1) also
+The hand-off views were not built from run 29, so no release is cut from
+it yet. The bench's fault in time-stamping (b5edfc1) also
 lay under release 1.1.1's figure of 59.86 Gb/s, which was not measured
 again on that RTL.
 

@@ -21,10 +21,12 @@ signoff/bmrx.toml --record` on its results from 86667d5 (no stage input
 changed), which gave **SIGNOFF PASS**: 28 checks passed, none failed; not
 applicable: frozen, antenna, rebuilt, levels, faults, and record, which
 wrote run 29's figures to runs/signoff.csv. The project's own checks
-beside it passed (runs/r29-layout.rst). The release is still **1.1.1**,
-release 1.1's database of earlier RTL with new timing models (run 23,
-runs/releases.rst): the release run (`signoff run --release`) and the
-hand-off views of run 29 are not yet done.
+beside it passed, and `signoff run --release` from ed7d200 on the same
+results gave **SIGNOFF PASS** under the release bars, 29 checks passed,
+none failed, record 16 of 16 (runs/r29-layout.rst). The hand-off views of
+run 29 are not yet built, so the release is still **1.1.1**, release
+1.1's database of earlier RTL with new timing models (run 23,
+runs/releases.rst).
 
 Run 29's RTL differs from release 1.1.1's in three changes:
 
@@ -73,7 +75,7 @@ extraction.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none failed (record wrote its 14 figures to runs/signoff.csv); not applicable: frozen, antenna, rebuilt, levels, faults, record. Release 1.1.1 (run 23, earlier RTL) passed under the release bars | `signoff run --record`, run 29, 03e1c1d (checks from 86667d5) | closed for the present RTL; its release run is not yet done |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks passed, none failed (record 16 of 16); not applicable: frozen, antenna, rebuilt, levels, faults. The --record run before it: SIGNOFF PASS, 28 passed | `signoff run --release` from ed7d200 on run 29's results (03e1c1d) | closed for the present RTL; views not yet built |
 | Placed setup, clk_core (func, SS) | no worse than -50 ps at placement | +1.9 ps | run 9, 19bd00e | met |
 | Placed setup, clk_rx (func, SS) | no worse than -80 ps at placement | +157.3 ps | run 9, 19bd00e | met |
 | Placed setup, clk_fab (func, SS) | no worse than -125 ps at placement | +594.6 ps | run 9, 19bd00e | met |
@@ -132,7 +134,7 @@ Each item below stands in a run record with its figure and cause.
 | Hand-off timing models against flat timing | release 1.1.1's models: every input within 4.11 ps of flat timing, every output within 0.65 ps for setup and, but for the scan outputs, 4.33 ps for hold; hold at 15 of 16 scan outputs reads 5.1 to 8.97 ps better at SS (11 at TT, 6 at FF) | **fails** `make timing-model-check` (5 ps allowed; run 23's results, b15a66b). The scan output buffers sit up to 138.6 ps of wire from their ports, and the early model adds the driver's lumped delay change for the port's load, where flat timing sees it behind the wire's resistance; a fix moves the buffers to the ports, a change of the flow (runs/r23-views.rst), which runs 24 and 25 make (a second buffer at each port); no views have been built with it. Release 1.1's models carried no derate and read up to 30.5 ps better |
 | Tester timing of scan_en (review C1) | scan_en moved during a scan_clk pulse passed a 0.2 ns runt pulse to the clk_core tree in RTL simulation, in the previous controller structure as in the new | a tester rule, not enforced by the block: scan_en moves only while scan_clk is low (specification, section 2.4; integration notes, sections 2 and 3); the constraints now budget scan_en and test_mode 5,000 to 8,000 ps after scan_clk's rising edge (from 0422bee, run 25) |
 | Enables of the controllers' output gate (review C5) | OpenSTA infers no clock gating check on the AO222 (nor on the AO22 before it) | no sign-off mode times the enables against their clocks; on an unplaced RVT netlist at SS they moved at least 154 ps after their clock fell; an own check is not yet written |
-| Release of the present RTL | run 29 gave SIGNOFF PASS and the own checks passed (runs/r29-layout.rst) | **open**: `signoff run --release` and `make handoff` are not yet done on run 29's results, so release 1.1.1 stands as the release |
+| Release of the present RTL | run 29 gave SIGNOFF PASS under the release bars and the own checks passed (runs/r29-layout.rst) | **open**: `make handoff` is not yet done on run 29's results, so release 1.1.1 stands as the release |
 | Clock tree estimate against the final tree | run 29: 366.8 ps estimated, 346.2 ps extracted (clk_core, capture, SS); run 23: 360.5 and 338.5 ps | reported; the estimate runs about 21 ps above the extracted tree, so the flow's estimate alone cannot tell a tree that meets the limit from one that misses it by less than that |
 | Placed utilization of the present RTL | 53.97% of the L core (run 29, 03e1c1d, 22,122.3 um2); 53.95% (run 28, ff496da) | met with almost no margin; the unprotected-chunk mend added 10.7 um2 (runs/r29-layout.rst) |
 | Short bursts behind a codeword that waits for the decoder | a port holds eight one-chunk bursts behind its waiting codeword and trailer, one in its token register and one in its receive FIFO; with one-word bursts 272 line bits apart, the overload run's victim 0 case (last codeword of eight) received exactly 10 in its 274.6 ns wait | met without margin: no release and no cut burst in any of the six patterns (sign-off bench, 7c14edb), but a burst more would fill the receive FIFO. Bursts closer than 272 line bits behind a waiting codeword, or grants closed without a burst at that rate, can release codewords or lose words; the specification (sections 4 and 5.2) guarantees neither for them |
