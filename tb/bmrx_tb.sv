@@ -2193,7 +2193,7 @@ module bmrx_tb;
   // ---------------------------------------------------------------------------
   task automatic test_overload();
     burst b;
-    watchdog_ns = 70000.0;
+    watchdog_ns = 120000.0;
     mac_mode = 0;
     bring_up(2000);
     wait_frame();
@@ -2239,6 +2239,10 @@ module bmrx_tb;
     overload_closed_grants();
     overload_short_behind();
     overload_late_result();
+    overload_clean_behind();
+    overload_silent_behind();
+    overload_empty_behind();
+    overload_back_to_back();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2485,6 +2489,229 @@ module bmrx_tb;
       fail($sformatf("overload_late_result: %0d codewords released inside the sustained limit", total_released));
     if (total_cut > 0)
       fail($sformatf("overload_late_result: %0d bursts not complete with the MAC always ready", total_cut));
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Items queued behind a codeword that waits for the solver
+  // ---------------------------------------------------------------------------
+  // Lanes 1 to 3 arm a protected burst with 16 errors a codeword in cycle 80
+  // and lane 0 two cycles later, so that lane 0's last codeword is solved
+  // last. Lane 0 then receives protected, silent or empty grants close behind
+  // it. Every lane stays within the sustained limit and the MAC is always
+  // ready, so every codeword must be decoded, none released and no word
+  // dropped. A case burst is placed by its first preamble bit, counted in line
+  // bits from cycle 0 of its frame, and arms in the cycle before that bit's.
+  burst queued [$];
+
+  function automatic burst case_burst(int port, int role, longint first_bit, int length, int preamble);
+    burst b;
+    b = make_burst(port, role, int'(first_bit / 16) - 1, length);
+    b.offset        = 16 + int'(first_bit % 16);
+    b.preamble_bits = preamble;
+    b.status_seen   = -1;
+    return b;
+  endfunction
+
+  function automatic longint last_bit_of(burst b, longint first_bit);
+    return first_bit + b.preamble_bits + 64 + 64 * line_words_of(b.length, prof_fec[ctx_profile[b.port][b.onu]]) - 1;
+  endfunction
+
+  // Step one of the cases, returns lane 0's last line bit
+  function automatic longint late_lane_ahead(int length);
+    burst   b;
+    longint first_bit;
+    longint last;
+    for (int p = 0; p < 4; p++) begin
+      first_bit = (p == 0) ? 83 * 16 : 81 * 16;
+      b = case_burst(p, 0, first_bit, length, PREAMBLE_BITS);
+      for (int j = 0; j < (length + CW_DATA_WORDS - 1) / CW_DATA_WORDS; j++)
+        b.plan_errors.push_back(16);
+      offer(b);
+      queued.push_back(b);
+      if (p == 0)
+        last = last_bit_of(b, first_bit);
+    end
+    return last;
+  endfunction
+
+  // Verdict of one pattern, within the limit unless beyond is set
+  function automatic void queued_outcome(string name, bit beyond);
+    int codewords;
+    int decoded;
+    int released;
+    int dropped;
+    int wrong;
+    int missing;
+    int want;
+    codewords = 0;
+    decoded   = 0;
+    released  = 0;
+    dropped   = 0;
+    wrong     = 0;
+    missing   = 0;
+    foreach (queued[i]) begin
+      if (queued[i].status_seen < 0)
+        missing++;
+      else if (queued[i].status_seen == ST_OVERFLOW)
+        dropped++;
+      else if (queued[i].status_seen != queued[i].expect_status)
+        wrong++;
+      if (!queued[i].transmit || !queued[i].fec)
+        continue;
+      foreach (queued[i].cw_result[j]) begin
+        codewords++;
+        case (queued[i].cw_result[j])
+          CW_CLEAN:   want = 3'b000;
+          CW_CORRECT: want = 3'b100;
+          default:    want = 3'b010;
+        endcase
+        if (j < queued[i].seen_flags.size() && queued[i].seen_flags[j] == 3'b001)
+          released++;
+        else if (j < queued[i].seen_flags.size() && queued[i].seen_flags[j] == want)
+          decoded++;
+      end
+    end
+    note($sformatf("%s: %0d grants, %0d of %0d codewords decoded, %0d released, %0d with lane status 4, %0d with another wrong status, %0d without trailer",
+                   name, queued.size(), decoded, codewords, released, dropped, wrong, missing));
+    if (!beyond && released > 0)
+      fail($sformatf("%s: %0d of %0d codewords released inside the sustained limit", name, released, codewords));
+    if (!beyond && decoded + released < codewords)
+      fail($sformatf("%s: %0d of %0d codewords decoded", name, decoded, codewords));
+    if (dropped > 0)
+      fail($sformatf("%s: %0d bursts with lane status 4 with the MAC always ready", name, dropped));
+    if (wrong + missing > 0)
+      fail($sformatf("%s: %0d grants closed with a wrong lane status, %0d without trailer", name, wrong, missing));
+    queued.delete();
+  endfunction
+
+  // Lane 0 receives one-word protected bursts without errors, whose codewords
+  // do not count against the limit, each behind a 64-bit guard
+  task automatic overload_clean_behind();
+    int     preamble [2] = '{160, 80};
+    int     count    [2] = '{4, 8};
+    longint last;
+    longint first_bit;
+    burst   b;
+    note("overload_clean_behind: lane 0 ends its codeword last, then sends clean one-word protected bursts");
+    prof_program(0, DELIMITER[0], 0, 3, 1'b1);
+    for (int k = 0; k < 2; k++) begin
+      wait_frame();
+      last = late_lane_ahead(29);
+      for (int j = 0; j < count[k]; j++) begin
+        first_bit = last + 65;
+        b = case_burst(0, 0, first_bit, 1, preamble[k]);
+        b.plan_errors.push_back(0);
+        offer(b);
+        queued.push_back(b);
+        last = last_bit_of(b, first_bit);
+      end
+      wait_frame();
+      wait_frame();
+      drain(4000.0);
+      queued_outcome($sformatf("overload_clean_behind: %0d bursts with %0d-bit preambles", count[k], preamble[k]),
+                     1'b0);
+    end
+    check_counters();
+  endtask
+
+  // Lane 0 is granted to an ONU of a protected profile that sends nothing,
+  // each grant arming as soon as the previous one has closed with status 1,
+  // then to an unprotected ONU that sends eight words
+  task automatic overload_silent_behind();
+    int     window  [2] = '{1, 2};
+    int     spacing [2] = '{18, 20};
+    int     length  [2] = '{27, 29};
+    int     count   [2] = '{4, 6};
+    int     arm;
+    longint last;
+    burst   b;
+    note("overload_silent_behind: lane 0 ends its codeword last, then closes silent protected grants");
+    for (int k = 0; k < 2; k++) begin
+      wait_frame();
+      prof_program(2, DELIMITER[2], run_threshold[2], window[k], 1'b1);
+      last = late_lane_ahead(length[k]);
+      arm = int'(last / 16) + 4;
+      for (int j = 0; j < count[k]; j++) begin
+        b = case_burst(0, 2, longint'(arm + 1) * 16, 27, PREAMBLE_BITS);
+        b.transmit = 1'b0;
+        offer(b);
+        queued.push_back(b);
+        arm += spacing[k];
+      end
+      b = case_burst(0, 1, longint'(arm + 1) * 16, 8, PREAMBLE_BITS);
+      offer(b);
+      queued.push_back(b);
+      wait_frame();
+      wait_frame();
+      drain(4000.0);
+      queued_outcome($sformatf("overload_silent_behind: window %0d, %0d grants %0d cycles apart", window[k], count[k],
+                               spacing[k]), 1'b0);
+    end
+    prof_program(2, DELIMITER[2], run_threshold[2], run_window[2], run_fec[2]);
+    check_counters();
+  endtask
+
+  // Lane 0 receives unprotected bursts of length 0 with 80-bit preambles, each
+  // arming in the fourth cycle after the previous delimiter's last bit and
+  // starting 64 to 80 line bits after it
+  task automatic overload_empty_behind();
+    int     count [2] = '{10, 16};
+    int     highest;
+    longint last;
+    longint first_bit;
+    burst   b;
+    note("overload_empty_behind: lane 0 ends its codeword last, then sends bursts of length 0");
+    for (int k = 0; k < 2; k++) begin
+      wait_frame();
+      last = late_lane_ahead(29);
+      for (int j = 0; j <= count[k]; j++) begin
+        highest = (last % 16 == 15) ? 15 : int'(last % 16) + 1;
+        first_bit = (last / 16 + 5) * 16 + rand_range(0, highest);
+        b = case_burst(0, 1, first_bit, (j == count[k]) ? 8 : 0, 80);
+        offer(b);
+        queued.push_back(b);
+        last = last_bit_of(b, first_bit);
+      end
+      wait_frame();
+      wait_frame();
+      drain(4000.0);
+      queued_outcome($sformatf("overload_empty_behind: %0d bursts of length 0", count[k]), 1'b0);
+    end
+    prof_program(0, DELIMITER[0], run_threshold[0], run_window[0], run_fec[0]);
+    check_counters();
+  endtask
+
+  // Beyond the limit: every lane receives bursts back to back, each arming
+  // six cycles after the previous one's last bit with an 80-bit preamble. Most
+  // carry one short codeword, the rest up to 30 unprotected words. Codewords
+  // may be released, but every word must be delivered.
+  task automatic overload_back_to_back();
+    int     errors [5] = '{1, 4, 10, 16, 20};
+    longint first_bit;
+    burst   b;
+    note("overload_back_to_back: every lane back to back with one-codeword bursts beyond the sustained limit");
+    change_frame_len(2000);
+    wait_frame();
+    for (int p = 0; p < 4; p++) begin
+      first_bit = 81 * 16;
+      while (first_bit < (frame_len_model - 70) * 16) begin
+        if (rand_range(0, 99) < 85) begin
+          b = case_burst(p, 0, first_bit, rand_range(1, 3), 80);
+          b.plan_errors.push_back(errors[rand_range(0, 4)]);
+          b.allow_release = 1'b1;
+        end
+        else
+          b = case_burst(p, 1, first_bit, rand_range(0, 30), 80);
+        offer(b);
+        queued.push_back(b);
+        first_bit = (last_bit_of(b, first_bit) / 16 + 7) * 16;
+      end
+    end
+    wait_frame();
+    wait_frame();
+    drain(4000.0);
+    queued_outcome("overload_back_to_back", 1'b1);
     check_counters();
   endtask
 
