@@ -403,9 +403,9 @@ For every other grant d lies between -1 and 2, and the tag gives it exactly.
 
 bmrx_fec_in assembles each port's 16-bit entries into 64-bit words, splits
 bursts into codewords, and passes one word per cycle to the decoder under
-round-robin arbitration. Data words are stored in the codeword pool, and
-parity words go to the decoder only. Unprotected bursts bypass the decoder but
-keep their place in the same order queue.
+round-robin arbitration. Data words and headers are stored in the codeword
+pool, and parity words go to the decoder only. Unprotected bursts bypass the
+decoder but keep their place in the same order queue.
 
 The decoder works on 8 symbols a cycle. Syndromes accumulate in one
 clock-gated register set per port while the words arrive, so decoding starts
@@ -449,11 +449,15 @@ begins, 63 for its result and two more for the readout to take it.
 Results leave the decoder strictly in the order in which codewords completed,
 clean, released and decoded codewords alike, and each result carries its
 port. Every port has its own descriptor queue in bmrx_fec_in, which holds the
-port's items in line order: the header, codewords and trailer of a protected
-burst, and the chunks of an unprotected burst, whose pool words carry the
-burst's header first and its trailer last. The readout serves the ports in
-turn and takes a port's head item once it can be read: a header, trailer or
-bypass chunk at once, and a codeword when the
+port's items in line order: chunks of pool words, codewords and trailers. A
+burst's header opens a chunk. An unprotected burst's chunks carry the header
+first, then the data words and the trailer last. A protected burst's first
+data word closes the header's chunk and starts its first codeword, and its
+trailer follows the last codeword as an item of its own. A grant that closes
+without data leaves one chunk of two words, the header and the trailer. The
+readout serves the ports in
+turn and takes a port's head item once it can be read: a chunk or a trailer
+at once, and a codeword when the
 result at the decoder's head is its own. The chosen item waits in a one-item
 slot until the read position is free, so the choice is made while the
 previous item is read. A codeword that waits for the
@@ -487,22 +491,21 @@ must present on average at most one codeword that needs the solver per 128 ns.
 A protected burst of one codeword with 2 data words (64 guard, 160 preamble
 and 64 delimiter bits, then 6 words) is 672 bits long, so four ports sending
 such bursts back to back load the solver to 190%. Codewords with zero
-syndromes do not count against the limit. Within the limit, with the MAC
-accepting words at the rate of the interface specification (section 6.5), and
-with a port's bursts, and its grants closed without a burst, starting at least
-272 line bits apart while a codeword of that port waits for its result
-(section 5.2), no codeword is released.
+syndromes do not count against the limit. Within the limit, and with the MAC
+accepting words at the rate of the interface specification (section 6.5), no
+codeword is released and no word is dropped, whatever else the ports
+receive. Section 5.2 sizes the storage that holds a port's later items while
+one of its codewords waits.
 
 Beyond the limit the overload rule of bmrx_fec_in releases codewords. The
 oldest codeword that waits in the syndrome queue, not yet in the solver, is
 released when one of the following holds:
 
-* A token of a port is held back because the port's own descriptor or
-  header queue is full, the port's head item is a codeword that waits for
-  its decoder result, and the syndrome queue still holds a codeword of that
-  port.
-* A word for the pool (a data word, or an unprotected burst's header or
-  trailer) finds no free block, and the readout has nothing to read,
+* A token of a port is held back because the port's own descriptor queue is
+  full, the port's head item is a codeword that waits for its decoder
+  result, and the syndrome queue still holds a codeword of that port.
+* A word for the pool (a data word, a header, or the trailer of a chunk)
+  finds no free block, and the readout has nothing to read,
   because every port's queue is empty or starts with a codeword that waits
   for its result.
 * The last parity word of a codeword is held because the syndrome queue is
@@ -517,9 +520,10 @@ the first two rules need the decoder to be behind.
 A release takes the oldest codeword in the syndrome queue, so every queued
 codeword moves one solver run ahead. A port whose codewords have all left
 the syndrome queue gains nothing from it, because its head result then comes
-within 66 cycles whatever is released. Short bursts that queue behind such a
-codeword therefore release nothing, even when they fill the port's queues
-(section 5.2).
+within 66 cycles whatever is released. Beyond the limit the third rule keeps
+at most eight codewords in the syndrome queue, so the readout takes a
+codeword at most about 322 cycles after it completes. The storage of section
+5.2 covers that wait, and the first two rules act only when it does not.
 
 
 5. Memories and Sizing
@@ -548,37 +552,35 @@ and read behaviour. The models are not synthesized.
 5.2 Codeword Pool and Overflow Buffer
 -------------------------------------
 
-u_cw holds data symbols only. Its 128 words and the 64 words of the overflow
-buffer in bmrx_fec_in form one space of 192 words, u_cw at addresses 0 to
-127 and the overflow buffer at 128 to 191. The space is divided into 64
-blocks of 3 words, so block 42 spans both stores. All blocks share one free
-list, and a port that needs a block takes the lowest-numbered free one, so
-u_cw fills first. The blocks of a codeword or of a bypass chunk are linked in
-arrival order. A full codeword's 27 data words fill exactly nine blocks. An
-unprotected burst is stored as its header (grant word 0 without the profile
-bits 63:55), its data words and its trailer word, split into chunks of up to
-9 words, so a burst of up to 7 words is one chunk and a one-word burst takes
-one block. A block returns to the free list once the readout has passed it.
-The stores of bmrx_fec_in are listed below.
+u_cw holds data words, headers and the trailers of chunks. Its 128 words
+and the 64 words of the overflow buffer in bmrx_fec_in form one space of 192
+words, u_cw at addresses 0 to 127 and the overflow buffer at 128 to 191. The
+space is divided into 64 blocks of 3 words, so block 42 spans both stores.
+All blocks share one free list, and a port that needs a block takes the
+lowest-numbered free one, so u_cw fills first. The blocks of a codeword or of
+a chunk are linked in arrival order. A full codeword's 27 data words fill
+exactly nine blocks. A header is stored as grant word 0 without the profile
+bits 63:55. An unprotected burst is stored as its header, its data words and
+its trailer word, split into chunks of up to 9 words, so a burst of up to 7
+words is one chunk and a one-word burst takes one block. A protected burst's
+header takes a block of its own, and a grant closed without data stores its
+header and trailer in one block. A block returns to the free list once the
+readout has passed it. The stores of bmrx_fec_in are listed below.
 
 =================  =========================  ==========================================================
 Store              Size                       Content
 =================  =========================  ==========================================================
-codeword pool      u_cw, 128 words            data words of codewords, and the words of bypass chunks
+codeword pool      u_cw, 128 words            data words of codewords, and the words of chunks
 overflow buffer    64 words                   the same, at block addresses 128 to 191
-descriptor queues  4 x 12 entries of 15 bits  one per header, codeword and trailer of a protected burst and
-                                              one per chunk of an unprotected burst
-header queues      4 x 4 entries of 55 bits   grant word 0 of each protected burst of a port
+descriptor queues  4 x 28 entries of 15 bits  one per chunk, codeword and trailer of a port
 output queue       3 entries of 76 bits       words ready for the formatter
 =================  =========================  ==========================================================
 
 A descriptor queue stops taking entries two short of full, because its space
-flag is registered and one entry may be in the write stage. A header queue
-is filled to the last entry, since a port's headers are at least six cycles
-apart (four START entries and a trailer lie between them). A chunk's
+flag is registered and one entry may be in the write stage. A chunk's
 descriptor holds its first block, its word count and two flags, set when its
-first word is the burst's header and when its last word is the trailer; the
-readout passes those words to the formatter as a header and a trailer.
+first word is a header and when its last word is a trailer. The readout
+passes those words to the formatter as a header and a trailer.
 
 The sizing case is the rated load, in which four ports send aligned,
 back-to-back bursts of four full codewords, every codeword with errors. A
@@ -605,36 +607,53 @@ these figures.
   P = 40 this is 191 words, within the 192.
 
 The block therefore absorbs MAC pauses of up to 40 cycles at the rated load,
-which is the longest stall that the interface specification states. With
+which is the longest stall that the interface specification states. At a
+burst boundary a port's header block takes 3 words, and its open block can
+leave 2 more empty, in place of the 288 line bits of guard, preamble and
+delimiter, in which the port would bring 3.9 data words, so the boundary does
+not raise the peak. With
 the MAC always ready the peak is 108 + 0.54 x 77 + 10 = 160 words. The
 receive FIFOs are not counted, since they cover the arbiter's wait (section
 5.5). The sizes hold for FEC_SYMBOLS = 8, because a narrower Chien stage
 would delay the first readout.
 
-A port's queues also fill behind a codeword that waits for its result. The
-codeword, a second codeword of the same burst and the burst's trailer take up
-to three descriptor entries, and each unprotected burst of up to 7 words
-behind them takes one. The token register holds one more burst's header, and
-the receive FIFO's 16 entries hold the rest of that burst and one further
-one-word burst (9 entries: four START, four DATA and the END entry). The
-longest wait within the limit is that of a port whose codeword is the last of
-eight in the syndrome queue (section 5.3). It enters the solver about 184
-cycles after it completes, and the readout takes it about 65 cycles later.
-By then the port's first codeword has been read, so the codeword and its
-trailer take two entries and eight bursts fit behind them. One-word bursts
-with a 64-bit guard and an 80-bit preamble (section 3.2 locks within 79 bits)
-take 272 line bits (27.3 ns), so about 9 arrive in those 249 cycles. With
-the input latency ahead of the codeword's completion, up to 10 arrive between
-its last line bit and its readout, which is all that the port holds. The first token held is the ninth such burst's
-header, about 218 ns after the protected burst ends, when the codeword has
-entered the solver. The release rule of section 4 acts on a held token only
-while the syndrome queue holds a codeword of that port, so it releases
-nothing. The overload run of the top-level testbench sends cases of this
-kind. Bursts that start less than 272 line bits apart behind such a
-codeword, or grants that close without a burst at that rate, can fill the
-port's queues and its receive FIFO while the codeword still waits, and then
-release codewords or lose words (status 4); for them the design guarantees
-neither.
+A port's later items wait behind a codeword that waits for its result. The
+longest wait within the limit is that of a port whose codeword is the last
+of eight in the syndrome queue (section 5.3). It enters the solver about 184
+cycles after it completes and is read about 65 cycles later, which the
+overload run measures as 275 ns from its last line bit to its first word at
+the MAC. A MAC pause of 40 cycles (interface specification, section 6.5)
+adds up to 40 ns, so the port's later items arrive over at most 315 ns.
+Items of a port start at least 11 receive cycles (176 line bits) apart. A
+grant closed with status 1 frees the lane 4 x window + 11 cycles after its
+arm cycle, and a received burst has a guard of at least 48 bits (the lane is
+idle again only in the fourth cycle after the last delimiter bit), a
+preamble of at least 64 and the 64-bit delimiter. The table gives the cost
+of each item.
+
+==========================================  ==================  ============  ===========================
+Item                                        Descriptor entries  Blocks        Shortest at the line (bits)
+==========================================  ==================  ============  ===========================
+grant closed without data, any profile      1                   1             176
+protected burst of one codeword of w words  3                   1 + w/3 up    176 + 64 x (w + 4)
+unprotected burst of w words                (w + 2)/9 up        (w + 2)/3 up  176 + 64 x w
+==========================================  ==================  ============  ===========================
+
+The densest case in descriptor entries is back-to-back protected bursts of
+one clean one-word codeword, three entries per 496 line bits (16.6 ns), so
+up to 19 entries arrive in 315 ns. The waiting codeword, a second codeword of
+its burst and the burst's trailer take 3 more, 22 of the 26 that a queue
+takes, and the token register and the receive FIFO hold the next item. The
+densest case in blocks is a grant closed without data every 176 line bits on
+every port. The four ports' waits end one after another, about 32 cycles
+apart, and with the eight codewords' blocks still held the pool peaks at
+about 50 of its 64 blocks, 59 with a 40-cycle MAC pause. Beyond the limit
+the readout takes a codeword at most about 322 cycles after it completes
+(section 4), which the same sizes cover. Grants closed at once, late (status
+2) or on a disabled lane (status 3), follow each other at the lane's own
+pace and are not counted here. More than about 26 of them behind a waiting
+codeword stop the port's parser, and a burst that the lane receives right
+behind them can then lose words.
 
 Blocks of 3 words keep the rounding small. With blocks of 9 words, each
 port's open block could leave 8 words empty, and a codeword that started in
@@ -721,10 +740,9 @@ Instances                                  Clock       Rows x bits   Flops
 =========================================  ==========  ============  ======
 u_rx_fifo0 to 3, u_store                   clk_rx      16 x 18 each  1,152
 u_fec_in/u_store_overflow                  clk_core    64 x 64       4,096
-u_fec_in/g_queue[0 to 3].u_store_desc      clk_core    12 x 15 each  720
-u_fec_in/g_queue[0 to 3].u_store_header    clk_core    4 x 55 each   880
+u_fec_in/g_queue[0 to 3].u_store_desc      clk_core    28 x 15 each  1,680
 u_rs_dec/u_syndrome, four u_store          clk_core    8 x 64 each   2,048
-total                                                                8,896
+total                                                                8,976
 =========================================  ==========  ============  ======
 
 The output queue of bmrx_fec_in uses the same register file but stays on
@@ -920,7 +938,7 @@ total       16                                13,600
 The first synthesis had 18,468 flops, 13,349 of them on clk_core against a
 cap of 8,500 and 4,851 on clk_rx against 4,250 (runs/r01), and the chains of
 the first placement came out at up to 1,334 flops (runs/r02). The storage
-arrays of section 5.7, 8,896 flops as built, therefore stay off the chains,
+arrays of section 5.7, 8,976 flops as built, therefore stay off the chains,
 as the SRAMs do. This has a cost. Those flops are neither controllable nor
 observable by scan, so no scan pattern observes the logic that writes them
 or controls the read multiplexers behind them. Their contents are tested

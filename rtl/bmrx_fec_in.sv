@@ -55,8 +55,8 @@ module bmrx_fec_in (
   localparam int BLOCK_WORDS      = 3;
   localparam int CHUNK_WORDS      = 9;
   localparam int OVERFLOW_WORDS   = 64;
-  localparam int DESC_DEPTH       = 12;
-  localparam int HEADER_DEPTH     = 4;
+  localparam int DESC_DEPTH       = 28;
+  localparam int DESC_LW          = $clog2(DESC_DEPTH + 1);
   localparam int OUTPUT_DEPTH     = 3;
   localparam int DROP_GAP         = 16;
 
@@ -68,9 +68,9 @@ module bmrx_fec_in (
   localparam logic [1:0] KIND_HEADER   = 2'd0;
   localparam logic [1:0] KIND_PAYLOAD  = 2'd1;
   localparam logic [1:0] KIND_TRAILER  = 2'd2;
-  // Descriptor kind only: an unprotected chunk whose first word may be the
-  // burst's header and whose last word may be its trailer
-  localparam logic [1:0] KIND_BYPASS   = 2'd3;
+  // Descriptor kind only: a chunk of pool words whose first word may be a
+  // header and whose last word may be a trailer
+  localparam logic [1:0] KIND_CHUNK    = 2'd3;
 
   // Words 0 to 127 are the pool rows and 128 to 191 the overflow buffer, so
   // block 42 spans both
@@ -144,7 +144,8 @@ module bmrx_fec_in (
   assign free_several = free_blocks > 7'd1;
   assign free_one     = free_blocks == 7'd1;
 
-  // Open item per port (codeword or bypass chunk being filled)
+  // Open item per port (codeword or chunk being filled). A protected burst's
+  // header opens a chunk of its own, which its first data word closes.
   logic [3:0]      item_open;
   logic [3:0]      item_fec;
   logic [3:0]      item_header;
@@ -154,24 +155,18 @@ module bmrx_fec_in (
   logic [3:0][4:0] item_words;
   logic [3:0]      item_full;
 
-  // Queue levels, one queue of each kind per port
-  logic [3:0][3:0] desc_level;
-  logic [3:0][2:0] header_level;
-  logic [3:0]      desc_space;
-  logic [3:0]      header_space;
+  // Descriptor queue level per port
+  logic [3:0][DESC_LW-1:0] desc_level;
+  logic [3:0]              desc_space;
 
   // Space flags are registered from the previous level, and one enqueue may be in
-  // the write stage, so two descriptor entries are kept spare. A port's headers
-  // are at least six cycles apart (four START entries and a trailer between
-  // them), so its header flag is never stale.
+  // the write stage, so two descriptor entries are kept spare
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      desc_space   <= 4'd0;
-      header_space <= 4'd0;
+      desc_space <= 4'd0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        desc_space[p]   <= desc_level[p] < 4'(DESC_DEPTH - 2);
-        header_space[p] <= header_level[p] < 3'(HEADER_DEPTH);
+        desc_space[p] <= desc_level[p] < DESC_LW'(DESC_DEPTH - 2);
       end
     end
   end
@@ -182,15 +177,19 @@ module bmrx_fec_in (
   logic       last_sent;
   logic [1:0] round_robin;
   logic [3:0] need_block;
+  logic [3:0] split;
   logic [3:0] request;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      need_block[p] = !item_open[p] || item_full[p];
-      // An unprotected burst's header and trailer are stored in its chunk
+      // A protected burst's first data word closes its header chunk and opens
+      // the codeword in a block of its own
+      split[p]      = item_open[p] && !item_fec[p] && token_fec[p] && token_kind[p] == TOKEN_DATA;
+      need_block[p] = !item_open[p] || item_full[p] || split[p];
+      // Headers and trailers of bursts without data are stored in chunks
       case (token_kind[p])
-        TOKEN_HEADER:  request[p] = desc_space[p] && (token_fec[p] ? header_space[p] : free_any);
-        TOKEN_DATA:    request[p] = (!need_block[p] || free_any) && (token_fec[p] || desc_space[p]);
+        TOKEN_HEADER:  request[p] = desc_space[p] && free_any;
+        TOKEN_DATA:    request[p] = (!need_block[p] || free_any) && (desc_space[p] || (token_fec[p] && !split[p]));
         TOKEN_PARITY:  request[p] = !token_last[p] || (in_ready && !last_sent && desc_space[p]);
         default:       request[p] = desc_space[p] && (token_fec[p] || !need_block[p] || free_any);
       endcase
@@ -223,6 +222,8 @@ module bmrx_fec_in (
   logic        select_last;
   logic [4:0]  select_words;
   logic        select_open;
+  logic        select_chunk;
+  logic        select_split;
   logic        select_need;
   logic [5:0]  write_block;
   logic [1:0]  write_offset;
@@ -238,17 +239,20 @@ module bmrx_fec_in (
   assign select_last  = token_last[grant_port];
   assign select_words = token_words[grant_port];
   assign select_open  = item_open[grant_port];
+  assign select_chunk = item_open[grant_port] && !item_fec[grant_port];
+  assign select_split = split[grant_port];
   assign select_need  = need_block[grant_port];
   assign write_block  = select_need ? free_block : item_block[grant_port];
   assign write_offset = select_need ? 2'd0 : item_fill[grant_port];
   assign write_fill   = write_offset + 2'd1;
-  assign write_words  = select_open ? item_words[grant_port] + 5'd1 : 5'd1;
+  assign write_words  = select_open && !select_split ? item_words[grant_port] + 5'd1 : 5'd1;
 
   logic take_header;
   logic take_data;
   logic take_parity;
   logic take_trailer;
   logic take_store;
+  logic chunk_write;
   logic close_item;
   logic enqueue;
 
@@ -257,19 +261,22 @@ module bmrx_fec_in (
   assign take_parity  = grant_any && select_kind == TOKEN_PARITY;
   assign take_trailer = grant_any && select_kind == TOKEN_TRAILER;
 
-  // Words of the pool: data words, and an unprotected burst's header and trailer
-  assign take_store   = take_data || (grant_any && !select_fec && select_kind != TOKEN_PARITY);
+  // Words of the pool: data words, every header, and the trailer of a burst
+  // whose chunk is still open
+  assign take_store   = take_data || take_header || (take_trailer && (!select_fec || select_chunk));
+  assign chunk_write  = take_store && !(take_data && select_fec);
 
-  // A bypass chunk spans three linked blocks, so it covers nine words. The
-  // trailer ends it, so a one-word burst takes one block and one descriptor.
-  assign chunk_close  = !select_fec && (write_words == 5'(CHUNK_WORDS) || take_trailer);
-  assign chunk_header = select_open ? item_header[grant_port] : take_header;
+  // A chunk spans three linked blocks, so it covers nine words. The trailer
+  // ends it, so a grant closed without data takes one block and one
+  // descriptor.
+  assign chunk_close  = chunk_write && (write_words == 5'(CHUNK_WORDS) || take_trailer);
+  assign chunk_header = select_open && !select_split ? item_header[grant_port] : take_header;
 
-  // A protected burst's trailer that meets an open item first closes the item
-  // and stays in its register
-  assign close_item = take_trailer && select_fec && select_open;
-  assign enqueue    = (select_fec && (take_header || take_trailer)) || (take_store && chunk_close)
-                   || (take_parity && select_last);
+  // A protected burst's trailer that meets an open codeword first closes the
+  // codeword and stays in its register
+  assign close_item = take_trailer && select_fec && select_open && item_fec[grant_port];
+  assign enqueue    = (take_trailer && select_fec && !select_chunk) || (take_store && chunk_close)
+                   || (take_parity && select_last) || (take_data && select_split);
 
   always_comb begin
     token_accept = 4'd0;
@@ -285,17 +292,17 @@ module bmrx_fec_in (
     end
   end
 
-  // Descriptor: kind, then payload {decode, released, block, words}, bypass
+  // Descriptor: kind, then payload {decode, released, block, words}, chunk
   // {header, trailer, block, words} or trailer {status, phase, mismatches}
   logic [14:0] descriptor;
 
   always_comb begin
     descriptor = {KIND_PAYLOAD, 13'd0};
-    if (take_store && !select_fec) begin
-      descriptor = {KIND_BYPASS, chunk_header, take_trailer, select_open ? item_first[grant_port] : write_block,
+    if (chunk_write) begin
+      descriptor = {KIND_CHUNK, chunk_header, take_trailer, select_open ? item_first[grant_port] : write_block,
                     write_words};
-    end else if (take_header) begin
-      descriptor = {KIND_HEADER, 13'd0};
+    end else if (take_data) begin
+      descriptor = {KIND_CHUNK, item_header[grant_port], 1'b0, item_first[grant_port], item_words[grant_port]};
     end else if (take_parity) begin
       descriptor = {KIND_PAYLOAD, 1'b1, 1'b0, item_first[grant_port], item_words[grant_port]};
     end else if (close_item) begin
@@ -331,17 +338,17 @@ module bmrx_fec_in (
 
   always_ff @(posedge clk) begin
     if (take_store) begin
-      item_fec[grant_port]    <= select_fec;
+      item_fec[grant_port]    <= select_fec && take_data;
       item_block[grant_port]  <= write_block;
       item_fill[grant_port]   <= write_fill;
       item_full[grant_port]   <= write_fill == 2'(BLOCK_WORDS);
       item_words[grant_port]  <= write_words;
       item_header[grant_port] <= chunk_header;
-      if (!select_open) begin
+      if (!select_open || select_split) begin
         item_first[grant_port] <= write_block;
       end
     end
-    if (take_store && select_need && select_open) begin
+    if (take_store && select_need && select_open && !select_split) begin
       next_block[item_block[grant_port]] <= free_block;
     end
   end
@@ -352,7 +359,6 @@ module bmrx_fec_in (
   logic        write_store;
   logic        write_decode;
   logic        write_enqueue;
-  logic        write_header;
   logic [7:0]  stage_address;
   logic [63:0] stage_data;
   logic [1:0]  stage_port;
@@ -366,12 +372,10 @@ module bmrx_fec_in (
       write_store   <= 1'b0;
       write_decode  <= 1'b0;
       write_enqueue <= 1'b0;
-      write_header  <= 1'b0;
     end else begin
       write_store   <= take_store;
       write_decode  <= (take_data && select_fec) || take_parity;
       write_enqueue <= enqueue;
-      write_header  <= take_header && select_fec;
     end
   end
 
@@ -405,23 +409,17 @@ module bmrx_fec_in (
   assign in_last  = stage_last;
   assign in_words = stage_words;
 
-  // Descriptor and header queues of each port
+  // Descriptor queue of each port
   logic [3:0][14:0] desc_head;
   logic [3:0]       head_decode;
-  logic [3:0][54:0] header_head;
   logic [3:0]       desc_pop;
-  logic [3:0]       header_pop;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_queue
-    logic [$clog2(DESC_DEPTH)-1:0]   desc_write;
-    logic [$clog2(DESC_DEPTH)-1:0]   desc_read;
-    logic [$clog2(HEADER_DEPTH)-1:0] header_write;
-    logic [$clog2(HEADER_DEPTH)-1:0] header_read;
-    logic                            desc_push;
-    logic                            header_push;
+    logic [$clog2(DESC_DEPTH)-1:0] desc_write;
+    logic [$clog2(DESC_DEPTH)-1:0] desc_read;
+    logic                          desc_push;
 
-    assign desc_push   = write_enqueue && stage_port == 2'(p);
-    assign header_push = write_header && stage_port == 2'(p);
+    assign desc_push = write_enqueue && stage_port == 2'(p);
 
     bmrx_fec_queue #(
       .DEPTH (DESC_DEPTH)
@@ -449,31 +447,6 @@ module bmrx_fec_in (
     );
 
     assign head_decode[p] = desc_head[p][14:13] == KIND_PAYLOAD && desc_head[p][12];
-
-    bmrx_fec_queue #(
-      .DEPTH (HEADER_DEPTH)
-    ) u_header_queue (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .push          (header_push),
-      .pop           (header_pop[p]),
-      .write_address (header_write),
-      .read_address  (header_read),
-      .level         (header_level[p])
-    );
-
-    bmrx_regfile #(
-      .WIDTH (55),
-      .DEPTH (HEADER_DEPTH)
-    ) u_store_header (
-      .clk     (clk),
-      .test_en (test_en),
-      .we      (header_push),
-      .waddr   (header_write),
-      .wdata   (stage_data[54:0]),
-      .raddr   (header_read),
-      .rdata   (header_head[p])
-    );
   end
 
   // ---------------------------------------------------------------------------
@@ -496,13 +469,13 @@ module bmrx_fec_in (
   logic [4:0]  read_words;
   logic        read_payload;
 
-  // Payload and bypass descriptors are read from the pool
+  // Payload and chunk descriptors are read from the pool
   assign read_kind     = read_descriptor[14:13];
   assign read_payload  = read_descriptor[13];
   assign read_decode   = read_kind == KIND_PAYLOAD && read_descriptor[12];
   assign read_released = read_kind == KIND_PAYLOAD && read_descriptor[11];
-  assign read_header   = read_kind == KIND_BYPASS && read_descriptor[12];
-  assign read_trailer  = read_kind == KIND_BYPASS && read_descriptor[11];
+  assign read_header   = read_kind == KIND_CHUNK && read_descriptor[12];
+  assign read_trailer  = read_kind == KIND_CHUNK && read_descriptor[11];
   assign read_words    = read_descriptor[4:0];
 
   logic [1:0]  output_level;
@@ -555,9 +528,9 @@ module bmrx_fec_in (
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      head_ready[p]  = desc_level[p] != 4'd0
+      head_ready[p]  = desc_level[p] != '0
                     && (!head_decode[p] || (result_ready[p] && !decode_busy));
-      head_waits[p]  = desc_level[p] != 4'd0 && head_decode[p] && !(res_valid && res_port == 2'(p));
+      head_waits[p]  = desc_level[p] != '0 && head_decode[p] && !(res_valid && res_port == 2'(p));
     end
   end
 
@@ -586,13 +559,9 @@ module bmrx_fec_in (
   assign fill    = (!next_valid || load) && fill_any;
 
   always_comb begin
-    desc_pop   = 4'd0;
-    header_pop = 4'd0;
+    desc_pop = 4'd0;
     if (fill) begin
       desc_pop[fill_port] = 1'b1;
-    end
-    if (issue && read_kind == KIND_HEADER) begin
-      header_pop[read_port] = 1'b1;
     end
   end
 
@@ -759,11 +728,7 @@ module bmrx_fec_in (
     stage1_released <= read_released;
     stage1_last     <= (read_decode || read_released) && last_word;
     stage1_index    <= read_index;
-    case (read_kind)
-      KIND_HEADER:  stage1_data <= {9'd0, header_head[read_port]};
-      KIND_TRAILER: stage1_data <= trailer_word;
-      default:      stage1_data <= overflow_word;
-    endcase
+    stage1_data     <= read_kind == KIND_TRAILER ? trailer_word : overflow_word;
   end
 
   logic [63:0] stage1_word;
@@ -840,15 +805,16 @@ module bmrx_fec_in (
     parity_blocked = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
       if (token_valid[p] && need_block[p] && !free_any
-          && (token_kind[p] == TOKEN_DATA || (!token_fec[p] && token_kind[p] != TOKEN_PARITY))) begin
+          && (token_kind[p] == TOKEN_DATA || token_kind[p] == TOKEN_HEADER
+              || (!token_fec[p] && token_kind[p] == TOKEN_TRAILER))) begin
         space_blocked = 1'b1;
       end
       if (token_valid[p] && token_kind[p] == TOKEN_PARITY && token_last[p] && !in_ready) begin
         parity_blocked = 1'b1;
       end
       case (token_kind[p])
-        TOKEN_HEADER:  queue_held[p] = !desc_space[p] || (token_fec[p] && !header_space[p]);
-        TOKEN_DATA:    queue_held[p] = !token_fec[p] && !desc_space[p];
+        TOKEN_HEADER:  queue_held[p] = !desc_space[p];
+        TOKEN_DATA:    queue_held[p] = !desc_space[p] && (!token_fec[p] || split[p]);
         TOKEN_PARITY:  queue_held[p] = token_last[p] && !desc_space[p];
         default:       queue_held[p] = !desc_space[p];
       endcase
