@@ -2498,16 +2498,20 @@ module bmrx_tb;
   // Lanes 1 to 3 arm a protected burst with 16 errors a codeword in cycle 80
   // and lane 0 two cycles later, so that lane 0's last codeword is solved
   // last. Lane 0 then receives protected, silent or empty grants close behind
-  // it. Every lane stays within the sustained limit and the MAC is always
+  // it. In the four-lane variants every lane does so behind its own codeword
+  // for BEHIND_NS, which loads the shared pool as well as each descriptor
+  // queue. Every lane stays within the sustained limit and the MAC is always
   // ready, so every codeword must be decoded, none released and no word
   // dropped. A case burst is placed by its first preamble bit, counted in line
   // bits from cycle 0 of its frame, and arms in the cycle before that bit's.
   burst queued [$];
 
-  function automatic burst case_burst(int port, int role, longint first_bit, int length, int preamble);
+  localparam real BEHIND_NS = 300.0;   // wait of the last of eight codewords, rounded up
+
+  function automatic burst case_burst(int port, int role, longint first_bit, int length, int preamble, int lead = 1);
     burst b;
-    b = make_burst(port, role, int'(first_bit / 16) - 1, length);
-    b.offset        = 16 + int'(first_bit % 16);
+    b = make_burst(port, role, int'(first_bit / 16) - lead, length);
+    b.offset        = 16 * lead + int'(first_bit % 16);
     b.preamble_bits = preamble;
     b.status_seen   = -1;
     return b;
@@ -2517,11 +2521,10 @@ module bmrx_tb;
     return first_bit + b.preamble_bits + 64 + 64 * line_words_of(b.length, prof_fec[ctx_profile[b.port][b.onu]]) - 1;
   endfunction
 
-  // Step one of the cases, returns lane 0's last line bit
-  function automatic longint late_lane_ahead(int length);
+  // Step one of the cases, each lane's last line bit
+  function automatic void lanes_ahead(int length, output longint last [4]);
     burst   b;
     longint first_bit;
-    longint last;
     for (int p = 0; p < 4; p++) begin
       first_bit = (p == 0) ? 83 * 16 : 81 * 16;
       b = case_burst(p, 0, first_bit, length, PREAMBLE_BITS);
@@ -2529,10 +2532,23 @@ module bmrx_tb;
         b.plan_errors.push_back(16);
       offer(b);
       queued.push_back(b);
-      if (p == 0)
-        last = last_bit_of(b, first_bit);
+      last[p] = last_bit_of(b, first_bit);
     end
-    return last;
+  endfunction
+
+  function automatic longint late_lane_ahead(int length);
+    longint last [4];
+    lanes_ahead(length, last);
+    return last[0];
+  endfunction
+
+  // Lane 0's last codeword, from its last bit to its first word at the MAC
+  function automatic real late_wait_ns();
+    int last;
+    last = queued[0].cw_end_bit.size() - 1;
+    if (last < 0 || queued[0].cw_out_ns.size() <= last)
+      return -1.0;
+    return queued[0].cw_out_ns[last] - line_bit_ns(queued[0].cw_end_bit[last]);
   endfunction
 
   // Verdict of one pattern, within the limit unless beyond is set
@@ -2617,14 +2633,17 @@ module bmrx_tb;
 
   // Lane 0 is granted to an ONU of a protected profile that sends nothing,
   // each grant arming as soon as the previous one has closed with status 1,
-  // then to an unprotected ONU that sends eight words
+  // then to an unprotected ONU that sends eight words. A grant of window 0
+  // closes 11 cycles after its arm cycle, the densest spacing of all.
   task automatic overload_silent_behind();
     int     window  [2] = '{1, 2};
     int     spacing [2] = '{18, 20};
     int     length  [2] = '{27, 29};
     int     count   [2] = '{4, 6};
     int     arm;
+    int     grants;
     longint last;
+    longint ends [4];
     burst   b;
     note("overload_silent_behind: lane 0 ends its codeword last, then closes silent protected grants");
     for (int k = 0; k < 2; k++) begin
@@ -2648,6 +2667,33 @@ module bmrx_tb;
       queued_outcome($sformatf("overload_silent_behind: window %0d, %0d grants %0d cycles apart", window[k], count[k],
                                spacing[k]), 1'b0);
     end
+
+    // Every lane behind its own codeword, window 0
+    wait_frame();
+    prof_program(2, DELIMITER[2], run_threshold[2], 0, 1'b1);
+    lanes_ahead(29, ends);
+    for (int p = 0; p < 4; p++) begin
+      arm    = int'(ends[p] / 16) + 3;
+      grants = 0;
+      while (real'(arm - ends[p] / 16) * 1.6075 < BEHIND_NS) begin
+        b = case_burst(p, 2, longint'(arm + 1) * 16, 27, PREAMBLE_BITS);
+        b.transmit = 1'b0;
+        offer(b);
+        queued.push_back(b);
+        arm += 11;
+        grants++;
+      end
+      b = case_burst(p, 1, longint'(arm + 1) * 16, 8, PREAMBLE_BITS);
+      offer(b);
+      queued.push_back(b);
+    end
+    wait_frame();
+    wait_frame();
+    drain(4000.0);
+    note($sformatf("overload_silent_behind: four lanes, lane 0's last codeword out %0.1f ns after its last bit",
+                   late_wait_ns()));
+    queued_outcome($sformatf("overload_silent_behind: four lanes, window 0, %0d grants 11 cycles apart on each", grants),
+                   1'b0);
     prof_program(2, DELIMITER[2], run_threshold[2], run_window[2], run_fec[2]);
     check_counters();
   endtask
@@ -2658,7 +2704,9 @@ module bmrx_tb;
   task automatic overload_empty_behind();
     int     count [2] = '{10, 16};
     int     highest;
+    int     bursts;
     longint last;
+    longint ends [4];
     longint first_bit;
     burst   b;
     note("overload_empty_behind: lane 0 ends its codeword last, then sends bursts of length 0");
@@ -2678,6 +2726,29 @@ module bmrx_tb;
       drain(4000.0);
       queued_outcome($sformatf("overload_empty_behind: %0d bursts of length 0", count[k]), 1'b0);
     end
+
+    // Every lane behind its own codeword, each preamble starting in its arm
+    // cycle to give the shortest guard, 48 to 63 bits
+    wait_frame();
+    lanes_ahead(29, ends);
+    for (int p = 0; p < 4; p++) begin
+      last   = ends[p];
+      bursts = 0;
+      do begin
+        first_bit = (last / 16 + 4) * 16;
+        b = case_burst(p, 1, first_bit, (real'(first_bit / 16 - ends[p] / 16) * 1.6075 < BEHIND_NS) ? 0 : 8, 80, 0);
+        offer(b);
+        queued.push_back(b);
+        last = last_bit_of(b, first_bit);
+        bursts += (b.length == 0);
+      end while (b.length == 0);
+    end
+    wait_frame();
+    wait_frame();
+    drain(4000.0);
+    note($sformatf("overload_empty_behind: four lanes, lane 0's last codeword out %0.1f ns after its last bit",
+                   late_wait_ns()));
+    queued_outcome($sformatf("overload_empty_behind: four lanes, %0d bursts of length 0 on each", bursts), 1'b0);
     prof_program(0, DELIMITER[0], run_threshold[0], run_window[0], run_fec[0]);
     check_counters();
   endtask
