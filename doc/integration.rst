@@ -349,10 +349,10 @@ the nine SRAM macros. The rows are clock-gated register files.
 Storage                                Flops
 =====================================  ===========
 u_fec_in/u_store_overflow              4,096
-u_fec_in descriptor queues (four)      1,680
+u_fec_in descriptor queues (four)      1,500
 u_rs_dec syndrome queue (four slices)  2,048
 u_rx_fifo0 to u_rx_fifo3 entries       1,152
-total                                  8,976
+total                                  8,796
 =====================================  ===========
 
 The 36 flops of the clock controllers, the fabric clock mux and the reset

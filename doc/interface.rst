@@ -585,14 +585,14 @@ The slave answers as follows:
   updates come one per trailer of a received burst, at most one every 2
   cycles. Trailers follow each other that closely only after they have
   queued behind a MAC stall or behind a codeword that waits for the decoder,
-  and at most 33 of one port can queue, 4 in the receive FIFO and 29 in the
-  FEC intake (28 descriptor entries, each holding at most one trailer, and
+  and at most 31 of one port can queue, 4 in the receive FIFO and 27 in the
+  FEC intake (26 descriptor entries, each holding at most one trailer, and
   the token register). Because the arbiter reserves no cycle for register
   commands, the
   wait ends only when these requests leave a cycle free. If the bursts of
   every lane carry a preamble of at least 64 bits, a lane receives at most
   one burst every 11 receive cycles. The queues then drain, w is at most
-  1,352, and a context command takes at most 548 wait states. For shorter
+  1,283, and a context command takes at most 520 wait states. For shorter
   preambles the design guarantees no bound. A context command issued during
   the clearing sweep after a core reset (section 8) waits for the sweep, at
   most 109 wait states.

@@ -572,12 +572,14 @@ Store              Size                       Content
 =================  =========================  ==========================================================
 codeword pool      u_cw, 128 words            data words of codewords, and the words of chunks
 overflow buffer    64 words                   the same, at block addresses 128 to 191
-descriptor queues  4 x 28 entries of 15 bits  one per chunk, codeword and trailer of a port
+descriptor queues  4 x 26 entries of 15 bits  one per chunk, codeword and trailer of a port
 output queue       3 entries of 76 bits       words ready for the formatter
 =================  =========================  ==========================================================
 
 A descriptor queue stops taking entries two short of full, because its space
-flag is registered and one entry may be in the write stage. A chunk's
+flag is registered and one entry may be in the write stage. Its oldest entry
+is held in a register ahead of the rows, so that the readout's choice of
+port does not wait on the row multiplexer. A chunk's
 descriptor holds its first block, its word count and two flags, set when its
 first word is a header and when its last word is a trailer. The readout
 passes those words to the formatter as a header and a trailer.
@@ -642,7 +644,7 @@ unprotected burst of w words                (w + 2)/9 up        (w + 2)/3 up  17
 The densest case in descriptor entries is back-to-back protected bursts of
 one clean one-word codeword, three entries per 496 line bits (16.6 ns), so
 up to 19 entries arrive in 315 ns. The waiting codeword, a second codeword of
-its burst and the burst's trailer take 3 more, 22 of the 26 that a queue
+its burst and the burst's trailer take 3 more, 22 of the 24 that a queue
 takes, and the token register and the receive FIFO hold the next item. The
 densest case in blocks is a grant closed without data every 176 line bits on
 every port. The four ports' waits end one after another, about 32 cycles
@@ -651,7 +653,7 @@ about 50 of its 64 blocks, 59 with a 40-cycle MAC pause. Beyond the limit
 the readout takes a codeword at most about 322 cycles after it completes
 (section 4), which the same sizes cover. Grants closed at once, late (status
 2) or on a disabled lane (status 3), follow each other at the lane's own
-pace and are not counted here. More than about 26 of them behind a waiting
+pace and are not counted here. More than about 24 of them behind a waiting
 codeword stop the port's parser, and a burst that the lane receives right
 behind them can then lose words.
 
@@ -740,9 +742,9 @@ Instances                                  Clock       Rows x bits   Flops
 =========================================  ==========  ============  ======
 u_rx_fifo0 to 3, u_store                   clk_rx      16 x 18 each  1,152
 u_fec_in/u_store_overflow                  clk_core    64 x 64       4,096
-u_fec_in/g_queue[0 to 3].u_store_desc      clk_core    28 x 15 each  1,680
+u_fec_in/g_queue[0 to 3].u_store_desc      clk_core    25 x 15 each  1,500
 u_rs_dec/u_syndrome, four u_store          clk_core    8 x 64 each   2,048
-total                                                                8,976
+total                                                                8,796
 =========================================  ==========  ============  ======
 
 The output queue of bmrx_fec_in uses the same register file but stays on
@@ -750,7 +752,8 @@ the scan chains. Clock gates (bmrx_clock_gate around ICGx1_ASAP7_75t_R, with
 the test enable on scan_en) also gate the wide register banks of the decoder
 and of bmrx_fec_in: the four port syndrome sets, the solver's 12 groups, the
 Chien polynomial banks and correction slots, the arbiter's write stage, each
-port parser's assembly and token registers, and the readout registers.
+descriptor queue's head register, each port parser's assembly and token
+registers, and the readout registers.
 
 
 6. Clock-Domain Crossings
@@ -938,7 +941,7 @@ total       16                                13,600
 The first synthesis had 18,468 flops, 13,349 of them on clk_core against a
 cap of 8,500 and 4,851 on clk_rx against 4,250 (runs/r01), and the chains of
 the first placement came out at up to 1,334 flops (runs/r02). The storage
-arrays of section 5.7, 8,976 flops as built, therefore stay off the chains,
+arrays of section 5.7, 8,796 flops as built, therefore stay off the chains,
 as the SRAMs do. This has a cost. Those flops are neither controllable nor
 observable by scan, so no scan pattern observes the logic that writes them
 or controls the read multiplexers behind them. Their contents are tested

@@ -55,7 +55,7 @@ module bmrx_fec_in (
   localparam int BLOCK_WORDS      = 3;
   localparam int CHUNK_WORDS      = 9;
   localparam int OVERFLOW_WORDS   = 64;
-  localparam int DESC_DEPTH       = 28;
+  localparam int DESC_DEPTH       = 26;
   localparam int DESC_LW          = $clog2(DESC_DEPTH + 1);
   localparam int OUTPUT_DEPTH     = 3;
   localparam int DROP_GAP         = 16;
@@ -409,44 +409,87 @@ module bmrx_fec_in (
   assign in_last  = stage_last;
   assign in_words = stage_words;
 
-  // Descriptor queue of each port
+  // Descriptor queue of each port: a head register and the rows behind it
   logic [3:0][14:0] desc_head;
+  logic [3:0]       head_valid;
   logic [3:0]       head_decode;
   logic [3:0]       desc_pop;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_queue
-    logic [$clog2(DESC_DEPTH)-1:0] desc_write;
-    logic [$clog2(DESC_DEPTH)-1:0] desc_read;
-    logic                          desc_push;
+    localparam int ROWS = DESC_DEPTH - 1;
+
+    logic [$clog2(ROWS)-1:0]   desc_write;
+    logic [$clog2(ROWS)-1:0]   desc_read;
+    logic [$clog2(ROWS+1)-1:0] row_level;
+    logic [14:0]               row_head;
+    logic                      desc_push;
+    logic                      head_load;
+    logic                      head_enable;
+    logic                      row_push;
+    logic                      row_pop;
+    logic                      head_clk;
+    logic [14:0]               head_q;
+    logic                      head_valid_q;
 
     assign desc_push = write_enqueue && stage_port == 2'(p);
 
+    // The head entry is held in a register, so that the readout's choice of
+    // port does not wait on the row multiplexer, which was 42 ps short at
+    // placement (clk_core, SS) with 28 rows. The register takes the oldest
+    // row, or the new entry when the rows are empty.
+    assign head_load   = !head_valid_q || desc_pop[p];
+    assign row_pop     = head_load && row_level != '0;
+    assign row_push    = desc_push && !(head_load && row_level == '0);
+    assign head_enable = head_load && (row_level != '0 || desc_push);
+
     bmrx_fec_queue #(
-      .DEPTH (DESC_DEPTH)
+      .DEPTH (ROWS)
     ) u_desc_queue (
       .clk           (clk),
       .rst_n         (rst_n),
-      .push          (desc_push),
-      .pop           (desc_pop[p]),
+      .push          (row_push),
+      .pop           (row_pop),
       .write_address (desc_write),
       .read_address  (desc_read),
-      .level         (desc_level[p])
+      .level         (row_level)
     );
 
     bmrx_regfile #(
       .WIDTH (15),
-      .DEPTH (DESC_DEPTH)
+      .DEPTH (ROWS)
     ) u_store_desc (
       .clk     (clk),
       .test_en (test_en),
-      .we      (desc_push),
+      .we      (row_push),
       .waddr   (desc_write),
       .wdata   (stage_descriptor),
       .raddr   (desc_read),
-      .rdata   (desc_head[p])
+      .rdata   (row_head)
     );
 
-    assign head_decode[p] = desc_head[p][14:13] == KIND_PAYLOAD && desc_head[p][12];
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_valid_q <= 1'b0;
+      end else if (head_load) begin
+        head_valid_q <= row_level != '0 || desc_push;
+      end
+    end
+
+    bmrx_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_enable),
+      .test_enable (test_en),
+      .gclk        (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_q <= row_level != '0 ? row_head : stage_descriptor;
+    end
+
+    assign desc_head[p]   = head_q;
+    assign head_valid[p]  = head_valid_q;
+    assign desc_level[p]  = DESC_LW'(row_level) + DESC_LW'(head_valid_q);
+    assign head_decode[p] = head_q[14:13] == KIND_PAYLOAD && head_q[12];
   end
 
   // ---------------------------------------------------------------------------
@@ -528,9 +571,8 @@ module bmrx_fec_in (
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      head_ready[p]  = desc_level[p] != '0
-                    && (!head_decode[p] || (result_ready[p] && !decode_busy));
-      head_waits[p]  = desc_level[p] != '0 && head_decode[p] && !(res_valid && res_port == 2'(p));
+      head_ready[p]  = head_valid[p] && (!head_decode[p] || (result_ready[p] && !decode_busy));
+      head_waits[p]  = head_valid[p] && head_decode[p] && !(res_valid && res_port == 2'(p));
     end
   end
 

@@ -115,8 +115,8 @@ intake holds 64 words of overflow buffer beside the codeword SRAM. The planned
 size is therefore corrected from the measured synthesis, and neither function
 is cut nor logic added to reach a number (specification, section 3.1).
 
-Storage arrays in flip-flops (8,896 flops: the receive FIFO entries, the FEC
-overflow buffer and queues, the syndrome queue) are clock-gated register files
+Storage arrays in flip-flops (8,796 flops: the receive FIFO entries, the FEC
+overflow buffer and descriptor queues, the syndrome queue) are clock-gated register files
 kept off the scan chains like the SRAMs, so scan neither controls nor observes
 them. In shift mode the hold checks into functional D inputs are cut, except
 on the D inputs that input ports reach (review W3); the scan shift simulation
@@ -137,9 +137,9 @@ Each item below stands in a run record with its figure and cause.
 | Release of the present RTL | run 29 gave SIGNOFF PASS under the release bars and the own checks passed (runs/r29-layout.rst) | **open**: `make handoff` is not yet done on run 29's results, so release 1.1.1 stands as the release |
 | Clock tree estimate against the final tree | run 29: 366.8 ps estimated, 346.2 ps extracted (clk_core, capture, SS); run 23: 360.5 and 338.5 ps | reported; the estimate runs about 21 ps above the extracted tree, so the flow's estimate alone cannot tell a tree that meets the limit from one that misses it by less than that |
 | Placed utilization of the present RTL | 53.97% of the L core (run 29, 03e1c1d, 22,122.3 um2); 53.95% (run 28, ff496da) | met with almost no margin; the unprotected-chunk mend added 10.7 um2 (runs/r29-layout.rst) |
-| Short bursts behind a codeword that waits for the decoder | a port holds eight one-chunk bursts behind its waiting codeword and trailer, one in its token register and one in its receive FIFO; with one-word bursts 272 line bits apart, the overload run's victim 0 case (last codeword of eight) received exactly 10 in its 274.6 ns wait | met without margin: no release and no cut burst in any of the six patterns (sign-off bench, 7c14edb), but a burst more would fill the receive FIFO. Bursts closer than 272 line bits behind a waiting codeword, or grants closed without a burst at that rate, can release codewords or lose words; the specification (sections 4 and 5.2) guarantees neither for them |
+| Items behind a codeword that waits for the decoder | a port's descriptor queue takes 24 entries (25 rows and a head register, two kept spare); the densest legal items (clean one-word protected bursts 496 line bits apart) bring up to 22 in the longest wait within the limit, 315 ns with a 40-cycle MAC pause; a grant closed without data takes one entry and one block | met by the count of specification section 5.2 and by the overload run's cases (overload_clean_behind; overload_silent_behind and overload_empty_behind, with one lane and with all four; overload_back_to_back: no release and no status 4 inside the limit, no status 4 beyond it). The 40-cycle MAC pause is not part of those cases, and the pool's peak with it (about 59 of 64 blocks) is a count. Grants closed at once, late (status 2) or on a disabled lane (status 3), come at the lane's own pace and are not covered: more than about 24 of them behind a waiting codeword stop the port's parser |
 | Frame starts counted by the grant FIFOs | exact if a grant reaches its FIFO within about 60 clk_core cycles of its allocation | argued from the aligner's lookup priority against the 64-cycle minimum between frame starts, not proven; the bench's frames_three_starts makes a grant wait through three frame starts (closed as late, later grants received) and fails with the count-3 rule taken out of a scratch copy of the RTL |
-| Register commands under contention | at most 328 wait states if every burst's preamble is at least 64 bits (218 before 03e1c1d, when a port's FEC intake held 5 trailers where it now holds 13); no bound below that | the context memory arbiter serves lookups, then counter updates, then register commands, and reserves no cycle for them; a scratch simulation with trailers and lookups in every free cycle held a command 5,000 cycles (interface specification, section 7.3) |
+| Register commands under contention | at most 520 wait states if every burst's preamble is at least 64 bits, since a port's FEC intake can hold 27 trailers (26 descriptor entries and the token register); no bound below that | the context memory arbiter serves lookups, then counter updates, then register commands, and reserves no cycle for them; a scratch simulation with trailers and lookups in every free cycle held a command 5,000 cycles (interface specification, section 7.3) |
 | Detailed routing time | 56 min on twelve threads and the ECO stage 52 min (run 29, beside three-thread bench runs); 1 h 49 min and 2 h 08 min for run 23 on the same threads | the machine's speed varies between sessions; the ECO stage's route of about 150 nets walks the whole block |
 
 Other weaknesses: overload_late_result's 27-word cases use 80-bit
