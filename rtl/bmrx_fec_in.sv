@@ -436,11 +436,14 @@ module bmrx_fec_in (
     // The head entry is held in a register, so that the readout's choice of
     // port does not wait on the row multiplexer, which was 42 ps short at
     // placement (clk_core, SS) with 28 rows. The register takes the oldest
-    // row, or the new entry when the rows are empty.
+    // row, or the new entry when the rows are empty. An entry written while
+    // the head is valid goes to the rows even if the head leaves in the same
+    // cycle, so that the pop reaches neither the rows' write enables nor the
+    // register's clock gate, only its load select.
+    assign row_push    = desc_push && (head_valid_q || row_level != '0);
     assign head_load   = !head_valid_q || desc_pop[p];
     assign row_pop     = head_load && row_level != '0;
-    assign row_push    = desc_push && !(head_load && row_level == '0);
-    assign head_enable = head_load && (row_level != '0 || desc_push);
+    assign head_enable = row_level != '0 || desc_push;
 
     bmrx_fec_queue #(
       .DEPTH (ROWS)
@@ -471,7 +474,7 @@ module bmrx_fec_in (
       if (!rst_n) begin
         head_valid_q <= 1'b0;
       end else if (head_load) begin
-        head_valid_q <= row_level != '0 || desc_push;
+        head_valid_q <= row_level != '0 || (desc_push && !row_push);
       end
     end
 
@@ -483,7 +486,9 @@ module bmrx_fec_in (
     );
 
     always_ff @(posedge head_clk) begin
-      head_q <= row_level != '0 ? row_head : stage_descriptor;
+      if (head_load) begin
+        head_q <= row_level != '0 ? row_head : stage_descriptor;
+      end
     end
 
     assign desc_head[p]   = head_q;
