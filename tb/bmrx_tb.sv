@@ -2243,6 +2243,7 @@ module bmrx_tb;
     overload_silent_behind();
     overload_empty_behind();
     overload_back_to_back();
+    overload_pool_full();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2783,6 +2784,58 @@ module bmrx_tb;
     wait_frame();
     drain(4000.0);
     queued_outcome("overload_back_to_back", 1'b1);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Pool filled by the last data words
+  // ---------------------------------------------------------------------------
+  // Lanes 0 to 2 receive three one-word protected bursts, then a full codeword
+  // followed by one of 24 or 27 words. Lane 3 receives seven one-word bursts,
+  // then one codeword of 24 words. Every codeword has 16 errors, so the
+  // one-word codewords keep the solver about five runs behind and the full
+  // codewords wait while the second ones arrive. Their last data words fill
+  // the pool while every port's head waits for its result, and the words that
+  // follow fit the open blocks or are parity words and trailers. No word for
+  // the pool waits for a block, so no codeword may be released, although the
+  // case is beyond the sustained limit.
+  task automatic overload_pool_full();
+    int     singles [4] = '{3, 3, 3, 7};
+    int     length  [4] = '{51, 51, 54, 24};
+    int     codewords;
+    int     released;
+    longint first_bit;
+    burst   b;
+    note("overload_pool_full: one-word bursts hold the solver back while long codewords fill the pool");
+    wait_frame();
+    for (int p = 0; p < 4; p++) begin
+      first_bit = 81 * 16;
+      for (int j = 0; j <= singles[p]; j++) begin
+        b = case_burst(p, 0, first_bit, (j < singles[p]) ? 1 : length[p], 80);
+        repeat (2)
+          b.plan_errors.push_back(16);
+        offer(b);
+        queued.push_back(b);
+        first_bit = (last_bit_of(b, first_bit) / 16 + 7) * 16;
+      end
+    end
+    wait_frame();
+    wait_frame();
+    drain(4000.0);
+
+    // Releases, counted before the verdict clears the list
+    codewords = 0;
+    released  = 0;
+    foreach (queued[i])
+      foreach (queued[i].seen_flags[j]) begin
+        codewords++;
+        if (queued[i].seen_flags[j] == 3'b001)
+          released++;
+      end
+    if (released > 0)
+      fail($sformatf("overload_pool_full: %0d of %0d codewords released while no word for the pool waited for a block",
+                     released, codewords));
+    queued_outcome("overload_pool_full", 1'b1);
     check_counters();
   endtask
 
