@@ -522,8 +522,8 @@ codeword moves one solver run ahead. A port whose codewords have all left
 the syndrome queue gains nothing from it, because its head result then comes
 within 66 cycles whatever is released. Beyond the limit the third rule keeps
 at most eight codewords in the syndrome queue, so the readout takes a
-codeword at most about 322 cycles after it completes. The storage of section
-5.2 covers that wait, and the first two rules act only when it does not.
+codeword at most about 322 cycles after it completes. The descriptor queues
+of section 5.2 are sized for a wait of about that length.
 
 
 5. Memories and Sizing
@@ -631,14 +631,14 @@ grant closed with status 1 frees the lane 4 x window + 11 cycles after its
 arm cycle, and a received burst has a guard of at least 48 bits (the lane is
 idle again only in the fourth cycle after the last delimiter bit), a
 preamble of at least 64 and the 64-bit delimiter. The table gives the cost
-of each item.
+of each item, with fractions rounded up.
 
 ==========================================  ==================  ============  ===========================
 Item                                        Descriptor entries  Blocks        Shortest at the line (bits)
 ==========================================  ==================  ============  ===========================
 grant closed without data, any profile      1                   1             176
-protected burst of one codeword of w words  3                   1 + w/3 up    176 + 64 x (w + 4)
-unprotected burst of w words                (w + 2)/9 up        (w + 2)/3 up  176 + 64 x w
+protected burst of one codeword of w words  3                   1 + w/3       176 + 64 x (w + 4)
+unprotected burst of w words                (w + 2)/9           (w + 2)/3     176 + 64 x w
 ==========================================  ==================  ============  ===========================
 
 The densest case in descriptor entries is back-to-back protected bursts of
@@ -651,7 +651,8 @@ every port. The four ports' waits end one after another, about 32 cycles
 apart, and with the eight codewords' blocks still held the pool peaks at
 about 50 of its 64 blocks, 59 with a 40-cycle MAC pause. Beyond the limit
 the readout takes a codeword at most about 322 cycles after it completes
-(section 4), which the same sizes cover. Grants closed at once, late (status
+(section 4), close to the same wait, and the overload run's back-to-back
+case loses no word. Grants closed at once, late (status
 2) or on a disabled lane (status 3), follow each other at the lane's own
 pace and are not counted here. More than about 24 of them behind a waiting
 codeword stop the port's parser, and a burst that the lane receives right
