@@ -84,11 +84,21 @@ Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    
 26    global rte   30ff93f     +16.57      0.0       +12.00    0         n/a    285.8 x 238.1 um     r25-receive-path.rst
 28    eco          ff496da     +21.49      0.0       -0.11     0         87     163,195 cells        r28-layout.rst
 29    sign-off     03e1c1d     +23.73      0.0       +6.56     0         0      163,453 cells        r29-layout.rst
+30    placement    ff272d6     -42.4       -0.15     -12.0     n/a       n/a    54.1% of L core      r32-layout.rst
+31    placement    0c95b00     -140.8      -0.37     -12.5     n/a       n/a    53.9% of L core      r32-layout.rst
+32    sign-off     e5c435d     +27.00      0.0       -2.50     0         0      161,989 cells        r32-layout.rst
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
 
 Run 29 is ``make signoff`` from a clean clone of 03e1c1d, its ECO stage
 and sign-off from 86667d5 (no stage input changed); its slacks are
 sign-off's on the final database, extracted.
+
+Runs 30 and 31 are ``make gds`` from clean clones, stopped in their tree
+stage; their slacks are placed func timing at SS with estimated wires, and
+their area is the placed share of the L core (the floorplan check allows
+52 +- 2%). Run 32 is ``make gds`` from a clean clone of e5c435d, with
+sign-off and the own checks from b2465b3 (the same stage inputs); its
+slacks are sign-off's.
 
 Runs 1 and 2 used the working copy just before commit 538ddfd, and run 3's
 synthesis the working copy just before e701849, as their records say.
