@@ -268,6 +268,15 @@ pins at most 58.9 ps at TT, port register skew at SS clk_core 29.5, clk_rx
 views are typical only, so the slack of paths that touch them, power and
 IR drop are estimates.
 
+A second scratch trial on a copy of the final database, outside the flow
+and not committed, made that leaf-buffer swap and swapped the five failing
+inputs' buffers (input604, input528, input569, input515, input525) for
+BUFx2_ASAP7_75t_R, the same footprint, and ran ``signoff run --only slack
+-j 4`` on it from 2086c26: slack 63 of 63 items passed, setup +28.96 ps
+and hold +1.04 ps, the worst hold now lane1_samples[5] to
+u_lane1/samples_q[5] in capture mode at FF. The margin is thin, and the
+other lane-sample inputs near it would need the same treatment.
+
 6. Not Done
 ===========
 

@@ -134,7 +134,7 @@ Each item below stands in a run record with its figure and cause.
 
 | Item | Figure | Cause and state |
 |---|---|---|
-| Hold at FF on lane-sample inputs (sign-off slack) | -2.50 ps capture and -1.23 ps func at FF, lane2_samples[5] to u_lane2/samples_q[5]; 5 and 3 endpoints, all lane-sample inputs (run 32) | **open**, sign-off fails. Sign-off times the inputs from the mean clk_rx arrival (a reference register near 138 ps at FF), and these sample registers are clocked up to 21 ps later; the flow's ECO sessions read the same paths at +9.35 ps or more and repaired nothing there, so the flow and sign-off disagree by about 12 ps on them (runs/r32-layout.rst, section 5). Needed: hold repair of these inputs against sign-off's budgets |
+| Hold at FF on lane-sample inputs (sign-off slack) | -2.50 ps capture and -1.23 ps func at FF, lane2_samples[5] to u_lane2/samples_q[5]; 5 and 3 endpoints, all lane-sample inputs (run 32) | **open**, sign-off fails. Sign-off times the inputs from the mean clk_rx arrival (a reference register near 138 ps at FF), and these sample registers are clocked up to 21 ps later; the flow's ECO sessions read the same paths at +9.35 ps or more and repaired nothing there, so the flow and sign-off disagree by about 12 ps on them (runs/r32-layout.rst, section 5). Needed: hold repair of these inputs against sign-off's budgets; a scratch trial that swapped their five input buffers for the RVT cell of the same footprint, with the leaf-buffer swap below, passed sign-off's slack check alone (63 of 63, hold +1.04 ps at lane1_samples[5]), not part of the flow |
 | clk_core skew at SS | 82.7 ps, func and capture, 2.7 ps over the 80 ps limit (run 32; run 29: 74.8 ps) | **open**, own clock check fails. The 34 earliest registers (249.2 to 252.5 ps) hang on three SLVT leaf buffers of the register tree; a scratch trial with those three swapped for the LVT cell of the same footprint read 78.5 ps and left worst func slack unchanged, but no flow stage makes it and it is not signed off (runs/r32-layout.rst, section 4) |
 | clk_core insertion margin in capture at SS | 345.7 ps, 4.3 ps inside the 350 ps limit, under the 15 ps aimed at (run 32; run 29 346.2 ps; release 1.1.1 338.5 ps) | **listed miss** of the aim, met without the margin. Run 32's tree estimate read 361.8 ps with 78.1 ps of skew, and extraction 16.1 ps lower. Three attempts on the earlier RTL (runs 21 to 23) and the controllers' output stage (run 24) are recorded in runs/r21-leaf-split.rst, r22-clean-rebuild.rst, r23-release.rst and r24-controller.rst |
 | Setup margin at SS | +27.00 ps (capture) and +28.60 ps (func), run 32; +6.34 ps in release 1.1.1 | met; the worst path runs from the port bwmap_port[1] to u_grant_align/in_accept |
