@@ -57,8 +57,10 @@ The present RTL differs from release 1.1.1's in three changes:
   of each kind, on one lane and on all four, now decode every codeword and
   lose no word (specification, sections 4 and 5.2).
 
-No item is pending (signoff/pending does not exist). Besides the two
-misses above, two aims of the project are missed, though no limit is:
+signoff/pending lists the two hold items of sign-off's slack check (func
+and capture at FF); the clock check is the project's own and stands under
+Open items, since the pending list takes only sign-off's checks. Besides
+the two misses above, two aims of the project are missed, though no limit is:
 clk_core's insertion in capture mode at SS is 345.7 ps, 4.3 ps inside the
 350 ps limit where 15 ps of margin is aimed at; and release 1.1.1's
 hand-off early timing models read hold at the scan outputs up to 9.0 ps
