@@ -88,6 +88,7 @@ module bmrx_fec_in (
   logic [3:0]       token_first;
   logic [3:0]       token_last;
   logic [3:0][4:0]  token_words;
+  logic [3:0]       token_closed;
   logic [3:0]       token_accept;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
@@ -106,6 +107,7 @@ module bmrx_fec_in (
       .token_first  (token_first[p]),
       .token_last   (token_last[p]),
       .token_words  (token_words[p]),
+      .token_closed (token_closed[p]),
       .token_accept (token_accept[p])
     );
   end
@@ -146,9 +148,14 @@ module bmrx_fec_in (
 
   // Open item per port (codeword or chunk being filled). A protected burst's
   // header opens a chunk of its own, which its first data word closes.
+  // Grants closed without a burst (status 1 to 3) share a chunk of header and
+  // trailer pairs, which stays open after each trailer until it holds four
+  // pairs, the next header is not of such a grant, or the port's queue runs
+  // short. Grants closed at once thus take a quarter of an entry each.
   logic [3:0]      item_open;
   logic [3:0]      item_fec;
   logic [3:0]      item_header;
+  logic [3:0]      item_pairs;
   logic [3:0][5:0] item_first;
   logic [3:0][5:0] item_block;
   logic [3:0][1:0] item_fill;
@@ -158,15 +165,18 @@ module bmrx_fec_in (
   // Descriptor queue level per port
   logic [3:0][DESC_LW-1:0] desc_level;
   logic [3:0]              desc_space;
+  logic [3:0]              desc_short;
 
   // Space flags are registered from the previous level, and one enqueue may be in
   // the write stage, so two descriptor entries are kept spare
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_space <= 4'd0;
+      desc_short <= 4'd0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         desc_space[p] <= desc_level[p] < DESC_LW'(DESC_DEPTH - 2);
+        desc_short[p] <= desc_level[p] < DESC_LW'(2);
       end
     end
   end
@@ -176,24 +186,37 @@ module bmrx_fec_in (
   // ---------------------------------------------------------------------------
   logic       last_sent;
   logic [1:0] round_robin;
+  logic [3:0] pending;
+  logic [3:0] append;
+  logic [3:0] keep;
+  logic [3:0] stored;
   logic [3:0] need_block;
   logic [3:0] split;
+  logic [3:0] flush;
   logic [3:0] request;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
+      // A chunk of pairs with an even word count ends on a trailer
+      pending[p]    = item_open[p] && item_pairs[p] && !item_words[p][0];
+      append[p]     = pending[p] && token_kind[p] == TOKEN_HEADER && token_closed[p];
+      keep[p]       = item_open[p] && item_pairs[p] && item_words[p] < 5'(CHUNK_WORDS - 2);
       // A protected burst's first data word closes its header chunk and opens
-      // the codeword in a block of its own
-      split[p]      = item_open[p] && !item_fec[p] && token_fec[p] && token_kind[p] == TOKEN_DATA;
+      // the codeword in a block of its own. Any other header closes a chunk of pairs.
+      split[p]      = (item_open[p] && !item_fec[p] && token_fec[p] && token_kind[p] == TOKEN_DATA)
+                   || (pending[p] && token_kind[p] == TOKEN_HEADER && !token_closed[p]);
       need_block[p] = !item_open[p] || item_full[p] || split[p];
+      stored[p]     = !token_fec[p] || (item_open[p] && !item_fec[p]);
       // Headers and trailers of bursts without data are stored in chunks
       case (token_kind[p])
-        TOKEN_HEADER:  request[p] = desc_space[p] && free_any;
+        TOKEN_HEADER:  request[p] = (desc_space[p] || append[p]) && (!need_block[p] || free_any);
         TOKEN_DATA:    request[p] = (!need_block[p] || free_any) && (desc_space[p] || (token_fec[p] && !split[p]));
         TOKEN_PARITY:  request[p] = !token_last[p] || (in_ready && !last_sent && desc_space[p]);
-        default:       request[p] = desc_space[p] && (token_fec[p] || !need_block[p] || free_any);
+        default:       request[p] = (desc_space[p] || keep[p]) && (!stored[p] || !need_block[p] || free_any);
       endcase
-      request[p] = request[p] && token_valid[p];
+      // A chunk of pairs is queued without a token once the readout may need it
+      flush[p]   = pending[p] && desc_short[p] && !token_valid[p];
+      request[p] = (request[p] && token_valid[p]) || flush[p];
     end
   end
 
@@ -225,6 +248,9 @@ module bmrx_fec_in (
   logic        select_chunk;
   logic        select_split;
   logic        select_need;
+  logic        select_token;
+  logic        select_flush;
+  logic        select_keep;
   logic [5:0]  write_block;
   logic [1:0]  write_offset;
   logic [1:0]  write_fill;
@@ -242,6 +268,9 @@ module bmrx_fec_in (
   assign select_chunk = item_open[grant_port] && !item_fec[grant_port];
   assign select_split = split[grant_port];
   assign select_need  = need_block[grant_port];
+  assign select_token = token_valid[grant_port];
+  assign select_flush = grant_any && flush[grant_port];
+  assign select_keep  = keep[grant_port];
   assign write_block  = select_need ? free_block : item_block[grant_port];
   assign write_offset = select_need ? 2'd0 : item_fill[grant_port];
   assign write_fill   = write_offset + 2'd1;
@@ -256,10 +285,10 @@ module bmrx_fec_in (
   logic close_item;
   logic enqueue;
 
-  assign take_header  = grant_any && select_kind == TOKEN_HEADER;
-  assign take_data    = grant_any && select_kind == TOKEN_DATA;
-  assign take_parity  = grant_any && select_kind == TOKEN_PARITY;
-  assign take_trailer = grant_any && select_kind == TOKEN_TRAILER;
+  assign take_header  = grant_any && select_token && select_kind == TOKEN_HEADER;
+  assign take_data    = grant_any && select_token && select_kind == TOKEN_DATA;
+  assign take_parity  = grant_any && select_token && select_kind == TOKEN_PARITY;
+  assign take_trailer = grant_any && select_token && select_kind == TOKEN_TRAILER;
 
   // Words of the pool: data words, every header, and the trailer of a burst
   // whose chunk is still open
@@ -267,20 +296,19 @@ module bmrx_fec_in (
   assign chunk_write  = take_store && !(take_data && select_fec);
 
   // A chunk spans three linked blocks, so it covers nine words. The trailer
-  // ends it, so a grant closed without data takes one block and one
-  // descriptor.
-  assign chunk_close  = chunk_write && (write_words == 5'(CHUNK_WORDS) || take_trailer);
+  // ends it, except in a chunk of pairs with room for another pair.
+  assign chunk_close  = chunk_write && (write_words == 5'(CHUNK_WORDS) || (take_trailer && !(select_open && select_keep)));
   assign chunk_header = select_open && !select_split ? item_header[grant_port] : take_header;
 
   // A protected burst's trailer that meets an open codeword first closes the
   // codeword and stays in its register
   assign close_item = take_trailer && select_fec && select_open && item_fec[grant_port];
   assign enqueue    = (take_trailer && select_fec && !select_chunk) || (take_store && chunk_close)
-                   || (take_parity && select_last) || (take_data && select_split);
+                   || (take_parity && select_last) || ((take_data || take_header) && select_split) || select_flush;
 
   always_comb begin
     token_accept = 4'd0;
-    if (grant_any && !close_item) begin
+    if (grant_any && select_token && !close_item) begin
       token_accept[grant_port] = 1'b1;
     end
   end
@@ -292,23 +320,25 @@ module bmrx_fec_in (
     end
   end
 
-  // Descriptor: kind, then payload {decode, released, block, words}, chunk
-  // {header, trailer, block, words} or trailer {status, phase, mismatches}
-  logic [14:0] descriptor;
+  // Descriptor: pairs flag and kind, then payload {decode, released, block,
+  // words}, chunk {header, trailer, block, words} or trailer {status, phase,
+  // mismatches}
+  logic [15:0] descriptor;
 
   always_comb begin
-    descriptor = {KIND_PAYLOAD, 13'd0};
-    if (chunk_write) begin
-      descriptor = {KIND_CHUNK, chunk_header, take_trailer, select_open ? item_first[grant_port] : write_block,
-                    write_words};
-    end else if (take_data) begin
-      descriptor = {KIND_CHUNK, item_header[grant_port], 1'b0, item_first[grant_port], item_words[grant_port]};
+    descriptor = {1'b0, KIND_PAYLOAD, 13'd0};
+    if (select_split || select_flush) begin
+      descriptor = {item_pairs[grant_port], KIND_CHUNK, item_header[grant_port], item_pairs[grant_port],
+                    item_first[grant_port], item_words[grant_port]};
+    end else if (chunk_write) begin
+      descriptor = {select_open && item_pairs[grant_port], KIND_CHUNK, chunk_header, take_trailer,
+                    select_open ? item_first[grant_port] : write_block, write_words};
     end else if (take_parity) begin
-      descriptor = {KIND_PAYLOAD, 1'b1, 1'b0, item_first[grant_port], item_words[grant_port]};
+      descriptor = {1'b0, KIND_PAYLOAD, 1'b1, 1'b0, item_first[grant_port], item_words[grant_port]};
     end else if (close_item) begin
-      descriptor = {KIND_PAYLOAD, 1'b0, item_fec[grant_port], item_first[grant_port], item_words[grant_port]};
+      descriptor = {1'b0, KIND_PAYLOAD, 1'b0, item_fec[grant_port], item_first[grant_port], item_words[grant_port]};
     end else if (take_trailer) begin
-      descriptor = {KIND_TRAILER, 2'd0, select_data[50:48], select_data[46], select_data[45:39]};
+      descriptor = {1'b0, KIND_TRAILER, 2'd0, select_data[50:48], select_data[46], select_data[45:39]};
     end
   end
 
@@ -330,7 +360,7 @@ module bmrx_fec_in (
       if (take_store) begin
         item_open[grant_port] <= !chunk_close;
       end
-      if ((take_parity && select_last) || close_item) begin
+      if ((take_parity && select_last) || close_item || select_flush) begin
         item_open[grant_port] <= 1'b0;
       end
     end
@@ -346,6 +376,7 @@ module bmrx_fec_in (
       item_header[grant_port] <= chunk_header;
       if (!select_open || select_split) begin
         item_first[grant_port] <= write_block;
+        item_pairs[grant_port] <= take_header && token_closed[grant_port];
       end
     end
     if (take_store && select_need && select_open && !select_split) begin
@@ -365,7 +396,7 @@ module bmrx_fec_in (
   logic        stage_first;
   logic        stage_last;
   logic [4:0]  stage_words;
-  logic [14:0] stage_descriptor;
+  logic [15:0] stage_descriptor;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -410,7 +441,7 @@ module bmrx_fec_in (
   assign in_words = stage_words;
 
   // Descriptor queue of each port: a head register and the rows behind it
-  logic [3:0][14:0] desc_head;
+  logic [3:0][15:0] desc_head;
   logic [3:0]       head_valid;
   logic [3:0]       head_decode;
   logic [3:0]       desc_pop;
@@ -421,14 +452,14 @@ module bmrx_fec_in (
     logic [$clog2(ROWS)-1:0]   desc_write;
     logic [$clog2(ROWS)-1:0]   desc_read;
     logic [$clog2(ROWS+1)-1:0] row_level;
-    logic [14:0]               row_head;
+    logic [15:0]               row_head;
     logic                      desc_push;
     logic                      head_load;
     logic                      head_enable;
     logic                      row_push;
     logic                      row_pop;
     logic                      head_clk;
-    logic [14:0]               head_q;
+    logic [15:0]               head_q;
     logic                      head_valid_q;
 
     assign desc_push = write_enqueue && stage_port == 2'(p);
@@ -458,7 +489,7 @@ module bmrx_fec_in (
     );
 
     bmrx_regfile #(
-      .WIDTH (15),
+      .WIDTH (16),
       .DEPTH (ROWS)
     ) u_store_desc (
       .clk     (clk),
@@ -502,7 +533,7 @@ module bmrx_fec_in (
   // ---------------------------------------------------------------------------
   logic        read_busy;
   logic [1:0]  read_port;
-  logic [14:0] read_descriptor;
+  logic [15:0] read_descriptor;
   logic [5:0]  read_block;
   logic [1:0]  read_offset;
   logic [4:0]  read_index;
@@ -514,6 +545,7 @@ module bmrx_fec_in (
   logic        read_released;
   logic        read_header;
   logic        read_trailer;
+  logic        read_pairs;
   logic [4:0]  read_words;
   logic        read_payload;
 
@@ -524,6 +556,7 @@ module bmrx_fec_in (
   assign read_released = read_kind == KIND_PAYLOAD && read_descriptor[11];
   assign read_header   = read_kind == KIND_CHUNK && read_descriptor[12];
   assign read_trailer  = read_kind == KIND_CHUNK && read_descriptor[11];
+  assign read_pairs    = read_descriptor[15];
   assign read_words    = read_descriptor[4:0];
 
   logic [1:0]  output_level;
@@ -550,7 +583,7 @@ module bmrx_fec_in (
   // the read position loads from registers. The choice with the read position
   // behind it was 251 ps short at placement (clk_core, SS).
   logic        next_valid;
-  logic [14:0] next_descriptor;
+  logic [15:0] next_descriptor;
   logic [1:0]  next_port;
   logic        next_decode;
 
@@ -766,7 +799,8 @@ module bmrx_fec_in (
   );
 
   always_ff @(posedge stage1_clk) begin
-    stage1_kind     <= read_header && read_index == 5'd0 ? KIND_HEADER
+    stage1_kind     <= read_pairs                         ? (read_index[0] ? KIND_TRAILER : KIND_HEADER)
+                     : read_header && read_index == 5'd0 ? KIND_HEADER
                      : read_trailer && last_word          ? KIND_TRAILER
                      : read_payload                       ? KIND_PAYLOAD : read_kind;
     stage1_port     <= read_port;
@@ -853,17 +887,17 @@ module bmrx_fec_in (
     for (int p = 0; p < PORTS; p++) begin
       if (token_valid[p] && need_block[p] && !free_any
           && (token_kind[p] == TOKEN_DATA || token_kind[p] == TOKEN_HEADER
-              || (!token_fec[p] && token_kind[p] == TOKEN_TRAILER))) begin
+              || (stored[p] && token_kind[p] == TOKEN_TRAILER))) begin
         space_blocked = 1'b1;
       end
       if (token_valid[p] && token_kind[p] == TOKEN_PARITY && token_last[p] && !in_ready) begin
         parity_blocked = 1'b1;
       end
       case (token_kind[p])
-        TOKEN_HEADER:  queue_held[p] = !desc_space[p];
+        TOKEN_HEADER:  queue_held[p] = !desc_space[p] && !append[p];
         TOKEN_DATA:    queue_held[p] = !desc_space[p] && (!token_fec[p] || split[p]);
         TOKEN_PARITY:  queue_held[p] = token_last[p] && !desc_space[p];
-        default:       queue_held[p] = !desc_space[p];
+        default:       queue_held[p] = !desc_space[p] && !keep[p];
       endcase
       queue_held[p] = queue_held[p] && token_valid[p];
     end

@@ -18,6 +18,7 @@ module bmrx_fec_port (
   output logic        token_first,
   output logic        token_last,
   output logic [4:0]  token_words,
+  output logic        token_closed,
   input  logic        token_accept
 );
 
@@ -30,7 +31,8 @@ module bmrx_fec_port (
   localparam logic [1:0] TOKEN_PARITY  = 2'd2;
   localparam logic [1:0] TOKEN_TRAILER = 2'd3;
 
-  localparam logic [2:0] STATUS_CUT    = 3'd5;
+  localparam logic [2:0] STATUS_DISABLED = 3'd3;
+  localparam logic [2:0] STATUS_CUT      = 3'd5;
 
   logic        in_burst;
   logic [1:0]  entry_count;
@@ -52,6 +54,8 @@ module bmrx_fec_port (
   logic        cut_request;
   logic        cut_pending;
   logic        cut;
+  logic        token_busy;
+  logic        header_wait;
 
   assign entry_kind  = rxf_data[17:16];
   assign entry_word  = {assembly, rxf_data[15:0]};
@@ -66,7 +70,7 @@ module bmrx_fec_port (
   // arbiter, so the cut is held until the register is free. A START met inside
   // a burst cuts it as well, so it never joins the open burst.
   assign cut_request = in_burst && (!rx_up || (rxf_valid && start_entry));
-  assign cut         = cut_pending && !token_valid;
+  assign cut         = cut_pending && !token_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,7 +84,7 @@ module bmrx_fec_port (
 
   // A completing entry waits for a free token register, so nothing popped is
   // dropped. Entries also wait while a cut is owed.
-  assign rxf_pop = rx_up && rxf_valid && !cut_request && !cut_pending && (!completes || !token_valid);
+  assign rxf_pop = rx_up && rxf_valid && !cut_request && !cut_pending && (!completes || !token_busy);
 
   // Word classification
   logic        first_word;
@@ -189,17 +193,45 @@ module bmrx_fec_port (
     assembly <= entry_word[47:0];
   end
 
-  // Token register
+  // Token register. A header is offered only once the entry behind it is
+  // seen, so that a grant closed without a burst (status 1 to 3) is known as
+  // such and its header and trailer can share a chunk with its neighbours.
+  // A cut resolves a waiting header as well, since no entry may follow.
+  logic header_seen;
+
+  assign token_busy  = token_valid || header_wait;
+  assign header_seen = header_wait && (cut_request || cut_pending || (rx_up && rxf_valid));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       token_valid <= 1'b0;
+      header_wait <= 1'b0;
     end else if (token_accept) begin
       token_valid <= 1'b0;
+    end else if (header_seen) begin
+      token_valid <= 1'b1;
+      header_wait <= 1'b0;
     end else if (cut) begin
       token_valid <= 1'b1;
     end else if (rxf_pop && completes) begin
-      token_valid <= in_burst ? end_entry || word_keep : 1'b1;
+      token_valid <= in_burst && (end_entry || word_keep);
+      header_wait <= !in_burst;
     end
+  end
+
+  // Closed grant: the header is followed at once by a trailer of status 1 to 3
+  logic closed_clk;
+
+  bmrx_clock_gate u_closed_gate (
+    .clk         (clk),
+    .enable      (header_seen),
+    .test_enable (test_en),
+    .gclk        (closed_clk)
+  );
+
+  always_ff @(posedge closed_clk) begin
+    token_closed <= !cut_request && !cut_pending && end_entry
+                 && rxf_data[2:0] != 3'd0 && rxf_data[2:0] <= STATUS_DISABLED;
   end
 
   // Token contents, loaded through one clock gate
