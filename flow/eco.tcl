@@ -4,10 +4,11 @@
 
 source flow/settings.tcl
 
-# The stage runs as a chain of sessions. Each repair session loads one mode
-# and one corner, since neither can be unloaded for the next: setup and slew
-# are repaired at SS, hold at FF. A route session then routes the nets that
-# the repairs opened, and check sessions time the routed result.
+# The stage runs as a chain of sessions. A trim session first slows the
+# earliest leaves of clk_core and clk_rx at SS. Each repair session loads one
+# mode and one corner, since neither can be unloaded for the next: setup and
+# slew are repaired at SS, hold at FF. A route session then routes the nets
+# that the repairs opened, and check sessions time the routed result.
 set step   $::env(ECO_STEP)
 set input  $build_dir/$::env(ECO_INPUT)
 set report $report_dir/5_3_eco.rpt
@@ -17,10 +18,10 @@ set corners {ss ff}
 if {[regexp {^(check_)?([a-z]+)_([a-z]+)$} $step -> check mode corner]
     && $mode in $modes && $corner in $corners} {
     set kind [expr {$check ne "" ? "check" : "repair"}]
-} elseif {$step in {extract route}} {
+} elseif {$step in {extract trim route}} {
     set kind $step
 } else {
-    error "ECO_STEP is $step, not extract, route, MODE_CORNER or check_MODE_CORNER"
+    error "ECO_STEP is $step, not extract, trim, route, MODE_CORNER or check_MODE_CORNER"
 }
 if {![file readable $input]} {
     error "cannot read the ECO input $input"
@@ -163,6 +164,10 @@ if {$kind eq "route"} {
 # Timing views and parasitics
 # ------------------------------------------------------------------------------
 
+if {$kind eq "trim"} {
+    set mode   func
+    set corner ss
+}
 source $platform_dir/liberty_suppressions.tcl
 read_timing_views $corner
 set_wire_estimates
@@ -187,6 +192,20 @@ proc load_parasitics {spef_file} {
         est::estimate_parasitic_net $net
     }
     est::set_parasitics_src detailed_routing
+    budget_ports
+}
+
+# A port's budget counts from the register whose clock arrives nearest the
+# mean, chosen as the constraints are read, which is before the parasitics
+# are in. The port budgets are set again once they are, as sign-off sets
+# them on its own extraction.
+proc budget_ports {} {
+    foreach name {rx_clock core_clock fab_clock test_clock} {
+        if {![info exists ::$name]} {
+            error "constraints/bmrx_$::mode.sdc sets no $name"
+        }
+    }
+    uplevel #0 [list source constraints/bmrx_ports.sdc]
 }
 
 proc record_slack {label} {
@@ -199,6 +218,113 @@ if {![grt::have_routes]} {
 }
 if {![file readable [spef_of $input]]} {
     error "cannot read the parasitics [spef_of $input]"
+}
+
+# ------------------------------------------------------------------------------
+# Skew trim at SS
+# ------------------------------------------------------------------------------
+
+# The sinks are those of the own clock check (scripts/clock_tree_check.tcl),
+# whose limit is 80 ps. While a tree's spread of late arrivals exceeds
+# skew_target, each leaf buffer that clocks a sink earlier than the latest
+# arrival less skew_target is swapped for the same cell in the next slower
+# flavour, which has the same footprint and pins, so no wire changes. The
+# repair sessions that follow see the trimmed tree.
+if {$kind eq "trim"} {
+    source scripts/timing_session.tcl
+    load_parasitics [spef_of $input]
+    set output $build_dir/$::env(ECO_OUTPUT)
+    set skew_target 74.0
+    set step_room   10.0
+    set slower      {SL L L R}
+
+    proc clock_sinks {clock} {
+        set found {}
+        foreach cell [all_registers -cells] {
+            if {[regexp {^(u_occ_core|u_occ_rx|u_fab_mux)/} [get_full_name $cell]]} {
+                continue
+            }
+            foreach pin [get_pins -of_objects $cell] {
+                if {![get_property $pin is_clock]} {
+                    continue
+                }
+                foreach sink_clock [get_property $pin clocks] {
+                    if {[get_name $sink_clock] eq $clock} {
+                        dict set found [get_full_name $pin] [lindex [rise_arrival $pin $clock] 1]
+                    }
+                }
+            }
+        }
+        if {[dict size $found] == 0} {
+            error "$clock reaches no register"
+        }
+        return $found
+    }
+
+    foreach clock {clk_core clk_rx} {
+        for {set round 1} {$round <= 6} {incr round} {
+            set sinks  [clock_sinks $clock]
+            set times  [lsort -real [dict values $sinks]]
+            set latest [lindex $times end]
+            set skew   [expr {$latest - [lindex $times 0]}]
+            record [format "trim     %-8s round %d  insertion %6.1f ps  skew %6.1f ps" $clock $round $latest $skew]
+            if {$skew <= $skew_target} {
+                break
+            }
+
+            # Leaf buffers of the early sinks, each swapped for its next slower
+            # flavour only if it drives sinks alone and all of them stay
+            # step_room clear of the latest arrival
+            set leaves {}
+            dict for {name time} $sinks {
+                if {$time >= $latest - $skew_target} {
+                    continue
+                }
+                set net [get_nets -of_objects [get_pins $name]]
+                foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+                    dict set leaves [get_full_name [get_cells -of_objects $driver]] $net
+                }
+            }
+            set swapped 0
+            dict for {leaf net} $leaves {
+                set master [get_property [get_cells $leaf] ref_name]
+                if {![regexp {^(BUF\S+_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} {
+                    record "trim     $leaf ($master) left alone: not a buffer of a faster flavour"
+                    continue
+                }
+                set last 0.0
+                set inner 0
+                foreach load [get_pins -of_objects $net -filter "direction == input"] {
+                    set load_name [get_full_name $load]
+                    if {[dict exists $sinks $load_name]} {
+                        set last [expr {max($last, [dict get $sinks $load_name])}]
+                    } else {
+                        set inner 1
+                    }
+                }
+                if {$inner} {
+                    record "trim     $leaf left alone: it drives more than the tree's sinks"
+                    continue
+                }
+                if {$last + $step_room > $latest} {
+                    record [format "trim     %s left alone: a sink at %.1f ps" $leaf $last]
+                    continue
+                }
+                set target $stem[dict get $slower $flavour]
+                replace_cell $leaf $target
+                record [format "trim     %s %s -> %s, latest sink %.1f ps" $leaf $master $target $last]
+                incr swapped
+            }
+            if {$swapped == 0} {
+                record "trim     $clock: no leaf buffer can be slowed"
+                break
+            }
+        }
+    }
+    write_db $output
+    file copy -force [spef_of $input] [spef_of $output]
+    close $channel
+    exit
 }
 
 if {$kind eq "check"} {

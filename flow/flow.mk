@@ -173,14 +173,16 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_BUILD)/stamps/route.sum
 	@mkdir -p $(FLOW_LOGS)
 	$(FLOW_OPENROAD) flow/route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1 || { tail -40 $(FLOW_LOGS)/5_2_route.log; exit 1; }
 
-# Setup and slew are repaired at SS and hold at FF, one mode and one corner
-# a session, and a last session routes the nets that the repairs opened. Each
-# session reads the parasitics extracted from its input database, and the
-# check sessions time the routed result. Only the routing session uses the
-# full thread count. The six check sessions only read the routed database
-# (about 5 GB each) and run side by side, two threads each.
+# The earliest clock leaves are slowed first. Setup and slew are repaired at
+# SS and hold at FF, one mode and one corner a session, and a last session
+# routes the nets that the repairs opened. Each session reads the parasitics
+# extracted from its input database, and the check sessions time the routed
+# result. Only the routing session uses the full thread count. The six check
+# sessions only read the routed database (about 5 GB each) and run side by
+# side, two threads each.
 ECO_STEPS := extract:5_2_route.odb:5_2_route.spef \
-             func_ss:5_2_route.odb:5_3_eco_func_ss.odb \
+             trim:5_2_route.odb:5_3_eco_trim.odb \
+             func_ss:5_3_eco_trim.odb:5_3_eco_func_ss.odb \
              func_ff:5_3_eco_func_ss.odb:5_3_eco_func_ff.odb \
              capture_ss:5_3_eco_func_ff.odb:5_3_eco_capture_ss.odb \
              capture_ff:5_3_eco_capture_ss.odb:5_3_eco_capture_ff.odb \
