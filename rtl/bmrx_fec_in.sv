@@ -68,9 +68,11 @@ module bmrx_fec_in (
   localparam logic [1:0] KIND_HEADER   = 2'd0;
   localparam logic [1:0] KIND_PAYLOAD  = 2'd1;
   localparam logic [1:0] KIND_TRAILER  = 2'd2;
-  // Descriptor kind only: a chunk of pool words whose first word may be a
-  // header and whose last word may be a trailer
+  // Descriptor kinds only: a chunk of pool words whose first word may be a
+  // header and whose last word may be a trailer, and a chunk of header and
+  // trailer pairs
   localparam logic [1:0] KIND_CHUNK    = 2'd3;
+  localparam logic [1:0] KIND_PAIRS    = 2'd0;
 
   // Words 0 to 127 are the pool rows and 128 to 191 the overflow buffer, so
   // block 42 spans both
@@ -320,25 +322,25 @@ module bmrx_fec_in (
     end
   end
 
-  // Descriptor: pairs flag and kind, then payload {decode, released, block,
-  // words}, chunk {header, trailer, block, words} or trailer {status, phase,
+  // Descriptor: kind, then payload {decode, released, block, words}, chunk
+  // or pairs {header, trailer, block, words} or trailer {status, phase,
   // mismatches}
-  logic [15:0] descriptor;
+  logic [14:0] descriptor;
 
   always_comb begin
-    descriptor = {1'b0, KIND_PAYLOAD, 13'd0};
+    descriptor = {KIND_PAYLOAD, 13'd0};
     if (select_split || select_flush) begin
-      descriptor = {item_pairs[grant_port], KIND_CHUNK, item_header[grant_port], item_pairs[grant_port],
-                    item_first[grant_port], item_words[grant_port]};
+      descriptor = {item_pairs[grant_port] ? KIND_PAIRS : KIND_CHUNK, item_header[grant_port],
+                    item_pairs[grant_port], item_first[grant_port], item_words[grant_port]};
     end else if (chunk_write) begin
-      descriptor = {select_open && item_pairs[grant_port], KIND_CHUNK, chunk_header, take_trailer,
+      descriptor = {select_open && item_pairs[grant_port] ? KIND_PAIRS : KIND_CHUNK, chunk_header, take_trailer,
                     select_open ? item_first[grant_port] : write_block, write_words};
     end else if (take_parity) begin
-      descriptor = {1'b0, KIND_PAYLOAD, 1'b1, 1'b0, item_first[grant_port], item_words[grant_port]};
+      descriptor = {KIND_PAYLOAD, 1'b1, 1'b0, item_first[grant_port], item_words[grant_port]};
     end else if (close_item) begin
-      descriptor = {1'b0, KIND_PAYLOAD, 1'b0, item_fec[grant_port], item_first[grant_port], item_words[grant_port]};
+      descriptor = {KIND_PAYLOAD, 1'b0, item_fec[grant_port], item_first[grant_port], item_words[grant_port]};
     end else if (take_trailer) begin
-      descriptor = {1'b0, KIND_TRAILER, 2'd0, select_data[50:48], select_data[46], select_data[45:39]};
+      descriptor = {KIND_TRAILER, 2'd0, select_data[50:48], select_data[46], select_data[45:39]};
     end
   end
 
@@ -396,7 +398,7 @@ module bmrx_fec_in (
   logic        stage_first;
   logic        stage_last;
   logic [4:0]  stage_words;
-  logic [15:0] stage_descriptor;
+  logic [14:0] stage_descriptor;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -441,7 +443,7 @@ module bmrx_fec_in (
   assign in_words = stage_words;
 
   // Descriptor queue of each port: a head register and the rows behind it
-  logic [3:0][15:0] desc_head;
+  logic [3:0][14:0] desc_head;
   logic [3:0]       head_valid;
   logic [3:0]       head_decode;
   logic [3:0]       desc_pop;
@@ -452,14 +454,14 @@ module bmrx_fec_in (
     logic [$clog2(ROWS)-1:0]   desc_write;
     logic [$clog2(ROWS)-1:0]   desc_read;
     logic [$clog2(ROWS+1)-1:0] row_level;
-    logic [15:0]               row_head;
+    logic [14:0]               row_head;
     logic                      desc_push;
     logic                      head_load;
     logic                      head_enable;
     logic                      row_push;
     logic                      row_pop;
     logic                      head_clk;
-    logic [15:0]               head_q;
+    logic [14:0]               head_q;
     logic                      head_valid_q;
 
     assign desc_push = write_enqueue && stage_port == 2'(p);
@@ -489,7 +491,7 @@ module bmrx_fec_in (
     );
 
     bmrx_regfile #(
-      .WIDTH (16),
+      .WIDTH (15),
       .DEPTH (ROWS)
     ) u_store_desc (
       .clk     (clk),
@@ -533,7 +535,7 @@ module bmrx_fec_in (
   // ---------------------------------------------------------------------------
   logic        read_busy;
   logic [1:0]  read_port;
-  logic [15:0] read_descriptor;
+  logic [14:0] read_descriptor;
   logic [5:0]  read_block;
   logic [1:0]  read_offset;
   logic [4:0]  read_index;
@@ -551,12 +553,12 @@ module bmrx_fec_in (
 
   // Payload and chunk descriptors are read from the pool
   assign read_kind     = read_descriptor[14:13];
-  assign read_payload  = read_descriptor[13];
+  assign read_payload  = read_kind != KIND_TRAILER;
   assign read_decode   = read_kind == KIND_PAYLOAD && read_descriptor[12];
   assign read_released = read_kind == KIND_PAYLOAD && read_descriptor[11];
   assign read_header   = read_kind == KIND_CHUNK && read_descriptor[12];
   assign read_trailer  = read_kind == KIND_CHUNK && read_descriptor[11];
-  assign read_pairs    = read_descriptor[15];
+  assign read_pairs    = read_kind == KIND_PAIRS;
   assign read_words    = read_descriptor[4:0];
 
   logic [1:0]  output_level;
@@ -583,7 +585,7 @@ module bmrx_fec_in (
   // the read position loads from registers. The choice with the read position
   // behind it was 251 ps short at placement (clk_core, SS).
   logic        next_valid;
-  logic [15:0] next_descriptor;
+  logic [14:0] next_descriptor;
   logic [1:0]  next_port;
   logic        next_decode;
 
