@@ -1433,7 +1433,8 @@ module bmrx_tb;
     for (int p = 0; p < 4; p++) begin
       reg_read(REG_PORT_STAT + 12'(4 * p), value);
       if (value[15:0] > 16'(stat_bursts[p]) || value[15:0] < 16'(stat_bursts[p] - stat_slack[p])
-          || value[23:16] != 8'(stat_late[p]) || value[31:24] != 8'(stat_lost[p]))
+          || value[23:16] != 8'((stat_late[p] > 255) ? 255 : stat_late[p])
+          || value[31:24] != 8'((stat_lost[p] > 255) ? 255 : stat_lost[p]))
         fail($sformatf("PORT_STAT %0d: bursts %0d late %0d lost %0d, expected bursts %0d (-%0d) late %0d lost %0d",
                        p, value[15:0], value[23:16], value[31:24], stat_bursts[p], stat_slack[p], stat_late[p], stat_lost[p]));
     end
@@ -2193,7 +2194,7 @@ module bmrx_tb;
   // ---------------------------------------------------------------------------
   task automatic test_overload();
     burst b;
-    watchdog_ns = 120000.0;
+    watchdog_ns = 200000.0;
     mac_mode = 0;
     bring_up(2000);
     wait_frame();
@@ -2244,6 +2245,8 @@ module bmrx_tb;
     overload_empty_behind();
     overload_back_to_back();
     overload_pool_full();
+    overload_late_flood();
+    overload_late_flood_all();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2522,12 +2525,13 @@ module bmrx_tb;
     return first_bit + b.preamble_bits + 64 + 64 * line_words_of(b.length, prof_fec[ctx_profile[b.port][b.onu]]) - 1;
   endfunction
 
-  // Step one of the cases, each lane's last line bit
-  function automatic void lanes_ahead(int length, output longint last [4]);
+  // Step one of the cases, each lane's last line bit. Lanes arm in cycle 80
+  // and the late lane in its own cycle.
+  function automatic void lanes_ahead(int length, output longint last [4], input int late = 0, input int late_arm = 82);
     burst   b;
     longint first_bit;
     for (int p = 0; p < 4; p++) begin
-      first_bit = (p == 0) ? 83 * 16 : 81 * 16;
+      first_bit = longint'((p == late) ? late_arm + 1 : 81) * 16;
       b = case_burst(p, 0, first_bit, length, PREAMBLE_BITS);
       for (int j = 0; j < (length + CW_DATA_WORDS - 1) / CW_DATA_WORDS; j++)
         b.plan_errors.push_back(16);
@@ -2596,7 +2600,8 @@ module bmrx_tb;
     if (!beyond && decoded + released < codewords)
       fail($sformatf("%s: %0d of %0d codewords decoded", name, decoded, codewords));
     if (dropped > 0)
-      fail($sformatf("%s: %0d bursts with lane status 4 with the MAC always ready", name, dropped));
+      fail($sformatf("%s: %0d bursts with lane status 4 with the MAC %s", name, dropped,
+                     (mac_mode == 0) ? "always ready" : "at its least rate"));
     if (wrong + missing > 0)
       fail($sformatf("%s: %0d grants closed with a wrong lane status, %0d without trailer", name, wrong, missing));
     queued.delete();
@@ -2837,6 +2842,124 @@ module bmrx_tb;
                      released, codewords));
     queued_outcome("overload_pool_full", 1'b1);
     check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Late grants behind a codeword that waits for the solver
+  // ---------------------------------------------------------------------------
+  // Every lane arms a burst of a full and a two-word codeword, each with 16
+  // errors, in cycle 80, and the late lane in cycle 83, so that the late lane's
+  // short codeword is solved last. A flooded lane then gets grants of the
+  // unprotected ONU armed in consecutive cycles from 20 cycles into its own
+  // burst. The lane closes each of them as late once the burst has ended, one
+  // every 8 receive cycles, and then receives a burst of 16 words armed right
+  // after the last of them. The MAC pauses for 40 cycles and is ready for the
+  // next 69, its least rate, from the case's first allocation to its last
+  // trailer. One such group a frame is far inside the sustained limit, so
+  // every codeword must be decoded, none released and no word dropped.
+  //
+  // The group is repeated in six frames. Each frame moves the MAC's pauses by
+  // 29 cycles against the group, because the outcome depends on where a pause
+  // falls in the codeword's wait.
+  localparam int FLOOD_CLOSE_CYCLES = 8;
+  localparam int FLOOD_FRAMES       = 6;
+
+  // Late grants that a flooded lane closed before its last codeword left, the
+  // first in the third cycle after the burst's last bit
+  function automatic int flood_closed(burst ahead, int count);
+    longint last_cycle;
+    real    out_ns;
+    int     closed;
+    last_cycle = (ahead.start_bit + ahead.total_bits - 1) / 16;
+    out_ns = ahead.cw_out_ns[ahead.cw_out_ns.size() - 1];
+    closed = 0;
+    for (int j = 0; j < count; j++)
+      if (out_ns < 0.0 || line_bit_ns(16 * (last_cycle + 3 + FLOOD_CLOSE_CYCLES * j)) < out_ns)
+        closed++;
+    return closed;
+  endfunction
+
+  task automatic late_flood(string name, int late, int count [4], int last_arm [4]);
+    int     arm;
+    int     cw;
+    int     closed;
+    int     closed_min;
+    int     closed_max;
+    real    wait_ns;
+    real    wait_min;
+    real    wait_max;
+    int     first [$];
+    longint ends [4];
+    burst   ahead;
+    burst   b;
+    prof_program(0, DELIMITER[0], 0, 3, 1'b1);
+    mac_pause_min = MAC_PAUSE_LONGEST;
+    mac_pause_max = MAC_PAUSE_LONGEST;
+    mac_mode = 4;
+    for (int f = 0; f < FLOOD_FRAMES; f++) begin
+      wait_frame();
+      first.push_back(queued.size());
+      lanes_ahead(29, ends, late, 83);
+      for (int p = 0; p < 4; p++) begin
+        if (count[p] == 0)
+          continue;
+        arm = ((p == late) ? 83 : 80) + 20;
+        for (int j = 0; j < count[p]; j++) begin
+          b = case_burst(p, 1, longint'(arm + j + 1) * 16, rand_range(1, 20), PREAMBLE_BITS);
+          b.planned_late = 1'b1;
+          offer(b);
+          queued.push_back(b);
+        end
+        b = case_burst(p, 1, longint'(last_arm[p] + 1) * 16, 16, PREAMBLE_BITS);
+        offer(b);
+        queued.push_back(b);
+      end
+    end
+    wait_frame();
+    drain(4000.0);
+
+    // Wait of each flooded lane's last codeword, and the late grants behind it
+    for (int p = 0; p < 4; p++) begin
+      if (count[p] == 0)
+        continue;
+      wait_min   = 1.0e9;
+      wait_max   = 0.0;
+      closed_min = count[p];
+      closed_max = 0;
+      foreach (first[f]) begin
+        ahead   = queued[first[f] + p];
+        cw      = ahead.cw_end_bit.size() - 1;
+        wait_ns = ahead.cw_out_ns[cw] - line_bit_ns(ahead.cw_end_bit[cw]);
+        closed  = flood_closed(ahead, count[p]);
+        wait_min   = (wait_ns < wait_min) ? wait_ns : wait_min;
+        wait_max   = (wait_ns > wait_max) ? wait_ns : wait_max;
+        closed_min = (closed < closed_min) ? closed : closed_min;
+        closed_max = (closed > closed_max) ? closed : closed_max;
+      end
+      note($sformatf("%s: lane %0d's last codeword out %0.1f to %0.1f ns after its last bit, %0d to %0d of its %0d late grants closed by then",
+                     name, p, wait_min, wait_max, closed_min, closed_max, count[p]));
+    end
+    queued_outcome($sformatf("%s: %0d frames", name, FLOOD_FRAMES), 1'b0);
+    mac_mode = 0;
+    prof_program(0, DELIMITER[0], run_threshold[0], run_window[0], run_fec[0]);
+    check_counters();
+  endtask
+
+  // Lane 2 alone is flooded with 22 late grants
+  task automatic overload_late_flood();
+    int count    [4] = '{0, 0, 22, 0};
+    int last_arm [4] = '{0, 0, 426, 0};
+    note("overload_late_flood: lane 2 ends its codeword last, then closes late grants, the MAC at its least rate");
+    change_frame_len(3200);
+    late_flood("overload_late_flood", 2, count, last_arm);
+  endtask
+
+  // Every lane is flooded behind its own codeword, which loads the pool too
+  task automatic overload_late_flood_all();
+    int count    [4] = '{20, 20, 23, 24};
+    int last_arm [4] = '{410, 406, 431, 440};
+    note("overload_late_flood_all: every lane closes late grants behind its codeword, the MAC at its least rate");
+    late_flood("overload_late_flood_all", 0, count, last_arm);
   endtask
 
   // ---------------------------------------------------------------------------
