@@ -586,10 +586,10 @@ The slave answers as follows:
   cycles. Trailers follow each other that closely only after they have
   queued behind a MAC stall or behind a codeword that waits for the decoder,
   and at most 31 of one port can queue, 4 in the receive FIFO and 27 in the
-  FEC intake (26 descriptor entries, each holding at most one trailer, and
-  the token register). Because the arbiter reserves no cycle for register
-  commands, the
-  wait ends only when these requests leave a cycle free. If the bursts of
+  FEC intake (26 descriptor entries, each holding at most one trailer of a
+  received burst, and the token register). Because the arbiter reserves no
+  cycle for register commands, the wait ends only when these requests leave
+  a cycle free. If the bursts of
   every lane carry a preamble of at least 64 bits, a lane receives at most
   one burst every 11 receive cycles. The queues then drain, w is at most
   1,283, and a context command takes at most 520 wait states. For shorter

@@ -453,8 +453,10 @@ port's items in line order: chunks of pool words, codewords and trailers. A
 burst's header opens a chunk. An unprotected burst's chunks carry the header
 first, then the data words and the trailer last. A protected burst's first
 data word closes the header's chunk and starts its first codeword, and its
-trailer follows the last codeword as an item of its own. A grant that closes
-without data leaves one chunk of two words, the header and the trailer. The
+trailer follows the last codeword as an item of its own. A burst of length 0
+leaves one chunk of two words, the header and the trailer. A grant closed
+without a burst (status 1 to 3) leaves its header and trailer as a pair in a
+chunk of pairs, which takes up to four such grants in a row. The
 readout serves the ports in
 turn and takes a port's head item once it can be read: a chunk or a trailer
 at once, and a codeword when the
@@ -563,16 +565,18 @@ exactly nine blocks. A header is stored as grant word 0 without the profile
 bits 63:55. An unprotected burst is stored as its header, its data words and
 its trailer word, split into chunks of up to 9 words, so a burst of up to 7
 words is one chunk and a one-word burst takes one block. A protected burst's
-header takes a block of its own, and a grant closed without data stores its
-header and trailer in one block. A block returns to the free list once the
-readout has passed it. The stores of bmrx_fec_in are listed below.
+header takes a block of its own, and a burst of length 0 stores its header
+and trailer in one block. Grants closed without a burst store their headers
+and trailers as pairs, up to four pairs in a chunk of three blocks. A block
+returns to the free list once the readout has passed it. The stores of
+bmrx_fec_in are listed below.
 
 =================  =========================  ==========================================================
 Store              Size                       Content
 =================  =========================  ==========================================================
 codeword pool      u_cw, 128 words            data words of codewords, and the words of chunks
 overflow buffer    64 words                   the same, at block addresses 128 to 191
-descriptor queues  4 x 26 entries of 15 bits  one per chunk, codeword and trailer of a port
+descriptor queues  4 x 26 entries of 15 bits  one per chunk, chunk of pairs, codeword and trailer of a port
 output queue       3 entries of 76 bits       words ready for the formatter
 =================  =========================  ==========================================================
 
@@ -583,6 +587,15 @@ port does not wait on the row multiplexer. A chunk's
 descriptor holds its first block, its word count and two flags, set when its
 first word is a header and when its last word is a trailer. The readout
 passes those words to the formatter as a header and a trailer.
+
+A port's parser offers a header only once it has seen the receive FIFO entry
+behind it, so it knows whether a trailer of status 1 to 3 follows at once.
+Such a header joins the port's open chunk of pairs, whose descriptor has a
+kind of its own, and the readout passes that chunk's words as header and
+trailer in turn. The chunk stays open after each trailer. Its descriptor is
+queued when the chunk holds four pairs, when a header of another kind
+arrives, or when the port's queue holds fewer than two entries, since the
+readout can then reach it.
 
 The sizing case is the rated load, in which four ports send aligned,
 back-to-back bursts of four full codewords, every codeword with errors. A
@@ -626,37 +639,50 @@ cycles after it completes and is read about 65 cycles later, which the
 overload run measures as 275 ns from its last line bit to its first word at
 the MAC. A MAC pause of 40 cycles (interface specification, section 6.5)
 adds up to 40 ns, so the port's later items arrive over at most 315 ns.
-Items of a port start at least 11 receive cycles (176 line bits) apart. A
-grant closed with status 1 frees the lane 4 x window + 11 cycles after its
-arm cycle, and a received burst has a guard of at least 48 bits (the lane is
-idle again only in the fourth cycle after the last delimiter bit), a
-preamble of at least 64 and the 64-bit delimiter. The table gives the cost
-of each item, with fractions rounded up.
+The counts below rest on that wait. With the MAC pausing 40 cycles in every
+109, its least rate, waits are longer: the overload run's
+overload_late_flood_all measures up to 429 ns, for which the densest cases
+below would need about 32 descriptor entries.
+Items of a port start at least 11 receive cycles (176 line bits) apart, but
+for grants closed at once. A grant closed with status 1 frees the lane
+4 x window + 11 cycles after its arm cycle, and a received burst has a guard
+of at least 48 bits (the lane is idle again only in the fourth cycle after
+the last delimiter bit), a preamble of at least 64 and the 64-bit delimiter.
+A grant closed at once, late (status 2) or on a disabled lane (status 3),
+takes the lane 8 receive cycles (128 line bits), in which it writes the
+grant's four START entries and its END entry. The table gives the cost of
+each item, with fractions rounded up. Grants closed without a burst share
+chunks of pairs when they follow each other, and cost the larger figures
+when each stands alone between other items.
 
-==========================================  ==================  ============  ===========================
-Item                                        Descriptor entries  Blocks        Shortest at the line (bits)
-==========================================  ==================  ============  ===========================
-grant closed without data, any profile      1                   1             176
-protected burst of one codeword of w words  3                   1 + w/3       176 + 64 x (w + 4)
-unprotected burst of w words                (w + 2)/9           (w + 2)/3     176 + 64 x w
-==========================================  ==================  ============  ===========================
+============================================  ==================  ============  ===========================
+Item                                          Descriptor entries  Blocks        Shortest at the line (bits)
+============================================  ==================  ============  ===========================
+grant closed at once (status 2 or 3)          1/4, alone 1        2/3, alone 1  128
+grant closed with status 1                    1/4, alone 1        2/3, alone 1  176
+burst of length 0                             1                   1             176
+protected burst of one codeword of w words    3                   1 + w/3       176 + 64 x (w + 4)
+unprotected burst of w words                  (w + 2)/9           (w + 2)/3     176 + 64 x w
+============================================  ==================  ============  ===========================
 
-The densest case in descriptor entries is back-to-back protected bursts of
-one clean one-word codeword, three entries per 496 line bits (16.6 ns), so
-up to 19 entries arrive in 315 ns. The waiting codeword, a second codeword of
-its burst and the burst's trailer take 3 more, 22 of the 24 that a queue
-takes, and the token register and the receive FIFO hold the next item. The
-densest case in blocks is a grant closed without data every 176 line bits on
-every port. The four ports' waits end one after another, about 32 cycles
-apart, and with the eight codewords' blocks still held the pool peaks at
-about 50 of its 64 blocks, 59 with a 40-cycle MAC pause. Beyond the limit
-the readout takes a codeword at most about 322 cycles after it completes
-(section 4), close to the same wait, and the overload run's back-to-back
-case loses no word. Grants closed at once, late (status
-2) or on a disabled lane (status 3), follow each other at the lane's own
-pace and are not counted here. More than about 24 of them behind a waiting
-codeword stop the port's parser, and a burst that the lane receives right
-behind them can then lose words.
+The densest case in descriptor entries alternates bursts of length 0 with
+late grants, two entries per 304 line bits, so up to 21 entries arrive in
+315 ns. Clean one-word protected bursts bring three entries per 496 line
+bits, up to 19, and late grants in a row one entry per 512 line bits, up
+to 7. The waiting codeword, a second codeword of its burst and the burst's
+trailer take 3 more, 24 of the 24 that a queue takes, and the token
+register and the receive FIFO hold the next item.
+
+The densest case in blocks alternates bursts of length 0 with late grants
+on every port, two blocks per 304 line bits. The four ports' waits end one
+after another, about 32 cycles apart, and with the eight codewords' blocks
+still held the pool peaks at about 55 of its 64 blocks, and at about 65
+with a 40-cycle MAC pause, one more than it holds, so that the rule for a
+full pool (section 4) can then release a codeword. Bursts of length 0 alone every 176 line bits
+peak at about 50 blocks, 59 with the pause, and late grants in a row at
+about 45, 53 with the pause. Beyond the limit the readout takes a codeword
+at most about 322 cycles after it completes (section 4), close to the same
+wait, and the overload run's back-to-back case loses no word.
 
 Blocks of 3 words keep the rounding small. With blocks of 9 words, each
 port's open block could leave 8 words empty, and a codeword that started in
