@@ -199,8 +199,9 @@ module bmrx_fec_in (
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      // A chunk of pairs with an even word count ends on a trailer
-      pending[p]    = item_open[p] && item_pairs[p] && !item_words[p][0];
+      // A chunk of pairs with an even word count ends on a trailer. Icarus
+      // takes no bit select after a variable index, hence the mask.
+      pending[p]    = item_open[p] && item_pairs[p] && (item_words[p] & 5'd1) == 5'd0;
       append[p]     = pending[p] && token_kind[p] == TOKEN_HEADER && token_closed[p];
       keep[p]       = item_open[p] && item_pairs[p] && item_words[p] < 5'(CHUNK_WORDS - 2);
       // A protected burst's first data word closes its header chunk and opens
