@@ -20,9 +20,10 @@ section 9. The hand-off views of section 7 are release 1.1.1's: the same
 database, with timing models that carry the on-chip derates
 (runs/r23-views.rst). The present RTL, with the receive path changes of
 the interface specification and the FEC intake's storage of section 5.2 of
-the block specification, is laid out as run 32 (runs/r32-layout.rst), whose
-clk_core skew misses the 80 ps limit by 2.7 ps. No views are built from
-it, so the figures and views here stay release 1.1.1's. The functional behaviour
+the block specification, is laid out and signed off as run 33
+(runs/r33-layout.rst), and its views are built (``make handoff RUN=33``),
+but no release is cut from it, so the figures and views here stay release
+1.1.1's. The functional behaviour
 at the ports is specified in the interface specification (doc/interface.rst),
 and the design in the block specification (doc/specification.rst).
 

@@ -87,6 +87,7 @@ Run   Stage        Commit      WNS (ps)    TNS (ns)  Hold      Overflow  DRC    
 30    placement    ff272d6     -42.4       -0.15     -12.0     n/a       n/a    54.1% of L core      r32-layout.rst
 31    placement    0c95b00     -140.8      -0.37     -12.5     n/a       n/a    53.9% of L core      r32-layout.rst
 32    sign-off     e5c435d     +27.00      0.0       -2.50     0         0      161,989 cells        r32-layout.rst
+33    sign-off     2d6724d     +23.08      0.0       +6.56     0         0      163,020 cells        r33-layout.rst
 ====  ===========  ==========  ==========  ========  ========  ========  =====  ===================  ==========================
 
 Run 29 is ``make signoff`` from a clean clone of 03e1c1d, its ECO stage
@@ -98,7 +99,11 @@ stage; their slacks are placed func timing at SS with estimated wires, and
 their area is the placed share of the L core (the floorplan check allows
 52 +- 2%). Run 32 is ``make gds`` from a clean clone of e5c435d, with
 sign-off and the own checks from b2465b3 (the same stage inputs); its
-slacks are sign-off's.
+slacks are sign-off's. Run 33 is ``make gds`` from a clean clone of
+2d6724d, signed off from 7db5983 on its results; f1f09ce between them
+rewrites one RTL expression that Icarus could not read, and sign-off's
+equiv and rtl checks compared that RTL with run 33's netlists. Its slacks
+are sign-off's.
 
 Runs 1 and 2 used the working copy just before commit 538ddfd, and run 3's
 synthesis the working copy just before e701849, as their records say.

@@ -10,26 +10,26 @@ self-describing 64-bit words. Nine SRAM macros hold the ONU contexts, the
 pending grants and the codewords in flight. The OLT SoC serves 16 ports with
 four instances.
 
-![Routed bmrx, run 32 (present RTL, final database)](runs/r32-routed.png)
+![Routed bmrx, run 33 (present RTL, final database)](runs/r33-routed.png)
 
 ## Status
 
-The present RTL is **not signed off**. Run 32 laid it out (`make gds` from
-a clean clone of e5c435d with an empty build folder, synthesis to GDS with
-the ECO stage between routing and fill), and `signoff run
-signoff/bmrx.toml --record` on its results from b2465b3 (no stage input
-changed) gave **SIGNOFF FAIL**: every check passed but slack, which found
-hold at FF missed on five lane-sample input paths, by at most 2.50 ps
-(lane2_samples[5] to u_lane2/samples_q[5], capture mode). The project's
-own checks beside it failed one: clk_core's skew is 82.7 ps at SS against
-the 80 ps limit. Both misses, their causes and the fixes tried are in
-runs/r32-layout.rst and under Open items. The last signed-off layout is
-run 29, of the RTL before the FEC intake's storage change (SIGNOFF PASS,
-also under the release bars, runs/r29-layout.rst); runs/signoff.csv keeps
-its figures. The release is still **1.1.1**, release 1.1's database of
-earlier RTL with new timing models (run 23, runs/releases.rst).
+The present RTL is **signed off** as run 33 (`make gds` from a clean clone
+of 2d6724d with an empty build folder): `signoff run signoff/bmrx.toml
+--record -j 10` on its results from 7db5983 gave **SIGNOFF PASS**, 28
+checks passed and none failed. The RTL of 7db5983 differs from 2d6724d's
+in one expression that Icarus could not read (f1f09ce), and sign-off's
+equiv and rtl checks compared it with run 33's netlists; the flow's other
+inputs are the same. The project's own checks passed: those on the layout
+from b49c194, and four-state, lane, reset uses and the reset simulation
+from f1f09ce, since four-state could not build 2d6724d's RTL. The hand-off
+views were built from run 33 (`make handoff RUN=33` from 7db5983), and
+`make timing-model-check` passes on them. No release is cut from run 33;
+the release is still **1.1.1**, release 1.1's database of earlier RTL with
+new timing models (run 23, runs/releases.rst). runs/signoff.csv holds run
+33's figures, and runs/r33-layout.rst is its record.
 
-The present RTL differs from release 1.1.1's in three changes:
+The present RTL differs from release 1.1.1's in four changes:
 
 * The clock controllers' output stage (since eaa6733): one AO222 gate for
   the functional, pulse and scan clocks, so a capture pulse passes two
@@ -46,36 +46,52 @@ The present RTL differs from release 1.1.1's in three changes:
   a core reset does not restart a register request.
 * The FEC intake's storage behind a waiting codeword (03e1c1d, then
   ff272d6 to e5c435d, runs/r32-layout.rst): every header opens a chunk of
-  pool words, an unprotected burst's chunk also carries its data and
-  trailer, and a grant closed without data takes one chunk of two words.
-  The header queues are gone, and each port's descriptor queue holds 26
-  entries, its oldest in a register. Before, a port's 4 header and 10
-  usable descriptor entries filled behind a codeword that waited for the
-  decoder: short protected bursts, silent grants and bursts of length 0
-  released codewords inside the sustained limit or lost words with the MAC
-  always ready, and beyond the limit lost words. The overload run's cases
-  of each kind, on one lane and on all four, now decode every codeword and
-  lose no word (specification, sections 4 and 5.2).
+  pool words, and an unprotected burst's chunk also carries its data and
+  trailer. The header queues are gone, and each port's descriptor queue
+  holds 26 entries, its oldest in a register. Short protected bursts,
+  silent grants and bursts of length 0 behind a codeword that waits for the
+  decoder no longer release codewords inside the sustained limit or lose
+  words (specification, sections 4 and 5.2).
+* Grants closed without a burst (94305f7 and 2d6724d, runs/r33-layout.rst):
+  a header followed at once by a trailer of status 1 to 3 joins the port's
+  chunk of header and trailer pairs, up to four grants a chunk, so a grant
+  closed at once takes a quarter of a descriptor entry and two pool words.
+  Before, each took an entry and a three-word block, and about 25 late
+  grants behind a codeword served last, with the MAC at its least rate,
+  stopped the port's parser (words lost) or, on four ports, filled the pool
+  (a codeword released inside the limit). The overload run's
+  overload_late_flood and overload_late_flood_all (dd34f84) failed on the
+  RTL before and pass now.
 
-signoff/pending lists the two hold items of sign-off's slack check (func
-and capture at FF); the clock check is the project's own and stands under
-Open items, since the pending list takes only sign-off's checks. Besides
-the two misses above, two aims of the project are missed, though no limit is:
-clk_core's insertion in capture mode at SS is 345.7 ps, 4.3 ps inside the
-350 ps limit where 15 ps of margin is aimed at; and release 1.1.1's
-hand-off early timing models read hold at the scan outputs up to 9.0 ps
-better than flat timing, so `make timing-model-check` fails on them (Open
-items). All layouts lie inside the outline of the specification, section
-7.1: a 285.768 x 238.140 um die with a 142.884 x 119.070 um notch at the
-lower right, 51,039.6 um2. Each run has a record in runs/, listed in
-runs/runs.rst.
+The ECO stage changed with run 33 (b7902bd): its sessions set the port
+budgets again once the extracted parasitics are read, as sign-off does, so
+the lane-sample inputs that missed hold at FF in run 32 (by up to 2.50 ps)
+are repaired by the stage; and a trim session slows the earliest leaves of
+a clock tree whose skew exceeds 74 ps (run 33's trees read 56.5 and 47.6 ps,
+so it swapped nothing, and it has acted only in a trial on placement
+parasitics). Run 32, the layout of e5c435d, failed sign-off on those hold
+paths and the own clock check on clk_core's skew (82.7 ps); its record is
+runs/r32-layout.rst. The two scratch trials described there were edits
+made by commands outside the tree on copies of run 32's database; they
+were not kept, and these two stage changes take their place.
+
+Release 1.1.1's hand-off early timing models read hold at the scan outputs
+up to 9.0 ps better than flat timing, so `make timing-model-check` fails
+on them, while run 33's views pass it (Open items). Run 33 meets the
+margins aimed at beyond the limits: clk_core's insertion is 20.9 ps inside
+350 ps, and the register clock pins' slew 49.74 ps against 60 ps. All layouts lie inside the
+outline of the specification, section 7.1: a 285.768 x 238.140 um die with
+a 142.884 x 119.070 um notch at the lower right, 51,039.6 um2. Each run has
+a record in runs/, listed in runs/runs.rst.
 
 ## Targets and results
 
-Figures come from the run and commit named beside them. Run 32 is `make
-gds` from a clean clone of e5c435d, its sign-off and own checks from
-b2465b3 (the same stage inputs); run 29 is the last signed-off layout, of
-the previous RTL. "sign-off X" names a check of its sign-off run, "ECO check sessions" the ECO stage's one-corner
+Figures come from the run and commit named beside them. Run 33 is `make
+gds` from a clean clone of 2d6724d; its sign-off ran from 7db5983 and its
+own checks from b49c194, the RTL checks among them (four-state, lane,
+reset uses, reset simulation) again from f1f09ce, whose one changed RTL
+expression sign-off compared with run 33's netlists. "sign-off X" names a
+check of its sign-off run, "ECO check sessions" the ECO stage's one-corner
 timing sessions on the routed, extracted result, and "own checks" the
 project's checks that `make signoff` runs beside sign-off. Figures that
 rest on the typical-only SRAM models are estimates, as are all before
@@ -83,36 +99,38 @@ extraction.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: 27 checks passed, slack failed (hold at FF on five lane-sample input paths, worst -2.50 ps); not applicable: frozen, antenna, rebuilt, levels, faults, record. Run 29, of the previous RTL, passed, also under the release bars | `signoff run --record` from b2465b3 on run 32's results (e5c435d) | **open** for the present RTL |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks passed, none failed; not applicable: frozen, antenna, rebuilt, levels, faults, record | `signoff run --record -j 10` from 7db5983 on run 33's results (2d6724d) | met |
 | Placed setup, clk_core (func, SS) | no worse than -50 ps at placement | +1.9 ps | run 9, 19bd00e | met |
 | Placed setup, clk_rx (func, SS) | no worse than -80 ps at placement | +157.3 ps | run 9, 19bd00e | met |
 | Placed setup, clk_fab (func, SS) | no worse than -125 ps at placement | +594.6 ps | run 9, 19bd00e | met |
-| Setup and hold, func, after global routing | no negative slack | +19.18 ps setup (repair to a 10 ps margin), +12.00 ps hold, estimated | run 32, e5c435d | met before extraction |
-| Setup and hold in every mode, extracted | no negative slack | sign-off slack 61 of 63 items: setup +28.60 ps func, +27.00 ps capture, +366.07 ps shift at SS; hold -1.23 ps func and -2.50 ps capture at FF (3 and 5 endpoints, all lane-sample inputs into u_laneN/samples_q), +7.07 ps shift at FF; the ECO check sessions read setup +30.44 and +28.50 ps, hold +7.07 ps | sign-off slack, run 32, e5c435d | **missed** (hold at FF, Open items) |
-| Detailed routing | no violation | 0 after seven passes (32,546, 3,726, 2,317, 51, 1, 1, 0), 878,661 um of wire, 1,522,790 vias; the ECO stage's route of 42 nets, 0 in one session | run 32, e5c435d | met (sign-off routing 5 of 5, drc 3 of 3, lvs 7 of 7) |
-| Global routing overflow | none | 0, at 25.09% of capacity | run 32, e5c435d | met |
-| Electrical (slew, capacitance) | Liberty's and the SDC's limits | 19 of 19 electrical items | sign-off electrical, run 32 | met |
-| Clock pins (sign-off clocks) | a built tree; clock slew at most 60 ps at TT; port registers within 30 ps or 5% of the mean | 27 of 27 items; worst register clock pin 58.9 ps at TT (0 of 20,820 over); port register skew at SS clk_core 29.5, clk_rx 35.1, clk_fab 4.3 ps | sign-off clocks, run 32 | met, 1.1 ps inside the slew limit; above the 55 ps aimed at |
-| Starting utilization of the L core | 52% | 53.8% at placement (22,057.3 um2 of cells and taps), 57.0% in the final database | own checks, run 32, e5c435d | met, 0.2 points from the 54% bound |
-| SLVT share of cells | at most 35% | 32.6% of 161,989 in the final database (33.0% of 150,743 placed) | own checks, run 32 | met |
-| Scan chains | 16 of at most 900 flops, one domain each | 16, longest 822, 11,988 scan flops, in the placed and final databases | own checks, run 32 | met |
-| Scan shift simulation | every chain flushes | 16 of 16 chains flush an 886-bit pattern, longest 822, 0 failing | own checks (`scan_shift.sh` on the final netlist), run 32 | met |
-| Clock skew, clk_core | 80 ps | 82.7 ps at SS, 52.5 ps at FF, func and capture; routed, extracted | own checks (`make clock-check`), run 32 | **missed** by 2.7 ps at SS (Open items); run 29: 74.8 ps |
-| Insertion delay, clk_core, through the controller | 350 ps | 331.9 ps func and 345.7 ps capture at SS, 221.7 and 229.7 ps at FF | same | met; 4.3 ps inside the limit in capture at SS, under the 15 ps margin aimed at (Open items) |
-| Clock skew, clk_rx | 80 ps | 61.5 ps at SS, 53.6 ps at FF, func and capture | same | met |
-| Insertion delay, clk_rx, through the controller | 350 ps | 263.5 ps func and 276.1 ps capture at SS, 189.1 and 196.6 ps at FF | same | met |
-| Controller pulses over 64 trigger phases | exact, none truncated, none in shift | 320 trials (one and two pulses on each controller, and clk_fab patterns that program neither), no miss | own checks on the final netlist, run 32 | met |
-| No control output unknown after reset (Icarus) | none | 0 of 23 bits over 7,696 samples | own checks (`make four-state`), run 32 | met |
-| Phase decision after the 64th preamble bit | at most 6 rx cycles | 3 | own checks (lane bench), run 32 | met |
-| Last delimiter bit to first aligned FIFO word | at most 5 rx cycles | 4 | own checks (lane bench), run 32 | met |
-| Decoder sustained rate (`bench_fec_gbps`) | at least 39.8 Gb/s | 60.73 Gb/s on the present RTL | sign-off bench, run 32 (b2465b3) | met |
-| Top-level bench on the RTL | every run passes | 18 of 18 bench items, the overload run's cases behind a waiting codeword among them; gate-level simulation 24 of 24 on the synthesized netlist | sign-off bench and gatesim, run 32 (bench of b2465b3) | met |
-| Coverage | 90% of lines and of branches | 99.48% of lines and 98.24% of branches | sign-off coverage, run 32 (b2465b3) | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 caught and 20 of 20 in control (3 set aside by the tool, redrawn); survivor 104 of the draw on ff272d6 to e5c435d is caught by overload_pool_full from 2ec3eaf | sign-off mutants, run 32 (b2465b3) | met |
-| Static IR drop per rail | at most 3% | VDD 1.11% (7.77 mV), VSS 1.51% (10.6 mV) | sign-off ir, run 32 (estimates: the SRAM power is assumed, 4 mW each) | met |
-| Power in func mode (workload run, TT) | no limit stated; activity of the top-level bench's workload | 111.97 mW | sign-off power, run 32 (estimate) | reported |
-| Cells | about 50,000 (estimate); ceiling 292,000, twice the corrected planned size of 146,000 (specification, section 3.1) | 147,877 at synthesis, 161,989 in the final database (136,578 without buffers and ties, as sign-off size counts) | sign-off size and own checks, run 32 | ceiling met, far above the estimate |
-| Die area | at most 68,053 um2, the 285.768 x 238.140 um bounding box of the outline frozen at RTL freeze | 68,052.8 um2 bounding box (51,039.6 um2 inside the L) | sign-off goals (2 of 2 items), run 32 | met |
+| Setup and hold, func, after global routing | no negative slack | +17.98 ps setup (repair to a 10 ps margin), +11.64 ps hold, estimated | run 33, 2d6724d | met before extraction |
+| Setup and hold in every mode, extracted | no negative slack | sign-off slack 63 of 63 items: setup +23.08 ps func and capture, +368.04 ps shift at SS; hold +7.02 ps func, +6.56 ps capture (lane0_samples[25]) and +7.03 ps shift at FF; the ECO check sessions read setup +23.08 ps and hold +7.02, +6.56 and +5.43 ps | sign-off slack, run 33 | met |
+| Detailed routing | no violation | 0 after seven passes (33,064, 3,979, 2,397, 66, 1, 1, 0), 884,460 um of wire, 1,532,028 vias; the ECO stage's route of 334 nets, 0 in one session | run 33, 2d6724d | met (sign-off routing 5 of 5, drc 3 of 3, lvs 7 of 7) |
+| Global routing overflow | none | 0, at 25.28% of capacity | run 33, 2d6724d | met |
+| Electrical (slew, capacitance) | Liberty's and the SDC's limits | 19 of 19 electrical items | sign-off electrical, run 33 | met |
+| Clock pins (sign-off clocks) | a built tree; clock slew at most 60 ps at TT; port registers within 30 ps or 5% of the mean | 27 of 27 items; worst register clock pin 49.74 ps at TT (0 of 20,836 over); port register skew at SS clk_core 27.9, clk_rx 19.3, clk_fab 7.0 ps | sign-off clocks, run 33 | met, under the 55 ps of slew aimed at |
+| Starting utilization of the L core | 52% | 53.9% at placement (22,093.4 um2 of cells and taps), 57.3% in the final database | own checks, run 33, 2d6724d | met, 0.1 points from the 54% bound |
+| SLVT share of cells | at most 35% | 32.4% of 163,020 in the final database (33.0% of 150,839 placed) | own checks, run 33 | met |
+| Scan chains | 16 of at most 900 flops, one domain each | 16, longest 824, 12,004 scan flops, in the placed and final databases | own checks, run 33 | met |
+| Scan shift simulation | every chain flushes | 16 of 16 chains flush an 888-bit pattern, longest 824, 0 failing | own checks (`scan_shift.sh` on the final netlist), run 33 | met |
+| Clock skew, clk_core | 80 ps | 56.6 ps at SS, 47.9 ps at FF, func and capture; routed, extracted | own checks (`make clock-check`), run 33 | met (run 32: 82.7 ps) |
+| Insertion delay, clk_core, through the controller | 350 ps | 314.5 ps func and 329.1 ps capture at SS, 221.2 and 229.7 ps at FF | same | met, 20.9 ps inside the limit, above the 15 ps margin aimed at |
+| Clock skew, clk_rx | 80 ps | 47.7 ps at SS, 48.3 ps at FF, func and capture | same | met |
+| Insertion delay, clk_rx, through the controller | 350 ps | 250.8 ps func and 263.4 ps capture at SS, 184.3 and 191.9 ps at FF | same | met |
+| Controller pulses over 64 trigger phases | exact, none truncated, none in shift | 320 trials (one and two pulses on each controller, and clk_fab patterns that program neither), no miss | own checks on the final netlist, run 33 | met |
+| No control output unknown after reset (Icarus) | none | 0 of 23 bits over 7,696 samples | own checks (`make four-state`) on f1f09ce; on 2d6724d Icarus could not build the RTL | met |
+| Phase decision after the 64th preamble bit | at most 6 rx cycles | 3 | own checks (lane bench), f1f09ce | met |
+| Last delimiter bit to first aligned FIFO word | at most 5 rx cycles | 4 | own checks (lane bench), f1f09ce | met |
+| Decoder sustained rate (`bench_fec_gbps`) | at least 39.8 Gb/s | 60.73 Gb/s on the present RTL | sign-off bench, run 33 (7db5983) | met |
+| Top-level bench on the RTL | every run passes | 18 of 18 bench items, the overload run's cases behind a waiting codeword among them (overload_late_flood and overload_late_flood_all with the MAC at its least rate); gate-level simulation 24 of 24 on the synthesized and final netlists | sign-off bench and gatesim, run 33 (7db5983) | met |
+| Coverage | 90% of lines and of branches | 99.49% of lines and 98.25% of branches | sign-off coverage, run 33 (7db5983) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 caught and 20 of 20 in control (3 set aside by the tool, redrawn) | sign-off mutants, run 33 (7db5983) | met |
+| RTL against the layout's netlists | equal | equiv: 127 of 127 outputs and 20,838 of 20,838 registers proved equal between the synthesized and final netlists; rtl: 127 of 127 outputs and 20,398 of 21,043 registers' next states proved equal to f1f09ce's RTL, the rest by 64 random runs of 20,000 cycles with no difference | sign-off equiv and rtl, run 33 (7db5983) | met; the register proof is partial, as the tool states |
+| Static IR drop per rail | at most 3% | VDD 1.09% (7.62 mV), VSS 1.80% (12.6 mV) | sign-off ir, run 33 (estimates: the SRAM power is assumed, 4 mW each) | met |
+| Power in func mode (workload run, TT) | no limit stated; activity of the top-level bench's workload | 111.97 mW | sign-off power, run 33 (estimate) | reported |
+| Cells | about 50,000 (estimate); ceiling 292,000, twice the corrected planned size of 146,000 (specification, section 3.1) | 148,001 at synthesis, 163,020 in the final database (1.3671e+05 without buffers and ties, as sign-off size counts and rounds) | sign-off size and own checks, run 33 | ceiling met, far above the estimate |
+| Die area | at most 68,053 um2, the 285.768 x 238.140 um bounding box of the outline frozen at RTL freeze | 68,052.8 um2 bounding box (51,039.6 um2 inside the L) | sign-off goals, run 33 | met |
+| Hand-off timing models against flat timing | each port within 5 ps | run 33's views: within 4.38 ps at SS, TT and FF | `make timing-model-check` on `make handoff RUN=33` (7db5983) | met for run 33's views; release 1.1.1's fail (Open items) |
 
 ## Design notes
 
@@ -136,23 +154,28 @@ Each item below stands in a run record with its figure and cause.
 
 | Item | Figure | Cause and state |
 |---|---|---|
-| Hold at FF on lane-sample inputs (sign-off slack) | -2.50 ps capture and -1.23 ps func at FF, lane2_samples[5] to u_lane2/samples_q[5]; 5 and 3 endpoints, all lane-sample inputs (run 32) | **open**, sign-off fails. Sign-off times the inputs from the mean clk_rx arrival (a reference register near 138 ps at FF), and these sample registers are clocked up to 21 ps later; the flow's ECO sessions read the same paths at +9.35 ps or more and repaired nothing there, so the flow and sign-off disagree by about 12 ps on them (runs/r32-layout.rst, section 5). Needed: hold repair of these inputs against sign-off's budgets; a scratch trial that swapped their five input buffers for the RVT cell of the same footprint, with the leaf-buffer swap below, passed sign-off's slack check alone (63 of 63, hold +1.04 ps at lane1_samples[5]), not part of the flow |
-| clk_core skew at SS | 82.7 ps, func and capture, 2.7 ps over the 80 ps limit (run 32; run 29: 74.8 ps) | **open**, own clock check fails. The 34 earliest registers (249.2 to 252.5 ps) hang on three SLVT leaf buffers of the register tree; a scratch trial with those three swapped for the LVT cell of the same footprint read 78.5 ps and left worst func slack unchanged, but no flow stage makes it and it is not signed off (runs/r32-layout.rst, section 4) |
-| clk_core insertion margin in capture at SS | 345.7 ps, 4.3 ps inside the 350 ps limit, under the 15 ps aimed at (run 32; run 29 346.2 ps; release 1.1.1 338.5 ps) | **listed miss** of the aim, met without the margin. Run 32's tree estimate read 361.8 ps with 78.1 ps of skew, and extraction 16.1 ps lower. Three attempts on the earlier RTL (runs 21 to 23) and the controllers' output stage (run 24) are recorded in runs/r21-leaf-split.rst, r22-clean-rebuild.rst, r23-release.rst and r24-controller.rst |
-| Setup margin at SS | +27.00 ps (capture) and +28.60 ps (func), run 32; +6.34 ps in release 1.1.1 | met; the worst path runs from the port bwmap_port[1] to u_grant_align/in_accept |
-| Hold buffers | 8,240 (tree 2,429, shift 2,786, capture 2,585, global route 420, ECO stage 20; run 32) | reported; the scan links of the test modes take most of them (runs/r18-closure.rst, section 3) |
-| Hand-off timing models against flat timing | release 1.1.1's models: every input within 4.11 ps of flat timing, every output within 0.65 ps for setup and, but for the scan outputs, 4.33 ps for hold; hold at 15 of 16 scan outputs reads 5.1 to 8.97 ps better at SS (11 at TT, 6 at FF) | **fails** `make timing-model-check` (5 ps allowed; run 23's results, b15a66b). The scan output buffers sit up to 138.6 ps of wire from their ports, and the early model adds the driver's lumped delay change for the port's load, where flat timing sees it behind the wire's resistance; a fix moves the buffers to the ports, a change of the flow (runs/r23-views.rst), which runs 24 and 25 make (a second buffer at each port); no views have been built with it. Release 1.1's models carried no derate and read up to 30.5 ps better |
+| Setup margin at SS | +23.08 ps in func and capture, run 33 (run 32: +28.60 and +27.00 ps); +6.34 ps in release 1.1.1 | met; the worst path runs inside the FEC intake, from port 0's token register (u_fec_in/g_port[0].u_port/token_last) to the write stage's descriptor register, through the arbiter that the chunks of pairs extended |
+| Hold buffers | 9,154 (tree 2,831, shift 2,833, capture 2,833, global route 483, ECO stage 174; run 33) | reported; the scan links of the test modes take most of them (runs/r18-closure.rst, section 3) |
+| Hand-off timing models against flat timing | run 33's views (`make handoff RUN=33`): every port within 4.38 ps of flat timing at SS, TT and FF under the top's derates with the models' cell exempt (worst: hold at an output, SS; inputs at most 4.22 ps); release 1.1.1's models read hold at 15 of 16 scan outputs 5.1 to 8.97 ps better at SS | `make timing-model-check` passes on run 33's views (RESULTS at run 33's final results, from 7db5983) and fails on release 1.1.1's (run 23's results, b15a66b), whose scan output buffers sat up to 138.6 ps of wire from their ports; runs 24 and later put a second buffer at each port (runs/r23-views.rst, r24-controller.rst). Release 1.1.1 is not rebuilt |
 | Tester timing of scan_en (review C1) | scan_en moved during a scan_clk pulse passed a 0.2 ns runt pulse to the clk_core tree in RTL simulation, in the previous controller structure as in the new | a tester rule, not enforced by the block: scan_en moves only while scan_clk is low (specification, section 2.4; integration notes, sections 2 and 3); the constraints now budget scan_en and test_mode 5,000 to 8,000 ps after scan_clk's rising edge (from 0422bee, run 25) |
 | Enables of the controllers' output gate (review C5) | OpenSTA infers no clock gating check on the AO222 (nor on the AO22 before it) | no sign-off mode times the enables against their clocks; on an unplaced RVT netlist at SS they moved at least 154 ps after their clock fell; an own check is not yet written |
-| Release of the present RTL | run 32 failed sign-off (slack) and the clock check (skew) | **open**: no release is cut from the present RTL, and release 1.1.1 stands |
-| Clock tree estimate against the final tree | run 32: 361.8 ps estimated, 345.7 ps extracted (clk_core, capture, SS); run 29: 366.8 and 346.2 ps | reported; the estimate runs 16 to 21 ps above the extracted tree |
-| Placed utilization of the present RTL | 53.8% of the L core (run 32, e5c435d, 22,057.3 um2); 54.1% with 28 descriptor rows read straight from the rows (run 30) | met, 0.2 points from the bound of the floorplan check; the header queues' removal paid for the deeper descriptor queues (runs/r32-layout.rst) |
-| Items behind a codeword that waits for the decoder | a port's descriptor queue takes 24 entries (25 rows and a head register, two kept spare); the densest legal items (clean one-word protected bursts 496 line bits apart) bring up to 22 in the longest wait within the limit, 315 ns with a 40-cycle MAC pause; a grant closed without data takes one entry and one block | met by the count of specification section 5.2 and by the overload run's cases (overload_clean_behind; overload_silent_behind and overload_empty_behind, with one lane and with all four; overload_back_to_back: no release and no status 4 inside the limit, no status 4 beyond it). The 40-cycle MAC pause is not part of those cases, and the pool's peak with it (about 59 of 64 blocks) is a count. Grants closed at once, late (status 2) or on a disabled lane (status 3), come at the lane's own pace and are not covered: more than about 24 of them behind a waiting codeword stop the port's parser |
+| Release of the present RTL | run 33 is signed off and its hand-off views are built | **open**: no release is cut from the present RTL (`signoff run --release` not run), and release 1.1.1 stands |
+| Clock tree estimate against the final tree | run 32: 361.8 ps estimated, 345.7 ps extracted (clk_core, capture, SS); run 29: 366.8 and 346.2 ps; run 33's estimate was not read (329.1 ps extracted) | reported; the estimate runs 16 to 21 ps above the extracted tree |
+| Placed utilization of the present RTL | 53.9% of the L core (run 33, 2d6724d, 22,093.4 um2); 54.0% with a sixteenth descriptor bit (94305f7, first placement of run 33, not kept) | met, 0.1 points from the bound of the floorplan check (runs/r33-layout.rst, section 1) |
+| Items behind a codeword that waits for the decoder | a port's descriptor queue takes 24 entries (25 rows and a head register, two kept spare); within the 315 ns wait of specification 5.2 (the longest within the limit, with one 40-cycle MAC pause) the densest items bring 21 entries (bursts of length 0 alternating with late grants), 24 with the waiting codeword's own; grants closed without a burst share chunks of four header and trailer pairs, so late grants in a row bring one entry and two pool words per 128 line bits | met by the count of specification 5.2 and by the overload run's cases (overload_clean_behind; overload_silent_behind and overload_empty_behind, with one lane and with all four; overload_back_to_back; overload_late_flood and overload_late_flood_all, with the MAC at its least rate). **Not covered**: with the MAC pausing 40 cycles in every 109 (its least rate) a codeword served last waits longer, up to 429.4 ns in overload_late_flood_all, where the densest items would need about 32 entries; the cases before dd34f84 keep the MAC always ready. The pool's peak for bursts of length 0 alternating with late grants on every port is about 65 of 64 blocks with a 40-cycle pause, by count, which would let the full-pool rule release a codeword inside the limit; no case sends that mix |
 | Frame starts counted by the grant FIFOs | exact if a grant reaches its FIFO within about 60 clk_core cycles of its allocation | argued from the aligner's lookup priority against the 64-cycle minimum between frame starts, not proven; the bench's frames_three_starts makes a grant wait through three frame starts (closed as late, later grants received) and fails with the count-3 rule taken out of a scratch copy of the RTL |
-| Register commands under contention | at most 520 wait states if every burst's preamble is at least 64 bits, since a port's FEC intake can hold 27 trailers (26 descriptor entries and the token register); no bound below that | the context memory arbiter serves lookups, then counter updates, then register commands, and reserves no cycle for them; a scratch simulation with trailers and lookups in every free cycle held a command 5,000 cycles (interface specification, section 7.3) |
-| Detailed routing time | 51 min on twelve threads and the ECO stage 54 min (run 32, beside bench, mutant and CI runs); 56 and 52 min in run 29 | the ECO stage's route of about 40 to 150 nets walks the whole block |
+| Register commands under contention | at most 520 wait states if every burst's preamble is at least 64 bits, since a port's FEC intake can hold 27 trailers of received bursts (26 descriptor entries, each with at most one, and the token register); no bound below that | the context memory arbiter serves lookups, then counter updates, then register commands, and reserves no cycle for them; a scratch simulation with trailers and lookups in every free cycle held a command 5,000 cycles (interface specification, section 7.3) |
+| Detailed routing time | 43 min on twelve threads and the ECO stage 52 min (run 33, beside bench, mutant and CI runs); 51 and 54 min in run 32 | the ECO stage's route of about 40 to 340 nets walks the whole block |
 
-Other weaknesses: overload_late_result's 27-word cases use 80-bit
+Other weaknesses: overload_late_flood and overload_late_flood_all reach
+their state only at some phases of the MAC's 109-cycle pattern (one group
+failed the RTL before 94305f7 at 38 of 109 phases), so each repeats its
+group in six frames, 29 cycles of phase apart, and the seed does not move
+the phase; their count of late grants closed while the codeword waited is
+computed from the lane's 8-cycle pace, not observed; their 16-word bursts
+are armed 1 to 2 receive cycles after the last late grant can close, so a
+slower lane would fail them as late grants; and they send 160-bit
+preambles only. overload_late_result's 27-word cases use 80-bit
 preambles, which rest on specification section 3.2 (79 bits are always
 enough) where interface section 5.3 names only 160 bits; its first 29-word
 case uses 160 bits. The workload run's intervals between codewords at the
@@ -212,7 +235,7 @@ SIGNOFF PASS counts as signed off.
 | `make ci` | The test command: case files against their generator, the model's self-test, `signoff run --only lock,design,bench,mutants,coverage`, the lane latency bench, the search for resets used as data, the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check |
 | `make synth`, `make place`, `make scan` | Synthesis, then floorplan, scan flops, global placement and chains |
 | `make placed-timing` | Placed timing in func, shift and capture |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | Clock trees with hold repair in each mode, global routing, detailed routing, last repairs on the routed database, fill with netlist and SPEF, GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | Clock trees with hold repair in each mode, global routing, detailed routing, last repairs on the routed database (a trim of the earliest clock leaves, setup and slew at SS, hold at FF against the port budgets of the extracted tree), fill with netlist and SPEF, GDS |
 | `make own-checks` | The project's own checks on the final database: floorplan and scan, skew and insertion, scan shift, four-state, controller phases, lane latencies; and on the RTL: the search for resets used as data (`make reset-uses`) and the reset simulation with skewed reset loads (`make reset-sim`) |
 | `make signoff` | From a clean checkout, everything to GDS, then `signoff run` with the own checks beside it |
 | `make ir-sources` | Writes the bump feed points for the IR analysis into `signoff/bmrx.toml` |
@@ -221,13 +244,13 @@ SIGNOFF PASS counts as signed off.
 | `make timing-model-check` | Each corner's hand-off timing models, late and early (`MODEL_VIEWS`, default `build/handoff`), against flat timing of `RESULTS`, port by port, under the func SDC's derates with the models' cell exempt; fails where the models read a port more than 5 ps better (doc/integration.rst, section 7) |
 
 Build output goes to `build/`, which is not committed. `.ci/run` runs `make ci`
-from a clean clone with an empty HOME; on commit 2ec3eaf it passed in about
-19 minutes on this 15-core machine, bench, coverage and mutants among its
-checks, beside a layout run. Run 32 took 2 h 37 min from synthesis to GDS
-on twelve flow threads (runs/r32-layout.rst) and then 1 h 05 min for the
-sign-off run (`-j 10`) with the own checks beside it; run 23 took 5 h 16
-min and 2 h 01 min on a slower machine, and `make handoff` 26 minutes. All run outside
-CI. The own checks also need `iverilog` and `vvp`.
+from a clean clone with an empty HOME; on commit b49c194 it passed in about
+12 minutes on this 15-core machine, bench, coverage and mutants among its
+checks, beside a layout run. Run 33 took 2 h 15 min from synthesis to GDS
+on twelve flow threads (runs/r33-layout.rst) and then 59 minutes for the
+sign-off run (`-j 10`); `make handoff` took 14 minutes on two threads a
+session beside it, and `make timing-model-check` 3 minutes. Run 23 took 5 h 16 min and 2 h 01 min on a slower
+machine. All run outside CI. The own checks also need `iverilog` and `vvp`.
 
 ## Layout of the repository
 
