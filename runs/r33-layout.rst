@@ -192,7 +192,12 @@ Icarus stops on the bit select after a variable index of 2d6724d's
 bmrx_fec_in.sv:203 (``item_words[p][0]`` inside a procedural loop). f1f09ce
 writes the same test as a mask, and on it four-state, lane, reset-uses and
 reset-sim passed again; the checks on the layout need no new run, since
-the layout did not change. Clock trees, routed and extracted (insertion /
+the layout did not change. The masked form is not free: a trial synthesis
+of it gave 148,286 cells and 20,456.9 um2 against 2d6724d's 148,001 and
+20,425.5, and CI's placement from e2b0cc3 read 54.0% of the L core
+(22,133.8 um2), 2.1 um2 inside the floorplan check's bound. A rebuild from
+the present commit therefore gives a layout of equal function that differs
+from run 33's and has not been signed off. Clock trees, routed and extracted (insertion /
 skew in ps):
 
 ===========================  ===============  ===============

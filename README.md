@@ -161,7 +161,7 @@ Each item below stands in a run record with its figure and cause.
 | Enables of the controllers' output gate (review C5) | OpenSTA infers no clock gating check on the AO222 (nor on the AO22 before it) | no sign-off mode times the enables against their clocks; on an unplaced RVT netlist at SS they moved at least 154 ps after their clock fell; an own check is not yet written |
 | Release of the present RTL | run 33 is signed off and its hand-off views are built | **open**: no release is cut from the present RTL (`signoff run --release` not run), and release 1.1.1 stands |
 | Clock tree estimate against the final tree | run 32: 361.8 ps estimated, 345.7 ps extracted (clk_core, capture, SS); run 29: 366.8 and 346.2 ps; run 33's estimate was not read (329.1 ps extracted) | reported; the estimate runs 16 to 21 ps above the extracted tree |
-| Placed utilization of the present RTL | 53.9% of the L core (run 33, 2d6724d, 22,093.4 um2); 54.0% with a sixteenth descriptor bit (94305f7, first placement of run 33, not kept) | met, 0.1 points from the bound of the floorplan check (runs/r33-layout.rst, section 1) |
+| Placed utilization of the present RTL | 53.9% of the L core (run 33, 2d6724d, 22,093.4 um2); from f1f09ce's RTL the same flow places at 54.0% (22,133.8 um2, CI on e2b0cc3), 2.1 um2 inside the bound, since its masked expression synthesizes 31 um2 larger (20,456.9 against 20,425.5 um2 in a trial synthesis); 54.0% with a sixteenth descriptor bit (94305f7, a first start of run 33, not kept) | met, but a rebuild from the present commit sits at the bound of the floorplan check and is not the signed-off layout (runs/r33-layout.rst, sections 1 and 5) |
 | Items behind a codeword that waits for the decoder | a port's descriptor queue takes 24 entries (25 rows and a head register, two kept spare); within the 315 ns wait of specification 5.2 (the longest within the limit, with one 40-cycle MAC pause) the densest items bring 21 entries (bursts of length 0 alternating with late grants), 24 with the waiting codeword's own; grants closed without a burst share chunks of four header and trailer pairs, so late grants in a row bring one entry and two pool words per 128 line bits | met by the count of specification 5.2 and by the overload run's cases (overload_clean_behind; overload_silent_behind and overload_empty_behind, with one lane and with all four; overload_back_to_back; overload_late_flood and overload_late_flood_all, with the MAC at its least rate). **Not covered**: with the MAC pausing 40 cycles in every 109 (its least rate) a codeword served last waits longer, up to 429.4 ns in overload_late_flood_all, where the densest items would need about 32 entries; the cases before dd34f84 keep the MAC always ready. The pool's peak for bursts of length 0 alternating with late grants on every port is about 65 of 64 blocks with a 40-cycle pause, by count, which would let the full-pool rule release a codeword inside the limit; no case sends that mix |
 | Frame starts counted by the grant FIFOs | exact if a grant reaches its FIFO within about 60 clk_core cycles of its allocation | argued from the aligner's lookup priority against the 64-cycle minimum between frame starts, not proven; the bench's frames_three_starts makes a grant wait through three frame starts (closed as late, later grants received) and fails with the count-3 rule taken out of a scratch copy of the RTL |
 | Register commands under contention | at most 520 wait states if every burst's preamble is at least 64 bits, since a port's FEC intake can hold 27 trailers of received bursts (26 descriptor entries, each with at most one, and the token register); no bound below that | the context memory arbiter serves lookups, then counter updates, then register commands, and reserves no cycle for them; a scratch simulation with trailers and lookups in every free cycle held a command 5,000 cycles (interface specification, section 7.3) |
@@ -244,9 +244,9 @@ SIGNOFF PASS counts as signed off.
 | `make timing-model-check` | Each corner's hand-off timing models, late and early (`MODEL_VIEWS`, default `build/handoff`), against flat timing of `RESULTS`, port by port, under the func SDC's derates with the models' cell exempt; fails where the models read a port more than 5 ps better (doc/integration.rst, section 7) |
 
 Build output goes to `build/`, which is not committed. `.ci/run` runs `make ci`
-from a clean clone with an empty HOME; on commit b49c194 it passed in about
-12 minutes on this 15-core machine, bench, coverage and mutants among its
-checks, beside a layout run. Run 33 took 2 h 15 min from synthesis to GDS
+from a clean clone with an empty HOME; on commit e2b0cc3 it passed in about
+14 minutes on this 15-core machine, bench, coverage and mutants among its
+checks. Run 33 took 2 h 15 min from synthesis to GDS
 on twelve flow threads (runs/r33-layout.rst) and then 59 minutes for the
 sign-off run (`-j 10`); `make handoff` took 14 minutes on two threads a
 session beside it, and `make timing-model-check` 3 minutes. Run 23 took 5 h 16 min and 2 h 01 min on a slower
