@@ -20,7 +20,10 @@ of 2d6724d with an empty build folder): `signoff run signoff/bmrx.toml
 checks passed and none failed. The RTL of 7db5983 differs from 2d6724d's
 in one expression that Icarus could not read (f1f09ce), and sign-off's
 equiv and rtl checks compared it with run 33's netlists; the flow's other
-inputs are the same. The project's own checks passed: those on the layout
+inputs are the same. A rebuild from the present commit therefore makes a
+layout of equal function that is not run 33's and is not signed off: it
+places at 54.0% of the L core, at the floorplan check's bound (Open
+items). The project's own checks passed: those on the layout
 from b49c194, and four-state, lane, reset uses and the reset simulation
 from f1f09ce, since four-state could not build 2d6724d's RTL. The hand-off
 views were built from run 33 (`make handoff RUN=33` from 7db5983), and
@@ -79,9 +82,10 @@ Release 1.1.1's hand-off early timing models read hold at the scan outputs
 up to 9.0 ps better than flat timing, so `make timing-model-check` fails
 on them, while run 33's views pass it (Open items). Run 33 meets the
 margins aimed at beyond the limits: clk_core's insertion is 20.9 ps inside
-350 ps, and the register clock pins' slew 49.74 ps against 60 ps. All layouts lie inside the
-outline of the specification, section 7.1: a 285.768 x 238.140 um die with
-a 142.884 x 119.070 um notch at the lower right, 51,039.6 um2. Each run has
+350 ps, and the register clock pins' slew 49.74 ps against 60 ps. All
+layouts lie inside the outline of the specification, section 7.1: a
+285.768 x 238.140 um die with a 142.884 x 119.070 um notch at the lower
+right, 51,039.6 um2. Each run has
 a record in runs/, listed in runs/runs.rst.
 
 ## Targets and results
