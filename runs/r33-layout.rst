@@ -281,7 +281,9 @@ output, SS). No release is cut from run 33.
 The trim session acted only in the trial on 4_cts.odb; on run 33's
 routed trees it had nothing to do. The pool's count for bursts of length
 0 alternating with late grants on every port (about 65 of 64 blocks with a
-40-cycle MAC pause) and the waits of up to 429.4 ns at the MAC's least
-rate (specification 5.2) are counts, not cases. runs/r33-routed.png is run
+40-cycle MAC pause) and the entries that the densest items would need in
+the waits of up to 429.4 ns that overload_late_flood_all measures at the
+MAC's least rate (about 32 against 24, specification 5.2) are counts; no
+case sends those items. runs/r33-routed.png is run
 33's final database (6_final.odb, scripts/layout_png.tcl with LAYOUT_WIRES
 set).
